@@ -1,0 +1,690 @@
+# ============================================================================
+# gen_cases.py : test vectors of pdsc_top from the reference model
+# ============================================================================
+
+import math
+import os
+import random
+import sys
+import time
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pdsc_model as model
+
+ROOT  = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+FLAT_THRESHOLDS = (65535,) * 12
+
+
+# ============================================================================
+# Beat streams
+# ============================================================================
+
+class Stream:
+    def __init__(self):
+        self.beats = []
+
+    def write(self, address, data):
+        self.beats.append(model.configuration_beat(address, data))
+
+    def configure(self, width=None, height=None, target=None, delay=None, thresholds=None):
+        for address, value in ((model.ADDRESS_SLICE_WIDTH, width),
+                               (model.ADDRESS_PICTURE_HEIGHT, height),
+                               (model.ADDRESS_BLOCK_BITS, target),
+                               (model.ADDRESS_INITIAL_DELAY, delay)):
+            if value is not None:
+                self.write(address, value)
+        if thresholds is not None:
+            for i, threshold in enumerate(thresholds):
+                self.write(model.ADDRESS_QP_THRESHOLD + i, threshold)
+
+    def frame(self, lanes, inserts=None):
+        # inserts maps (line, column) to the configuration writes that go
+        # ahead of that pixel beat
+        inserts = inserts or {}
+        lines = len(lanes[0])
+        columns = len(lanes[0][0])
+        for y in range(lines):
+            for x in range(columns):
+                for address, data in inserts.get((y, x), ()):
+                    self.write(address, data)
+                data = 0
+                for lane in range(model.SLICES):
+                    data |= model.pixel_word(*lanes[lane][y][x]) << (30 * lane)
+                sof = 1 if (x == 0 and y == 0) else 0
+                eol = 1 if x == columns - 1 else 0
+                self.beats.append((sof, eol, data))
+
+
+def split_picture(picture):
+    return [[row[lane::model.SLICES] for row in picture] for lane in range(model.SLICES)]
+
+
+def clamp(value):
+    return max(0, min(1023, int(round(value))))
+
+
+# ============================================================================
+# Content
+# ============================================================================
+
+# Text colors lie at 512 plus a multiple of 64 in every component, so flat
+# blocks of them reconstruct exactly at the quantizers that these cases reach
+# and enter the history as the colors themselves.
+PAPER   = (960, 960, 896)
+INK     = (64, 64, 128)
+SHADE   = (448, 448, 576)
+BANNER  = (128, 384, 832)
+TITLE   = (960, 896, 192)
+
+
+def glyph_raster(rng, columns, lines, cell_width=6, cell_height=9, density=0.45):
+    glyphs = {}
+    raster = []
+    for y in range(lines):
+        row = []
+        glyph_row = y // cell_height
+        inner_y = y % cell_height
+        for x in range(columns):
+            glyph_column = x // cell_width
+            inner_x = x % cell_width
+            if inner_x == cell_width - 1 or inner_y >= 7:
+                row.append(0)
+                continue
+            key = (glyph_row, glyph_column)
+            if key not in glyphs:
+                glyphs[key] = [[rng.random() < density for _ in range(5)] for _ in range(7)]
+            row.append(1 if glyphs[key][inner_y][inner_x] else 0)
+        raster.append(row)
+    return raster
+
+
+def natural_picture(rng, columns, lines, sigma=5.0, rectangles=(), text_areas=()):
+    waves = []
+    for component in range(3):
+        waves.append([(rng.uniform(60, 220), rng.uniform(0.002, 0.012),
+                       rng.uniform(0.02, 0.2), rng.uniform(0, 2 * math.pi))
+                      for _ in range(3)])
+    bases = [rng.uniform(380, 640) for _ in range(3)]
+
+    picture = []
+    for y in range(lines):
+        row = []
+        for x in range(columns):
+            color = []
+            for component in range(3):
+                value = bases[component]
+                for amplitude, frequency_x, frequency_y, phase in waves[component]:
+                    value += amplitude * math.sin(frequency_x * x + frequency_y * y + phase)
+                color.append(clamp(value + rng.gauss(0, sigma)))
+            row.append(tuple(color))
+        picture.append(row)
+
+    # edges
+    for left, right, top, bottom, color in rectangles:
+        for y in range(top, min(bottom, lines)):
+            for x in range(left, min(right, columns)):
+                picture[y][x] = tuple(clamp(c + rng.gauss(0, sigma / 2)) for c in color)
+
+    # text areas
+    for left, right, top, bottom, background, foreground in text_areas:
+        raster = glyph_raster(rng, right - left, bottom - top)
+        for y in range(top, min(bottom, lines)):
+            for x in range(left, min(right, columns)):
+                picture[y][x] = foreground if raster[y - top][x - left] else background
+    return picture
+
+
+def noise_lane(rng, columns, lines):
+    return [[(rng.randrange(1024), rng.randrange(1024), rng.randrange(1024))
+             for _ in range(columns)] for _ in range(lines)]
+
+
+def flat_lane(color, columns, lines):
+    return [[color] * columns for _ in range(lines)]
+
+
+def colliding_colors(rng, count, exclude=()):
+    # Colors on the 64-code grid that share one history set
+    by_set = {}
+    while True:
+        color = tuple(64 * rng.randrange(1, 16) for _ in range(3))
+        if color in exclude:
+            continue
+        members = by_set.setdefault(model.history_set(color), [])
+        if color not in members:
+            members.append(color)
+        if len(members) == count:
+            return members
+
+
+# ============================================================================
+# Summary
+# ============================================================================
+
+class SliceSummary:
+    def __init__(self, records, end_padding, configuration):
+        self.modes = [0, 0, 0, 0]
+        for record in records:
+            self.modes[record.mode] += 1
+        self.qp_low = min(r.qp for r in records)
+        self.qp_high = max(r.qp for r in records)
+        self.fullness_high = max(r.fullness for r in records)
+        self.fullness_end = records[-1].fullness
+        self.block_high = max(r.bits for r in records)
+        self.three_words = sum(1 for r in records if r.words_completed == 3)
+        self.forced = sum(1 for r in records if r.forced)
+        self.evictions = sum(1 for r in records if r.evicted)
+        self.end_padding = end_padding
+        self.fmax = configuration.fmax
+
+    def merge(self, other):
+        for mode in range(4):
+            self.modes[mode] += other.modes[mode]
+        self.qp_low = min(self.qp_low, other.qp_low)
+        self.qp_high = max(self.qp_high, other.qp_high)
+        self.fullness_high = max(self.fullness_high, other.fullness_high)
+        self.block_high = max(self.block_high, other.block_high)
+        self.three_words += other.three_words
+        self.forced += other.forced
+        self.evictions += other.evictions
+
+
+HEADER = ("%-7s %-5s %9s %10s %7s %8s %5s %7s %7s %7s %6s %6s %6s %8s"
+          % ("frame", "slice", "transform", "prediction", "history", "fallback",
+             "QP", "F max", "F end", "FMAX", "block", "3-word", "forced", "end pad"))
+
+
+def summary_row(frame, lane, summary):
+    return ("%-7s %-5s %9d %10d %7d %8d %5s %7d %7s %7s %6d %6d %6d %8s"
+            % (frame, lane, summary.modes[0], summary.modes[1], summary.modes[2],
+               summary.modes[3], "%d-%d" % (summary.qp_low, summary.qp_high),
+               summary.fullness_high,
+               "" if lane == "all" else summary.fullness_end,
+               "" if lane == "all" else summary.fmax,
+               summary.block_high, summary.three_words, summary.forced,
+               "" if lane == "all" else summary.end_padding))
+
+
+def summarize(frames):
+    table = []
+    total = None
+    for number, frame in enumerate(frames):
+        configuration = frame.configuration
+        table.append(("frame", number, configuration))
+        for lane, (records, end_padding, _) in enumerate(frame.slices):
+            summary = SliceSummary(records, end_padding, configuration)
+            table.append(("slice", number, lane, summary))
+            if total is None:
+                total = SliceSummary(records, end_padding, configuration)
+            else:
+                total.merge(summary)
+    return table, total
+
+
+def summary_text(name, description, beats, stream, frames, notes):
+    table, total = summarize(frames)
+    lines = ["Generated by model/gen_cases.py, do not edit.", "",
+             "Case %s: %s" % (name, description),
+             "%d beats, %d words, %d frames" % (len(beats), len(stream), len(frames)), ""]
+    for number, frame in enumerate(frames):
+        c = frame.configuration
+        lines.append("frame %d: W %d, H %d, T %d, D %d, FMAX %d, S %d, beats %d to %d"
+                     % (number, c.width, c.height, c.target, c.delay, c.fmax,
+                        c.frame_words, frame.first_beat, frame.last_beat))
+        lines.append("         thresholds %s" % " ".join(str(t) for t in c.thresholds))
+    lines += ["", HEADER]
+    for entry in table:
+        if entry[0] == "slice":
+            lines.append(summary_row(entry[1], entry[2], entry[3]))
+    lines.append(summary_row("all", "all", total))
+    lines += ["", "history updates that evicted a valid entry: %d" % total.evictions]
+    lines += notes
+    return "\n".join(lines) + "\n", table, total
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+def case_workload():
+    rng = random.Random(101)
+    width, height = 256, 12
+    stream = Stream()
+    stream.configure(width=width, height=height, target=64, delay=16,
+                     thresholds=model.RESET_THRESHOLDS)
+    columns = 4 * width
+    picture = natural_picture(
+        rng, columns, height, sigma=4.0,
+        rectangles=((40, 180, 3, 12, (900, 200, 150)), (380, 470, 0, 7, (150, 700, 300))),
+        text_areas=((200, 360, 1, 11, PAPER, INK), (560, 880, 0, 12, PAPER, INK),
+                    (900, 1000, 2, 10, BANNER, TITLE)))
+    stream.frame(split_picture(picture))
+    return stream
+
+
+def case_config():
+    rng = random.Random(202)
+    width, height = 128, 4
+    stream = Stream()
+    stream.configure(width=width, height=height, target=64, delay=16,
+                     thresholds=model.RESET_THRESHOLDS)
+    columns = 4 * width
+
+    def content():
+        return split_picture(natural_picture(
+            rng, columns, height, sigma=6.0,
+            rectangles=((rng.randrange(0, 300), rng.randrange(320, 500), 1, 4, (800, 300, 100)),),
+            text_areas=((rng.randrange(0, 200), rng.randrange(260, 512), 0, 4, PAPER, INK),)))
+
+    second_thresholds = (256, 640, 1280, 1920, 2560, 3200, 3840, 4480, 5120, 5760, 6400, 7040)
+    third_thresholds = (2048, 4096, 6144, 8192, 9216, 10240, 11264, 12288, 13312, 14336, 15360, 16384)
+
+    # Frame 0 writes the next configuration in line 1, some of it mid-line,
+    # with repeated writes of one address and writes to unlisted addresses.
+    first_inserts = {
+        (1, 37): [(model.ADDRESS_BLOCK_BITS, 40), (model.ADDRESS_BLOCK_BITS, 112),
+                  (model.ADDRESS_BLOCK_BITS, 96)],
+        (1, 38): [(model.ADDRESS_SLICE_WIDTH, 1920), (model.ADDRESS_SLICE_WIDTH, 256),
+                  (model.ADDRESS_SLICE_WIDTH, width), (0x05, 0x1234), (0x1C, 0x0000),
+                  (0xFF, 0xFFFF)],
+        (2, 0): [(model.ADDRESS_QP_THRESHOLD + i, 0) for i in range(12)],
+        (2, 90): [(model.ADDRESS_QP_THRESHOLD + i, t) for i, t in enumerate(second_thresholds)],
+    }
+    stream.frame(content(), first_inserts)
+
+    # Frame 1 follows at once and writes the next configuration during its
+    # last line, and frame 2 starts on the beat after frame 1 ends.
+    last = height - 1
+    second_inserts = {
+        (last, 5): [(model.ADDRESS_BLOCK_BITS, 48), (model.ADDRESS_INITIAL_DELAY, 40),
+                    (model.ADDRESS_PICTURE_HEIGHT, 8), (model.ADDRESS_PICTURE_HEIGHT, height)],
+        (last, 64): [(model.ADDRESS_QP_THRESHOLD + i, t) for i, t in enumerate(third_thresholds)],
+        (last, width - 1): [(model.ADDRESS_QP_THRESHOLD + 11, 20000),
+                            (model.ADDRESS_QP_THRESHOLD + 11, third_thresholds[11])],
+    }
+    stream.frame(content(), second_inserts)
+    stream.frame(content())
+    return stream
+
+
+def case_edges():
+    rng = random.Random(303)
+    stream = Stream()
+    stream.configure(width=128, height=4, target=128, delay=16,
+                     thresholds=model.RESET_THRESHOLDS)
+    stream.frame(split_picture(natural_picture(
+        rng, 4 * 128, 4, sigma=8.0,
+        rectangles=((100, 220, 0, 4, (1000, 1000, 40)),),
+        text_areas=((300, 500, 0, 4, PAPER, INK),))))
+
+    stream.configure(width=1920, height=2, target=32)
+    stream.frame(split_picture(natural_picture(
+        rng, 4 * 1920, 2, sigma=5.0,
+        rectangles=((1500, 2600, 0, 2, (200, 100, 900)), (6000, 6100, 0, 2, (20, 20, 20))),
+        text_areas=((3000, 4400, 0, 2, PAPER, INK),))))
+    return stream
+
+
+def case_interleave():
+    rng = random.Random(404)
+    width, height = 1920, 2
+    stream = Stream()
+    stream.configure(width=width, height=height, target=128, delay=16,
+                     thresholds=model.RESET_THRESHOLDS)
+    ordinary = [split_picture(natural_picture(
+        rng, 4 * width, height, sigma=6.0,
+        rectangles=((800, 1900, 0, 2, (700, 150, 150)),),
+        text_areas=((3500, 5000, 0, 2, PAPER, INK),)))[lane] for lane in (1, 2)]
+    lanes = [flat_lane((300, 520, 610), width, height), ordinary[0], ordinary[1],
+             noise_lane(rng, width, height)]
+    stream.frame(lanes)
+    return stream
+
+
+def screen_lane(rng, width, height, cycle, others, last_color):
+    lines = []
+    blocks = width // 8
+    for y in range(height):
+        line = []
+        for block in range(blocks):
+            if y == 0:
+                # seed the history with flat blocks of every color
+                palette = cycle + others
+                color = palette[block % len(palette)]
+                line.extend([color] * 8)
+                continue
+            first = cycle[(y * blocks + block) % len(cycle)]
+            pair = [first, rng.choice([c for c in cycle if c != first])]
+            choices = pair + others
+            line.append(first)
+            line.extend(rng.choice(choices) for _ in range(7))
+        lines.append(line)
+
+    # last block flat on its line and the one above, so its reconstruction
+    # is exactly the last color
+    for y in (height - 2, height - 1):
+        lines[y][width - 8:] = [last_color] * 8
+    return lines
+
+
+def case_history():
+    rng = random.Random(505)
+    width, height = 128, 6
+    stream = Stream()
+    stream.configure(width=width, height=height, target=64, delay=16,
+                     thresholds=model.RESET_THRESHOLDS)
+
+    first_frame = []
+    second_frame = []
+    for lane in range(model.SLICES):
+        cycle = colliding_colors(rng, 3)
+        others = colliding_colors(rng, 3, exclude=cycle)[:2]
+        last_color = others[0]
+        first_frame.append(screen_lane(rng, width, height, cycle, others, last_color))
+
+        # The second frame opens with the first frame's last color and a
+        # color that the first frame's history still holds.
+        lane_lines = screen_lane(rng, width, height, cycle, others, others[1])
+        opening = [last_color, cycle[0], last_color, last_color,
+                   cycle[0], last_color, cycle[0], cycle[0]]
+        lane_lines[0][0:8] = opening
+        second_frame.append(lane_lines)
+
+    stream.frame(first_frame)
+    stream.frame(second_frame)
+    return stream
+
+
+def case_frame_end():
+    rng = random.Random(606)
+    width, height = 128, 6
+    thresholds = (8192, 10240, 12288, 14336, 16384, 18432,
+                  20480, 22528, 24576, 25600, 26112, 26624)
+    stream = Stream()
+    stream.configure(width=width, height=height, target=48, delay=16, thresholds=thresholds)
+
+    picture = natural_picture(rng, 4 * width, height, sigma=5.0,
+                              text_areas=((100, 300, 0, 2, PAPER, INK),))
+    lanes = split_picture(picture)
+    noise = [noise_lane(rng, width, height) for _ in range(model.SLICES)]
+    for lane in range(model.SLICES):
+        for y in range(2, height):
+            lanes[lane][y] = noise[lane][y]
+    stream.frame(lanes)
+
+    smooth = natural_picture(rng, 4 * width, height, sigma=0.0)
+    stream.frame(split_picture(smooth))
+    return stream
+
+
+def case_noise():
+    rng = random.Random(707)
+    width, height = 128, 4
+    stream = Stream()
+    stream.configure(width=width, height=height, target=64, delay=16,
+                     thresholds=FLAT_THRESHOLDS)
+    stream.frame([noise_lane(rng, width, height) for _ in range(model.SLICES)])
+    return stream
+
+
+def case_indexed():
+    rng = random.Random(808)
+    width, height = 128, 8
+    stream = Stream()
+    stream.configure(width=width, height=height, target=48, delay=63,
+                     thresholds=FLAT_THRESHOLDS)
+    palette = [PAPER, INK, SHADE]
+    lanes = []
+    for lane in range(model.SLICES):
+        lines = noise_lane(rng, width, height)
+        for y in range(height):
+            for block in range(12, 16):
+                x = 8 * block
+                if y < 4:
+                    # flat text colors keep the palette in the history
+                    lines[y][x:x + 8] = [palette[(y + block) % 3]] * 8
+                else:
+                    lines[y][x] = palette[(y * 16 + block) % 3]
+                    for j in range(1, 8):
+                        lines[y][x + j] = rng.choice(palette)
+        lanes.append(lines)
+    stream.frame(lanes)
+    return stream
+
+
+CASES_TABLE = (
+    ("workload", case_workload,
+     "natural content at 8 bits per pixel, W 256, H 12, one frame"),
+    ("config", case_config,
+     "three frames at W 128, H 4 with writes mid-frame, back to back and in the last line"),
+    ("edges", case_edges,
+     "W 128 at T 128, then W 1920 at T 32"),
+    ("interleave", case_interleave,
+     "16 bits per pixel, W 1920, H 2, lane 0 flat, lane 3 noise"),
+    ("history", case_history,
+     "screen content whose blocks hit and evict one history set, two frames"),
+    ("frame_end", case_frame_end,
+     "T 48, first frame ending at high fullness, second at low fullness"),
+    ("noise", case_noise,
+     "noise at QP 0, T 64, W 128, H 4"),
+    ("indexed", case_indexed,
+     "T 48 text from the history, held back by the fit rule"),
+)
+
+
+# ============================================================================
+# Checks of what each case exercises
+# ============================================================================
+
+def lag_sensitivity(beats, stream):
+    notes = []
+    differs = {}
+    for lag in (model.ICH_LAG - 1, model.ICH_LAG + 1):
+        other, _ = model.run_model(beats, lag=lag)
+        differs[lag] = other != stream
+        notes.append("stream differs with a history lag of %d: %s"
+                     % (lag, "yes" if differs[lag] else "no"))
+    return notes, all(differs.values())
+
+
+def stale_history_blocks(frames):
+    # First blocks of each frame whose pixels would all hit in the previous
+    # frame's final history, had it not been cleared
+    count = 0
+    for previous, frame in zip(frames, frames[1:]):
+        for lane, (records, _, _) in enumerate(frame.slices):
+            state = previous.slices[lane][2]
+            pixels = records[0].reconstruction
+            if all(p in state[model.history_set(p)][:2] for p in pixels):
+                count += 1
+    return count
+
+
+def opens_with_last_color(frames):
+    count = 0
+    for previous, frame in zip(frames, frames[1:]):
+        for lane in range(model.SLICES):
+            last = previous.slices[lane][0][-1].reconstruction[0]
+            first = frame.slices[lane][0][0].reconstruction[0]
+            count += last == first
+    return count
+
+
+def configuration_beats(beats):
+    return [i for i, (sof, eol, _) in enumerate(beats) if sof and eol]
+
+
+def case_checks(name, beats, stream, frames, table, total):
+    checks = []
+    notes = []
+    slices = [entry[3] for entry in table if entry[0] == "slice"]
+
+    def slice_of(frame, lane):
+        return slices[frame * model.SLICES + lane]
+
+    if name == "workload":
+        checks.append(("transform, prediction and history are all used",
+                       min(total.modes[:3]) > 0))
+        checks.append(("the quantizer moves", total.qp_high > total.qp_low))
+
+    elif name == "config":
+        writes = configuration_beats(beats)
+        inside = [i for i in writes if frames[0].first_beat < i < frames[0].last_beat]
+        repeated = any(b == a + 1 and beats[a][2] >> 16 == beats[b][2] >> 16
+                       for a, b in zip(writes, writes[1:]))
+        last_line = frames[1].last_beat - frames[1].configuration.width + 1
+        late = [i for i in writes if last_line <= i < frames[1].last_beat]
+        targets = [f.configuration.target for f in frames]
+        thresholds = [f.configuration.thresholds for f in frames]
+        checks.append(("three frames", len(frames) == 3))
+        checks.append(("configuration beats inside a frame", len(inside) > 0))
+        checks.append(("back-to-back writes of one address", repeated))
+        checks.append(("writes in the last line of a frame", len(late) > 0))
+        checks.append(("next frame starts on the beat after the last",
+                       all(b.first_beat == a.last_beat + 1 for a, b in zip(frames, frames[1:]))))
+        checks.append(("T changes between frames", len(set(targets)) == 3))
+        checks.append(("thresholds change between frames", len(set(thresholds)) == 3))
+        checks.append(("W and H stay", all(f.configuration.width == 128 and
+                                           f.configuration.height == 4 for f in frames)))
+
+    elif name == "edges":
+        shapes = [(f.configuration.width, f.configuration.target, f.configuration.height)
+                  for f in frames]
+        checks.append(("frames at (128, 128, 4) and (1920, 32, 2)",
+                       shapes == [(128, 128, 4), (1920, 32, 2)]))
+
+    elif name == "interleave":
+        bits = []
+        for lane in range(model.SLICES):
+            records = frames[0].slices[lane][0]
+            bits.append(sum(r.bits for r in records) / len(records))
+        notes.append("mean block bits by slice: %s" % " ".join("%.1f" % b for b in bits))
+        checks.append(("slice 0 codes the fewest bits and slice 3 the most",
+                       bits[0] == min(bits) and bits[3] == max(bits)))
+
+    elif name == "history":
+        lag_notes, sensitive = lag_sensitivity(beats, stream)
+        notes += lag_notes
+        stale = stale_history_blocks(frames)
+        opening = opens_with_last_color(frames)
+        notes.append("frame openings that would hit in a history left from the frame before: %d"
+                     % stale)
+        notes.append("frame openings on the last color of the frame before: %d" % opening)
+        checks.append(("history mode is used", total.modes[model.MODE_HISTORY] > 0))
+        checks.append(("history updates evict", total.evictions > 0))
+        checks.append(("a lag of 2 or 4 gives another stream", sensitive))
+        checks.append(("second frame opens on the last color of the first",
+                       opening == model.SLICES))
+        checks.append(("a history kept across the frame start would hit",
+                       stale == model.SLICES))
+
+    elif name == "frame_end":
+        first = [slice_of(0, lane) for lane in range(model.SLICES)]
+        second = [slice_of(1, lane) for lane in range(model.SLICES)]
+        checks.append(("first frame ends above half of FMAX in every slice",
+                       all(s.fullness_end > s.fmax // 2 for s in first)))
+        checks.append(("second frame ends with end padding above half of FMAX",
+                       all(s.end_padding > s.fmax // 2 for s in second)))
+
+    elif name == "noise":
+        checks.append(("QP stays 0", total.qp_high == 0))
+        checks.append(("blocks complete three words", total.three_words > 0))
+
+    elif name == "indexed":
+        lag_notes, _ = lag_sensitivity(beats, stream)
+        notes += lag_notes
+        checks.append(("history mode is used", total.modes[model.MODE_HISTORY] > 0))
+        checks.append(("the fit rule forces other modes", total.forced > 0))
+        checks.append(("fallback is used", total.modes[model.MODE_FALLBACK] > 0))
+
+    return checks, notes
+
+
+# ============================================================================
+# Files
+# ============================================================================
+
+README_HEAD = """\
+These cases are generated by model/gen_cases.py; rerun ``python3 model/gen_cases.py`` from the project root to rewrite them all.
+
+Test cases
+==========
+
+Each case holds the input beats (beats.hex), the expected output words
+(words.hex), the two counts (length.hex) and what the case exercises
+(summary.txt). A beat is the 128-bit value {sof, eol, data[119:0]} with sof
+in bit 121 and eol in bit 120. A configuration beat carries its address in
+data[23:16] and its data in data[15:0]. The stream of every case starts
+after reset with its configuration beats. The generator uses fixed seeds,
+so a rerun rewrites the same files.
+
+Table 1 lists the cases.
+
+"""
+
+
+def write_case(name, description, stream_builder):
+    directory = os.path.join(CASES, name)
+    os.makedirs(directory, exist_ok=True)
+    beats = stream_builder().beats
+    stream, frames = model.run_model(beats)
+
+    table, total = summarize(frames)
+    checks, notes = case_checks(name, beats, stream, frames, table, total)
+    notes = [""] + notes + [""] + ["check: %s: %s" % (text, "met" if met else "NOT MET")
+                                   for text, met in checks]
+    text, _, _ = summary_text(name, description, beats, stream, frames, notes)
+
+    model.write_hex(os.path.join(directory, "beats.hex"), [model.beat_value(b) for b in beats])
+    model.write_hex(os.path.join(directory, "words.hex"), stream)
+    with open(os.path.join(directory, "length.hex"), "w") as target:
+        target.write("%08x\n%08x\n" % (len(beats), len(stream)))
+    with open(os.path.join(directory, "summary.txt"), "w") as target:
+        target.write(text)
+
+    unmet = [text for text, met in checks if not met]
+    return len(beats), len(stream), unmet
+
+
+def write_readme():
+    rule = "%s  %s  %s  %s" % ("=" * 12, "=" * 7, "=" * 7, "=" * 84)
+    lines = [rule, "%-12s  %-7s  %-7s  %s" % ("Case", "Beats", "Words", "Content"), rule]
+    for name, _, description in CASES_TABLE:
+        path = os.path.join(CASES, name, "length.hex")
+        if not os.path.exists(path):
+            continue
+        beats, words = model.read_hex(path)
+        lines.append("%-12s  %7d  %7d  %s" % (name, beats, words, description))
+    lines.append(rule)
+    with open(os.path.join(CASES, "README.rst"), "w") as target:
+        target.write(README_HEAD + "\n".join(lines) + "\n")
+
+
+def main():
+    start = time.time()
+    failures = []
+    selected = sys.argv[1:]
+    for name, builder, description in CASES_TABLE:
+        if selected and name not in selected:
+            continue
+        case_start = time.time()
+        beats, words, unmet = write_case(name, description, builder)
+        print("%-12s %6d beats %6d words %6.1f s%s"
+              % (name, beats, words, time.time() - case_start,
+                 "" if not unmet else "  unmet: " + "; ".join(unmet)))
+        failures += ["%s: %s" % (name, text) for text in unmet]
+    write_readme()
+    print("generated in %.1f s" % (time.time() - start))
+    if failures:
+        print("cases that do not exercise their description:", file=sys.stderr)
+        for failure in failures:
+            print("  " + failure, file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
