@@ -142,6 +142,15 @@ def noise_lane(rng, columns, lines):
              for _ in range(columns)] for _ in range(lines)]
 
 
+def contrast_noise_lane(rng, columns, lines):
+    # Components near 0 or 1023 keep every group width at 11 in both the
+    # transform and the prediction, which gives the longest blocks.
+    def component():
+        return rng.randrange(0, 8) if rng.random() < 0.5 else rng.randrange(1016, 1024)
+    return [[(component(), component(), component()) for _ in range(columns)]
+            for _ in range(lines)]
+
+
 def flat_lane(color, columns, lines):
     return [[color] * columns for _ in range(lines)]
 
@@ -407,11 +416,11 @@ def case_frame_end():
     stream.configure(width=width, height=height, target=48, delay=16, thresholds=thresholds)
 
     picture = natural_picture(rng, 4 * width, height, sigma=5.0,
-                              text_areas=((100, 300, 0, 2, PAPER, INK),))
+                              text_areas=((100, 300, 0, 1, PAPER, INK),))
     lanes = split_picture(picture)
-    noise = [noise_lane(rng, width, height) for _ in range(model.SLICES)]
+    noise = [contrast_noise_lane(rng, width, height) for _ in range(model.SLICES)]
     for lane in range(model.SLICES):
-        for y in range(2, height):
+        for y in range(1, height):
             lanes[lane][y] = noise[lane][y]
     stream.frame(lanes)
 
@@ -436,20 +445,21 @@ def case_indexed():
     stream = Stream()
     stream.configure(width=width, height=height, target=48, delay=63,
                      thresholds=FLAT_THRESHOLDS)
+
+    # Noise at QP 0 brings the model close to FMAX, three flat blocks put
+    # the text colors into the history, and the text at the end of the last
+    # line is coded below the target only in the history mode.
     palette = [PAPER, INK, SHADE]
+    text_start = 10
     lanes = []
     for lane in range(model.SLICES):
-        lines = noise_lane(rng, width, height)
-        for y in range(height):
-            for block in range(12, 16):
-                x = 8 * block
-                if y < 4:
-                    # flat text colors keep the palette in the history
-                    lines[y][x:x + 8] = [palette[(y + block) % 3]] * 8
-                else:
-                    lines[y][x] = palette[(y * 16 + block) % 3]
-                    for j in range(1, 8):
-                        lines[y][x + j] = rng.choice(palette)
+        lines = contrast_noise_lane(rng, width, height)
+        seed_line = height - 2
+        for block, color in zip(range(13, 16), palette):
+            lines[seed_line][8 * block:8 * block + 8] = [color] * 8
+        text_line = lines[height - 1]
+        for x in range(8 * text_start, width):
+            text_line[x] = palette[(x // 8) % 3] if x % 8 == 0 else rng.choice(palette)
         lanes.append(lines)
     stream.frame(lanes)
     return stream
@@ -594,10 +604,13 @@ def case_checks(name, beats, stream, frames, table, total):
         checks.append(("blocks complete three words", total.three_words > 0))
 
     elif name == "indexed":
-        lag_notes, _ = lag_sensitivity(beats, stream)
-        notes += lag_notes
         checks.append(("history mode is used", total.modes[model.MODE_HISTORY] > 0))
-        checks.append(("the fit rule forces other modes", total.forced > 0))
+        history_forced = sum(1 for records, _, _ in frames[0].slices for r in records
+                             if r.forced and r.preferred == model.MODE_HISTORY)
+        notes.append("blocks forced out of the history mode by the fit rule: %d" % history_forced)
+        checks.append(("the fit rule forces other modes in every slice",
+                       all(slice_of(0, lane).forced > 0 for lane in range(model.SLICES))))
+        checks.append(("the fit rule forces blocks out of the history mode", history_forced > 0))
         checks.append(("fallback is used", total.modes[model.MODE_FALLBACK] > 0))
 
     return checks, notes

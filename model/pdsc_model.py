@@ -434,7 +434,7 @@ def check_frame_length(words, frame_words):
 
 class BlockRecord:
     __slots__ = ("mode", "qp", "bits", "pad", "fullness", "words_completed",
-                 "forced", "evicted", "reconstruction")
+                 "forced", "preferred", "evicted", "reconstruction")
 
 
 class SliceEncoder:
@@ -513,6 +513,7 @@ class SliceEncoder:
         record.fullness = fullness
         record.words_completed = words_completed
         record.forced = chosen is not cheapest
+        record.preferred = cheapest.mode
         record.evicted = False
         record.reconstruction = chosen.reconstruction
         self.records.append(record)
