@@ -178,6 +178,19 @@ module pdsc_tb;
   // Run selection
   // ==========================================================================
 
+  task automatic set_run(string case_of_run, int gaps, int gap_max, int stalls, int long_share,
+                         int stall_max, int reset_of_run, bit steady, bit figure);
+    case_name        = case_of_run;
+    gap_rate         = gaps;
+    gap_longest      = gap_max;
+    stall_rate       = stalls;
+    stall_long_share = long_share;
+    stall_longest    = stall_max;
+    reset_kind       = reset_of_run;
+    steady_link      = steady;
+    print_figure     = figure;
+  endtask
+
   task automatic choose_run();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -186,78 +199,18 @@ module pdsc_tb;
       fail("the clock period must be positive");
 
     case (test_name)
-      "workload": begin
-        steady_link  = 1'b1;
-        print_figure = 1'b1;
-      end
-      "stalls": begin
-        case_name        = "workload";
-        gap_rate         = 160;
-        gap_longest      = 40;
-        stall_rate       = 12;
-        stall_long_share = 256;
-        stall_longest    = 900;
-      end
-      "reset": begin
-        case_name   = "workload";
-        gap_rate    = 64;
-        gap_longest = 12;
-        reset_kind  = MID_RESET;
-      end
-      "reset_random": begin
-        case_name        = "config";
-        gap_rate         = 96;
-        gap_longest      = 20;
-        stall_rate       = 8;
-        stall_long_share = 128;
-        stall_longest    = 600;
-        reset_kind       = STALLED_RESET;
-      end
-      "config": begin
-        gap_rate         = 96;
-        gap_longest      = 16;
-        stall_rate       = 6;
-        stall_long_share = 0;
-        stall_longest    = 0;
-      end
-      "edges": begin
-        gap_rate         = 320;
-        gap_longest      = 64;
-        stall_rate       = 16;
-        stall_long_share = 64;
-        stall_longest    = 400;
-      end
-      "interleave": begin
-        gap_rate    = 48;
-        gap_longest = 8;
-        steady_link = 1'b1;
-      end
-      "history": begin
-        gap_rate         = 200;
-        gap_longest      = 30;
-        stall_rate       = 10;
-        stall_long_share = 64;
-        stall_longest    = 300;
-      end
-      "frame_end": begin
-        gap_rate         = 64;
-        gap_longest      = 24;
-        stall_rate       = 10;
-        stall_long_share = 256;
-        stall_longest    = 700;
-      end
-      "noise": begin
-        stall_rate       = 6;
-        stall_long_share = 512;
-        stall_longest    = 2400;
-      end
-      "indexed": begin
-        gap_rate         = 128;
-        gap_longest      = 16;
-        stall_rate       = 10;
-        stall_long_share = 32;
-        stall_longest    = 300;
-      end
+      //                       case        gap  most stall  long  most  reset         steady  figure
+      "workload":      set_run("",            0,    0,    0,    0,    0, NO_RESET,      1'b1,  1'b1);
+      "stalls":        set_run("workload",  160,   40,   12,  256,  900, NO_RESET,      1'b0,  1'b0);
+      "reset":         set_run("workload",   64,   12,    0,    0,    0, MID_RESET,     1'b0,  1'b0);
+      "reset_random":  set_run("config",     96,   20,    8,  128,  600, STALLED_RESET, 1'b0,  1'b0);
+      "config":        set_run("",           96,   16,    6,    0,    0, NO_RESET,      1'b0,  1'b0);
+      "edges":         set_run("",          320,   64,   16,   64,  400, NO_RESET,      1'b0,  1'b0);
+      "interleave":    set_run("",           48,    8,    0,    0,    0, NO_RESET,      1'b1,  1'b0);
+      "history":       set_run("",          200,   30,   10,   64,  300, NO_RESET,      1'b0,  1'b0);
+      "frame_end":     set_run("",           64,   24,   10,  256,  700, NO_RESET,      1'b0,  1'b0);
+      "noise":         set_run("",            0,    0,    6,  512, 2400, NO_RESET,      1'b0,  1'b0);
+      "indexed":       set_run("",          128,   16,   10,   32,  300, NO_RESET,      1'b0,  1'b0);
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
