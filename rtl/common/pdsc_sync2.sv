@@ -1,0 +1,18 @@
+// ============================================================================
+// pdsc_sync2.sv : two-flop synchronizer
+// ============================================================================
+
+module pdsc_sync2 (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule
