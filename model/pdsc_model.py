@@ -248,9 +248,7 @@ def prediction_mode(pixels, above, above_two, block, slice_width, qp, candidates
         fields.extend((level, group_width) for level in levels)
 
     reconstruction = list(zip(*reconstructed))
-    candidate = Candidate(MODE_PREDICTION, fields, error, reconstruction)
-    candidate.index = index
-    return candidate
+    return Candidate(MODE_PREDICTION, fields, error, reconstruction)
 
 
 # ---------------------------------------------------------------- history mode
@@ -423,9 +421,17 @@ def check_fullness(fullness, fmax):
             "fullness %d outside 0 to FMAX %d" % (fullness, fmax))
 
 
-def check_frame_length(words, frame_words):
-    require(len(words) == frame_words,
-            "slice frame holds %d words, not S = %d" % (len(words), frame_words))
+def check_rate_buffer(words_coded, words_released):
+    backlog = words_coded - words_released
+    require(backlog <= RATE_BUFFER_WORDS - CREDIT_WORDS,
+            "%d words coded and not released exceed the credit limit" % backlog)
+    return backlog
+
+
+def check_frame_length(packer, frame_words):
+    require(len(packer.words) == frame_words and packer.pending_bits == 0,
+            "slice frame holds %d words and %d bits, not S = %d words"
+            % (len(packer.words), packer.pending_bits, frame_words))
 
 
 # ============================================================================
@@ -434,7 +440,7 @@ def check_frame_length(words, frame_words):
 
 class BlockRecord:
     __slots__ = ("mode", "qp", "bits", "pad", "fullness", "words_completed",
-                 "forced", "preferred", "evicted", "reconstruction")
+                 "backlog", "forced", "preferred", "evicted", "reconstruction")
 
 
 class SliceEncoder:
@@ -450,11 +456,10 @@ class SliceEncoder:
         self.history.clear()
         self.pending_updates = []
         self.updates = []
-        self.reference = [512] * (3 * configuration.width)
-        self.above = self.reference
-        self.above_two = self.reference
+        reference = [512] * (3 * configuration.width)
+        self.above = reference
+        self.above_two = reference
         self.current = []
-        self.line = 0
         self.block_in_line = 0
         self.block = 0
         self.pixels = []
@@ -504,6 +509,8 @@ class SliceEncoder:
         words_completed = len(self.packer.words) - words_before
         check_longest_block(chosen.bits, words_completed)
         check_fullness(fullness, fmax)
+        backlog = check_rate_buffer(len(self.packer.words),
+                                    configuration.released_words(self.block + 1))
 
         record = BlockRecord()
         record.mode = chosen.mode
@@ -512,6 +519,7 @@ class SliceEncoder:
         record.pad = pad
         record.fullness = fullness
         record.words_completed = words_completed
+        record.backlog = backlog
         record.forced = chosen is not cheapest
         record.preferred = cheapest.mode
         record.evicted = False
@@ -533,7 +541,6 @@ class SliceEncoder:
             self.above = self.current
             self.current = []
             self.block_in_line = 0
-            self.line += 1
 
         self.fullness = fullness
         self.qp = quantizer_select(fullness, configuration.thresholds)
@@ -547,7 +554,7 @@ class SliceEncoder:
         require(self.end_padding >= 0,
                 "frame of %d bits exceeds S words" % self.packer.total_bits)
         self.packer.put_zeros(self.end_padding)
-        check_frame_length(self.packer.words, configuration.frame_words)
+        check_frame_length(self.packer, configuration.frame_words)
         self.apply_visible_updates(self.block)
         return self.packer.words
 
