@@ -289,7 +289,7 @@ def case_config():
             text_areas=((rng.randrange(0, 200), rng.randrange(260, 512), 0, 4, PAPER, INK),)))
 
     second_thresholds = (256, 640, 1280, 1920, 2560, 3200, 3840, 4480, 5120, 5760, 6400, 7040)
-    third_thresholds = (2048, 4096, 6144, 8192, 9216, 10240, 11264, 12288, 13312, 14336, 15360, 16384)
+    third_thresholds = (0, 16, 32, 48, 64, 80, 96, 112, 128, 144, 160, 176)
 
     # Frame 0 writes the next configuration in line 1, some of it mid-line,
     # with repeated writes of one address and writes to unlisted addresses.
@@ -557,6 +557,9 @@ def case_checks(name, beats, stream, frames, table, total):
                        all(b.first_beat == a.last_beat + 1 for a, b in zip(frames, frames[1:]))))
         checks.append(("T changes between frames", len(set(targets)) == 3))
         checks.append(("thresholds change between frames", len(set(thresholds)) == 3))
+        checks.append(("the last frame reaches QP 12 from a zero threshold",
+                       frames[2].configuration.thresholds[0] == 0 and
+                       max(slice_of(2, lane).qp_high for lane in range(model.SLICES)) == 12))
         checks.append(("W and H stay", all(f.configuration.width == 128 and
                                            f.configuration.height == 4 for f in frames)))
 
