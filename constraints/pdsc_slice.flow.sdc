@@ -1,0 +1,18 @@
+# ============================================================================
+# pdsc_slice.flow.sdc : slice constraints for synthesis and layout
+# ============================================================================
+
+set clock_period 680
+source constraints/pdsc_clock.sdc
+
+# scan_en has no case analysis here, so that layout times and repairs the
+# shift paths (hold above all) together with the functional ones.
+source constraints/pdsc_slice.ports.sdc
+
+# ---------------------------------------------------------------- scan
+# The scan ports are timed at the functional clock in layout only, so that
+# they are buffered and held. Sign-off times them in shift mode.
+set_input_delay  {*}$outside -max $input_max  [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -min $input_min  [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max $output_max [get_ports scan_out*]
+set_output_delay {*}$outside -min $output_min [get_ports scan_out*]
