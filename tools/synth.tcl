@@ -60,6 +60,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# ---------------------------------------------------------------- estimate
+# The port budgets count from the registers' mean clock arrival, where the
+# SDC's at_mean_arrival puts them once the tree is built, but synthesis
+# counts port delays on a real clock from its source. A tree of no depth
+# makes it count them from the registers too.
+set_layout_estimate -figures {latency 0}
+
 # ---------------------------------------------------------------- design
 set rtl_options [list -top $top -include rtl/common]
 foreach box [dict get $settings blackbox] {
