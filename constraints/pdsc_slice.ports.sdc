@@ -21,10 +21,10 @@ set_load 20 [get_ports scan_out*]
 
 # ---------------------------------------------------------------- budgets
 # Counted from the mean clock arrival at the slice's registers
-set input_max     220
-set input_min       0
-set output_max    185
-set output_min    -40
+set input_max     235
+set input_min     -20
+set output_max    200
+set output_min    -55
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

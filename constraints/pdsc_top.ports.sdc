@@ -13,9 +13,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {rst_n pix_data* pix_sof pix_eol pix_valid out_ready}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {scan_en scan_in*}]
-set_load 10 [get_ports pix_ready]
-set_load 20 [get_ports {out_data* out_valid}]
-set_load 20 [get_ports scan_out*]
+set_load 20 [get_ports {pix_ready out_data* out_valid scan_out*}]
 
 # ---------------------------------------------------------------- budgets
 source /opt/signoff/sdc.tcl
