@@ -508,3 +508,91 @@ The reference model in model/ implements sections 2 to 5 bit for bit and
 writes the input beats and the expected output words of each test case. It
 asserts the longest-block bound of section 4.5, the fullness bound of
 section 4.1 and the history visibility rule of section 3.7.
+
+10 Floorplan, clocking and budgets
+==================================
+
+10.3 Partition port budgets
+---------------------------
+
+Every port of pdsc_slice but clk meets a register in the spine of the top,
+which stands beside the partition's spine-facing edge in the same
+quadrant. One input budget and one output budget therefore serve every
+functional port of the slice. The budgets count from the mean clock
+arrival at the slice's registers, as the sign-off port check measures them.
+The top delivers its side of each path within the budget, and the slice
+closes the rest of the 680 ps period.
+
+Late terms are taken at the SS corner and early terms at the FF corner, from
+the kit's LVT Liberty. The wire is the longest run from a spine register to
+a pin, 100 um of M4 (2.0 kohm and 19 fF). The clock offset of a spine
+register from the slice's mean arrival is the design skew of 110 ps less
+half of the slice's own 50 ps, which the slice's own timing already sees.
+Below the tap node the top's clock branch is about 300 ps long, and its 5%
+OCV adds 15 ps. The early side includes the 40 ps delay cells that the top
+puts on every net between a partition and the spine.
+
+The table below gives the terms of the budgets in ps.
+
+===================================================  ==========  ==========
+Term                                                 Late (SS)   Early (FF)
+===================================================  ==========  ==========
+Spine register clock-to-output, DFFHQNx2             55          29
+BUFx4 driving the net, 20 fF late and 1 fF early     52          16
+Wire from the spine register to the pin              19          0
+Spine register setup and hold                        23          8
+Top delay cells on the net                           0           40
+Clock offset of the spine register                   85          85
+OCV of the top's branch below the tap node           15          15
+===================================================  ==========  ==========
+
+Data terms carry the 5% derate. The four budgets follow, each rounded
+outwards to a multiple of 5 ps.
+
+::
+
+    input max   =  85 + 15 + 1.05 x (55 + 52 + 19)    =  232, budget  235
+    input min   = -85 - 15 + 0.95 x (29 + 16) + 40    =  -17, budget  -20
+    output max  =  85 + 15 + 1.05 x (19 + 52) + 23    =  198, budget  200
+    output min  =  0.95 x 16 + 40 - 8 - 85 - 15       =  -53, budget  -55
+
+The table below gives the budgets of the slice's ports in each mode. An
+input then leaves the slice 425 ps to its pin register and an output
+460 ps from its register, after the 20 ps setup uncertainty. In return the
+slice holds its inputs against data that changes 20 ps before its mean
+clock edge, and keeps its outputs stable for 55 ps after it.
+
+===================================  ===  ===========  ========  ========
+Ports                                Dir  Modes        Max (ps)  Min (ps)
+===================================  ===  ===========  ========  ========
+rst_n                                in   all          235       -20
+px_data, px_sof, px_eol, px_valid    in   all          235       -20
+px_ready                             out  all          200       -55
+cw_data, cw_valid                    out  all          200       -55
+rb_level                             in   all          235       -20
+cfg_in_data, cfg_in_valid            in   all          235       -20
+cfg_out_data, cfg_out_valid          out  all          200       -55
+scan_en, scan_in                     in   flow         235       -20
+scan_out                             out  flow, func   200       -55
+scan_in                              in   shift        4000      0
+scan_out                             out  shift        4000      0
+===================================  ===  ===========  ========  ========
+
+In shift mode the top's scan ports have 3000 ps at the pins, 30% of the
+10 ns period, and the slice's scan budget adds 1000 ps for the top's wiring
+from the south edge to the slice. scan_en has no budget in the sign-off
+modes, which hold it at 0 or 1. The flow's constraints leave it free and
+time it, with the scan ports, at the functional clock, so that layout
+buffers and holds the shift paths too.
+
+10.4 Drive and load
+-------------------
+
+Every input of both levels but clk is driven by a BUFx4_ASAP7_75t_L, the
+buffer that drives a partition net from the spine. clk is driven by a
+BUFx8_ASAP7_75t_L, the strongest drive that sign-off accepts at a port,
+which stands for the H-tree tap at the slice and for the clock source at
+the top. Every output of both levels carries 20 fF, the 19 fF of 100 um of
+M4 and the 0.53 fF input of a BUFx4. At the top this assumes that the
+registers of the display pipe and of the link layer stand within 100 um of
+the pin field.
