@@ -1,0 +1,36 @@
+# ============================================================================
+# pdsc_slice.toml : sign-off configuration of the slice partition
+# ============================================================================
+
+include = "signoff/pdsc_slice.limits.toml"
+design  = "designs/pdsc_slice.json"
+
+[files]
+synth = "build/pdsc_slice/synth.v"
+def   = "build/pdsc_slice/final.def"
+gds   = "build/pdsc_slice/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/pdsc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pdsc_slice.shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped after the floorplan and chained after a first placement"
