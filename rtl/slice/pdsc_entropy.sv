@@ -377,7 +377,7 @@ module pdsc_entropy
   assign take_queued = room & queued_valid;
   assign emit        = room & (queued_valid | (end_left != '0));
   assign end_done    = end_armed & ~queued_valid & (end_left == '0);
-  assign ready_next  = ~end_pending
+  assign ready_next  = ~end_pending & ~frame_end_seen
                      & (10'(level) + 10'(unseen) + 10'(queued_valid) + 10'(end_left) <= CREDIT_LIMIT);
 
   logic queue_clock;
