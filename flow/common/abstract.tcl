@@ -1,0 +1,21 @@
+# ============================================================================
+# abstract.tcl : LEF and timing view of the placed slice
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+# Each corner is written in a session of its own, so that no view takes
+# another corner's clock-to-output.
+set corner $::env(CORNER)
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $sram_lefs] { read_lef $lef }
+foreach lib [concat [corner_libs $corner] $sram_libs] { read_liberty $lib }
+read_db $build_dir/2_place.odb
+read_sdc $build_dir/2_place.views.sdc
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+}

@@ -1,0 +1,170 @@
+# ============================================================================
+# scan.tcl : scan flip-flop swap and chain stitching by location
+# ============================================================================
+
+# Swap every flip-flop for its scan twin
+# SDFH keeps the QN polarity of DFFHQN (both store the inverse of D), so the
+# function is unchanged and every chain link inverts.
+proc swap_scan_flops {enable_port} {
+  set block  [ord::get_db_block]
+  set db     [ord::get_db]
+  set enable [[$block findBTerm $enable_port] getNet]
+  set count  0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name   [$inst getName]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master -> drive vt]} {
+      set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+      replace_master $inst $twin
+      [[$block findInst $name] findITerm SE] connect $enable
+      incr count
+    } elseif {[regexp {^(DFF|DHL|DLL|SDF)} $master]} {
+      error "[$inst getName] is a $master, which has no scan twin in the flow"
+    }
+  }
+  puts "scan: $count flip-flops swapped for SDFH"
+  return $count
+}
+
+# The kit's twins carry two more pins, which dbInst swapMaster refuses
+proc replace_master {inst master} {
+  set block [ord::get_db_block]
+  set name  [$inst getName]
+  set nets  {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { lappend nets [[$iterm getMTerm] getName] [$iterm getNet] }
+  }
+  set group [$inst getGroup]
+  $inst rename "${name}__old"
+  set twin [odb::dbInst_create $block $master $name]
+  foreach {pin net} $nets { [$twin findITerm $pin] connect $net }
+  if {$group ne "NULL"} { $group addInst $twin }
+  odb::dbInst_destroy $inst
+  return $twin
+}
+
+# Scan flops ordered by location into balanced chains
+# Each chain takes one band of the block that runs away from the scan
+# ports, goes out along one half of the band and back along the other, so
+# both of its ends lie at the edge that holds the ports.
+proc stitch_scan_chains {in_ports out_ports port_side first_stages} {
+  set block [ord::get_db_block]
+  set chain_count [llength $in_ports]
+  if {$port_side in {east west}} {
+    set across 2
+    set along  1
+  } else {
+    set across 1
+    set along  2
+  }
+  set outward [expr {$port_side in {east north} ? "-decreasing" : "-increasing"}]
+  set inward  [expr {$port_side in {east north} ? "-increasing" : "-decreasing"}]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set total [llength $flops]
+  if {$total < $chain_count} { error "scan: $total flops for $chain_count chains" }
+  set flops [lsort -integer -index $across $flops]
+
+  set start 0
+  set lengths {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+    set band   [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    set half   [expr {$length / 2}]
+    set first  [lrange $band $half end]
+    set second [lrange $band 0 [expr {$half - 1}]]
+    set order  [concat [lsort -integer $outward -index $along $first] [lsort -integer $inward -index $along $second]]
+    set chain_insts {}
+    foreach entry $order { lappend chain_insts [lindex $entry 0] }
+
+    # A synchronizer's first stage never ends a chain
+    set last [lindex $chain_insts end]
+    if {[lsearch -exact $first_stages $last] >= 0} {
+      set chain_insts [linsert [lrange $chain_insts 0 end-1] end-1 $last]
+    }
+
+    connect_chain $chain_insts [lindex $in_ports $chain] [lindex $out_ports $chain]
+    lappend lengths [llength $chain_insts]
+  }
+  puts "scan: $chain_count chains of [lsort -integer -unique $lengths] flops"
+  return $lengths
+}
+
+# Registers whose D comes from an asynchronous input, through buffers only
+proc first_stages {ports} {
+  set block [ord::get_db_block]
+  set stages {}
+  foreach port $ports {
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+      set net  [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend stages $inst
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+          }
+        }
+      }
+    }
+  }
+  return $stages
+}
+
+proc connect_chain {insts in_port out_port} {
+  set block [ord::get_db_block]
+  set scan_in  [$block findBTerm $in_port]
+  set scan_out [$block findBTerm $out_port]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "scan: no port $in_port or $out_port" }
+
+  set previous [$scan_in getNet]
+  foreach inst $insts {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} { $si disconnect }
+    $si connect $previous
+    set qn [$inst findITerm QN]
+    set previous [$qn getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_[$inst getName]_qn"]
+      $qn connect $previous
+    }
+  }
+
+  # The RTL ties each scan output low, and that driver goes with its net
+  set stub [$scan_out getNet]
+  $scan_out disconnect
+  remove_stub $stub
+  $scan_out connect $previous
+}
+
+# Tie cell and port buffer that drove a scan output before stitching
+proc remove_stub {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { return }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { return }
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq "" || ![regexp {^(TIE|BUF|HB)} [[$driver getMaster] getName]]} { return }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+  }
+  odb::dbInst_destroy $driver
+  foreach input $inputs {
+    if {[llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} { odb::dbNet_destroy $input }
+  }
+}

@@ -1,0 +1,24 @@
+# ============================================================================
+# tracks.tcl : routing track grid of the kit
+# ============================================================================
+
+# ---------------------------------------------------------------- M1 to M9
+#          layer  x_offset  x_pitch  y_offset  y_pitch
+foreach {layer xo xp yo yp} {
+           M1     0.009     0.036    0.009     0.036
+           M3     0.009     0.036    0.009     0.036
+           M4     0.009     0.036    0.012     0.048
+           M5     0.012     0.048    0.012     0.048
+           M6     0.012     0.048    0.016     0.064
+           M7     0.016     0.064    0.016     0.064
+           M8     0.116     0.080    0.116     0.080
+           M9     0.116     0.080    0.116     0.080
+} {
+  make_tracks $layer -x_offset $xo -x_pitch $xp -y_offset $yo -y_pitch $yp
+}
+
+# M2 tracks
+# Six M2 tracks per row keep clear of the followpin rail at each row edge.
+foreach y_offset {0.045 0.081 0.117 0.153 0.189 0.225} {
+  make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $y_offset -y_pitch 0.270
+}

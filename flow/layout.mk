@@ -1,0 +1,100 @@
+# ============================================================================
+# layout.mk : floorplan, placement and abstracts of both levels
+# ============================================================================
+
+.PHONY: layout layout-slice layout-top abstract-slice check-floorplan check-floorplan-fails picture-top
+
+LAYOUT_CORNERS := SS TT FF
+SLICE_BUILD    := $(BUILD)/pdsc_slice
+TOP_BUILD      := $(BUILD)/pdsc_top
+SLICE_VIEWS    := $(SLICE_BUILD)/pdsc_slice.lef $(foreach corner,$(LAYOUT_CORNERS),$(SLICE_BUILD)/pdsc_slice_$(corner).lib)
+PICTURE_RUN    := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+layout: layout-slice layout-top  ## floorplan and place both levels
+
+layout-slice: $(SLICE_BUILD)/2_place.odb  ## floorplan and place the slice
+
+abstract-slice: $(SLICE_VIEWS)  ## LEF and timing views of the placed slice
+
+layout-top: $(TOP_BUILD)/2_place.odb  ## floorplan and place the top on the slice views
+
+# ---------------------------------------------------------------- stage inputs
+floorplan_inputs = $(BUILD)/$(1)/synth.v $(call level_sdc,$(1)) \
+    $(addprefix flow/common/,setup.tcl query.tcl scan.tcl pins.tcl tracks.tcl floorplan.tcl) \
+    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(if $(filter pdsc_top,$(1)),$(SLICE_VIEWS))
+
+place_inputs = $(BUILD)/$(1)/1_floorplan.odb $(call level_sdc,$(1)) \
+    $(addprefix flow/common/,setup.tcl query.tcl scan.tcl place.tcl report.tcl) \
+    flow/$(1)/setup.tcl $(if $(filter pdsc_top,$(1)),$(SLICE_VIEWS))
+
+abstract_inputs = $(SLICE_BUILD)/2_place.odb flow/common/setup.tcl flow/common/abstract.tcl flow/pdsc_slice/setup.tcl
+
+# $(call layout_env,LEVEL,SETTINGS) and $(call layout_run,LEVEL,SCRIPT,LOG,SETTINGS)
+layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(PNR_THREADS) SLICE_DIR=$(SLICE_BUILD) \
+	NETLIST=$(BUILD)/$(1)/synth.v SDC=$($(1)_SDC) FUNC_SDC=constraints/$(1).func.sdc $(2)
+
+define layout_run
+$(call layout_env,$(1),$(4)) $(PNR_RUN) $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
+	|| { tail -n 20 $(BUILD)/$(1)/$(3).log; exit 1; }
+endef
+
+# ---------------------------------------------------------------- stages
+# Each stage keeps a stamp of its inputs' sums, so that make redoes it, and
+# every stage after it, only when their content changes.
+.SECONDEXPANSION:
+
+$(BUILD)/%/1_floorplan.stamp: FORCE $$(call floorplan_inputs,$$*)
+	@scripts/stamp.sh $@ "$(call tool_version,PNR) threads=$(PNR_THREADS)" $(call floorplan_inputs,$*)
+
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.stamp
+	@echo "floorplan of $* at $(PNR_THREADS) threads, log in $(@D)/1_floorplan.log"
+	@$(call layout_run,$*,flow/common/floorplan.tcl,1_floorplan)
+
+$(BUILD)/%/2_place.stamp: FORCE $$(call place_inputs,$$*)
+	@scripts/stamp.sh $@ "$(call tool_version,PNR) threads=$(PNR_THREADS)" $(call place_inputs,$*)
+
+$(BUILD)/%/2_place.odb: $(BUILD)/%/2_place.stamp
+	@echo "placement of $* at $(PNR_THREADS) threads, log in $(@D)/2_place.log"
+	@$(call layout_run,$*,flow/common/place.tcl,2_place)
+
+.PRECIOUS: $(BUILD)/%/1_floorplan.stamp $(BUILD)/%/2_place.stamp $(BUILD)/%/1_floorplan.odb
+
+# ---------------------------------------------------------------- slice views
+# One session for each corner, the LEF from the slow one
+$(SLICE_BUILD)/abstract_%.stamp: FORCE $(abstract_inputs)
+	@scripts/stamp.sh $@ "$(call tool_version,PNR) corner=$*" $(abstract_inputs)
+
+$(SLICE_BUILD)/pdsc_slice_%.lib: $(SLICE_BUILD)/abstract_%.stamp
+	@echo "timing view of the slice at $*, log in $(@D)/abstract_$*.log"
+	@$(call layout_run,pdsc_slice,flow/common/abstract.tcl,abstract_$*,CORNER=$*)
+
+$(SLICE_BUILD)/pdsc_slice.lef: $(SLICE_BUILD)/pdsc_slice_SS.lib
+
+.PRECIOUS: $(SLICE_BUILD)/abstract_%.stamp
+
+# ---------------------------------------------------------------- checks
+check-floorplan: $(SLICE_BUILD)/2_place.odb $(TOP_BUILD)/2_place.odb  ## hold both placed levels to the floorplan and scan targets
+	@$(call layout_run,pdsc_slice,scripts/check_floorplan.tcl,check_floorplan)
+	@$(call layout_run,pdsc_top,scripts/check_floorplan.tcl,check_floorplan)
+	@grep -h '^check_floorplan' $(SLICE_BUILD)/check_floorplan.log $(TOP_BUILD)/check_floorplan.log
+
+# The bad case breaks the placed slice in memory, and the check must fail
+# on every item that the case names in its expect lines.
+FLOORPLAN_BAD := tests/cases/floorplan_bad.tcl
+
+check-floorplan-fails: $(SLICE_BUILD)/2_place.odb  ## show that the floorplan check fails on a bad placement
+	@if $(call layout_env,pdsc_slice,CHECK_EDIT=$(FLOORPLAN_BAD)) $(PNR_RUN) scripts/check_floorplan.tcl \
+	    > $(SLICE_BUILD)/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed $(FLOORPLAN_BAD)"; exit 1; fi
+	@for item in $$(sed -n 's/^# expect: //p' $(FLOORPLAN_BAD)); do \
+	    grep -q "^check_floorplan pdsc_slice FAIL $$item " $(SLICE_BUILD)/check_floorplan_bad.log \
+	        || { echo "check_floorplan missed $$item on $(FLOORPLAN_BAD)"; exit 1; }; \
+	done
+	@grep '^check_floorplan pdsc_slice FAIL' $(SLICE_BUILD)/check_floorplan_bad.log
+
+# ---------------------------------------------------------------- picture
+picture-top: $(TOP_BUILD)/2_place.odb  ## picture of the placed top for the documents
+	@DEF=$(TOP_BUILD)/2_place.def BLOCK_LEFS=$(SLICE_BUILD)/pdsc_slice.lef IMAGE=$(TOP_BUILD)/2_place.png WIDTH=1000 \
+	    $(PICTURE_RUN) flow/common/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 || { tail -n 5 $(TOP_BUILD)/picture.log; exit 1; }
+	@convert $(TOP_BUILD)/2_place.png -colors 32 doc/images/pdsc_top_place.png
+	@echo "wrote doc/images/pdsc_top_place.png"

@@ -1,0 +1,25 @@
+# ============================================================================
+# setup.tcl : settings of the slice partition
+# ============================================================================
+
+set design        pdsc_slice
+set signal_layers M2-M5
+set pin_layer     M4
+
+# ---------------------------------------------------------------- macros
+set line_macros   {u_lbuf/u_ram0 u_lbuf/u_ram1 u_lbuf/u_ram2 u_lbuf/u_ram3}
+set history_macro u_ich/u_ram
+set macro_halo    1.0
+set block_lefs    {}
+array set block_libs {SS {} TT {} FF {}}
+
+# ------------------------------------------------------------- supply grid
+set strap_width   0.216
+set strap_pitch   4.320
+
+# ------------------------------------------------------------------- scan
+# The slice's rst_n is a synchronous input, so no register here is a
+# synchronizer's first stage.
+set scan_bits      {0 1 2 3 4 5 6 7}
+set scan_port_side east
+set async_inputs   {}

@@ -1,0 +1,34 @@
+# ============================================================================
+# setup.tcl : settings of the top level
+# ============================================================================
+
+set design        pdsc_top
+set signal_layers M2-M7
+set pin_layer     M5
+
+# ------------------------------------------------------------- partitions
+# The four copies of the placed slice, by their abstract
+set slice_dir     $::env(SLICE_DIR)
+set slices        {u_slice0 u_slice1 u_slice2 u_slice3}
+set block_lefs    [list $slice_dir/pdsc_slice.lef]
+foreach corner {SS TT FF} {
+  set block_libs($corner) [list $slice_dir/pdsc_slice_$corner.lib]
+}
+
+# ---------------------------------------------------------------- macros
+set rate_macros   {u_rbuf0/u_ram u_rbuf1/u_ram u_rbuf2/u_ram u_rbuf3/u_ram}
+set fifo_macros   {u_out_fifo/u_ram_lo u_out_fifo/u_ram_hi}
+set macro_halo    1.0
+
+# ------------------------------------------------------------- supply grid
+set strap_width   0.216
+set strap_pitch   4.320
+set mesh_width    1.600
+set mesh_pitch    25.000
+
+# ------------------------------------------------------------------- scan
+# The slices' chains run straight to their own scan ports, so the top
+# stitches only its own registers.
+set scan_bits      {32 33 34 35}
+set scan_port_side south
+set async_inputs   {rst_n}
