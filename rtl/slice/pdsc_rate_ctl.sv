@@ -55,10 +55,16 @@ module pdsc_rate_ctl
 
   always_ff @(posedge clk) begin
     if (blk_valid) begin
-      block_first    <= blk.frame_first;
       block_bank     <= blk.bank;
       block_first_qp <= first_qp_bank[blk.bank];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      block_first <= 1'b0;
+    else if (blk_valid)
+      block_first <= blk.frame_first;
   end
 
   always_ff @(posedge clk) begin
