@@ -10,8 +10,9 @@ source constraints/pdsc_clock.sdc
 source constraints/pdsc_slice.ports.sdc
 
 # ---------------------------------------------------------------- scan
-# The scan ports are timed at the functional clock in layout only, so that
-# they are buffered and held. Sign-off times them in shift mode.
+# scan_en is timed at the functional clock in layout only, so that it is
+# buffered and held. The scan ports keep the functional budgets, as in
+# functional mode.
 set_input_delay  {*}$outside -max $input_max  [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$outside -min $input_min  [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $output_max [get_ports scan_out*]

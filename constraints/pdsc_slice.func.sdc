@@ -13,8 +13,11 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/pdsc_slice.ports.sdc
 
 # ---------------------------------------------------------------- scan
-# scan_in reaches no register while scan_en is low. scan_out still hangs
-# on the last register of each chain, so it keeps the functional output
-# budget.
+# The scan ports keep the functional budgets in this mode. scan_out hangs on
+# the last register of each chain whatever scan_en holds, and in the top
+# scan_in reaches the partition pins, whose timing views take no case
+# analysis.
+set_input_delay  {*}$outside -max $input_max  [get_ports scan_in*]
+set_input_delay  {*}$outside -min $input_min  [get_ports scan_in*]
 set_output_delay {*}$outside -max $output_max [get_ports scan_out*]
 set_output_delay {*}$outside -min $output_min [get_ports scan_out*]

@@ -10,10 +10,10 @@ source constraints/pdsc_clock.sdc
 source constraints/pdsc_top.ports.sdc
 
 # ---------------------------------------------------------------- scan
-# The scan ports are timed at the functional clock in layout only, with the
-# pixel input's budget, so that they are buffered and held. Sign-off times
-# them in shift mode.
+# scan_en is timed at the functional clock in layout only, so that it is
+# buffered and held. The scan ports keep the budgets of their neighbours,
+# as in functional mode.
 set_input_delay  {*}$outside -max 270 [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$outside -min   0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 270 [get_ports scan_out*]
+set_output_delay {*}$outside -max 305 [get_ports scan_out*]
 set_output_delay {*}$outside -min   0 [get_ports scan_out*]

@@ -13,8 +13,11 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/pdsc_top.ports.sdc
 
 # ---------------------------------------------------------------- scan
-# scan_in reaches no register while scan_en is low. scan_out still hangs
-# on the last register of each chain, so it keeps the budget of the
-# compressed output beside it.
+# The scan ports keep the budgets of the pixel input and the compressed
+# output beside them in this mode. scan_out hangs on the last register of
+# each chain whatever scan_en holds, and scan_in reaches the partition
+# pins, whose timing views take no case analysis.
+set_input_delay  {*}$outside -max 270 [get_ports scan_in*]
+set_input_delay  {*}$outside -min   0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 305 [get_ports scan_out*]
 set_output_delay {*}$outside -min   0 [get_ports scan_out*]
