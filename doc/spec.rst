@@ -572,7 +572,8 @@ cw_data, cw_valid                    out  all          200       -55
 rb_level                             in   all          235       -20
 cfg_in_data, cfg_in_valid            in   all          235       -20
 cfg_out_data, cfg_out_valid          out  all          200       -55
-scan_en, scan_in                     in   flow         235       -20
+scan_en                              in   flow         235       -20
+scan_in                              in   flow, func   235       -20
 scan_out                             out  flow, func   200       -55
 scan_in                              in   shift        4000      0
 scan_out                             out  shift        4000      0
@@ -580,10 +581,12 @@ scan_out                             out  shift        4000      0
 
 In shift mode the top's scan ports have 3000 ps at the pins, 30% of the
 10 ns period, and the slice's scan budget adds 1000 ps for the top's wiring
-from the south edge to the slice. scan_en has no budget in the sign-off
-modes, which hold it at 0 or 1. The flow's constraints leave it free and
-time it, with the scan ports, at the functional clock, so that layout
-buffers and holds the shift paths too.
+from the south edge to the slice. In functional mode the scan ports keep
+the functional budgets, because scan_out hangs on the last register of each
+chain and scan_in reaches the partition pins, whose timing views take no
+case analysis. scan_en has no budget in the sign-off modes, which hold it
+at 0 or 1. The flow's constraints leave it free and time it at the
+functional clock, so that layout buffers it and holds the shift paths.
 
 10.4 Drive and load
 -------------------
