@@ -14,10 +14,11 @@ LIB_DIR       ?= $(PLATFORM_DIR)/lib/NLDM
 include tools/tools.mk
 
 # ---------------------------------------------------------------- libraries
-# SS views, LVT first; SLVT adds no sequential cells
-LIBS_LVT      := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*))
-LIBS_SLVT     := $(filter-out %_SEQ_SLVT_SS_nldm_220123.lib,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)))
-LIBS_SS       := $(LIBS_LVT) $(LIBS_SLVT)
+# $(call kit_libs,FLAVOR_CORNER,GROUPS); SLVT adds no sequential cells
+kit_libs      = $(foreach group,$(2),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_nldm_*.lib*))
+LIBS_SS       := $(call kit_libs,LVT_SS,SEQ INVBUF SIMPLE AO OA) $(call kit_libs,SLVT_SS,INVBUF SIMPLE AO OA)
+LIBS_FF       := $(call kit_libs,LVT_FF,SEQ INVBUF SIMPLE AO OA) $(call kit_libs,SLVT_FF,INVBUF SIMPLE AO OA)
+macro_libs    = $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(1)))
 
 # ---------------------------------------------------------------- sources
 COMMON_RTL    := rtl/common/pdsc_pkg.sv $(filter-out rtl/common/pdsc_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
@@ -51,18 +52,46 @@ synth-top: $(BUILD)/pdsc_top/synth.v  ## synthesize the top, with the slice as a
 $(BUILD)/%/synth.stamp: FORCE
 	@scripts/stamp.sh $@ \
 	    "$(call tool_version,SYNTH) top=$* macros=$($*_MACROS) blocks=$($*_BLOCKS) effort=$(SYNTH_EFFORT)" \
-	    $($*_RTL) $(call level_sdc,$*) tools/synth.tcl tools/tools.mk $(LIBS_SS) \
-	    $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$($*_MACROS)))
+	    $($*_RTL) $(call level_sdc,$*) tools/synth.tcl tools/tools.mk $(LIBS_SS) $(call macro_libs,$($*_MACROS))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp scripts/cell_summary.py
 	@echo "synthesis of $* at $(SYNTH_THREADS) threads, log in $(@D)/synth.log"
 	@$(call synth_level,$*,$($*_RTL),$($*_SDC),$($*_MACROS),$($*_BLOCKS),$(@D))
 	@python3 scripts/cell_summary.py $@ --top $* $(addprefix --lib ,$(LIBS_SS)) \
-	    $(addprefix --macro-lib $(LIB_DIR)/,$(addsuffix .lib,$($*_MACROS))) \
+	    $(addprefix --macro-lib ,$(call macro_libs,$($*_MACROS))) \
 	    $(addprefix --blackbox ,$($*_BLOCKS)) --json $(@D)/synth_summary.json \
 	    | tee $(@D)/synth_summary.txt
 
 .PRECIOUS: $(BUILD)/%/synth.stamp
+
+# ---------------------------------------------------------------- netlist timing
+# Ideal clocks and no wires, setup at SS and hold at FF, in functional mode.
+# The top is timed flat, with the slice's netlist in each partition.
+pdsc_slice_NETLISTS := $(BUILD)/pdsc_slice/synth.v
+pdsc_top_NETLISTS   := $(BUILD)/pdsc_slice/synth.v $(BUILD)/pdsc_top/synth.v
+pdsc_slice_ALL_MACROS := $(pdsc_slice_MACROS)
+pdsc_top_ALL_MACROS   := $(sort $(pdsc_slice_MACROS) $(pdsc_top_MACROS))
+
+.PHONY: synth-timing
+.SECONDEXPANSION:
+
+synth-timing: $(BUILD)/pdsc_slice/synth_sta.rpt $(BUILD)/pdsc_top/synth_sta.rpt  ## time both synthesized netlists
+
+$(BUILD)/%/synth_sta.stamp: FORCE | $$($$*_NETLISTS)
+	@scripts/stamp.sh $@ "$(call tool_version,PNR) level=$*" \
+	    $($*_NETLISTS) $(call level_sdc,$*) scripts/netlist_timing.tcl $(LIBS_SS) $(LIBS_FF) \
+	    $(call macro_libs,$($*_ALL_MACROS))
+
+$(BUILD)/%/synth_sta.rpt: $(BUILD)/%/synth_sta.stamp
+	@for corner in SS FF; do \
+	    LEVEL=$* NETLISTS="$($*_NETLISTS)" SDC=constraints/$*.func.sdc REPORT=$(@D)/synth_sta_$$corner.rpt \
+	    LIBS="$$( [ $$corner = SS ] && echo $(LIBS_SS) || echo $(LIBS_FF) ) $(call macro_libs,$($*_ALL_MACROS))" \
+	    $(PNR_RUN) scripts/netlist_timing.tcl > $(@D)/synth_sta_$$corner.log 2>&1 \
+	    || { tail -n 20 $(@D)/synth_sta_$$corner.log; exit 1; }; \
+	done
+	@{ echo "setup at SS"; cat $(@D)/synth_sta_SS.rpt; echo "hold at FF"; cat $(@D)/synth_sta_FF.rpt; } | tee $@
+
+.PRECIOUS: $(BUILD)/%/synth_sta.stamp
 
 # ---------------------------------------------------------------- sign-off
 .PHONY: early-slice early-top
