@@ -92,9 +92,8 @@ module pdsc_entropy
   // Component code, first assembly stage
   // ==========================================================================
 
-  // A component's code is a header, value 0 in w0 bits and values 1 to 7 in
-  // w1 bits. History and fallback codes are put in the same form, so one
-  // assembly tree serves every mode, one component a cycle.
+  // Every mode is put in one form, a header, value 0 in w0 bits and values
+  // 1 to 7 in w1 bits, so one tree assembles a component a cycle.
 
   logic [1:0]        component;
   logic [7:0][10:0]  values;
@@ -219,11 +218,8 @@ module pdsc_entropy
   // Item register
   // ==========================================================================
 
-  // Items go to the packer in order: the mode code with the index, the
-  // three components, the underflow pad and, after a frame's last block,
-  // the flush to the word boundary. Each item is 96 bits or less, so it
-  // completes one word at most. item_end is the bit position after the
-  // item, taken from the position after the item now in the packer.
+  // An item is 96 bits or less, so it completes one word at most. Its end
+  // position is formed as it loads, from the end of the item ahead of it.
 
   logic              item_valid;
   logic              item_flush;
@@ -297,10 +293,7 @@ module pdsc_entropy
   // Packer
   // ==========================================================================
 
-  // The packer holds the open word MSB first with position valid bits. The
-  // item is placed at the position in a 224-bit window, and a word leaves
-  // when the window passes bit 128.
-
+  // open word MSB first, item placed behind it
   logic [127:0] open_word;
   logic [223:0] placed;
   logic [223:0] window;
@@ -346,14 +339,13 @@ module pdsc_entropy
   // Output queue and port
   // ==========================================================================
 
-  // Queue depth. While px_ready is high, the free space less the queued words
+  // Queue depth. While px_ready is high, the free space less the queued word
   // and the end padding is at least CREDIT_WORDS. After it falls the slice
-  // codes what is in flight: up to 4 beats, the partly assembled block, a
-  // block in the search pipeline and two in the rate loop and packer, 4
-  // blocks of at most 3 words and the flush word, 13 words in all. These
-  // always find free space, so a word never waits for credit. It waits only
-  // for the port register, which takes one a cycle as the packer gives at
-  // most one a cycle, and a single entry holds it.
+  // still codes the block that the beats in flight complete, one in the
+  // search pipeline and two in the rate loop and packer, at most 3 words
+  // each, and a flush word: 13 words. These always find free space, so a
+  // word waits only for the port, which takes one a cycle as the packer
+  // gives one a cycle at most. One entry is therefore enough.
 
   logic         queued_valid;
   logic [127:0] queued_word;
