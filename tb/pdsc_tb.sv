@@ -15,6 +15,8 @@ module pdsc_tb;
   localparam longint RESET_CYCLES  = 8;
   localparam longint RESET_LATENCY = 5;
   localparam longint CONFIG_SETTLE = 4;
+  localparam longint CHAIN_SETTLE  = 32;
+  localparam int     HOLD_RELEASE  = 4;
   localparam int IDLE_LIMIT     = 4096;
   localparam int TAIL_CYCLES    = 256;
   localparam int REACH_LIMIT    = 4096;
@@ -111,6 +113,12 @@ module pdsc_tb;
   int          tail_left          = TAIL_CYCLES;
   bit          inside_frame       = 1'b0;
   longint      last_config_edge   = -100;
+  longint      frame_open_edge    = 0;
+  longint      hold_allowance     = 0;
+  longint      longest_hold       = 0;
+  int          configs_in_flight  = 0;
+  bit          start_hold         = 1'b0;
+  int          ready_run          = 0;
   bit          out_held           = 1'b0;
   logic [127:0] out_held_data     = '0;
 
@@ -470,12 +478,20 @@ module pdsc_tb;
       // Pixel input
       if (beat_taken) begin
         beat = beats[beat_index];
-        if (beat[121] && beat[120])
+        if (beat[121] && beat[120]) begin
           last_config_edge = cycle;
-        else if (cycle > release_edge)
+          configs_in_flight++;
+        end else if (cycle > release_edge) begin
           pixel_accepts++;
-        if (opens_frame[beat_index])
-          inside_frame = 1'b1;
+        end
+        if (opens_frame[beat_index]) begin
+          inside_frame      = 1'b1;
+          frame_open_edge   = cycle;
+          hold_allowance    = CHAIN_SETTLE + 2 * longint'(configs_in_flight);
+          configs_in_flight = 0;
+          start_hold        = 1'b1;
+          ready_run         = 0;
+        end
         if (closes_frame[beat_index])
           inside_frame = 1'b0;
         beats_accepted++;
@@ -487,8 +503,24 @@ module pdsc_tb;
       if (judged_live && pix_ready !== 1'b1)
         ready_low_cycles++;
 
-      if (steady_link && judged_live && inside_frame && out_ready && pix_ready !== 1'b1
-          && cycle - last_config_edge > CONFIG_SETTLE)
+      // The splitter may hold a frame's first beat while chain words are in
+      // flight, after the pins took it, so pix_ready can fall in the first
+      // cycles of a frame. The hold ends once pix_ready has stayed high for a
+      // few cycles, and must end within a bound set by the writes before it.
+      if (start_hold) begin
+        if (pix_ready !== 1'b1) begin
+          ready_run = 0;
+          if (cycle - frame_open_edge > longest_hold)
+            longest_hold = cycle - frame_open_edge;
+        end else begin
+          ready_run++;
+        end
+        if (ready_run >= HOLD_RELEASE || cycle - frame_open_edge > hold_allowance)
+          start_hold = 1'b0;
+      end
+
+      if (steady_link && judged_live && inside_frame && !start_hold && out_ready
+          && pix_ready !== 1'b1 && cycle - last_config_edge > CONFIG_SETTLE)
         fail($sformatf("pix_ready fell inside a frame at beat %0d while out_ready was high",
                        beat_index));
 
@@ -510,8 +542,10 @@ module pdsc_tb;
         word_index   = 0;
         gap_left     = 0;
         stall_left   = 0;
-        inside_frame = 1'b0;
-        out_held     = 1'b0;
+        inside_frame      = 1'b0;
+        start_hold        = 1'b0;
+        configs_in_flight = 0;
+        out_held          = 1'b0;
       end
       if (cycle == release_edge)
         resetting = 1'b0;
@@ -583,6 +617,7 @@ module pdsc_tb;
              beats_accepted, words_checked, resets_applied, cycle);
     $display("pix_ready low in %0d cycles, link stalled in %0d cycles with %0d long stalls",
              ready_low_cycles, stall_cycles, long_stalls);
+    $display("longest hold of pix_ready after a frame opened: %0d cycles", longest_hold);
     if (print_figure) begin
       if (pixel_offers == 0) begin
         fail("no pixel beat was offered");
