@@ -28,7 +28,6 @@ module pdsc_cfg_src (
   localparam logic [7:0]  BITS_RESET   = 8'd64;
   localparam logic [5:0]  DELAY_RESET  = 6'd16;
 
-  logic [3:0]  hop_valid;
   logic        data_pending;
   logic [15:0] pending_data;
   logic        accept;
@@ -39,6 +38,8 @@ module pdsc_cfg_src (
   logic [7:0]  shadow_bits;
   logic [5:0]  shadow_delay;
 
+  logic [10:0] product_low;
+  logic [10:0] product_high;
   logic [13:0] delay_bits;
   logic [6:0]  delay_words;
 
@@ -58,24 +59,22 @@ module pdsc_cfg_src (
     end
   end
 
-  // Chain source and hops between the nodes
+  // Chain source and hops between the nodes, valid straight from its register
   always_ff @(posedge clk) begin
     if (rst) begin
       chain_data[0]    <= '0;
-      hop_valid[0]     <= 1'b0;
+      chain_valid[0]   <= 1'b0;
       chain_data[3:1]  <= '0;
-      hop_valid[3:1]   <= '0;
+      chain_valid[3:1] <= '0;
       returned         <= 1'b0;
     end else begin
       chain_data[0]    <= data_pending ? pending_data : {8'd0, write_address};
-      hop_valid[0]     <= accept | data_pending;
+      chain_valid[0]   <= accept | data_pending;
       chain_data[3:1]  <= node_data[2:0];
-      hop_valid[3:1]   <= node_valid[2:0];
+      chain_valid[3:1] <= node_valid[2:0];
       returned         <= node_valid[3];
     end
   end
-
-  assign chain_valid = hop_valid & {4{~rst}};
 
   // Words in flight, ten at most with one cycle in each node
   always_ff @(posedge clk) begin
@@ -117,8 +116,21 @@ module pdsc_cfg_src (
     end
   end
 
-  // FMAX in words, 256 less the credits, the packer residue and ceil(D x T / 128)
-  assign delay_bits  = initial_delay * block_bits;
+  // FMAX in words, 256 less the credits, the packer residue and ceil(D x T / 128).
+  // The product takes two stages, as a frame's first block comes eight
+  // cycles after the copy at the soonest.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_low  <= '0;
+      product_high <= '0;
+      delay_bits   <= '0;
+    end else begin
+      product_low  <= initial_delay[2:0] * block_bits;
+      product_high <= initial_delay[5:3] * block_bits;
+      delay_bits   <= 14'(product_low) + {product_high, 3'd0};
+    end
+  end
+
   assign delay_words = delay_bits[13:7] + 7'(delay_bits[6:0] != 7'd0);
 
   always_ff @(posedge clk) begin

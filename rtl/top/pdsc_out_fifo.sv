@@ -17,9 +17,10 @@ module pdsc_out_fifo (
 );
 
   logic       read_slot;
-  logic [7:0] write_address;
-  logic [7:0] read_address;
-  logic [8:0] count;
+  logic [8:0] write_pointer;
+  logic [8:0] read_pointer;
+  logic       empty;
+  logic       full;
   logic       push;
   logic       pop;
   logic       ram_ce;
@@ -34,31 +35,33 @@ module pdsc_out_fifo (
     end
   end
 
-  assign push_ready = ~read_slot & (count != 9'd256);
+  // The pointers carry a wrap bit, so a full FIFO differs from an empty one
+  assign empty = (write_pointer == read_pointer);
+  assign full  = (write_pointer == {~read_pointer[8], read_pointer[7:0]});
+
+  assign push_ready = ~read_slot & ~full;
   assign push       = push_valid & push_ready;
-  assign pop        = read_slot & (count != 9'd0) & pop_room;
+  assign pop        = read_slot & ~empty & pop_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_address <= '0;
-      read_address  <= '0;
-      count         <= '0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
       pop_valid     <= 1'b0;
     end else begin
       if (push) begin
-        write_address <= write_address + 8'd1;
+        write_pointer <= write_pointer + 9'd1;
       end
       if (pop) begin
-        read_address <= read_address + 8'd1;
+        read_pointer <= read_pointer + 9'd1;
       end
-      count     <= count + 9'(push) - 9'(pop);
       pop_valid <= pop;
     end
   end
 
   // Both halves see the same controls
   assign ram_ce      = push | pop;
-  assign ram_address = read_slot ? read_address : write_address;
+  assign ram_address = read_slot ? read_pointer[7:0] : write_pointer[7:0];
 
   pdsc_sram_sp256x64 u_ram_lo (
     .clk     (clk),

@@ -22,20 +22,30 @@ module pdsc_out_mux (
   input  logic              word_ready
 );
 
-  // Word counts run modulo 4,096. Released and not yet taken never exceeds
-  // a full rate buffer plus the end padding of one frame.
-  localparam int COUNT_BITS = 12;
+  // Word counts run modulo 1,024. Released and not yet taken never exceeds
+  // a full rate buffer plus the end padding of one frame, under 512.
+  localparam int COUNT_BITS = 10;
 
   typedef logic [COUNT_BITS-1:0] count_t;
 
   logic [5:0]  frame_blocks;
+  logic        counted;
   logic [6:0]  release_fraction;
   logic [6:0]  frame_fraction;
-  count_t      frame_words;
   logic [7:0]  release_sum;
   logic [7:0]  frame_sum;
+  logic        step_valid;
+  logic        release_step;
+  logic        frame_step;
+  logic        first_step;
+  logic        last_step;
+  logic        round_up;
+  count_t      frame_words;
+  logic [7:0]  frame_fmax;
   count_t      end_words;
   logic        end_pending;
+  count_t      end_total;
+  logic        total_ready;
   count_t      frame_base;
   count_t      frame_base_next;
   count_t      release_limit;
@@ -49,52 +59,95 @@ module pdsc_out_mux (
 
   // ---------------------------------------------------------------- release
   // R(b) = floor(max(b - D, 0) x T / 128) grows by at most one word a block
-  // because T is at most 128. The frame sum gives ceil(N x T / 128) at the
-  // frame's last block, and S adds FMAX / 128 to it.
+  // because T is at most 128. The frame count adds every carry of N x T / 128
+  // and the last block's remainder rounds it up.
+  assign counted     = (frame_blocks >= initial_delay);
   assign release_sum = {1'b0, release_fraction} + block_bits;
   assign frame_sum   = {1'b0, frame_fraction} + block_bits;
 
+  // Block step
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_blocks     <= '0;
       release_fraction <= '0;
       frame_fraction   <= '0;
-      frame_words      <= '0;
-      end_words        <= '0;
-      end_pending      <= 1'b0;
+      step_valid       <= 1'b0;
+      release_step     <= 1'b0;
+      frame_step       <= 1'b0;
+      first_step       <= 1'b0;
+      last_step        <= 1'b0;
+      round_up         <= 1'b0;
     end else begin
-      end_pending <= block_done & frame_done;
+      step_valid <= block_done;
+      if (block_done) begin
+        release_step <= counted & release_sum[7];
+        frame_step   <= frame_sum[7];
+        first_step   <= (frame_blocks == 6'd0);
+        last_step    <= frame_done;
+        round_up     <= frame_done & (frame_sum[6:0] != 7'd0);
+      end
       if (block_done & frame_done) begin
         frame_blocks     <= '0;
         release_fraction <= '0;
         frame_fraction   <= '0;
-        frame_words      <= '0;
-        end_words        <= frame_words + COUNT_BITS'(frame_sum[7])
-                            + COUNT_BITS'(frame_sum[6:0] != 7'd0) + COUNT_BITS'(fmax_words);
       end else if (block_done) begin
         if (frame_blocks != 6'd63) begin
           frame_blocks <= frame_blocks + 6'd1;
         end
-        if (frame_blocks >= initial_delay) begin
+        if (counted) begin
           release_fraction <= release_sum[6:0];
         end
         frame_fraction <= frame_sum[6:0];
-        frame_words    <= frame_words + COUNT_BITS'(frame_sum[7]);
       end
     end
   end
 
-  assign frame_base_next = frame_base + end_words;
+  // Word step
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_words <= '0;
+      frame_fmax  <= '0;
+      end_words   <= '0;
+      end_pending <= 1'b0;
+    end else begin
+      end_pending <= step_valid & last_step;
+      if (step_valid & last_step) begin
+        frame_words <= '0;
+        end_words   <= frame_words + COUNT_BITS'(frame_step) + COUNT_BITS'(round_up);
+      end else if (step_valid) begin
+        frame_words <= frame_words + COUNT_BITS'(frame_step);
+      end
+      if (step_valid & first_step) begin
+        frame_fmax <= fmax_words;
+      end
+    end
+  end
+
+  // Frame end, S = ceil(N x T / 128) + FMAX / 128
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_total   <= '0;
+      total_ready <= 1'b0;
+    end else begin
+      total_ready <= end_pending;
+      if (end_pending) begin
+        end_total <= end_words + COUNT_BITS'(frame_fmax);
+      end
+    end
+  end
+
+  // Release limit, moved to the frame's end once all S words are released
+  assign frame_base_next = frame_base + end_total;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_base    <= '0;
       release_limit <= '0;
-    end else if (end_pending) begin
+    end else if (total_ready) begin
       frame_base    <= frame_base_next;
       release_limit <= frame_base_next;
-    end else if (block_done & ~frame_done & (frame_blocks >= initial_delay)) begin
-      release_limit <= release_limit + COUNT_BITS'(release_sum[7]);
+    end else if (step_valid & ~last_step) begin
+      release_limit <= release_limit + COUNT_BITS'(release_step);
     end
   end
 

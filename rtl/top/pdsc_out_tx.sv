@@ -5,6 +5,7 @@
 module pdsc_out_tx (
   input  logic         clk,
   input  logic         rst,
+  input  logic         pin_rst,
   input  logic         scan_en,
 
   input  logic         in_valid,
@@ -81,6 +82,6 @@ module pdsc_out_tx (
     end
   end
 
-  assign out_valid = front_valid & ~rst;
+  assign out_valid = front_valid & ~pin_rst;
 
 endmodule

@@ -5,6 +5,7 @@
 module pdsc_pix_rx (
   input  logic         clk,
   input  logic         rst,
+  input  logic         pin_rst,
   input  logic         scan_en,
 
   input  logic [119:0] pix_data,
@@ -31,16 +32,14 @@ module pdsc_pix_rx (
   beat_t             pin_beat;
   logic              pin_valid;
   logic              ready_q;
-
   beat_t             entry [DEPTH];
   logic [DEPTH-1:0]  entry_clk;
-  logic [DEPTH-1:0]  entry_load;
-  logic [1:0]        write_index;
-  logic [1:0]        read_index;
+  logic [DEPTH-1:0]  entry_shift;
+  logic [DEPTH-1:0]  entry_fill;
   logic [1:0]        count;
+  logic [1:0]        count_kept;
   logic [1:0]        count_next;
   logic [2:0]        claimed;
-  beat_t             head;
 
   // Pin registers
   always_ff @(posedge clk) begin
@@ -53,46 +52,50 @@ module pdsc_pix_rx (
     end
   end
 
-  // Buffer entries
+  // Buffer entries, the head in entry 0 so that the splitter decides from
+  // registers alone
+  assign count_kept = count - 2'(head_take);
+  assign count_next = count_kept + 2'(pin_valid);
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    assign entry_load[i] = pin_valid && (write_index == 2'(i));
+    beat_t stored;
+    beat_t above;
+
+    if (i < DEPTH - 1) begin : g_above
+      assign entry_shift[i] = head_take && (count > 2'(i + 1));
+      assign above          = entry[i+1];
+    end else begin : g_top
+      assign entry_shift[i] = 1'b0;
+      assign above          = '0;
+    end
+
+    assign entry_fill[i] = pin_valid && (count_kept == 2'(i));
 
     pdsc_clkgate u_gate (
       .clk     (clk),
-      .enable  (entry_load[i]),
+      .enable  (entry_shift[i] | entry_fill[i]),
       .reset   (rst),
       .scan_en (scan_en),
       .gclk    (entry_clk[i])
     );
 
-    beat_t stored;
-
     always_ff @(posedge entry_clk[i]) begin
       if (rst) begin
         stored <= '0;
-      end else begin
+      end else if (entry_fill[i]) begin
         stored <= pin_beat;
+      end else begin
+        stored <= above;
       end
     end
 
     assign entry[i] = stored;
   end
 
-  // Pointers and count
-  assign count_next = count + 2'(pin_valid) - 2'(head_take);
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_index <= '0;
-      read_index  <= '0;
-      count       <= '0;
+      count <= '0;
     end else begin
-      if (pin_valid) begin
-        write_index <= (write_index == 2'(DEPTH - 1)) ? 2'd0 : write_index + 2'd1;
-      end
-      if (head_take) begin
-        read_index <= (read_index == 2'(DEPTH - 1)) ? 2'd0 : read_index + 2'd1;
-      end
       count <= count_next;
     end
   end
@@ -110,13 +113,12 @@ module pdsc_pix_rx (
     end
   end
 
-  assign pix_ready = ready_q & ~rst;
+  assign pix_ready = ready_q & ~pin_rst;
 
   // Head of the buffer
-  assign head       = entry[read_index];
   assign head_valid = (count != 2'd0);
-  assign head_data  = head.data;
-  assign head_sof   = head.sof;
-  assign head_eol   = head.eol;
+  assign head_data  = entry[0].data;
+  assign head_sof   = entry[0].sof;
+  assign head_eol   = entry[0].eol;
 
 endmodule

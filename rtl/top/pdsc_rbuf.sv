@@ -18,9 +18,9 @@ module pdsc_rbuf (
 
   logic [127:0] write_word;
   logic         write_valid;
-  logic [7:0]   write_address;
-  logic [7:0]   read_address;
-  logic [8:0]   stored;
+  logic [8:0]   write_pointer;
+  logic [8:0]   read_pointer;
+  logic         stored;
   logic [8:0]   occupancy;
   logic         fetch;
   logic         fetch_q;
@@ -40,11 +40,13 @@ module pdsc_rbuf (
     end
   end
 
-  // Port schedule, the write first and the head refill in any free cycle
-  assign fetch = ~write_valid & (stored != 9'd0) & ~fetch_q & (~head_valid | head_take);
+  // Port schedule, the write first and the head refill in any free cycle.
+  // The pointers carry a wrap bit, so a full array differs from an empty one.
+  assign stored = (write_pointer != read_pointer);
+  assign fetch  = ~write_valid & stored & ~fetch_q & (~head_valid | head_take);
 
   assign ram_ce      = write_valid | fetch;
-  assign ram_address = write_valid ? write_address : read_address;
+  assign ram_address = write_valid ? write_pointer[7:0] : read_pointer[7:0];
 
   pdsc_sram_sp256x128 u_ram (
     .clk     (clk),
@@ -58,18 +60,16 @@ module pdsc_rbuf (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_address <= '0;
-      read_address  <= '0;
-      stored        <= '0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
       fetch_q       <= 1'b0;
     end else begin
       if (write_valid) begin
-        write_address <= write_address + 8'd1;
+        write_pointer <= write_pointer + 9'd1;
       end
       if (fetch) begin
-        read_address <= read_address + 8'd1;
+        read_pointer <= read_pointer + 9'd1;
       end
-      stored  <= stored + 9'(write_valid) - 9'(fetch);
       fetch_q <= fetch;
     end
   end
@@ -109,7 +109,11 @@ module pdsc_rbuf (
       occupancy <= '0;
       rb_level  <= '0;
     end else begin
-      occupancy <= occupancy + 9'(write_valid) - 9'(head_take);
+      if (write_valid & ~head_take) begin
+        occupancy <= occupancy + 9'd1;
+      end else if (head_take & ~write_valid) begin
+        occupancy <= occupancy - 9'd1;
+      end
       rb_level  <= occupancy;
     end
   end

@@ -34,7 +34,6 @@ module pdsc_splitter (
   logic        slices_ready;
   logic        config_beat;
   logic        deal;
-  logic [3:0]  lane_valid;
   logic [2:0]  beat_phase;
   logic [11:0] line_count;
   logic        last_line;
@@ -63,22 +62,22 @@ module pdsc_splitter (
 
   assign head_take = deal | (write_valid & write_ready);
 
-  // Spine stage, one copy of the markers for each lane
+  // Spine stage, one copy of the markers for each lane. px_valid comes
+  // straight from its register, as the slice's input budget counts no gate,
+  // and the slices are in reset in the same cycles as the splitter.
   always_ff @(posedge clk) begin
     if (rst) begin
       px_data    <= '0;
       px_sof     <= '0;
       px_eol     <= '0;
-      lane_valid <= '0;
+      px_valid   <= '0;
     end else begin
       px_data    <= head_data;
       px_sof     <= {4{head_sof}};
       px_eol     <= {4{head_eol}};
-      lane_valid <= {4{deal}};
+      px_valid   <= {4{deal}};
     end
   end
-
-  assign px_valid = lane_valid & {4{~rst}};
 
   // Block and line position of the frame being dealt
   assign last_line = (line_count == picture_height);

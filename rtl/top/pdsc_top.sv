@@ -26,12 +26,14 @@ module pdsc_top (
   // Local resets
   logic [3:0]        slice_rst_n;
   logic              pix_rx_rst;
+  logic              pix_pin_rst;
   logic              splitter_rst;
   logic              cfg_src_rst;
   logic [3:0]        rbuf_rst;
   logic              out_mux_rst;
   logic              out_fifo_rst;
   logic              out_tx_rst;
+  logic              out_pin_rst;
 
   // Pixel input to the splitter
   logic              head_valid;
@@ -92,17 +94,20 @@ module pdsc_top (
     .rst_n        (rst_n),
     .slice_rst_n  (slice_rst_n),
     .pix_rx_rst   (pix_rx_rst),
+    .pix_pin_rst  (pix_pin_rst),
     .splitter_rst (splitter_rst),
     .cfg_src_rst  (cfg_src_rst),
     .rbuf_rst     (rbuf_rst),
     .out_mux_rst  (out_mux_rst),
     .out_fifo_rst (out_fifo_rst),
-    .out_tx_rst   (out_tx_rst)
+    .out_tx_rst   (out_tx_rst),
+    .out_pin_rst  (out_pin_rst)
   );
 
   pdsc_pix_rx u_pix_rx (
     .clk        (clk),
     .rst        (pix_rx_rst),
+    .pin_rst    (pix_pin_rst),
     .scan_en    (scan_en),
     .pix_data   (pix_data),
     .pix_sof    (pix_sof),
@@ -325,6 +330,7 @@ module pdsc_top (
   pdsc_out_tx u_out_tx (
     .clk       (clk),
     .rst       (out_tx_rst),
+    .pin_rst   (out_pin_rst),
     .scan_en   (scan_en),
     .in_valid  (fifo_valid),
     .in_data   (fifo_data),
