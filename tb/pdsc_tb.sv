@@ -10,23 +10,30 @@ module pdsc_tb;
   // Constants
   // ==========================================================================
 
-  localparam int MAX_BEATS      = 1 << 18;
-  localparam int MAX_WORDS      = 1 << 18;
+  // ------------------------------------------------------------- vectors
+  localparam int     MAX_BEATS     = 1 << 18;
+  localparam int     MAX_WORDS     = 1 << 18;
+
+  // ------------------------------------------------------------- reset
   localparam longint RESET_CYCLES  = 8;
   localparam longint RESET_LATENCY = 5;
+  localparam int     RESET_WIDTH   = 480;
+  localparam int     RESET_HEIGHT  = 1080;
+
+  // ------------------------------------------------------------- pix_ready holds
   localparam longint CONFIG_SETTLE = 4;
   localparam longint CHAIN_SETTLE  = 32;
   localparam int     HOLD_RELEASE  = 4;
-  localparam int IDLE_LIMIT     = 4096;
-  localparam int TAIL_CYCLES    = 256;
-  localparam int REACH_LIMIT    = 4096;
 
-  localparam int RESET_WIDTH    = 480;
-  localparam int RESET_HEIGHT   = 1080;
+  // ------------------------------------------------------------- watchdogs
+  localparam int     IDLE_LIMIT    = 4096;
+  localparam int     TAIL_CYCLES   = 256;
+  localparam int     REACH_LIMIT   = 4096;
 
-  localparam int NO_RESET       = 0;
-  localparam int MID_RESET      = 1;
-  localparam int STALLED_RESET  = 2;
+  // ------------------------------------------------------------- reset kinds
+  localparam int     NO_RESET      = 0;
+  localparam int     MID_RESET     = 1;
+  localparam int     STALLED_RESET = 2;
 
   // ==========================================================================
   // Device under test
@@ -101,7 +108,7 @@ module pdsc_tb;
   longint      act_edge           = RESET_LATENCY;
   longint      release_edge       = RESET_CYCLES + RESET_LATENCY;
   longint      first_release_edge = RESET_CYCLES + RESET_LATENCY;
-  bit          resetting      = 1'b0;
+  bit          resetting          = 1'b0;
   bit          link_hold          = 1'b0;
   bit          finished           = 1'b0;
 
@@ -409,11 +416,11 @@ module pdsc_tb;
             fail("the reset point was not reached");
         end
       end
-      fall_edge     = cycle;
-      act_edge      = fall_edge + RESET_LATENCY;
-      release_edge  = fall_edge + RESET_CYCLES + RESET_LATENCY;
-      resetting = 1'b1;
-      rst_n         = 1'b0;
+      fall_edge    = cycle;
+      act_edge     = fall_edge + RESET_LATENCY;
+      release_edge = fall_edge + RESET_CYCLES + RESET_LATENCY;
+      resetting    = 1'b1;
+      rst_n        = 1'b0;
       $display("reset at cycle %0d after %0d beats accepted and %0d words checked",
                fall_edge, beats_accepted, words_checked);
 
