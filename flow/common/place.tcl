@@ -33,7 +33,15 @@ set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_design
 
+# ----------------------------------------------------------- setup repair
+repair_timing -setup
+
 # ---------------------------------------------------- detailed placement
+# A second setup repair on the legal places takes the last long wires,
+# which the estimate before legalizing had put short.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

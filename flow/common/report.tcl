@@ -10,14 +10,20 @@ proc report_stage {stage} {
 
   set cells 0
   set flops 0
+  set slvt  0
   set area  0.0
+  set used  0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set used [expr {$used + [master_area $master]}]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} { continue }
     incr cells
     if {[string match SDFH* [$master getName]]} { incr flops }
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match *_SL [$master getName]]} { incr slvt }
+    set area [expr {$area + [master_area $master]}]
   }
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
   # The router writes the congestion file only where a gcell overflows
   set congestion $build_dir/$stage.congestion.rpt
@@ -34,7 +40,9 @@ proc report_stage {stage} {
   puts $stream "stage        $stage"
   puts $stream "cells        $cells"
   puts $stream "scan_flops   $flops"
+  puts $stream [format "slvt_pct     %.1f" [expr {100.0 * $slvt / $cells}]]
   puts $stream [format "cell_area    %.1f" $area]
+  puts $stream [format "utilization  %.1f" [expr {100.0 * $used / $core_area}]]
   puts $stream [format "wns_ps       %.1f" [sta::worst_slack -max]]
   puts $stream [format "tns_ps       %.1f" [sta::total_negative_slack -max]]
   puts $stream "overflow     $overflow"

@@ -59,15 +59,29 @@ puts [format "floorplan: channels %.3f um, bands %.2f and %.2f um, line buffers 
   $channel $ram_y [expr {$height - $ram_y - $ram_height}] $lbuf_east]
 
 # Channel logic of the line buffers
-set channel_region [odb::dbRegion_create $block lbuf_channels]
-foreach x [list [expr {$core_x + $ram_width}] [expr {$core_x + 3.0 * $ram_width + $channel}]] {
-  odb::dbBox_create $channel_region \
+# Each channel holds the cells that drive or read the pins of its pair. The
+# rest of u_lbuf goes free, since tying all of it to the channels choked
+# their mouths in global route.
+foreach pair {{0 1} {2 3}} x [list [expr {$core_x + $ram_width}] [expr {$core_x + 3.0 * $ram_width + $channel}]] {
+  set name   lbuf_channel[lindex $pair 0]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region \
     [dbu [expr {$x + $macro_halo}]] [dbu $ram_y] \
     [dbu [expr {$x + $channel - $macro_halo}]] [dbu [expr {$ram_y + $ram_height}]]
-}
-set channel_group [odb::dbGroup_create $channel_region lbuf_channels]
-foreach inst [unit_insts u_lbuf] {
-  if {![[$inst getMaster] isBlock]} { $channel_group addInst $inst }
+  set group   [odb::dbGroup_create $region $name]
+  set members [dict create]
+  foreach index $pair {
+    foreach iterm [[find_macro [lindex $line_macros $index]] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} { continue }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {![[$inst getMaster] isBlock]} { dict set members [$inst getName] $inst }
+      }
+    }
+  }
+  dict for {- inst} $members { $group addInst $inst }
+  puts "floorplan: [dict size $members] cells in $name"
 }
 
 # ------------------------------------------------------------------ pins
