@@ -52,9 +52,10 @@ synth-top: $(BUILD)/pdsc_top/synth.v  ## synthesize the top, with the slice as a
 $(BUILD)/%/synth.stamp: FORCE
 	@scripts/stamp.sh $@ \
 	    "$(call tool_version,SYNTH) top=$* macros=$($*_MACROS) blocks=$($*_BLOCKS) effort=$(SYNTH_EFFORT)" \
-	    $($*_RTL) $(call level_sdc,$*) tools/synth.tcl tools/tools.mk $(LIBS_SS) $(call macro_libs,$($*_MACROS))
+	    $($*_RTL) $(call level_sdc,$*) tools/synth.tcl tools/tools.mk \
+	    scripts/cell_summary.py $(LIBS_SS) $(call macro_libs,$($*_MACROS))
 
-$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp scripts/cell_summary.py
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@echo "synthesis of $* at $(SYNTH_THREADS) threads, log in $(@D)/synth.log"
 	@$(call synth_level,$*,$($*_RTL),$($*_SDC),$($*_MACROS),$($*_BLOCKS),$(@D))
 	@python3 scripts/cell_summary.py $@ --top $* $(addprefix --lib ,$(LIBS_SS)) \
