@@ -512,6 +512,168 @@ section 4.1 and the history visibility rule of section 3.7.
 10 Floorplan, clocking and budgets
 ==================================
 
+10.1 Floorplan
+--------------
+
+The partition pdsc_slice is a rectangle whose signal pins all face the
+spine of the top. Its size follows from the synthesized netlist at a
+starting utilization of 63%, which counts the synthesized cells and the
+macros over the core, before scan, taps and repair. The height and width
+are grown together so that four copies, the spine and the channel make a
+top of 2:1 with the long side south. With a slice core of W by H, an edge
+margin of 5 um, a spine of 80 um and a channel of 12 um, the top is
+2W + 90 wide and 2H + 22 tall, so 2:1 needs W = 2H - 23. With the core
+area A this gives
+
+::
+
+    A = (cells + macros) / 0.63,    H = (23 + sqrt(529 + 8 A)) / 4,    W = A / H
+
+The die adds one row (0.27 um) above and below the core and four sites
+(0.216 um) either side, so that the followpin rails stay inside the die.
+Its width steps by 1.728 um, the least common multiple of the M1, M3, M5
+and M7 pitches and the site width, so that the mirrored copies keep every
+vertical track and site column. Its height steps by two rows. The height
+never falls below the line-buffer macros plus bands of 32 um in all.
+
+The table below gives the outline from the synthesized slice of commit
+b7422fa at 72 candidates, as floorplanned by the flow of commit 23575ee.
+
+================================  ==================  ======================
+Figure                            Value               Source
+================================  ==================  ======================
+Synthesized cell area             11,864 um2          netlist
+Macro area                        5,899 um2           four fakeram_256x128, one fakeregfile_128x64
+Core needed at 63%                28,195 um2          (11,864 + 5,899) / 0.63
+Core height from the 2:1 rule     124.6 um            H of the equation
+Die                               228.096 x 125.280   132 width steps, 464 rows
+Core                              227.664 x 124.740   28,399 um2
+Starting utilization              62.55%              floorplan check
+================================  ==================  ======================
+
+The four line-buffer macros (16.72 x 84 um, pins on their west edge in R0)
+stand in the west part of the partition as two facing pairs. u_ram0 (MY)
+and u_ram1 (R0) turn their pin edges to one channel, u_ram1 and u_ram2
+stand back to back, and u_ram2 (MY) and u_ram3 (R0) share the second
+channel. A channel is 14.256 um wide, which holds, between halos of 1 um,
+the cells that drive or read the 532 pins of its pair (396 cells at 72
+candidates) and about five BUFx2 hold buffers on each of the pair's 276
+macro inputs (101 um2). Only those cells are tied to the channel. The
+rest of the line buffer, the 240-bit block store above all, places freely,
+because tying it to the channels made their mouths overflow (run record
+of the line-buffer channels). The macros sit on the grid of rows and M4
+tracks (2.16 um), so every macro pin lies on a track, and are centred in
+height, which leaves bands of 21.60 um below and 19.68 um above, 41.28 um
+in all.
+
+The history macro (8.36 x 33.6 um) stands beside the spot where the
+registers of ich settle in a trial placement, with its pin edge turned
+towards them. Were that spot among the pairs it would close a band, so the
+macro would then stand back to back with u_ram3 instead.
+
+The table below gives the macro positions of the slice.
+
+=====================  =============  ==================  ==================
+Macro                  Orientation    x (um)              y (um)
+=====================  =============  ==================  ==================
+u_lbuf/u_ram0          MY             0.216 to 16.936     21.600 to 105.600
+u_lbuf/u_ram1          R0             31.192 to 47.912    21.600 to 105.600
+u_lbuf/u_ram2          MY             47.912 to 64.632    21.600 to 105.600
+u_lbuf/u_ram3          R0             78.888 to 95.608    21.600 to 105.600
+u_ich/u_ram            MY             198.072 to 206.432  73.440 to 107.040
+=====================  =============  ==================  ==================
+
+The slice routes signals on M2 to M5, with M1 for cell pins only. Its grid
+has M1 and M2 followpin rails and M5 straps of 0.216 um at a pitch of
+4.32 um for each net, which are also its supply pins. The macros' M4 rails
+join the straps. Tap cells stand every 25 um.
+
+The top places the four slices around a central spine. The edge margins
+are 5.184 um at the sides and 4.32 um at the south and north edges, and
+the channel is the largest width of at most 12 um that keeps the north
+slices on the 2.16 um grid, so that every slice pin lands on a top M4
+track. The spine is 79.488 um (46 width steps). The table below gives the
+outline of the top from the slice above.
+
+================================  ======================================
+Figure                            Value
+================================  ======================================
+Die                               546.048 x 270.000 um, 2.022:1
+Spine                             x = 233.280 to 312.768 um
+Channel between slices            10.800 um, rows removed outside the spine
+u_slice0                          (5.184, 4.320), R0
+u_slice1                          (5.184, 140.400), R0
+u_slice2                          (312.768, 140.400), MY
+u_slice3                          (312.768, 4.320), MY
+================================  ======================================
+
+The spine macros stand in two columns either side of a 6.912 um gap that
+carries the clock trunk, with their pin edges turned outwards to strips of
+19.6 um that face the slices. The output FIFO stands at the south end,
+above a band of 8.64 um for the pin logic sized from the area of pix_rx
+and out_tx. Each rate buffer is centred on the cw_data pins of its slice
+where the die allows. The table below gives the positions.
+
+=====================  =============  ==================  ==================
+Macro                  Orientation    x (um)              y (um)
+=====================  =============  ==================  ==================
+u_out_fifo/u_ram_lo    R0             252.848 to 269.568  12.960 to 54.960
+u_out_fifo/u_ram_hi    MY             276.480 to 293.200  12.960 to 54.960
+u_rbuf0/u_ram          R0             252.848 to 269.568  60.480 to 144.480
+u_rbuf1/u_ram          R0             252.848 to 269.568  181.440 to 265.440
+u_rbuf2/u_ram          MY             276.480 to 293.200  181.440 to 265.440
+u_rbuf3/u_ram          MY             276.480 to 293.200  60.480 to 144.480
+=====================  =============  ==================  ==================
+
+The top routes signals on M2 to M7. Its grid has M1 and M2 followpin rails
+and M5 straps (0.216 um at 4.32 um) over the spine rows, an M8 mesh of
+1.6 um straps at 12.5 um and an M9 mesh of 1.6 um straps at 25 um over the
+whole die, via stacks from M8 down to the slices' M5 supply pins, and M4
+to M5 vias on the SRAM rails. The bumps sit on M9 at a pitch of 50 um in
+each direction, VDD and VSS alternating, each over an M9 strap of its own
+net. Static IR drop is shared out as 1.0% of the supply (6.3 mV) inside
+the partition from its M5 pins, and 2.0% (12.6 mV) in the top from the
+bumps to the partition pins, 3% in all.
+
+10.2 Clocking and cell budgets
+------------------------------
+
+clk enters at the centre of the south edge and reaches four taps through a
+scripted H-tree on M7 and M6, one tap at the clock pin in the middle of
+each slice's spine-facing edge. The table below gives the clock budget at SS.
+
+===========================================  ===============  ============
+Segment                                      Planned at SS    Limit
+===========================================  ===============  ============
+Pin to tap, H-tree                           150 ps
+Partition clock pin to its registers         300 ps
+Tap node to top registers, with padding      300 ps
+Pin to any register                          480 ps           640 ps
+Skew within the partition                    50 ps
+Skew within the top                          50 ps
+Arrival spread over the four taps            3 ps             10 ps
+Skew between any two registers               110 ps           120 ps
+===========================================  ===============  ============
+
+The partition's clock pin now stands 290 um (Manhattan) from its farthest
+corner, against the 260 um that the 300 ps of its tree assumed, so that
+segment has the least margin. The configuration chain and rb_level launch
+in one block and capture in another, and share the clock path only down to
+the H centre or a tap node. The 5% OCV on the rest of both branches comes
+to at most 40 ps at SS, so every net between a partition and the spine
+carries delay cells in the top sized for 40 ps, and the partition port
+budgets below hold that margin.
+
+SLVT cells are at most 32% of the cells of each level, and LVT, which
+gives every register, clock gate and clock buffer, has no limit. Hold
+buffers and delay cells stay under 7% of the cell area. At the
+synthesized area that is 830 um2 in each slice. About five BUFx2 on each
+of the 696 macro inputs of a slice (50 ps of hold at every corner) take
+254 um2 of it. In the top the 40 ps delay cells on the partition nets, of
+the order of two BUFx2 on each of about 830 nets, take some 121 um2
+against 7% of the top's own 1,153 um2 (81 um2), so the top's share is
+counted against the design's whole cell area.
+
 10.3 Partition port budgets
 ---------------------------
 

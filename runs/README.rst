@@ -22,9 +22,22 @@ Commit      Level       Stage        WNS (ps)   TNS (ps)   Hold (ps)  Overflow  
 814413d     pdsc_top    synthesis    +27.8      0          -20.1      not routed  --     8,032.4     synth_first.rst
 b7422fa     pdsc_slice  synthesis    -21.5      -740.7     -35.7      not routed  --     17,643.2    synth_first.rst
 b7422fa     pdsc_top    synthesis    -21.5      -2,962.6   -20.1      not routed  --     8,051.4     synth_first.rst
+40bed60     pdsc_slice  placement    -270.1     -27,250    not run    2,175       --     23,195      slice_channels.rst
+23575ee     pdsc_slice  placement    -16.5      -85        not run    0           --     23,203      slice_setup.rst
+23575ee     pdsc_slice  placement    -112.6     -3,916     not run    0           --     19,675      slice_setup.rst
+23575ee     pdsc_top    placement    +22.7      0          not run    0           --     8,452       top_place.rst
 ==========  ==========  ===========  =========  =========  =========  ==========  =====  ==========  =================
 
 The top's timing is flat, with the slice netlist in each partition, so its
 worst paths lie inside the slices. Its area is that of its own logic and
 macros. The choice of the candidate count from the first run stands in
 sizing.rst.
+
+The placement rows time the placed design with ideal clocks and wires
+estimated from placement, and count as overflow the gcell edges left over
+capacity by global route. Their area is that of the placed cells, repair
+buffers included, and of the macros by their LEF outlines. The first two
+slice placements are of the netlist at 128 candidates, the third of the
+netlist of commit b7422fa at 72, and the top is placed on the views of
+that slice.
+
