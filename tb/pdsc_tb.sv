@@ -25,6 +25,9 @@ module pdsc_tb;
   localparam longint CHAIN_SETTLE  = 32;
   localparam int     HOLD_RELEASE  = 4;
 
+  // ------------------------------------------------------------- blanking
+  localparam int     VERTICAL_BLANKING = 64;
+
   // ------------------------------------------------------------- watchdogs
   localparam int     IDLE_LIMIT    = 4096;
   localparam int     TAIL_CYCLES   = 256;
@@ -585,6 +588,12 @@ module pdsc_tb;
     end else if (driven_live && beat_index < beat_count) begin
       if (beat_taken)
         gap_left = draw_gap();
+
+      // The throughput run leaves vertical blanking ahead of every frame,
+      // as a display pipe does, so the frame-start hold behind configuration
+      // writes falls into cycles that offer no beat.
+      if (beat_taken && print_figure && beats[beat_index][121] && !beats[beat_index][120])
+        gap_left = VERTICAL_BLANKING;
       if (gap_left > 0) begin
         gap_left--;
         pix_valid <= 1'b0;
