@@ -34,7 +34,7 @@ Table 1 lists the build parameters.
 ======================  =========  ==========================================
 Parameter               Value      Meaning
 ======================  =========  ==========================================
-BP_CANDIDATES           72         Candidate blocks searched, a multiple of 4
+BP_CANDIDATES           68         Candidate blocks searched, a multiple of 4
 BP_INDEX_BITS           7          ceil(log2(BP_CANDIDATES))
 ICH_LAG                 3          Blocks between an update and its first use
 CREDIT_WORDS            32         Free rate-buffer words that px_ready needs
@@ -364,7 +364,7 @@ in the order given in section 3, each field most significant bit first.
 
 The longest block is a transform block at QP 0 with every width at 12:
 2 + 3 x (8 + 12 + 7 x 12) = 314 bits. A prediction block has at most
-2 + BP_INDEX_BITS + 3 x (4 + 8 x 11) bits, 285 at 72 candidates. With up to
+2 + BP_INDEX_BITS + 3 x (4 + 8 x 11) bits, 285 at 68 candidates. With up to
 127 bits left from earlier blocks, one block completes at most three words
 ((127 + 314) / 128 < 4). The reference model checks this bound on every
 block.

@@ -7,7 +7,7 @@ import sys
 from operator import sub
 
 # ---------------------------------------------------------------- parameters
-BP_CANDIDATES        = 72
+BP_CANDIDATES        = 68
 ICH_LAG              = 3
 CREDIT_WORDS         = 32
 RATE_BUFFER_WORDS    = 256

@@ -97,7 +97,7 @@ for y in range(2):
         beats.append((int(x == 0 and y == 0), int(x == 127), grey_beat))
 stream, frames = model.run_model(beats)
 expect("words of a grey frame", len(stream), 4 * 224)
-expect("first word", "%032x" % stream[0], "49000000450000004100000040000000")
+expect("first word", "%032x" % stream[0], "48800000448000004080000040000000")
 expect("first word of slice 3", stream[3], stream[0])
 
 # ---------------------------------------------------------------- checks fail

@@ -5,7 +5,7 @@
 package pdsc_pkg;
 
   // ---------------------------------------------------------------- sizes
-  localparam int BP_CANDIDATES = 72;
+  localparam int BP_CANDIDATES = 68;
   localparam int BP_INDEX_BITS = $clog2(BP_CANDIDATES);
   localparam int BP_REACH      = BP_CANDIDATES / 4;
   localparam int ICH_LAG       = 3;
