@@ -52,7 +52,8 @@ buffer.
 
 The floorplan reads the ports from the netlist and stops if a port has no
 place in this order. Table 2 gives the order and the y range of each group
-in the placed slice, whose outline is 228.096 x 125.280 um.
+in the slice of commit b7422fa as placed by the flow of commit 23575ee,
+whose outline is 228.096 x 125.280 um.
 
 ===============  ======  ==================  =================================
 Group            Bits    y (um)              Peer in the top
@@ -87,7 +88,7 @@ outputs beyond it. Each bus runs from bit 0 towards the west end or the
 east end of the field as table 3 shows.
 
 Table 3 gives the order from west to east and the x range of each group in
-the placed top, whose outline is 546.048 x 270.000 um.
+the top of the same run, whose outline is 546.048 x 270.000 um.
 
 ===============  ======  ==================  =================================
 Group            Bits    x (um)              Function
@@ -119,7 +120,7 @@ shift path runs from one partition into another. The top stitches only its
 own registers, into four chains. No chain ends on the first stage of a
 synchronizer.
 
-Table 4 gives the chains and their lengths in the placed design.
+Table 4 gives the chains and their lengths in that run.
 
 =================  ===============  ===============  ==========================
 Chains             Top scan_in      Top scan_out     Length (flip-flops)

@@ -96,5 +96,8 @@ check-floorplan-fails: $(SLICE_BUILD)/2_place.odb  ## show that the floorplan ch
 picture-top: $(TOP_BUILD)/2_place.odb  ## picture of the placed top for the documents
 	@DEF=$(TOP_BUILD)/2_place.def BLOCK_LEFS=$(SLICE_BUILD)/pdsc_slice.lef IMAGE=$(TOP_BUILD)/2_place.png WIDTH=1000 \
 	    $(PICTURE_RUN) flow/common/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 || { tail -n 5 $(TOP_BUILD)/picture.log; exit 1; }
+	@DEF=$(TOP_BUILD)/2_place.def BLOCK_LEFS=$(SLICE_BUILD)/pdsc_slice.lef IMAGE=$(TOP_BUILD)/2_place_spine.png WIDTH=450 SPINE=1 \
+	    $(PICTURE_RUN) flow/common/picture.tcl > $(TOP_BUILD)/picture_spine.log 2>&1 || { tail -n 5 $(TOP_BUILD)/picture_spine.log; exit 1; }
 	@convert $(TOP_BUILD)/2_place.png -colors 32 doc/images/pdsc_top_place.png
-	@echo "wrote doc/images/pdsc_top_place.png"
+	@convert $(TOP_BUILD)/2_place_spine.png -colors 32 doc/images/pdsc_top_spine.png
+	@echo "wrote doc/images/pdsc_top_place.png and doc/images/pdsc_top_spine.png"

@@ -56,6 +56,12 @@ Core filled by cells, blocks, SRAMs  87.8%
 Scan chains                          four, of 635 and 636 flip-flops
 ===================================  ==================
 
+The pictures of the placed top and of its spine in the documents' image
+folder were drawn from this run by make picture-top. The spine logic sits
+in the strips in front of the macro pins and in the pin band at the south
+end, and the lane and rate-buffer registers of each quadrant stand at the
+edge of their slice.
+
 3 Not checked
 =============
 

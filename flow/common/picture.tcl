@@ -11,6 +11,17 @@ foreach lef [split [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) :
 }
 read_def $::env(DEF)
 
-save_image -width $::env(WIDTH) \
+set options {}
+if {[info exists ::env(SPINE)]} {
+  # Close-up of the spine, between the west and the east slices
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set west  [[$block findInst u_slice0] getBBox]
+  set east  [[$block findInst u_slice3] getBBox]
+  set die   [$block getDieArea]
+  lappend options -area [list [expr {[$west xMax] / double($scale) - 5.0}] 0.0 \
+    [expr {[$east xMin] / double($scale) + 5.0}] [expr {[$die yMax] / double($scale)}]]
+}
+save_image -width $::env(WIDTH) {*}$options \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE)
