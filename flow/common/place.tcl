@@ -18,6 +18,20 @@ set_dont_use $dont_use
 set place_density 0.68
 global_placement -timing_driven -density $place_density
 
+# Constraints of the timing views
+# The views keep the flow's constraints, scan_en free, but write_timing_model
+# counts a port's driving cell into every arc of the view, so the views are
+# timed from a copy without the drivers.
+write_sdc -no_timestamp $build_dir/2_place.sdc
+
+set source [open $build_dir/2_place.sdc]
+set target [open $build_dir/2_place.views.sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell*" $line]} { puts $target $line }
+}
+close $source
+close $target
+
 # ------------------------------------------------------------- scan chains
 set chain_inputs  {}
 set chain_outputs {}
@@ -34,6 +48,12 @@ estimate_parasitics -placement
 repair_design
 
 # ----------------------------------------------------------- setup repair
+# Setup is repaired in functional mode, as sign-off times it. With scan_en
+# held low the timer takes the state-dependent arcs of cells such as OA332,
+# which read up to 24 ps slower each than the arcs that it takes with
+# scan_en free, so the flow's constraints alone hide misses.
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
 repair_timing -setup
 
 # ---------------------------------------------------- detailed placement
@@ -48,23 +68,8 @@ check_placement -verbose
 
 write_db  $build_dir/2_place.odb
 write_def $build_dir/2_place.def
-write_sdc -no_timestamp $build_dir/2_place.sdc
-
-# Constraints of the timing views
-# write_timing_model counts a port's driving cell into every arc of the
-# view, so the views are timed from a copy without the drivers.
-set source [open $build_dir/2_place.sdc]
-set target [open $build_dir/2_place.views.sdc w]
-foreach line [split [read $source] "\n"] {
-  if {![string match "set_driving_cell*" $line]} { puts $target $line }
-}
-close $source
-close $target
 
 # ----------------------------------------------------------------- reports
-# The stage is judged in functional mode, as sign-off times it, so the
-# functional constraints are read over the flow's.
-read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 source $flow_dir/common/report.tcl
 report_stage 2_place
