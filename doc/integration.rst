@@ -52,7 +52,7 @@ buffer.
 
 The floorplan reads the ports from the netlist and stops if a port has no
 place in this order. Table 2 gives the order and the y range of each group
-in the slice of commit b7422fa as placed by the flow of commit 23575ee,
+in the slice of commit b7422fa as placed by the flow of commit 1f4df62,
 whose outline is 228.096 x 125.280 um.
 
 ===============  ======  ==================  =================================

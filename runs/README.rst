@@ -25,7 +25,8 @@ b7422fa     pdsc_top    synthesis    -21.5      -2,962.6   -20.1      not routed
 40bed60     pdsc_slice  placement    -270.1     -27,250    not run    2,175       --     23,195      slice_channels.rst
 23575ee     pdsc_slice  placement    -16.5      -85        not run    0           --     23,203      slice_setup.rst
 23575ee     pdsc_slice  placement    -112.6     -3,916     not run    0           --     19,675      slice_setup.rst
-23575ee     pdsc_top    placement    +22.7      0          not run    0           --     8,452       top_place.rst
+1f4df62     pdsc_slice  placement    +15.5      0          not run    0           --     19,748      slice_setup.rst
+1f4df62     pdsc_top    placement    +22.5      0          not run    0           --     8,456       top_place.rst
 ==========  ==========  ===========  =========  =========  =========  ==========  =====  ==========  =================
 
 The top's timing is flat, with the slice netlist in each partition, so its
@@ -38,6 +39,7 @@ estimated from placement, and count as overflow the gcell edges left over
 capacity by global route. Their area is that of the placed cells, repair
 buffers included, and of the macros by their LEF outlines. The first two
 slice placements are of the netlist at 128 candidates, the third of the
-netlist of commit b7422fa at 72, and the top is placed on the views of
+netlist of commit b7422fa at 72, the last two are of that netlist with
+setup repaired in functional mode, and the top is placed on the views of
 that slice.
 

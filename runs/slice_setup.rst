@@ -82,29 +82,43 @@ bp_search's minimum tree. The worst path is logic, not wire:
     slack                                                 -112.55
 
 The seven OA332 cells are the ripple of one magnitude comparison in the
-tree, about 420 ps, which the repair's logic rebuilding left as it was.
-The synthesized netlist already misses by 21.5 ps with ideal wires on
-these paths. The fix lies in the tree's pipeline or in its synthesis, not
-in the placement, and stays open here.
+tree. The same placed database timed with the flow's constraints, which
+leave scan_en free, gives this path +50.8 ps and the slice +22.4 ps, and
+the repair had closed it by that measure. With scan_en held low, as in the
+functional constraints, each OA332 reads 54 to 61 ps against 37 ps: the
+timer then takes the kit's state-dependent arcs of these cells, which the
+flow's constraints leave it to skip. The repair had worked on figures that
+sign-off does not read.
 
-Table 2 gives the figures of the 72-candidate slice.
+5 Fix at 72 candidates
+======================
 
-=====================================  =========  =========  ========  ==========
-Placement stage                        WNS (ps)   TNS (ps)   Overflow  Cells
-=====================================  =========  =========  ========  ==========
-Two setup repairs, 72 candidates       -112.6     -3,916     0         82,932
-=====================================  =========  =========  ========  ==========
+The placement stage now reads the functional constraints over the flow's
+before its setup repair, and repairs and reports in functional mode. The
+views keep the flow's constraints, written out before that point, so the
+top still sees the shift arcs. Commit 1f4df62 holds the change.
 
-14.6% of its cells are SLVT, and cells, taps and macros fill 69.7% of the
-core.
+Table 2 gives the figures of the 72-candidate slice before and after.
 
-5 Not checked
+======================================  =========  =========  ========  ==========
+Placement stage                         WNS (ps)   TNS (ps)   Overflow  Cells
+======================================  =========  =========  ========  ==========
+Setup repair on the flow's constraints  -112.6     -3,916     0         82,932
+Setup repair in functional mode         +15.5      0          0         81,762
+======================================  =========  =========  ========  ==========
+
+After the change 11.2% of the cells are SLVT, and cells, taps and macros
+fill 69.9% of the core. The busiest gcell of the global route stands at
+119% of what detailed routing can fill, at the south-east corner of
+u_ram3, and 9.4% of the die is above 100%.
+
+6 Not checked
 =============
 
 The figures rest on ideal clocks, on wire estimates from placement and on
 the kit's typical-only SRAM views, derated by 10% in the constraints, so
 they are estimates. Hold has not been repaired or judged at this stage.
-The broadcast of the lane pixel to every candidate stays the longest
-structure of the slice: a register stage in the search ahead of the
-candidates would take it off the critical path, and is for the RTL to
-decide.
+The 128-candidate figures of section 3 were repaired on the flow's
+constraints and were not timed again in functional mode. The broadcast of
+the lane pixel to every candidate and the ripple comparisons of the
+minimum tree remain the longest structures of the slice.

@@ -10,9 +10,10 @@ Run record: top placement on slice views
 =====
 
 The top of commit b7422fa (7,560 synthesized cells, 2,541 flip-flops, six
-SRAM macros) was floorplanned and placed by the flow of commit 23575ee
+SRAM macros) was floorplanned and placed by the flow of commit 1f4df62
 (make layout-top, 8 threads) around four copies of the placed slice at 72
-candidates, read as its LEF and SS timing view. The outline came out at
+candidates (section 5 of the run record of the slice's setup), read as
+its LEF and SS timing view. The outline came out at
 546.048 x 270.000 um (2.022:1) with channels of 10.8 um. It was timed at
 SS in functional mode with ideal clocks and wires estimated from the
 placement, and routed globally on M2 to M7.
@@ -32,26 +33,26 @@ up the spine to the south pin field:
     load_slew808/Y (BUFx6f_SL)               33.20  220.07
     rebuffer1076/Y (BUFx6f_SL)               31.92  251.99
     rebuffer1077/Y (BUFx6f_SL)               33.17  285.16
-    scan_out[14]                                    332.32
+    scan_out[14]                                    332.51
     required (680 - 20 - 305)                       355.00
-    slack                                            22.68
+    slack                                            22.49
 
 The slice's clock-to-output of 147 ps there comes from its view, written
 with ideal clocks, so the figure will move once the slice has its clock
 tree. The busiest gcell of the global route is at 86% of what detailed
-routing can fill, beside u_rbuf0.
+routing can fill, beside the pins of u_rbuf1.
 
 Table 1 gives the figures at placement.
 
 ===================================  ==================
 Figure                               Value
 ===================================  ==================
-WNS, TNS                             +22.7 ps, 0 ps
+WNS, TNS                             +22.5 ps, 0 ps
 Global route overflow                0
-Cells of the top's own logic         8,309
+Cells of the top's own logic         8,160
 Of them scan flip-flops              2,541
-SLVT cells                           4.8%
-Cell area                            1,429.5 um2
+SLVT cells                           2.7%
+Cell area                            1,433.4 um2
 Core filled by cells, blocks, SRAMs  87.8%
 Scan chains                          four, of 635 and 636 flip-flops
 ===================================  ==================
