@@ -34,3 +34,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped after the floorplan and chained after a first placement"
+
+# ---------------------------------------------------------------- ports
+# Partition budgets from the top floorplan, derived in the specification,
+# section 10.3
+[[timing.port]]
+name   = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 20
+
+[[timing.port]]
+name      = "*"
+input_ns  = [-0.020, 0.235]
+output_ns = [-0.055, 0.200]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 20
