@@ -34,9 +34,9 @@ model = ["rtl/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "pdsc_slice"
-lef  = "build/pdsc_slice/abstract/pdsc_slice.lef"
+lef  = "build/pdsc_slice/pdsc_slice.lef"
 gds  = "build/pdsc_slice/final.gds"
-lib  = { slow = "build/pdsc_slice/abstract/pdsc_slice_SS.lib", typical = "build/pdsc_slice/abstract/pdsc_slice_TT.lib", fast = "build/pdsc_slice/abstract/pdsc_slice_FF.lib" }
+lib  = { slow = "build/pdsc_slice/pdsc_slice_SS.lib", typical = "build/pdsc_slice/pdsc_slice_TT.lib", fast = "build/pdsc_slice/pdsc_slice_FF.lib" }
 
 # ---------------------------------------------------------------- reset
 # rst_n is the one asynchronous input, taken through pdsc_sync2
