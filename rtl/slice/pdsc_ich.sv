@@ -309,8 +309,17 @@ module pdsc_ich
   // Checks
   // ==========================================================================
 
+  // The checks start once a reset has been seen, because a random start
+  // state breaks their invariants before that.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (!(commit && !head_present))
         else $error("history update of block n-3 missing when block n starts");
       assert (!(accept && (queue_kept == COUNT_BITS'(QUEUE_DEPTH))))

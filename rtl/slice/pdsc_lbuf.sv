@@ -354,8 +354,17 @@ module pdsc_lbuf
   // Checks
   // ==========================================================================
 
+  // The checks start once a reset has been seen, because a random start
+  // state breaks their invariants before that.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (!(pixel_valid && !ready[head]))
         else $error("line buffer entry consumed before its words returned");
       assert (!(fb_valid && (store_left != 2'd0) && !(write_now && (store_left == 2'd1))))
