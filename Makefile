@@ -106,6 +106,19 @@ early-top: $(BUILD)/pdsc_top/synth.v  ## constraints of the top on its netlist, 
 # ---------------------------------------------------------------- layout
 -include flow/layout.mk
 
+# ---------------------------------------------------------------- checks
+.PHONY: check model-check cases-check
+
+model-check:  ## hand-worked checks of the reference model
+	python3 model/selftest.py
+
+cases-check:  ## committed test cases equal what the model writes now
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+check:  ## every check of a landing, as continuous integration runs it
+	scripts/ci.sh
+
 # ---------------------------------------------------------------- help
 .PHONY: help tools
 

@@ -47,6 +47,7 @@
       "rtl/top/pdsc_out_fifo.sv",
       "rtl/top/pdsc_out_tx.sv",
       "rtl/top/pdsc_top.sv",
+      "rtl/models/fakeram_256x64.sv",
       "tb/pdsc_tb.sv"
     ],
     "inc": [],

@@ -5,9 +5,13 @@
 include = "signoff/pdsc_slice.limits.toml"
 design  = "designs/pdsc_slice.json"
 
+[vars]
+# The placed database stands in for the routed one in the checks run on every landing
+layout = "final"
+
 [files]
 synth = "build/pdsc_slice/synth.v"
-def   = "build/pdsc_slice/final.def"
+def   = "build/pdsc_slice/$layout.def"
 gds   = "build/pdsc_slice/final.gds"
 
 # ---------------------------------------------------------------- modes

@@ -5,9 +5,13 @@
 include = "signoff/pdsc_top.limits.toml"
 design  = "designs/pdsc_top.json"
 
+[vars]
+# The placed database stands in for the routed one in the checks run on every landing
+layout = "final"
+
 [files]
 synth = "build/pdsc_top/synth.v"
-def   = "build/pdsc_top/final.def"
+def   = "build/pdsc_top/$layout.def"
 gds   = "build/pdsc_top/final.gds"
 
 # ---------------------------------------------------------------- modes
