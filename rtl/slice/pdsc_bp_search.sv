@@ -158,7 +158,7 @@ module pdsc_bp_search
   // sign, to be added back as a carry. The three magnitudes are reduced to
   // a sum and a carry word here so that the accumulator adds four terms.
   logic                                   abs_valid;
-  logic                                   abs_first;
+  logic [BP_CANDIDATES-1:0]               abs_first;
   logic [BP_CANDIDATES-1:0][9:0]          abs_sum;
   logic [BP_CANDIDATES-1:0][10:0]         abs_carry;
   logic [BP_CANDIDATES-1:0][1:0]          abs_sign;
@@ -168,11 +168,6 @@ module pdsc_bp_search
       abs_valid <= 1'b0;
     else
       abs_valid <= pixel_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (pixel_valid)
-      abs_first <= pixel_index == 3'd0;
   end
 
   for (genvar q = 0; q < BP_CANDIDATES / 4; q++) begin : g_abs
@@ -207,23 +202,68 @@ module pdsc_bp_search
       logic [9:0]  sum_q;
       logic [10:0] carry_q;
       logic [1:0]  sign_q;
+      // Each accumulator keeps its own copy of the block-start flag, as the
+      // clear sits at the head of its adder
+      logic        first_q;
 
       always_ff @(posedge abs_clock) begin
         sum_q   <= magnitude[0] ^ magnitude[1] ^ magnitude[2];
         carry_q <= {(magnitude[0] & magnitude[1]) | (magnitude[0] & magnitude[2]) | (magnitude[1] & magnitude[2]),
                     negative[0]};
         sign_q  <= negative[2:1];
+        first_q <= pixel_index == 3'd0;
       end
 
       assign abs_sum[K]   = sum_q;
       assign abs_carry[K] = carry_q;
       assign abs_sign[K]  = sign_q;
+      assign abs_first[K] = first_q;
     end
   end
 
   // ==========================================================================
   // SAD accumulators
   // ==========================================================================
+
+  // The terms are compressed to two and added in a prefix adder, because a
+  // plain sum of them synthesizes to a longer carry chain.
+  function automatic logic [14:0] accumulate(input logic [14:0] base,
+                                             input logic [9:0]  sum,
+                                             input logic [10:0] carry,
+                                             input logic [1:0]  sign);
+    logic [14:0] first_sum;
+    logic [14:0] first_carry;
+    logic [14:0] generate_bits;
+    logic [14:0] propagate_bits;
+    logic [14:0] group_generate;
+    logic [14:0] group_propagate;
+    logic [14:0] next_generate;
+    logic [14:0] next_propagate;
+    logic [14:0] result;
+
+    first_sum     = base ^ 15'(sum) ^ 15'(carry);
+    first_carry   = {(base[13:0] & 14'(sum)) | (base[13:0] & 14'(carry)) | (14'(sum) & 14'(carry)), sign[1]};
+
+    generate_bits  = first_sum & first_carry;
+    propagate_bits = first_sum ^ first_carry;
+    group_generate  = generate_bits;
+    group_propagate = propagate_bits;
+    group_generate[0] = generate_bits[0] | (propagate_bits[0] & sign[0]);
+    for (int level = 0; level < 4; level++) begin
+      next_generate  = group_generate;
+      next_propagate = group_propagate;
+      for (int i = 0; i < 15; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          next_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[((i >> level) << level) - 1]);
+          next_propagate[i] = group_propagate[i] & group_propagate[((i >> level) << level) - 1];
+        end
+      end
+      group_generate  = next_generate;
+      group_propagate = next_propagate;
+    end
+    result = propagate_bits ^ {group_generate[13:0], sign[0]};
+    return result;
+  endfunction
 
   logic [BP_CANDIDATES-1:0][14:0] sad;
 
@@ -244,10 +284,10 @@ module pdsc_bp_search
       logic [14:0] base;
       logic [14:0] total;
 
-      assign base = abs_first ? 15'd0 : total;
+      assign base = abs_first[K] ? 15'd0 : total;
 
       always_ff @(posedge sad_clock) begin
-        total <= base + 15'(abs_sum[K]) + 15'(abs_carry[K]) + 15'(abs_sign[K][0]) + 15'(abs_sign[K][1]);
+        total <= accumulate(base, abs_sum[K], abs_carry[K], abs_sign[K]);
       end
 
       assign sad[K] = total;
@@ -261,6 +301,30 @@ module pdsc_bp_search
   // A value is {excluded, SAD}, so an excluded candidate loses to any other.
   // The inputs of every node are in index order, and a tie goes to the
   // lower input, which gives the lowest index among equal SADs.
+  // a <= b as a four-level tree of greater and equal terms
+  function automatic logic at_most(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] greater;
+    logic [15:0] equal;
+    logic [15:0] next_greater;
+    logic [15:0] next_equal;
+
+    greater = a & ~b;
+    equal   = ~(a ^ b);
+    for (int level = 0; level < 4; level++) begin
+      next_greater = greater;
+      next_equal   = equal;
+      for (int i = 0; i < 16; i++) begin
+        if ((i % (2 << level)) == 0) begin
+          next_greater[i] = greater[i + (1 << level)] | (equal[i + (1 << level)] & greater[i]);
+          next_equal[i]   = equal[i + (1 << level)] & equal[i];
+        end
+      end
+      greater = next_greater;
+      equal   = next_equal;
+    end
+    return ~greater[0];
+  endfunction
+
   function automatic logic [1:0] least_of_four(input logic [3:0][15:0] value);
     logic a_b;
     logic a_c;
@@ -269,12 +333,12 @@ module pdsc_bp_search
     logic b_d;
     logic c_d;
 
-    a_b = value[0] <= value[1];
-    a_c = value[0] <= value[2];
-    a_d = value[0] <= value[3];
-    b_c = value[1] <= value[2];
-    b_d = value[1] <= value[3];
-    c_d = value[2] <= value[3];
+    a_b = at_most(value[0], value[1]);
+    a_c = at_most(value[0], value[2]);
+    a_d = at_most(value[0], value[3]);
+    b_c = at_most(value[1], value[2]);
+    b_d = at_most(value[1], value[3]);
+    c_d = at_most(value[2], value[3]);
     if (a_b & a_c & a_d)
       return 2'd0;
     else if (~a_b & b_c & b_d)
@@ -347,7 +411,8 @@ module pdsc_bp_search
   logic [$clog2(2*FINALISTS)-1:0]            final_choice;
   logic                          pick_line;
   logic [POSITION_BITS-1:0]      pick_position;
-  logic [BASE_BITS-1:0]          pick_base;
+  logic [2:0]                    pick_line_copy;
+  logic [2:0][BASE_BITS-1:0]     pick_base;
 
   // Window shifts since the eighth pixel, counted up to the pick cycle
   always_ff @(posedge clk) begin
@@ -367,16 +432,17 @@ module pdsc_bp_search
   end
 
   if (FINALISTS == 1) begin : g_final_two
-    assign final_choice = (final_value[0] <= final_value[1]) ? 1'b0 : 1'b1;
+    assign final_choice = at_most(final_value[0], final_value[1]) ? 1'b0 : 1'b1;
   end else begin : g_final_four
     assign final_choice = least_of_four(final_value);
   end
 
   always_ff @(posedge clk) begin
     if (done[TREE_DEPTH + 1]) begin
-      pick_line     <= 32'(final_choice) >= FINALISTS;
-      pick_position <= final_position[final_choice];
-      pick_base     <= final_base[final_choice];
+      pick_line      <= 32'(final_choice) >= FINALISTS;
+      pick_position  <= final_position[final_choice];
+      pick_line_copy <= {3{32'(final_choice) >= FINALISTS}};
+      pick_base      <= {3{final_base[final_choice]}};
     end
   end
 
@@ -385,30 +451,41 @@ module pdsc_bp_search
   // ==========================================================================
 
   // Select the line, then shift it down by pick_base in halving steps, so
-  // that entries pick_base to pick_base + 7 reach the outputs.
-  logic [WINDOW-1:0][29:0] chosen;
+  // that entries pick_base to pick_base + 7 reach the outputs. Each color
+  // component has its own copy of the controls, as one copy would drive
+  // some two thousand selects.
+  logic [2:0][7:0][9:0] picked;
 
-  assign chosen = pick_line ? window[1] : window[0];
+  for (genvar c = 0; c < 3; c++) begin : g_component
+    logic [WINDOW-1:0][9:0] chosen;
 
-  for (genvar b = BASE_BITS; b >= 0; b--) begin : g_shift
-    localparam int WIDTH = (b == BASE_BITS) ? WINDOW : 8 + (2 ** b) - 1;
+    for (genvar i = 0; i < WINDOW; i++) begin : g_line_select
+      assign chosen[i] = pick_line_copy[c] ? window[1][i][29 - 10 * c -: 10]
+                                           : window[0][i][29 - 10 * c -: 10];
+    end
 
-    logic [WIDTH-1:0][29:0] stage;
+    for (genvar b = BASE_BITS; b >= 0; b--) begin : g_shift
+      localparam int WIDTH = (b == BASE_BITS) ? WINDOW : 8 + (2 ** b) - 1;
 
-    if (b == BASE_BITS) begin : g_input
-      assign stage = chosen;
-    end else begin : g_step
-      localparam int STEP   = 2 ** b;
-      localparam int PREV_W = (b + 1 == BASE_BITS) ? WINDOW : 8 + (2 ** (b + 1)) - 1;
+      logic [WIDTH-1:0][9:0] stage;
 
-      for (genvar i = 0; i < WIDTH; i++) begin : g_entry
-        if (i + STEP < PREV_W) begin : g_mux
-          assign stage[i] = pick_base[b] ? g_shift[b + 1].stage[i + STEP] : g_shift[b + 1].stage[i];
-        end else begin : g_pass
-          assign stage[i] = g_shift[b + 1].stage[i];
+      if (b == BASE_BITS) begin : g_input
+        assign stage = chosen;
+      end else begin : g_step
+        localparam int STEP   = 2 ** b;
+        localparam int PREV_W = (b + 1 == BASE_BITS) ? WINDOW : 8 + (2 ** (b + 1)) - 1;
+
+        for (genvar i = 0; i < WIDTH; i++) begin : g_entry
+          if (i + STEP < PREV_W) begin : g_mux
+            assign stage[i] = pick_base[c][b] ? g_shift[b + 1].stage[i + STEP] : g_shift[b + 1].stage[i];
+          end else begin : g_pass
+            assign stage[i] = g_shift[b + 1].stage[i];
+          end
         end
       end
     end
+
+    assign picked[c] = g_shift[0].stage;
   end
 
   logic                     pred_clock;
@@ -436,7 +513,7 @@ module pdsc_bp_search
       bp_index <= pick_line ? BP_INDEX_BITS'(LINE_CANDIDATES + int'(pick_position))
                             : BP_INDEX_BITS'(pick_position);
       for (int j = 0; j < 8; j++)
-        bp_pred[j] <= g_shift[0].stage[7 - j];
+        bp_pred[j] <= {picked[0][7 - j], picked[1][7 - j], picked[2][7 - j]};
     end
   end
 

@@ -311,7 +311,9 @@ module pdsc_ich
 
   // The checks start once a reset has been seen, because a random start
   // state breaks their invariants before that.
+  // verilator lint_off PROCASSINIT
   logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
     if (rst)
