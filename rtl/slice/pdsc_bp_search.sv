@@ -158,7 +158,7 @@ module pdsc_bp_search
   // sign, to be added back as a carry. The three magnitudes are reduced to
   // a sum and a carry word here so that the accumulator adds four terms.
   logic                                   abs_valid;
-  logic [BP_CANDIDATES-1:0]               abs_first;
+  logic [BP_CANDIDATES/4-1:0]             abs_first;
   logic [BP_CANDIDATES-1:0][9:0]          abs_sum;
   logic [BP_CANDIDATES-1:0][10:0]         abs_carry;
   logic [BP_CANDIDATES-1:0][1:0]          abs_sign;
@@ -181,6 +181,16 @@ module pdsc_bp_search
       .gclk    (abs_clock)
     );
 
+    // One block-start flag for every four accumulators keeps the load of
+    // the clear, which sits at the head of their adders, small
+    logic first_q;
+
+    always_ff @(posedge abs_clock) begin
+      first_q <= pixel_index == 3'd0;
+    end
+
+    assign abs_first[q] = first_q;
+
     for (genvar m = 0; m < 4; m++) begin : g_candidate
       localparam int K    = 4 * q + m;
       localparam int LINE = K / LINE_CANDIDATES;
@@ -202,22 +212,17 @@ module pdsc_bp_search
       logic [9:0]  sum_q;
       logic [10:0] carry_q;
       logic [1:0]  sign_q;
-      // Each accumulator keeps its own copy of the block-start flag, as the
-      // clear sits at the head of its adder
-      logic        first_q;
 
       always_ff @(posedge abs_clock) begin
         sum_q   <= magnitude[0] ^ magnitude[1] ^ magnitude[2];
         carry_q <= {(magnitude[0] & magnitude[1]) | (magnitude[0] & magnitude[2]) | (magnitude[1] & magnitude[2]),
                     negative[0]};
         sign_q  <= negative[2:1];
-        first_q <= pixel_index == 3'd0;
       end
 
       assign abs_sum[K]   = sum_q;
       assign abs_carry[K] = carry_q;
       assign abs_sign[K]  = sign_q;
-      assign abs_first[K] = first_q;
     end
   end
 
@@ -284,7 +289,7 @@ module pdsc_bp_search
       logic [14:0] base;
       logic [14:0] total;
 
-      assign base = abs_first[K] ? 15'd0 : total;
+      assign base = abs_first[q] ? 15'd0 : total;
 
       always_ff @(posedge sad_clock) begin
         total <= accumulate(base, abs_sum[K], abs_carry[K], abs_sign[K]);
