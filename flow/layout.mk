@@ -1,8 +1,9 @@
 # ============================================================================
-# layout.mk : floorplan, placement and abstracts of both levels
+# layout.mk : layout stages, abstracts and GDS of both levels
 # ============================================================================
 
 .PHONY: layout layout-slice layout-top abstract-slice check-floorplan check-floorplan-fails picture-top
+.PHONY: route route-slice route-top gds picture-route
 
 LAYOUT_CORNERS := SS TT FF
 SLICE_BUILD    := $(BUILD)/pdsc_slice
@@ -18,6 +19,19 @@ abstract-slice: $(SLICE_VIEWS)  ## LEF and timing views of the placed slice
 
 layout-top: $(TOP_BUILD)/2_place.odb  ## floorplan and place the top on the slice views
 
+route: route-slice route-top  ## clock trees, routing and fill of both levels
+
+route-slice: $(SLICE_BUILD)/final.odb  ## clock tree, routing and fill of the slice
+
+# The top is laid out on the views of the routed slice, which a second make
+# reads once the slice's final database stands.
+route-top:  ## H-tree, routing and fill of the top on the routed slice
+	@$(MAKE) --no-print-directory route-slice
+	@$(MAKE) --no-print-directory $(TOP_BUILD)/final.odb
+
+gds: route-top  ## GDS of both levels, the top with the slice instances
+	@$(MAKE) --no-print-directory $(SLICE_BUILD)/final.gds $(TOP_BUILD)/final.gds
+
 # ---------------------------------------------------------------- stage inputs
 floorplan_inputs = $(BUILD)/$(1)/synth.v $(call level_sdc,$(1)) \
     $(addprefix flow/common/,setup.tcl query.tcl scan.tcl pins.tcl tracks.tcl floorplan.tcl) \
@@ -27,7 +41,16 @@ place_inputs = $(BUILD)/$(1)/1_floorplan.odb $(call level_sdc,$(1)) \
     $(addprefix flow/common/,setup.tcl query.tcl scan.tcl place.tcl report.tcl) \
     flow/$(1)/setup.tcl $(if $(filter pdsc_top,$(1)),$(SLICE_VIEWS))
 
-abstract_inputs = $(SLICE_BUILD)/2_place.odb flow/common/setup.tcl flow/common/abstract.tcl flow/pdsc_slice/setup.tcl
+# The views come from the routed slice once it exists, else from placement
+SLICE_SOURCE    := $(if $(wildcard $(SLICE_BUILD)/final.odb),final,2_place)
+abstract_inputs = $(SLICE_BUILD)/$(SLICE_SOURCE).odb flow/common/setup.tcl flow/common/abstract.tcl flow/pdsc_slice/setup.tcl
+
+stage_common  = $(call level_sdc,$(1)) flow/$(1)/setup.tcl $(if $(filter pdsc_top,$(1)),$(SLICE_VIEWS)) \
+    $(addprefix flow/common/,setup.tcl query.tcl report.tcl corners.tcl)
+cts_inputs    = $(BUILD)/$(1)/2_place.odb flow/common/cts.tcl flow/common/macro_clocks.tcl flow/$(1)/clock.tcl $(stage_common)
+groute_inputs = $(BUILD)/$(1)/3_cts.odb flow/common/groute.tcl $(stage_common)
+route_inputs  = $(BUILD)/$(1)/4_groute.odb flow/common/route.tcl $(stage_common)
+final_inputs  = $(BUILD)/$(1)/5_route.odb flow/common/final.tcl $(stage_common)
 
 # $(call layout_env,LEVEL,SETTINGS) and $(call layout_run,LEVEL,SCRIPT,LOG,SETTINGS)
 layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(PNR_THREADS) SLICE_DIR=$(SLICE_BUILD) \
@@ -57,7 +80,25 @@ $(BUILD)/%/2_place.odb: $(BUILD)/%/2_place.stamp
 	@echo "placement of $* at $(PNR_THREADS) threads, log in $(@D)/2_place.log"
 	@$(call layout_run,$*,flow/common/place.tcl,2_place)
 
+# $(call layout_stage,STAGE,SCRIPT,INPUTS,WHAT)
+define layout_stage
+$$(BUILD)/%/$(1).stamp: FORCE $$$$(call $(3),$$$$*)
+	@scripts/stamp.sh $$@ "$$(call tool_version,PNR) threads=$$(PNR_THREADS)" $$(call $(3),$$*)
+
+$$(BUILD)/%/$(if $(filter 6_final,$(1)),final,$(1)).odb: $$(BUILD)/%/$(1).stamp
+	@echo "$(4) of $$* at $$(PNR_THREADS) threads, log in $$(@D)/$(1).log"
+	@$$(call layout_run,$$*,flow/common/$(2).tcl,$(1))
+
+.PRECIOUS: $$(BUILD)/%/$(1).stamp
+endef
+
+$(eval $(call layout_stage,3_cts,cts,cts_inputs,clock tree and repair))
+$(eval $(call layout_stage,4_groute,groute,groute_inputs,global route and repair))
+$(eval $(call layout_stage,5_route,route,route_inputs,detailed route))
+$(eval $(call layout_stage,6_final,final,final_inputs,fill and final database))
+
 .PRECIOUS: $(BUILD)/%/1_floorplan.stamp $(BUILD)/%/2_place.stamp $(BUILD)/%/1_floorplan.odb
+.PRECIOUS: $(BUILD)/%/3_cts.odb $(BUILD)/%/4_groute.odb $(BUILD)/%/5_route.odb
 
 # ---------------------------------------------------------------- slice views
 # One session for each corner, the LEF from the slow one
@@ -66,11 +107,31 @@ $(SLICE_BUILD)/abstract_%.stamp: FORCE $(abstract_inputs)
 
 $(SLICE_BUILD)/pdsc_slice_%.lib: $(SLICE_BUILD)/abstract_%.stamp
 	@echo "timing view of the slice at $*, log in $(@D)/abstract_$*.log"
-	@$(call layout_run,pdsc_slice,flow/common/abstract.tcl,abstract_$*,CORNER=$*)
+	@$(call layout_run,pdsc_slice,flow/common/abstract.tcl,abstract_$*,CORNER=$* SOURCE=$(SLICE_SOURCE))
 
 $(SLICE_BUILD)/pdsc_slice.lef: $(SLICE_BUILD)/pdsc_slice_SS.lib
 
 .PRECIOUS: $(SLICE_BUILD)/abstract_%.stamp
+
+# ---------------------------------------------------------------- GDS
+# KLayout streams each level with the platform's layer map, and the top
+# takes the slice's GDS into its four slice instances.
+KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach ram,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(ram).lef)
+KIT_GDS      := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/common/gds.py
+	@DEF=$(SLICE_BUILD)/final.def GDS=$@ LEFS="$(KIT_LEFS)" CELL_GDS="$(KIT_GDS)" \
+	    $(GDS_PYTHON) flow/common/gds.py > $(SLICE_BUILD)/gds.log 2>&1 || { tail -n 5 $(SLICE_BUILD)/gds.log; exit 1; }
+	@tail -n 1 $(SLICE_BUILD)/gds.log
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.gds flow/common/gds.py
+	@DEF=$(TOP_BUILD)/final.def GDS=$@ LEFS="$(KIT_LEFS) $(SLICE_BUILD)/pdsc_slice.lef" CELL_GDS="$(KIT_GDS)" \
+	    BLOCK_GDS=$(SLICE_BUILD)/final.gds \
+	    $(GDS_PYTHON) flow/common/gds.py > $(TOP_BUILD)/gds.log 2>&1 || { tail -n 5 $(TOP_BUILD)/gds.log; exit 1; }
+	@tail -n 1 $(TOP_BUILD)/gds.log
 
 # ---------------------------------------------------------------- checks
 check-floorplan: $(SLICE_BUILD)/2_place.odb $(TOP_BUILD)/2_place.odb  ## hold both placed levels to the floorplan and scan targets
@@ -101,3 +162,9 @@ picture-top: $(TOP_BUILD)/2_place.odb  ## picture of the placed top for the docu
 	@convert $(TOP_BUILD)/2_place.png -colors 32 doc/images/pdsc_top_place.png
 	@convert $(TOP_BUILD)/2_place_spine.png -colors 32 doc/images/pdsc_top_spine.png
 	@echo "wrote doc/images/pdsc_top_place.png and doc/images/pdsc_top_spine.png"
+
+picture-route: $(TOP_BUILD)/final.odb  ## picture of the routed top for the documents
+	@DEF=$(TOP_BUILD)/final.def BLOCK_LEFS=$(SLICE_BUILD)/pdsc_slice.lef IMAGE=$(TOP_BUILD)/final.png WIDTH=1000 \
+	    $(PICTURE_RUN) flow/common/picture.tcl > $(TOP_BUILD)/picture_route.log 2>&1 || { tail -n 5 $(TOP_BUILD)/picture_route.log; exit 1; }
+	@convert $(TOP_BUILD)/final.png -colors 32 doc/images/pdsc_top_route.png
+	@echo "wrote doc/images/pdsc_top_route.png"

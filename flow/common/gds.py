@@ -1,0 +1,70 @@
+# ============================================================================
+# gds.py : GDS of a routed level, cells kept as instances
+# ============================================================================
+
+import os
+import re
+import sys
+
+import klayout.db as db
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+def_file = os.environ["DEF"]
+gds_file = os.environ["GDS"]
+lef_files = os.environ["LEFS"].split()
+cell_gds = os.environ["CELL_GDS"].split()
+block_gds = os.environ.get("BLOCK_GDS", "").split()
+
+# Macros whose kit views have no layout and stay empty cells
+empty_allowed = re.compile(r"^fake")
+
+# ----------------------------------------------------------- layer map
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = lef_files
+lefdef.read_lef_with_def = False
+lefdef.macro_layout_files = cell_gds
+# Cells take their layout from the kit's GDS, never from LEF shapes
+lefdef.macro_resolution_mode = 2
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# -------------------------------------------------------- hardened blocks
+# A block's own GDS fills its empty cell. The standard cells inside it are
+# taken from the cells already in the layout, so none is doubled.
+for path in block_gds:
+    block = db.Layout()
+    block.read(path)
+    source_top = block.top_cell()
+    target = layout.cell(source_top.name)
+    if target is None:
+        sys.exit(f"gds: no instance of {source_top.name} in {def_file}")
+    if not target.is_empty():
+        sys.exit(f"gds: {source_top.name} already has a layout")
+    mapping = db.CellMapping()
+    mapping.for_single_cell(layout, target.cell_index(), block, source_top.cell_index())
+    for cell in block.each_cell():
+        if cell.cell_index() == source_top.cell_index():
+            continue
+        existing = layout.cell(cell.name)
+        if existing is not None:
+            mapping.map(cell.cell_index(), existing.cell_index())
+    new_cells = mapping.create_missing_mapping(block, source_top.cell_index())
+    target.copy_tree_shapes(source_top, mapping)
+
+# --------------------------------------------------------- empty cells
+missing = []
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index() or not cell.is_empty():
+        continue
+    if not empty_allowed.match(cell.name):
+        missing.append(cell.name)
+if missing:
+    sys.exit("gds: no layout for " + " ".join(sorted(missing)))
+
+layout.write(gds_file)
+print(f"gds: wrote {gds_file}, top cell {top.name}, {layout.cells()} cells")
