@@ -124,7 +124,7 @@ module pdsc_cfg_node
     );
   end
 
-  // Shadow fields at the frame start, fmax_words two cycles later
+  // Shadow fields at the frame start, fmax_words three cycles later
   always_ff @(posedge bank_clock[0]) begin
     if (rst) begin
       cfg_bank0 <= BANK_RESET;
@@ -149,25 +149,31 @@ module pdsc_cfg_node
   // Largest fullness
   // ==========================================================================
 
+  logic       operand_valid;
+  logic       operand_bank;
   logic [5:0] loaded_delay;
   logic [7:0] loaded_bits;
 
-  assign loaded_delay = product_bank ? cfg_bank1.initial_delay : cfg_bank0.initial_delay;
-  assign loaded_bits  = product_bank ? cfg_bank1.block_bits    : cfg_bank0.block_bits;
-
   always_ff @(posedge clk) begin
     if (rst) begin
+      operand_valid <= 1'b0;
       product_valid <= 1'b0;
       fmax_valid    <= 1'b0;
     end else begin
-      product_valid <= frame_start;
+      operand_valid <= frame_start;
+      product_valid <= operand_valid;
       fmax_valid    <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (frame_start)
-      product_bank <= frame_bank;
+      operand_bank <= frame_bank;
+    if (operand_valid) begin
+      loaded_delay <= operand_bank ? cfg_bank1.initial_delay : cfg_bank0.initial_delay;
+      loaded_bits  <= operand_bank ? cfg_bank1.block_bits    : cfg_bank0.block_bits;
+      product_bank <= operand_bank;
+    end
     if (product_valid) begin
       product   <= 14'(loaded_delay * loaded_bits);
       fmax_bank <= product_bank;

@@ -134,6 +134,7 @@ module pdsc_ich
   logic [29:0]                   effect_color;
   logic                          head_way;
   logic                          head_repeat;
+  logic [3:0][KEY_BITS-1:0]      effect_key;
 
   assign head_way    = replace[queue_set[0]];
   assign head_repeat = valid[queue_set[0]][~head_way] & (recent[queue_set[0]] == key_of(queue_color[0]));
@@ -143,6 +144,7 @@ module pdsc_ich
     effect_way   <= head_way;
     effect_set   <= queue_set[0];
     effect_color <= queue_color[0];
+    effect_key   <= {4{key_of(queue_color[0])}};
   end
 
   always_ff @(posedge clk) begin
@@ -152,6 +154,7 @@ module pdsc_ich
       head_present <= queue_count != '0;
   end
 
+  // Each copy of the key feeds a quarter of the sets
   for (genvar s = 0; s < SETS; s++) begin : g_set
     logic set_write;
     logic set_clock;
@@ -171,7 +174,7 @@ module pdsc_ich
 
     // A frame start empties every set, and every way reads as invalid
     always_ff @(posedge set_clock) begin
-      recent_q <= key_of(effect_color);
+      recent_q <= effect_key[s / 32];
       if (rst | frame_clear) begin
         valid_q   <= 2'b00;
         replace_q <= 1'b0;

@@ -102,8 +102,8 @@ module pdsc_lbuf
   logic [11:0]               fetch_line;
   logic [8:0]                fetch_word;
   logic                      fetch_bank;
-  logic [8:0]                line_words;
-  logic [11:0]               frame_lines;
+  logic [8:0]                last_word;
+  logic [11:0]               last_line;
   logic [1:0]                fill;
   logic [1:0]                head;
   logic [1:0]                tail;
@@ -121,8 +121,12 @@ module pdsc_lbuf
   logic [8:0]                group_word;
   logic                      near_pair;
 
-  assign line_words  = fetch_bank ? cfg_bank1.slice_width[10:2] : cfg_bank0.slice_width[10:2];
-  assign frame_lines = fetch_bank ? cfg_bank1.picture_height : cfg_bank0.picture_height;
+  // The limits follow the bank a cycle late, which the four cycles between
+  // fetches cover.
+  always_ff @(posedge clk) begin
+    last_word <= (fetch_bank ? cfg_bank1.slice_width[10:2] : cfg_bank0.slice_width[10:2]) - 9'd1;
+    last_line <= (fetch_bank ? cfg_bank1.picture_height : cfg_bank0.picture_height) - 12'd1;
+  end
   assign near_pair   = ~fetch_line[0];
 
   assign allocate      = (slot == 2'd0) & (fill != 2'(ENTRIES));
@@ -146,9 +150,9 @@ module pdsc_lbuf
     end else begin
       if (allocate) begin
         tail <= next_entry(tail);
-        if (fetch_word == line_words - 9'd1) begin
+        if (fetch_word == last_word) begin
           fetch_word <= '0;
-          if (fetch_line == frame_lines - 12'd1) begin
+          if (fetch_line == last_line) begin
             fetch_line <= '0;
             fetch_bank <= ~fetch_bank;
           end else begin
@@ -243,9 +247,10 @@ module pdsc_lbuf
       write_word[32 * lane_index +: 32] = {2'b00, store_pix[4 * int'(store_half) + lane_index]};
   end
 
+  // The word changes only with the stored block and its half, so these
+  // registers load every cycle and need no enable.
   always_ff @(posedge clk) begin
-    if (write_now)
-      ram_wdata[store_pair] <= write_word;
+    ram_wdata <= {write_word, write_word};
   end
 
   pdsc_sram_sp256x128 u_ram0 (
