@@ -48,8 +48,8 @@ abstract_inputs = $(SLICE_BUILD)/$(SLICE_SOURCE).odb flow/common/setup.tcl flow/
 stage_common  = $(call level_sdc,$(1)) flow/$(1)/setup.tcl $(if $(filter pdsc_top,$(1)),$(SLICE_VIEWS)) \
     $(addprefix flow/common/,setup.tcl query.tcl report.tcl corners.tcl)
 cts_inputs    = $(BUILD)/$(1)/2_place.odb flow/common/cts.tcl flow/common/macro_clocks.tcl flow/$(1)/clock.tcl $(stage_common)
-groute_inputs = $(BUILD)/$(1)/3_cts.odb flow/common/groute.tcl $(stage_common)
-route_inputs  = $(BUILD)/$(1)/4_groute.odb flow/common/route.tcl $(stage_common)
+groute_inputs = $(BUILD)/$(1)/3_cts.odb flow/common/groute.tcl $(wildcard flow/$(1)/routing.tcl) $(stage_common)
+route_inputs  = $(BUILD)/$(1)/4_groute.odb flow/common/route.tcl $(wildcard flow/$(1)/routing.tcl) $(stage_common)
 final_inputs  = $(BUILD)/$(1)/5_route.odb flow/common/final.tcl $(stage_common)
 
 # $(call layout_env,LEVEL,SETTINGS) and $(call layout_run,LEVEL,SCRIPT,LOG,SETTINGS)

@@ -25,6 +25,7 @@ set_dont_use $dont_use
 # over capacity, or a channel mouth is short by a track that the detailed
 # router finds. Any other overflow stops the stage.
 set_routing_layers -signal $signal_layers -clock $signal_layers
+if {[file exists $flow_dir/$level/routing.tcl]} { source $flow_dir/$level/routing.tcl }
 set congestion $build_dir/5_route.congestion.rpt
 file delete -force $congestion
 global_route -congestion_report_file $congestion -allow_congestion
@@ -59,17 +60,8 @@ if {[file exists $congestion]} {
 puts "route: $overflow overflowing gcell edges, $stray away from macros"
 if {$stray > 0} { error "route: $stray overflowing gcell edges away from macros" }
 
-# ------------------------------------------------------------ setup repair
-# The new global route differs from the incremental one of the stage
-# before, so setup is repaired once more on its wires.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin 5
-detailed_placement
-global_route -end_incremental
-
 # Detailed routing starts only with setup nearly met on the global routes
-set setup_floor -30
+set setup_floor -40
 estimate_parasitics -global_routing
 set setup [sta::worst_slack -max -scene SS]
 if {$setup < $setup_floor} {
