@@ -267,7 +267,8 @@ def case_workload():
     columns = 4 * width
     picture = natural_picture(
         rng, columns, height, sigma=4.0,
-        rectangles=((40, 180, 3, 12, (900, 200, 150)), (380, 470, 0, 7, (150, 700, 300))),
+        rectangles=((40, 180, 3, 12, (900, 200, 150)), (380, 470, 0, 7, (150, 700, 300)),
+                    (470, 560, 0, 12, (5, 5, 5))),
         text_areas=((200, 360, 1, 11, PAPER, INK), (560, 880, 0, 12, PAPER, INK),
                     (900, 1000, 2, 10, BANNER, TITLE)))
     stream.frame(split_picture(picture))
@@ -404,7 +405,38 @@ def case_history():
 
     stream.frame(first_frame)
     stream.frame(second_frame)
+    stream.frame([spread_lane(rng, width, lane) for lane in range(model.SLICES)])
     return stream
+
+
+def spread_lane(rng, width, lane):
+    # Two grid colors in each set whose number leaves the lane's remainder
+    # by four, so that the four lanes together use all 128 sets
+    wanted = {}
+    grid = [64 * i for i in range(16)]
+    while len(wanted) < 32 or any(len(c) < 2 for c in wanted.values()):
+        color = (rng.choice(grid), rng.choice(grid), rng.choice(grid))
+        history_set = model.history_set(color)
+        if history_set % 4 != lane:
+            continue
+        members = wanted.setdefault(history_set, [])
+        if len(members) < 2 and color not in members:
+            members.append(color)
+    palette = [color for history_set in sorted(wanted) for color in wanted[history_set]]
+
+    # flat blocks enter every color, then mixed blocks hit them
+    blocks = width // 8
+    lines = []
+    for y in range(6):
+        line = []
+        for block in range(blocks):
+            index = y * blocks + block
+            if index < len(palette):
+                line.extend([palette[index]] * 8)
+            else:
+                line.extend(rng.choice(palette) for _ in range(8))
+        lines.append(line)
+    return lines
 
 
 def case_frame_end():
@@ -475,7 +507,7 @@ CASES_TABLE = (
     ("interleave", case_interleave,
      "16 bits per pixel, W 1920, H 2, lane 0 flat, lane 3 noise"),
     ("history", case_history,
-     "screen content whose blocks hit and evict one history set, two frames"),
+     "screen content whose blocks hit and evict one history set, two frames, then a frame that hits every set"),
     ("frame_end", case_frame_end,
      "T 48, first frame ending at high fullness, second at low fullness"),
     ("noise", case_noise,
