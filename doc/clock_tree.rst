@@ -1,0 +1,121 @@
+.. ===========================================================================
+.. clock_tree.rst : H-tree of the top and the slice clock tree
+.. ===========================================================================
+
+###########################
+Pembina-DSC clock tree
+###########################
+
+1 Structure
+===========
+
+clk enters pdsc_top at the centre of the south edge and reaches the four
+partition clock pins and the top's own registers through a scripted
+H-tree. The script (flow/pdsc_top/clock.tcl) runs in the clock tree stage
+of every top run. It reads the clock pin of the die and the clk pin of
+each placed slice from the database, so the tree follows the floorplan
+whenever the slice outline or the partition positions change. Each slice
+builds its own tree from its clk pin at its level.
+
+2 H-tree geometry
+=================
+
+The trunk runs on M7 from the clk pin north to the H centre at half the
+die height. Two arms run on M6 from the centre east and west to the tap
+columns, and from each arm end a branch runs on M7 north and south to the
+two taps of that side. A tap stands 4 um into the spine from the clk pin
+of its slice, level with the pin. The nets of the H-tree are held to M6
+and M7 in every routing stage.
+
+The table below gives the positions that the script read from the top
+floorplan of commit 1f4df62, whose die is 546.048 by 270.000 um.
+
+=====================  ======================  =========================
+Node                   Position (um)           Drives
+=====================  ======================  =========================
+clk pin                (273.02, 0.12)          clk_root
+clk_root               (273.02, 10.2)          Trunk to the H centre
+clk_centre             (273.02, 135.00)        West and east arms
+clk_west               (237.16, 135.00)        Taps of u_slice0, u_slice1
+clk_east               (308.89, 135.00)        Taps of u_slice2, u_slice3
+Tap of u_slice0        (237.16, 66.97)         Pin and local buffers
+Tap of u_slice1        (237.16, 203.05)        Pin and local buffers
+Tap of u_slice2        (308.89, 203.05)        Pin and local buffers
+Tap of u_slice3        (308.89, 66.97)         Pin and local buffers
+=====================  ======================  =========================
+
+The trunk is 125 um long, each arm 36 um and each branch 68 um, so every
+tap lies 229 um of wire from clk_root, and the four paths are equal in
+length and in the number of cells.
+
+3 Buffers
+=========
+
+Every branch point holds the same buffer, and each tap node drives two
+equal buffers, one to the slice's clk pin and one to the top's local tree
+of that quadrant, so the four partition pins see equal loads. The table
+below gives the cells.
+
+=====================  ======================  ======  =====================
+Instance               Cell                    Count   Output net
+=====================  ======================  ======  =====================
+clk_root               BUFx16f_ASAP7_75t_L     1       clk_root_out
+clk_centre             BUFx16f_ASAP7_75t_L     1       clk_centre_out
+clk_west, clk_east     BUFx16f_ASAP7_75t_L     2       clk_west_out, ...
+clk_tap_u_slice*       BUFx16f_ASAP7_75t_L     4       clk_tap_*_out
+clk_pin_u_slice*       BUFx12_ASAP7_75t_L      4       clk_pin_*_out
+clk_top_u_slice*       BUFx12_ASAP7_75t_L      4       clk_top_*_out
+clk_delay_u_slice*     BUFx4_ASAP7_75t_L       per     chain to the local tree
+=====================  ======================  ======  =====================
+
+The H-tree cells and nets are dont_touch, so neither repair nor the tree
+builder changes them.
+
+4 Local trees of the top
+========================
+
+The top's registers and clock gates are given to the local tree of their
+quadrant by position, and the SRAM clock pins are held off the clock while
+the trees are built. The tree builder then builds the local trees from
+the clk_top nets and from every net behind a top clock gate, so gated
+branches are built and balanced with the rest. Each SRAM clock pin then
+joins the leaf of the nearest register whose clock reaches clk through
+buffers alone.
+
+The tree builder ignores the insertion of the slice behind its clk pin.
+The slice's timing view gives that insertion as max_clock_tree_path, and
+the script adds BUFx4 cells one at a time at the root of each local tree
+until the mean arrival of the quadrant's registers, less the arrival at
+the slice pin, reaches it. A top register and a slice register of one
+quadrant then share the clock path down to the tap node.
+
+5 Slice tree
+============
+
+The slice builds its tree from its clk pin of BUFx12 and BUFx16f cells,
+with a BUFx16f root, leaves aimed at 45 ps of slew and a skew bound of
+50 ps. Clock wires are estimated on M5. The SRAM clock pins are held off
+the tree and hung on the nearest ungated leaf afterwards, as in the top.
+The table below gives the arrivals at the slice's registers in the clock
+tree stage (run record of the slice routing), from the constraints' own
+mean-arrival helper.
+
+======  ==========  ======================  =========  ===========
+Corner  Registers   Insertion (ps)          Mean (ps)  Spread (ps)
+======  ==========  ======================  =========  ===========
+SS      19,120      327.1 to 376.1          336.7      49.0
+FF      19,120      205.2 to 246.1          213.4      40.9
+======  ==========  ======================  =========  ===========
+
+The mean insertion at SS is 37 ps above the 300 ps planned for this
+segment. With the 150 ps planned for the H-tree it still leaves the
+design within its 640 ps insertion limit.
+
+6 Arrivals at the taps
+======================
+
+The arrivals at the four taps at SS and FF have not been measured yet.
+They need the top laid out on the views of the routed slice, whose clk pin
+carries the tree's root load and whose max_clock_tree_path carries the
+slice insertion. The views of the placed slice carry neither, so a top
+run on them gives no figure for the tree.
