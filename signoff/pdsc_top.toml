@@ -68,6 +68,20 @@ modes     = ["shift"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# The pixel and link budgets of the specification hold in shift too,
+# where the SDC keeps them
+[[timing.port]]
+name      = "pix_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.270]
+output_ns = [0.0, 0.270]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.305]
+output_ns = [0.0, 0.305]
+
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["func"]
