@@ -15,9 +15,14 @@ and FIFO, and the clock distribution. The design has 26 SRAM macros.
 
 The design is **not signed off**. Both levels are synthesized, floorplanned,
 scan-stitched and placed at full size with positive setup slack and no
-global-route overflow. The testbench passes all twelve runs on the RTL. Clock
-trees, routing, GDS and the whole sign-off run are the next work, so every
-target that needs them is still open.
+global-route overflow. The testbench passes all twelve runs on the RTL, and
+the slice's mutant score passes. The top's mutant score (22 of 30 caught, bar
+26) and its unfed supply nets stand in signoff/pending. The slice has a clock
+tree (337 ps mean insertion at SS, 49 ps spread) and a detailed route with no
+router violation (runs/slice_route.rst), but no fill, GDS or extracted timing
+yet. The top's H-tree script exists and is not measured (doc/clock_tree.rst).
+The whole sign-off run is the next work, so every target that needs it is
+still open.
 
 Table 1 gives the targets against the measured figures. Layout figures come
 from `make layout abstract-slice check-floorplan` at commit 01af3af, and bench
@@ -38,7 +43,7 @@ those figures are estimates.
 | Channels between partitions | at most 12 um | 11.34 um | met |
 | SLVT share | at most 32% of cells | 10.2% slice, 2.6% top, at placement | met at placement |
 | Global-route overflow | none | 0 at both levels | met at placement |
-| Clock insertion, skew, tap spread | 640 ps, 120 ps, 10 ps | not measured, no clock tree yet | open |
+| Clock insertion, skew, tap spread | 640 ps, 120 ps, 10 ps | slice tree 327 to 376 ps at SS; top not measured | open |
 | Hold with 5% OCV, SS and FF | met | not measured | open |
 | Hold buffers | under 7% of cell area | not measured | open |
 | Static IR drop | 3% in all (1% slice, 2% top) | not measured | open |
