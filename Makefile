@@ -105,6 +105,10 @@ early-top: $(BUILD)/pdsc_top/synth.v  ## constraints of the top on its netlist, 
 
 # ---------------------------------------------------------------- layout
 -include flow/layout.mk
+-include scripts/reports.mk
+-include tb/coverage.mk
+-include tb/netlist_sim.mk
+-include tools/equiv.mk
 
 # ---------------------------------------------------------------- checks
 .PHONY: check model-check cases-check
