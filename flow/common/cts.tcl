@@ -26,9 +26,11 @@ set_wire_rc -clock -layer M5
 
 # --------------------------------------------------------------- clock tree
 # A tree of the two largest buffers with leaves at 45 ps of slew is two
-# levels shallower than the default one, and about 90 ps earlier.
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers     {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# levels shallower than the default one, and about 90 ps earlier. Its
+# buffers are SLVT, which takes about a tenth off the insertion of an LVT
+# tree for a few hundred cells.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers     {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_slew    45
 set clock_max_skew    50
 set block             [ord::get_db_block]

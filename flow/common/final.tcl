@@ -26,6 +26,7 @@ check_placement -verbose
 # it that sign-off wants.
 write_db  $build_dir/final.odb
 write_def $build_dir/final.def
+write_verilog $build_dir/final.v
 
 # ------------------------------------------------------ constraints again
 set ::clock_tree_built 1
@@ -44,6 +45,7 @@ close $target
 # ----------------------------------------------------------------- reports
 read_sdc $::env(FUNC_SDC)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
 report_clock_tree 6_final
 report_stage 6_final
 report_corners 6_final
