@@ -50,7 +50,8 @@ stage_common  = $(call level_sdc,$(1)) flow/$(1)/setup.tcl $(if $(filter pdsc_to
 cts_inputs    = $(BUILD)/$(1)/2_place.odb flow/common/cts.tcl flow/common/macro_clocks.tcl flow/$(1)/clock.tcl $(stage_common)
 groute_inputs = $(BUILD)/$(1)/3_cts.odb flow/common/groute.tcl $(wildcard flow/$(1)/routing.tcl) $(stage_common)
 route_inputs  = $(BUILD)/$(1)/4_groute.odb flow/common/route.tcl $(wildcard flow/$(1)/routing.tcl) $(stage_common)
-final_inputs  = $(BUILD)/$(1)/5_route.odb flow/common/final.tcl $(stage_common)
+eco_inputs    = $(BUILD)/$(1)/5_route.odb flow/common/eco.tcl $(stage_common)
+final_inputs  = $(BUILD)/$(1)/5_eco.odb flow/common/final.tcl $(stage_common)
 
 # $(call layout_env,LEVEL,SETTINGS) and $(call layout_run,LEVEL,SCRIPT,LOG,SETTINGS)
 layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(PNR_THREADS) SLICE_DIR=$(SLICE_BUILD) \
@@ -95,10 +96,11 @@ endef
 $(eval $(call layout_stage,3_cts,cts,cts_inputs,clock tree and repair))
 $(eval $(call layout_stage,4_groute,groute,groute_inputs,global route and repair))
 $(eval $(call layout_stage,5_route,route,route_inputs,detailed route))
+$(eval $(call layout_stage,5_eco,eco,eco_inputs,timing repair on the routes))
 $(eval $(call layout_stage,6_final,final,final_inputs,fill and final database))
 
 .PRECIOUS: $(BUILD)/%/1_floorplan.stamp $(BUILD)/%/2_place.stamp $(BUILD)/%/1_floorplan.odb
-.PRECIOUS: $(BUILD)/%/3_cts.odb $(BUILD)/%/4_groute.odb $(BUILD)/%/5_route.odb
+.PRECIOUS: $(BUILD)/%/3_cts.odb $(BUILD)/%/4_groute.odb $(BUILD)/%/5_route.odb $(BUILD)/%/5_eco.odb
 
 # ---------------------------------------------------------------- slice views
 # One session for each corner, the LEF from the slow one

@@ -15,10 +15,11 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 
 # ------------------------------------------------------------------- fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each Vt's cells take fill of their own implant, so both flavours are given.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
@@ -53,12 +54,13 @@ unset_case_analysis [get_ports scan_en]
 read_sdc $::env(SDC)
 report_corners 6_final flow
 
-set drc_count 0
-if {[file exists $build_dir/5_route.drc.rpt]} {
-  set stream [open $build_dir/5_route.drc.rpt]
-  set drc_count [regexp -all -line {^violation type} [read $stream]]
-  close $stream
-}
+# ------------------------------------------------------------- router DRC
+# The repair stage routes again after the detailed route, so the finished
+# wires are checked anew.
+drt::check_drc -output_file $build_dir/6_final.drc.rpt
+set stream [open $build_dir/6_final.drc.rpt]
+set drc_count [regexp -all -line {^violation type} [read $stream]]
+close $stream
 set stream [open $build_dir/6_final.rpt a]
 puts $stream "router_drc   $drc_count"
 close $stream

@@ -61,8 +61,38 @@ proc hang_macro_clocks {held} {
       }
     }
     if {$best eq ""} { error "clock: no ungated leaf for [[$iterm getInst] getName]" }
-    $iterm connect $best
-    puts [format "clock: %s/%s on %s, %.1f um from its register" \
+    # A macro's clock pin and its wire would load the leaf enough to make
+    # the leaf's registers 40 ps late, so the pin hangs on the leaf buffer's
+    # input through a buffer of its own, which takes the leaf's place.
+    set leaf [leaf_driver $best]
+    set feed [[$leaf findITerm A] getNet]
+    $iterm connect $feed
+    puts [format "clock: %s/%s beside %s, %.1f um from its register" \
       [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [um $near]]
+
+    set name [[$iterm getInst] getName]
+    set tag  [string map {/ _ . _} $name]
+    lassign [iterm_point $iterm] x y
+    insert_buffer -buffer_cell $::clock_macro_buffer \
+      -load_pins [get_pins $name/[[$iterm getMTerm] getName]] \
+      -location [list $x $y] -buffer_name clk_macro_$tag -net_name clk_macro_$tag
   }
+}
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "clock: no driver on [$net getName]"
+}
+
+# A point 2 um outside the macro's edge beside the pin
+proc iterm_point {iterm} {
+  set box   [$iterm getBBox]
+  set outer [[$iterm getInst] getBBox]
+  set y     [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[$box xMin] - [$outer xMin] < [$outer xMax] - [$box xMax]} {
+    return [list [expr {[um [$outer xMin]] - 2.0}] $y]
+  }
+  return [list [expr {[um [$outer xMax]] + 2.0}] $y]
 }

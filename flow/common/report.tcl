@@ -15,6 +15,7 @@ proc report_stage {stage} {
   set used  0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} { continue }
     set used [expr {$used + [master_area $master]}]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} { continue }
     incr cells

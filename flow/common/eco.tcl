@@ -1,0 +1,54 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/common/query.tcl
+source $flow_dir/common/report.tcl
+source $flow_dir/common/corners.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $sram_lefs $block_lefs] { read_lef $lef }
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat [corner_libs $corner] $sram_libs $block_libs($corner)] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $build_dir/5_route.odb
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set rules $platform_dir/rcx_patterns.rules
+
+# ------------------------------------------------------------ constraints
+# scan_en stays free so that hold repair holds the shift paths too. Its
+# setup is timed in shift mode at the shift period, so this session leaves
+# it out of setup repair.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_false_path -setup -from [get_ports scan_en]
+
+extract_parasitics -ext_model_file $rules
+report_corners 5_before flow
+
+# ------------------------------------------------------------------ repair
+# Each round repairs on extracted wires, routes the changed nets and
+# extracts again, and a round that loses is taken back.
+repair_routed_timing \
+  -setup_margin 5 \
+  -hold_margin  5 \
+  -extract_args [list -ext_model_file $rules]
+check_placement -verbose
+
+write_db  $build_dir/5_eco.odb
+write_def $build_dir/5_eco.def
+
+# ----------------------------------------------------------------- reports
+read_sdc $::env(FUNC_SDC)
+extract_parasitics -ext_model_file $rules
+report_stage 5_eco
+report_corners 5_eco
+unset_case_analysis [get_ports scan_en]
+read_sdc $::env(SDC)
+extract_parasitics -ext_model_file $rules
+report_corners 5_eco flow
