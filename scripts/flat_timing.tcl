@@ -1,0 +1,111 @@
+# ============================================================================
+# flat_timing.tcl : setup and hold of both levels read flat
+# ============================================================================
+
+source [file dirname [file normalize [info script]]]/flat_design.tcl
+
+set mode    $::env(MODE)
+set rows    [open $::env(REPORT).rows w]
+set details [open $::env(REPORT) w]
+read_mode $mode
+
+proc row {check corner scope worst total violations paths} {
+  global rows mode
+  set line [format "%-6s %-3s %-6s %-20s %9.1f %10.1f %6d %7d" \
+    $mode $corner $check $scope $worst $total $violations $paths]
+  puts $rows $line
+  puts "flat row $line"
+}
+
+# Worst path of each endpoint, as {slack start end} in ps
+proc endpoint_paths {delay corner args} {
+  set found {}
+  foreach end [find_timing_paths -path_delay $delay -scenes $corner \
+                 -group_path_count 1000000 -endpoint_path_count 1 {*}$args] {
+    lappend found [list [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  return $found
+}
+
+proc figures {paths} {
+  set worst 1e30
+  set total 0.0
+  set violations 0
+  foreach path $paths {
+    set slack [lindex $path 0]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr violations
+    }
+  }
+  return [list $worst $total $violations [llength $paths]]
+}
+
+# ------------------------------------------------------------ whole design
+foreach corner $corners {
+  foreach {check delay} {setup max hold min} {
+    set paths [endpoint_paths $delay $corner]
+    if {![llength $paths]} { flat_error "$mode $corner $check has no timed path" }
+    row $check $corner all {*}[figures $paths]
+    puts $details "==== $mode $corner $check, worst endpoints"
+    puts $details [with_output_to_variable text {
+      report_checks -path_delay $delay -scenes $corner -group_path_count 10 -format end -digits 1
+    }]
+    puts $details [with_output_to_variable text {
+      report_checks -path_delay $delay -scenes $corner -format full_clock -digits 1 -fields {slew cap fanout}
+    }]
+  }
+}
+
+# ---------------------------------------------------------- between levels
+# A path between levels passes a port of a slice copy. Hold of every such
+# path is grouped by the levels that launch and capture it, and each copy
+# must show paths both in and out.
+set boundary {}
+foreach slice $slices {
+  foreach pin [get_pins $slice/*] {
+    if {[get_full_name $pin] ne "$slice/clk"} { lappend boundary $pin }
+  }
+}
+
+foreach corner $corners {
+  set pairs [dict create]
+  foreach path [endpoint_paths min $corner -through $boundary] {
+    lassign $path slack start end
+    set from [owner $start]
+    set to [owner $end]
+    dict lappend pairs "$from>$to" $path
+  }
+  foreach slice $slices {
+    set inward 0
+    set outward 0
+    dict for {pair paths} $pairs {
+      lassign [split $pair >] from to
+      if {$to eq $slice && $from ne $slice} { incr inward }
+      if {$from eq $slice && $to ne $slice} { incr outward }
+    }
+    if {!$inward || !$outward} {
+      flat_error "$mode $corner no hold path into or out of $slice (in $inward, out $outward groups)"
+    }
+  }
+  set all {}
+  foreach pair [lsort [dict keys $pairs]] {
+    row hold $corner $pair {*}[figures [dict get $pairs $pair]]
+    lappend all {*}[dict get $pairs $pair]
+  }
+  row hold $corner between {*}[figures $all]
+
+  puts $details "==== $mode $corner hold between levels, worst endpoints"
+  puts $details [with_output_to_variable text {
+    report_checks -path_delay min -scenes $corner -through $boundary -group_path_count 20 -format end -digits 1
+  }]
+  puts $details [with_output_to_variable text {
+    report_checks -path_delay min -scenes $corner -through $boundary -format full_clock -digits 1 -fields {slew cap fanout}
+  }]
+}
+
+close $rows
+close $details
+puts "flat timing $mode done"
