@@ -4,7 +4,7 @@
 
 include tools/netsim.mk
 
-.PHONY: xcheck xcheck-fails scan-sim scan-sim-fails scan-netlists netsim-cells
+.PHONY: xcheck xcheck-netlist xcheck-fails scan-sim scan-sim-fails scan-netlists netsim-cells
 
 NETSIM       := $(BUILD)/netsim
 NETSIM_WALL  ?= 1800
@@ -47,6 +47,17 @@ XCHECK_BAD   := tests/cases/xcheck_bad/pdsc_pix_rx.sed
 XCHECK_DIR   := $(NETSIM)/$(if $(XCHECK_EDIT),xcheck_edit,xcheck)
 XCHECK_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pdsc_top.json"))["files"]))')
 
+# $(call xcheck_run,DIR,WHAT) runs the bench from DIR/files.f
+define xcheck_run
+echo "xcheck: four-state run of $(2), log in $(1)/xcheck.log"; \
+timeout $(NETSIM_WALL) $(call sim_bench,xcheck_tb,$(1)/files.f) > $(1)/xcheck.log 2>&1; \
+status=$$?; \
+grep '^xcheck: ' $(1)/xcheck.log; \
+if [ $$status -ne 0 ] || ! grep -q '^xcheck: PASS$$' $(1)/xcheck.log; then \
+    echo "xcheck: FAILED with exit status $$status"; tail -n 20 $(1)/xcheck.log; exit 1; \
+fi
+endef
+
 xcheck: $(NETSIM)/cells/models.f  ## four-state run of pdsc_top: no control output unknown after reset
 	@[ -n "$(XCHECK_RTL)" ] || { echo "xcheck: no RTL files in designs/pdsc_top.json"; exit 1; }
 	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
@@ -62,13 +73,19 @@ xcheck: $(NETSIM)/cells/models.f  ## four-state run of pdsc_top: no control outp
 	fi; \
 	printf '%s\n' $$files $(MACRO_MODELS) $$(grep '_SEQ_.*_L\.v$$' $(NETSIM)/cells/models.f) tb/xcheck_tb.sv \
 	    > $(XCHECK_DIR)/files.f
-	@echo "xcheck: four-state run of pdsc_top, log in $(XCHECK_DIR)/xcheck.log"
-	@timeout $(NETSIM_WALL) $(call sim_bench,xcheck_tb,$(XCHECK_DIR)/files.f) > $(XCHECK_DIR)/xcheck.log 2>&1; \
-	status=$$?; \
-	grep '^xcheck: ' $(XCHECK_DIR)/xcheck.log; \
-	if [ $$status -ne 0 ] || ! grep -q '^xcheck: PASS$$' $(XCHECK_DIR)/xcheck.log; then \
-	    echo "xcheck: FAILED with exit status $$status"; tail -n 20 $(XCHECK_DIR)/xcheck.log; exit 1; \
-	fi
+	@$(call xcheck_run,$(XCHECK_DIR),pdsc_top)
+
+# The same bench on the netlists of both levels, from X through the kit's
+# cell models
+XCHECK_NETLIST_DIR := $(NETSIM)/xcheck_netlist
+
+xcheck-netlist: $(NETSIM)/cells/models.f  ## the four-state run on the slice and top netlists
+	@for netlist in $(SCAN_SLICE) $(SCAN_TOP); do \
+	    [ -f $$netlist ] || { echo "xcheck: no netlist $$netlist"; exit 1; }; done
+	@rm -rf $(XCHECK_NETLIST_DIR) && mkdir -p $(XCHECK_NETLIST_DIR)
+	@printf '%s\n' $$(cat $(NETSIM)/cells/models.f) $(MACRO_MODELS) $(SCAN_SLICE) $(SCAN_TOP) tb/xcheck_tb.sv \
+	    > $(XCHECK_NETLIST_DIR)/files.f
+	@$(call xcheck_run,$(XCHECK_NETLIST_DIR),the netlists $(SCAN_SLICE) and $(SCAN_TOP))
 
 # Passes only when the check fails on the broken copy, and for the reason
 # that the copy plants

@@ -78,11 +78,14 @@ module xcheck_tb;
 
   // Armed just after the edge on which the internal reset is asserted
   logic    armed          = 1'b0;
+  logic    in_reset       = 1'b0;
+  longint  reset_faults   = 0;
   longint  cycle          = 0;
   longint  checked        = 0;
   longint  control_faults = 0;
   longint  data_faults    = 0;
   longint  data_idle_x    = 0;
+  longint  scan_x         = 0;
   longint  words          = 0;
   longint  beats          = 0;
 
@@ -94,17 +97,29 @@ module xcheck_tb;
   always @(negedge clk) begin
     if (armed) begin
       checked <= checked + 1;
-      if ($isunknown({pix_ready, out_valid, scan_out})) begin
+      if ($isunknown({pix_ready, out_valid})) begin
         control_faults <= control_faults + 1;
-        if (control_faults < REPORT_LIMIT) $error("cycle %0d: control output unknown, pix_ready %b out_valid %b scan_out %b",
-               cycle, pix_ready, out_valid, scan_out);
+        if (control_faults < REPORT_LIMIT) begin
+          $error("cycle %0d: control output unknown, pix_ready %b out_valid %b", cycle, pix_ready, out_valid);
+        end
+      end
+      if (in_reset && (pix_ready !== 1'b0 || out_valid !== 1'b0)) begin
+        reset_faults <= reset_faults + 1;
+        $error("cycle %0d: in reset, pix_ready %b out_valid %b", cycle, pix_ready, out_valid);
       end
       if (out_valid === 1'b1 && $isunknown(out_data)) begin
         data_faults <= data_faults + 1;
-        if (data_faults < REPORT_LIMIT) $error("cycle %0d: out_data unknown while out_valid is high: %h", cycle, out_data);
+        if (data_faults < REPORT_LIMIT) begin
+          $error("cycle %0d: out_data unknown while out_valid is high: %h", cycle, out_data);
+        end
       end
       if (out_valid === 1'b0 && $isunknown(out_data)) begin
         data_idle_x <= data_idle_x + 1;
+      end
+      // In function a netlist's scan_out shows the last register of its
+      // chain, whose data may be unknown, so it is only counted
+      if ($isunknown(scan_out)) begin
+        scan_x <= scan_x + 1;
       end
     end
   end
@@ -196,15 +211,16 @@ module xcheck_tb;
   task automatic summary(input bit finished);
     $display("xcheck: cycles %0d, checked %0d, beats %0d, words %0d of %0d",
              cycle, checked, beats, words, FRAME_WORDS);
-    $display("xcheck: unknown control outputs %0d, unknown out_data with out_valid high %0d",
-             control_faults, data_faults);
-    $display("xcheck: cycles with out_data unknown while out_valid is low %0d", data_idle_x);
+    $display("xcheck: unknown control outputs %0d, unknown out_data with out_valid high %0d, outputs wrong around reset %0d",
+             control_faults, data_faults, reset_faults);
+    $display("xcheck: cycles with out_data unknown while out_valid is low %0d, with scan_out unknown %0d",
+             data_idle_x, scan_x);
     if (!finished) begin
       $error("xcheck: sequence unfinished after %0d cycles", cycle);
     end else if (words != FRAME_WORDS) begin
       $error("xcheck: %0d words taken, the frame has %0d", words, FRAME_WORDS);
     end
-    if (finished && control_faults == 0 && data_faults == 0 && words == FRAME_WORDS) begin
+    if (finished && control_faults == 0 && data_faults == 0 && reset_faults == 0 && words == FRAME_WORDS) begin
       $display("xcheck: PASS");
     end else begin
       $display("xcheck: FAIL");
@@ -233,7 +249,8 @@ module xcheck_tb;
       begin
         repeat (RESET_LATENCY) @(posedge clk);
         #(PERIOD / 8);
-        armed = 1'b1;
+        armed    = 1'b1;
+        in_reset = 1'b1;
       end
       begin
         repeat (RESET_CYCLES) @(negedge clk);
@@ -242,6 +259,17 @@ module xcheck_tb;
     rst_n     = 1'b1;
     pix_valid = 1'b0;
     out_ready = 1'b1;
+    fork
+      begin
+        repeat (RESET_LATENCY) @(posedge clk);
+        in_reset = 1'b0;
+        @(negedge clk);
+        if (pix_ready !== 1'b1) begin
+          reset_faults++;
+          $error("cycle %0d: pix_ready %b in the first cycle after reset", cycle, pix_ready);
+        end
+      end
+    join_none
 
     // Idle, then a small frame behind its configuration
     idle(IDLE_CYCLES);
