@@ -1,0 +1,213 @@
+.. ===========================================================================
+.. netlist_sim.rst : four-state reset runs and scan shift simulation
+.. ===========================================================================
+
+##############################################
+Run record: four-state reset and scan shift
+##############################################
+
+1 Four-state run after reset
+============================
+
+1.1 Sequence
+------------
+
+``make xcheck`` simulates pdsc_top in four states with tb/xcheck_tb.sv,
+from the RTL files of the design description, the SRAM models of
+rtl/models and the kit's model of the clock gate cell. Every register,
+macro word and input starts unknown. The bench holds rst_n and every input
+unknown for three cycles, drives rst_n low for 8 cycles (the shortest legal
+reset) with the other inputs still unknown, and releases it. It then idles
+for 300 cycles, writes slice_width 128, picture_height 2, block_bits 64 and
+initial_delay 16, sends one frame of 256 beats of random pixels, and takes
+the frame's 912 words (4 slices of S = 16 + 212 words) with the link
+stalled in 200 of 1024 cycles. While pix_valid is low, pix_data, pix_sof
+and pix_eol are unknown, since the interface says they are ignored then.
+
+The checks start just after the fifth rising edge after rst_n falls, when
+the internal reset is asserted, and sample the outputs on every falling
+edge to the end of the run. The table below gives the class of each output
+port and its check.
+
+==========  ==========  ==============================================================
+Port        Class       Check
+==========  ==========  ==============================================================
+pix_ready   Control     Never unknown, low in reset, high in the first cycle after it
+out_valid   Control     Never unknown, low in reset
+out_data    Data        Known in every cycle in which out_valid is high
+scan_out    Test data   Counted only, because it has meaning in shift mode alone
+==========  ==========  ==============================================================
+
+out_data may be unknown while out_valid is low. The specification does not
+say so in words, but the interface defines a word only where out_valid is
+high, and out_tx loads the FIFO's read data into its idle front register,
+which is unknown until the FIFO's macros are first written and read. In
+function a netlist's scan_out shows the last register of each chain, such
+as a pixel input register that takes the unknown pix_data of an idle
+cycle, so scan_out is not a control output.
+
+The run fails on any of these faults, on a word count other than 912, and
+when the sequence has not ended after 20,300 cycles, as happens when a
+handshake sticks. The target passes only on the exit status 0 of the
+simulator together with the bench's own PASS line.
+
+1.2 Results
+-----------
+
+``make xcheck-netlist`` runs the same bench on the netlists of both levels
+with the kit's cell models (section 3). The table below gives the runs.
+
+=========================  ======================================  =======  =========  =======  ========  ======
+Run                        Design                                  Cycles   Unknown    Words    out_data  Result
+                                                                            control             unknown
+                                                                                                (idle)
+=========================  ======================================  =======  =========  =======  ========  ======
+make xcheck                RTL of commit a69f3b1                   3,051    0          912      605       PASS
+make xcheck-netlist        Routed slice of commit 402911d, top     3,051    0          912      605       PASS
+                           after its clock tree (3_cts of 12:24)
+make xcheck-fails          RTL with the pix_rx edit below          20,300   20,285     0        20,285    FAIL
+=========================  ======================================  =======  =========  =======  ========  ======
+
+In the netlist run scan_out held an unknown bit in all 3,043 checked
+cycles, and no control output and no offered word was unknown.
+
+1.3 Failing case
+----------------
+
+tests/cases/xcheck_bad/pdsc_pix_rx.sed deletes the reset assignment of
+ready_q in a copy of pdsc_pix_rx.sv under build/netsim. ``make
+xcheck-fails`` passes only when the check then fails with an unknown control
+output. pix_ready stays low while pin_rst holds it, and is unknown from the
+first cycle after the reset ends:
+
+::
+
+    ERROR: tb/xcheck_tb.sv:103: cycle 16: control output unknown, pix_ready x out_valid 0
+
+The first configuration beat then never sees pix_ready high, and the run
+ends at its cycle limit.
+
+2 Scan shift simulation
+=======================
+
+2.1 Method
+----------
+
+``make scan-sim`` reads build/pdsc_slice/final.v and build/pdsc_top/final.v,
+or pdsc_slice.v and pdsc_top.v in NETLIST_DIR, and fails when either is
+missing. scripts/scan_chains.py traces every chain from scan_in[i] to
+scan_out[i] through scan flops (SI to QN), buffers and inverters, and fails
+on a chain that ends, forks, loops or reaches another chain's output, on a
+scan flop outside every chain, and on a scan flop or clock gate whose SE
+does not come from scan_en. In the top it follows chain i into the slice
+instance at scan_in[i mod 8], requires that instance to be u_slice(i / 8),
+and adds that chain's length and inversions from the slice's trace. Every
+SDFH link inverts, because the cell has only QN, and the repair's inverter
+pairs add more.
+
+tb/scan_tb.sv then holds scan_en high, clocks at 100 MHz, and shifts a
+pseudo-random stream of its own into every chain at once for twice the
+longest chain. After k shifts the output of a chain of length L must be
+unknown while k < L and must equal the bit shifted in L shifts earlier,
+inverted when the chain's inversion count is odd, for L <= k <= 2L. The
+unknown output before L holds the length exactly, and the comparison over
+L + 1 shifts moves every bit through every flop of the chain. The run fails
+on a mismatch, on a known bit before L, on a chain missing from the table,
+or when it does not finish within 30 minutes.
+
+2.2 Results
+-----------
+
+The table below gives the runs. No routed top netlist existed during this
+work, so the top was taken after its clock tree, with the routed slice
+netlist in all four partitions. The top had been placed on older views of
+the slice than that netlist, which leaves its chains unchanged, because
+the slice's ports are the same.
+
+============================  =================================================  ======  ======
+Run                           Netlists                                           Chains  Result
+============================  =================================================  ======  ======
+make scan-sim                 Slice and top placed (2_place of 15:48 and 10:24)  8, 36   PASS
+make scan-sim                 Routed slice of commit 402911d, top after its      8, 36   PASS
+                              clock tree (3_cts of 12:24)
+make scan-sim-fails           Routed slice with chain 1 cut                      8       FAIL
+============================  =================================================  ======  ======
+
+Each run took 4,752 shifts at each level, and about 22 seconds for both
+levels with their traces.
+
+The table below gives the chains of the routed slice. Buffers and inverters
+count the cells on the chain between flops, mostly hold buffers on the QN
+to SI links.
+
+=====  ======  =======  =========  ==========  ======
+Chain  Length  Buffers  Inverters  Inversions  Parity
+=====  ======  =======  =========  ==========  ======
+0      2,376   751      8          2,384       Even
+1      2,376   979      14         2,390       Even
+2      2,376   1,205    42         2,418       Even
+3      2,375   1,114    26         2,401       Odd
+4      2,375   1,057    18         2,393       Odd
+5      2,375   1,439    18         2,393       Odd
+6      2,375   1,245    62         2,437       Odd
+7      2,375   961      26         2,401       Odd
+=====  ======  =======  =========  ==========  ======
+
+The 8 chains hold all 19,003 scan flops of the slice, and the 216 clock
+gates take scan_en as their test enable. In the top, chains 8k to 8k+7 run
+through u_slice k with the slice's lengths and parities, and the top adds 0
+to 10 buffers on each. The table below gives the top's own chains.
+
+=====  ======  =======  =========  ==========  ======
+Chain  Length  Buffers  Inverters  Inversions  Parity
+=====  ======  =======  =========  ==========  ======
+32     636     4        0          636         Even
+33     635     16       0          635         Odd
+34     635     123      0          635         Odd
+35     635     71       0          635         Odd
+=====  ======  =======  =========  ==========  ======
+
+They hold all 2,541 scan flops of the top, and its 10 clock gates take
+scan_en. The placed netlists gave the same lengths, with 3 to 40 buffers
+and 4 to 38 inverters on each slice chain before hold repair.
+
+2.3 Failing case
+----------------
+
+tests/cases/scan_broken/pdsc_slice.sed cuts the SI pin of the slice's reset
+register (rst) in a copy of the slice netlist. ``make scan-sim-fails``
+requires that the trace of the copy fails and that the copy, shifted
+against the intact netlist's chain table, finishes and fails. On the routed
+slice:
+
+::
+
+    scan_chains: pdsc_slice: FAIL: chain 1 ends after 2307 flops at net _016680_, reaching no scan input or output
+    scan: chain  1  length  2376  inversions  2390  compared  2377  mismatches  2377  known early     0
+
+3 Simulation models
+===================
+
+The kit's cell models carry RVT names. The build renames one copy of each
+for LVT and one for SLVT under build/netsim/cells and runs them with their
+specify blocks off, so every gate is zero-delay. Each flip-flop output gets
+a clock-to-output delay of 50 ps in that copy. Without it a zero-delay
+clock tree leaves the order of updates within one time step to the
+simulator, and a flop on a deeper clock branch could take its neighbour's
+new value. The placed and the routed slice also passed the shift with that
+delay at 0, so it guards against the hazard and mends no failure. The
+SRAMs run on the models of rtl/models, whose enables scan_en holds off.
+
+4 Not run or not covered
+========================
+
+The routed top netlist did not exist, so no run covers the top's routing
+and repair. The simulations carry no SDF, so they show the connection and
+polarity of every chain but not the shift timing at 100 MHz, which the
+shift mode of sign-off times. Only shift is simulated. No capture cycle with
+scan_en low is run, and no ATPG pattern is applied.
+
+The four-state run applies one reset, at the shortest legal length, from
+an unknown start. It does not assert a reset in mid-traffic or run more
+than one seed, which the main testbench covers in two states. Its failing
+case is shown on the RTL only. The netlist run uses the same bench.
