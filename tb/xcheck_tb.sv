@@ -27,7 +27,7 @@ module xcheck_tb;
   localparam int      CREDIT_WORDS  = 32;
   localparam int      STALL_RATE    = 200;
   localparam int      TAIL_CYCLES   = 200;
-  localparam int      RUN_LIMIT     = 20000;
+  localparam int      RUN_LIMIT     = 30000;
   localparam int      REPORT_LIMIT  = 20;
 
   // ------------------------------------------------------------- stream size
@@ -87,6 +87,10 @@ module xcheck_tb;
   longint  data_idle_x    = 0;
   longint  scan_x         = 0;
   longint  words          = 0;
+  longint  words_base     = 0;
+  longint  first_words    = 0;
+  longint  second_words   = 0;
+  longint  cut_words      = 0;
   longint  beats          = 0;
 
   always @(posedge clk) begin
@@ -138,6 +142,7 @@ module xcheck_tb;
   // ==========================================================================
 
   int unsigned random_state = 32'h1d5c_0a71;
+  logic        stalls       = 1'b0;
 
   function automatic int unsigned draw();
     random_state = random_state ^ (random_state << 13);
@@ -183,21 +188,66 @@ module xcheck_tb;
     send(data, 1'b1, 1'b1);
   endtask
 
-  task automatic frame();
+  task automatic frame(input int limit);
     logic [119:0] data;
-    for (int line = 0; line < HEIGHT; line++) begin
-      for (int column = 0; column < WIDTH; column++) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          data[30*lane +: 30] = 30'(draw());
-        end
-        send(data, line == 0 && column == 0, column == WIDTH - 1);
+    for (int beat = 0; beat < limit; beat++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        data[30*lane +: 30] = 30'(draw());
       end
+      send(data, beat == 0, beat % WIDTH == WIDTH - 1);
     end
   endtask
 
-  // Link stalls once the frame is under way
-  logic stalls = 1'b0;
+  task automatic configure_all();
+    configure(8'h00, 16'(WIDTH));
+    configure(8'h01, 16'(HEIGHT));
+    configure(8'h02, 16'(BLOCK_BITS));
+    configure(8'h03, 16'(DELAY_BLOCKS));
+  endtask
 
+  // rst_n low for the shortest legal time. The checks arm on the edge that
+  // asserts the internal reset, and the window closes on the edge that
+  // releases it, after which pix_ready must be high.
+  task automatic pulse_reset();
+    rst_n = 1'b0;
+    fork
+      begin
+        repeat (RESET_LATENCY) @(posedge clk);
+        #(PERIOD / 8);
+        armed    = 1'b1;
+        in_reset = 1'b1;
+      end
+      begin
+        repeat (RESET_CYCLES) @(negedge clk);
+      end
+    join
+    rst_n = 1'b1;
+    fork
+      begin
+        repeat (RESET_LATENCY) @(posedge clk);
+        in_reset   = 1'b0;
+        words_base = words;
+        @(negedge clk);
+        if (pix_ready !== 1'b1) begin
+          reset_faults++;
+          $error("cycle %0d: pix_ready %b in the first cycle after reset", cycle, pix_ready);
+        end
+      end
+    join_none
+  endtask
+
+  // Words of one frame, counted from the last reset's end
+  task automatic drain(output longint taken);
+    while (words - words_base < FRAME_WORDS && cycle < RUN_LIMIT) begin
+      @(posedge clk);
+    end
+    stalls    = 1'b0;
+    out_ready = 1'b1;
+    idle(TAIL_CYCLES);
+    taken = words - words_base;
+  endtask
+
+  // Link stalls once a frame is under way
   always @(negedge clk) begin
     if (stalls) begin
       out_ready = (draw() % 1024) >= STALL_RATE;
@@ -209,18 +259,19 @@ module xcheck_tb;
   // ==========================================================================
 
   task automatic summary(input bit finished);
-    $display("xcheck: cycles %0d, checked %0d, beats %0d, words %0d of %0d",
-             cycle, checked, beats, words, FRAME_WORDS);
+    $display("xcheck: cycles %0d, checked %0d, beats %0d, frame words %0d and %0d of %0d, %0d before the cut",
+             cycle, checked, beats, first_words, second_words, FRAME_WORDS, cut_words);
     $display("xcheck: unknown control outputs %0d, unknown out_data with out_valid high %0d, outputs wrong around reset %0d",
              control_faults, data_faults, reset_faults);
     $display("xcheck: cycles with out_data unknown while out_valid is low %0d, with scan_out unknown %0d",
              data_idle_x, scan_x);
     if (!finished) begin
       $error("xcheck: sequence unfinished after %0d cycles", cycle);
-    end else if (words != FRAME_WORDS) begin
-      $error("xcheck: %0d words taken, the frame has %0d", words, FRAME_WORDS);
+    end else if (first_words != FRAME_WORDS || second_words != FRAME_WORDS) begin
+      $error("xcheck: %0d and %0d words taken, a frame has %0d", first_words, second_words, FRAME_WORDS);
     end
-    if (finished && control_faults == 0 && data_faults == 0 && reset_faults == 0 && words == FRAME_WORDS) begin
+    if (finished && control_faults == 0 && data_faults == 0 && reset_faults == 0
+        && first_words == FRAME_WORDS && second_words == FRAME_WORDS) begin
       $display("xcheck: PASS");
     end else begin
       $display("xcheck: FAIL");
@@ -243,56 +294,50 @@ module xcheck_tb;
     // Power-up with the reset pin and every input unknown
     repeat (POWER_UP) @(negedge clk);
 
-    // Reset of the shortest legal length, inputs still unknown
-    rst_n = 1'b0;
-    fork
-      begin
-        repeat (RESET_LATENCY) @(posedge clk);
-        #(PERIOD / 8);
-        armed    = 1'b1;
-        in_reset = 1'b1;
-      end
-      begin
-        repeat (RESET_CYCLES) @(negedge clk);
-      end
-    join
-    rst_n     = 1'b1;
+    // First reset with the inputs still unknown
+    pulse_reset();
     pix_valid = 1'b0;
     out_ready = 1'b1;
-    fork
-      begin
-        repeat (RESET_LATENCY) @(posedge clk);
-        in_reset = 1'b0;
-        @(negedge clk);
-        if (pix_ready !== 1'b1) begin
-          reset_faults++;
-          $error("cycle %0d: pix_ready %b in the first cycle after reset", cycle, pix_ready);
-        end
-      end
-    join_none
 
     // Idle, then a small frame behind its configuration
     idle(IDLE_CYCLES);
-    configure(8'h00, 16'(WIDTH));
+    configure_all();
+    stalls = 1'b1;
+    frame(WIDTH * HEIGHT);
+    drain(first_words);
+
+    // A frame cut one block short by a reset, while its first words go out,
+    // with a configuration beat offered throughout the reset, which must be
+    // taken in the first cycle after it
+    stalls    = 1'b1;
+    cut_words = words;
+    frame(WIDTH * HEIGHT - 8);
+    cut_words = words - cut_words;
+    @(negedge clk);
+    pix_valid = 1'b1;
+    pix_data  = {96'd0, 8'h00, 16'(WIDTH)};
+    pix_sof   = 1'b1;
+    pix_eol   = 1'b1;
+    pulse_reset();
+    wait (!in_reset);
+    @(posedge clk);
+    if (pix_ready !== 1'b1) begin
+      reset_faults++;
+      $error("cycle %0d: beat not taken in the first cycle after reset", cycle);
+    end
+    @(negedge clk);
+    pix_valid = 1'b0;
+    pix_data  = 'x;
+    pix_sof   = 1'bx;
+    pix_eol   = 1'bx;
+
+    // The configuration is back at its reset values but for slice_width,
+    // which the beat above wrote
     configure(8'h01, 16'(HEIGHT));
     configure(8'h02, 16'(BLOCK_BITS));
     configure(8'h03, 16'(DELAY_BLOCKS));
-    stalls = 1'b1;
-    frame();
-
-    // Drain the frame's words
-    fork
-      begin
-        wait (words >= FRAME_WORDS);
-      end
-      begin
-        wait (cycle >= RUN_LIMIT);
-      end
-    join_any
-    disable fork;
-    stalls    = 1'b0;
-    out_ready = 1'b1;
-    idle(TAIL_CYCLES);
+    frame(WIDTH * HEIGHT);
+    drain(second_words);
     summary(1'b1);
   end
 
