@@ -24,6 +24,14 @@ the frame's 912 words (4 slices of S = 16 + 212 words) with the link
 stalled in 200 of 1024 cycles. While pix_valid is low, pix_data, pix_sof
 and pix_eol are unknown, since the interface says they are ignored then.
 
+A second frame is then cut one block short by another reset of 8 cycles,
+after 28 of its words have gone out and while more wait in the rate
+buffers. A configuration beat that writes slice_width is offered through
+the whole reset and must be taken in the first cycle after it. The bench
+writes the other three registers again, since the reset restores them,
+and sends and drains a whole frame, whose 912 words are counted from the
+end of the reset.
+
 The checks start just after the fifth rising edge after rst_n falls, when
 the internal reset is asserted, and sample the outputs on every falling
 edge to the end of the run. The table below gives the class of each output
@@ -46,10 +54,10 @@ function a netlist's scan_out shows the last register of each chain, such
 as a pixel input register that takes the unknown pix_data of an idle
 cycle, so scan_out is not a control output.
 
-The run fails on any of these faults, on a word count other than 912, and
-when the sequence has not ended after 20,300 cycles, as happens when a
-handshake sticks. The target passes only on the exit status 0 of the
-simulator together with the bench's own PASS line.
+The run fails on any of these faults, on a word count other than 912 in
+either whole frame, and when the sequence has not ended after 30,300
+cycles, as happens when a handshake sticks. The target passes only on the
+exit status 0 of the simulator together with the bench's own PASS line.
 
 1.2 Results
 -----------
@@ -57,19 +65,23 @@ simulator together with the bench's own PASS line.
 ``make xcheck-netlist`` runs the same bench on the netlists of both levels
 with the kit's cell models (section 3). The table below gives the runs.
 
-=========================  ======================================  =======  =========  =======  ========  ======
-Run                        Design                                  Cycles   Unknown    Words    out_data  Result
-                                                                            control             unknown
-                                                                                                (idle)
-=========================  ======================================  =======  =========  =======  ========  ======
-make xcheck                RTL of commit a69f3b1                   3,051    0          912      605       PASS
-make xcheck-netlist        Routed slice of commit 402911d, top     3,051    0          912      605       PASS
-                           after its clock tree (3_cts of 12:24)
-make xcheck-fails          RTL with the pix_rx edit below          20,300   20,285     0        20,285    FAIL
-=========================  ======================================  =======  =========  =======  ========  ======
+=====================  ================================================  ======  =======  =========  ======
+Run                    Design                                            Cycles  Unknown  Words      Result
+                                                                                 control
+=====================  ================================================  ======  =======  =========  ======
+make xcheck            RTL of commit a69f3b1                             6,290   0        912, 912   PASS
+make xcheck-netlist    Routed slice of commit 402911d, top after its     6,290   0        912, 912   PASS
+                       clock tree (3_cts of 12:24)
+make xcheck-netlist    Slice and top placed (2_place of 15:48 and         6,290   0        912, 912   PASS
+                       10:24)
+make xcheck-fails      RTL with the pix_rx edit below                    30,300  30,285   0, 0       FAIL
+=====================  ================================================  ======  =======  =========  ======
 
-In the netlist run scan_out held an unknown bit in all 3,043 checked
-cycles, and no control output and no offered word was unknown.
+The bench of commit a05186f made these figures. In every passing run
+out_data was unknown in 605 cycles, all with out_valid low, and never while
+out_valid was high.
+In the netlist runs scan_out held an unknown bit in 5,758 of the 6,282
+checked cycles.
 
 1.3 Failing case
 ----------------
@@ -82,10 +94,10 @@ first cycle after the reset ends:
 
 ::
 
-    ERROR: tb/xcheck_tb.sv:103: cycle 16: control output unknown, pix_ready x out_valid 0
+    ERROR: tb/xcheck_tb.sv:107: cycle 16: control output unknown, pix_ready x out_valid 0
 
 The first configuration beat then never sees pix_ready high, and the run
-ends at its cycle limit.
+ends at its cycle limit with the bench's FAIL line.
 
 2 Scan shift simulation
 =======================
@@ -207,7 +219,9 @@ polarity of every chain but not the shift timing at 100 MHz, which the
 shift mode of sign-off times. Only shift is simulated. No capture cycle with
 scan_en low is run, and no ATPG pattern is applied.
 
-The four-state run applies one reset, at the shortest legal length, from
-an unknown start. It does not assert a reset in mid-traffic or run more
-than one seed, which the main testbench covers in two states. Its failing
-case is shown on the RTL only. The netlist run uses the same bench.
+The four-state run applies two resets, both at the shortest legal length,
+one from an unknown start and one in mid-traffic, with one seed and one
+small configuration. It does not reset in every cycle of a transfer, which
+the main testbench covers in two states. Its failing case is shown on the
+RTL only. The netlist run uses the same bench and has no failing case of
+its own.
