@@ -206,8 +206,9 @@ specify blocks off, so every gate is zero-delay. Each flip-flop output gets
 a clock-to-output delay of 50 ps in that copy. Without it a zero-delay
 clock tree leaves the order of updates within one time step to the
 simulator, and a flop on a deeper clock branch could take its neighbour's
-new value. The placed and the routed slice also passed the shift with that
-delay at 0, so it guards against the hazard and mends no failure. The
+new value. ``make scan-sim CLOCK_TO_Q=0`` passed on the placed slice and
+on the routed slice with the top after its clock tree, so the delay guards
+against the hazard and mends no failure. The
 SRAMs run on the models of rtl/models, whose enables scan_en holds off.
 
 4 Not run or not covered

@@ -15,16 +15,17 @@ MACRO_MODELS := $(sort $(wildcard rtl/models/*.sv))
 # ---------------------------------------------------------------- cell models
 # The kit's models carry RVT names, and the netlists use LVT and SLVT cells
 # of the same function, so each model is renamed once for each flavour.
-# Every flip-flop output gets a clock-to-output delay (CLOCK_TO_Q, ns).
-# The clock tree is zero-delay in these runs, so without it the order of
-# updates within one time step would decide what a flop behind a deeper
-# clock branch captures.
+# Every flip-flop and latch output gets a clock-to-output delay of
+# CLOCK_TO_Q ns, with a folder for each value. The clock tree is zero-delay
+# in these runs, so without it the order of updates within one time step
+# would decide what a flop behind a deeper clock branch captures.
 CLOCK_TO_Q   ?= 0.05
 NETSIM_VTS   := L SL
+CELLS        := $(NETSIM)/cells/$(CLOCK_TO_Q)
 
-netsim-cells: $(NETSIM)/cells/models.f
+netsim-cells: $(CELLS)/models.f
 
-$(NETSIM)/cells/models.f: $(KIT_MODELS) tb/netlist_sim.mk
+$(CELLS)/models.f: $(KIT_MODELS) tb/netlist_sim.mk
 	@[ -n "$(KIT_MODELS)" ] || { echo "netsim: no cell models under $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
 	@mkdir -p $(@D)
 	@rm -f $@.tmp
@@ -58,7 +59,7 @@ if [ $$status -ne 0 ] || ! grep -q '^xcheck: PASS$$' $(1)/xcheck.log; then \
 fi
 endef
 
-xcheck: $(NETSIM)/cells/models.f  ## four-state run of pdsc_top: no control output unknown after reset
+xcheck: $(CELLS)/models.f  ## four-state run of pdsc_top: no control output unknown after reset
 	@[ -n "$(XCHECK_RTL)" ] || { echo "xcheck: no RTL files in designs/pdsc_top.json"; exit 1; }
 	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
 	@files="$(XCHECK_RTL)"; \
@@ -71,7 +72,7 @@ xcheck: $(NETSIM)/cells/models.f  ## four-state run of pdsc_top: no control outp
 	    echo "xcheck: $$original edited by $(XCHECK_EDIT)"; \
 	    files=$$(printf '%s\n' $$files | sed "s#^$$original\$$#$(XCHECK_DIR)/$$name.sv#"); \
 	fi; \
-	printf '%s\n' $$files $(MACRO_MODELS) $$(grep '_SEQ_.*_L\.v$$' $(NETSIM)/cells/models.f) tb/xcheck_tb.sv \
+	printf '%s\n' $$files $(MACRO_MODELS) $$(grep '_SEQ_.*_L\.v$$' $(CELLS)/models.f) tb/xcheck_tb.sv \
 	    > $(XCHECK_DIR)/files.f
 	@$(call xcheck_run,$(XCHECK_DIR),pdsc_top)
 
@@ -79,11 +80,11 @@ xcheck: $(NETSIM)/cells/models.f  ## four-state run of pdsc_top: no control outp
 # cell models
 XCHECK_NETLIST_DIR := $(NETSIM)/xcheck_netlist
 
-xcheck-netlist: $(NETSIM)/cells/models.f  ## the four-state run on the slice and top netlists
+xcheck-netlist: $(CELLS)/models.f  ## the four-state run on the slice and top netlists
 	@for netlist in $(SCAN_SLICE) $(SCAN_TOP); do \
 	    [ -f $$netlist ] || { echo "xcheck: no netlist $$netlist"; exit 1; }; done
 	@rm -rf $(XCHECK_NETLIST_DIR) && mkdir -p $(XCHECK_NETLIST_DIR)
-	@printf '%s\n' $$(cat $(NETSIM)/cells/models.f) $(MACRO_MODELS) $(SCAN_SLICE) $(SCAN_TOP) tb/xcheck_tb.sv \
+	@printf '%s\n' $$(cat $(CELLS)/models.f) $(MACRO_MODELS) $(SCAN_SLICE) $(SCAN_TOP) tb/xcheck_tb.sv \
 	    > $(XCHECK_NETLIST_DIR)/files.f
 	@$(call xcheck_run,$(XCHECK_NETLIST_DIR),the netlists $(SCAN_SLICE) and $(SCAN_TOP))
 
@@ -131,7 +132,7 @@ endef
 
 # $(call scan_run,LEVEL,NETLISTS,DEFINES,TABLE,DIR)
 define scan_run
-printf '%s\n' $$(cat $(NETSIM)/cells/models.f) $(MACRO_MODELS) $(2) tb/scan_tb.sv > $(5)/$(1).f; \
+printf '%s\n' $$(cat $(CELLS)/models.f) $(MACRO_MODELS) $(2) tb/scan_tb.sv > $(5)/$(1).f; \
 echo "scan: shift simulation of $(1), log in $(5)/$(1).log"; \
 timeout $(NETSIM_WALL) $(call sim_bench,scan_tb,$(5)/$(1).f,$(3),+chains=$(4)) > $(5)/$(1).log 2>&1; \
 status=$$?; \
@@ -139,7 +140,7 @@ grep -E '^scan: (PASS|FAIL)' $(5)/$(1).log; \
 [ $$status -eq 0 ] && grep -q '^scan: PASS' $(5)/$(1).log
 endef
 
-scan-sim: $(NETSIM)/cells/models.f  ## scan shift through every chain of both levels' netlists
+scan-sim: $(CELLS)/models.f  ## scan shift through every chain of both levels' netlists
 	@for netlist in $(SCAN_SLICE) $(SCAN_TOP); do \
 	    [ -f $$netlist ] || { echo "scan: no netlist $$netlist"; exit 1; }; done
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
@@ -156,7 +157,7 @@ scan-sim: $(NETSIM)/cells/models.f  ## scan shift through every chain of both le
 SCAN_BROKEN  := tests/cases/scan_broken/pdsc_slice.sed
 BROKEN_DIR   := $(NETSIM)/scan_broken
 
-scan-sim-fails: $(NETSIM)/cells/models.f  ## show that the scan simulation fails on a cut chain
+scan-sim-fails: $(CELLS)/models.f  ## show that the scan simulation fails on a cut chain
 	@[ -f $(SCAN_SLICE) ] || { echo "scan: no netlist $(SCAN_SLICE)"; exit 1; }
 	@rm -rf $(BROKEN_DIR) && mkdir -p $(BROKEN_DIR)
 	@$(call scan_trace,pdsc_slice,$(SCAN_SLICE),8,,$(BROKEN_DIR))
