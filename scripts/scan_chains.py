@@ -10,9 +10,9 @@ from collections import defaultdict
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bdhoBDHO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:=]")
 
-SCAN_FLOP = re.compile(r"^SDFH")
-BUFFER    = re.compile(r"^(BUF|HB)")
-INVERTER  = re.compile(r"^INV")
+SCAN_FLOP  = re.compile(r"^SDFH")
+BUFFER     = re.compile(r"^(BUF|HB)")
+INVERTER   = re.compile(r"^INV")
 CLOCK_GATE = re.compile(r"^ICG")
 
 
@@ -47,6 +47,9 @@ class Netlist:
         statements = body.split(";")
         # The header's port list comes first and carries no direction
         for statement in statements[1:]:
+            left_over = TOKEN.sub(" ", statement).strip()
+            if left_over:
+                raise TraceError(f"text not understood: {left_over[:40]}")
             tokens = TOKEN.findall(statement)
             if tokens:
                 self.statement(tokens)
