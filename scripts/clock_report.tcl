@@ -48,9 +48,9 @@ proc arrival {pin corner} {
 }
 
 # ---------------------------------------------------------------- sinks
-# Registers by the constraints' own helper, macro clock pins and the slice
-# clock pins here. A slice's clock pin is read at the cells that it drives
-# inside the copy, the same cells in every copy.
+# Registers by the arrival procedure of the constraints, macro clock pins
+# and slice clock pins here. A slice's clock pin is read at the cells that
+# it drives inside the copy, the same cells in every copy.
 set registers [::clock_arrival::sinks clk]
 set macro_pins {}
 foreach inst [$block getInsts] {

@@ -6,8 +6,18 @@ source [file dirname [file normalize [info script]]]/flat_design.tcl
 
 set mode    $::env(MODE)
 set rows    [open $::env(REPORT).rows w]
-set details [open $::env(REPORT) w]
+set details $::env(REPORT)
+close [open $details w]
 read_mode $mode
+
+# Paths go to the details file by the report's own redirection, which
+# with_output_to_variable does not catch.
+proc section {title} {
+  global details
+  set stream [open $details a]
+  puts $stream "\n==== $title"
+  close $stream
+}
 
 proc row {check corner scope worst total violations paths} {
   global rows mode
@@ -49,13 +59,9 @@ foreach corner $corners {
     set paths [endpoint_paths $delay $corner]
     if {![llength $paths]} { flat_error "$mode $corner $check has no timed path" }
     row $check $corner all {*}[figures $paths]
-    puts $details "==== $mode $corner $check, worst endpoints"
-    puts $details [with_output_to_variable text {
-      report_checks -path_delay $delay -scenes $corner -group_path_count 10 -format end -digits 1
-    }]
-    puts $details [with_output_to_variable text {
-      report_checks -path_delay $delay -scenes $corner -format full_clock -digits 1 -fields {slew cap fanout}
-    }]
+    section "$mode $corner $check, worst endpoints and worst path"
+    report_checks -path_delay $delay -scenes $corner -group_path_count 10 -format end -digits 1 >> $details
+    report_checks -path_delay $delay -scenes $corner -format full_clock -digits 1 -fields {slew cap fanout} >> $details
   }
 }
 
@@ -97,15 +103,11 @@ foreach corner $corners {
   }
   row hold $corner between {*}[figures $all]
 
-  puts $details "==== $mode $corner hold between levels, worst endpoints"
-  puts $details [with_output_to_variable text {
-    report_checks -path_delay min -scenes $corner -through $boundary -group_path_count 20 -format end -digits 1
-  }]
-  puts $details [with_output_to_variable text {
-    report_checks -path_delay min -scenes $corner -through $boundary -format full_clock -digits 1 -fields {slew cap fanout}
-  }]
+  section "$mode $corner hold between levels, worst endpoints and worst path"
+  report_checks -path_delay min -scenes $corner -through $boundary -group_path_count 20 -format end -digits 1 >> $details
+  report_checks -path_delay min -scenes $corner -through $boundary -format full_clock -digits 1 \
+    -fields {slew cap fanout} >> $details
 }
 
 close $rows
-close $details
 puts "flat timing $mode done"
