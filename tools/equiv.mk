@@ -31,11 +31,15 @@ EQUIV_LEVEL        ?= $(if $(NETLIST),$(firstword $(shell grep -ohE '^\s*module\
 equiv_kinds = $(if $(wildcard $(BUILD)/$(1)/final.v),final,synth place)
 
 ifneq ($(NETLIST),)
-equiv: $(EQUIV_BUILD)/$(EQUIV_LEVEL)/given/pass  ## prove NETLIST, or each level's last netlist, equal to the RTL
+equiv: $(if $(EQUIV_LEVEL),$(EQUIV_BUILD)/$(EQUIV_LEVEL)/given/pass,equiv-no-level)  ## prove NETLIST, or each level's last netlist, equal to the RTL
 else
 equiv: $(foreach level,$(EQUIV_LEVELS),$(foreach kind,$(call equiv_kinds,$(level)),$(EQUIV_BUILD)/$(level)/$(kind)/pass))
 endif
 	@cat $^
+
+.PHONY: equiv-no-level
+equiv-no-level:
+	@echo "equiv: FAIL NETLIST=$(NETLIST) is missing or holds neither module pdsc_top nor pdsc_slice"; exit 1
 
 equiv-synth: $(foreach level,$(EQUIV_LEVELS),$(EQUIV_BUILD)/$(level)/synth/pass)  ## prove both synthesized netlists
 	@cat $^
