@@ -32,6 +32,7 @@ set_wire_rc -clock -layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers     {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_macro_buffer BUFx12_ASAP7_75t_SL
+set clock_macro_lift   3
 set clock_max_slew    45
 set clock_max_skew    50
 set block             [ord::get_db_block]

@@ -30,9 +30,12 @@ if {[file exists $flow_dir/$level/routing.tcl]} { source $flow_dir/$level/routin
 global_route -congestion_report_file $build_dir/4_groute.congestion.rpt -allow_congestion -verbose
 
 # ----------------------------------------------------------- setup repair
+# Slew and load limits first, since a long wire that the global route
+# found is a slew miss before it is a setup one.
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 5
 
 # ------------------------------------------------------------ hold repair

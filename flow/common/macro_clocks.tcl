@@ -62,13 +62,19 @@ proc hang_macro_clocks {held} {
     }
     if {$best eq ""} { error "clock: no ungated leaf for [[$iterm getInst] getName]" }
     # A macro's clock pin and its wire would load the leaf enough to make
-    # the leaf's registers 40 ps late, so the pin hangs on the leaf buffer's
-    # input through a buffer of its own, which takes the leaf's place.
-    set leaf [leaf_driver $best]
-    set feed [[$leaf findITerm A] getNet]
+    # the leaf's registers 40 ps late, so the pin gets a buffer of its own.
+    # It hangs a few buffers above the leaf, since the SRAMs ask 50 ps of
+    # hold at every corner: an early macro clock meets that without hold
+    # cells on the write data, whose paths have most of a cycle to spare.
+    set feed $best
+    for {set level 0} {$level < $::clock_macro_lift} {incr level} {
+      set driver [leaf_driver $feed]
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { break }
+      set feed [[$driver findITerm A] getNet]
+    }
     $iterm connect $feed
-    puts [format "clock: %s/%s beside %s, %.1f um from its register" \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [um $near]]
+    puts [format "clock: %s/%s on %s, %d levels above %s, %.1f um from its register" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$feed getName] $level [$best getName] [um $near]]
 
     set name [[$iterm getInst] getName]
     set tag  [string map {/ _ . _} $name]
@@ -83,7 +89,7 @@ proc leaf_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
-  error "clock: no driver on [$net getName]"
+  return ""
 }
 
 # A point 2 um outside the macro's edge beside the pin

@@ -14,6 +14,11 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
+# ------------------------------------------------------------ port buffers
+# Each port meets a buffer of its own, so that no logic behind it is driven
+# or loaded straight from outside the level.
+buffer_ports -inputs -outputs
+
 # ------------------------------------------------------ global placement
 set place_density 0.68
 global_placement -timing_driven -density $place_density
