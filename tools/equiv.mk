@@ -57,7 +57,7 @@ equiv-final: $(foreach level,$(EQUIV_LEVELS),$(EQUIV_BUILD)/$(level)/final/pass)
 # $(call equiv_level,LEVEL) gives each level its hints, references and proofs
 define equiv_level
 
-# Hints: the level synthesized again with its inner stages, in its own folder
+# Hint synthesis with inner stages
 $(EQUIV_BUILD)/$(1)/hints.stamp: FORCE
 	@scripts/stamp.sh $$@ "$$(call tool_version,SYNTH) top=$(1) macros=$$($(1)_MACROS) blocks=$$($(1)_BLOCKS) effort=$$(SYNTH_EFFORT)" \
 	    $$($(1)_RTL) $$(call level_sdc,$(1)) tools/synth.tcl tools/tools.mk tools/equiv.mk
@@ -76,7 +76,7 @@ $(EQUIV_BUILD)/$(1)/synth/stages/hints.lec: $(EQUIV_BUILD)/$(1)/hints.stamp
 	    echo "equiv: the hint run of $(1) gives the netlist of $(BUILD)/$(1)/synth.v"; \
 	else echo "equiv: the hint run of $(1) differs from $(BUILD)/$(1)/synth.v, which is older or missing"; fi
 
-# References: the whole RTL, and the RTL without scan_out for stitched netlists
+# References with and without scan_out
 $(EQUIV_BUILD)/$(1)/ref.stamp: FORCE
 	@scripts/stamp.sh $$@ "$$(call tool_version,SYNTH) top=$(1) blocks=$$($(1)_BLOCKS)" \
 	    $$($(1)_RTL) $$(LIBS_SS) $$(call macro_libs,$$($(1)_MACROS)) tools/equiv.mk
@@ -95,7 +95,7 @@ $(EQUIV_BUILD)/$(1)/ref/ref.v: $(EQUIV_BUILD)/$(1)/ref.stamp
 	    echo "equiv: FAIL the reference of $(1) kept scan_out"; exit 1; fi
 	@grep '^x ' $(EQUIV_BUILD)/$(1)/ref/findings.txt | sed 's/^/equiv: open value in the RTL of $(1): /' || true
 
-# The placed netlist, written from the placed database
+# Placed netlist from its database
 $(EQUIV_BUILD)/$(1)/place.stamp: FORCE
 	@test -f $(BUILD)/$(1)/2_place.odb || { echo "equiv: FAIL no placed database $(BUILD)/$(1)/2_place.odb"; exit 1; }
 	@scripts/stamp.sh $$@ "$$(call tool_version,PNR)" $(BUILD)/$(1)/2_place.odb scripts/netlist_from_db.tcl
