@@ -72,6 +72,7 @@ Run                    Design                                            Cycles 
 make xcheck            RTL of commit a69f3b1                             6,290   0        912, 912   PASS
 make xcheck-netlist    Routed slice of commit 402911d, top after its     6,290   0        912, 912   PASS
                        clock tree (3_cts of 12:24)
+make xcheck-netlist    Routed slice of 16:49, top after its clock tree    6,290   0        912, 912   PASS
 make xcheck-netlist    Slice and top placed (2_place of 15:48 and         6,290   0        912, 912   PASS
                        10:24)
 make xcheck-fails      RTL with the pix_rx edit below                    30,300  30,285   0, 0       FAIL
@@ -142,27 +143,31 @@ Run                           Netlists                                          
 make scan-sim                 Slice and top placed (2_place of 15:48 and 10:24)  8, 36   PASS
 make scan-sim                 Routed slice of commit 402911d, top after its      8, 36   PASS
                               clock tree (3_cts of 12:24)
-make scan-sim-fails           Routed slice with chain 1 cut                      8       FAIL
+make scan-sim                 Routed slice of 16:49, top after its clock tree    8, 36   PASS
+make scan-sim-fails           Routed slices above, each with one chain cut       8       FAIL
 ============================  =================================================  ======  ======
 
-Each run took 4,752 shifts at each level, and about 22 seconds for both
+The routed slice of 16:49 came from the flow of the checkout between
+commits 30505bf and 702c9df, with a new placement and stitching, so its
+chains start and end on other flops than those of commit 402911d. Each
+run took 4,752 shifts at each level, and about 22 seconds for both
 levels with their traces.
 
-The table below gives the chains of the routed slice. Buffers and inverters
-count the cells on the chain between flops, mostly hold buffers on the QN
-to SI links.
+The table below gives the chains of the routed slice of 16:49. Buffers and
+inverters count the cells on the chain between flops, mostly hold buffers
+on the QN to SI links.
 
 =====  ======  =======  =========  ==========  ======
 Chain  Length  Buffers  Inverters  Inversions  Parity
 =====  ======  =======  =========  ==========  ======
-0      2,376   751      8          2,384       Even
-1      2,376   979      14         2,390       Even
-2      2,376   1,205    42         2,418       Even
-3      2,375   1,114    26         2,401       Odd
-4      2,375   1,057    18         2,393       Odd
-5      2,375   1,439    18         2,393       Odd
-6      2,375   1,245    62         2,437       Odd
-7      2,375   961      26         2,401       Odd
+0      2,376   705      6          2,382       Even
+1      2,376   736      2          2,378       Even
+2      2,376   1,084    38         2,414       Even
+3      2,375   1,136    22         2,397       Odd
+4      2,375   988      14         2,389       Odd
+5      2,375   1,020    10         2,385       Odd
+6      2,375   1,025    44         2,419       Odd
+7      2,375   692      14         2,389       Odd
 =====  ======  =======  =========  ==========  ======
 
 The 8 chains hold all 19,003 scan flops of the slice, and the 216 clock
@@ -190,12 +195,15 @@ tests/cases/scan_broken/pdsc_slice.sed cuts the SI pin of the slice's reset
 register (rst) in a copy of the slice netlist. ``make scan-sim-fails``
 requires that the trace of the copy fails and that the copy, shifted
 against the intact netlist's chain table, finishes and fails. On the routed
-slice:
+slice of 16:49, where rst sits on chain 4:
 
 ::
 
-    scan_chains: pdsc_slice: FAIL: chain 1 ends after 2307 flops at net _016680_, reaching no scan input or output
-    scan: chain  1  length  2376  inversions  2390  compared  2377  mismatches  2377  known early     0
+    scan_chains: pdsc_slice: FAIL: chain 4 ends after 177 flops at net _018514_, reaching no scan input or output
+    scan: chain  4  length  2375  inversions  2389  compared  2376  mismatches  2376  known early     0
+
+On the routed slice of commit 402911d the same cut broke chain 1 after
+2,307 flops, and all 2,377 compared bits of that chain mismatched.
 
 3 Simulation models
 ===================
