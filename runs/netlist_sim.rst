@@ -73,6 +73,7 @@ make xcheck            RTL of commit a69f3b1                             6,290  
 make xcheck-netlist    Routed slice of commit 402911d, top after its     6,290   0        912, 912   PASS
                        clock tree (3_cts of 12:24)
 make xcheck-netlist    Routed slice of 16:49, top after its clock tree    6,290   0        912, 912   PASS
+make xcheck-netlist    Routed slice of 16:49, routed top of 17:24         6,290   0        912, 912   PASS
 make xcheck-netlist    Slice and top placed (2_place of 15:48 and         6,290   0        912, 912   PASS
                        10:24)
 make xcheck-fails      RTL with the pix_rx edit below                    30,300  30,285   0, 0       FAIL
@@ -131,11 +132,12 @@ or when it does not finish within 30 minutes.
 2.2 Results
 -----------
 
-The table below gives the runs. No routed top netlist existed during this
-work, so the top was taken after its clock tree, with the routed slice
-netlist in all four partitions. The top had been placed on older views of
-the slice than that netlist, which leaves its chains unchanged, because
-the slice's ports are the same.
+The table below gives the runs. The routed top netlist came last, so the
+earlier runs took the top after its clock tree, with a routed slice
+netlist in all four partitions. That top had been placed on older views of
+the slice than the netlist, which leaves its chains unchanged, because the
+slice's ports are the same. The last run is ``make scan-sim`` on the
+flow's final netlists of both levels.
 
 ============================  =================================================  ======  ======
 Run                           Netlists                                           Chains  Result
@@ -144,12 +146,15 @@ make scan-sim                 Slice and top placed (2_place of 15:48 and 10:24) 
 make scan-sim                 Routed slice of commit 402911d, top after its      8, 36   PASS
                               clock tree (3_cts of 12:24)
 make scan-sim                 Routed slice of 16:49, top after its clock tree    8, 36   PASS
+make scan-sim                 Routed slice of 16:49, routed top of 17:24         8, 36   PASS
 make scan-sim-fails           Routed slices above, each with one chain cut       8       FAIL
 ============================  =================================================  ======  ======
 
 The routed slice of 16:49 came from the flow of the checkout between
 commits 30505bf and 702c9df, with a new placement and stitching, so its
-chains start and end on other flops than those of commit 402911d. Each
+chains start and end on other flops than those of commit 402911d. The
+routed top of 17:24 came from the flow of the checkout at commit 702c9df,
+with the port buffers of that commit. Each
 run took 4,752 shifts at each level, and about 22 seconds for both
 levels with their traces.
 
@@ -171,22 +176,26 @@ Chain  Length  Buffers  Inverters  Inversions  Parity
 =====  ======  =======  =========  ==========  ======
 
 The 8 chains hold all 19,003 scan flops of the slice, and the 216 clock
-gates take scan_en as their test enable. In the top, chains 8k to 8k+7 run
-through u_slice k with the slice's lengths and parities, and the top adds 0
-to 10 buffers on each. The table below gives the top's own chains.
+gates take scan_en as their test enable. In the routed top, chains 8k to
+8k+7 run through u_slice k with the slice's lengths and parities, and the
+top adds 2 to 5 buffers and no inverter on each. The table below gives the
+top's own chains in the routed top.
 
 =====  ======  =======  =========  ==========  ======
 Chain  Length  Buffers  Inverters  Inversions  Parity
 =====  ======  =======  =========  ==========  ======
-32     636     4        0          636         Even
-33     635     16       0          635         Odd
-34     635     123      0          635         Odd
-35     635     71       0          635         Odd
+32     636     199      0          636         Even
+33     635     107      0          635         Odd
+34     635     416      0          635         Odd
+35     635     260      0          635         Odd
 =====  ======  =======  =========  ==========  ======
 
 They hold all 2,541 scan flops of the top, and its 10 clock gates take
-scan_en. The placed netlists gave the same lengths, with 3 to 40 buffers
-and 4 to 38 inverters on each slice chain before hold repair.
+scan_en. Chain 32 starts on the first stage of the reset synchronizer and
+ends on a pixel input register. The top after its clock tree had the same
+lengths with 4 to 123 buffers on its own chains, and the placed netlists
+had the same lengths with 3 to 40 buffers and 4 to 38 inverters on each
+slice chain before hold repair.
 
 2.3 Failing case
 ----------------
@@ -222,8 +231,7 @@ SRAMs run on the models of rtl/models, whose enables scan_en holds off.
 4 Not run or not covered
 ========================
 
-The routed top netlist did not exist, so no run covers the top's routing
-and repair. The simulations carry no SDF, so they show the connection and
+The simulations carry no SDF, so they show the connection and
 polarity of every chain but not the shift timing at 100 MHz, which the
 shift mode of sign-off times. Only shift is simulated. No capture cycle with
 scan_en low is run, and no ATPG pattern is applied.
