@@ -154,9 +154,8 @@ The routed slice of 16:49 came from the flow of the checkout between
 commits 30505bf and 702c9df, with a new placement and stitching, so its
 chains start and end on other flops than those of commit 402911d. The
 routed top of 17:24 came from the flow of the checkout at commit 702c9df,
-with the port buffers of that commit. Each
-run took 4,752 shifts at each level, and about 22 seconds for both
-levels with their traces.
+with the port buffers of that commit. Each run took 4,752 shifts at each
+level, and 22 to 29 seconds for both levels with their traces.
 
 The table below gives the chains of the routed slice of 16:49. Buffers and
 inverters count the cells on the chain between flops, mostly hold buffers
@@ -223,17 +222,18 @@ specify blocks off, so every gate is zero-delay. Each flip-flop output gets
 a clock-to-output delay of 50 ps in that copy. Without it a zero-delay
 clock tree leaves the order of updates within one time step to the
 simulator, and a flop on a deeper clock branch could take its neighbour's
-new value. ``make scan-sim CLOCK_TO_Q=0`` passed on the placed slice and
-on the routed slice with the top after its clock tree, so the delay guards
-against the hazard and mends no failure. The
-SRAMs run on the models of rtl/models, whose enables scan_en holds off.
+new value. ``make scan-sim CLOCK_TO_Q=0`` passed on the placed slice, on
+the routed slice with the top after its clock tree and on the final
+netlists of both levels, so the delay guards against the hazard and mends
+no failure. The SRAMs run on the models of rtl/models, whose enables
+scan_en holds off.
 
 4 Not run or not covered
 ========================
 
-The simulations carry no SDF, so they show the connection and
-polarity of every chain but not the shift timing at 100 MHz, which the
-shift mode of sign-off times. Only shift is simulated. No capture cycle with
+The simulations carry no SDF, so they show the connection and polarity of
+every chain but not the shift timing at 100 MHz, which the shift mode of
+sign-off times. Only shift is simulated. No capture cycle with
 scan_en low is run, and no ATPG pattern is applied.
 
 The four-state run applies two resets, both at the shortest legal length,
