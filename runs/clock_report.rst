@@ -2,9 +2,9 @@
 .. clock_report.rst : insertion, skew and tap spread read flat
 .. ===========================================================================
 
-######################################
+#######################################
 Run record: clock report of both levels
-######################################
+#######################################
 
 1 Method
 ========
@@ -46,47 +46,56 @@ the whole report, when any figure misses.
 2 Runs
 ======
 
-The routed top was not built while this record was written. The figures
-below are development figures from the inputs of the flat timing's
-development run (the routed slice of 16:14 with the top's clock tree
-database of 12:24, placement-estimated), made by the scripts of commit
-a141fa5. The session took 66 s at 3 threads and 4.4 GB.
+The routed top was not built while this record was written (run record of
+the flat timing). The figures below are development figures from the
+inputs of the flat timing's development run (the routed slice of 16:49
+with the top's clock tree database of 12:24, placement-estimated), made at
+commit 9ff0999 with the scripts of commit 30505bf. The session took about
+one minute at 3 threads and 4.4 GB.
 
 3 Results
 =========
 
-Table 2 gives the development figures. The slice rows are equal within
-0.1 ps over the four copies, and the table gives u_slice0.
+The table below gives the development figures. The slice rows are equal
+within 0.1 ps over the four copies, and the table gives u_slice0.
 
-=================  =========  =========  =========  ========
+=================  =========  =========  =========  ==============
 Figure             SS (ps)    TT (ps)    FF (ps)    Verdict
-=================  =========  =========  =========  ========
+=================  =========  =========  =========  ==============
 insertion, max     815.4      605.8      484.6      miss at SS
-insertion, mean    469.2      367.6      312.2
-skew               369.6      255.5      185.9      miss
-tap_spread         0.6        0.5        0.5        pass
-slice_insertion    301.9      239.7      206.4      miss at SS
-slice_skew         36.8       32.0       28.9       pass
+insertion, mean    463.0      362.9      308.3
+skew               415.4      290.0      214.8      miss
+tap_spread         0.5        0.5        0.5        pass
+slice_insertion    292.5      230.3      198.3      pass
+slice_skew         73.1       57.2       49.8       miss at SS, TT
 top_skew           287.0      210.0      165.6      miss
-=================  =========  =========  =========  ========
+=================  =========  =========  =========  ==============
 
-The skew and the insertion are set by the top's own registers, which this
-old top clocks from 528 to 815 ps at SS, against 446 to 483 ps in the
-slices. Its delay chains were sized from the views of an older slice. The
-tap spread of 0.6 ps shows the H-tree itself balanced.
+The top's figures, and with them the skew and insertion of the design,
+belong to the old top, which clocks its own registers from 528 to 815 ps
+at SS against 400 to 474 ps in the slices. Its delay chains were sized
+from the views of an older slice. The tap spread of 0.5 ps shows the
+H-tree itself balanced.
 
-The slice's tree alone measures differently in the flow's own report. The
-final stage of the slice at 16:14 gives a mean insertion of 204.6 ps at SS
+The slice figures are those of the routed slice on its extracted wires,
+with the clock pin driven by the top's tap. Its registers spread over
+73.1 ps at SS against the budget of 50 ps, with the earliest at 219.4 ps
+from the pin and the mean at 273.5 ps. The slice run of 16:14 spread over
+36.8 ps in the same report.
+
+The slice's tree measures differently in the flow's own report. For the
+slice of 16:14 the final stage gives a mean insertion of 204.6 ps at SS
 (6_final.clock.rpt). One session of the router on that final database with
 the functional constraints read 204.6 ps before read_spef and 289.8 ps
-after it, and hold at FF went from -42.5 to +5.1 ps. The final stage and
-the timing views extract the wires without handing them to the timer (the
-extraction goes to the timer only by write_spef and read_spef, or with
--for_timing), so both report the slice without its extracted wires. A
-second session that repeated the steps of the views (propagated clocks,
-the platform's wire settings, extract_parasitics) read 204.6 ps before
-and after the extraction. The top's delay chains are sized from those
-views, so they come out about 85 ps short at SS. This report reads the
+after it, and hold at FF went from -42.5 to +5.1 ps. A second session that
+repeated the steps of the timing views (propagated clocks, the platform's
+wire settings, extract_parasitics) read 204.6 ps before and after the
+extraction. The final stage and the views thus extract the wires without
+handing them to the timer, which gets them only from a SPEF read back, so
+both report the slice without its wires. The view of 16:49 gives a
+max_clock_tree_path of 227.5 ps at SS, against a latest register arrival
+of 292.5 ps from the pin here. The top's delay chains are sized from that
+view, which is about 65 ps short at SS. This report reads the
 SPEF, so its slice figures are the extracted ones.
 
 4 Bad inputs
@@ -98,14 +107,16 @@ and it failed with:
 
 ::
 
-    flat FAIL link of pdsc_top: ORD-2013
+    flat FAIL link of pdsc_top: ...
+
+where the link finds no master for u_slice2.
 
 5 Open points
 =============
 
 - The clock figures of the routed top have not been run.
-- The slice's insertion at SS, 301.9 ps, is 1.9 ps over its 300 ps budget
-  on extracted wires.
+- The slice's skew at SS and TT misses its 50 ps budget on extracted
+  wires (73.1 ps at SS).
 - Skew is the spread over every register of the design, as the budget
   defines it. The timer's skew between registers joined by a path
   (report_clock_skew) is written to the log only.

@@ -2,9 +2,9 @@
 .. flat_timing.rst : setup and hold of both levels read flat
 .. ===========================================================================
 
-########################################
+######################################
 Run record: flat timing of both levels
-########################################
+######################################
 
 1 Method
 ========
@@ -41,15 +41,17 @@ report, when any group has negative slack.
 2 Runs
 ======
 
-The routed top was not built while this record was written. The figures
-below are development figures and do not describe the design. They come
-from the run in table 1, made by the scripts of commit a141fa5.
+The routed top was not built while this record was written, because the
+top's clock stage stops (section 5). The figures below are development
+figures and do not describe the design. They come from the run in the
+table below, made at commit 9ff0999 with the scripts of commit 30505bf.
 
 =================  ============================================================
 Input              Source
 =================  ============================================================
-Slice netlist      final.v of the slice written at 16:14 by the flow at commit
-                   402911d
+Slice netlist      final.v of the slice run that finished at 16:49, whose flow
+                   changes landed as commit 702c9df (its final report gives
+                   the +32.0 ps of setup at SS that the commit names)
 Slice SPEF         final.spef of that run, read for each of the four copies
 Top netlist        written from the top's clock tree database of 12:24
                    (3_cts.odb, built on the views of an older slice)
@@ -58,26 +60,26 @@ Top SPEF           estimated from placement (scripts/extract_views.tcl), since
 =================  ============================================================
 
 The make call was ``make flat-timing`` with FLAT_TOP_NETLIST, FLAT_TOP_SPEF,
-FLAT_SLICE_NETLIST and FLAT_SLICE_SPEF naming those files. Each mode took
-about one minute at 3 threads and 6 GB.
+FLAT_SLICE_NETLIST and FLAT_SLICE_SPEF naming copies of those files in
+build/reports. Each mode took about one minute at 3 threads and 6 GB.
 
 3 Results
 =========
 
-Table 2 gives the development figures in functional mode. Slack is in ps,
-and "failing" counts endpoints with negative slack.
+The table below gives the development figures in functional mode. Slack
+is in ps, and "failing" counts endpoints with negative slack.
 
 ==========  ======  ==================  ==========  ==========  =======  =========
 Corner      Check   Paths               Worst       TNS         Failing  Endpoints
 ==========  ======  ==================  ==========  ==========  =======  =========
-SS          setup   all                 -362.1      -54,108     309      160,002
-SS          hold    all                 -420.8      -108,673    1,281    160,001
-FF          setup   all                 +63.3       0           0        160,002
-FF          hold    all                 -226.3      -66,913     1,427    160,001
-SS          hold    top to slices       +69.9       0           0        272
-SS          hold    slices to top       -138.1      -37,178     419      604
-FF          hold    top to slices       +29.6       0           0        272
-FF          hold    slices to top       -68.4       -18,321     416      604
+SS          setup   all                 -347.9      -55,121     307      160,002
+SS          hold    all                 -429.6      -111,955    1,285    160,001
+FF          setup   all                 +54.5       0           0        160,002
+FF          hold    all                 -231.5      -69,025     1,433    160,001
+SS          hold    top to slices       +70.8       0           0        272
+SS          hold    slices to top       -130.2      -39,307     423      604
+FF          hold    top to slices       +27.3       0           0        272
+FF          hold    slices to top       -67.8       -19,746     422      604
 ==========  ======  ==================  ==========  ==========  =======  =========
 
 In shift mode the paths between levels give the same figures, since the
@@ -86,27 +88,27 @@ at SS and +664.0 ps at FF. No path runs from one slice straight into
 another, because the configuration chain and the returns pass spine
 registers.
 
-The worst path between levels at FF runs from u_slice0/u_entropy.ready to
-u_splitter.ready_return[0]. Its launch reaches the slice register at
-287.5 ps and its capture reaches the spine register at 439.5 ps, after the
-top's delay chain of 21 BUFx4 on the local tree of that quadrant:
+The worst path between levels at FF runs from u_slice0/u_entropy.cw_data[81]
+to u_rbuf0.write_word[81]. Its launch reaches the slice register at
+279.0 ps and its capture reaches the spine register at 441.0 ps, after the
+top's delay chain of BUFx4 cells on the local tree of that quadrant:
 
 ::
 
-    u_slice0/clkbuf_leaf_102_clk/Y (BUFx12_ASAP7_75t_SL)     18.6  286.2 ^
-    u_slice0/u_entropy.ready$_SDFF_PP1_/CLK                   1.3  287.5 ^
+    clk_pin_u_slice0/Y (BUFx12_ASAP7_75t_L)                   14.0  108.3 ^
+    u_slice0/u_entropy.cw_data[81]$_SDFF_PP0_/CLK              0.9  279.0 ^
+    u_slice0/u_entropy.cw_data[81]$_SDFF_PP0_/QN              32.9  311.9 ^
     ...
-    clk_delay_u_slice0956/Y (BUFx4_ASAP7_75t_L)              22.3  384.2 ^
-    clkbuf_leaf_5_clk_top_u_slice0_out/Y (BUFx12_ASAP7_75t_L) 28.8  438.1 ^
-    u_splitter.ready_return[0]$_SDFF_PP0_/CLK                 1.5  439.5 ^
-                                                                  -68.4   slack (VIOLATED)
+    clkbuf_leaf_13_clk_top_u_slice0_out/Y (BUFx12_ASAP7_75t_L) 30.5  437.8 ^
+    u_rbuf0.write_word[81]$_SDFF_PP0_/CLK                      3.2  441.0 ^
+                                                                   -67.8   slack (VIOLATED)
 
 The top in this run was balanced to the views of an older slice, and its
-spine registers are clocked about 150 ps after the slice registers at FF,
+spine registers are clocked about 160 ps after the slice registers at FF,
 so the paths out of the slices miss hold, and setup at SS misses on the
-top's own late registers. These
-misses belong to the mismatched inputs, and the run served to prove the
-report. The figures of the design come with the routed top.
+top's own late registers. These misses belong to the mismatched inputs,
+and the run served to prove the report. The figures of the design come
+with the routed top.
 
 4 Bad inputs
 ============
@@ -119,17 +121,23 @@ it gave:
 
     flat FAIL missing input build/reports/dev/fails/missing.spef
     flat FAIL u_slice2 has 98410 loaded drivers without parasitics, first u_slice2/_081496_/Y
-    flat FAIL link of pdsc_top: ORD-2013
+    flat FAIL link of pdsc_top: ...
 
 The second case gives u_slice2 a SPEF that holds only the clock port
 (tests/cases/flat_no_nets.spef). The third is the clock report on a top
 netlist whose u_slice2 names a module that no netlist holds
-(tests/cases/flat_unlinked.sed), which stops in the loading step common to both reports.
+(tests/cases/flat_unlinked.sed). It stops in the loading step that both
+reports share, where the link finds no master for u_slice2.
 
 5 Open points
 =============
 
-- The flat figures of the routed top have not been run.
+- The flat figures of the routed top have not been run. The top's clock
+  stage of commit 9ff0999, run on the slice views of 16:49 in
+  build/reports, stopped after the local trees were built. By the order of
+  its log it stopped where the spine macros' clock pins are hung three
+  buffers above their leaf, on joining a pin to clk_east_out, an H-tree net
+  marked dont_touch.
 - 694 drivers have no parasitics in every run, each on a net without a
   load (spare sum and carry outputs of adders, 172 in each slice copy and
   8 in the top). They are counted and left out.

@@ -2,9 +2,9 @@
 .. layout_report.rst : cell mix, utilization and outline of both levels
 .. ===========================================================================
 
-#######################################
+########################################
 Run record: layout report of both levels
-#######################################
+########################################
 
 1 Method
 ========
@@ -17,9 +17,12 @@ towards utilization.
 Hold buffers are recognized in two ways. The hold repair names every cell
 that it inserts hold<N>, and the flow frees the kit's hold cells (HB1 to
 HB4) for hold repair alone. A cell is a hold buffer when its name is
-hold<N> or its master is HB*. On the routed slice of 16:14 the two sets
-were the same 10,365 cells. A cell that setup repair later resized keeps
-its name, so it still counts.
+hold<N> or its master is HB*. On the routed slice of 16:49, 8,677 cells
+carry the name and 6 more are HB cells named otherwise: five port buffers
+(input23, input53, input54, output127, output184) and one slew buffer
+(load_slew7447) that hold repair resized to hold cells. They count as hold
+buffers. A hold buffer that setup repair later resized keeps its name, so
+it still counts.
 
 Table 1 gives the figures and their limits, which are those of the
 specification's floorplan and cell budgets.
@@ -48,16 +51,16 @@ final utilization (every cell but fill, over the core) have no limit.
 2 Runs
 ======
 
-The routed top was not built while this record was written. Table 2 gives
-the run, made by the scripts of commit a141fa5. The top's "final" figures
-are development figures from its clock tree database.
+The routed top was not built while this record was written (run record of
+the flat timing). The table below gives the inputs of the run, made at
+commit 9ff0999 with the scripts of commit 30505bf. The top's "final"
+figures are development figures from its clock tree database.
 
 ==========  ===========================================================
 Database    Source
 ==========  ===========================================================
-Slice       final.odb of 16:14 (flow at commit 402911d), and 2_place.odb
-            of 16:21, the next run's placement of the same synthesized
-            netlist
+Slice       2_place.odb of 16:30 and final.odb of 16:49, one run of the
+            flow whose changes landed as commit 702c9df
 Top         2_place.odb of 10:24, and in place of final.odb the clock
             tree database 3_cts.odb of 12:24
 ==========  ===========================================================
@@ -67,25 +70,26 @@ Each session took a few seconds.
 3 Results
 =========
 
-Table 3 gives the figures.
+The table below gives the figures.
 
 ========================  =============  =============  =============  =============
 Figure                    Slice placed   Slice final    Top placed     Top at tree
 ========================  =============  =============  =============  =============
-Cells                     82,803         94,480         8,160          11,063
-Cell area (um2)           13,841.7       14,892.0       1,433.4        1,729.1
-Hold buffers              3              10,365         0              2,755
-SLVT share                10.60%         14.38%         2.67%          2.87%
-Hold share                0.00%          4.46%          0.00%          15.30%
-Design hold share                                       0.00%          4.76%
+Cells                     82,828         93,166         8,160          11,063
+Cell area (um2)           13,861.2       14,823.1       1,433.4        1,729.1
+Hold buffers              1              8,683          0              2,755
+SLVT share                12.47%         14.20%         2.67%          2.87%
+Hold share                0.00%          3.76%          0.00%          15.30%
+Design hold share                                       0.00%          4.09%
 Starting utilization      62.57%                        87.49%
-Stage utilization         69.61%         73.29%         87.79%         88.01%
+Stage utilization         69.68%         73.05%         87.79%         88.01%
 Aspect                                                  2.02:1         2.02:1
 Channels (um)                                           10.80, 10.80   10.80, 10.80
 ========================  =============  =============  =============  =============
 
 Every figure with a limit passes. The top's starting utilization counts
-the slice instances as cells, so it has no limit.
+the slice instances as cells, so it has no limit. The design's share at the
+tree stage joins the old top to the slice of 16:49.
 
 4 Bad inputs
 ============

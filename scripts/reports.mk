@@ -40,7 +40,7 @@ endef
 
 # $(call report_head,FILE) names the commit and inputs of a report
 define report_head
-{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- scripts flow constraints || echo ', scripts changed since')"; \
+{ echo "commit $$(git rev-parse --short HEAD), uncommitted:$$(git diff --name-only HEAD -- scripts flow constraints | tr '\n' ' ')"; \
   for input in $(2); do echo "input  $$input $$(stat -c %y $$input | cut -c1-16)"; done; echo; } > $(1)
 endef
 
