@@ -32,7 +32,7 @@ budgets there, and are printed with a verdict all the same.
 =================  ===========================================  =============
 Figure             Measured over                                Limit (ps)
 =================  ===========================================  =============
-insertion          every register and macro clock pin, from clk  640
+insertion          every register and macro clock pin           640
 skew               every register of the design                 120
 tap_spread         the four slice clock pins, SS and FF         10
 slice_insertion    each copy, from its own clock pin            300 (budget)
