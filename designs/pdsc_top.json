@@ -56,7 +56,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=search +seed=2",
       "+test=reset +seed=3",
       "+test=reset_random +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=config +seed=5",

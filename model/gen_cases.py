@@ -406,7 +406,63 @@ def case_history():
     stream.frame(first_frame)
     stream.frame(second_frame)
     stream.frame([spread_lane(rng, width, lane) for lane in range(model.SLICES)])
+
+    # A fill frame enters one color of every set at QP 0, two lines of noise
+    # raise the fullness past every threshold, and the same colors come back
+    # at QP 12, where the history mode is the cheapest for each of them. The
+    # frame after it shows the colors again at QP 12, where only a history
+    # left from the fill frame would hit.
+    color_lines = 8
+    fill_thresholds = (5000,) * 12
+    stream.configure(height=2 * color_lines + 2, target=32, thresholds=fill_thresholds)
+    fill_frame = []
+    stale_frame = []
+    for lane in range(model.SLICES):
+        fill, stale = fill_lanes(rng, width, color_lines, FILL_HEAD_SETS[lane])
+        fill_frame.append(fill)
+        stale_frame.append(stale)
+    stream.frame(fill_frame)
+    stream.configure(height=color_lines, thresholds=(0,) * 12)
+    stream.frame(stale_frame)
     return stream
+
+
+# Set of the history queue's head at the end of the fill frame, one in each
+# slice. An update that waits there is never committed, and its set's state
+# is the one most exposed when the next frame starts.
+FILL_HEAD_SETS = (37, 0, 104, 45)
+GRAY = (512, 512, 512)
+
+
+def fill_lanes(rng, width, color_lines, head_set):
+    grid = [64 * i for i in range(16)]
+    by_set = {}
+    while len(by_set) < model.HISTORY_SETS:
+        color = (rng.choice(grid), rng.choice(grid), rng.choice(grid))
+        if color != GRAY:
+            by_set.setdefault(model.history_set(color), color)
+    head = by_set[head_set]
+    others = [by_set[s] for s in sorted(by_set) if s != head_set]
+    rng.shuffle(others)
+    blocks = width // 8 * color_lines
+
+    def lines(colors):
+        pixels = [c for color in colors for c in [color] * 8]
+        return [pixels[y * width:(y + 1) * width] for y in range(len(pixels) // width)]
+
+    # entry, head first so that it is committed early
+    entry = [head] + others[:blocks - 1]
+
+    # revisit, head three blocks before the end so that its update heads the queue
+    revisit = others[:blocks - 1]
+    rng.shuffle(revisit)
+    revisit = revisit[:blocks - 3] + [head] + revisit[blocks - 3:blocks - 1]
+
+    noise = contrast_noise_lane(rng, width, 2)
+    fill = lines(entry) + noise + lines(revisit)
+
+    stale = [revisit[0], head] + [c for c in revisit[1:] if c != head]
+    return fill, lines(stale)
 
 
 def spread_lane(rng, width, lane):
@@ -497,6 +553,97 @@ def case_indexed():
     return stream
 
 
+def case_search():
+    rng = random.Random(909)
+    width = 128
+    heights = (3, 4, 3, 4, 3, 3)
+    stream = Stream()
+    stream.configure(width=width, height=heights[0], target=128, delay=63,
+                     thresholds=FLAT_THRESHOLDS)
+    registers = dict(model.RESET_REGISTERS)
+    for _, _, data in stream.beats:
+        registers[(data >> 16) & 0xFF] = data & 0xFFFF
+
+    wins = [[0] * model.BP_CANDIDATES for _ in range(model.SLICES)]
+    margins = []
+    for number, height in enumerate(heights):
+        configuration = model.FrameConfiguration(registers)
+        lanes = [search_lane(rng, configuration, wins[lane], margins)
+                 for lane in range(model.SLICES)]
+
+        # The next frame's height is written in the middle of this one, and
+        # takes effect only at the next frame start
+        inserts = {}
+        if number + 1 < len(heights):
+            inserts[(1, width // 2)] = [(model.ADDRESS_PICTURE_HEIGHT, heights[number + 1])]
+            registers[model.ADDRESS_PICTURE_HEIGHT] = heights[number + 1]
+        stream.frame(lanes, inserts)
+
+    stream.wins = wins
+    stream.margins = margins
+    return stream
+
+
+# Largest SAD by which a copied block's runner-up may trail it
+SEARCH_MARGIN = 24
+
+
+def candidate_sads(flat, above, above_two, block, slice_width):
+    sads = {}
+    for index in range(model.BP_CANDIDATES):
+        distance, offset = model.candidate_position(index, model.BP_CANDIDATES)
+        start = 8 * block + offset
+        if start < 0 or start + 7 > slice_width - 1:
+            continue
+        line = above if distance == 1 else above_two
+        sads[index] = sum(abs(a - b) for a, b in zip(flat, line[3 * start:3 * start + 24]))
+    return sads
+
+
+def search_lane(rng, configuration, wins, margins):
+    # Line 0 is noise and line 1 the same noise with a few components moved
+    # by one, so that a block copied from either line has a runner-up on the
+    # other line at the same offset, a few counts of SAD behind it. The
+    # later lines copy their blocks from the reconstructed lines above, each
+    # at the candidate that has won least so far.
+    width = configuration.width
+    encoder = model.SliceEncoder()
+    encoder.start_frame(configuration)
+    noise = noise_lane(rng, width, 1)[0]
+    near_copy = [tuple(min(1023, max(0, c + rng.choice((-1, 0, 0, 0, 0, 1)))) for c in p)
+                 for p in noise]
+    lines = []
+    for line in (noise, near_copy):
+        for pixel in line:
+            encoder.take(pixel)
+        lines.append(line)
+
+    for y in range(2, configuration.height):
+        line = []
+        for block in range(width // 8):
+            valid = [index for index in range(model.BP_CANDIDATES)
+                     if 0 <= 8 * block + model.candidate_position(index, model.BP_CANDIDATES)[1]
+                     <= width - 8]
+            least = min(wins[index] for index in valid)
+            index = rng.choice([i for i in valid if wins[i] == least])
+            distance, offset = model.candidate_position(index, model.BP_CANDIDATES)
+            source = encoder.above if distance == 1 else encoder.above_two
+            start = 3 * (8 * block + offset)
+            flat = source[start:start + 24]
+            pixels = [tuple(flat[3 * j:3 * j + 3]) for j in range(8)]
+
+            sads = candidate_sads(flat, encoder.above, encoder.above_two, block, width)
+            ranked = sorted(sads.values())
+            if y == 2 and sads[index] == 0 and ranked[1] > 0:
+                wins[index] += 1
+                margins.append(ranked[1])
+            for pixel in pixels:
+                encoder.take(pixel)
+            line.extend(pixels)
+        lines.append(line)
+    return lines
+
+
 CASES_TABLE = (
     ("workload", case_workload,
      "natural content at 8 bits per pixel, W 256, H 12, one frame"),
@@ -507,11 +654,13 @@ CASES_TABLE = (
     ("interleave", case_interleave,
      "16 bits per pixel, W 1920, H 2, lane 0 flat, lane 3 noise"),
     ("history", case_history,
-     "screen content whose blocks hit and evict one history set, two frames, then a frame that hits every set"),
+     "screen content whose blocks hit and evict one history set, two frames, a frame that hits every set, a fill frame whose colors return at QP 12, and a frame of those colors at QP 12"),
     ("frame_end", case_frame_end,
      "T 48, first frame ending at high fullness, second at low fullness"),
     ("noise", case_noise,
      "noise at QP 0, T 64, W 128, H 4"),
+    ("search", case_search,
+     "noise lines whose blocks recur above at every candidate, heights written mid-frame"),
     ("indexed", case_indexed,
      "T 48 text from the history, held back by the fit rule"),
 )
@@ -555,11 +704,19 @@ def opens_with_last_color(frames):
     return count
 
 
+def frame_lane_pixels(beats, frame, lane):
+    pixels = []
+    for sof, eol, data in beats[frame.first_beat:frame.last_beat + 1]:
+        if not (sof and eol):
+            pixels.append(model.lane_pixels(data)[lane])
+    return pixels
+
+
 def configuration_beats(beats):
     return [i for i, (sof, eol, _) in enumerate(beats) if sof and eol]
 
 
-def case_checks(name, beats, stream, frames, table, total):
+def case_checks(name, beats, stream, frames, table, total, extras):
     checks = []
     notes = []
     slices = [summary for _, _, summary in table]
@@ -613,8 +770,8 @@ def case_checks(name, beats, stream, frames, table, total):
     elif name == "history":
         lag_notes, sensitive = lag_sensitivity(beats, stream)
         notes += lag_notes
-        stale = stale_history_blocks(frames)
-        opening = opens_with_last_color(frames)
+        stale = stale_history_blocks(frames[:2])
+        opening = opens_with_last_color(frames[:2])
         notes.append("frame openings that would hit in a history left from the frame before: %d"
                      % stale)
         notes.append("frame openings on the last color of the frame before: %d" % opening)
@@ -625,6 +782,43 @@ def case_checks(name, beats, stream, frames, table, total):
                        opening == model.SLICES))
         checks.append(("a history kept across the frame start would hit",
                        stale == model.SLICES))
+
+        fill, stale_frame = frames[3], frames[4]
+        color_blocks = fill.configuration.blocks_per_line * stale_frame.configuration.height
+        kept = 0
+        blocks = 0
+        fill_history = 0
+        fill_ranges = True
+        for lane in range(model.SLICES):
+            state = fill.slices[lane][2]
+            pixels = frame_lane_pixels(beats, stale_frame, lane)
+            for start in range(0, len(pixels), 8):
+                blocks += 1
+                kept += all(p in state[model.history_set(p)][:2] for p in pixels[start:start + 8])
+            records = fill.slices[lane][0]
+            entry = records[:color_blocks]
+            revisit = records[-color_blocks:]
+            fill_ranges &= max(r.qp for r in entry) == 0 and min(r.qp for r in revisit[1:]) == 12
+            fill_history += sum(1 for r in revisit[1:] if r.mode == model.MODE_HISTORY)
+        stale_modes = [sum(slice_of(4, lane).modes[mode] for lane in range(model.SLICES))
+                       for mode in range(4)]
+        notes.append("revisited blocks after the first coded from the history: %d of %d"
+                     % (fill_history, model.SLICES * (color_blocks - 1)))
+        notes.append("blocks of the QP 12 frame that would hit in the fill frame's history: %d of %d"
+                     % (kept, blocks))
+        checks.append(("the fill frame enters every set in every slice",
+                       all(sum(1 for ways in fill.slices[lane][2] if ways[0] is not None)
+                           == model.HISTORY_SETS for lane in range(model.SLICES))))
+        checks.append(("the fill frame enters its colors at QP 0 and revisits them at QP 12",
+                       fill_ranges))
+        checks.append(("nearly every revisited color is coded from the history",
+                       fill_history >= 0.98 * model.SLICES * (color_blocks - 1)))
+        checks.append(("the frame after the fill frame runs at QP 12",
+                       all(slice_of(4, lane).qp_low == 12 for lane in range(model.SLICES))))
+        checks.append(("every block of that frame would hit in the fill frame's history",
+                       kept == blocks))
+        checks.append(("that frame codes no block in the history mode",
+                       stale_modes[model.MODE_HISTORY] == 0))
 
     elif name == "frame_end":
         first = [slice_of(0, lane) for lane in range(model.SLICES)]
@@ -637,6 +831,26 @@ def case_checks(name, beats, stream, frames, table, total):
     elif name == "noise":
         checks.append(("QP stays 0", total.qp_high == 0))
         checks.append(("blocks complete three words", total.three_words > 0))
+
+    elif name == "search":
+        wins = extras["wins"]
+        margins = extras["margins"]
+        notes.append("copied blocks with a unique zero SAD: %d, runner-up SAD from %d to %d"
+                     % (len(margins), min(margins), max(margins)))
+        notes.append("candidates that win a copied block, by slice: %s"
+                     % " ".join(str(sum(1 for w in lane if w)) for lane in wins))
+        heights = [f.configuration.height for f in frames]
+        checks.append(("every candidate wins a copied block in every slice",
+                       all(min(lane) > 0 for lane in wins)))
+        checks.append(("the runner-up trails by at most %d" % SEARCH_MARGIN,
+                       max(margins) <= SEARCH_MARGIN))
+        checks.append(("the height grows and shrinks between frames",
+                       any(b > a for a, b in zip(heights, heights[1:])) and
+                       any(b < a for a, b in zip(heights, heights[1:]))))
+        checks.append(("every copied block is predicted",
+                       all(r.mode == model.MODE_PREDICTION
+                           for f in frames for records, _, _ in f.slices
+                           for r in records[2 * f.configuration.blocks_per_line:])))
 
     elif name == "indexed":
         checks.append(("history mode is used", total.modes[model.MODE_HISTORY] > 0))
@@ -694,11 +908,12 @@ backlog     Largest count of words coded and not yet released, in words
 def write_case(name, description, stream_builder):
     directory = os.path.join(CASES, name)
     os.makedirs(directory, exist_ok=True)
-    beats = stream_builder().beats
+    built = stream_builder()
+    beats = built.beats
     stream, frames = model.run_model(beats)
 
     table, total = summarize(frames)
-    checks, notes = case_checks(name, beats, stream, frames, table, total)
+    checks, notes = case_checks(name, beats, stream, frames, table, total, vars(built))
     notes = [""] + notes + [""] + ["check: %s: %s" % (text, "met" if met else "NOT MET")
                                    for text, met in checks]
     text = summary_text(name, description, beats, stream, frames, table, total, notes)

@@ -229,6 +229,7 @@ module pdsc_tb;
       "frame_end":     set_run("",           64,   24,   10,  256,  700, NO_RESET,      1'b0,  1'b0);
       "noise":         set_run("",            0,    0,    6,  512, 2400, NO_RESET,      1'b0,  1'b0);
       "indexed":       set_run("",          128,   16,   10,   32,  300, NO_RESET,      1'b0,  1'b0);
+      "search":        set_run("",          160,   40,   12,  256,  900, NO_RESET,      1'b0,  1'b0);
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
