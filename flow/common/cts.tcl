@@ -16,6 +16,7 @@ foreach corner {SS FF} {
   }
 }
 read_db $build_dir/2_place.odb
+pad_hold_cells
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use

@@ -16,6 +16,7 @@ foreach corner {SS FF} {
   }
 }
 read_db $build_dir/5_route.odb
+pad_hold_cells
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set rules $platform_dir/rcx_patterns.rules
@@ -29,6 +30,8 @@ read_sdc $::env(SDC)
 set_false_path -setup -from [get_ports scan_en]
 
 extract_parasitics -ext_model_file $rules
+if {[file exists $flow_dir/$level/balance.tcl]} { source $flow_dir/$level/balance.tcl }
+file delete -force $build_dir/5_before.rpt
 report_corners 5_before flow
 
 # ------------------------------------------------------------------ repair

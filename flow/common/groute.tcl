@@ -16,6 +16,7 @@ foreach corner {SS FF} {
   }
 }
 read_db $build_dir/3_cts.odb
+pad_hold_cells
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl

@@ -70,7 +70,9 @@ proc hang_macro_clocks {held} {
     for {set level 0} {$level < $::clock_macro_lift} {incr level} {
       set driver [leaf_driver $feed]
       if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { break }
-      set feed [[$driver findITerm A] getNet]
+      set above [[$driver findITerm A] getNet]
+      if {[$above isDoNotTouch]} { break }
+      set feed $above
     }
     $iterm connect $feed
     puts [format "clock: %s/%s on %s, %d levels above %s, %.1f um from its register" \

@@ -62,3 +62,16 @@ set width_step  1.728
 set height_step 0.540
 
 source $flow_dir/$level/setup.tcl
+
+# ------------------------------------------------------------ hold cells
+# A mirrored HB2xp67 abutting an FAx1 merges their M1 over a V0, which the
+# kit's deck flags (V0.M1.AUX.3), so hold cells keep a site clear each side.
+proc pad_hold_cells {} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[string match HB* [$master getName]]} { lappend masters [$master getName] }
+    }
+  }
+  set_placement_padding -masters $masters -left 1 -right 1
+}

@@ -126,7 +126,9 @@ hang_macro_clocks $macro_clocks
 set view   [open [lindex $block_libs(SS) 0]]
 set text   [read $view]
 close $view
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> insertion]} {
+# The routed view tabulates it by the slew at clk: the first entry, at the
+# sharpest slew, is the one the H-tree's buffers come near.
+if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{[^\}]*?values\("([-0-9.]+)} $text -> insertion]} {
   error "clock: no max_clock_tree_path in [lindex $block_libs(SS) 0]"
 }
 puts [format "clock: slice insertion %.1f ps from its timing view" $insertion]

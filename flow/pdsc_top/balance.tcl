@@ -1,0 +1,130 @@
+# ============================================================================
+# balance.tcl : delay chains of the top's local trees on routed wires
+# ============================================================================
+
+# The chains are first sized on estimated wires, which put the top's clock
+# wires two to three times slower than their extraction. On the routed top
+# each chain gains or loses delay buffers until its quadrant's registers
+# lag the slice pin by the slice's own insertion, within half a buffer.
+
+set delay_buffer BUFx4_ASAP7_75t_L
+set block        [ord::get_db_block]
+set die          [$block getDieArea]
+set pin_box      [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x       [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set centre_y     [expr {[um [$die yMax]] / 2.0}]
+
+proc view_insertion {} {
+  global block_libs
+  set view [open [lindex $block_libs(SS) 0]]
+  set text [read $view]
+  close $view
+  if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{[^\}]*?values\("([-0-9.]+)} $text -> insertion]} {
+    error "balance: no max_clock_tree_path in [lindex $block_libs(SS) 0]"
+  }
+  return $insertion
+}
+
+proc quadrant_of {x y} {
+  global root_x centre_y
+  if {$x < $root_x} { return [expr {$y < $centre_y ? "u_slice0" : "u_slice1"}] }
+  return [expr {$y < $centre_y ? "u_slice3" : "u_slice2"}]
+}
+
+proc arrival_at {name} {
+  with_output_to_variable text {report_arrival -scene SS -digits 6 [get_pins $name]}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "balance: no arrival of clk at $name"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Mean lag of each quadrant's registers behind its slice pin
+proc quadrant_lags {} {
+  global block slices
+  foreach slice $slices {
+    set sum($slice)   0.0
+    set count($slice) 0
+  }
+  dict for {pin time} [dict get [::clock_arrival::sinks clk] SS] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} { continue }
+    set box [[$inst findITerm CLK] getBBox]
+    set slice [quadrant_of [um [$box xMin]] [um [$box yMin]]]
+    set sum($slice) [expr {$sum($slice) + $time}]
+    incr count($slice)
+  }
+  set lags {}
+  foreach slice $slices {
+    if {$count($slice) == 0} { error "balance: no top register in the quadrant of $slice" }
+    dict set lags $slice [expr {$sum($slice) / $count($slice) - [arrival_at $slice/clk]}]
+  }
+  return $lags
+}
+
+# The delay buffer nearest the root of a quadrant's chain, if any
+proc first_delay {slice} {
+  global block
+  foreach iterm [[$block findNet clk_top_${slice}_out] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match clk_delay_* [$inst getName]]} { return $inst }
+  }
+  return ""
+}
+
+proc add_delay {slice} {
+  global block delay_buffer
+  set root  [$block findNet clk_top_${slice}_out]
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+  }
+  set box [[$block findInst clk_top_$slice] getBBox]
+  odb::dbWire_destroy [$root getWire]
+  insert_buffer -buffer_cell $delay_buffer -load_pins $loads \
+    -location [list [um [$box xMin]] [expr {[um [$box yMin]] - 2.0}]] \
+    -buffer_name clk_delay_$slice -net_name clk_delay_$slice
+}
+
+proc remove_delay {slice} {
+  global block
+  set inst   [first_delay $slice]
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} { continue }
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  odb::dbWire_destroy [$input getWire]
+}
+
+# ---------------------------------------------------------------- balance
+set insertion [view_insertion]
+set rules     $platform_dir/rcx_patterns.rules
+set step      36.0
+global_route -start_incremental
+for {set round 0} {$round < 8} {incr round} {
+  set lags    [quadrant_lags]
+  set changed 0
+  dict for {slice lag} $lags {
+    puts [format "balance: round %d %s lag %.1f ps, slice insertion %.1f ps" $round $slice $lag $insertion]
+    if {$lag < $insertion - $step / 2} {
+      add_delay $slice
+      incr changed
+    } elseif {$lag > $insertion + $step / 2 && [first_delay $slice] ne ""} {
+      remove_delay $slice
+      incr changed
+    }
+  }
+  if {$changed == 0} { break }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M1 -top_routing_layer [lindex [split $signal_layers -] 1]
+  extract_parasitics -ext_model_file $rules
+  global_route -start_incremental
+}
+global_route -end_incremental
+if {$changed} { error "balance: chains still off after $round rounds" }
