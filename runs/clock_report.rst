@@ -46,42 +46,44 @@ the whole report, when any figure misses.
 2 Runs
 ======
 
-The routed top was not built while this record was written (run record of
-the flat timing). The figures below are development figures from the
-inputs of the flat timing's development run (the routed slice of 16:49
-with the top's clock tree database of 12:24, placement-estimated), made at
-commit 9ff0999 with the scripts of commit 30505bf. The session took about
-one minute at 3 threads and 4.4 GB.
+The run read the routed slice of 16:49 and the routed top of 17:24 (run
+record of the flat timing gives their sources), at commit 3fef7d7 with the
+report scripts of commit 30505bf. The session took about one minute at 3
+threads and 4.4 GB.
 
 3 Results
 =========
 
-The table below gives the development figures. The slice rows are equal
-within 0.1 ps over the four copies, and the table gives u_slice0.
+The table below gives the figures. The slice rows are equal within 2 ps
+over the four copies, and the table gives u_slice0.
 
 =================  =========  =========  =========  ==============
 Figure             SS (ps)    TT (ps)    FF (ps)    Verdict
 =================  =========  =========  =========  ==============
-insertion, max     815.4      605.8      484.6      miss at SS
-insertion, mean    463.0      362.9      308.3
-skew               415.4      290.0      214.8      miss
-tap_spread         0.5        0.5        0.5        pass
-slice_insertion    292.5      230.3      198.3      pass
+insertion, min     249.6      187.6      152.9
+insertion, mean    429.9      335.4      284.2
+insertion, max     469.0      353.7      302.0      pass
+macro pins, max    411.2      323.4      275.6      pass
+skew               219.5      166.2      149.1      miss
+tap_spread         1.6        1.3        1.1        pass
+slice_insertion    292.4      230.2      198.3      pass
 slice_skew         73.1       57.2       49.8       miss at SS, TT
-top_skew           287.0      210.0      165.6      miss
+top_skew           219.5      164.1      132.4      miss
 =================  =========  =========  =========  ==============
 
-The top's figures, and with them the skew and insertion of the design,
-belong to the old top, which clocks its own registers from 528 to 815 ps
-at SS against 400 to 474 ps in the slices. Its delay chains were sized
-from the views of an older slice. The tap spread of 0.5 ps shows the
-H-tree itself balanced.
+The H-tree is balanced, with 1.6 ps of spread over the four slice pins at
+SS. The skew of the design is that of the top's own registers, which run
+from 249.6 to 469.0 ps at SS while the slices' run from 376 to 451 ps. The
+top's local trees are early because their delay chains were sized on
+estimated wires against the slice view's max_clock_tree_path, which is
+low (below), so the u_slice3 quadrant got one delay buffer where the
+others got five. That also gives the hold misses into u_slice3 in the run
+record of the flat timing.
 
-The slice figures are those of the routed slice on its extracted wires,
-with the clock pin driven by the top's tap. Its registers spread over
-73.1 ps at SS against the budget of 50 ps, with the earliest at 219.4 ps
-from the pin and the mean at 273.5 ps. The slice run of 16:14 spread over
-36.8 ps in the same report.
+The slice's registers spread over 73.1 ps at SS against the budget of
+50 ps, with the earliest at 219.3 ps from the pin and the mean at
+273.4 ps. A development run on the slice of 16:14 gave 36.8 ps in the same
+report.
 
 The slice's tree measures differently in the flow's own report. For the
 slice of 16:14 the final stage gives a mean insertion of 204.6 ps at SS
@@ -94,14 +96,14 @@ extraction. The final stage and the views thus extract the wires without
 handing them to the timer, which gets them only from a SPEF read back, so
 both report the slice without its wires. The view of 16:49 gives a
 max_clock_tree_path of 227.5 ps at SS, against a latest register arrival
-of 292.5 ps from the pin here. The top's delay chains are sized from that
-view, which is about 65 ps short at SS. This report reads the
-SPEF, so its slice figures are the extracted ones.
+of 292.4 ps from the pin here. This report reads the SPEF, so its slice
+figures are the extracted ones.
 
 4 Bad inputs
 ============
 
-``make reports-fails`` runs the clock report on a top netlist whose
+``make reports-fails`` runs the clock report, on the development inputs of
+the slice of 16:14, with a top netlist whose
 u_slice2 names a module that no netlist holds (tests/cases/flat_unlinked.sed),
 and it failed with:
 
@@ -114,7 +116,8 @@ where the link finds no master for u_slice2.
 5 Open points
 =============
 
-- The clock figures of the routed top have not been run.
+- Skew of the design (219.5 ps at SS) and of the top's own registers
+  miss, as do the slice's registers at SS and TT (section 3).
 - The slice's skew at SS and TT misses its 50 ps budget on extracted
   wires (73.1 ps at SS).
 - Skew is the spread over every register of the design, as the budget

@@ -41,10 +41,11 @@ report, when any group has negative slack.
 2 Runs
 ======
 
-The routed top was not built while this record was written, because the
-top's clock stage stops (section 5). The figures below are development
-figures and do not describe the design. They come from the run in the
-table below, made at commit 9ff0999 with the scripts of commit 30505bf.
+The table below gives the inputs of the run, made at commit 3fef7d7 with
+the report scripts of commit 30505bf, and again with the worst path of
+each pair of levels added, which gave the same figures. Copies of the files were read from
+build/reports, so that the layout runs going on beside it could not change
+them halfway.
 
 =================  ============================================================
 Input              Source
@@ -53,69 +54,90 @@ Slice netlist      final.v of the slice run that finished at 16:49, whose flow
                    changes landed as commit 702c9df (its final report gives
                    the +32.0 ps of setup at SS that the commit names)
 Slice SPEF         final.spef of that run, read for each of the four copies
-Top netlist        written from the top's clock tree database of 12:24
-                   (3_cts.odb, built on the views of an older slice)
-Top SPEF           estimated from placement (scripts/extract_views.tcl), since
-                   that top has no routes
+Top netlist        final.v of the top run that finished at 17:24, laid out on
+                   the views of that slice from the working tree of commit
+                   9ff0999 with uncommitted changes to
+                   flow/common/macro_clocks.tcl and flow/pdsc_top/clock.tcl
+Top SPEF           final.spef of that top run
 =================  ============================================================
 
-The make call was ``make flat-timing`` with FLAT_TOP_NETLIST, FLAT_TOP_SPEF,
-FLAT_SLICE_NETLIST and FLAT_SLICE_SPEF naming copies of those files in
-build/reports. Each mode took about one minute at 3 threads and 6 GB.
+Each mode took about one minute at 3 threads and 6 GB. Earlier
+development runs, on the slice of 16:14 and 16:49 with an old top from its
+clock tree stage and placement-estimated wires, served to prove the report
+and gave no figure of the design.
 
 3 Results
 =========
 
-The table below gives the development figures in functional mode. Slack
-is in ps, and "failing" counts endpoints with negative slack.
+The table below gives the figures in functional mode. Slack is in ps, and
+"failing" counts endpoints with negative slack.
 
 ==========  ======  ==================  ==========  ==========  =======  =========
 Corner      Check   Paths               Worst       TNS         Failing  Endpoints
 ==========  ======  ==================  ==========  ==========  =======  =========
-SS          setup   all                 -347.9      -55,121     307      160,002
-SS          hold    all                 -429.6      -111,955    1,285    160,001
-FF          setup   all                 +54.5       0           0        160,002
-FF          hold    all                 -231.5      -69,025     1,433    160,001
-SS          hold    top to slices       +70.8       0           0        272
-SS          hold    slices to top       -130.2      -39,307     423      604
-FF          hold    top to slices       +27.3       0           0        272
-FF          hold    slices to top       -67.8       -19,746     422      604
+SS          setup   all                 -81.4       -290.1      16       160,002
+SS          hold    all                 +4.5        0           0        160,001
+FF          setup   all                 +130.6      0           0        160,002
+FF          hold    all                 -38.4       -1,387.1    77       160,001
+SS          hold    top to slices       +12.6       0           0        272
+SS          hold    slices to top       +114.5      0           0        604
+FF          hold    top to u_slice0     +12.3       0           0        68
+FF          hold    top to u_slice1     +10.7       0           0        68
+FF          hold    top to u_slice2     -17.3       -141.3      21       68
+FF          hold    top to u_slice3     -38.4       -1,196.2    53       68
+FF          hold    slices to top       +57.2       0           0        604
 ==========  ======  ==================  ==========  ==========  =======  =========
 
-In shift mode the paths between levels give the same figures, since the
-functional ports keep their budgets there. Setup in shift mode is +649.8 ps
-at SS and +664.0 ps at FF. No path runs from one slice straight into
-another, because the configuration chain and the returns pass spine
-registers.
+Shift mode gives the same hold figures, since the functional ports keep
+their budgets there, and setup of +633.9 ps at SS and +655.7 ps at FF. No
+path runs from one slice straight into another, because the configuration
+chain and the returns pass spine registers.
 
-The worst path between levels at FF runs from u_slice0/u_entropy.cw_data[81]
-to u_rbuf0.write_word[81]. Its launch reaches the slice register at
-279.0 ps and its capture reaches the spine register at 441.0 ps, after the
-top's delay chain of BUFx4 cells on the local tree of that quadrant:
+Hold fails at FF on the paths from the spine into the two east slices,
+rb_level and the lane inputs above all. The worst runs from
+u_rbuf3.rb_level[1] to u_slice3/u_entropy.level[1]:
 
 ::
 
-    clk_pin_u_slice0/Y (BUFx12_ASAP7_75t_L)                   14.0  108.3 ^
-    u_slice0/u_entropy.cw_data[81]$_SDFF_PP0_/CLK              0.9  279.0 ^
-    u_slice0/u_entropy.cw_data[81]$_SDFF_PP0_/QN              32.9  311.9 ^
+    clk_tap_u_slice3/Y (BUFx16f_ASAP7_75t_L)                    19.0   76.9 ^
+    clk_top_u_slice3/Y (BUFx12_ASAP7_75t_L)                     12.6   89.5 ^
+    clk_delay_u_slice31151/Y (BUFx4_ASAP7_75t_L)                24.2  113.7 ^
+    clkbuf_leaf_2_clk_top_u_slice3_out/Y (BUFx12_ASAP7_75t_SL)  27.4  141.1 ^
+    u_rbuf3.rb_level[1]$_SDFF_PP0_/CLK                           3.1  144.2 ^
     ...
-    clkbuf_leaf_13_clk_top_u_slice0_out/Y (BUFx12_ASAP7_75t_L) 30.5  437.8 ^
-    u_rbuf0.write_word[81]$_SDFF_PP0_/CLK                      3.2  441.0 ^
-                                                                   -67.8   slack (VIOLATED)
+    u_slice3/u_entropy.level[1]$_SDFF_PP0_/D                     0.0  266.4 v
+    clk_pin_u_slice3/Y (BUFx12_ASAP7_75t_L)                     15.6  104.0 ^
+    u_slice3/u_entropy.level[1]$_SDFF_PP0_/CLK                   1.6  302.5 ^
+                                                                     -38.4   slack (VIOLATED)
 
-The top in this run was balanced to the views of an older slice, and its
-spine registers are clocked about 160 ps after the slice registers at FF,
-so the paths out of the slices miss hold, and setup at SS misses on the
-top's own late registers. These misses belong to the mismatched inputs,
-and the run served to prove the report. The figures of the design come
-with the routed top.
+The spine register is clocked 158 ps before the slice register that
+captures it. The top's clock stage gave the u_slice3 quadrant one delay
+buffer, because at that stage its registers already stood 215 ps behind
+the slice pin on estimated wires, against the 227.5 ps of the slice view's
+max_clock_tree_path. Both figures are low. The view gives the slice tree
+without its extracted wires (run record of the clock report), and on the
+extracted wires the quadrant's registers are clocked only about 40 ps
+after the slice pin at FF. The worst path into u_slice2 (-17.3 ps) also
+launches from that local tree, at u_splitter.px_data[76]. The other three
+quadrants got five delay buffers each, and the paths into u_slice0 and
+u_slice1 meet hold by 12.3 and 10.7 ps. The report now writes the worst
+path of each pair of levels in full.
+
+Setup at SS fails on 16 endpoints. The worst are functional-mode scan
+paths, from scan_in[7] to the first register of a chain in u_slice0
+(-81.4 ps) and from chain ends to scan_out (-21.8 ps), which keep the
+functional 270 and 305 ps budgets in that mode. One clock-gate enable in
+u_out_tx misses by 10.4 ps. The port budgets count here from the register
+nearest the mean of every register of the flat design, which stands
+later than the mean of the top's own registers that the top's sign-off
+uses, so port paths look worse flat than in the top alone.
 
 4 Bad inputs
 ============
 
 ``make reports-fails`` runs the report on bad inputs, and each must fail
-with the line named in scripts/reports.mk. On the development inputs above
-it gave:
+with the line named in scripts/reports.mk. On the development inputs of
+the slice of 16:14 it gave:
 
 ::
 
@@ -132,12 +154,14 @@ reports share, where the link finds no master for u_slice2.
 5 Open points
 =============
 
-- The flat figures of the routed top have not been run. The top's clock
-  stage of commit 9ff0999, run on the slice views of 16:49 in
-  build/reports, stopped after the local trees were built. By the order of
-  its log it stopped where the spine macros' clock pins are hung three
-  buffers above their leaf, on joining a pin to clk_east_out, an H-tree net
-  marked dont_touch.
+- Hold between levels misses at FF by up to 38.4 ps on 74 endpoints, and
+  setup at SS by up to 81.4 ps on 16 endpoints (section 3).
+- The top of 17:24 came from flow files that were not committed. The
+  committed clock stage of commit 9ff0999, run on the same slice views in
+  build/reports, stopped where the spine macros' clock pins are hung above
+  their leaf, on joining a pin to clk_east_out, an H-tree net marked
+  dont_touch. The uncommitted change to flow/common/macro_clocks.tcl stops
+  the climb at such a net.
 - 694 drivers have no parasitics in every run, each on a net without a
   load (spare sum and carry outputs of adders, 172 in each slice copy and
   8 in the top). They are counted and left out.

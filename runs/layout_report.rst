@@ -51,18 +51,16 @@ final utilization (every cell but fill, over the core) have no limit.
 2 Runs
 ======
 
-The routed top was not built while this record was written (run record of
-the flat timing). The table below gives the inputs of the run, made at
-commit 9ff0999 with the scripts of commit 30505bf. The top's "final"
-figures are development figures from its clock tree database.
+The table below gives the inputs of the run, made at commit 3fef7d7 with
+the report scripts of commit 30505bf.
 
 ==========  ===========================================================
 Database    Source
 ==========  ===========================================================
 Slice       2_place.odb of 16:30 and final.odb of 16:49, one run of the
             flow whose changes landed as commit 702c9df
-Top         2_place.odb of 10:24, and in place of final.odb the clock
-            tree database 3_cts.odb of 12:24
+Top         2_place.odb of 17:13 and final.odb of 17:24, laid out on the
+            views of that slice (run record of the flat timing)
 ==========  ===========================================================
 
 Each session took a few seconds.
@@ -73,23 +71,25 @@ Each session took a few seconds.
 The table below gives the figures.
 
 ========================  =============  =============  =============  =============
-Figure                    Slice placed   Slice final    Top placed     Top at tree
+Figure                    Slice placed   Slice final    Top placed     Top final
 ========================  =============  =============  =============  =============
-Cells                     82,828         93,166         8,160          11,063
-Cell area (um2)           13,861.2       14,823.1       1,433.4        1,729.1
-Hold buffers              1              8,683          0              2,755
-SLVT share                12.47%         14.20%         2.67%          2.87%
-Hold share                0.00%          3.76%          0.00%          15.30%
-Design hold share                                       0.00%          4.09%
-Starting utilization      62.57%                        87.49%
-Stage utilization         69.68%         73.05%         87.79%         88.01%
+Cells                     82,828         93,166         8,338          13,663
+Cell area (um2)           13,861.2       14,823.1       1,445.9        1,885.8
+Hold buffers              1              8,683          0              5,305
+SLVT share                12.47%         14.20%         2.16%          5.42%
+Hold share                0.00%          3.76%          0.00%          22.32%
+Design hold share                                       0.00%          4.33%
+Starting utilization      62.57%                        87.67%
+Stage utilization         69.68%         73.05%         87.97%         88.29%
 Aspect                                                  2.02:1         2.02:1
-Channels (um)                                           10.80, 10.80   10.80, 10.80
+Channels (um)                                           10.26, 10.26   10.26, 10.26
 ========================  =============  =============  =============  =============
 
-Every figure with a limit passes. The top's starting utilization counts
-the slice instances as cells, so it has no limit. The design's share at the
-tree stage joins the old top to the slice of 16:49.
+Every figure with a limit passes. The top's own hold buffers take 22.3% of
+its cell area (421 um2), and with the four slices the design's share is
+4.33%. The top's starting utilization counts the slice instances as cells,
+so it has no limit. Of the top's 5,305 hold buffers, 47 are HB cells not
+named hold<N>.
 
 4 Bad inputs
 ============
@@ -104,6 +104,7 @@ named as the top's, and it failed with:
 5 Open points
 =============
 
-- The top's final figures wait for its routed database.
+- The hold cells that the missed hold between levels still needs (run
+  record of the flat timing) are not in these figures.
 - The channels are measured between the slice instances' outlines, which
   include the slice's die margin of one row and four sites.

@@ -97,9 +97,12 @@ foreach corner $corners {
     }
   }
   set all {}
+  set worst_paths {}
   foreach pair [lsort [dict keys $pairs]] {
-    row hold $corner $pair {*}[figures [dict get $pairs $pair]]
-    lappend all {*}[dict get $pairs $pair]
+    set paths [dict get $pairs $pair]
+    row hold $corner $pair {*}[figures $paths]
+    lappend all {*}$paths
+    lappend worst_paths $pair [lindex [lsort -real -index 0 $paths] 0]
   }
   row hold $corner between {*}[figures $all]
 
@@ -107,6 +110,16 @@ foreach corner $corners {
   report_checks -path_delay min -scenes $corner -through $boundary -group_path_count 20 -format end -digits 1 >> $details
   report_checks -path_delay min -scenes $corner -through $boundary -format full_clock -digits 1 \
     -fields {slew cap fanout} >> $details
+
+  # Worst path of each pair of levels
+  foreach {pair path} $worst_paths {
+    lassign $path slack start end
+    section "$mode $corner hold $pair, worst path"
+    set from [expr {[llength [get_ports -quiet $start]] ? [get_ports $start] : [get_pins $start]}]
+    set to   [expr {[llength [get_ports -quiet $end]] ? [get_ports $end] : [get_pins $end]}]
+    report_checks -path_delay min -scenes $corner -from $from -to $to -through $boundary \
+      -format full_clock -digits 1 >> $details
+  }
 }
 
 close $rows
