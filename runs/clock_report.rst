@@ -102,10 +102,9 @@ figures are the extracted ones.
 4 Bad inputs
 ============
 
-``make reports-fails`` runs the clock report, on the development inputs of
-the slice of 16:14, with a top netlist whose
-u_slice2 names a module that no netlist holds (tests/cases/flat_unlinked.sed),
-and it failed with:
+``make reports-fails`` runs the clock report, on the inputs of section 2 at
+commit c9310e1, with a top netlist whose u_slice2 names a module that no
+netlist holds (tests/cases/flat_unlinked.sed), and it failed with:
 
 ::
 

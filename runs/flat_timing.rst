@@ -136,13 +136,13 @@ uses, so port paths look worse flat than in the top alone.
 ============
 
 ``make reports-fails`` runs the report on bad inputs, and each must fail
-with the line named in scripts/reports.mk. On the development inputs of
-the slice of 16:14 it gave:
+with the line named in scripts/reports.mk. On the inputs of section 2, at
+commit c9310e1, it gave:
 
 ::
 
-    flat FAIL missing input build/reports/dev/fails/missing.spef
-    flat FAIL u_slice2 has 98410 loaded drivers without parasitics, first u_slice2/_081496_/Y
+    flat FAIL missing input build/reports/fails/missing.spef
+    flat FAIL u_slice2 has 98470 loaded drivers without parasitics, first u_slice2/_083050_/Y
     flat FAIL link of pdsc_top: ...
 
 The second case gives u_slice2 a SPEF that holds only the clock port

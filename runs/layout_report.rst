@@ -94,12 +94,13 @@ named hold<N>.
 4 Bad inputs
 ============
 
-``make reports-fails`` runs the report with the slice's final database
-named as the top's, and it failed with:
+``make reports-fails`` runs the report, on the inputs of section 2 at
+commit c9310e1, with the slice's final database named as the top's, and
+it failed with:
 
 ::
 
-    layout FAIL pdsc_top final build/reports/dev/slice_route.odb holds pdsc_slice, not pdsc_top
+    layout FAIL pdsc_top final build/reports/slice_1649/final.odb holds pdsc_slice, not pdsc_top
 
 5 Open points
 =============
