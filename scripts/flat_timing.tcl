@@ -27,11 +27,15 @@ proc row {check corner scope worst total violations paths} {
   puts "flat row $line"
 }
 
-# Worst path of each endpoint, as {slack start end} in ps
+# Worst path of each endpoint, as {slack start end} in ps. The path count
+# stands far above the design's endpoints, and reaching it is a failure.
 proc endpoint_paths {delay corner args} {
+  set most  1000000
   set found {}
-  foreach end [find_timing_paths -path_delay $delay -scenes $corner \
-                 -group_path_count 1000000 -endpoint_path_count 1 {*}$args] {
+  set ends  [find_timing_paths -path_delay $delay -scenes $corner \
+               -group_path_count $most -endpoint_path_count 1 {*}$args]
+  if {[llength $ends] >= $most} { flat_error "$delay paths at $corner reach the count of $most" }
+  foreach end $ends {
     lappend found [list [get_property $end slack] \
       [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
   }
