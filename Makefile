@@ -110,6 +110,17 @@ early-top: $(BUILD)/pdsc_top/synth.v  ## constraints of the top on its netlist, 
 -include tb/netlist_sim.mk
 -include tools/equiv.mk
 
+# ---------------------------------------------------------------- sign-off
+# Every level from the checkout to GDS, the sign-off of each level in turn
+# (the slice first, whose run the top's levels check reads), and the
+# project's own reports and netlist runs.
+.PHONY: signoff
+
+signoff: gds  ## build both levels to GDS and sign them off, with the reports and netlist runs
+	signoff run signoff/pdsc_slice.toml
+	signoff run signoff/pdsc_top.toml
+	$(MAKE) --no-print-directory reports scan-sim xcheck-netlist equiv
+
 # ---------------------------------------------------------------- checks
 .PHONY: check model-check cases-check
 

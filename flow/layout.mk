@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: layout layout-slice layout-top abstract-slice check-floorplan check-floorplan-fails picture-top
-.PHONY: route route-slice route-top gds picture-route
+.PHONY: route route-slice route-top gds picture-route bumps
 
 LAYOUT_CORNERS := SS TT FF
 SLICE_BUILD    := $(BUILD)/pdsc_slice
@@ -50,7 +50,7 @@ stage_common  = $(call level_sdc,$(1)) flow/$(1)/setup.tcl $(if $(filter pdsc_to
 cts_inputs    = $(BUILD)/$(1)/2_place.odb flow/common/cts.tcl flow/common/macro_clocks.tcl flow/$(1)/clock.tcl $(stage_common)
 groute_inputs = $(BUILD)/$(1)/3_cts.odb flow/common/groute.tcl $(wildcard flow/$(1)/routing.tcl) $(stage_common)
 route_inputs  = $(BUILD)/$(1)/4_groute.odb flow/common/route.tcl $(wildcard flow/$(1)/routing.tcl) $(stage_common)
-eco_inputs    = $(BUILD)/$(1)/5_route.odb flow/common/eco.tcl $(stage_common)
+eco_inputs    = $(BUILD)/$(1)/5_route.odb flow/common/eco.tcl $(wildcard flow/$(1)/balance.tcl flow/$(1)/routing.tcl) $(stage_common)
 final_inputs  = $(BUILD)/$(1)/5_eco.odb flow/common/final.tcl $(stage_common)
 
 # $(call layout_env,LEVEL,SETTINGS) and $(call layout_run,LEVEL,SCRIPT,LOG,SETTINGS)
@@ -170,3 +170,9 @@ picture-route: $(TOP_BUILD)/final.odb  ## picture of the routed top for the docu
 	    $(PICTURE_RUN) flow/common/picture.tcl > $(TOP_BUILD)/picture_route.log 2>&1 || { tail -n 5 $(TOP_BUILD)/picture_route.log; exit 1; }
 	@convert $(TOP_BUILD)/final.png -colors 32 doc/images/pdsc_top_route.png
 	@echo "wrote doc/images/pdsc_top_route.png"
+
+# ---------------------------------------------------------------- bumps
+# The top's supply sources for sign-off come from its M9 mesh, and are
+# committed with the configuration that includes them.
+bumps: $(TOP_BUILD)/1_floorplan.odb  ## supply bump points of the top from its floorplan's M9 mesh
+	@python3 scripts/bumps.py $(TOP_BUILD)/1_floorplan.def signoff/pdsc_top.bumps.toml

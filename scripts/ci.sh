@@ -42,22 +42,29 @@ step cases_current    make cases-check
 
 # ---------------------------------------------------------------- function
 step function_slice   verdict build/ci/function_slice.log signoff/pdsc_slice.toml \
-                        --only lock,design,bench,mutants --out build/ci/function_slice
+                        --only lock,design,bench,coverage,mutants --out build/ci/function_slice
 step function_top     verdict build/ci/function_top.log signoff/pdsc_top.toml \
-                        --only lock,design,bench,mutants --out build/ci/function_top
+                        --only lock,design,bench,coverage,mutants --out build/ci/function_top
+step xcheck           make xcheck
+step xcheck_fails     make xcheck-fails
 
 # ---------------------------------------------------------------- layout
-step layout           make layout abstract-slice
+# Both levels at full size through detailed routing, fill and GDS. The
+# routing and slack checks fail on an unrouted net, a router violation or
+# a negative slack that signoff/pending does not list.
+step layout           make gds
 step floorplan        make check-floorplan
 step floorplan_fails  make check-floorplan-fails
-step early_slice      verdict build/ci/early_slice.log signoff/pdsc_slice.toml \
-                        --early build/pdsc_slice/2_place.def --out build/ci/early_slice
-step early_top        verdict build/ci/early_top.log signoff/pdsc_top.toml \
-                        --early build/pdsc_top/2_place.def --out build/ci/early_top
-step placed_slice     verdict build/ci/placed_slice.log signoff/pdsc_slice.toml \
-                        --only placement,macros,grid -D layout=2_place --out build/ci/placed_slice
-step placed_top       verdict build/ci/placed_top.log signoff/pdsc_top.toml \
-                        --only placement,macros,grid -D layout=2_place --out build/ci/placed_top
+step routed_slice     verdict build/ci/routed_slice.log signoff/pdsc_slice.toml \
+                        --only routing,slack --out build/ci/routed_slice
+step routed_top       verdict build/ci/routed_top.log signoff/pdsc_top.toml \
+                        --only routing,slack --out build/ci/routed_top
+
+# ---------------------------------------------------------------- netlists
+step equiv            make equiv
+step equiv_fails      make equiv-fails
+step scan_sim         make scan-sim
+step scan_sim_fails   make scan-sim-fails
 
 echo
 if [ "$failed" -gt 0 ]; then

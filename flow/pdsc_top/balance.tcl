@@ -80,7 +80,6 @@ proc add_delay {slice} {
     if {[$iterm isInputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
   }
   set box [[$block findInst clk_top_$slice] getBBox]
-  odb::dbWire_destroy [$root getWire]
   insert_buffer -buffer_cell $delay_buffer -load_pins $loads \
     -location [list [um [$box xMin]] [expr {[um [$box yMin]] - 2.0}]] \
     -buffer_name clk_delay_$slice -net_name clk_delay_$slice
@@ -98,14 +97,26 @@ proc remove_delay {slice} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
-  odb::dbWire_destroy [$input getWire]
+}
+
+# The top routes in under a minute, so after each round of changes every
+# signal wire is routed afresh; an incremental route round the new buffers
+# at the crowded taps left opens.
+proc reroute_all {} {
+  global block flow_dir level signal_layers
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  set_routing_layers -signal $signal_layers -clock $signal_layers
+  source $flow_dir/$level/routing.tcl
+  global_route -allow_congestion
+  detailed_route -bottom_routing_layer M1 -top_routing_layer [lindex [split $signal_layers -] 1]
 }
 
 # ---------------------------------------------------------------- balance
 set insertion [view_insertion]
 set rules     $platform_dir/rcx_patterns.rules
 set step      36.0
-global_route -start_incremental
 for {set round 0} {$round < 8} {incr round} {
   set lags    [quadrant_lags]
   set changed 0
@@ -121,10 +132,7 @@ for {set round 0} {$round < 8} {incr round} {
   }
   if {$changed == 0} { break }
   detailed_placement
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer M1 -top_routing_layer [lindex [split $signal_layers -] 1]
+  reroute_all
   extract_parasitics -ext_model_file $rules
-  global_route -start_incremental
 }
-global_route -end_incremental
 if {$changed} { error "balance: chains still off after $round rounds" }
