@@ -46,43 +46,45 @@ the whole report, when any figure misses.
 2 Runs
 ======
 
-The run read the routed slice of 16:49 and the routed top of 17:24 (run
-record of the flat timing gives their sources), at commit 3fef7d7 with the
-report scripts of commit 30505bf. The session took about one minute at 3
-threads and 4.4 GB.
+The two runs read the routed levels of runs A and B of the run record of
+the flat timing (run A at commit 3fef7d7 with the report scripts of commit
+30505bf, run B at commit 8da9c75 with those of e519552). Each session took
+about one minute at 3 threads and 4.4 GB.
 
 3 Results
 =========
 
-The table below gives the figures. The slice rows are equal within 2 ps
-over the four copies, and the table gives u_slice0.
+The table below gives the figures at SS and FF. The slice rows are equal
+within 2 ps over the four copies, and the table gives u_slice0.
 
-=================  =========  =========  =========  ==============
-Figure             SS (ps)    TT (ps)    FF (ps)    Verdict
-=================  =========  =========  =========  ==============
-insertion, min     249.6      187.6      152.9
-insertion, mean    429.9      335.4      284.2
-insertion, max     469.0      353.7      302.0      pass
-macro pins, max    411.2      323.4      275.6      pass
-skew               219.5      166.2      149.1      miss
-tap_spread         1.6        1.3        1.1        pass
-slice_insertion    292.4      230.2      198.3      pass
-slice_skew         73.1       57.2       49.8       miss at SS, TT
-top_skew           219.5      164.1      132.4      miss
-=================  =========  =========  =========  ==============
+=================  =========  =========  =========  =========  ==============
+Figure             A, SS      A, FF      B, SS      B, FF      Verdict in B
+=================  =========  =========  =========  =========  ==============
+insertion, min     249.6      152.9      331.3      202.8
+insertion, mean    429.9      284.2      431.4      285.6
+insertion, max     469.0      302.0      531.6      324.9      pass
+macro pins, max    411.2      275.6      409.3      275.3      pass
+skew               219.5      149.1      200.3      122.1      miss
+tap_spread         1.6        1.1        1.1        0.8        pass
+slice_insertion    292.4      198.3      291.0      200.2      pass
+slice_skew         73.1       49.8       72.7       52.4       miss
+top_skew           219.5      132.4      200.3      122.1      miss
+=================  =========  =========  =========  =========  ==============
 
-The H-tree is balanced, with 1.6 ps of spread over the four slice pins at
-SS. The skew of the design is that of the top's own registers, which run
-from 249.6 to 469.0 ps at SS while the slices' run from 376 to 451 ps. The
-top's local trees are early because their delay chains were sized on
-estimated wires against the slice view's max_clock_tree_path, which is
-low (below), so the u_slice3 quadrant got one delay buffer where the
-others got five. That also gives the hold misses into u_slice3 in the run
-record of the flat timing.
+At TT run B gives 399.7 ps of insertion, 149.8 ps of skew, 0.9 ps of tap
+spread, 58.6 ps of slice skew and 149.8 ps of top skew.
 
-The slice's registers spread over 73.1 ps at SS against the budget of
-50 ps, with the earliest at 219.3 ps from the pin and the mean at
-273.4 ps. A development run on the slice of 16:14 gave 36.8 ps in the same
+The H-tree is balanced, with about 1 ps of spread over the four slice pins.
+The skew of the design is that of the top's own registers, which in run B
+run from 331.3 to 531.6 ps at SS while the slices' run from 378 to 451 ps.
+The top's delay chains of run B were set on the routed top, which moved
+its earliest registers 82 ps later than in run A and brought hold between
+the levels in (run record of the flat timing), but some of its registers
+now stand 80 ps after the slices' latest.
+
+The slice's registers spread over 72.7 ps at SS against the budget of
+50 ps, with the earliest at 218.3 ps from the pin and the mean at
+272.6 ps. A development run on the slice of 16:14 gave 36.8 ps in the same
 report.
 
 The slice's tree measures differently in the flow's own report. For the
@@ -102,7 +104,7 @@ figures are the extracted ones.
 4 Bad inputs
 ============
 
-``make reports-fails`` runs the clock report, on the inputs of section 2 at
+``make reports-fails`` runs the clock report, on the inputs of run A at
 commit c9310e1, with a top netlist whose u_slice2 names a module that no
 netlist holds (tests/cases/flat_unlinked.sed), and it failed with:
 
@@ -115,8 +117,9 @@ where the link finds no master for u_slice2.
 5 Open points
 =============
 
-- Skew of the design (219.5 ps at SS) and of the top's own registers
-  miss, as do the slice's registers at SS and TT (section 3).
+- Skew of the design (200.3 ps at SS in run B) and of the top's own
+  registers miss at every corner, as do the slice's registers (72.7 ps at
+  SS, section 3).
 - The slice's skew at SS and TT misses its 50 ps budget on extracted
   wires (73.1 ps at SS).
 - Skew is the spread over every register of the design, as the budget

@@ -41,65 +41,62 @@ report, when any group has negative slack.
 2 Runs
 ======
 
-The table below gives the inputs of the run, made at commit 3fef7d7 with
-the report scripts of commit 30505bf, and again with the worst path of
-each pair of levels added, which gave the same figures. Copies of the files were read from
-build/reports, so that the layout runs going on beside it could not change
-them halfway.
+Two runs read routed levels, both at 3 threads, about one minute a mode
+and 6 GB. Copies of the files were read from build/reports, so that the
+layout runs going on beside them could not change them halfway. The table
+below gives their inputs.
 
-=================  ============================================================
-Input              Source
-=================  ============================================================
-Slice netlist      final.v of the slice run that finished at 16:49, whose flow
-                   changes landed as commit 702c9df (its final report gives
-                   the +32.0 ps of setup at SS that the commit names)
-Slice SPEF         final.spef of that run, read for each of the four copies
-Top netlist        final.v of the top run that finished at 17:24, laid out on
-                   the views of that slice from the working tree of commit
-                   9ff0999 with uncommitted changes to
-                   flow/common/macro_clocks.tcl and flow/pdsc_top/clock.tcl
-Top SPEF           final.spef of that top run
-=================  ============================================================
+=====  ======================================  ======================================
+Run    Slice (netlist and SPEF)                Top (netlist and SPEF)
+=====  ======================================  ======================================
+A      final of 16:49, flow of commit 702c9df  final of 17:24, on the views of that
+                                               slice, working tree of 9ff0999 with
+                                               flow/common/macro_clocks.tcl and
+                                               flow/pdsc_top/clock.tcl changed
+B      final of 17:47, views of 17:59          final of 18:24, on those views,
+                                               working tree of 8da9c75 with
+                                               flow/common/eco.tcl changed
+=====  ======================================  ======================================
 
-Each mode took about one minute at 3 threads and 6 GB. Earlier
-development runs, on the slice of 16:14 and 16:49 with an old top from its
-clock tree stage and placement-estimated wires, served to prove the report
-and gave no figure of the design.
+Run A was made at commit 3fef7d7 and again at c9310e1, with the same
+figures. Run B was made at commit 8da9c75 with the report scripts of commit
+e519552. Earlier development runs, on
+older slices with a top from its clock tree stage and placement-estimated
+wires, served to prove the report and gave no figure of the design.
 
 3 Results
 =========
 
 The table below gives the figures in functional mode. Slack is in ps, and
-"failing" counts endpoints with negative slack.
+the count is of endpoints with negative slack.
 
-==========  ======  ==================  ==========  ==========  =======  =========
-Corner      Check   Paths               Worst       TNS         Failing  Endpoints
-==========  ======  ==================  ==========  ==========  =======  =========
-SS          setup   all                 -81.4       -290.1      16       160,002
-SS          hold    all                 +4.5        0           0        160,001
-FF          setup   all                 +130.6      0           0        160,002
-FF          hold    all                 -38.4       -1,387.1    77       160,001
-SS          hold    top to slices       +12.6       0           0        272
-SS          hold    slices to top       +114.5      0           0        604
-FF          hold    top to u_slice0     +12.3       0           0        68
-FF          hold    top to u_slice1     +10.7       0           0        68
-FF          hold    top to u_slice2     -17.3       -141.3      21       68
-FF          hold    top to u_slice3     -38.4       -1,196.2    53       68
-FF          hold    slices to top       +57.2       0           0        604
-==========  ======  ==================  ==========  ==========  =======  =========
+======  ======  ==================  ================  ================  =========
+Corner  Check   Paths               Run A             Run B             Endpoints
+======  ======  ==================  ================  ================  =========
+SS      setup   all                 -81.4 (16)        -90.5 (16)        160,002
+SS      hold    all                 +4.5              +17.6             160,001
+FF      setup   all                 +130.6            +129.7            160,002
+FF      hold    all                 -38.4 (77)        -18.0 (5)         160,001
+SS      hold    top to slices       +12.6             +81.6             272
+SS      hold    slices to top       +114.5            +159.0            604
+FF      hold    top to u_slice0     +12.3             +16.3             68
+FF      hold    top to u_slice1     +10.7             +37.8             68
+FF      hold    top to u_slice2     -17.3 (21)        +43.9             68
+FF      hold    top to u_slice3     -38.4 (53)        +15.3             68
+FF      hold    slices to top       +57.2             +81.8             604
+======  ======  ==================  ================  ================  =========
 
 Shift mode gives the same hold figures, since the functional ports keep
-their budgets there, and setup of +633.9 ps at SS and +655.7 ps at FF. No
-path runs from one slice straight into another, because the configuration
-chain and the returns pass spine registers.
+their budgets there, and setup of +632.9 ps at SS and +654.8 ps at FF in
+run B. No path runs from one slice straight into another, because the
+configuration chain and the returns pass spine registers.
 
-Hold fails at FF on the paths from the spine into the two east slices,
-rb_level and the lane inputs above all. The worst runs from
-u_rbuf3.rb_level[1] to u_slice3/u_entropy.level[1]:
+In run A hold failed at FF on the paths from the spine into the two east
+slices. The worst ran from u_rbuf3.rb_level[1] to
+u_slice3/u_entropy.level[1]:
 
 ::
 
-    clk_tap_u_slice3/Y (BUFx16f_ASAP7_75t_L)                    19.0   76.9 ^
     clk_top_u_slice3/Y (BUFx12_ASAP7_75t_L)                     12.6   89.5 ^
     clk_delay_u_slice31151/Y (BUFx4_ASAP7_75t_L)                24.2  113.7 ^
     clkbuf_leaf_2_clk_top_u_slice3_out/Y (BUFx12_ASAP7_75t_SL)  27.4  141.1 ^
@@ -110,33 +107,34 @@ u_rbuf3.rb_level[1] to u_slice3/u_entropy.level[1]:
     u_slice3/u_entropy.level[1]$_SDFF_PP0_/CLK                   1.6  302.5 ^
                                                                      -38.4   slack (VIOLATED)
 
-The spine register is clocked 158 ps before the slice register that
-captures it. The top's clock stage gave the u_slice3 quadrant one delay
-buffer, because at that stage its registers already stood 215 ps behind
-the slice pin on estimated wires, against the 227.5 ps of the slice view's
-max_clock_tree_path. Both figures are low. The view gives the slice tree
-without its extracted wires (run record of the clock report), and on the
-extracted wires the quadrant's registers are clocked only about 40 ps
-after the slice pin at FF. The worst path into u_slice2 (-17.3 ps) also
-launches from that local tree, at u_splitter.px_data[76]. The other three
-quadrants got five delay buffers each, and the paths into u_slice0 and
-u_slice1 meet hold by 12.3 and 10.7 ps. The report now writes the worst
-path of each pair of levels in full.
+The spine register was clocked 158 ps before the slice register that
+captures it. The top's clock stage had given the u_slice3 quadrant one
+delay buffer, because its registers already stood 215 ps behind the slice
+pin there on estimated wires, against the 227.5 ps of the slice view's
+max_clock_tree_path. The worst path into u_slice2 launched from the same
+local tree. The top of run B sets its delay chains again on the routed,
+extracted top, and every path between levels then meets hold, by 15.3 ps
+at the least.
 
-Setup at SS fails on 16 endpoints. The worst are functional-mode scan
-paths, from scan_in[7] to the first register of a chain in u_slice0
-(-81.4 ps) and from chain ends to scan_out (-21.8 ps), which keep the
-functional 270 and 305 ps budgets in that mode. One clock-gate enable in
-u_out_tx misses by 10.4 ps. The port budgets count here from the register
-nearest the mean of every register of the flat design, which stands
-later than the mean of the top's own registers that the top's sign-off
-uses, so port paths look worse flat than in the top alone.
+What fails in run B are the top's port paths. Setup at SS fails on 16
+endpoints, the worst the functional-mode scan paths from scan_in[7] to the
+first register of a chain in u_slice0 (-90.5 ps) and from chain ends to
+scan_out (-32.1 ps), which keep the functional 270 and 305 ps budgets in
+that mode, and the clock-gate enable of u_out_tx (-17.8 ps). Hold at FF
+fails on five outputs: out_valid (-18.0 ps), pix_ready and scan_out[32]
+to scan_out[34]. The budgets count from the register that the constraints
+take as nearest the mean arrival, and in the flat design that is a slice
+register (u_slice3/u_recon.quarter[262], 306.6 ps at FF), while the top's
+own sign-off takes a top register. The mean of every register at FF is
+285.6 ps, and that of the top's own registers 257.1 ps, so the top's
+ports are judged about 29 ps later flat than alone, which is about what
+out_valid misses by.
 
 4 Bad inputs
 ============
 
 ``make reports-fails`` runs the report on bad inputs, and each must fail
-with the line named in scripts/reports.mk. On the inputs of section 2, at
+with the line named in scripts/reports.mk. On the inputs of run A, at
 commit c9310e1, it gave:
 
 ::
@@ -154,19 +152,15 @@ reports share, where the link finds no master for u_slice2.
 5 Open points
 =============
 
-- Hold between levels misses at FF by up to 38.4 ps on 74 endpoints, and
-  setup at SS by up to 81.4 ps on 16 endpoints (section 3).
-- The top of 17:24 came from flow files that were not committed. The
-  committed clock stage of commit 9ff0999, run on the same slice views in
-  build/reports, stopped where the spine macros' clock pins are hung above
-  their leaf, on joining a pin to clk_east_out, an H-tree net marked
-  dont_touch. The uncommitted change to flow/common/macro_clocks.tcl stops
-  the climb at such a net.
+- Run B misses setup at SS by up to 90.5 ps on 16 port endpoints and hold
+  at FF by up to 18.0 ps on five top outputs (section 3). The flat figures
+  of the top's ports stand on a reference register of the flat design, not
+  on the top's own mean, and that choice is not settled here.
+- The slice's timing views give the tree without its extracted wires (run
+  record of the clock report), which misled the top's delay chains in
+  run A.
 - 694 drivers have no parasitics in every run, each on a net without a
   load (spare sum and carry outputs of adders, 172 in each slice copy and
   8 in the top). They are counted and left out.
 - Only the worst path of each endpoint is grouped, so a second path to the
   same endpoint from another level is not counted separately.
-- The port budgets of the top count from the mean arrival of every register
-  of the flat design, slice registers included, while the top's own
-  sign-off counts from its own registers.

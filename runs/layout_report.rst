@@ -51,51 +51,47 @@ final utilization (every cell but fill, over the core) have no limit.
 2 Runs
 ======
 
-The table below gives the inputs of the run, made at commit 3fef7d7 with
-the report scripts of commit 30505bf.
-
-==========  ===========================================================
-Database    Source
-==========  ===========================================================
-Slice       2_place.odb of 16:30 and final.odb of 16:49, one run of the
-            flow whose changes landed as commit 702c9df
-Top         2_place.odb of 17:13 and final.odb of 17:24, laid out on the
-            views of that slice (run record of the flat timing)
-==========  ===========================================================
-
-Each session took a few seconds.
+The two runs read the placed and final databases of runs A and B of the
+run record of the flat timing: the slice of 16:49 (placed at 16:30) with
+the top of 17:24 (placed at 17:13), and the slice of 17:47 (placed at
+17:42) with the top of 18:24 (placed at 18:00). Run A was made at commit
+3fef7d7 with the report scripts of commit 30505bf, run B at commit 8da9c75
+with those of e519552. Each session took a few seconds.
 
 3 Results
 =========
 
-The table below gives the figures.
+The table below gives the figures of the final databases. The placed
+databases give the same starting utilization in both runs, 62.57% for the
+slice and 87.67% for the top, no hold buffers but one in the slice, and an
+SLVT share of 12.47% in the slice and 2.16% and 2.01% in the top.
 
 ========================  =============  =============  =============  =============
-Figure                    Slice placed   Slice final    Top placed     Top final
+Figure                    Slice, A       Slice, B       Top, A         Top, B
 ========================  =============  =============  =============  =============
-Cells                     82,828         93,166         8,338          13,663
-Cell area (um2)           13,861.2       14,823.1       1,445.9        1,885.8
-Hold buffers              1              8,683          0              5,305
-SLVT share                12.47%         14.20%         2.16%          5.42%
-Hold share                0.00%          3.76%          0.00%          22.32%
-Design hold share                                       0.00%          4.33%
-Starting utilization      62.57%                        87.67%
-Stage utilization         69.68%         73.05%         87.97%         88.29%
+Cells                     93,166         92,933         13,663         14,455
+Cell area (um2)           14,823.1       14,816.9       1,885.8        1,965.7
+Hold buffers              8,683          8,766          5,305          6,096
+SLVT share                14.20%         14.23%         5.42%          4.98%
+Hold share                3.76%          3.82%          22.32%         25.09%
+Design hold share                                       4.33%          4.50%
+Final utilization         73.05%         73.03%         88.29%         88.34%
 Aspect                                                  2.02:1         2.02:1
 Channels (um)                                           10.26, 10.26   10.26, 10.26
 ========================  =============  =============  =============  =============
 
-Every figure with a limit passes. The top's own hold buffers take 22.3% of
-its cell area (421 um2), and with the four slices the design's share is
-4.33%. The top's starting utilization counts the slice instances as cells,
-so it has no limit. Of the top's 5,305 hold buffers, 47 are HB cells not
-named hold<N>.
+Every figure with a limit passes in both runs. In run B the top's own hold
+buffers take 25.1% of its cell area (493 um2), and with the four slices
+the design's share is 4.50%. The top's starting utilization counts the
+slice instances as cells, so it has no limit. Of the top's 6,096 hold
+buffers in run B, 73 are HB cells not named hold<N>, and of the slice's
+8,766, 3.
 
 4 Bad inputs
 ============
 
-``make reports-fails`` runs the report, on the inputs of section 2 at
-commit c9310e1, with the slice's final database named as the top's, and
+``make reports-fails`` runs the report, on the inputs of run A at commit
+c9310e1, with the slice's final database named as the top's, and
 it failed with:
 
 ::
@@ -105,7 +101,7 @@ it failed with:
 5 Open points
 =============
 
-- The hold cells that the missed hold between levels still needs (run
-  record of the flat timing) are not in these figures.
+- The hold misses at the top's outputs in run B (run record of the flat
+  timing) would add hold cells that these figures do not hold.
 - The channels are measured between the slice instances' outlines, which
   include the slice's die margin of one row and four sites.
