@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: layout layout-slice layout-top abstract-slice check-floorplan check-floorplan-fails picture-top
-.PHONY: route route-slice route-top gds picture-route bumps
+.PHONY: route route-slice route-top gds picture-route picture-slice bumps
 
 LAYOUT_CORNERS := SS TT FF
 SLICE_BUILD    := $(BUILD)/pdsc_slice
@@ -176,3 +176,9 @@ picture-route: $(TOP_BUILD)/final.odb  ## picture of the routed top for the docu
 # committed with the configuration that includes them.
 bumps: $(TOP_BUILD)/1_floorplan.odb  ## supply bump points of the top from its floorplan's M9 mesh
 	@python3 scripts/bumps.py $(TOP_BUILD)/1_floorplan.def signoff/pdsc_top.bumps.toml
+
+picture-slice: $(SLICE_BUILD)/final.odb  ## picture of the routed slice for the documents
+	@DEF=$(SLICE_BUILD)/final.def IMAGE=$(SLICE_BUILD)/final.png WIDTH=700 \
+	    $(PICTURE_RUN) flow/common/picture.tcl > $(SLICE_BUILD)/picture_route.log 2>&1 || { tail -n 5 $(SLICE_BUILD)/picture_route.log; exit 1; }
+	@convert $(SLICE_BUILD)/final.png -colors 32 doc/images/pdsc_slice_route.png
+	@echo "wrote doc/images/pdsc_slice_route.png"

@@ -18,7 +18,7 @@ source $platform_dir/setRC.tcl
 # The routed slice is timed on its extracted wires and its built tree
 if {$source eq "final"} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

@@ -29,7 +29,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_false_path -setup -from [get_ports scan_en]
 
-extract_parasitics -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file $rules
 if {[file exists $flow_dir/$level/balance.tcl]} { source $flow_dir/$level/balance.tcl }
 file delete -force $build_dir/5_before.rpt
 report_corners 5_before flow
@@ -40,7 +40,44 @@ report_corners 5_before flow
 repair_routed_timing \
   -setup_margin 5 \
   -hold_margin  5 \
-  -extract_args [list -ext_model_file $rules]
+  -extract_args [list -ext_model_file $rules] \
+  -route_args   [list -bottom_routing_layer M2 -top_routing_layer [lindex [split $signal_layers -] 1]]
+
+# ------------------------------------------------------------ router markers
+# The router can leave a marker in a crowd of hold cells. The cells under
+# each marker get two free sites on each side and the level is routed
+# again, where its flow can route it whole (the top, in under a minute).
+proc router_markers {} {
+  global build_dir
+  set file $build_dir/5_eco.drc.rpt
+  drt::check_drc -output_file $file
+  set stream [open $file]
+  set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $stream]]
+  close $stream
+  return [lmap {- x0 y0 x1 y1} $boxes { list $x0 $y0 $x1 $y1 }]
+}
+
+if {[llength [info procs reroute_all]]} {
+  for {set round 0} {$round < 3} {incr round} {
+    set markers [router_markers]
+    if {[llength $markers] == 0} { break }
+    set crowd {}
+    foreach box $markers {
+      lassign $box x0 y0 x1 y1
+      foreach inst [[ord::get_db_block] getInsts] {
+        set cell [$inst getBBox]
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} { continue }
+        if {[um [$cell xMin]] <= $x1 && [um [$cell xMax]] >= $x0 && [um [$cell yMin]] <= $y1 && [um [$cell yMax]] >= $y0} {
+          lappend crowd $inst
+        }
+      }
+    }
+    puts "eco: [llength $markers] router markers, [llength $crowd] cells under them padded"
+    set_placement_padding -instances $crowd -left 2 -right 2
+    detailed_placement
+    reroute_all
+  }
+}
 check_placement -verbose
 
 write_db  $build_dir/5_eco.odb
@@ -48,10 +85,10 @@ write_def $build_dir/5_eco.def
 
 # ----------------------------------------------------------------- reports
 read_sdc $::env(FUNC_SDC)
-extract_parasitics -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file $rules
 report_stage 5_eco
 report_corners 5_eco
 unset_case_analysis [get_ports scan_en]
 read_sdc $::env(SDC)
-extract_parasitics -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file $rules
 report_corners 5_eco flow

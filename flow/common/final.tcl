@@ -45,8 +45,11 @@ close $target
 
 # ----------------------------------------------------------------- reports
 read_sdc $::env(FUNC_SDC)
+# The timer takes the extracted wires only from a SPEF, so the one that
+# is handed off is read back for the reports.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
 report_clock_tree 6_final
 report_stage 6_final
 report_corners 6_final

@@ -45,15 +45,10 @@ for path in block_gds:
         sys.exit(f"gds: no instance of {source_top.name} in {def_file}")
     if not target.is_empty():
         sys.exit(f"gds: {source_top.name} already has a layout")
+    if abs(block.dbu - layout.dbu) > 1e-12:
+        sys.exit(f"gds: {path} has a database unit of {block.dbu}, the top {layout.dbu}")
     mapping = db.CellMapping()
-    mapping.for_single_cell(layout, target.cell_index(), block, source_top.cell_index())
-    for cell in block.each_cell():
-        if cell.cell_index() == source_top.cell_index():
-            continue
-        existing = layout.cell(cell.name)
-        if existing is not None:
-            mapping.map(cell.cell_index(), existing.cell_index())
-    new_cells = mapping.create_missing_mapping(block, source_top.cell_index())
+    mapping.from_names_full(layout, target.cell_index(), block, source_top.cell_index())
     target.copy_tree_shapes(source_top, mapping)
 
 # --------------------------------------------------------- empty cells

@@ -70,9 +70,11 @@ if {$setup < $setup_floor} {
 
 # --------------------------------------------------------- detailed route
 # The kit has no antenna rules, so the router's own antenna step has
-# nothing to cure here.
+# nothing to cure here. Wires start on M2 and reach the cells' M1 pins by
+# V1 alone: an M1 wire joined to a pin changes the pin's width at its V0,
+# which the kit's deck flags (V0.M1.AUX.3).
 detailed_route \
-  -bottom_routing_layer M1 \
+  -bottom_routing_layer M2 \
   -top_routing_layer    [lindex [split $signal_layers -] 1] \
   -output_drc           $build_dir/5_route.drc.rpt \
   -verbose              1

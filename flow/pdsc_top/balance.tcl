@@ -110,7 +110,7 @@ proc reroute_all {} {
   set_routing_layers -signal $signal_layers -clock $signal_layers
   source $flow_dir/$level/routing.tcl
   global_route -allow_congestion
-  detailed_route -bottom_routing_layer M1 -top_routing_layer [lindex [split $signal_layers -] 1]
+  detailed_route -bottom_routing_layer M2 -top_routing_layer [lindex [split $signal_layers -] 1]
 }
 
 # ---------------------------------------------------------------- balance
@@ -133,6 +133,6 @@ for {set round 0} {$round < 8} {incr round} {
   if {$changed == 0} { break }
   detailed_placement
   reroute_all
-  extract_parasitics -ext_model_file $rules
+  extract_parasitics -for_timing -ext_model_file $rules
 }
 if {$changed} { error "balance: chains still off after $round rounds" }
