@@ -136,3 +136,12 @@ for {set round 0} {$round < 8} {incr round} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
 if {$changed} { error "balance: chains still off after $round rounds" }
+
+# ------------------------------------------------------ constraints again
+# The port budgets count from the registers' mean arrival, which the
+# constraints take when they are read. The chains have moved it, and the
+# wires are extracted now, so the constraints are read again before the
+# repair; budgets read from an earlier clock had the repair string up to
+# 300 ps of hold cells on the scan inputs.
+read_sdc $::env(SDC)
+set_false_path -setup -from [get_ports scan_en]
