@@ -116,6 +116,41 @@ clock_tree_synthesis \
   -max_skew  $clock_max_skew \
   -apply_ndr none
 
+# A gated branch arrives later than an ungated one by the gate and the
+# tree behind it, which the tree builder does not balance when it is given
+# the gated nets. Each gate's clock pin therefore moves up its tree by as
+# many buffers as its branch has levels of its own, plus one for the gate.
+proc gate_levels {net} {
+  set deepest 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      set deepest [expr {max($deepest, 1 + [gate_levels [[$inst findITerm Y] getNet]])}]
+    }
+  }
+  return $deepest
+}
+
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+  set pin    [$inst findITerm CLK]
+  set lift   [expr {1 + [gate_levels [[$inst findITerm GCLK] getNet]]}]
+  set feed   [$pin getNet]
+  set levels 0
+  while {$levels < $lift} {
+    set driver [leaf_driver $feed]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { break }
+    set above [[$driver findITerm A] getNet]
+    if {[$above isDoNotTouch]} { break }
+    set feed $above
+    incr levels
+  }
+  $pin disconnect
+  $pin connect $feed
+  puts [format "clock: gate %s up %d of %d levels, on %s" [$inst getName] $levels $lift [$feed getName]]
+}
+
 hang_macro_clocks $macro_clocks
 
 # ----------------------------------------------------------- delay chains
