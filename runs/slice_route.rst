@@ -112,10 +112,71 @@ about 21 minutes of wall time. The count fell from 7,722 after the first
 pass to 89, then stood between 18 and 38 for several minutes before the
 last start cleared it.
 
-6 Not run
-=========
+6 Routed slice through make
+===========================
 
-Fill, the final database, extracted timing, the GDS and the views of the
-routed slice were not run on this database, so no routed WNS, hold or
-utilization figure stands yet. The top has not been laid out on routed
-views, so its H-tree has no measured tap arrivals.
+The stages above were then run through ``make route-slice`` at 8 threads,
+each from its own saved database, with the netlist of the current RTL
+(77,417 cells). Table 3 gives the runs in order, with the figure that
+decided the next one. Timing on extracted wires is from the flow's own
+extraction.
+
+====  =========================================  ==========================================
+Run   Change                                     Result
+====  =========================================  ==========================================
+1     Tree of SLVT buffers                       Mean insertion 297.9 ps at SS after the
+                                                 tree (337 before), spread 68.5 ps
+2     SRAM clock pins on a buffer of their own   Register spread 25.7 ps after the tree;
+      beside their leaf                          the history macro had made its leaf's two
+                                                 registers 40 ps late
+3     Port buffers on every port                 Sign-off's port_buffers item had failed on
+                                                 12 ports that met logic directly
+4     Same, fresh global route before the        Route stage refused it: -170.9 ps at SS on
+      detailed route                             write data to u_ram2 through an HB1xp67
+                                                 hold cell driving 34 fF
+5     SRAM clocks three buffers above their      No hold cell left on the write data; setup
+      leaf, slew repair on the global routes     +9.9 ps at global route, +13.6 ps after
+                                                 the repair stage
+6     Repair stage on the routed database        Hold at FF from -45.5 to +5.1 ps on the
+                                                 extracted wires
+7     Hold cells padded by a site; wires from    Sign-off's deck had flagged one
+      M2 up                                      V0.M1.AUX.3 marker in each of two runs
+                                                 (a pin whose width an M1 wire changed)
+====  =========================================  ==========================================
+
+The repair stage (flow/common/eco.tcl) repairs setup and hold on the
+extracted wires of the routed database, routes the changed nets and
+extracts again, and keeps a round only if it gains. The write data of the
+line buffer's SRAMs had needed hold cells because the SRAMs ask 50 ps of
+hold at every corner. An SRAM clock that arrives about 50 ps ahead of the
+registers meets that hold by itself, and the write paths have most of a
+cycle to spare, so the hold cells and the weak drivers they put on long
+nets went away.
+
+Routing from M2 took the detailed route from 312 s to 117 s, with no
+router violation.
+
+7 Figures of the last run
+=========================
+
+The last run, of the flow at commit 9b06591, has the figures below, from
+the final stage's own report on extracted wires.
+
+==============================  =====================
+Figure                          Value
+==============================  =====================
+Cells, with repair and tree     92,936
+Cell area                       14,817 um2
+Utilization                     73.0% (62.6% at start)
+SLVT share                      14.2% of cells
+WNS at SS, functional           +13.6 ps
+Hold at FF                      +5.1 ps
+Router violations               0
+Insertion at SS, all sinks      230.6 to 303.7 ps, mean 284.7 ps
+Insertion at FF, all sinks      155.8 to 207.9 ps, mean 189.6 ps
+==============================  =====================
+
+The lowest arrivals are the SRAM clock pins, which are early by design.
+The spread of the registers alone, read flat in the clock report
+(runs/clock_report.rst), is over the slice's 50 ps budget, and stays
+open.

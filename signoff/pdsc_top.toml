@@ -2,7 +2,7 @@
 # pdsc_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/pdsc_top.limits.toml"
+include = ["signoff/pdsc_top.limits.toml", "signoff/pdsc_top.bumps.toml"]
 design  = "designs/pdsc_top.json"
 
 [vars]
