@@ -501,6 +501,16 @@ takes scan_en as the test enable. The SRAM wrappers hold their enables off
 while scan_en is high. Scan is full, with mux-D flip-flops, and each
 partition's chains end on its own top scan ports.
 
+8.1 RTL freeze
+--------------
+
+The RTL is frozen at commit a69f3b1, the last commit that changed rtl/.
+The first routed runs at both levels called for no RTL change: both levels
+route and time on that RTL, its coverage is 100% of lines and branches at
+both levels, and the routed netlists are proved equal to it. A later RTL
+change needs a reason from a report, a review finding or a failing test,
+given in its commit.
+
 9 Reference model
 =================
 

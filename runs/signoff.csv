@@ -1,0 +1,15 @@
+name,figure,value
+pdsc_slice,bench_cycles,5392
+pdsc_slice,bench_px_per_kcycle,4000
+pdsc_slice,cell_area_um2,14817.2
+pdsc_slice,core_area_um2,28521.7
+pdsc_slice,die_area_um2,28699
+pdsc_slice,excepted_endpoints,0
+pdsc_slice,exceptions,2
+pdsc_slice,hold_slack_ns,0.004593
+pdsc_slice,period_ns,0.68
+pdsc_slice,power_mw,66.1904
+pdsc_slice,setup_slack_ns,0.018079
+pdsc_slice,synth_cells,77417
+pdsc_slice,timed_endpoints,77322
+pdsc_slice,wire_length_um,648965
