@@ -7,6 +7,8 @@
 # each chain gains or loses delay buffers until its quadrant's registers
 # lag the slice pin by the slice's own insertion, within half a buffer.
 
+source $flow_dir/common/macro_clocks.tcl
+
 set delay_buffer BUFx4_ASAP7_75t_L
 set block        [ord::get_db_block]
 set die          [$block getDieArea]
@@ -136,6 +138,57 @@ for {set round 0} {$round < 8} {incr round} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
 if {$changed} { error "balance: chains still off after $round rounds" }
+
+# ------------------------------------------------------------ early leaves
+# The ports are timed from the registers' mean arrival, and sign-off holds
+# each port register within 5% of the period of it. A leaf whose registers
+# come early by more than that less a margin gets a delay buffer in front
+# of them, a round at a time, and the top is routed again.
+set leaf_margin [expr {0.034 * 1000 - 8.0}]
+
+proc leaf_arrivals {} {
+  global block
+  set sum 0.0
+  set count 0
+  set leaves {}
+  dict for {pin time} [dict get [::clock_arrival::sinks clk] SS] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} { continue }
+    set sum [expr {$sum + $time}]
+    incr count
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $time
+  }
+  return [list [expr {$sum / $count}] $leaves]
+}
+
+proc delay_leaf {name} {
+  global block delay_buffer
+  set net   [$block findNet $name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+  }
+  set driver [leaf_driver $net]
+  set box [$driver getBBox]
+  insert_buffer -buffer_cell $delay_buffer -load_pins $loads \
+    -location [list [um [$box xMin]] [um [$box yMin]]] \
+    -buffer_name clk_leaf_delay -net_name clk_leaf_delay
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  lassign [leaf_arrivals] mean leaves
+  set early {}
+  dict for {name times} $leaves {
+    set first [lindex [lsort -real $times] 0]
+    if {$first < $mean - $leaf_margin} { lappend early $name }
+  }
+  puts [format "balance: leaves round %d, mean %.1f ps, %d leaves early by over %.1f ps" $round $mean [llength $early] $leaf_margin]
+  if {[llength $early] == 0} { break }
+  foreach name $early { delay_leaf $name }
+  detailed_placement
+  reroute_all
+  extract_parasitics -for_timing -ext_model_file $rules
+}
 
 # ------------------------------------------------------ constraints again
 # The port budgets count from the registers' mean arrival, which the

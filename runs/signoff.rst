@@ -1,0 +1,81 @@
+.. ===========================================================================
+.. signoff.rst : excerpts of the whole sign-off runs
+.. ===========================================================================
+
+#########################
+Run record: sign-off runs
+#########################
+
+1 Runs
+======
+
+Each level was signed off by a whole ``signoff run`` (all checks, both
+modes, SS, TT and FF) on the layout that ``make gds`` built, the slice
+first, whose report the top's levels check reads. The main figures of each
+run are kept in runs/signoff.csv, which the sign-off writes with
+``--record``.
+
+2 pdsc_slice
+============
+
+The run of the slice on the layout of commit b0e6b6b (flow) ended in
+SIGNOFF PASS after 30 minutes. Its check lines, less the notes:
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS pdsc_slice: 27 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+Table 1 gives its main figures.
+
+==================================  ========================================
+Figure                              Value
+==================================  ========================================
+Setup slack, func, SS / TT / FF     +18.1 / +201.1 / +269.5 ps
+Hold slack, func, SS / TT / FF      +19.8 / +11.0 / +4.6 ps
+Setup slack, shift, SS              +5,724 ps
+Clock latency at SS (mean)          284.2 ps
+Clock skew (sign-off's measure)     36.6 ps
+Port skew                           7.9 ps
+Static IR drop                      0.74% (5.2 mV), limit 1%
+Power at TT, workload               66.2 mW, 35.9 mW of it in the SRAMs
+Wire length, vias                   648,965 um, 995,009
+Router violations, DRC markers      0, 0 judged
+Placed cells, utilization           92,936, 73.0%
+==================================  ========================================
+
+The deck ran on 60 of the die's 299 windows, as the sign-off draws them.
+Two earlier runs failed drc on one V0.M1.AUX.3 marker each, a cell pin
+whose width an M1 wire had changed at its V0; routing from M2 up cleared
+it (runs/slice_route.rst). A run before those failed the electrical check
+on twelve ports that met logic with no buffer, which port buffers cured.
+The sign-off notes that paths through the SRAMs are estimates, since their
+views are typical only, and that 6 of 57,858 compare points of the RTL
+check rest on 20,000 random cycles rather than a proof.
