@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: layout layout-slice layout-top abstract-slice check-floorplan check-floorplan-fails picture-top
-.PHONY: route route-slice route-top gds picture-route picture-slice bumps
+.PHONY: route route-slice route-top gds picture-route picture-slice bumps handoff
 
 LAYOUT_CORNERS := SS TT FF
 SLICE_BUILD    := $(BUILD)/pdsc_slice
@@ -114,6 +114,38 @@ $(SLICE_BUILD)/pdsc_slice_%.lib: $(SLICE_BUILD)/abstract_%.stamp
 $(SLICE_BUILD)/pdsc_slice.lef: $(SLICE_BUILD)/pdsc_slice_SS.lib
 
 .PRECIOUS: $(SLICE_BUILD)/abstract_%.stamp
+
+# ---------------------------------------------------------------- hand-off
+# The routed top as chip integration takes it: GDS with the slice
+# instances, LEF with the south-edge pins, a timing view of each corner
+# written in a session of its own, netlists, SPEF and the SDC of each mode.
+TOP_VIEWS           := $(TOP_BUILD)/pdsc_top.lef $(foreach corner,$(LAYOUT_CORNERS),$(TOP_BUILD)/pdsc_top_$(corner).lib)
+top_abstract_inputs  = $(TOP_BUILD)/final.odb $(SLICE_VIEWS) flow/common/setup.tcl flow/common/abstract.tcl flow/pdsc_top/setup.tcl
+HANDOFF             := $(BUILD)/handoff
+
+$(TOP_BUILD)/abstract_%.stamp: FORCE $(top_abstract_inputs)
+	@scripts/stamp.sh $@ "$(call tool_version,PNR) corner=$*" $(top_abstract_inputs)
+
+$(TOP_BUILD)/pdsc_top_%.lib: $(TOP_BUILD)/abstract_%.stamp
+	@echo "timing view of the top at $*, log in $(@D)/abstract_$*.log"
+	@$(call layout_run,pdsc_top,flow/common/abstract.tcl,abstract_$*,CORNER=$* SOURCE=final)
+
+$(TOP_BUILD)/pdsc_top.lef: $(TOP_BUILD)/pdsc_top_SS.lib
+
+.PRECIOUS: $(TOP_BUILD)/abstract_%.stamp
+
+handoff: gds $(TOP_VIEWS)  ## hand-off views of the routed top in build/handoff
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@cp $(TOP_BUILD)/final.gds $(HANDOFF)/pdsc_top.gds
+	@cp $(TOP_VIEWS) $(HANDOFF)/
+	@cp $(TOP_BUILD)/final.v $(HANDOFF)/pdsc_top.v
+	@cp $(SLICE_BUILD)/final.v $(HANDOFF)/pdsc_slice.v
+	@cp $(TOP_BUILD)/final.spef $(HANDOFF)/pdsc_top.spef
+	@cp $(SLICE_BUILD)/final.spef $(HANDOFF)/pdsc_slice.spef
+	@mkdir -p $(HANDOFF)/constraints
+	@cp constraints/pdsc_clock.sdc constraints/pdsc_top.ports.sdc constraints/pdsc_top.func.sdc constraints/pdsc_top.shift.sdc $(HANDOFF)/constraints/
+	@cp doc/clock_tree.rst doc/integration.rst $(HANDOFF)/
+	@ls $(HANDOFF)
 
 # ---------------------------------------------------------------- GDS
 # KLayout streams each level with the platform's layer map, and the top

@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : LEF and timing view of the slice
+# abstract.tcl : LEF and timing view of a level
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -9,8 +9,8 @@ source [file dirname [info script]]/setup.tcl
 set corner $::env(CORNER)
 set source $::env(SOURCE)
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $sram_lefs] { read_lef $lef }
-foreach lib [concat [corner_libs $corner] $sram_libs] { read_liberty $lib }
+foreach lef [concat $cell_lefs $sram_lefs $block_lefs] { read_lef $lef }
+foreach lib [concat [corner_libs $corner] $sram_libs $block_libs($corner)] { read_liberty $lib }
 read_db $build_dir/$source.odb
 read_sdc $build_dir/$source.views.sdc
 source $platform_dir/setRC.tcl
