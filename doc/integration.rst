@@ -14,12 +14,12 @@ abstract is a LEF of the placed slice, CLASS BLOCK, with every layer from
 M1 to M5 obstructed over the whole outline, and one Liberty timing view
 for each of the SS, TT and FF corners. M6 and above are free for the top.
 
-The views are written from the placed database, each corner in a session
+The views are written from the routed database, each corner in a session
 of its own, and from the flow's constraints less their set_driving_cell
 lines, because the timing model would otherwise count the clock port's
-driving cell into every arc. They carry ideal clocks until the partition's
-clock tree is built, so their clock-to-output and setup figures are
-estimates.
+driving cell into every arc. They are timed with the built clock tree on
+the extracted wires, so the view's max_clock_tree_path (297.8 ps at SS)
+is the insertion that the top's delay chains match.
 
 Table 1 gives the views that make abstract-slice writes into the slice's
 build folder.
@@ -137,3 +137,30 @@ Each chain takes one band of its level that runs away from the scan ports
 one half of the band and back along the other, so both of its ends lie at
 the ports. scan_en reaches every SE pin through a buffer tree that the
 placement's repair builds under a fanout bound of 24.
+
+5 Hand-off views of the top
+===========================
+
+``make handoff`` builds both levels to GDS and gathers the views of the
+routed top in build/handoff. Table 6 gives them.
+
+==========================  ==================================================
+File                        Contents
+==========================  ==================================================
+pdsc_top.gds                GDS of the top with the four slice instances and
+                            the slice's layout inside them
+pdsc_top.lef                Outline and pins of the top, the pixel, output and
+                            scan pins on the south edge in the order of
+                            section 3
+pdsc_top_SS.lib and others  Timing view of each corner, written in a session
+                            of its own
+pdsc_top.v, pdsc_slice.v    Routed netlists of the top and of the slice
+pdsc_top.spef and others    Extracted parasitics of both levels
+constraints/                SDC of the functional and shift modes, with the
+                            clock and port files that they source
+clock_tree.rst              Record of the H-tree and its measured arrivals
+==========================  ==================================================
+
+The SDC files take the registers' mean clock arrival from the sign-off
+command's SDC helper, so a timer that reads them needs that helper on its
+path.
