@@ -149,7 +149,9 @@ handoff: gds $(TOP_VIEWS)  ## hand-off views of the routed top in build/handoff
 
 # ---------------------------------------------------------------- GDS
 # KLayout streams each level with the platform's layer map, and the top
-# takes the slice's GDS into its four slice instances.
+# takes the slice's GDS into its four slice instances. The reader takes a
+# relative LEF path from the DEF's folder, so the slice's LEF is given whole;
+# without its outline the mirrored slices landed off their places.
 KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach ram,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(ram).lef)
@@ -162,7 +164,7 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/common/gds.py
 	@tail -n 1 $(SLICE_BUILD)/gds.log
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.gds flow/common/gds.py
-	@DEF=$(TOP_BUILD)/final.def GDS=$@ LEFS="$(KIT_LEFS) $(SLICE_BUILD)/pdsc_slice.lef" CELL_GDS="$(KIT_GDS)" \
+	@DEF=$(TOP_BUILD)/final.def GDS=$@ LEFS="$(KIT_LEFS) $(abspath $(SLICE_BUILD)/pdsc_slice.lef)" CELL_GDS="$(KIT_GDS)" \
 	    BLOCK_GDS=$(SLICE_BUILD)/final.gds \
 	    $(GDS_PYTHON) flow/common/gds.py > $(TOP_BUILD)/gds.log 2>&1 || { tail -n 5 $(TOP_BUILD)/gds.log; exit 1; }
 	@tail -n 1 $(TOP_BUILD)/gds.log

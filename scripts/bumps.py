@@ -4,9 +4,10 @@
 # ============================================================================
 """Writes the top's supply sources for sign-off from the M9 mesh of a DEF.
 
-Bumps of each supply stand 50 um apart in both directions, VSS offset from
-VDD by half that, each on a strap of its own net. A bump pad of 16 um spans
-its strap, so it feeds three points 6 um apart along the strap.
+Bumps of each supply stand on every strap of their net, 50 um apart along
+it and staggered by half that from one strap to the next, VSS offset from
+VDD by half the pitch. A bump pad of 16 um spans its strap, so it feeds
+three points 6 um apart along the strap.
 """
 
 import re
@@ -47,9 +48,8 @@ def bump_points(straps, offset):
     columns = sorted(straps, key=lambda strap: strap[0])
     start = min(strap[0] for strap in columns)
     for x, y0, y1 in columns:
-        if round((x - start) / (PITCH / 2)) % 2:
-            continue
-        y = y0 + offset
+        stagger = (PITCH / 2) * (round((x - start) / (PITCH / 2)) % 2)
+        y = y0 + offset + stagger
         while y + max(PAD_POINTS) <= y1:
             if y + min(PAD_POINTS) >= y0:
                 points.extend((x, y + step) for step in PAD_POINTS)
