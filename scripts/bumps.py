@@ -5,8 +5,9 @@
 """Writes the top's supply sources for sign-off from the M9 mesh of a DEF.
 
 Bumps of each supply stand on every strap of their net, 50 um apart along
-it and staggered by half that from one strap to the next, VSS offset from
-VDD by half the pitch. A bump pad of 16 um spans its strap, so it feeds
+it and staggered by half that from one strap to the next, the VSS rows a
+half pitch off the VDD rows, so that both supplies have bumps near every
+edge. A bump pad of 16 um spans its strap, so it feeds
 three points 6 um apart along the strap.
 """
 
@@ -43,13 +44,13 @@ def read_straps(path):
     return straps
 
 
-def bump_points(straps, offset):
+def bump_points(straps, parity):
     points = []
     columns = sorted(straps, key=lambda strap: strap[0])
     start = min(strap[0] for strap in columns)
     for x, y0, y1 in columns:
-        stagger = (PITCH / 2) * (round((x - start) / (PITCH / 2)) % 2)
-        y = y0 + offset + stagger
+        stagger = (PITCH / 2) * ((round((x - start) / (PITCH / 2)) + parity) % 2)
+        y = y0 + PITCH / 4 + stagger
         while y + max(PAD_POINTS) <= y1:
             if y + min(PAD_POINTS) >= y0:
                 points.extend((x, y + step) for step in PAD_POINTS)
@@ -66,14 +67,14 @@ def main():
         "# from the floorplan's straps. Do not edit by hand.",
         "[power]",
     ]
-    for net, offset in zip(NETS, (PITCH / 2, PITCH)):
+    for net, offset in zip(NETS, (0, 1)):
         points = bump_points(straps[net], offset)
         if not points:
             sys.exit(f"bumps: no bump fits on the straps of {net}")
         body = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{body}]")
     open(sys.argv[2], "w").write("\n".join(lines) + "\n")
-    print(f"bumps: {sum(len(bump_points(straps[n], o)) for n, o in zip(NETS, (PITCH / 2, PITCH))) // 3} bumps")
+    print(f"bumps: {sum(len(bump_points(straps[n], o)) for n, o in zip(NETS, (0, 1))) // 3} bumps")
 
 
 if __name__ == "__main__":

@@ -34,22 +34,25 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # -------------------------------------------------------- hardened blocks
-# A block's own GDS fills its empty cell. The standard cells inside it are
-# taken from the cells already in the layout, so none is doubled.
+# A block's own GDS is read into the layout, its cells taking the place of
+# those of the same name, so that its cell stays as the block drew it and
+# the standard cells inside it are not doubled.
 for path in block_gds:
     block = db.Layout()
     block.read(path)
-    source_top = block.top_cell()
-    target = layout.cell(source_top.name)
+    name = block.top_cell().name
+    target = layout.cell(name)
     if target is None:
-        sys.exit(f"gds: no instance of {source_top.name} in {def_file}")
+        sys.exit(f"gds: no instance of {name} in {def_file}")
     if not target.is_empty():
-        sys.exit(f"gds: {source_top.name} already has a layout")
+        sys.exit(f"gds: {name} already has a layout")
     if abs(block.dbu - layout.dbu) > 1e-12:
         sys.exit(f"gds: {path} has a database unit of {block.dbu}, the top {layout.dbu}")
-    mapping = db.CellMapping()
-    mapping.from_names_full(layout, target.cell_index(), block, source_top.cell_index())
-    target.copy_tree_shapes(source_top, mapping)
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+    layout.read(path, merge)
+    if layout.cell(name).is_empty():
+        sys.exit(f"gds: {name} is still empty after reading {path}")
 
 # --------------------------------------------------------- empty cells
 missing = []

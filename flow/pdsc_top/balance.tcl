@@ -144,7 +144,10 @@ if {$changed} { error "balance: chains still off after $round rounds" }
 # each port register within 5% of the period of it. A leaf whose registers
 # come early by more than that less a margin gets a delay buffer in front
 # of them, a round at a time, and the top is routed again.
+# The buffer drives the whole leaf, so it is a strong one: a BUFx4 there
+# left 93 register clock pins over sign-off's 60 ps slew at TT.
 set leaf_margin [expr {0.034 * 1000 - 8.0}]
+set leaf_buffer BUFx12f_ASAP7_75t_L
 
 proc leaf_arrivals {} {
   global block
@@ -170,12 +173,12 @@ proc delay_leaf {name} {
   }
   set driver [leaf_driver $net]
   set box [$driver getBBox]
-  insert_buffer -buffer_cell $delay_buffer -load_pins $loads \
+  insert_buffer -buffer_cell $leaf_buffer -load_pins $loads \
     -location [list [um [$box xMin]] [um [$box yMin]]] \
     -buffer_name clk_leaf_delay -net_name clk_leaf_delay
 }
 
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   lassign [leaf_arrivals] mean leaves
   set early {}
   dict for {name times} $leaves {
