@@ -165,7 +165,7 @@ proc leaf_arrivals {} {
 }
 
 proc delay_leaf {name} {
-  global block delay_buffer
+  global block leaf_buffer
   set net   [$block findNet $name]
   set loads {}
   foreach iterm [$net getITerms] {
