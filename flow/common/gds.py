@@ -64,5 +64,8 @@ for cell in layout.each_cell():
 if missing:
     sys.exit("gds: no layout for " + " ".join(sorted(missing)))
 
-layout.write(gds_file)
+# No dates in the library header, so that the same layout gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"gds: wrote {gds_file}, top cell {top.name}, {layout.cells()} cells")
