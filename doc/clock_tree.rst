@@ -86,36 +86,61 @@ The tree builder ignores the insertion of the slice behind its clk pin.
 The slice's timing view gives that insertion as max_clock_tree_path, and
 the script adds BUFx4 cells one at a time at the root of each local tree
 until the mean arrival of the quadrant's registers, less the arrival at
-the slice pin, reaches it. A top register and a slice register of one
-quadrant then share the clock path down to the tap node.
+the slice pin, reaches it. Those chains are sized on estimated wires, which
+put the top's clock wires two to three times slower than the extraction,
+so the repair stage of the routed top sets them again on extracted wires
+(flow/pdsc_top/balance.tcl), a buffer a round, and routes the top again
+after each round.
+
+The tree builder leaves the branches behind the top's clock gates late,
+by the gate and its own tree, so each gate's clock pin moves up its local
+tree by as many buffers as its branch is deep. The repair stage then gives
+any leaf whose registers arrive more than 26 ps ahead of the mean a
+BUFx12f in front of them, since sign-off holds each port register within
+34 ps (5% of the period) of the mean arrival from which the port budgets
+count.
 
 5 Slice tree
 ============
 
-The slice builds its tree from its clk pin of BUFx12 and BUFx16f cells,
-with a BUFx16f root, leaves aimed at 45 ps of slew and a skew bound of
-50 ps. Clock wires are estimated on M5. The SRAM clock pins are held off
-the tree and hung on the nearest ungated leaf afterwards, as in the top.
-The table below gives the arrivals at the slice's registers in the clock
-tree stage (run record of the slice routing), from the constraints' own
-mean-arrival helper.
+The slice builds its tree from its clk pin of SLVT BUFx12 and BUFx16f
+cells, with a BUFx16f root, leaves aimed at 45 ps of slew and a skew bound
+of 50 ps. Clock wires are estimated on M5. The SRAM clock pins are held off
+the tree while it is built, then each hangs three buffers above the leaf of
+its nearest register through a buffer of its own, so that the SRAMs are
+clocked about 50 ps ahead of the registers and meet their 50 ps hold
+without hold cells. Table 3 gives the arrivals of the routed slice on its
+extracted wires, from the slice's sign-off run and the final stage.
 
-======  ==========  ======================  =========  ===========
-Corner  Registers   Insertion (ps)          Mean (ps)  Spread (ps)
-======  ==========  ======================  =========  ===========
-SS      19,120      327.1 to 376.1          336.7      49.0
-FF      19,120      205.2 to 246.1          213.4      40.9
-======  ==========  ======================  =========  ===========
+========================================  ==================  ============
+Figure                                    Value               Budget
+========================================  ==================  ============
+Mean insertion at SS (sign-off)           284.2 ps            300 ps
+Insertion at SS, all sinks (final stage)  230.6 to 303.7 ps   --
+Clock skew at SS (sign-off's measure)     36.6 ps             50 ps
+Largest clock slew (sign-off)             47.7 ps             --
+View's max_clock_tree_path at SS          297.8 ps            --
+========================================  ==================  ============
 
-The mean insertion at SS is 37 ps above the 300 ps planned for this
-segment. With the 150 ps planned for the H-tree it still leaves the
-design within its 640 ps insertion limit.
+The lowest arrivals are the SRAM clock pins. The registers alone spread
+over 73 ps at SS from first to last (runs/clock_report.rst, on the slice
+of the same flow), which is more than the 50 ps budget read as a spread;
+sign-off's own skew figure, 36.6 ps, lies within it.
 
 6 Arrivals at the taps
 ======================
 
-The arrivals at the four taps at SS and FF have not been measured yet.
-They need the top laid out on the views of the routed slice, whose clk pin
-carries the tree's root load and whose max_clock_tree_path carries the
-slice insertion. The views of the placed slice carry neither, so a top
-run on them gives no figure for the tree.
+Table 4 gives the arrivals of clk at the four slice pins and at the top's
+own registers, on the extracted wires of the routed top of commit 85e7ace
+with the routed slice's views, midway between early and late arrival.
+
+======  =========================  ===========  ========================
+Corner  Slice pins                 Tap spread   Top registers
+======  =========================  ===========  ========================
+SS      156.4 to 157.7 ps          1.3 ps       428.3 to 481.5 ps
+FF      101.4 to 102.4 ps          1.0 ps       256.5 to 296.4 ps
+======  =========================  ===========  ========================
+
+A slice register sees the pin's arrival plus the slice's own insertion,
+about 157 + 284 = 441 ps at SS on the mean, which the top's registers,
+at a mean of 453.9 ps, follow within 13 ps.
