@@ -29,13 +29,11 @@ b7422fa     pdsc_top    synthesis    -21.5      -2,962.6   -20.1      not routed
 1f4df62     pdsc_top    placement    +22.5      0          not run    0           --     8,456       top_place.rst
 3558c88     pdsc_slice  repair       +13.7      0          +5.1       0           0      14,892      slice_route.rst
 9b06591     pdsc_slice  final        +18.1      0          +4.6       0           0      14,817      signoff.rst
-b0e6b6b     pdsc_top    final        -1.1       -1.1       not run    0           0      1,905       top_route.rst
+85e7ace     pdsc_top    final        +2.4       0          +10.6      0           0      1,745       signoff.rst
 ==========  ==========  ===========  =========  =========  =========  ==========  =====  ==========  =================
 
 The repair rows time the routed database on the flow's own extraction.
-The final rows are sign-off's figures on the routed layout (the top's
-from a run stopped after its timing checks, whose setup miss lies on a
-scan input into u_slice2), and their area is the cell area of the level's
+The final rows are sign-off's figures on the routed layout , and their area is the cell area of the level's
 own cells. The records of the reports read flat across both levels are
 flat_timing.rst, clock_report.rst and layout_report.rst, the netlist runs
 netlist_sim.rst and equivalence.rst, and the coverage coverage.rst.

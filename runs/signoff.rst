@@ -18,8 +18,10 @@ run are kept in runs/signoff.csv, which the sign-off writes with
 2 pdsc_slice
 ============
 
-The run of the slice on the layout of commit b0e6b6b (flow) ended in
-SIGNOFF PASS after 30 minutes. Its check lines, less the notes:
+The run of the slice on the layout built by the flow of commit 9b06591
+ended in SIGNOFF PASS after 30 minutes. A second whole run on the same
+layout, after its GDS was written again without dates, also ended in
+SIGNOFF PASS, with 28 checks passed, its record check among them. Its check lines, less the notes:
 
 ::
 
@@ -79,3 +81,71 @@ on twelve ports that met logic with no buffer, which port buffers cured.
 The sign-off notes that paths through the SRAMs are estimates, since their
 views are typical only, and that 6 of 57,858 compare points of the RTL
 check rest on 20,000 random cycles rather than a proof.
+
+3 pdsc_top
+==========
+
+The run of the top on the layout of commit 85e7ace (flow), with the signed-
+off slice inside it, ended in SIGNOFF FAIL after 47 minutes. Its check
+lines, less the notes and the checks that did not apply:
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  crossings    3 of 3 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  drc          3 of 6 items passed
+    FAIL  levels       0 of 1 items passed
+    PASS  goals        1 of 1 items passed
+    SIGNOFF FAIL pdsc_top (not signed off): 27 passed; failed: drc, levels; not
+
+The drc check failed on three rules that stock blocks do not break:
+
+::
+
+    fail rule/M4.S.2: 30 of 'Min. horizontal spacing between M4 : 40nm'
+         at (84.10, 175.88) in pdsc_top and 29 more
+    fail rule/M4.W.3: 4111 of 'M4 vertical width may not be an even
+         integer multiple of its minimum width' at (40.93, 82.03) and 4110 more
+    fail rule/M6.W.2: 1125 of 'Max. vertical width of M6 : 640nm'
+         at (239.54, 19.95), (243.86, 19.95), (248.18, 19.95) and 1122 more
+    note: the deck ran on 308 of the die's 1540 windows
+
+The M6 markers stand at the 4.32 um pitch of the top's supply straps, where
+the grid's via stacks from M5 to M8 land M6 pads as wide as the straps. The
+M4 markers lie inside the slice outlines near the line-buffer SRAMs, whose
+pins are on M4, and were not traced further in this run. The levels check
+failed because the slice's own run (which ended in SIGNOFF PASS on the same
+GDS, 28 checks passed) was still going when the top's run began. Run again
+alone afterwards (``--only levels``), it passed.
+
+Earlier runs of the top failed slack by 1.1 to 3.8 ps on a scan input into
+u_slice2, clocks on port skew (118 then 64 ps against 34 ps) and on clock
+slew (64.5 ps against 60 ps at TT), ir at 2.1% and 2.7% against 2%, and
+lvs on the mirrored slices, which the GDS placed off their places. Each
+fix stands in runs/top_route.rst and clock_tree.rst. The run's figures
+include a setup slack of +2.4 ps and a hold slack of +10.6 ps, and 45.6 mW
+of the top's own power.

@@ -14,10 +14,12 @@ and FIFO, and the clock distribution. The design has 26 SRAM macros.
 ## Status
 
 The design is **not signed off**. pdsc_slice is signed off: its whole
-`signoff run` ends in SIGNOFF PASS. pdsc_top is not signed off yet: its whole
-run on the final layout had passed all of its other checks (slack, clocks,
-ir, lvs, mutants and the rest) when this was written, and its drc and
-levels checks were still running.
+`signoff run` ends in SIGNOFF PASS. pdsc_top is not: its whole run on
+the final layout passes 27 checks, slack, clocks, ir, lvs and mutants among
+them, and fails drc on three rules of M4 and M6 wiring (signoff/pending).
+Its levels check failed in that run only because the slice's own run was
+still going when the top's run began; run again alone after it, levels
+passes.
 
 Both levels are built at full size from the frozen RTL to GDS by `make gds`.
 The slice has its own clock tree, the top its scripted H-tree with local
@@ -53,7 +55,7 @@ timing views only, so paths through them are estimates.
 | Slice clock | 300 ps insertion, 50 ps skew | 284.2 ps mean insertion at SS; skew 36.6 ps by sign-off's measure, 73.1 ps from first to last register | insertion met; spread open |
 | Top clock | 640 ps insertion, 120 ps skew, 10 ps tap spread | 485.7 ps largest insertion at SS, design skew 105.5 ps, tap spread 4.1 ps flat (1.3 ps at SS on the final top); the top's own registers spread 102.9 ps | met; top's own spread open |
 | Static IR drop | 3% in all (1% slice, 2% top) | slice 0.74%; top under 2% on both nets (sign-off, 215 bumps) | met |
-| DRC and LVS | kit deck, no marker | slice: no judged marker in the windows drawn, LVS passes; top: LVS passes, DRC running | slice met; top open |
+| DRC and LVS | kit deck, no marker | slice: no judged marker in the 60 of 299 windows drawn, LVS passes; top: LVS passes, 5,266 markers in 3 rules (M6.W.2, M4.W.3, M4.S.2) in 308 of 1,540 windows | slice met; top open |
 
 ## Tools
 
@@ -110,8 +112,14 @@ to build/, which is never committed.
 - The flat reports were last run on the routed top of 20:15 of this
   session (commit 4a375b4), one repair round before the final top; they
   were not run again on the final top.
-- The sign-off's deck checks 60 of the slice's 299 windows a run; the
-  windows that it did not draw were not checked.
+- The top's DRC: M6 wider than its 640 nm limit at the via stacks of the
+  top's supply grid, and M4 width and spacing markers inside the slice
+  outlines near the SRAM pins, not yet traced. A new top grid and another
+  whole run are the next work.
+- The sign-off's deck checks a sample of windows a run (60 of the slice's
+  299, 308 of the top's 1,540); the windows that it did not draw were not
+  checked, and the M4 markers that the top found inside the slices may
+  stand in the slice's own layout too.
 - Four of the top's 30 mutants survive. Each is argued equivalent in the
   testbench record, without a proof.
 - The slice's equivalence to the RTL allows any netlist value where the RTL
