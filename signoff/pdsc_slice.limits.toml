@@ -27,3 +27,10 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at the 63% starting utilization of the frozen RTL (cells and
+# macros 17,846 um2 as placed), from 64% to 62%, with the one-row margin
+[[goal]]
+figure = "die_area_um2"
+min    = 28060
+max    = 28960

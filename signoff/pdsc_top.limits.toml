@@ -47,3 +47,9 @@ output_ns = [0.0, 0.305]
 [[goal]]
 figure = "bench_px_per_kcycle"
 min    = 4000
+
+# Outline of four slice outlines, channels of at most 12 um and the spine
+# at about 2:1
+[[goal]]
+figure = "die_area_um2"
+max    = 150000
