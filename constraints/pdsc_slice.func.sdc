@@ -13,10 +13,9 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/pdsc_slice.ports.sdc
 
 # ---------------------------------------------------------------- scan
-# The scan ports keep the functional budgets in this mode. scan_out hangs on
-# the last register of each chain whatever scan_en holds, and in the top
-# scan_in reaches the partition pins, whose timing views take no case
-# analysis.
+# scan_en gates both ends of every chain, so in this mode the scan ports
+# are constant and these budgets time no path. They stay so that every
+# port holds a budget in each mode.
 set_input_delay  {*}$outside -max $input_max  [get_ports scan_in*]
 set_input_delay  {*}$outside -min $input_min  [get_ports scan_in*]
 set_output_delay {*}$outside -max $output_max [get_ports scan_out*]

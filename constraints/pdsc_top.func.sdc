@@ -13,10 +13,10 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/pdsc_top.ports.sdc
 
 # ---------------------------------------------------------------- scan
-# The scan ports keep the budgets of the pixel input and the compressed
-# output beside them in this mode. scan_out hangs on the last register of
-# each chain whatever scan_en holds, and scan_in reaches the partition
-# pins, whose timing views take no case analysis.
+# scan_en gates the ends of the top's own chains and every scan pin of the
+# partitions, so in this mode the scan ports are constant and these
+# budgets time no path. They stay so that every port holds a budget in
+# each mode.
 set_input_delay  {*}$outside -max 270 [get_ports scan_in*]
 set_input_delay  {*}$outside -min   0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 305 [get_ports scan_out*]

@@ -36,6 +36,10 @@ scan_out        out    36       Scan chain outputs
 Chains 8k to 8k+7 belong to u_slice k and chains 32 to 35 to the top's own
 registers, so no shift path runs from one partition into another.
 
+The scan ports carry data only while scan_en is high. With scan_en low,
+every scan_out port reads 0 and scan_in is ignored, because each chain
+enters and leaves through an AND with scan_en.
+
 1.1 Pixel input
 ---------------
 

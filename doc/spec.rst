@@ -501,6 +501,16 @@ takes scan_en as the test enable. The SRAM wrappers hold their enables off
 while scan_en is high. Scan is full, with mux-D flip-flops, and each
 partition's chains end on its own top scan ports.
 
+Every chain enters and leaves its level through an AND2 with scan_en,
+added at the scan stage: at the first flip-flop's SI and at the scan_out
+port of each level, and at the top also at every scan pin of the four
+partitions. In functional mode, with scan_en low, every scan_out port
+therefore reads 0 and no scan_in port reaches a register, so no data
+passes the scan ports and no port budget is needed there. The scan-in
+gates matter because SDFH times SI against the clock whatever SE holds,
+and the top's gates matter because a partition's timing view carries no
+case analysis.
+
 8.1 RTL freeze
 --------------
 
@@ -746,20 +756,39 @@ rb_level                             in   all          235       -20
 cfg_in_data, cfg_in_valid            in   all          235       -20
 cfg_out_data, cfg_out_valid          out  all          200       -55
 scan_en                              in   flow         235       -20
-scan_in                              in   flow, func   235       -20
-scan_out                             out  flow, func   200       -55
+scan_in                              in   flow         235       0
+scan_out                             out  flow         200       0
+scan_in                              in   func         235       -20
+scan_out                             out  func         200       -55
 scan_in                              in   shift        4000      0
 scan_out                             out  shift        4000      0
 ===================================  ===  ===========  ========  ========
 
 In shift mode the top's scan ports have 3000 ps at the pins, 30% of the
 10 ns period, and the slice's scan budget adds 1000 ps for the top's wiring
-from the south edge to the slice. In functional mode the scan ports keep
-the functional budgets, because scan_out hangs on the last register of each
-chain and scan_in reaches the partition pins, whose timing views take no
-case analysis. scan_en has no budget in the sign-off modes, which hold it
-at 0 or 1. The flow's constraints leave it free and time it at the
-functional clock, so that layout buffers it and holds the shift paths.
+from the south edge to the slice. In functional mode the scan ports are
+constant (section 8), so their budgets time no path and stay only so that
+every port holds a budget in each mode. The flow times the scan ports with
+shift mode's hold budget and the functional setup budget, which is far
+tighter than shift mode needs. scan_en has no budget in the sign-off modes,
+which hold it at 0 or 1. The flow's constraints leave it free and time it at
+the functional clock, so that layout buffers it and holds the shift paths.
+
+10.3.1 Reference of the flat budgets
+------------------------------------
+
+Each level's own sign-off counts its port budgets from the mean clock
+arrival at its own registers. Timed flat, the top's ports count from the
+mean arrival over every register of the integrated design, as the flat
+timing takes it, because that is the one reference that the design has
+once the levels are joined. The slice's 76,012 registers outweigh the
+top's 2,541, so the flat reference lies within 1 ps of the slices' own
+mean and about 18 ps before the top's own mean at SS (run C of the clock
+report: 435.1 ps against 455.7 ps). The top's port budgets are met in its
+own sign-off with the top's reference, and in the flat timing with the
+flat one. The top's own registers are balanced to the slices' insertion
+(section 10.2), which keeps the two references within the top's own
+register spread.
 
 10.4 Drive and load
 -------------------

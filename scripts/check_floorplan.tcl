@@ -189,7 +189,8 @@ if {$level eq "pdsc_slice"} {
 
 # ------------------------------------------------------------------ chains
 # Each chain is traced from its scan input through SI and QN, across any
-# buffer or inverter that repair put on the way.
+# buffer or inverter that repair put on the way and the scan_en gates at
+# its ends, which pass the chain on their A pin.
 proc chain_loads {net} {
   set loads {}
   set nets [list $net]
@@ -202,7 +203,8 @@ proc chain_loads {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend loads $inst
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV)} $master]
+                || ([string match scan_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
         }

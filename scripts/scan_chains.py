@@ -14,6 +14,7 @@ SCAN_FLOP  = re.compile(r"^SDFH")
 BUFFER     = re.compile(r"^(BUF|HB)")
 INVERTER   = re.compile(r"^INV")
 CLOCK_GATE = re.compile(r"^ICG")
+SCAN_GATE  = re.compile(r"^AND2")
 
 
 class TraceError(Exception):
@@ -191,6 +192,12 @@ class Graph:
                 kind = "inverter" if INVERTER.match(master) else "buffer"
                 self.sinks[netlist.root(source)].append((kind, name))
                 self.drivers[netlist.root(target)] = (kind, name)
+            elif SCAN_GATE.match(master) and name.startswith("scan_gate_"):
+                # The scan_en gates at the chain ends pass the chain on A
+                # and count as buffers, since scan_en is high in shift.
+                source, target = pins.get("A"), pins.get("Y")
+                if source is not None and target is not None:
+                    self.sinks[netlist.root(source)].append(("buffer", name))
 
         # Scan ports of hardened blocks continue through the block's own chain
         self.block_out = {}

@@ -130,7 +130,7 @@ proc connect_chain {insts in_port out_port} {
   set scan_out [$block findBTerm $out_port]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "scan: no port $in_port or $out_port" }
 
-  set previous [$scan_in getNet]
+  set previous [scan_gate [$scan_in getNet] [lindex $insts 0] "scan_gate_in_[chain_bit $in_port]"]
   foreach inst $insts {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} { $si disconnect }
@@ -147,7 +147,80 @@ proc connect_chain {insts in_port out_port} {
   set stub [$scan_out getNet]
   $scan_out disconnect
   remove_stub $stub
-  $scan_out connect $previous
+  set gated [scan_gate $previous [lindex $insts end] "scan_gate_out_[chain_bit $out_port]"]
+  $scan_out connect $gated
+}
+
+proc chain_bit {port} {
+  if {![regexp {\[([0-9]+)\]$} $port -> bit]} { error "scan: $port has no bit" }
+  return $bit
+}
+
+# Chain ends gated by scan_en
+# Each chain enters and leaves its level through an AND with scan_en, so
+# that in functional mode, with scan_en low, the scan ports are constant
+# and no port budget times them. The gate is placed at the flop that it
+# serves, or at the block pin, and legalized with the rest.
+proc scan_gate {net near name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::scan_gate_master]
+  set gate   [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_y"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [scan_enable_net]
+  [$gate findITerm Y] connect $output
+  set box [$near getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  return $output
+}
+
+# The net behind scan_en's own port buffer, or the port's net without one
+proc scan_enable_net {} {
+  set net [[[ord::get_db_block] findBTerm scan_en] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { return [$output getNet] }
+      }
+    }
+  }
+  return $net
+}
+
+# Scan pins of the hardened blocks, gated at the top in the same way
+# A partition's timing view times its scan pins in every mode, because it
+# carries no case analysis, so the top gates them too.
+proc gate_block_scan_pins {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $pin -> kind bit]} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { error "scan: [$inst getName]/$pin is unconnected" }
+      set name "scan_gate_[$inst getName]_${kind}_$bit"
+      if {$kind eq "in"} {
+        $iterm disconnect
+        set gated [scan_gate $net $iterm $name]
+        $iterm connect $gated
+      } else {
+        set inner [odb::dbNet_create $block "${name}_a"]
+        $iterm disconnect
+        $iterm connect $inner
+        set gated [scan_gate $inner $iterm $name]
+        foreach load [$net getITerms] { $load disconnect; $load connect $gated }
+        foreach port [$net getBTerms] { $port disconnect; $port connect $gated }
+        odb::dbNet_destroy $net
+      }
+      incr count
+    }
+  }
+  puts "scan: $count scan pins of hardened blocks gated"
+  return $count
 }
 
 # Tie cell and port buffer that drove a scan output before stitching
