@@ -139,14 +139,82 @@ for {set round 0} {$round < 8} {incr round} {
 }
 if {$changed} { error "balance: chains still off after $round rounds" }
 
+# ------------------------------------------------------------ late gates
+# The top's own registers must spread 50 ps at most, which leaves each
+# register 20 ps either side of their mean with a margin. The gated
+# branches come late by the gate and the tree behind it, which the lift
+# in the tree stage matches only by whole buffers. A gate whose registers
+# come late by more than the margin on average is lifted one buffer up
+# its tree, a round at a time, and the top is routed again.
+set spread_margin 18.0
+
+proc register_arrivals {} {
+  global block
+  set times [dict create]
+  dict for {pin time} [dict get [::clock_arrival::sinks clk] SS] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} { continue }
+    dict set times [$inst getName] $time
+  }
+  return $times
+}
+
+# Registers behind a net, through the clock buffers
+proc branch_registers {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      lappend names {*}[branch_registers [[$inst findITerm Y] getNet]]
+    } elseif {[string match SDFH* $master]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+proc lift_gate {inst} {
+  set pin    [$inst findITerm CLK]
+  set driver [leaf_driver [$pin getNet]]
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { return 0 }
+  set above [[$driver findITerm A] getNet]
+  if {[$above isDoNotTouch]} { return 0 }
+  $pin disconnect
+  $pin connect $above
+  return 1
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set times [register_arrivals]
+  set mean  [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set lifted 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set branch [lmap name [branch_registers [[$inst findITerm GCLK] getNet]] { dict get $times $name }]
+    if {![llength $branch]} { continue }
+    set late [expr {[tcl::mathop::+ {*}$branch] / [llength $branch] - $mean}]
+    if {$late > $spread_margin && [lift_gate $inst]} {
+      puts [format "balance: gate %s lifted, its %d registers %.1f ps late of %.1f ps" \
+        [$inst getName] [llength $branch] $late $mean]
+      incr lifted
+    }
+  }
+  puts [format "balance: gates round %d, mean %.1f ps, %d gates lifted" $round $mean $lifted]
+  if {$lifted == 0} { break }
+  reroute_all
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
 # ------------------------------------------------------------ early leaves
-# The ports are timed from the registers' mean arrival, and sign-off holds
-# each port register within 5% of the period of it. A leaf whose registers
-# come early by more than that less a margin gets a delay buffer in front
-# of them, a round at a time, and the top is routed again.
+# A leaf whose registers come early of the mean by more than the margin
+# gets a delay buffer in front of them, a round at a time, and the top is
+# routed again. The same margin holds every port register well within
+# sign-off's 5% of the period from the mean.
 # The buffer drives the whole leaf, so it is a strong one: a BUFx4 there
 # left 93 register clock pins over sign-off's 60 ps slew at TT.
-set leaf_margin [expr {0.034 * 1000 - 8.0}]
+set leaf_margin $spread_margin
 set leaf_buffer BUFx12f_ASAP7_75t_L
 
 proc leaf_arrivals {} {
