@@ -119,7 +119,37 @@ where runs/signoff.csv held 45.63 mW from the earlier run, which had
 counted no slice power because the slice's run was still going. A run
 with ``--record`` followed (run record of the sign-off).
 
-5 Open points
+5 Pads that are legal on their own
+==================================
+
+Before the two rows were kept, the slice grid's vias onto the SRAM rails
+were worked through for an M4 pad that lies inside the 96 nm rail and is
+legal without it, with the two cuts that each via has now. The kit's
+rules leave none, for these reasons:
+
+- V4.M5.AUX.2 makes each V4 cut exactly as wide as the M5 strap across
+  it, so the cuts of a via onto a rail stand one above the other, never
+  side by side. The grid's via is ``via4_5_216_96_2_1_250_58`` of rule
+  M5_M4widePWR0p864: two 216 x 24 nm cuts, 34 nm apart, with 7 nm of M4
+  above and below.
+- V4.S.1-2-3 keeps cuts 33 nm apart, so two cuts take 81 nm of height at
+  least, with no enclosure.
+- M4.W.3 bars a vertical width of 48, 96, 144 nm and so on, so the
+  pad heights that a 96 nm rail can hold are 24 and 72 nm, and 72 nm
+  holds one cut only (24 nm of cut and 24 nm of M4 above and below).
+  The next legal height, 120 nm, stands 12 nm outside the rail on each
+  side, over the SRAM's M4 obstruction, which covers the whole macro,
+  and outside the pin outline that the slice's own run leaves out.
+
+A pad of one cut would halve the cuts onto every SRAM rail, which the
+closure does not allow, so the grid was left as it is. The M4.S.2
+markers come from the same pads where a strap crosses the rail next to
+the SRAM's pin edge, and a pad kept clear of the pin-access band would
+also leave fewer cuts on those rails. Both rows stay in signoff/pending
+with reasons that begin with ``tool:``, and ``make nested-markers``
+stays as the stand-in.
+
+6 Open points
 =============
 
 - The deck checks 308 of the top's 1,540 windows a draw; two draws were
