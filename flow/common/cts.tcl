@@ -39,6 +39,10 @@ set clock_max_skew    50
 set block             [ord::get_db_block]
 source $flow_dir/$level/clock.tcl
 
+# ------------------------------------------------------------ scan order
+source $flow_dir/common/scan.tcl
+reorder_scan_chains $scan_bits [first_stages $async_inputs]
+
 # ------------------------------------------------------ constraints again
 # With the tree built the port budgets count from the registers' mean
 # arrival, which the constraints read at this point.

@@ -241,3 +241,142 @@ proc remove_stub {net} {
     if {[llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} { odb::dbNet_destroy $input }
   }
 }
+
+# Chains reordered by clock leaf
+# Stitching by location comes before the tree, so most chain links joined
+# flops on different clock leaves, whose clock paths part high in the
+# tree. Such a link gets little common-path credit, and hold repair padded
+# it. Once the tree stands, each chain keeps its flops and its ends but
+# takes them a leaf at a time, the leaves in the order of their flops along
+# the chain as stitched.
+proc reorder_scan_chains {bits first_stages} {
+  set block [ord::get_db_block]
+  set sources [scan_sources]
+  set next [dict create]
+  dict for {element source} $sources {
+    if {![string match scan_gate_out_* $element]} { dict set next $source $element }
+  }
+
+  set crossings_before 0
+  set crossings_after  0
+  foreach bit $bits {
+    set gate_in  [$block findInst "scan_gate_in_$bit"]
+    set gate_out [$block findInst "scan_gate_out_$bit"]
+    if {$gate_in eq "NULL" || $gate_out eq "NULL"} { error "scan: chain $bit has no gates" }
+
+    set chain {}
+    set element [$gate_in getName]
+    while {[dict exists $next $element]} {
+      set element [dict get $next $element]
+      lappend chain $element
+    }
+    set last_source [dict get $sources [$gate_out getName]]
+    if {![llength $chain] || [lindex $chain end] ne $last_source} {
+      error "scan: chain $bit ends on $last_source, traced to [lindex $chain end]"
+    }
+
+    # Leaves in the order of their flops' mean place along the chain
+    set leaves [dict create]
+    set index 0
+    foreach name $chain {
+      dict lappend leaves [leaf_of $name] [list $index $name]
+      incr index
+    }
+    set order {}
+    dict for {leaf members} $leaves {
+      set mean [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members])}]
+      lappend order [list $mean [lmap member $members { lindex $member 1 }]]
+    }
+    set reordered {}
+    foreach group [lsort -real -index 0 $order] { lappend reordered {*}[lindex $group 1] }
+
+    # A synchronizer's first stage never ends a chain
+    set last [$block findInst [lindex $reordered end]]
+    if {[lsearch -exact $first_stages $last] >= 0} {
+      set reordered [linsert [lrange $reordered 0 end-1] end-1 [$last getName]]
+    }
+
+    incr crossings_before [leaf_crossings $chain]
+    incr crossings_after  [leaf_crossings $reordered]
+    relink_chain $gate_in $reordered $gate_out
+  }
+  remove_idle_buffers
+  puts "scan: chains reordered by clock leaf, $crossings_before links across leaves before, $crossings_after after"
+}
+
+proc leaf_of {name} {
+  return [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+}
+
+proc leaf_crossings {chain} {
+  set count 0
+  foreach first [lrange $chain 0 end-1] second [lrange $chain 1 end] {
+    if {[leaf_of $first] ne [leaf_of $second]} { incr count }
+  }
+  return $count
+}
+
+# The scan element behind each flop's SI and each output gate's A, through
+# any buffer or inverter on the link
+proc scan_sources {} {
+  set block [ord::get_db_block]
+  set sources [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set pin SI
+    } elseif {[string match scan_gate_out_* [$inst getName]]} {
+      set pin A
+    } else {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} { error "scan: [$inst getName]/$pin has no driver" }
+      if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} { break }
+      set net [[$driver findITerm A] getNet]
+    }
+    dict set sources [$inst getName] [$driver getName]
+  }
+  return $sources
+}
+
+proc relink_chain {gate_in flops gate_out} {
+  set block [ord::get_db_block]
+  set previous [[$gate_in findITerm Y] getNet]
+  foreach name $flops {
+    set inst [$block findInst $name]
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set a [$gate_out findITerm A]
+  $a disconnect
+  $a connect $previous
+}
+
+# Buffers and inverters left driving nothing after the relink
+proc remove_idle_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { continue }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} { continue }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} { odb::dbNet_destroy $output }
+      incr removed
+      set found 1
+    }
+  }
+  puts "scan: $removed idle buffers removed"
+}

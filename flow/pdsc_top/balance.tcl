@@ -8,6 +8,7 @@
 # lag the slice pin by the slice's own insertion, within half a buffer.
 
 source $flow_dir/common/macro_clocks.tcl
+source $flow_dir/common/clock_trim.tcl
 
 set delay_buffer BUFx4_ASAP7_75t_L
 set block        [ord::get_db_block]
@@ -148,44 +149,6 @@ if {$changed} { error "balance: chains still off after $round rounds" }
 # its tree, a round at a time, and the top is routed again.
 set spread_margin 18.0
 
-proc register_arrivals {} {
-  global block
-  set times [dict create]
-  dict for {pin time} [dict get [::clock_arrival::sinks clk] SS] {
-    set inst [$block findInst [get_full_name [$pin instance]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} { continue }
-    dict set times [$inst getName] $time
-  }
-  return $times
-}
-
-# Registers behind a net, through the clock buffers
-proc branch_registers {net} {
-  set names {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} { continue }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master]} {
-      lappend names {*}[branch_registers [[$inst findITerm Y] getNet]]
-    } elseif {[string match SDFH* $master]} {
-      lappend names [$inst getName]
-    }
-  }
-  return $names
-}
-
-proc lift_gate {inst} {
-  set pin    [$inst findITerm CLK]
-  set driver [leaf_driver [$pin getNet]]
-  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { return 0 }
-  set above [[$driver findITerm A] getNet]
-  if {[$above isDoNotTouch]} { return 0 }
-  $pin disconnect
-  $pin connect $above
-  return 1
-}
-
 for {set round 0} {$round < 3} {incr round} {
   set times [register_arrivals]
   set mean  [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
@@ -195,7 +158,7 @@ for {set round 0} {$round < 3} {incr round} {
     set branch [lmap name [branch_registers [[$inst findITerm GCLK] getNet]] { dict get $times $name }]
     if {![llength $branch]} { continue }
     set late [expr {[tcl::mathop::+ {*}$branch] / [llength $branch] - $mean}]
-    if {$late > $spread_margin && [lift_gate $inst]} {
+    if {$late > $spread_margin && [llength [lift_clock_pin [$inst findITerm CLK]]]} {
       puts [format "balance: gate %s lifted, its %d registers %.1f ps late of %.1f ps" \
         [$inst getName] [llength $branch] $late $mean]
       incr lifted
