@@ -17,6 +17,30 @@ each placed slice from the database, so the tree follows the floorplan
 whenever the slice outline or the partition positions change. Each slice
 builds its own tree from its clk pin at its level.
 
+1.1 Rebuild from the floorplan
+------------------------------
+
+The script builds the tree anew in every run, in these steps:
+
+1. It takes the centre of the die's clk pin as the x of the trunk, half
+   the die height as the y of the H centre, and the clk pin of each placed
+   slice, moved 4 um into the spine, as that slice's tap.
+2. It takes every clock sink of the top off clk and gives each register
+   and clock gate to the quadrant in which it stands. The SRAM clock pins
+   are held apart until the local trees stand.
+3. It places clk_root 10 um north of the pin, clk_centre at the H centre,
+   clk_west and clk_east at the two tap columns on the centre line, and at
+   each tap one branch buffer with the slice's pin buffer 1 um above it
+   and the local root buffer 1 um below it. The cells are then legalized.
+4. It holds the tree nets to M6 and M7 and marks the tree's cells and nets
+   dont_touch, so that no later step resizes or reroutes them.
+5. It builds the local trees (section 4), lifts the clock gates, hangs the
+   SRAM clock pins and grows the delay chains until each quadrant's
+   registers trail the slice pin by the slice's own insertion.
+
+Nothing in the script names a coordinate, so a new slice outline or a new
+partition position moves the tree with it.
+
 2 H-tree geometry
 =================
 
@@ -48,6 +72,43 @@ The trunk is 125 um long, each arm 36 um and each branch 68 um, so every
 tap lies 229 um of wire from clk_root, and the four paths are equal in
 length and in the number of cells.
 
+The tree nets take the default width and spacing of M6 and M7, with no
+non-default rule and no shielding. The trunk and the two branches run
+north and south on M7, and the arms run east and west on M6, the
+preferred directions of those layers. Each end of a tree net drops to its
+buffer pin through a via stack with a few tenths of a um of M2 to M5.
+
+The table below gives the routed length of each tree net in the top built
+from the flow of commit 3a8acf9, read from its DEF by
+scripts/handoff_tree.py in ``make handoff``. The clk net from the pin to
+clk_root is not held to M6 and M7 and runs its 10 um on M5.
+
+=====================  ==================  ========  ========  ========
+Net                    Driver              M6 (um)   M7 (um)   Total (um)
+=====================  ==================  ========  ========  ========
+clk                    clk pin             0.53      0.00      10.60
+clk_root_out           clk_root            0.24      124.86    125.18
+clk_centre_out         clk_centre          71.66     0.13      71.93
+clk_west_out           clk_west            1.17      135.94    137.19
+clk_east_out           clk_east            1.20      135.94    137.22
+clk_tap_u_slice0_out   clk_tap_u_slice0    1.08      1.86      3.05
+clk_tap_u_slice1_out   clk_tap_u_slice1    1.01      1.92      3.03
+clk_tap_u_slice2_out   clk_tap_u_slice2    1.04      1.92      3.06
+clk_tap_u_slice3_out   clk_tap_u_slice3    1.04      1.86      3.02
+clk_pin_u_slice0_out   clk_pin_u_slice0    4.22      0.96      5.38
+clk_pin_u_slice1_out   clk_pin_u_slice1    4.22      0.90      5.33
+clk_pin_u_slice2_out   clk_pin_u_slice2    3.36      1.02      4.56
+clk_pin_u_slice3_out   clk_pin_u_slice3    3.36      0.90      4.43
+=====================  ==================  ========  ========  ========
+
+Of the 71.7 um on clk_centre_out, the west arm takes 37.2 um and the east
+arm 34.5 um, because the router joins the buffers' pins where the
+legalized cells put them, not at the points that the script computed.
+Each branch runs about
+68 um north and 68 um south. The routed path to a west tap is therefore
+about 2.7 um longer than to an east one, which agrees with the west taps
+arriving about 1 ps later (section 6).
+
 3 Buffers
 =========
 
@@ -67,6 +128,10 @@ clk_pin_u_slice*       BUFx12_ASAP7_75t_L      4       clk_pin_*_out
 clk_top_u_slice*       BUFx12_ASAP7_75t_L      4       clk_top_*_out
 clk_delay_u_slice*     BUFx4_ASAP7_75t_L       per     chain to the local tree
 =====================  ======================  ======  =====================
+
+In the layout of commit 3a8acf9 the delay chains hold seven BUFx4 cells in
+the quadrants of u_slice0, u_slice1 and u_slice2 and six in that of
+u_slice3.
 
 The H-tree cells and nets are dont_touch, so neither repair nor the tree
 builder changes them.
@@ -155,3 +220,21 @@ A slice register sees the pin's arrival plus the slice's own insertion,
 follow them. Over the whole design the registers spread 60.7 ps at SS
 against the 120 ps budget, and the top's own registers 50.0 ps, at their
 50 ps budget.
+
+The table below gives the arrival at each slice clk pin itself, midway
+between early and late, from ``make handoff`` on the same layout. It is
+timed at the top alone on the top's extracted wires with the slice's timing
+views, and stops at the pin, which is why it lies about 3 ps ahead of the
+flat figures above. The spread is the same, 1.7, 1.4 and 1.2 ps.
+
+======  ==========  ==========  ==========  ==========  ===========
+Corner  u_slice0    u_slice1    u_slice2    u_slice3    Tap spread
+======  ==========  ==========  ==========  ==========  ===========
+SS      158.2 ps    157.8 ps    156.6 ps    156.5 ps    1.7 ps
+TT      122.8 ps    122.4 ps    121.5 ps    121.4 ps    1.4 ps
+FF      102.7 ps    102.3 ps    101.6 ps    101.5 ps    1.2 ps
+======  ==========  ==========  ==========  ==========  ===========
+
+The west taps (u_slice0 and u_slice1) arrive about 1 ps after the east
+ones at every corner. The limit of the specification is 10 ps at SS and
+at FF.

@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: layout layout-slice layout-top abstract-slice check-floorplan check-floorplan-fails picture-top
-.PHONY: route route-slice route-top gds picture-route picture-slice bumps handoff
+.PHONY: route route-slice route-top gds picture-route picture-slice bumps
 
 LAYOUT_CORNERS := SS TT FF
 SLICE_BUILD    := $(BUILD)/pdsc_slice
@@ -47,10 +47,10 @@ abstract_inputs = $(SLICE_BUILD)/$(SLICE_SOURCE).odb flow/common/setup.tcl flow/
 
 stage_common  = $(call level_sdc,$(1)) flow/$(1)/setup.tcl $(if $(filter pdsc_top,$(1)),$(SLICE_VIEWS)) \
     $(addprefix flow/common/,setup.tcl query.tcl report.tcl corners.tcl)
-cts_inputs    = $(BUILD)/$(1)/2_place.odb flow/common/cts.tcl flow/common/macro_clocks.tcl flow/$(1)/clock.tcl $(stage_common)
+cts_inputs    = $(BUILD)/$(1)/2_place.odb flow/common/cts.tcl flow/common/scan.tcl flow/common/macro_clocks.tcl flow/$(1)/clock.tcl $(stage_common)
 groute_inputs = $(BUILD)/$(1)/3_cts.odb flow/common/groute.tcl $(wildcard flow/$(1)/routing.tcl) $(stage_common)
 route_inputs  = $(BUILD)/$(1)/4_groute.odb flow/common/route.tcl $(wildcard flow/$(1)/routing.tcl) $(stage_common)
-eco_inputs    = $(BUILD)/$(1)/5_route.odb flow/common/eco.tcl $(wildcard flow/$(1)/balance.tcl flow/$(1)/routing.tcl) $(stage_common)
+eco_inputs    = $(BUILD)/$(1)/5_route.odb flow/common/eco.tcl flow/common/clock_trim.tcl flow/common/macro_clocks.tcl $(wildcard flow/$(1)/balance.tcl flow/$(1)/routing.tcl) $(stage_common)
 final_inputs  = $(BUILD)/$(1)/5_eco.odb flow/common/final.tcl $(stage_common)
 
 # $(call layout_env,LEVEL,SETTINGS) and $(call layout_run,LEVEL,SCRIPT,LOG,SETTINGS)
@@ -133,19 +133,6 @@ $(TOP_BUILD)/pdsc_top_%.lib: $(TOP_BUILD)/abstract_%.stamp
 $(TOP_BUILD)/pdsc_top.lef: $(TOP_BUILD)/pdsc_top_SS.lib
 
 .PRECIOUS: $(TOP_BUILD)/abstract_%.stamp
-
-handoff: gds $(TOP_VIEWS)  ## hand-off views of the routed top in build/handoff
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	@cp $(TOP_BUILD)/final.gds $(HANDOFF)/pdsc_top.gds
-	@cp $(TOP_VIEWS) $(HANDOFF)/
-	@cp $(TOP_BUILD)/final.v $(HANDOFF)/pdsc_top.v
-	@cp $(SLICE_BUILD)/final.v $(HANDOFF)/pdsc_slice.v
-	@cp $(TOP_BUILD)/final.spef $(HANDOFF)/pdsc_top.spef
-	@cp $(SLICE_BUILD)/final.spef $(HANDOFF)/pdsc_slice.spef
-	@mkdir -p $(HANDOFF)/constraints
-	@cp constraints/pdsc_clock.sdc constraints/pdsc_top.ports.sdc constraints/pdsc_top.func.sdc constraints/pdsc_top.shift.sdc $(HANDOFF)/constraints/
-	@cp doc/clock_tree.rst doc/integration.rst $(HANDOFF)/
-	@ls $(HANDOFF)
 
 # ---------------------------------------------------------------- GDS
 # KLayout streams each level with the platform's layer map, and the top
