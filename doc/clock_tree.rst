@@ -238,3 +238,138 @@ FF      102.7 ps    102.3 ps    101.6 ps    101.5 ps    1.2 ps
 The west taps (u_slice0 and u_slice1) arrive about 1 ps after the east
 ones at every corner. The limit of the specification is 10 ps at SS and
 at FF.
+
+7 Corner figures
+================
+
+``make corner-report`` times the slice alone, the top alone and the flat
+design at SS, TT and FF, in functional and in shift mode, on the extracted
+parasitics of each level. Each design reads the constraints of its level
+and mode, so every cell and wire carries the 5% OCV that they set, and the
+SRAMs 10%. The top alone sees each partition through the slice's timing
+view of the corner. The flat design links the slice netlist into all four
+partitions, each with its own parasitics, as the flat timing does.
+
+7.1 Figures
+-----------
+
+Clock arrivals are taken midway between early and late. Skew at flops is
+the spread over every register, without the SRAM clock pins, which are
+hung early on purpose. Insertion is the latest arrival at a register or an
+SRAM clock pin. Tap spread is read over the four slice clock pins, at the
+pin in the top alone and at the first cell inside each copy in the flat
+design. The clock figures do not depend on the mode and are read in
+functional mode.
+
+Hold is the worst slack of every min-delay check in a class, which
+includes clock-gate hold and removal. A class is set by the level that
+launches a path and the level that captures it, so a path that leaves a
+partition and returns to it through the top counts as inside that
+partition. The table below lists the classes.
+
+==============  ==================================  ==================================
+Class           Launch                              Capture
+==============  ==================================  ==================================
+Inside slice    Register of a partition             Register of the same partition
+Inside top      Top register                        Top register
+Top to slice    Top register                        Partition register
+Slice to top    Partition register                  Top register
+Slice to slice  Partition register                  Register of another partition
+Input ports     Input port                          Any register
+Output ports    Any register                        Output port
+SRAMs           Any register or SRAM                SRAM, and the reverse
+==============  ==================================  ==================================
+
+No path runs from one partition straight into another, since the
+configuration chain and the rate-buffer returns pass spine registers, so
+the slice-to-slice class is empty. Every other class must hold paths,
+and each partition must launch and capture paths to and from the top.
+
+The trunk is the H-tree from clk through clk_root, clk_centre, clk_west or
+clk_east, clk_tap and clk_pin to a slice clock pin. It lies in the clock
+path of every slice register, and down to the tap node in that of every
+top register. A clock path leaves the trunk at the load of its last H-tree
+cell. For a hold path the report gives the early arrival at that point on
+the launch clock path, the late arrival on the capture clock path, and the
+trunk OCV. The trunk OCV is half the early-to-late difference at each of
+the two points, less the reconvergence credit of the part of the trunk
+that the two clock paths share. It is zero when both leave the trunk at
+the same pin. A port path has the capture side alone, because the timer
+folds the clock path of the budget's reference register into the input
+arrival. Over the worst path of every endpoint between levels the report
+also finds the one that carries the most trunk OCV.
+
+A figure is marked as an estimate when its worst path starts or ends at
+an SRAM, or when its latest clock sink is an SRAM clock pin, because the
+kit's SRAM views are typical only. The specification's clock limits apply
+to the flat design. Hold must be met at SS and FF in every design, and TT
+hold is given for information.
+
+7.2 Results
+-----------
+
+The table below gives the figures of ``make corner-report`` of 2026-12-24
+on the layout built from the flow of commit 3a8acf9, with the slice timing
+views on which that top was built, in functional mode. Values are in ps,
+and hold figures are slacks. Only the SRAM rows are estimates.
+
+================================  ==========  ========  ========  ========  ==========
+Figure                            Design      SS        TT        FF        Limit
+================================  ==========  ========  ========  ========  ==========
+Tap spread                        top         1.7       1.4       1.2
+Tap spread                        flat        1.7       1.4       1.2       10, SS, FF
+Skew at flops                     slice       31.0      28.1      27.7
+Skew at flops                     top         50.0      40.9      36.3
+Skew at flops                     flat        60.7      40.9      46.8      120
+Insertion                         slice       303.7     240.2     207.9
+Insertion                         top         482.3     363.8     296.7
+Insertion                         flat        482.3     363.8     307.2     640
+Trunk arrival at the slice pins   top         157.3     122.0     102.0
+Trunk arrival at the slice pins   flat        160.4     125.1     105.3
+Hold inside slice                 slice       19.3      10.2      5.1       0, SS, FF
+Hold inside slice                 flat        19.3      10.2      5.1       0, SS, FF
+Hold inside top                   top         33.0      18.6      10.7      0, SS, FF
+Hold inside top                   flat        33.0      18.6      10.7      0, SS, FF
+Hold top to slice                 top         162.5     96.4      54.8      0, SS, FF
+Hold top to slice                 flat        163.6     97.4      55.6      0, SS, FF
+Hold slice to top                 top         94.7      72.7      62.6      0, SS, FF
+Hold slice to top                 flat        93.9      72.1      62.3      0, SS, FF
+Hold slice to slice               top, flat   no path   no path   no path
+Hold from input ports             slice       66.1      36.4      17.8      0, SS, FF
+Hold from input ports             top         73.6      42.6      25.4      0, SS, FF
+Hold from input ports             flat        51.0      38.3      34.7      0, SS, FF
+Hold to output ports              slice       50.5      24.9      8.6       0, SS, FF
+Hold to output ports              top         80.7      53.6      37.1      0, SS, FF
+Hold to output ports              flat        101.6     55.2      24.9      0, SS, FF
+Hold at SRAMs (estimate)          slice       64.6      31.8      11.5      0, SS, FF
+Hold at SRAMs (estimate)          top         67.8      35.3      14.9      0, SS, FF
+Hold at SRAMs (estimate)          flat        64.6      31.8      11.5      0, SS, FF
+Largest trunk OCV between levels  top         10.0      7.8       6.5
+Largest trunk OCV between levels  flat        10.3      8.1       6.8
+Hold of that path                 top         210.6     125.7     75.5      0, SS, FF
+Hold of that path                 flat        211.7     106.1     76.3      0, SS, FF
+================================  ==========  ========  ========  ========  ==========
+
+Every figure meets its limit. Shift mode gives the same figures, except at
+the slice's own ports, whose shift budgets differ. There hold from the
+inputs is 67.9 ps at SS, and hold to the outputs 78.8 ps at SS and 35.0 ps
+at TT.
+
+The trunk carries about a third of the insertion at every corner (160.4 of
+482.3 ps at SS in the flat design). The worst paths between a partition
+and the top share the clock path down to the tap node of their quadrant,
+because each spine register hangs on the local tree of its own quadrant,
+so the trunk adds only 1.1 to 2.1 ps of OCV to them. The path with the
+most trunk OCV is the configuration chain from u_cfg_src, on the u_slice1
+quadrant, into u_slice2, whose clock paths share only clk_root and
+clk_centre. Its trunk OCV is 10.3 ps at SS in the flat design, and it
+meets hold by 211.7 ps. The specification plans at most 40 ps of OCV at
+SS on the unshared parts of both clock branches of such a path
+(Pembina-DSC specification, section 10.2), which includes this trunk
+share.
+
+The flat design reads the top's constraints, which derate the
+fakeram_256x128 and fakeram_256x64 views by 10% but do not name
+fakeregfile_128x64. The history macros inside the flat partitions
+therefore carry the 5% of the other cells. No figure in the table rests on
+a history-macro path.
