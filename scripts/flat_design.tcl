@@ -95,9 +95,15 @@ dict for {level_name names} $loaded {
 # ------------------------------------------------------------- constraints
 # The tree is built in both netlists, so the budgets count from the flat
 # mean arrival and every clock is propagated.
+# The slices' history macros have a typical view only, like the SRAMs
+# that the top's constraints name, and the top's constraints cannot name
+# them because the top reads the slice as a view. They take the slice's
+# 10% here.
 proc read_mode {mode} {
   set ::clock_tree_built 1
   read_sdc constraints/pdsc_top.$mode.sdc
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+  set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
   set_propagated_clock [all_clocks]
 }
 
