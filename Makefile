@@ -116,7 +116,7 @@ early-top: $(BUILD)/pdsc_top/synth.v  ## constraints of the top on its netlist, 
 # ---------------------------------------------------------------- sign-off
 # Every level from the checkout to GDS, the sign-off of each level in turn
 # (the slice first, whose run the top's levels check reads), and the
-# project's own reports and netlist runs. nested-markers reads the top's
+# project's own reports, netlist runs and hand-off views. nested-markers reads the top's
 # marker list, where the pending list gives it as the stand-in check.
 # Each run writes its figures to runs/signoff.csv, so that a change of any
 # figure shows in the checkout's diff.
@@ -125,7 +125,7 @@ early-top: $(BUILD)/pdsc_top/synth.v  ## constraints of the top on its netlist, 
 signoff: gds  ## build both levels to GDS and sign them off, with the reports and netlist runs
 	signoff run signoff/pdsc_slice.toml --record
 	signoff run signoff/pdsc_top.toml --record
-	$(MAKE) --no-print-directory nested-markers reports scan-sim xcheck-netlist equiv
+	$(MAKE) --no-print-directory nested-markers reports corner-report hold-classes scan-sim xcheck-netlist equiv handoff
 
 # ---------------------------------------------------------------- checks
 .PHONY: check model-check cases-check
