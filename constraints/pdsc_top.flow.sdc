@@ -11,9 +11,8 @@ source constraints/pdsc_top.ports.sdc
 
 # ---------------------------------------------------------------- scan
 # scan_en is timed at the functional clock in layout only, so that it is
-# buffered and held. The scan ports carry data in shift mode alone, since
-# scan_en gates every chain end and every partition scan pin, and they
-# keep the setup budgets of their neighbours with shift mode's hold budget.
+# buffered and held. The scan ports keep the setup budgets of their
+# neighbours with shift mode's hold budget.
 set_input_delay  {*}$outside -max 270 [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$outside -min   0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 305 [get_ports scan_out*]

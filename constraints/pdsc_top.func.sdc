@@ -13,10 +13,11 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/pdsc_top.ports.sdc
 
 # ---------------------------------------------------------------- scan
-# scan_en gates the ends of the top's own chains and every scan pin of the
-# partitions, so in this mode the scan ports are constant and these
-# budgets time no path. They stay so that every port holds a budget in
-# each mode.
+# scan_en gates both ends of the top's own chains inside the top, and of
+# the slices' chains inside the slices. The slices' timing views carry no
+# case analysis, so in this mode the top still times the ports that reach
+# a slice scan pin, with the budgets of the pixel input and the compressed
+# output beside them. Read flat, no path passes a scan port.
 set_input_delay  {*}$outside -max 270 [get_ports scan_in*]
 set_input_delay  {*}$outside -min   0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 305 [get_ports scan_out*]

@@ -38,7 +38,7 @@ registers, so no shift path runs from one partition into another.
 
 The scan ports carry data only while scan_en is high. With scan_en low,
 every scan_out port reads 0 and scan_in is ignored, because each chain
-enters and leaves through an AND with scan_en.
+enters and leaves its level through an AND with scan_en.
 
 1.1 Pixel input
 ---------------

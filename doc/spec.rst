@@ -502,14 +502,17 @@ while scan_en is high. Scan is full, with mux-D flip-flops, and each
 partition's chains end on its own top scan ports.
 
 Every chain enters and leaves its level through an AND2 with scan_en,
-added at the scan stage: at the first flip-flop's SI and at the scan_out
-port of each level, and at the top also at every scan pin of the four
-partitions. In functional mode, with scan_en low, every scan_out port
+added at the scan stage at the first flip-flop's SI and at the level's
+scan_out port. In functional mode, with scan_en low, every scan_out port
 therefore reads 0 and no scan_in port reaches a register, so no data
-passes the scan ports and no port budget is needed there. The scan-in
-gates matter because SDFH times SI against the clock whatever SE holds,
-and the top's gates matter because a partition's timing view carries no
-case analysis.
+passes the scan ports. The scan-in gate matters because SDFH times SI
+against the clock whatever SE holds. The top passes the slices' scan
+pins straight to its own ports, as the RTL does, because a gate there
+would change the partitions' inputs from the synthesized netlist's.
+The slices' timing views carry no case analysis, so the top's own
+functional timing still sees paths at the ports of the slices' chains,
+and those ports keep functional budgets (section 10.3). Read flat, no
+path passes a scan port in functional mode.
 
 8.1 RTL freeze
 --------------
@@ -766,9 +769,12 @@ scan_out                             out  shift        4000      0
 
 In shift mode the top's scan ports have 3000 ps at the pins, 30% of the
 10 ns period, and the slice's scan budget adds 1000 ps for the top's wiring
-from the south edge to the slice. In functional mode the scan ports are
-constant (section 8), so their budgets time no path and stay only so that
-every port holds a budget in each mode. The flow times the scan ports with
+from the south edge to the slice. In functional mode the slice's scan
+ports are constant (section 8), so their budgets time no path and stay
+only so that every port holds a budget in each mode. The top reads the
+slices through their timing views, so its ports at the slices' chains keep
+the budgets of the pixel input and the compressed output beside them in
+functional mode (270 ps in, 305 ps out, 0 ps hold). The flow times the scan ports with
 shift mode's hold budget and the functional setup budget, which is far
 tighter than shift mode needs. scan_en has no budget in the sign-off modes,
 which hold it at 0 or 1. The flow's constraints leave it free and time it at

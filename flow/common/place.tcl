@@ -45,7 +45,6 @@ foreach bit $scan_bits {
   lappend chain_outputs "scan_out\[$bit\]"
 }
 stitch_scan_chains $chain_inputs $chain_outputs $scan_port_side [first_stages $async_inputs]
-if {[llength $block_lefs]} { gate_block_scan_pins }
 
 # --------------------------------------------------------- design repair
 # scan_en reaches every flop, so a fanout bound gives it a buffer tree

@@ -160,7 +160,7 @@ proc chain_bit {port} {
 # Each chain enters and leaves its level through an AND with scan_en, so
 # that in functional mode, with scan_en low, the scan ports are constant
 # and no port budget times them. The gate is placed at the flop that it
-# serves, or at the block pin, and legalized with the rest.
+# serves and legalized with the rest.
 proc scan_gate {net near name} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $::scan_gate_master]
@@ -187,59 +187,6 @@ proc scan_enable_net {} {
     }
   }
   return $net
-}
-
-# Scan pins of the hardened blocks, gated at the top in the same way
-# A partition's timing view times its scan pins in every mode, because it
-# carries no case analysis, so the top gates them too.
-proc gate_block_scan_pins {} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} { continue }
-    foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $pin -> kind bit]} { continue }
-      set net [$iterm getNet]
-      if {$net eq "NULL"} { error "scan: [$inst getName]/$pin is unconnected" }
-      set name "scan_gate_[$inst getName]_${kind}_$bit"
-      if {$kind eq "in"} {
-        $iterm disconnect
-        set gated [scan_gate $net $iterm $name]
-        $iterm connect $gated
-      } else {
-        set inner [odb::dbNet_create $block "${name}_a"]
-        $iterm disconnect
-        $iterm connect $inner
-        set gated [scan_gate $inner $iterm $name]
-        foreach load [$net getITerms] { $load disconnect; $load connect $gated }
-        foreach port [$net getBTerms] { $port disconnect; $port connect $gated }
-        odb::dbNet_destroy $net
-      }
-      incr count
-    }
-  }
-  puts "scan: $count scan pins of hardened blocks gated"
-  return $count
-}
-
-# Tie cell and port buffer that drove a scan output before stitching
-proc remove_stub {net} {
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { return }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { return }
-  }
-  odb::dbNet_destroy $net
-  if {$driver eq "" || ![regexp {^(TIE|BUF|HB)} [[$driver getMaster] getName]]} { return }
-  set inputs {}
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
-  }
-  odb::dbInst_destroy $driver
-  foreach input $inputs {
-    if {[llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} { odb::dbNet_destroy $input }
-  }
 }
 
 # Chains reordered by clock leaf
