@@ -189,6 +189,25 @@ proc scan_enable_net {} {
   return $net
 }
 
+# Tie cell and port buffer that drove a scan output before stitching
+proc remove_stub {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { return }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { return }
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq "" || ![regexp {^(TIE|BUF|HB)} [[$driver getMaster] getName]]} { return }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+  }
+  odb::dbInst_destroy $driver
+  foreach input $inputs {
+    if {[llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} { odb::dbNet_destroy $input }
+  }
+}
+
 # Chains reordered by clock leaf
 # Stitching by location comes before the tree, so most chain links joined
 # flops on different clock leaves, whose clock paths part high in the
