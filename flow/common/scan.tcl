@@ -130,7 +130,9 @@ proc connect_chain {insts in_port out_port} {
   set scan_out [$block findBTerm $out_port]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "scan: no port $in_port or $out_port" }
 
-  set previous [scan_gate [$scan_in getNet] [lindex $insts 0] "scan_gate_in_[chain_bit $in_port]"]
+  set bit      [chain_bit $in_port]
+  set entry    [scan_buffer [$scan_in getNet] [lindex $insts 0] "scan_buffer_in_$bit"]
+  set previous [scan_gate $entry [lindex $insts 0] "scan_gate_in_$bit"]
   foreach inst $insts {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} { $si disconnect }
@@ -148,7 +150,7 @@ proc connect_chain {insts in_port out_port} {
   $scan_out disconnect
   remove_stub $stub
   set gated [scan_gate $previous [lindex $insts end] "scan_gate_out_[chain_bit $out_port]"]
-  $scan_out connect $gated
+  $scan_out connect [scan_buffer $gated [lindex $insts end] "scan_buffer_out_[chain_bit $out_port]"]
 }
 
 proc chain_bit {port} {
@@ -172,6 +174,19 @@ proc scan_gate {net near name} {
   set box [$near getBBox]
   $gate setLocation [$box xMin] [$box yMin]
   $gate setPlacementStatus PLACED
+  return $output
+}
+
+# Each scan port meets a buffer of its own, as every other port does
+proc scan_buffer {net near name} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_buffer_master] $name]
+  set output [odb::dbNet_create $block "${name}_y"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [$near getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
   return $output
 }
 

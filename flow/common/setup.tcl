@@ -45,6 +45,7 @@ set tap_master  TAPCELL_ASAP7_75t_L
 set tap_spacing 25
 set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDFL* DHL* DLL*}
 set scan_gate_master AND2x2_ASAP7_75t_L
+set scan_buffer_master BUFx2_ASAP7_75t_L
 
 # ------------------------------------------------------- floorplan plan
 # Shared by both levels, since the slice outline is sized so that the top
