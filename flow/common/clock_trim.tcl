@@ -47,3 +47,32 @@ proc lift_clock_pin {pin} {
   $pin connect $above
   return [list $below $above]
 }
+
+# Each level routes in a minute or two, so after each round of changes
+# every signal wire is routed afresh. An incremental route round the new
+# buffers at the top's crowded taps left opens.
+proc reroute_all {} {
+  global block flow_dir level signal_layers
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  set_routing_layers -signal $signal_layers -clock [expr {[info exists clock_layers] ? $clock_layers : $signal_layers}]
+  if {[file exists $flow_dir/$level/routing.tcl]} { source $flow_dir/$level/routing.tcl }
+  global_route -allow_congestion
+  detailed_route -bottom_routing_layer M2 -top_routing_layer [lindex [split $signal_layers -] 1]
+}
+
+# A delay buffer between a leaf net and all its loads
+proc delay_leaf {name master} {
+  set block [ord::get_db_block]
+  set net   [$block findNet $name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+  }
+  set driver [leaf_driver $net]
+  set box [$driver getBBox]
+  insert_buffer -buffer_cell $master -load_pins $loads \
+    -location [list [um [$box xMin]] [um [$box yMin]]] \
+    -buffer_name clk_leaf_delay -net_name clk_leaf_delay
+}

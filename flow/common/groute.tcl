@@ -26,7 +26,7 @@ set_dont_use $dont_use
 # The route is kept even with overflow, so that repair and the figures of
 # the stage can be judged. Detailed routing then refuses any overflow that
 # is not a gcell edge at a macro's pin edge (see route.tcl).
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock [expr {[info exists clock_layers] ? $clock_layers : $signal_layers}]
 if {[file exists $flow_dir/$level/routing.tcl]} { source $flow_dir/$level/routing.tcl }
 global_route -congestion_report_file $build_dir/4_groute.congestion.rpt -allow_congestion -verbose
 

@@ -24,7 +24,7 @@ set_dont_use $dont_use
 # gcell straddles the macro's pin edge and counts the pin's own entry as
 # over capacity, or a channel mouth is short by a track that the detailed
 # router finds. Any other overflow stops the stage.
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock [expr {[info exists clock_layers] ? $clock_layers : $signal_layers}]
 if {[file exists $flow_dir/$level/routing.tcl]} { source $flow_dir/$level/routing.tcl }
 set congestion $build_dir/5_route.congestion.rpt
 file delete -force $congestion

@@ -177,7 +177,8 @@ proc scan_gate {net near name} {
   return $output
 }
 
-# Each scan port meets a buffer of its own, as every other port does
+# Each scan port meets a buffer of its own, as every other port does.
+# Setup repair took the input buffers out, so they are held.
 proc scan_buffer {net near name} {
   set block  [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_buffer_master] $name]
@@ -187,6 +188,7 @@ proc scan_buffer {net near name} {
   set box [$near getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   return $output
 }
 

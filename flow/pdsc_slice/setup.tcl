@@ -4,6 +4,11 @@
 
 set design        pdsc_slice
 set signal_layers M2-M5
+
+# Clock nets keep to M4 and M5, the layer that the tree stage estimates
+# them on. Routed on M2 to M5 with the signals, the slice's leaves came out
+# up to 35 ps later than the tree stage had them, and unevenly.
+set clock_layers  M4-M5
 set pin_layer     M4
 
 # ---------------------------------------------------------------- macros

@@ -102,20 +102,6 @@ proc remove_delay {slice} {
   odb::dbNet_destroy $output
 }
 
-# The top routes in under a minute, so after each round of changes every
-# signal wire is routed afresh; an incremental route round the new buffers
-# at the crowded taps left opens.
-proc reroute_all {} {
-  global block flow_dir level signal_layers
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  set_routing_layers -signal $signal_layers -clock $signal_layers
-  source $flow_dir/$level/routing.tcl
-  global_route -allow_congestion
-  detailed_route -bottom_routing_layer M2 -top_routing_layer [lindex [split $signal_layers -] 1]
-}
-
 # ---------------------------------------------------------------- balance
 set insertion [view_insertion]
 set rules     $platform_dir/rcx_patterns.rules
@@ -195,20 +181,6 @@ proc leaf_arrivals {} {
   return [list [expr {$sum / $count}] $leaves]
 }
 
-proc delay_leaf {name} {
-  global block leaf_buffer
-  set net   [$block findNet $name]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
-  }
-  set driver [leaf_driver $net]
-  set box [$driver getBBox]
-  insert_buffer -buffer_cell $leaf_buffer -load_pins $loads \
-    -location [list [um [$box xMin]] [um [$box yMin]]] \
-    -buffer_name clk_leaf_delay -net_name clk_leaf_delay
-}
-
 for {set round 0} {$round < 5} {incr round} {
   lassign [leaf_arrivals] mean leaves
   set early {}
@@ -218,7 +190,7 @@ for {set round 0} {$round < 5} {incr round} {
   }
   puts [format "balance: leaves round %d, mean %.1f ps, %d leaves early by over %.1f ps" $round $mean [llength $early] $leaf_margin]
   if {[llength $early] == 0} { break }
-  foreach name $early { delay_leaf $name }
+  foreach name $early { delay_leaf $name $leaf_buffer }
   detailed_placement
   reroute_all
   extract_parasitics -for_timing -ext_model_file $rules
