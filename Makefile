@@ -109,6 +109,7 @@ early-top: $(BUILD)/pdsc_top/synth.v  ## constraints of the top on its netlist, 
 -include tb/coverage.mk
 -include tb/netlist_sim.mk
 -include tools/equiv.mk
+-include tools/mutant_proofs.mk
 -include scripts/corners.mk
 -include scripts/hold_classes.mk
 -include scripts/handoff.mk
