@@ -79,22 +79,22 @@ preferred directions of those layers. Each end of a tree net drops to its
 buffer pin through a via stack with a few tenths of a um of M2 to M5.
 
 The table below gives the routed length of each tree net in the top built
-from the flow of commit 3a8acf9, read from its DEF by
+from the flow of commit 6fa93fd, read from its DEF by
 scripts/handoff_tree.py in ``make handoff``. The clk net from the pin to
 clk_root is not held to M6 and M7 and runs its 10 um on M5.
 
 =====================  ==================  ========  ========  ========
 Net                    Driver              M6 (um)   M7 (um)   Total (um)
 =====================  ==================  ========  ========  ========
-clk                    clk pin             0.53      0.00      10.60
-clk_root_out           clk_root            0.24      124.86    125.18
-clk_centre_out         clk_centre          71.66     0.13      71.93
-clk_west_out           clk_west            1.17      135.94    137.19
+clk                    clk pin             0.00      0.00      10.11
+clk_root_out           clk_root            0.68      124.86    125.79
+clk_centre_out         clk_centre          71.66     0.13      71.92
+clk_west_out           clk_west            1.34      136.00    137.44
 clk_east_out           clk_east            1.20      135.94    137.22
-clk_tap_u_slice0_out   clk_tap_u_slice0    1.08      1.86      3.05
+clk_tap_u_slice0_out   clk_tap_u_slice0    1.18      1.86      3.14
 clk_tap_u_slice1_out   clk_tap_u_slice1    1.01      1.92      3.03
 clk_tap_u_slice2_out   clk_tap_u_slice2    1.04      1.92      3.06
-clk_tap_u_slice3_out   clk_tap_u_slice3    1.04      1.86      3.02
+clk_tap_u_slice3_out   clk_tap_u_slice3    1.11      1.86      3.08
 clk_pin_u_slice0_out   clk_pin_u_slice0    4.22      0.96      5.38
 clk_pin_u_slice1_out   clk_pin_u_slice1    4.22      0.90      5.33
 clk_pin_u_slice2_out   clk_pin_u_slice2    3.36      1.02      4.56
@@ -129,9 +129,10 @@ clk_top_u_slice*       BUFx12_ASAP7_75t_L      4       clk_top_*_out
 clk_delay_u_slice*     BUFx4_ASAP7_75t_L       per     chain to the local tree
 =====================  ======================  ======  =====================
 
-In the layout of commit 3a8acf9 the delay chains hold seven BUFx4 cells in
-the quadrants of u_slice0, u_slice1 and u_slice2 and six in that of
-u_slice3.
+In the layout of the flow of commit 6fa93fd the delay chains hold eight
+BUFx4 cells in the quadrants of u_slice0 and u_slice2, seven in that of
+u_slice1 and six in that of u_slice3, and 37 leaves of the top carry a
+BUFx12f delay buffer (section 4).
 
 The H-tree cells and nets are dont_touch, so neither repair nor the tree
 builder changes them.
@@ -159,18 +160,26 @@ after each round.
 
 The tree builder leaves the branches behind the top's clock gates late,
 by the gate and its own tree, so each gate's clock pin moves up its local
-tree by as many buffers as its branch is deep. The repair stage then gives
-any leaf whose registers arrive more than 26 ps ahead of the mean a
-BUFx12f in front of them, since sign-off holds each port register within
-34 ps (5% of the period) of the mean arrival from which the port budgets
-count.
+tree by as many buffers as its branch is deep. On the routed top the
+repair stage then lifts the clock pin of any gate whose registers arrive
+more than 18 ps after the mean of the top's registers one buffer further,
+and gives any leaf whose first register arrives more than 18 ps ahead of
+that mean a BUFx12f in front of its registers, routing the top again after
+each round. The top's own registers must spread 50 ps at most, and these
+margins leave about 14 ps of that at SS.
 
 5 Slice tree
 ============
 
 The slice builds its tree from its clk pin of SLVT BUFx12 and BUFx16f
-cells, with a BUFx16f root, leaves aimed at 45 ps of slew and a skew bound
-of 50 ps. Clock wires are estimated on M5. The SRAM clock pins are held off
+cells, with a BUFx16f root, leaves aimed at 45 ps of slew, sink clusters of
+up to 40 registers and a skew bound of 50 ps, which gives 12 levels. Clock
+wires are estimated on M5 and routed on M4 and M5 alone. On the routed
+slice a balance round lifts any clock gate, or any leaf buffer outside the
+lifted gates, whose registers arrive more than 15 ps after the mean one
+buffer up the tree, gives any leaf whose first register arrives more than
+18 ps ahead a BUFx12f, and routes the slice again, up to three rounds
+(flow/pdsc_slice/balance.tcl). The SRAM clock pins are held off
 the tree while it is built, then each hangs three buffers above the leaf of
 its nearest register through a buffer of its own, so that the SRAMs are
 clocked about 50 ps ahead of the registers and meet their 50 ps hold
@@ -180,59 +189,59 @@ extracted wires, from the slice's sign-off run and the final stage.
 ========================================  ==================  ============
 Figure                                    Value               Budget
 ========================================  ==================  ============
-Mean insertion at SS (sign-off)           284.2 ps            300 ps
-Registers at SS (final stage)             272.7 to 303.7 ps   --
-SRAM clock pins at SS (final stage)       230.6 to 262.4 ps   --
-Clock skew at SS (sign-off's measure)     36.6 ps             50 ps
-Largest clock slew (sign-off)             47.7 ps             --
-View's max_clock_tree_path at SS          297.8 ps            --
+Mean insertion at SS (sign-off)           287.2 ps            300 ps
+Registers at SS (final stage)             269.6 to 306.9 ps   --
+SRAM clock pins at SS (final stage)       240.6 to 257.8 ps   --
+Clock skew at SS (sign-off's measure)     38.6 ps             50 ps
+Largest clock slew (sign-off)             39.2 ps             --
+View's max_clock_tree_path at SS          303.8 ps            --
 ========================================  ==================  ============
 
-The registers spread over 31.0 ps at SS from first to last (27.7 ps at
-FF), within the 50 ps budget read as a spread, and sign-off's own skew
-figure is 36.6 ps. The SRAM clock pins come 10 to 73 ps ahead of the
-earliest register, as they are hung. Until commit 0ee8abe the final
-stage's report and the flat clock report counted the SRAM clock pins as
-registers, and so gave a spread of 73.1 ps (runs/clock_report.rst). The
-final-stage figures are those of the slice built from the flow of commit
-3a8acf9, read with the report of commit 0ee8abe.
+The registers spread over 37.3 ps at SS from first to last in the final
+stage's report (27.2 ps at FF in the flat clock report), within the 50 ps
+budget read as a spread, and sign-off's own skew figure is 38.6 ps. The
+SRAM clock pins come 12 to 29 ps ahead of the earliest register, as they
+are hung. Read from the slice's pin in the top, the latest register stands
+297.3 ps behind it at SS (run D of the clock report), inside the 300 ps
+budget. The figures are those of the slice built from the flow of commit
+6fa93fd.
 
 6 Arrivals at the taps
 ======================
 
 Table 4 gives the arrivals of clk at the four slice pins and at the top's
-own registers, from the flat clock report (runs/clock_report.rst, run C)
-on the signed-off levels built from the flow of commit 3a8acf9, midway
-between early and late arrival. A slice pin is read at the cell that it
+own registers, from the flat clock report (runs/clock_report.rst, run D)
+on the levels built from the flow of commit 6fa93fd, midway between early
+and late arrival. A slice pin is read at the cell that it
 drives inside the copy, the same cell on the same wire in all four.
 
 ======  =========================  ===========  ========================
 Corner  Slice pins                 Tap spread   Top registers
 ======  =========================  ===========  ========================
-SS      159.6 to 161.4 ps          1.7 ps       432.4 to 482.3 ps
-TT      124.5 to 125.9 ps          1.4 ps       322.9 to 363.8 ps
-FF      104.7 to 105.9 ps          1.2 ps       260.4 to 296.7 ps
+SS      159.3 to 160.9 ps          1.6 ps       445.9 to 481.4 ps
+TT      124.2 to 125.5 ps          1.3 ps       333.6 to 358.7 ps
+FF      104.5 to 105.6 ps          1.1 ps       268.7 to 292.3 ps
 ======  =========================  ===========  ========================
 
 A slice register sees the pin's arrival plus the slice's own insertion,
-262.1 to 293.1 ps at SS from its pin, so the slices' registers arrive from
-421.7 to 454.4 ps at SS, and the top's registers, at a mean of 455.7 ps,
-follow them. Over the whole design the registers spread 60.7 ps at SS
-against the 120 ps budget, and the top's own registers 50.0 ps, at their
-50 ps budget.
+259.9 to 297.3 ps at SS from its pin, so the slices' registers arrive from
+419.1 to 458.1 ps at SS, and the top's registers, at a mean of 464.8 ps,
+follow them. Over the whole design the registers spread 62.3 ps at SS
+against the 120 ps budget, and the top's own registers 35.5 ps against
+their 50 ps budget.
 
 The table below gives the arrival at each slice clk pin itself, midway
 between early and late, from ``make handoff`` on the same layout. It is
 timed at the top alone on the top's extracted wires with the slice's timing
 views, and stops at the pin, which is why it lies about 3 ps ahead of the
-flat figures above. The spread is the same, 1.7, 1.4 and 1.2 ps.
+flat figures above. The spread is the same, 1.6, 1.3 and 1.1 ps.
 
 ======  ==========  ==========  ==========  ==========  ===========
 Corner  u_slice0    u_slice1    u_slice2    u_slice3    Tap spread
 ======  ==========  ==========  ==========  ==========  ===========
-SS      158.2 ps    157.8 ps    156.6 ps    156.5 ps    1.7 ps
-TT      122.8 ps    122.4 ps    121.5 ps    121.4 ps    1.4 ps
-FF      102.7 ps    102.3 ps    101.6 ps    101.5 ps    1.2 ps
+SS      158.1 ps    157.9 ps    156.5 ps    156.5 ps    1.6 ps
+TT      122.9 ps    122.7 ps    121.6 ps    121.6 ps    1.3 ps
+FF      102.8 ps    102.6 ps    101.7 ps    101.7 ps    1.1 ps
 ======  ==========  ==========  ==========  ==========  ===========
 
 The west taps (u_slice0 and u_slice1) arrive about 1 ps after the east
@@ -309,67 +318,64 @@ hold is given for information.
 -----------
 
 The table below gives the figures of ``make corner-report`` of 2026-12-24
-on the layout built from the flow of commit 3a8acf9, with the slice timing
-views on which that top was built, in functional mode. Values are in ps,
-and hold figures are slacks. Only the SRAM rows are estimates.
+on the layout built from the flow of commit 6fa93fd, in functional mode.
+Values are in ps, and hold figures are slacks. The SRAM rows are
+estimates, and so is hold inside the top at FF, whose worst path ends at
+an SRAM pin.
 
 ================================  ==========  ========  ========  ========  ==========
 Figure                            Design      SS        TT        FF        Limit
 ================================  ==========  ========  ========  ========  ==========
-Tap spread                        top         1.7       1.4       1.2
-Tap spread                        flat        1.7       1.4       1.2       10, SS, FF
-Skew at flops                     slice       31.0      28.1      27.7
-Skew at flops                     top         50.0      40.9      36.3
-Skew at flops                     flat        60.7      40.9      46.8      120
-Insertion                         slice       303.7     240.2     207.9
-Insertion                         top         482.3     363.8     296.7
-Insertion                         flat        482.3     363.8     307.2     640
-Trunk arrival at the slice pins   top         157.3     122.0     102.0
-Trunk arrival at the slice pins   flat        160.4     125.1     105.3
-Hold inside slice                 slice       19.3      10.2      5.1       0, SS, FF
-Hold inside slice                 flat        19.3      10.2      5.1       0, SS, FF
-Hold inside top                   top         33.0      18.6      10.7      0, SS, FF
-Hold inside top                   flat        33.0      18.6      10.7      0, SS, FF
-Hold top to slice                 top         162.5     96.4      54.8      0, SS, FF
-Hold top to slice                 flat        163.6     97.4      55.6      0, SS, FF
-Hold slice to top                 top         94.7      72.7      62.6      0, SS, FF
-Hold slice to top                 flat        93.9      72.1      62.3      0, SS, FF
+Tap spread                        top         1.6       1.3       1.1
+Tap spread                        flat        1.6       1.3       1.1       10, SS, FF
+Skew at flops                     slice       37.4      28.9      27.2
+Skew at flops                     top         35.5      25.1      23.7
+Skew at flops                     flat        62.3      31.7      36.4      120
+Insertion                         slice       306.9     239.0     205.5
+Insertion                         top         481.4     358.7     292.3
+Insertion                         flat        481.4     358.7     305.1     640
+Trunk arrival at the slice pins   top         157.3     122.2     102.2
+Trunk arrival at the slice pins   flat        160.0     124.8     105.0
+Hold inside slice                 slice       25.1      15.5      5.5       0, SS, FF
+Hold inside slice                 flat        25.1      15.5      5.5       0, SS, FF
+Hold inside top                   top         26.2      15.0      5.1       0, SS, FF
+Hold inside top                   flat        26.2      15.0      5.1       0, SS, FF
+Hold top to slice                 top         193.9     117.5     68.0      0, SS, FF
+Hold top to slice                 flat        194.8     118.3     68.8      0, SS, FF
+Hold slice to top                 top         101.1     74.0      60.7      0, SS, FF
+Hold slice to top                 flat        100.5     73.6      60.5      0, SS, FF
 Hold slice to slice               top, flat   no path   no path   no path
-Hold from input ports             slice       66.1      36.4      17.8      0, SS, FF
-Hold from input ports             top         73.6      42.6      25.4      0, SS, FF
-Hold from input ports             flat        51.0      38.3      34.7      0, SS, FF
-Hold to output ports              slice       50.5      24.9      8.6       0, SS, FF
-Hold to output ports              top         80.7      53.6      37.1      0, SS, FF
-Hold to output ports              flat        101.6     55.2      24.9      0, SS, FF
-Hold at SRAMs (estimate)          slice       64.6      31.8      11.5      0, SS, FF
-Hold at SRAMs (estimate)          top         67.8      35.3      14.9      0, SS, FF
-Hold at SRAMs (estimate)          flat        64.6      31.8      11.5      0, SS, FF
+Hold from input ports             slice       68.3      36.7      15.8      0, SS, FF
+Hold from input ports             top         62.2      44.9      20.2      0, SS, FF
+Hold from input ports             flat        34.2      35.5      39.3      0, SS, FF
+Hold to output ports              slice       104.6     56.7      24.9      0, SS, FF
+Hold to output ports              top         79.3      50.6      33.5      0, SS, FF
+Hold to output ports              flat        99.7      52.4      21.9      0, SS, FF
+Hold at SRAMs (estimate)          slice       65.2      32.4      12.2      0, SS, FF
+Hold at SRAMs (estimate)          top         52.8      22.5      5.1       0, SS, FF
+Hold at SRAMs (estimate)          flat        52.8      22.5      5.1       0, SS, FF
 Largest trunk OCV between levels  top         10.0      7.8       6.5
-Largest trunk OCV between levels  flat        10.3      8.1       6.8
-Hold of that path                 top         210.6     125.7     75.5      0, SS, FF
-Hold of that path                 flat        211.7     106.1     76.3      0, SS, FF
+Largest trunk OCV between levels  flat        10.2      8.0       6.7
+Hold of that path                 top         241.1     86.7      92.2      0, SS, FF
+Hold of that path                 flat        242.0     149.6     93.0      0, SS, FF
 ================================  ==========  ========  ========  ========  ==========
 
 Every figure meets its limit. Shift mode gives the same figures, except at
-the slice's own ports, whose shift budgets differ. There hold from the
-inputs is 67.9 ps at SS, and hold to the outputs 78.8 ps at SS and 35.0 ps
-at TT.
+the ports, whose shift budgets differ, and on the paths that pass the
+scan ports. The trunk carries about a third of the insertion at every
+corner (160.0 of 481.4 ps at SS in the flat design). The worst paths
+between a partition and the top share the clock path down to the tap node
+of their quadrant, because each spine register hangs on the local tree of
+its own quadrant, so the trunk adds only 1.1 to 2.0 ps of OCV to them.
+The path with the most trunk OCV shares only clk_root and clk_centre. Its
+trunk OCV is 10.2 ps at SS in the flat design, and it meets hold by
+242.0 ps. The specification plans at most 40 ps of OCV at SS on the
+unshared parts of both clock branches of such a path (Pembina-DSC
+specification, section 10.2), which includes this trunk share.
 
-The trunk carries about a third of the insertion at every corner (160.4 of
-482.3 ps at SS in the flat design). The worst paths between a partition
-and the top share the clock path down to the tap node of their quadrant,
-because each spine register hangs on the local tree of its own quadrant,
-so the trunk adds only 1.1 to 2.1 ps of OCV to them. The path with the
-most trunk OCV is the configuration chain from u_cfg_src, on the u_slice1
-quadrant, into u_slice2, whose clock paths share only clk_root and
-clk_centre. Its trunk OCV is 10.3 ps at SS in the flat design, and it
-meets hold by 211.7 ps. The specification plans at most 40 ps of OCV at
-SS on the unshared parts of both clock branches of such a path
-(Pembina-DSC specification, section 10.2), which includes this trunk
-share.
-
-The flat design reads the top's constraints, which derate the
-fakeram_256x128 and fakeram_256x64 views by 10% but do not name
-fakeregfile_128x64. The history macros inside the flat partitions
-therefore carry the 5% of the other cells. No figure in the table rests on
-a history-macro path.
+The flat design gives the history macros inside the partitions the 10%
+derate of a typical-only view (scripts/flat_design.tcl), as the slice's
+own constraints do. The insertion of the slice in this table is read
+from its own clk port in the slice alone, which is about 10 ps later than
+the clock report reads it from the slice's pin in the top (297.3 ps at
+SS, run D).

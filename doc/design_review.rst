@@ -88,10 +88,11 @@ Table 1 lists the findings.
        to 40 ps.
      - Partition tree budgeted at 300 ps and insertion at 480 ps, skew split
        50, 50 and 10 ps, delay cells sized for 40 ps on cross-block nets.
-     - Per-corner clock report and flat hold across both levels on the
-       routed levels (clock report and flat timing records, run C): every
-       clock figure within its budget at SS, TT and FF, and hold between
-       the levels met by 34.8 ps at FF.
+     - Per-corner clock report, corner report and flat hold across both
+       levels on the routed levels (clock report and flat timing records,
+       run D): every clock figure within its budget at SS, TT and FF, the
+       largest trunk OCV on a path between levels 10.2 ps at SS, and hold
+       between the levels met by 60.5 ps at FF.
    * - R8
      - Medium
      - A beat is handshaken in the first cycle of a reset and lost.

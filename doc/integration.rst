@@ -18,7 +18,7 @@ The views are written from the routed database, each corner in a session
 of its own, and from the flow's constraints less their set_driving_cell
 lines, because the timing model would otherwise count the clock port's
 driving cell into every arc. They are timed with the built clock tree on
-the extracted wires, so the view's max_clock_tree_path (297.8 ps at SS)
+the extracted wires, so the view's max_clock_tree_path (303.8 ps at SS)
 is the insertion that the top's delay chains match.
 
 Table 1 gives the views that make abstract-slice writes into the slice's
@@ -115,9 +115,14 @@ scan_out         36      west    303.756 to 311.772  Scan outputs
 =============
 
 Every flip-flop is swapped for its SDFH scan twin after the floorplan and
-stitched by location after the first global placement. SDFH has QN only,
-so every link of a chain inverts: a bit shifted in emerges at scan_out
-inverted once for each flip-flop of the chain. Each slice has eight chains
+stitched by location after the first global placement. Once the clock
+tree stands, each chain keeps its flip-flops and its ends and takes them
+one clock leaf at a time, so that neighbours in a chain share their clock
+path. SDFH has QN only, so every link of a chain inverts: a bit shifted in
+emerges at scan_out inverted once for each flip-flop of the chain. Each
+chain enters through a port buffer and an AND with scan_en in front of its
+first SI, and leaves through an AND with scan_en and a port buffer, so
+scan_out reads 0 in functional mode. Each slice has eight chains
 of its own, and each chain ends on the slice's own scan_out pin, so no
 shift path runs from one partition into another. The top stitches only its
 own registers, into four chains. No chain ends on the first stage of a
@@ -157,21 +162,21 @@ pin of pdsc_top meets the budgets as they stand.
 Table 5 gives the target insertion from the clk pin at each corner, with
 the reference register that the hand-off SDC counts from and the mean over
 every register of the design. The means are those of the flat clock report
-(run C), and the reference register's arrivals come from ``make handoff``
-on the same layout, built from the flow of commit 3a8acf9.
+(run D), and the reference register's arrivals come from ``make handoff``
+on the same layout, built from the flow of commit 6fa93fd.
 
 ======  ==================  ===============================  ================
 Corner  Target insertion    Reference register, early and    All registers,
         (top registers,     late (ps)                        mean (ps)
         mean, ps)
 ======  ==================  ===============================  ================
-SS      455.7               425.0 and 484.5                  435.1
-TT      341.3               318.7 and 362.9                  339.6
-FF      276.1               258.3 and 293.6                  287.8
+SS      464.8               433.1 and 494.2                  437.5
+TT      348.4               325.8 and 371.0                  341.4
+FF      281.7               264.6 and 300.7                  289.0
 ======  ==================  ===============================  ================
 
 The insertion limit of the specification is 640 ps to any register, and
-the largest insertion is 482.3 ps at SS. The clk pin is modelled with a
+the largest insertion is 481.4 ps at SS. The clk pin is modelled with a
 BUFx8_ASAP7_75t_L driving it, and the chip's last clock buffer must be at
 least that strong.
 
@@ -240,9 +245,9 @@ is 3% of the supply in all, from the bumps to the cells.
 ==================  ===========  ============  ==============================
 Level               Bumps        Drop limit    Measured (sign-off)
 ==================  ===========  ============  ==============================
-pdsc_top            105 VDD,     2.0%          1.38%
+pdsc_top            105 VDD,     2.0%          1.37%
                     110 VSS      (12.6 mV)
-pdsc_slice          --           1.0%          0.74%
+pdsc_slice          --           1.0%          0.88%
                                  (6.3 mV)
 ==================  ===========  ============  ==============================
 
@@ -328,33 +333,33 @@ taken from the corner's own library, and the clock is propagated.
 Table 9 compares the worst slacks at SS of each level and mode, timed with
 the project's constraints and with the stand-alone SDC of SS in the same
 setup, from ``make handoff`` on the layout built from the flow of commit
-3a8acf9.
+6fa93fd.
 
 ==========  =====  ======  ========  ==========  ==========
 Level       Mode   Check   Paths     Project     Stand-alone
                                      (ps)        (ps)
 ==========  =====  ======  ========  ==========  ==========
-pdsc_slice  func   setup   inputs    124.710     124.710
-pdsc_slice  func   setup   inner     13.632      13.632
-pdsc_slice  func   setup   outputs   121.527     108.316
-pdsc_slice  func   hold    inputs    62.100      62.100
-pdsc_slice  func   hold    inner     19.307      19.307
-pdsc_slice  func   hold    outputs   51.873      38.661
-pdsc_slice  shift  setup   outputs   5703.250    5690.039
-pdsc_slice  shift  hold    outputs   80.168      66.957
-pdsc_top    func   setup   inputs    15.853      15.853
-pdsc_top    func   setup   inner     17.490      17.490
-pdsc_top    func   setup   outputs   16.227      1.341
-pdsc_top    func   hold    inputs    73.594      73.594
-pdsc_top    func   hold    inner     32.979      32.979
-pdsc_top    func   hold    outputs   80.696      67.300
-pdsc_top    shift  setup   outputs   6641.228    6626.341
-pdsc_top    shift  hold    outputs   80.696      67.300
+pdsc_slice  func   setup   inputs    128.276     128.276
+pdsc_slice  func   setup   inner     5.996       5.996
+pdsc_slice  func   setup   outputs   66.136      39.108
+pdsc_slice  func   hold    inputs    68.344      68.344
+pdsc_slice  func   hold    inner     25.150      25.150
+pdsc_slice  func   hold    outputs   104.489     84.078
+pdsc_slice  shift  setup   outputs   5736.315    5715.143
+pdsc_slice  shift  hold    outputs   104.489     84.078
+pdsc_top    func   setup   inputs    17.051      17.051
+pdsc_top    func   setup   inner     16.153      16.153
+pdsc_top    func   setup   outputs   23.255      8.146
+pdsc_top    func   hold    inputs    62.172      62.172
+pdsc_top    func   hold    inner     26.197      26.197
+pdsc_top    func   hold    outputs   79.303      65.848
+pdsc_top    shift  setup   outputs   6648.255    6633.146
+pdsc_top    shift  hold    outputs   79.303      65.848
 ==========  =====  ======  ========  ==========  ==========
 
 Paths from the inputs and between registers give the same worst slacks in
-every level and mode. Paths to the outputs come out 13.2 ps worse in the
-slice and 13.4 to 14.9 ps worse in the top. With a reference register, the
+every level and mode. Paths to the outputs come out 20.4 to 27.0 ps worse
+in the slice and 13.5 to 15.1 ps worse in the top. With a reference register, the
 timer credits the clock path that the launching register shares with the
 reference register (clock reconvergence pessimism), 9.5 ps on the trunk
 alone at SS, and a number carries no such credit. The stand-alone figure

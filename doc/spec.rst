@@ -787,10 +787,10 @@ Each level's own sign-off counts its port budgets from the mean clock
 arrival at its own registers. Timed flat, the top's ports count from the
 mean arrival over every register of the integrated design, as the flat
 timing takes it, because that is the one reference that the design has
-once the levels are joined. The slice's 76,012 registers outweigh the
+once the levels are joined. The slices' 76,012 registers outweigh the
 top's 2,541, so the flat reference lies within 1 ps of the slices' own
-mean and about 18 ps before the top's own mean at SS (run C of the clock
-report: 435.1 ps against 455.7 ps). The top's port budgets are met in its
+mean and about 27 ps before the top's own mean at SS (run D of the clock
+report: 437.5 ps against 464.8 ps). The top's port budgets are met in its
 own sign-off with the top's reference, and in the flat timing with the
 flat one. The top's own registers are balanced to the slices' insertion
 (section 10.2), which keeps the two references within the top's own

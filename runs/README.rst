@@ -32,14 +32,18 @@ b7422fa     pdsc_top    synthesis    -21.5      -2,962.6   -20.1      not routed
 85e7ace     pdsc_top    final        +2.4       0          +10.6      0           0      1,745       signoff.rst
 3a8acf9     pdsc_slice  final        +18.1      0          +4.6       0           0      14,817      signoff.rst
 3a8acf9     pdsc_top    final        +7.3       0          +10.6      0           0      1,746       top_drc.rst
+6fa93fd     pdsc_slice  final        +17.4      0          +5.2       0           0      14,518      signoff.rst
+6fa93fd     pdsc_top    final        +15.3      0          +2.2       0           0      1,773       signoff.rst
 ==========  ==========  ===========  =========  =========  =========  ==========  =====  ==========  =================
 
 The repair rows time the routed database on the flow's own extraction.
-The final rows are sign-off's figures on the routed layout , and their area is the cell area of the level's
+The final rows are sign-off's figures on the routed layout, and their area is the cell area of the level's
 own cells. The records of the reports read flat across both levels are
 flat_timing.rst, clock_report.rst and layout_report.rst, the netlist runs
 netlist_sim.rst and equivalence.rst, the coverage coverage.rst, and the
-top's surviving mutants mutants.rst. The
+top's surviving mutants and their proofs mutants.rst, the scan ports in
+functional mode scan_ports.rst, the hold buffers by class
+hold_classes.rst, and the corner figures corner_report.rst. The
 top's deck markers, their causes and fixes stand in top_drc.rst. The DRC
 column of the final rows counts router violations; the deck's markers are
 in the records.

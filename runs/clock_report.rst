@@ -58,7 +58,9 @@ about one minute at 3 threads and 4.4 GB. Run C reads the signed-off
 levels that ``make gds`` built from the flow of commit 3a8acf9 (slice
 final of 22:54, top final of 22:56, both on 2026-12-23), with the report
 script of commit c1bfa3f, which takes the macro clock pins out of the
-register figures. Runs A and B counted them as registers.
+register figures. Runs A and B counted them as registers. Run D reads the
+levels that ``make gds`` built from the flow of commit 6fa93fd (slice final
+and top final of 05:19 and 05:21 on 2026-12-24).
 
 3 Results
 =========
@@ -67,19 +69,19 @@ The table below gives the figures at SS and FF. The slice rows are equal
 within 2 ps over the four copies, and the table gives u_slice0. In runs A
 and B the register rows hold the SRAM clock pins as well (section 1).
 
-=================  =========  =========  =========  =========  =========  =========  ==========
-Figure             A, SS      A, FF      B, SS      B, FF      C, SS      C, FF      Verdict C
-=================  =========  =========  =========  =========  =========  =========  ==========
-insertion, min     249.6      152.9      331.3      202.8      421.7      260.4
-insertion, mean    429.9      284.2      431.4      285.6      435.1      287.8
-insertion, max     469.0      302.0      531.6      324.9      482.3      307.2      pass
-macro pins, max    411.2      275.6      409.3      275.3      413.1      279.4      pass
-skew               219.5      149.1      200.3      122.1      60.7       46.8       pass
-tap_spread         1.6        1.1        1.1        0.8        1.7        1.2        pass
-slice_insertion    292.4      198.3      291.0      200.2      293.1      201.3      pass
-slice_skew         73.1       49.8       72.7       52.4       31.0       27.7       pass
-top_skew           219.5      132.4      200.3      122.1      50.0       36.3       pass
-=================  =========  =========  =========  =========  =========  =========  ==========
+=================  =========  =========  =========  =========  =========  =========  =========  =========  ==========
+Figure             A, SS      A, FF      B, SS      B, FF      C, SS      C, FF      D, SS      D, FF      Verdict D
+=================  =========  =========  =========  =========  =========  =========  =========  =========  ==========
+insertion, min     249.6      152.9      331.3      202.8      421.7      260.4      419.1      268.7
+insertion, mean    429.9      284.2      431.4      285.6      435.1      287.8      437.5      289.0
+insertion, max     469.0      302.0      531.6      324.9      482.3      307.2      481.4      305.1      pass
+macro pins, max    411.2      275.6      409.3      275.3      413.1      279.4      453.4      265.3      pass
+skew               219.5      149.1      200.3      122.1      60.7       46.8       62.3       36.4       pass
+tap_spread         1.6        1.1        1.1        0.8        1.7        1.2        1.6        1.1        pass
+slice_insertion    292.4      198.3      291.0      200.2      293.1      201.3      297.3      199.5      pass
+slice_skew         73.1       49.8       72.7       52.4       31.0       27.7       37.4       27.2       pass
+top_skew           219.5      132.4      200.3      122.1      50.0       36.3       35.5       23.7       pass
+=================  =========  =========  =========  =========  =========  =========  =========  =========  ==========
 
 Run C misses no figure at any corner (0 of 42 rows). At TT it gives
 363.8 ps of insertion, 40.9 ps of skew, 1.4 ps of tap spread, 28.1 ps of
@@ -102,6 +104,44 @@ with the pins apart on the same database, it gives 31.0 ps over 19,003
 registers at SS and 27.7 ps at FF, and the five SRAM clock pins from 230.6
 to 262.4 ps.
 
+Run D misses no figure either (0 of 42 rows). The top's own registers
+spread 35.5 ps at SS and 23.7 ps at FF (25.1 ps at TT), which leaves
+14.5 ps of the 50 ps budget at SS. Two changes of the flow made that
+margin. The late end of run C was the gated branches of the top
+(u_pix_rx, u_out_mux, u_out_tx and u_rbuf head gates, up to 40.6 ps late
+of the top's mean), whose gates the top's balance now lifts one buffer up
+their tree; the early end was leaves of the u_slice0 quadrant, which get a
+delay buffer from 18 ps early instead of 26 ps. The balance log of run D's
+top reads:
+
+::
+
+    balance: gates round 0, mean 473.5 ps, 8 gates lifted
+    balance: leaves round 4, mean 464.5 ps, 2 leaves early by over 18.0 ps
+
+The slice's own tree needed two changes as well, once the scan stage
+changed its placement. Routed with the signals, one build spread 60.3 ps
+with the latest register 325 ps from the slice's clock node, and the tree
+builder had made 13 levels in place of 12. The clock nets of the slice now
+keep to M4 and M5, on which the tree stage estimates them, its sink
+clusters hold up to 40 registers (12 levels), and a balance round on the
+routed slice lifts late branches and delays early leaves. The slice's
+latest register in run D stands 297.3 ps from its pin, 2.7 ps inside the
+300 ps budget, and its registers spread 37.4 ps.
+
+=================================  ==========  ==========  ==========
+Slice build                        Spread      Latest      Levels
+=================================  ==========  ==========  ==========
+Signal layers, no balance          60.3        324.9       13
+M4 and M5, no balance (trial)      53.4        320.4       12
+M4 and M5, balance                 37.3        325.2       13
+M4 and M5, balance, clusters 40    37.4        306.9       12
+=================================  ==========  ==========  ==========
+
+The figures of this table are the flow's own final report (from the
+slice's clk port at SS), which reads about 10 ps later than the clock
+report from the slice's pin in the top.
+
 4 Bad inputs
 ============
 
@@ -121,7 +161,10 @@ with the report script of commit c1bfa3f, the same case failed with
 =============
 
 - The top's own registers spread 50.0 ps at SS in run C, at their budget
-  with no margin.
+  with no margin; 35.5 ps in run D.
+- The slice's latest register stands 2.7 ps inside its 300 ps budget in
+  run D. The tree builder's choice of levels moved it by about 20 ps
+  between placements that differ by a few cells.
 - Skew is the spread over every register of the design, as the budget
   defines it. The timer's skew between registers joined by a path
   (report_clock_skew) is written to the log only.

@@ -99,6 +99,16 @@ cause was not traced. The constraints take the budget's reference
 register over the corners of the session, and this session has TT as
 well as SS and FF, which may pick another register.
 
+3.1 Run on the layout of commit 6fa93fd
+--------------------------------------
+
+``make corner-report`` ran again on 2026-12-24 at 05:35, on the layout
+that ``make gds`` built from the flow of commit 6fa93fd, with the history
+macros derated by 10% in the flat design, and passed in 2 minutes 20
+seconds. Its figures stand in the clock tree document (section 7.2). Hold
+inside the top at FF (+5.1 ps) now ends at an SRAM pin and is marked as an
+estimate.
+
 4 Bad inputs
 ============
 
@@ -121,11 +131,11 @@ alone with ``corner FAIL missing input``, in a run outside the target.
 5 Open points
 =============
 
-- The flat design reads the top's constraints, which do not derate
-  fakeregfile_128x64. The history macros inside the flat partitions
-  therefore take 5% where the slice alone takes 10% (228.9 ps of access
-  at SS against 239.8 ps). No figure of this run rests on a history-macro
-  path, but the flat timing and the clock report share this loading.
+- The flat design read the top's constraints, which do not derate
+  fakeregfile_128x64, so the history macros inside the flat partitions
+  took 5% where the slice alone takes 10% (228.9 ps of access at SS
+  against 239.8 ps). No figure of this run rested on a history-macro
+  path. Since commit 5a43118 the flat design gives them 10%.
 - The largest trunk OCV is searched over the worst path of each endpoint
   between levels only. A second path into the same endpoint with more
   trunk OCV and more slack is not seen.

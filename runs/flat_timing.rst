@@ -63,6 +63,13 @@ commit 3a8acf9 (slice final of 22:54, top final of 22:56, on 2026-12-23),
 straight from build/, with the report scripts of commit c1bfa3f, at 3
 threads.
 
+Run D read the levels that ``make gds`` built from the flow of commit
+6fa93fd (slice final of 05:19, top final of 05:21, on 2026-12-24),
+straight from build/, at 3 threads, with the report scripts of commit
+5a43118, which give the slices' history macros the 10% derate of a
+typical-only view as the slice's own constraints do. The earlier runs
+gave them 5%.
+
 Run A was made at commit 3fef7d7 and again at c9310e1, with the same
 figures. Run B was made at commit 8da9c75 with the report scripts of commit
 e519552. Earlier development runs, on
@@ -75,21 +82,29 @@ wires, served to prove the report and gave no figure of the design.
 The table below gives the figures in functional mode. Slack is in ps, and
 the count is of endpoints with negative slack.
 
-======  ======  ==================  ==============  ==============  ==============  =========
-Corner  Check   Paths               Run A           Run B           Run C           Endpoints
-======  ======  ==================  ==============  ==============  ==============  =========
-SS      setup   all                 -81.4 (16)      -90.5 (16)      -9.9 (6)        160,002
-SS      hold    all                 +4.5            +17.6           +19.3           160,001
-FF      setup   all                 +130.6          +129.7          +135.7          160,002
-FF      hold    all                 -38.4 (77)      -18.0 (5)       +5.1            160,001
-SS      hold    top to slices       +12.6           +81.6           +83.8           272
-SS      hold    slices to top       +114.5          +159.0          +93.9           604
-FF      hold    top to u_slice0     +12.3           +16.3           +34.8           68
-FF      hold    top to u_slice1     +10.7           +37.8           +66.2           68
-FF      hold    top to u_slice2     -17.3 (21)      +43.9           +65.6           68
-FF      hold    top to u_slice3     -38.4 (53)      +15.3           +52.2           68
-FF      hold    slices to top       +57.2           +81.8           +62.3           604
-======  ======  ==================  ==============  ==============  ==============  =========
+======  ======  ==================  ==============  ==============  ==============  ==============  =========
+Corner  Check   Paths               Run A           Run B           Run C           Run D           Endpoints
+======  ======  ==================  ==============  ==============  ==============  ==============  =========
+SS      setup   all                 -81.4 (16)      -90.5 (16)      -9.9 (6)        +5.8            159,930
+SS      hold    all                 +4.5            +17.6           +19.3           +25.1           159,929
+FF      setup   all                 +130.6          +129.7          +135.7          +152.4          159,930
+FF      hold    all                 -38.4 (77)      -18.0 (5)       +5.1            +5.1            159,929
+SS      hold    top to slices       +12.6           +81.6           +83.8           +194.8          240
+SS      hold    slices to top       +114.5          +159.0          +93.9           +100.5          572
+FF      hold    top to u_slice0     +12.3           +16.3           +34.8           +68.8           60
+FF      hold    top to u_slice1     +10.7           +37.8           +66.2           +76.9           60
+FF      hold    top to u_slice2     -17.3 (21)      +43.9           +65.6           +81.8           60
+FF      hold    top to u_slice3     -38.4 (53)      +15.3           +52.2           +73.0           60
+FF      hold    slices to top       +57.2           +81.8           +62.3           +60.5           572
+======  ======  ==================  ==============  ==============  ==============  ==============  =========
+
+The endpoint counts are those of run D. In run D the scan ports carry no
+path in functional mode (run record of the scan ports), so the endpoints
+between levels are fewer than in run C, where the top's ports to the
+slices' scan pins counted with the top. Run D meets every figure (0 of 44
+rows miss). Its worst functional setup path lies inside the slices (from
+u_xform.xform_coef[13] to u_quant.transform_magnitude[12]), and shift mode
+meets setup by 633.7 ps at SS and hold by 5.1 ps at FF.
 
 Shift mode gives the same hold figures, since the functional ports keep
 their budgets there, and setup of +632.9 ps at SS and +654.8 ps at FF in
@@ -171,8 +186,9 @@ reports share, where the link finds no master for u_slice2.
 5 Open points
 =============
 
-- Run C misses setup at SS in functional mode by up to 9.9 ps on six
-  scan_out ports (section 3). A trial build of the top whose routed
+- Run C missed setup at SS in functional mode by up to 9.9 ps on six
+  scan_out ports (section 3); run D meets it, with the scan ports gated
+  by scan_en (run record of the scan ports). A trial build of the top whose routed
   repair kept 30 ps in hand, in place of 15, on the same slice, ended
   with the top's own worst slack at +10.6 ps (+6.3 ps at 15) and the
   scan_out arrivals about 4 ps earlier; the repair's second round gained

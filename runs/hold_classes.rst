@@ -204,7 +204,46 @@ budgets cost little. The slice's cw_data outputs take 369 buffers, which
 the specification's minimum output budget (-55 ps) asks for. That is a
 budget, not a flow fault.
 
-4 Checks
+4 After the chain reorder
+========================
+
+The fix of section 3.1 went into the flow together with the scan_en gates
+at the chain ends (run record of the scan ports). After the tree, each
+chain keeps its flops and both ends and takes them a leaf at a time: on
+the layout of the flow of commit 6fa93fd the slice's chain links across
+leaves fell from 11,760 to 1,373 and the top's from 744 to 129 (tree-stage
+logs). The same report on that layout gave the figures below, against
+those of section 2.
+
+==============  ===============  ===============  ===============  ===============
+Class           Slice before     Slice after      Top before       Top after
+==============  ===============  ===============  ===============  ===============
+scan_shift      7,187            746              732              131
+scan_port       39               0                22               3
+functional      999              2,655            1,843            2,635
+boundary        496              450              36               152
+sram_pin        26               15               1,001            793
+other           24               25               77               12
+total           8,771            3,891            3,711            3,726
+area (um2)      566.4            240.1            271.1            284.4
+==============  ===============  ===============  ===============  ===============
+
+The slice lost 4,880 hold buffers (326 um2, 2.2% of its cell area), and
+the design's hold share fell from 4.16% to 2.08% of cell area (layout
+report, run D). Scan shift now holds 20.0% of the slice's hold area,
+against 81.1% before.
+
+The functional class grew, from 999 to 2,655 in the slice, and 1,717 of
+those came in at the global-route stage, where the slice's clock spreads
+wider on the global routes than at the tree stage or once routed (the
+slice's balance step acts on the routed wires only). Of those buffers
+2,529 keep more than 20 ps at both corners. That is the padding on
+estimated wires of section 3.2, now in the slice as well, and it is not
+fixed here: it would take hold repair on extracted wires only, after the
+balance steps of both levels. The top's functional class grew for the
+same cause, while its SRAM class shrank.
+
+5 Checks
 ========
 
 ``make hold-classes-fails`` runs the report on two bad databases. Both
@@ -218,7 +257,7 @@ failed with the expected line:
 A missing database, SPEF, constraint file or stage DEF, a path that cannot
 be timed and a log without its closing line also fail the target.
 
-5 Limits of this run
+6 Limits of this run
 ====================
 
 - The bare slack leaves the QN load as it is with the buffers, so it is

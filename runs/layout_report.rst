@@ -59,7 +59,9 @@ the top of 17:24 (placed at 17:13), and the slice of 17:47 (placed at
 with those of e519552. Each session took a few seconds. Run C reads the
 signed-off levels that ``make gds`` built from the flow of commit 3a8acf9
 (slice final of 22:54, top final of 22:56, on 2026-12-23), with the report
-scripts of commit c1bfa3f.
+scripts of commit c1bfa3f. Run D reads the levels that ``make gds`` built
+from the flow of commit 6fa93fd (slice and top final of 05:19 and 05:21
+on 2026-12-24).
 
 3 Results
 =========
@@ -69,21 +71,27 @@ databases give the same starting utilization in both runs, 62.57% for the
 slice and 87.67% for the top, no hold buffers but one in the slice, and an
 SLVT share of 12.47% in the slice and 2.16% and 2.01% in the top.
 
-==================  ============  ============  ============  ============  ============  ============
-Figure              Slice, A      Slice, B      Slice, C      Top, A        Top, B        Top, C
-==================  ============  ============  ============  ============  ============  ============
-Cells               93,166        92,933        92,936        13,663        14,455        12,141
-Cell area (um2)     14,823.1      14,816.9      14,817.2      1,885.8       1,965.7       1,746.2
-Hold buffers        8,683         8,766         8,771         5,305         6,096         3,711
-SLVT share          14.20%        14.23%        14.23%        5.42%         4.98%         2.87%
-Hold share          3.76%         3.82%         3.82%         22.32%        25.09%        15.52%
-Design hold share                                             4.33%         4.50%         4.16%
-Final utilization   73.05%        73.03%        73.03%        88.29%        88.34%        88.19%
-Aspect                                                        2.02:1        2.02:1        2.02:1
-Channels (um)                                                 10.26, 10.26  10.26, 10.26  10.26, 10.26
-==================  ============  ============  ============  ============  ============  ============
+==================  ============  ============  ============  ============  ============  ============  ============  ============
+Figure              Slice, A      Slice, B      Slice, C      Slice, D      Top, A        Top, B        Top, C        Top, D
+==================  ============  ============  ============  ============  ============  ============  ============  ============
+Cells               93,166        92,933        92,936        88,620        13,663        14,455        12,141        12,235
+Cell area (um2)     14,823.1      14,816.9      14,817.2      14,517.5      1,885.8       1,965.7       1,746.2       1,773.1
+Hold buffers        8,683         8,766         8,771         3,891         5,305         6,096         3,711         3,726
+SLVT share          14.20%        14.23%        14.23%        15.19%        5.42%         4.98%         2.87%         3.29%
+Hold share          3.76%         3.82%         3.82%         1.65%         22.32%        25.09%        15.52%        16.04%
+Design hold share                                                           4.33%         4.50%         4.16%         2.08%
+Final utilization   73.05%        73.03%        73.03%        71.98%        88.29%        88.34%        88.19%        88.21%
+Aspect                                                                      2.02:1        2.02:1        2.02:1        2.02:1
+Channels (um)                                                               10.26, 10.26  10.26, 10.26  10.26, 10.26  10.26, 10.26
+==================  ============  ============  ============  ============  ============  ============  ============  ============
 
-Every figure with a limit passes in all three runs (run C: 0 of 40
+Run D misses no figure either (0 of 40). Its slice was synthesized again
+after the scan constraints changed (77,417 cells at synthesis, as before),
+and its chains are reordered by clock leaf after the tree, which took
+4,880 hold buffers out of the slice (run record of the hold buffers by
+class).
+
+Every figure with a limit passes in runs A to C (run C: 0 of 40
 figures miss). In run C the top's placed SLVT share is 2.47%. In run B the top's own hold
 buffers take 25.1% of its cell area (493 um2), and with the four slices
 the design's share is 4.50%. The top's starting utilization counts the

@@ -15,8 +15,158 @@ first, whose report the top's levels check reads. The main figures of each
 run are kept in runs/signoff.csv, which the sign-off writes with
 ``--record``.
 
-2 pdsc_slice
-============
+2 Version 1.0
+=============
+
+Both levels were signed off on the layout that ``make gds`` built from the
+flow of commit 6fa93fd, each with ``--record`` and the slice first, whose
+report the top's levels check reads. Beside the flow of section 3, that
+flow has the scan_en gates at every chain end with their port buffers, the
+reorder of the chains by clock leaf, the slice's clock nets on M4 and M5
+with sink clusters of 40 and a balance round on its routed wires, and the
+lift of late gated branches in the top's balance.
+
+2.1 pdsc_slice
+--------------
+
+The run of the slice ended in SIGNOFF PASS after 23 minutes (at 8 cores,
+with report runs beside it). Its check lines, less the notes and the
+times:
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF PASS pdsc_slice: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Table 1 gives its main figures.
+
+==================================  ========================================
+Figure                              Value
+==================================  ========================================
+Setup slack, func, SS / TT / FF     +17.4 / +178.4 / +238.5 ps
+Hold slack, func, SS / TT / FF      +25.2 / +15.5 / +5.2 ps
+Setup slack, shift, SS              +5,742.0 ps
+Clock latency at SS (mean)          287.2 ps
+Clock skew (sign-off's measure)     38.6 ps
+Port skew                           16.3 ps
+Largest clock slew                  39.2 ps
+Static IR drop                      0.88% (6.1 mV), limit 1%
+Power at TT, workload               66.0 mW, 35.9 mW of it in the SRAMs
+Mutants caught, all / control       86.7% / 85.0%
+Wire length, vias                   689,042 um, 1,013,891
+Router violations, DRC markers      0, 0 in the 60 windows drawn
+Placed cells, cell area             88,620, 14,517.5 um2
+==================================  ========================================
+
+2.2 pdsc_top
+------------
+
+The run of the top ended in SIGNOFF OPEN after 33 minutes: every check
+passed but drc, whose two failing rules stand in signoff/pending as limits
+of the sign-off command (run record of the top's deck markers). Its check
+lines, less the notes and the times:
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  power        3 of 3 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  drc          3 of 5 items passed
+        fail rule/M4.S.2: 30 of 'Min. horizontal spacing between M4 : 40nm'
+             at (84.10, 182.80) in pdsc_top ... and 27 more [open: tool: ...]
+        fail rule/M4.W.3: 4059 of 'M4 vertical width may not be an even
+             integer multiple of its minimum width' at (40.93, 82.03) ...
+             and 4056 more [open: tool: ...]
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF OPEN pdsc_top (not signed off): 28 passed; open: drc; not
+    applicable: frozen, antenna, rebuilt, faults, record
+
+Table 2 gives its main figures.
+
+==================================  ========================================
+Figure                              Value
+==================================  ========================================
+Setup slack, func, SS / TT / FF     +15.3 / +108.2 / +160.1 ps
+Hold slack, func, SS / TT / FF      +22.4 / +12.6 / +2.2 ps
+Setup slack, shift, SS              +633.8 ps
+Clock latency at SS (mean)          470.3 ps
+Clock skew (sign-off's measure)     36.2 ps
+Port skew                           18.5 ps
+Largest clock slew                  31.9 ps
+Static IR drop                      1.37% (9.6 mV), limit 2%
+Power at TT, workload               309.7 mW, 4 x 66.0 mW of it in the slices
+Mutants caught, all / control       27 of 30 / 19 of 20
+Wire length, vias                   140,721 um, 105,258
+Router violations, DRC markers      0, 4,089 in 2 rules (pending)
+Placed cells, cell area             12,235, 1,773.1 um2
+==================================  ========================================
+
+``make nested-markers`` passed on this run's marker list:
+
+::
+
+    nested M4.W.3: 4059 markers, 4059 on the M4 abstract of 18 SRAM copies inside the slices, 0 elsewhere
+    nested M4.S.2: 30 markers, 30 on the M4 abstract of 3 SRAM copies inside the slices, 0 elsewhere
+    nested markers PASS
+
+The top's hold slack at FF (+2.2 ps) is its smallest margin; the worst
+path ends at an SRAM pin of the top, whose view is typical only, so the
+figure is an estimate.
+
+3 Earlier runs of the slice
+===========================
 
 The run of the slice on the layout built by the flow of commit 9b06591
 ended in SIGNOFF PASS after 30 minutes. The flow of commit 3a8acf9 builds
@@ -60,7 +210,7 @@ SIGNOFF PASS, with 28 checks passed, its record check among them. Its check line
     SIGNOFF PASS pdsc_slice: 27 passed; not applicable: frozen, antenna,
     rebuilt, levels, goals, faults, record
 
-Table 1 gives its main figures.
+Table 3 gives its main figures.
 
 ==================================  ========================================
 Figure                              Value
@@ -87,8 +237,8 @@ The sign-off notes that paths through the SRAMs are estimates, since their
 views are typical only, and that 6 of 57,858 compare points of the RTL
 check rest on 20,000 random cycles rather than a proof.
 
-3 pdsc_top
-==========
+4 Earlier run of the top, flow of commit 3a8acf9
+===============================================
 
 The run of the top with ``--record`` on the layout built by the flow of
 commit 3a8acf9, with the signed-off slice inside it and the slice's run
@@ -137,7 +287,7 @@ Its check lines, less the notes and the checks that did not apply:
     SIGNOFF OPEN pdsc_top (not signed off): 28 passed; open: drc; not
     applicable: frozen, antenna, rebuilt, faults, record
 
-Table 2 gives its main figures.
+Table 4 gives its main figures.
 
 ==================================  ========================================
 Figure                              Value
@@ -168,7 +318,7 @@ power figure (310.45 mW) differed from the 45.63 mW recorded from the
 earlier run. That earlier run had counted no slice power because the
 slice's run was still going.
 
-4 Earlier run of the top
+5 Earlier run of the top
 ========================
 
 The run of the top on the layout of commit 85e7ace (flow), with the signed-
