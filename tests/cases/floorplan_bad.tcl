@@ -31,9 +31,15 @@ set layer [$box getTechLayer]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer 50000 [expr {[[$block getDieArea] yMax] - 24}] 50024 [[$block getDieArea] yMax]
 
-# One link of chain 3 cut
-set link [lindex [lindex [[[$block findBTerm {scan_in[3]}] getNet] getITerms] 0] 0]
-$link disconnect
+# One link of chain 3 cut, behind its scan_en gate, since the port
+# buffer in front of the gate is dont_touch
+set net [[[$block findInst scan_gate_in_3] findITerm Y] getNet]
+foreach iterm [$net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    break
+  }
+}
 
 # Signals allowed on M6
 set signal_layers M2-M6
