@@ -9,7 +9,7 @@ Pembina-DSC release notes
 1 Version 1.0
 =============
 
-Version 1.0 is the layout that ``make gds`` builds from commit that carries these notes first,
+Version 1.0 is the layout that ``make gds`` builds from commit fe50958,
 whose flow is that of commit 6fa93fd and whose RTL is frozen at commit
 a69f3b1. The design is four pdsc_slice partitions under pdsc_top, 317,228
 cells at synthesis (4 x 77,417 + 7,560) and 366,715 placed cells at the
@@ -80,7 +80,8 @@ as black boxes.
 5 Release run
 =============
 
-``make signoff`` is run once from a fresh clone of the release commit on
-an empty build folder, and its figures are compared with the README.
-The run and its outcome are recorded in the runs folder (run record of
-the release run).
+The release commit is fe50958. ``make signoff`` ran once from a fresh
+clone of it on an empty build folder, in 53 minutes, and ended with the
+verdicts of section 2. Its sign-off record, its reports and the GDS,
+netlists, DEF, SPEF and timing views of both levels equal those from
+which the README's figures were taken (run record of the release run).

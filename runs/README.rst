@@ -43,7 +43,8 @@ flat_timing.rst, clock_report.rst and layout_report.rst, the netlist runs
 netlist_sim.rst and equivalence.rst, the coverage coverage.rst, and the
 top's surviving mutants and their proofs mutants.rst, the scan ports in
 functional mode scan_ports.rst, the hold buffers by class
-hold_classes.rst, and the corner figures corner_report.rst. The
+hold_classes.rst, the corner figures corner_report.rst, and the release
+run of version 1.0 release.rst. The
 top's deck markers, their causes and fixes stand in top_drc.rst. The DRC
 column of the final rows counts router violations; the deck's markers are
 in the records.

@@ -19,8 +19,11 @@ SIGNOFF OPEN, with 28 checks passed and drc open on two M4 rules. Those
 markers lie on the SRAMs inside the slice copies, which the sign-off's
 deck does not draw at the top, and they stand in signoff/pending as
 limits of the sign-off command ('tool:'), with `make nested-markers` as
-the check that stands in (runs/top_drc.rst). Release 1.0 is this layout
-(doc/release.rst).
+the check that stands in (runs/top_drc.rst). Release 1.0 is this layout,
+built from commit fe50958 (doc/release.rst). A `make signoff` from a fresh
+clone of that commit on an empty build folder took 53 minutes and gave
+the same verdicts, the same figures and the same GDS byte for byte
+(runs/release.rst).
 
 Both levels are built at full size from the frozen RTL to GDS by `make gds`.
 The slice has its own clock tree, on M4 and M5 and balanced again on its
@@ -49,7 +52,7 @@ are estimates.
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Clock, setup at SS, func | 680 ps, slack at least 0 | slice +17.4 ps; top +15.3 ps (sign-off); flat +5.8 ps | met |
-| Hold with 5% OCV, SS and FF | slack at least 0 | slice +25.2 / +5.2 ps; top +22.4 / +2.2 (at FF on an SRAM pin, an estimate) ps; flat +25.1 / +5.1 ps, between levels +100.5 / +60.5 ps | met |
+| Hold with 5% OCV, SS and FF | slack at least 0 | slice +25.2 / +5.2 ps; top +22.4 / +2.2 ps (at FF on an SRAM pin, an estimate); flat +25.1 / +5.1 ps, between levels +100.5 / +60.5 ps | met |
 | Cells | about 305,000 | 317,228 synthesized (4 x 77,417 + 7,560), 366,715 placed | met at synthesis |
 | SRAM macros | 26 | 26 | met |
 | Throughput | 4,000 pixels per 1,000 offered cycles | 4,000 (bench run test=workload) | met |
