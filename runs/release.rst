@@ -73,7 +73,8 @@ No figure differed.
 4 Not checked
 =============
 
-- The run is not a run of continuous integration: ``make check`` was not
-  run in the clone, and no empty HOME was set.
+- The run is not a run of continuous integration. ``.ci/run`` was
+  rehearsed apart, in a fresh clone of commit 19a8e2e with an empty HOME,
+  and passed all 17 steps in 34 minutes 27 seconds.
 - The commits after fe50958 change documents, records and a test input
   of the floorplan check only; the run did not cover them.

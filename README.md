@@ -101,10 +101,9 @@ constraints and taps to their limits by the early sign-off, takes both
 levels through detailed routing and GDS and fails on an unrouted net, a
 router violation or a negative slack that signoff/pending does not list,
 and runs coverage, mutants, equivalence, the four-state and the scan shift
-runs. A rehearsal of `.ci/run` in a fresh clone of commit 524c064 with
-an empty HOME passed all 17 steps in 31 minutes; the flow has changed
-since, and no rehearsal of the present commit was made. Results go to
-build/, which is never committed.
+runs. A rehearsal of `.ci/run` in a fresh clone of commit 19a8e2e with
+an empty HOME passed all 17 steps in 34 minutes. Results go to build/,
+which is never committed.
 
 ## Documents
 
