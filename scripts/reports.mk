@@ -3,6 +3,7 @@
 # ============================================================================
 
 .PHONY: reports flat-timing clock-report layout-report reports-fails extract-views nested-markers nested-markers-fails
+.PHONY: breakdown breakdown-fails
 
 REPORTS_BUILD   ?= $(BUILD)/reports
 REPORTS_THREADS ?= 3
@@ -157,6 +158,41 @@ nested-markers-fails:  ## show the nested-marker check failing on a marker away 
 	@echo "nested markers with a marker in the spine ($(NESTED_BAD))"
 	@$(call must_fail,$(MAKE) --no-print-directory nested-markers REPORTS_BUILD=$(FAILS_BUILD) \
 	    NESTED_VIOLATIONS=$(NESTED_BAD) NESTED_RULES=M4.W.3,$(FAILS_BUILD)/nested_markers.out,lies on no SRAM abstract inside a slice)
+
+# ---------------------------------------------------------------- breakdown
+# Placed cells, area and power of each level by class, from both netlists,
+# the LEFs and the power table of the level's last sign-off run. Hold
+# classes come from the rows of make hold-classes where they exist.
+BREAKDOWN_LEVELS  ?= pdsc_slice pdsc_top
+BREAKDOWN_OPTIONS ?=
+BREAKDOWN_ARGS     = --build $(BUILD) --levels $(BREAKDOWN_LEVELS) --lef $(KIT_LEFS) \
+    $(if $(filter pdsc_top,$(BREAKDOWN_LEVELS)),--block-lef $(BUILD)/pdsc_slice/pdsc_slice.lef) \
+    --config-dir signoff --hold-dir $(HOLD_BUILD) $(BREAKDOWN_OPTIONS)
+BREAKDOWN_INPUTS   = $(foreach level,$(BREAKDOWN_LEVELS),$(BUILD)/$(level)/synth.v $(BUILD)/$(level)/final.v \
+    $(BUILD)/signoff/$(level)/power/instances.tsv $(BUILD)/signoff/$(level)/report.json) \
+    $(wildcard $(foreach level,$(BREAKDOWN_LEVELS),$(HOLD_BUILD)/hold_classes_$(level).rows))
+BREAKDOWN_UNKNOWN   := tests/cases/breakdown_unknown.tsv
+BREAKDOWN_UNCLASSED := tests/cases/breakdown_unclassed.sed
+
+breakdown:  ## placed cells, area and power of both levels by class
+	@mkdir -p $(REPORTS_BUILD)
+	@python3 scripts/breakdown.py $(BREAKDOWN_ARGS) > $(REPORTS_BUILD)/breakdown.rows
+	@$(call report_head,$(REPORTS_BUILD)/breakdown.rpt,$(BREAKDOWN_INPUTS))
+	@cat $(REPORTS_BUILD)/breakdown.rows >> $(REPORTS_BUILD)/breakdown.rpt
+	@cat $(REPORTS_BUILD)/breakdown.rpt
+
+breakdown-fails:  ## show the breakdown failing on a bad power table, a missing one and an unknown cell
+	@mkdir -p $(FAILS_BUILD)
+	@echo "breakdown with a power row of no instance ($(BREAKDOWN_UNKNOWN))"
+	@$(call must_fail,$(MAKE) --no-print-directory breakdown REPORTS_BUILD=$(FAILS_BUILD) BREAKDOWN_LEVELS=pdsc_slice \
+	    BREAKDOWN_OPTIONS="--power pdsc_slice=$(BREAKDOWN_UNKNOWN)",$(FAILS_BUILD)/breakdown_unknown.out,instance u_lbuf.u_ram4.u_macro is not in the routed netlist)
+	@echo "breakdown with no power table"
+	@$(call must_fail,$(MAKE) --no-print-directory breakdown REPORTS_BUILD=$(FAILS_BUILD) BREAKDOWN_LEVELS=pdsc_slice \
+	    BREAKDOWN_OPTIONS="--power pdsc_slice=$(FAILS_BUILD)/missing.tsv",$(FAILS_BUILD)/breakdown_missing.out,breakdown FAIL pdsc_slice missing input $(FAILS_BUILD)/missing.tsv)
+	@echo "breakdown with a repair buffer renamed out of every class ($(BREAKDOWN_UNCLASSED))"
+	@sed -f $(BREAKDOWN_UNCLASSED) $(BUILD)/pdsc_slice/final.v > $(FAILS_BUILD)/pdsc_slice_unclassed.v
+	@$(call must_fail,$(MAKE) --no-print-directory breakdown REPORTS_BUILD=$(FAILS_BUILD) BREAKDOWN_LEVELS=pdsc_slice \
+	    BREAKDOWN_OPTIONS="--final pdsc_slice=$(FAILS_BUILD)/pdsc_slice_unclassed.v",$(FAILS_BUILD)/breakdown_unclassed.out,instance spare[0-9]* (.*) fits no class)
 
 # ---------------------------------------------------------------- views
 # Netlist and parasitics of a saved database, for development on a level
