@@ -34,6 +34,8 @@ b7422fa     pdsc_top    synthesis    -21.5      -2,962.6   -20.1      not routed
 3a8acf9     pdsc_top    final        +7.3       0          +10.6      0           0      1,746       top_drc.rst
 6fa93fd     pdsc_slice  final        +17.4      0          +5.2       0           0      14,518      signoff.rst
 6fa93fd     pdsc_top    final        +15.3      0          +2.2       0           0      1,773       signoff.rst
+05d9ef2 A   pdsc_slice  repair       +9.7       0          +5.2       0           0      14,349      recovery_trials.rst
+05d9ef2 B   pdsc_slice  repair       +12.0      0          +5.1       0           0      14,302      recovery_trials.rst
 ==========  ==========  ===========  =========  =========  =========  ==========  =====  ==========  =================
 
 The repair rows time the routed database on the flow's own extraction.
@@ -44,7 +46,10 @@ netlist_sim.rst and equivalence.rst, the coverage coverage.rst, and the
 top's surviving mutants and their proofs mutants.rst, the scan ports in
 functional mode scan_ports.rst, the hold buffers by class
 hold_classes.rst, the corner figures corner_report.rst, and the release
-run of version 1.0 release.rst. The
+run of version 1.0 release.rst. The cells, area and power of release 1.0
+by class stand in breakdown.rst, and the slice trials of hold repair on
+routed wires (rows A and B, flow changes not committed) in
+recovery_trials.rst. The
 top's deck markers, their causes and fixes stand in top_drc.rst. The DRC
 column of the final rows counts router violations; the deck's markers are
 in the records.
