@@ -49,7 +49,8 @@ hold_classes.rst, the corner figures corner_report.rst, and the release
 run of version 1.0 release.rst. The cells, area and power of release 1.0
 by class stand in breakdown.rst, and the slice trials of hold repair on
 routed wires (rows A and B, flow changes not committed) in
-recovery_trials.rst. The
+recovery_trials.rst, and the gap between the slice's sign-off setup
+slack and the flat figure in flat_gap.rst. The
 top's deck markers, their causes and fixes stand in top_drc.rst. The DRC
 column of the final rows counts router violations; the deck's markers are
 in the records.
