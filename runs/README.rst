@@ -36,6 +36,7 @@ b7422fa     pdsc_top    synthesis    -21.5      -2,962.6   -20.1      not routed
 6fa93fd     pdsc_top    final        +15.3      0          +2.2       0           0      1,773       signoff.rst
 05d9ef2 A   pdsc_slice  repair       +9.7       0          +5.2       0           0      14,349      recovery_trials.rst
 05d9ef2 B   pdsc_slice  repair       +12.0      0          +5.1       0           0      14,302      recovery_trials.rst
+05d9ef2 C   pdsc_slice  repair       +6.1       0          +4.7       0           0      14,392      recovery_trials.rst
 ==========  ==========  ===========  =========  =========  =========  ==========  =====  ==========  =================
 
 The repair rows time the routed database on the flow's own extraction.
@@ -48,7 +49,7 @@ functional mode scan_ports.rst, the hold buffers by class
 hold_classes.rst, the corner figures corner_report.rst, and the release
 run of version 1.0 release.rst. The cells, area and power of release 1.0
 by class stand in breakdown.rst, and the slice trials of hold repair on
-routed wires (rows A and B, flow changes not committed) in
+routed wires (rows A to C, flow changes not committed) in
 recovery_trials.rst, and the gap between the slice's sign-off setup
 slack and the flat figure in flat_gap.rst. The
 top's deck markers, their causes and fixes stand in top_drc.rst. The DRC

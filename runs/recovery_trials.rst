@@ -24,7 +24,7 @@ path needs.
 2 Change tried
 ==============
 
-Both trials start from the placed slice of release 1.0 (the same
+The trials start from the placed slice of release 1.0 (the same
 1_floorplan and 2_place databases, 8 threads), so that only the stages
 after placement differ.
 
@@ -38,6 +38,11 @@ Trial B is trial A with sink clusters of 64 registers in place of 40, to
 see whether a shallower tree with fewer leaf buffers takes power out of
 the clock network.
 
+Trial C keeps the hold repair of the tree stage, whose tree is the one
+that is balanced later, and takes out only that of the global-route
+stage, whose clock estimate spread the registers over 57.3 ps. It starts
+from the tree-stage database of release 1.0.
+
 3 Results
 =========
 
@@ -49,22 +54,22 @@ final layout. Insertion is the flow's figure from the slice's clk pin,
 which read 306.9 ps on release 1.0 where the flat clock report reads
 297.3 ps.
 
-============================  ============  ============  ============
-Figure                        Release 1.0   Trial A       Trial B
-============================  ============  ============  ============
-Placed cells                  88,620        85,622        85,216
-Cell area (um2)               14,517.5      14,348.5      14,302.2
-Hold buffers                  3,891         976           926
-Hold-buffer area (um2)        240.09        68.22         64.95
-Setup, SS (ps)                +6.0          +9.7          +12.0
-Hold, FF, func (ps)           +5.5          +5.2          +5.1
-Hold, FF, scan_en free (ps)   +5.5          +2.4          +3.7
-Latest register, SS (ps)      306.9         310.0         336.3
-Register spread, SS (ps)      37.4          39.0          38.3
-Slice power, TT (mW)          65.99         66.05         not run
-Outside the SRAMs (mW)        30.08         30.14         not run
-Clock network (mW)            9.47          9.53          not run
-============================  ============  ============  ============
+============================  ============  ============  ============  ============
+Figure                        Release 1.0   Trial A       Trial B       Trial C
+============================  ============  ============  ============  ============
+Placed cells                  88,620        85,622        85,216        86,575
+Cell area (um2)               14,517.5      14,348.5      14,302.2      14,392.4
+Hold buffers                  3,891         976           926           1,986
+Hold-buffer area (um2)        240.09        68.22         64.95         131.93
+Setup, SS (ps)                +6.0          +9.7          +12.0         +6.1
+Hold, FF, func (ps)           +5.5          +5.2          +5.1          +4.7
+Hold, FF, scan_en free (ps)   +5.5          +2.4          +3.7          +3.1
+Latest register, SS (ps)      306.9         310.0         336.3         311.0
+Register spread, SS (ps)      37.4          39.0          38.3          39.5
+Slice power, TT (mW)          65.99         66.05         not run       not run
+Outside the SRAMs (mW)        30.08         30.14         not run       not run
+Clock network (mW)            9.47          9.53          not run       not run
+============================  ============  ============  ============  ============
 
 The routed repair of trial A found 643 endpoints under the hold margin
 (worst -50.4 ps at FF) and needed seven rounds, each of which routed its
@@ -91,6 +96,15 @@ the routes and the balance rounds, which ran on a different set of cells.
 Trial B moves the latest register to 336.3 ps, far over the budget, and
 was not taken further. Larger clusters do not shorten this tree.
 
+Trial C neither halves the hold-buffer area (131.93 um2, 45% less) nor
+keeps the insertion: its latest register comes at 311.0 ps. In both
+trials whose tree equals release 1.0's, the three balance rounds on the
+routed wires end 3 to 4 ps later than release 1.0's did, with different
+cells in the routes. The 2.7 ps of insertion margin is therefore within
+the spread of the balance itself, and a recovery that changes the routes
+needs an earlier tree first, or a balance that aims under the budget
+rather than at the mean.
+
 The slice's power is held by its registers (13.17 mW) and its clock
 network (9.47 mW), which together take three quarters of the 30.08 mW
 outside the SRAMs. The 1.5 mW that the release 1.1 target asks for must
@@ -99,6 +113,6 @@ come from there or from sizing of the logic, not from hold buffers.
 5 Not run
 =========
 
-Neither trial was signed off, and neither was carried to the top, so the
+No trial was signed off, and none was carried to the top, so the
 flat timing, the clock report and the top's figures of these slices are
-unknown. The change of trial A is not in the committed flow.
+unknown. The changes of the trials are not in the committed flow.

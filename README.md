@@ -23,7 +23,10 @@ the check that stands in (runs/top_drc.rst). Release 1.0 is this layout,
 built from commit fe50958 (doc/release.rst). A `make signoff` from a fresh
 clone of that commit on an empty build folder took 53 minutes and gave
 the same verdicts, the same figures and the same GDS byte for byte
-(runs/release.rst).
+(runs/release.rst). The flow and constraints have not changed since that
+commit, so a build of this checkout gives the release's layout. Release
+1.1, which is to recover area and power on the same RTL, is not built
+(see Open items).
 
 Both levels are built at full size from the frozen RTL to GDS by `make gds`.
 The slice has its own clock tree, on M4 and M5 and balanced again on its
@@ -53,7 +56,7 @@ are estimates.
 |---|---|---|---|
 | Clock, setup at SS, func | 680 ps, slack at least 0 | slice +17.4 ps; top +15.3 ps (sign-off); flat +5.8 ps | met |
 | Hold with 5% OCV, SS and FF | slack at least 0 | slice +25.2 / +5.2 ps; top +22.4 / +2.2 ps (at FF on an SRAM pin, an estimate); flat +25.1 / +5.1 ps, between levels +100.5 / +60.5 ps | met |
-| Cells | about 305,000 | 317,228 synthesized (4 x 77,417 + 7,560), 366,715 placed | met at synthesis |
+| Cells as placed | about 305,000 | 366,715 placed (4 x 88,620 + 12,235), 317,228 synthesized; of each slice's 88,620: 19,003 registers, 216 clock gates, 57,681 logic cells (11,434 of them resized or Vt-swapped), 988 clock tree buffers, 3,891 hold buffers, 6,248 repair buffers, 593 port and tie cells (`make breakdown`, runs/breakdown.rst) | 20% over the estimate, open |
 | SRAM macros | 26 | 26 | met |
 | Throughput | 4,000 pixels per 1,000 offered cycles | 4,000 (bench run test=workload) | met |
 | Rate loop | 8 cycles at full rate | 8 cycles | met in RTL and bench |
@@ -66,7 +69,7 @@ are estimates.
 | Slice clock | 300 ps insertion, 50 ps skew | 297.3 ps largest insertion from the slice pin at SS, 287.2 ps mean (sign-off); registers spread 37.4 ps; sign-off's skew 38.6 ps | met, 2.7 ps of margin |
 | Top clock | 640 ps insertion, 120 ps skew, 10 ps tap spread, top registers 50 ps | 481.4 ps largest insertion at SS, design's registers spread 62.3 ps, tap spread 1.6 ps, the top's own registers 35.5 ps (23.7 ps at FF) | met |
 | Static IR drop | 3% in all (1% slice, 2% top) | slice 0.88%; top 1.37% (sign-off, on the bump points) | met |
-| Power, workload at TT | none | 309.7 mW, 4 x 66.0 mW of it in the slices | estimate |
+| Power, workload at TT | none | 309.7 mW, 4 x 66.0 mW of it in the slices; of each slice's 30.1 mW outside its SRAMs, 13.2 mW in registers, 9.5 mW in the clock network, 6.1 mW in logic, 1.2 mW in repair buffers and 0.1 mW in hold buffers (runs/breakdown.rst) | estimate |
 | DRC and LVS | kit deck, no marker | slice: no marker in the 60 of 299 windows drawn, LVS passes; top: LVS passes, 4,059 M4.W.3 and 30 M4.S.2 markers on the SRAM abstracts inside the slices in 308 of 1,540 windows, no other rule (tool: pending, stand-in passes) | slice met; top open |
 
 ## Tools
@@ -92,6 +95,7 @@ library only) are also needed. All of them come with the machine image.
 | `make mutant-proofs` | Proofs of the top's surviving mutants against the frozen RTL |
 | `make equiv`, `make scan-sim`, `make xcheck` | Equivalence, scan shift and four-state runs |
 | `make check-floorplan` | The placed levels against the floorplan and scan targets |
+| `make breakdown` | Placed cells, area and power of both levels by class, from the sign-off's power table |
 | `make nested-markers` | The top's M4 deck markers against the SRAM abstracts inside the slices, after the top's sign-off |
 | `python3 model/gen_cases.py` | Writes the test cases in tests/cases from the reference model |
 | `signoff run signoff/pdsc_top.toml` | The sign-off of a level (pdsc_slice first) |
@@ -119,6 +123,22 @@ which is never committed.
 
 ## Open items
 
+- Release 1.1, the recovery of area and power on the frozen RTL, is not
+  built. Its targets against release 1.0 are slice power outside the
+  SRAMs at most 28.6 mW (30.1 mW now), the slice's hold-buffer area at
+  most 120.0 um2 (240.09 um2), fewer than 88,620 placed cells in each
+  slice, setup at least +10 ps at each level and +5 ps flat, and hold at
+  FF at least +5 ps everywhere (the top's +2.2 ps on an SRAM pin lifted).
+  A slice trial that repairs hold on routed wires alone met the hold-area
+  and cell-count targets (68.22 um2, 85,622 cells) but left power at
+  66.05 mW and put the latest register 3.1 ps later, past the 2.7 ps of
+  insertion margin, so it is not in the flow. A trial that keeps the
+  tree stage's hold repair came 4.1 ps later; the balance rounds on the
+  routed wires vary by more than the 2.7 ps of margin once the routes
+  change (runs/recovery_trials.rst).
+  Hold buffers draw 0.08 mW, so the power target rests on the registers
+  and the clock network (runs/breakdown.rst).
+
 - The top's drc: 4,059 M4.W.3 and 30 M4.S.2 markers, each on the M4 pins
   of an SRAM inside a slice copy: the slice grid's 96 nm M4 pads on the
   SRAM supply rails, and the gap between a wire that ends on an SRAM pin
@@ -141,7 +161,19 @@ which is never committed.
   repair on extracted wires alone would take most of them out
   (runs/hold_classes.rst).
 - The slice's latest register stands 2.7 ps inside its 300 ps budget, and
-  the top's hold at FF has 2.2 ps on an SRAM pin.
+  the top's hold at FF has 2.2 ps on an SRAM pin. That pin is the write
+  data of an output FIFO SRAM, whose clock pin hangs on the delay chain of
+  the u_slice0 branch beside the clock gate of its launching registers in
+  u_out_mux. Its branch arrives 24 ps after theirs at FF, against the
+  SRAM's 50 ps hold time. The SRAM clocks hang by nearness to an ungated
+  register, not by the registers that feed them; that rule is not yet
+  changed.
+- The flat setup figure stands 0.8 ps above its +5 ps margin, 11.6 ps
+  under the slice's sign-off figure. The flow's parasitics carry 9.7% more
+  capacitance than the sign-off's extraction, and the router's timer takes
+  more gate inputs as switching together when the slice sits under a
+  parent (runs/flat_gap.rst). A recovery inside the slice must therefore be
+  judged by `make flat-timing`.
 - The slice's equivalence to the RTL allows any netlist value where the RTL
   gives x (runs/equivalence.rst); the RTL check of sign-off leaves 6 of
   57,858 compare points to 20,000 random cycles.
