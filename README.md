@@ -157,9 +157,9 @@ which is never committed.
   frames of 11 beats; its proof for legal frames had no verdict after 16
   minutes, and no case catches it (runs/mutants.rst).
 - 2,655 of the slice's 3,891 hold buffers are functional and most came
-  from the global-route stage with over 20 ps left at both corners; hold
-  repair on extracted wires alone would take most of them out
-  (runs/hold_classes.rst).
+  from the global-route stage with over 20 ps left at both corners
+  (runs/hold_classes.rst). Hold repair on extracted wires alone left 976
+  in a trial, at the cost of insertion margin described above.
 - The slice's latest register stands 2.7 ps inside its 300 ps budget, and
   the top's hold at FF has 2.2 ps on an SRAM pin. That pin is the write
   data of an output FIFO SRAM, whose clock pin hangs on the delay chain of
