@@ -57,21 +57,6 @@ read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
-# ------------------------------------------------------------ hold repair
-# Hold is repaired with scan_en free again, so that the shift paths are
-# held too.
-# The kit's hold cells (HB*), which the flow's dont_use list bars with the
-# other thin cells, each take the delay of several BUFx2, so they are freed
-# for hold repair alone. The 5 ps margin covers hold read flat across both
-# levels, which comes out a few ps worse than in the slice alone.
-set hold_margin 5
-unset_dont_use {HB*}
-unset_case_analysis [get_ports scan_en]
-read_sdc $::env(SDC)
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use {HB*}
-
 # ---------------------------------------------------- detailed placement
 detailed_placement
 optimize_mirroring

@@ -36,12 +36,19 @@ report_corners 5_before flow
 
 # ------------------------------------------------------------------ repair
 # Each round repairs on extracted wires, routes the changed nets and
-# extracts again, and a round that loses is taken back.
+# extracts again, and a round that loses is taken back. Hold is repaired
+# here alone, on the balanced tree and the routed wires: padded at the
+# tree and global-route stages, most hold buffers of release 1.0 kept
+# over 20 ps of slack once routed. The kit's hold cells (HB*), each the
+# delay of several BUFx2, are freed for this call.
+unset_dont_use {HB*}
 repair_routed_timing \
+  -recover \
   -setup_margin $eco_setup_margin \
-  -hold_margin  5 \
+  -hold_margin  $eco_hold_margin \
   -extract_args [list -ext_model_file $rules] \
   -route_args   [list -bottom_routing_layer M2 -top_routing_layer [lindex [split $signal_layers -] 1]]
+set_dont_use {HB*}
 
 # ------------------------------------------------------------ router markers
 # The router can leave a marker in a crowd of hold cells. The cells under

@@ -38,20 +38,6 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-
-# ------------------------------------------------------------ hold repair
-unset_dont_use {HB*}
-unset_case_analysis [get_ports scan_en]
-read_sdc $::env(SDC)
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 5
-set_dont_use {HB*}
-
-# Hold cells are weak drivers, and one that lands before a long net to
-# two macros costs more than it pads, so setup is repaired once more.
-read_sdc $::env(FUNC_SDC)
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5
 detailed_placement
 global_route -end_incremental
 

@@ -56,8 +56,11 @@ set spine_width    80.0
 set channel_height 12.0
 set edge_margin    5.0
 
-# Setup slack that the repair on the routed database keeps in hand, in ps
+# Slack that the repair on the routed database keeps in hand, in ps. Its
+# own estimate read hold 2.8 ps better than the full extraction after it,
+# with scan_en free, so hold keeps more.
 set eco_setup_margin 5
+set eco_hold_margin  8
 set top_aspect     2.0
 
 # Partition widths step by the least common multiple of the M1, M3, M5 and
