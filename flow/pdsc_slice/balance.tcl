@@ -71,3 +71,34 @@ for {set round 0} {$round < 3} {incr round} {
   reroute_all
   extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# ------------------------------------------------------------ late tail
+# The rounds aim at the mean, and the latest register, which the 300 ps
+# insertion budget bounds, can stay behind in a leaf of a large gated
+# branch: in release 1.0 three leaves of one gate stood 3 to 7 ps behind
+# all others. A leaf whose last register is later than the cap gets the
+# largest clock buffer, about 6 ps faster than BUFx10 at a full leaf's
+# 30 fF, for 1.2 fF more on the net above it. The cap is on this flow's
+# figure, which reads about 10 ps above the flat clock report's.
+set insertion_cap 303.0
+set fast_buffer   BUFx16f_ASAP7_75t_SL
+for {set round 0} {$round < 2} {incr round} {
+  set leaves [dict create]
+  dict for {name time} [register_arrivals] {
+    dict lappend leaves [[[$block findInst $name] findITerm CLK] getNet] $time
+  }
+  set sized 0
+  dict for {net arrivals} $leaves {
+    if {[tcl::mathfunc::max {*}$arrivals] <= $insertion_cap} { continue }
+    set driver [leaf_driver $net]
+    if {$driver eq "" || [[$driver getMaster] getName] ni {BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}} { continue }
+    $driver swapMaster [[ord::get_db] findMaster $fast_buffer]
+    incr sized
+    puts [format "balance: leaf %s sized up, latest register %.1f ps" [$net getName] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  puts [format "balance: tail round %d, %d leaves sized up" $round $sized]
+  if {$sized == 0} { break }
+  detailed_placement
+  reroute_all
+  extract_parasitics -for_timing -ext_model_file $rules
+}

@@ -17,4 +17,14 @@ clock_tree_synthesis \
   -sink_clustering_size 40 \
   -apply_ndr none
 
+# At a leaf's 20 to 30 fF, BUFx10 is as fast as BUFx12 for a fifth less
+# internal power, and its lighter input speeds the level above: on the
+# tree of release 1.0 the registers came 3 to 4 ps earlier with it.
+set lighter [[ord::get_db] findMaster BUFx10_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_SL"} { continue }
+  if {[[[$inst findITerm Y] getNet] getSigType] ne "CLOCK"} { continue }
+  $inst swapMaster $lighter
+}
+
 hang_macro_clocks $macro_clocks
