@@ -205,8 +205,17 @@ proc quadrant_lag {slice} {
   return [expr {$sum / $count - $pin}]
 }
 
+# An SRAM that hangs on a local root ends up behind that root's whole
+# chain. In release 1.0 that clocked an output FIFO SRAM 24 ps after the
+# gated registers that write it, and its data pins met the SRAM's 50 ps
+# hold by 2.2 ps at FF. Such SRAM clock buffers move back up the chain by
+# two buffers, which keeps them ahead of the quadrant's registers as the
+# slice keeps its SRAMs ahead of its own.
+set macro_chain_lead 2
+
 foreach slice $slices {
   set root [dict get $local_roots $slice]
+  set chain [list $root]
   lassign [dict get $taps $slice] x y
   set count 0
   estimate_parasitics -placement
@@ -222,10 +231,20 @@ foreach slice $slices {
       -location [list $x [expr {$y - 2.0}]] -buffer_name clk_delay_$slice -net_name clk_delay_$slice]
     set root [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y]
     set root [$root getNet]
+    lappend chain $root
     incr count
     estimate_parasitics -placement
     set lag [quadrant_lag $slice]
   }
   puts [format "clock: %s quadrant %d delay buffers, lag %.1f to %.1f ps behind the slice pin" $slice $count $start $lag]
+
+  set feed [lindex $chain [expr {max(0, $count - $macro_chain_lead)}]]
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal] || ![string match clk_macro_* [[$iterm getInst] getName]]} { continue }
+    $iterm disconnect
+    $iterm connect $feed
+    puts [format "clock: %s on %s, %d delay buffers ahead of the quadrant's registers" \
+      [[$iterm getInst] getName] [$feed getName] [expr {$count - [lsearch -exact $chain $feed]}]]
+  }
 }
 detailed_placement
