@@ -37,6 +37,10 @@ b7422fa     pdsc_top    synthesis    -21.5      -2,962.6   -20.1      not routed
 05d9ef2 A   pdsc_slice  repair       +9.7       0          +5.2       0           0      14,349      recovery_trials.rst
 05d9ef2 B   pdsc_slice  repair       +12.0      0          +5.1       0           0      14,302      recovery_trials.rst
 05d9ef2 C   pdsc_slice  repair       +6.1       0          +4.7       0           0      14,392      recovery_trials.rst
+eee2a91 A   pdsc_slice  repair       +12.7      0          +8.1       3           0      14,374      release11_trials.rst
+eee2a91 D   pdsc_slice  repair       +6.4       0          +7.4       1           0      14,358      release11_trials.rst
+eee2a91     pdsc_slice  final        +19.3      0          +5.3       0           0      14,349      release11_trials.rst
+eee2a91     pdsc_top    final        +22.0      0          +13.2      0           0      1,681       release11_trials.rst
 ==========  ==========  ===========  =========  =========  =========  ==========  =====  ==========  =================
 
 The repair rows time the routed database on the flow's own extraction.
@@ -51,7 +55,10 @@ run of version 1.0 release.rst. The cells, area and power of release 1.0
 by class stand in breakdown.rst, and the slice trials of hold repair on
 routed wires (rows A to C, flow changes not committed) in
 recovery_trials.rst, and the gap between the slice's sign-off setup
-slack and the flat figure in flat_gap.rst. The
+slack and the flat figure in flat_gap.rst. The trials of release 1.1 and
+the sign-off of its layout (rows of commit eee2a91; rows A and D are
+trials whose flow differs from that commit) stand in
+release11_trials.rst. The
 top's deck markers, their causes and fixes stand in top_drc.rst. The DRC
 column of the final rows counts router violations; the deck's markers are
 in the records.
