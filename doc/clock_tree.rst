@@ -158,6 +158,13 @@ so the repair stage of the routed top sets them again on extracted wires
 (flow/pdsc_top/balance.tcl), a buffer a round, and routes the top again
 after each round.
 
+An SRAM clock pin that hangs on a local root would sit behind that root's
+whole chain. In release 1.0 that clocked an output FIFO SRAM 24 ps after
+the gated u_out_mux registers that write it, and its data pins met the
+SRAM's 50 ps hold by 2.2 ps at FF. Once the chains stand, each SRAM clock
+buffer on a chain's last net therefore moves two chain buffers up, and
+the FIFO's write data meet hold by 53.0 ps in release 1.1.
+
 The tree builder leaves the branches behind the top's clock gates late,
 by the gate and its own tree, so each gate's clock pin moves up its local
 tree by as many buffers as its branch is deep. On the routed top the
@@ -173,13 +180,18 @@ margins leave about 14 ps of that at SS.
 
 The slice builds its tree from its clk pin of SLVT BUFx12 and BUFx16f
 cells, with a BUFx16f root, leaves aimed at 45 ps of slew, sink clusters of
-up to 40 registers and a skew bound of 50 ps, which gives 12 levels. Clock
+up to 40 registers and a skew bound of 50 ps, which gives 12 levels. Once
+it stands, every BUFx12 of the tree becomes a BUFx10, which drives a
+leaf's 20 to 30 fF as fast for a fifth less internal power and loads the
+level above less, so the registers come 3 to 4 ps earlier. Clock
 wires are estimated on M5 and routed on M4 and M5 alone. On the routed
 slice a balance round lifts any clock gate, or any leaf buffer outside the
 lifted gates, whose registers arrive more than 15 ps after the mean one
 buffer up the tree, gives any leaf whose first register arrives more than
 18 ps ahead a BUFx12f, and routes the slice again, up to three rounds
-(flow/pdsc_slice/balance.tcl). The SRAM clock pins are held off
+(flow/pdsc_slice/balance.tcl). After the rounds, a leaf with a register
+later than 303 ps on the flow's figure gets a BUFx16f, which no leaf
+needed in release 1.1. The SRAM clock pins are held off
 the tree while it is built, then each hangs three buffers above the leaf of
 its nearest register through a buffer of its own, so that the SRAMs are
 clocked about 50 ps ahead of the registers and meet their 50 ps hold
@@ -189,22 +201,21 @@ extracted wires, from the slice's sign-off run and the final stage.
 ========================================  ==================  ============
 Figure                                    Value               Budget
 ========================================  ==================  ============
-Mean insertion at SS (sign-off)           287.2 ps            300 ps
-Registers at SS (final stage)             269.6 to 306.9 ps   --
-SRAM clock pins at SS (final stage)       240.6 to 257.8 ps   --
-Clock skew at SS (sign-off's measure)     38.6 ps             50 ps
-Largest clock slew (sign-off)             39.2 ps             --
-View's max_clock_tree_path at SS          303.8 ps            --
+Mean insertion at SS (sign-off)           285.4 ps            300 ps
+Registers at SS (final stage)             266.9 to 302.8 ps   --
+SRAM clock pins at SS (final stage)       240.5 to 258.9 ps   --
+Clock skew at SS (sign-off's measure)     37.2 ps             50 ps
+Largest clock slew (sign-off)             42.1 ps             --
+View's max_clock_tree_path at SS          301.0 ps            --
 ========================================  ==================  ============
 
-The registers spread over 37.3 ps at SS from first to last in the final
-stage's report (27.2 ps at FF in the flat clock report), within the 50 ps
-budget read as a spread, and sign-off's own skew figure is 38.6 ps. The
-SRAM clock pins come 12 to 29 ps ahead of the earliest register, as they
-are hung. Read from the slice's pin in the top, the latest register stands
-297.3 ps behind it at SS (run D of the clock report), inside the 300 ps
-budget. The figures are those of the slice built from the flow of commit
-6fa93fd.
+The registers spread over 35.9 ps at SS from first to last in the final
+stage's report, within the 50 ps budget read as a spread, and sign-off's
+own skew figure is 37.2 ps. The SRAM clock pins come 8 to 26 ps ahead of
+the earliest register, as they are hung. Read from the slice's pin in the
+top, the latest register stands 293.0 ps behind it at SS, inside the
+300 ps budget (297.3 ps in release 1.0). The figures are those of release
+1.1, built from the flow of commit eee2a91.
 
 6 Arrivals at the taps
 ======================
@@ -318,7 +329,9 @@ hold is given for information.
 -----------
 
 The table below gives the figures of ``make corner-report`` of 2026-12-24
-on the layout built from the flow of commit 6fa93fd, in functional mode.
+on the layout of release 1.0, built from the flow of commit 6fa93fd, in
+functional mode. The release notes compare the main figures of release
+1.1 with it (Pembina-DSC release notes, section 3).
 Values are in ps, and hold figures are slacks. The SRAM rows are
 estimates, and so is hold inside the top at FF, whose worst path ends at
 an SRAM pin.

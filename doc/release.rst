@@ -6,7 +6,156 @@
 Pembina-DSC release notes
 ##########################
 
-1 Version 1.0
+Two versions stand. Version 1.1 recovers area and power on the RTL and
+testbench of version 1.0, and is the layout that this checkout builds.
+Version 1.0 stays buildable from its own commit (section 6).
+
+1 Version 1.1
+=============
+
+Version 1.1 is the layout that ``make gds`` builds from commit eee2a91,
+on the RTL frozen at commit a69f3b1 and the testbench of version 1.0. The
+synthesized netlists, floorplans and placements equal those of version
+1.0. The flow changes after placement:
+
+- Hold is repaired on the routed, balanced tree alone, with 8 ps in hand;
+  the tree and global-route stages pad no hold.
+- The slice's clock leaves are BUFx10 in place of BUFx12, and a step
+  after the balance rounds gives any leaf with a register later than
+  303 ps on the flow's figure the largest clock buffer (none in this
+  build).
+- At the top, an SRAM clock buffer that hangs on a local root moves two
+  buffers up that root's delay chain, so that the output FIFO SRAMs are
+  clocked ahead of the gated registers that write them.
+
+The design has 354,421 placed cells (4 x 85,763 + 11,369). The trials
+behind these changes, and those that were dropped, stand in the run
+record of the recovery trials of release 1.1.
+
+2 Sign-off verdicts of version 1.1
+==================================
+
+The table below gives the verdict of each level's whole ``signoff run`` on
+that layout.
+
+==========  ==============  ======================================================
+Level       Verdict         Checks
+==========  ==============  ======================================================
+pdsc_slice  SIGNOFF PASS    28 passed
+pdsc_top    SIGNOFF OPEN    28 passed, drc open on two rules pending as tool: limits
+==========  ==============  ======================================================
+
+The project's own checks on the same layout all passed: the flat timing
+(0 of 44 figures missed), the clock report (0 of 42), the layout report
+(0 of 40), the corner report, the hold-class report, the nested-marker
+check, the scan shift simulation through all 8 slice and 36 top chains,
+the four-state run of both netlists, the equivalence of both routed
+netlists to the RTL and the hand-off views.
+
+3 Version 1.1 against version 1.0
+=================================
+
+The table below compares the two layouts. Sign-off figures come from the
+whole sign-off runs, the classes and power by class from ``make
+breakdown``, hold buffers from ``make hold-classes``, and the flat and
+clock figures from ``make reports``. Power is at TT on the workload, and
+the SRAMs' part is an estimate (section 9).
+
+===============================================  ==============  ==============
+Figure                                           1.0             1.1
+===============================================  ==============  ==============
+Placed cells, design                             366,715         354,421
+Slice placed cells                               88,620          85,763
+Slice registers, clock gates                     19,003, 216     19,003, 216
+Slice logic cells                                57,681          57,652
+Slice clock tree buffers                         988             991
+Slice hold buffers (um2)                         3,891 (240.09)  1,303 (89.29)
+Slice repair buffers                             6,248           5,964
+Slice port and tie cells                         593             634
+Slice cell area (um2)                            14,517.5        14,349.2
+Slice SLVT share                                 15.2%           15.0%
+Slice power (mW)                                 65.99           65.42
+Slice power outside the SRAMs (mW)               30.08           29.51
+Slice registers, power (mW)                      13.17           13.18
+Slice clock network, power (mW)                  9.47            8.97
+Slice logic, power (mW)                          6.11            6.08
+Slice repair buffers, power (mW)                 1.24            1.21
+Slice hold buffers, power (mW)                   0.08            0.05
+Slice SLVT leakage (mW)                          0.180           0.170
+Top placed cells                                 12,235          11,369
+Top hold buffers (um2)                           3,726 (284.40)  2,890 (195.58)
+Top cell area (um2)                              1,773.1         1,680.8
+Design power (mW)                                309.7           307.4
+Slice setup at SS, sign-off (ps)                 +17.4           +19.3
+Slice hold at FF, sign-off (ps)                  +5.2            +5.3
+Top setup at SS, sign-off (ps)                   +15.3           +22.0
+Top hold at FF, sign-off (ps)                    +2.2            +13.2
+Output FIFO SRAM write data, hold at FF (ps)     +2.2            +53.0
+Flat setup at SS (ps)                            +5.8            +15.6
+Flat hold at FF (ps)                             +5.1            +8.1
+Slice latest register from its pin, SS (ps)      297.3           293.0
+Slice registers' spread, SS (ps)                 37.4            36.0
+Top registers' spread, SS (ps)                   35.5            29.5
+Design insertion, SS (ps)                        481.4           469.0
+Design register skew, SS (ps)                    62.3            54.3
+Tap spread, SS (ps)                              1.6             1.4
+Static IR drop, slice and top                    0.88%, 1.37%    0.88%, 1.36%
+===============================================  ==============  ==============
+
+4 Targets of version 1.1
+========================
+
+The table below gives the recovery targets that version 1.1 was built
+against, with their figures.
+
+=========================================  ==================  ==============  ===========
+Target                                     Limit               1.1             Status
+=========================================  ==================  ==============  ===========
+Slice power outside its SRAMs              at most 28.6 mW     29.51 mW        missed
+Slice hold-buffer area                     at most 120.0 um2   89.29 um2       met
+Slice placed cells                         under 88,620        85,763          met
+Setup at SS, each level by sign-off        at least +10 ps     +19.3, +22.0    met
+Setup at SS, flat                          at least +5 ps      +15.6           met
+Hold at FF, each level and flat            at least +5 ps      +5.3, +13.2,    met
+                                                               +8.1
+Top hold on the FIFO SRAM, at its cause    lifted              +53.0 ps        met
+Slice insertion margin                     not below 2.7 ps    7.0 ps          met
+=========================================  ==================  ==============  ===========
+
+The power target was missed after three attempts: the clock network's
+sizing (0.52 mW recovered in the clock tree buffers, and more only at a
+cost in insertion), sizing and Vt recovery of the logic (0.04 mW), and
+clock gating of the always-clocked registers in synthesis, which changed
+the placement and made the slice's tree deeper or its routes short of
+setup. It is listed in section 5 and in the README, not in the
+sign-off's pending list, which takes rows of its own checks alone, and
+the power check has no limit to miss.
+
+5 Open items
+============
+
+The table below lists what is open in version 1.1, with its figure.
+
+=========================================  ====================================================
+Item                                       Figure and cause
+=========================================  ====================================================
+Slice power outside its SRAMs              29.51 mW against the release target of 28.6 mW
+                                           (section 4). Registers (13.18 mW) and the clock
+                                           network (8.97 mW) hold three quarters of it.
+Top drc, rules M4.W.3 and M4.S.2           3,959 M4.W.3 and 22 M4.S.2 markers, every one on
+                                           the M4 pins of a kit SRAM inside a slice copy,
+                                           which the sign-off's deck does not draw at the
+                                           top. Pending rows with reasons that begin with
+                                           'tool:', stand-in ``make nested-markers`` passes.
+Unsampled DRC windows                      The deck checks a sample of windows a run (60 of
+                                           the slice's 299, 308 of the top's 1,540).
+Mutant 109 of the top                      As in version 1.0.
+Slice equivalence                          Any netlist value passes where the RTL gives x.
+Slice hold at FF                           +5.3 ps at sign-off, 0.3 ps above the release
+                                           margin.
+=========================================  ====================================================
+
+6 Version 1.0
 =============
 
 Version 1.0 is the layout that ``make gds`` builds from commit fe50958,
@@ -15,13 +164,14 @@ a69f3b1. The design is four pdsc_slice partitions under pdsc_top, 317,228
 cells at synthesis (4 x 77,417 + 7,560) and 366,715 placed cells at the
 two levels (4 x 88,620 + 12,235), 26 SRAM macros, at 680 ps at the SS
 corner. The hand-off views are gathered by ``make handoff`` and described
-in the integration notes.
+in the integration notes. It is rebuilt by checking out commit fe50958
+and running ``make signoff`` on an empty build folder.
 
-2 Sign-off verdicts
-===================
+7 Sign-off verdicts of version 1.0
+==================================
 
 The table below gives the verdict of each level's whole ``signoff run`` on
-that layout.
+the layout of version 1.0.
 
 ==========  ==============  ======================================================
 Level       Verdict         Checks
@@ -36,8 +186,8 @@ report, the hold-class report, the scan shift simulation through all 8
 slice and 36 top chains, the four-state run of both netlists and the
 equivalence of both routed netlists to the RTL.
 
-3 Open items
-============
+8 Open items of version 1.0
+===========================
 
 The table below lists what is open in version 1.0, with its figure.
 
@@ -66,7 +216,7 @@ Slice insertion margin                     297.3 ps at SS from the slice's pin, 
 Slice equivalence                          Any netlist value passes where the RTL gives x.
 =========================================  ====================================================
 
-4 Limits of the SRAM models
+9 Limits of the SRAM models
 ===========================
 
 The kit's SRAMs (fakeram_256x128, fakeram_256x64 and fakeregfile_128x64)
@@ -77,8 +227,8 @@ power is what their Liberty states, so power and static IR drop are
 estimates too. The deck draws them as their LEF pins, and LVS takes them
 as black boxes.
 
-5 Release run
-=============
+10 Release run of version 1.0
+=============================
 
 The release commit is fe50958. ``make signoff`` ran once from a fresh
 clone of it on an empty build folder, in 53 minutes, and ended with the

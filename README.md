@@ -19,14 +19,18 @@ SIGNOFF OPEN, with 28 checks passed and drc open on two M4 rules. Those
 markers lie on the SRAMs inside the slice copies, which the sign-off's
 deck does not draw at the top, and they stand in signoff/pending as
 limits of the sign-off command ('tool:'), with `make nested-markers` as
-the check that stands in (runs/top_drc.rst). Release 1.0 is this layout,
-built from commit fe50958 (doc/release.rst). A `make signoff` from a fresh
-clone of that commit on an empty build folder took 53 minutes and gave
-the same verdicts, the same figures and the same GDS byte for byte
-(runs/release.rst). The flow and constraints have not changed since that
-commit, so a build of this checkout gives the release's layout. Release
-1.1, which is to recover area and power on the same RTL, is not built
-(see Open items).
+the check that stands in (runs/top_drc.rst).
+
+This checkout builds release 1.1 (doc/release.rst), the layout of the
+flow of commit eee2a91 on the RTL and testbench of release 1.0. It
+repairs hold on routed wires alone, drives the slice's clock leaves with
+BUFx10 and hangs the top's output FIFO SRAM clocks ahead of their
+writers. Against release 1.0 it has 2.7 times less hold-buffer area in
+the slice, 12,294 fewer placed cells, 0.57 mW less slice power, more
+setup margin at both levels and flat, more hold at FF and 4.3 ps more
+insertion margin in the slice, and it misses its power target
+of 28.6 mW outside the SRAMs at 29.51 mW (see Open items). Release 1.0
+is rebuilt by checking out commit fe50958 and running `make signoff`.
 
 Both levels are built at full size from the frozen RTL to GDS by `make gds`.
 The slice has its own clock tree, on M4 and M5 and balanced again on its
@@ -45,18 +49,17 @@ four-state run finds no unknown control output after reset.
 
 Table 1 gives the targets against the measured figures. Unless a row says
 otherwise, figures come from the whole sign-off runs of both levels on the
-layout that `make gds` built from the flow of commit 6fa93fd
-(runs/signoff.rst, section 2), and from `make reports` and
-`make corner-report` on the same layout (runs/flat_timing.rst,
-runs/clock_report.rst and runs/layout_report.rst, run D each). The SRAMs
+layout that `make signoff` built from commit eee2a91, and from the
+reports, breakdown and hold classes of the same run
+(runs/release11_trials.rst, doc/release.rst, section 3). The SRAMs
 have typical timing views only, so paths through them, power and IR drop
 are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Clock, setup at SS, func | 680 ps, slack at least 0 | slice +17.4 ps; top +15.3 ps (sign-off); flat +5.8 ps | met |
-| Hold with 5% OCV, SS and FF | slack at least 0 | slice +25.2 / +5.2 ps; top +22.4 / +2.2 ps (at FF on an SRAM pin, an estimate); flat +25.1 / +5.1 ps, between levels +100.5 / +60.5 ps | met |
-| Cells as placed | about 305,000 | 366,715 placed (4 x 88,620 + 12,235), 317,228 synthesized; of each slice's 88,620: 19,003 registers, 216 clock gates, 57,681 logic cells (11,434 of them resized or Vt-swapped), 988 clock tree buffers, 3,891 hold buffers, 6,248 repair buffers, 593 port and tie cells (`make breakdown`, runs/breakdown.rst) | 20% over the estimate, open |
+| Clock, setup at SS, func | 680 ps, slack at least 0 | slice +19.3 ps; top +22.0 ps (sign-off); flat +15.6 ps | met |
+| Hold with 5% OCV, SS and FF | slack at least 0 | slice +20.3 / +5.3 ps; top +29.0 / +13.2 ps; flat +21.5 / +8.1 ps, between levels +74.3 / +54.6 ps | met |
+| Cells as placed | about 305,000 | 354,421 placed (4 x 85,763 + 11,369), 317,228 synthesized; of each slice's 85,763: 19,003 registers, 216 clock gates, 57,652 logic cells (11,912 of them resized or Vt-swapped), 991 clock tree buffers, 1,303 hold buffers, 5,964 repair buffers, 634 port and tie cells (`make breakdown`) | 16% over the estimate, open |
 | SRAM macros | 26 | 26 | met |
 | Throughput | 4,000 pixels per 1,000 offered cycles | 4,000 (bench run test=workload) | met |
 | Rate loop | 8 cycles at full rate | 8 cycles | met in RTL and bench |
@@ -64,13 +67,13 @@ are estimates.
 | Slice outline (goal) | 28,060 to 28,960 um2 | 228.096 x 125.820 um, 28,699 um2 | met |
 | Top outline (goal) | at most 150,000 um2, about 2:1, long side south | 546.048 x 270.540 um, 147,727 um2, 2.02:1 | met |
 | Channels between partitions | at most 12 um | 10.26 um | met |
-| SLVT share | at most 32% of cells | slice 15.2%, top 3.3% | met |
-| Hold buffers | under 7% of cell area | 2.08% of the whole design (slice 1.65%, 3,891 cells, was 8,771) | met |
-| Slice clock | 300 ps insertion, 50 ps skew | 297.3 ps largest insertion from the slice pin at SS, 287.2 ps mean (sign-off); registers spread 37.4 ps; sign-off's skew 38.6 ps | met, 2.7 ps of margin |
-| Top clock | 640 ps insertion, 120 ps skew, 10 ps tap spread, top registers 50 ps | 481.4 ps largest insertion at SS, design's registers spread 62.3 ps, tap spread 1.6 ps, the top's own registers 35.5 ps (23.7 ps at FF) | met |
-| Static IR drop | 3% in all (1% slice, 2% top) | slice 0.88%; top 1.37% (sign-off, on the bump points) | met |
-| Power, workload at TT | none | 309.7 mW, 4 x 66.0 mW of it in the slices; of each slice's 30.1 mW outside its SRAMs, 13.2 mW in registers, 9.5 mW in the clock network, 6.1 mW in logic, 1.2 mW in repair buffers and 0.1 mW in hold buffers (runs/breakdown.rst) | estimate |
-| DRC and LVS | kit deck, no marker | slice: no marker in the 60 of 299 windows drawn, LVS passes; top: LVS passes, 4,059 M4.W.3 and 30 M4.S.2 markers on the SRAM abstracts inside the slices in 308 of 1,540 windows, no other rule (tool: pending, stand-in passes) | slice met; top open |
+| SLVT share | at most 32% of cells | slice 15.0%, top 3.5% | met |
+| Hold buffers | under 7% of cell area | 0.94% of the whole design (slice 0.62%, 1,303 cells, 89.29 um2) | met |
+| Slice clock | 300 ps insertion, 50 ps skew | 293.0 ps largest insertion from the slice pin at SS, 274.6 ps mean (flat clock report); registers spread 36.0 ps; sign-off's skew 37.2 ps | met, 7.0 ps of margin |
+| Top clock | 640 ps insertion, 120 ps skew, 10 ps tap spread, top registers 50 ps | 469.0 ps largest insertion at SS, design's registers spread 54.3 ps, tap spread 1.4 ps, the top's own registers 29.5 ps | met |
+| Static IR drop | 3% in all (1% slice, 2% top) | slice 0.88%; top 1.36% (sign-off, on the bump points) | met |
+| Power, workload at TT | none | 307.4 mW, 4 x 65.4 mW of it in the slices; of each slice's 29.5 mW outside its SRAMs, 13.2 mW in registers, 9.0 mW in the clock network, 6.1 mW in logic, 1.2 mW in repair buffers and 0.05 mW in hold buffers (`make breakdown`) | estimate; release 1.1 target of 28.6 mW missed |
+| DRC and LVS | kit deck, no marker | slice: no marker in the 60 of 299 windows drawn, LVS passes; top: LVS passes, 3,959 M4.W.3 and 22 M4.S.2 markers on the SRAM abstracts inside the slices in 308 of 1,540 windows, no other rule (tool: pending, stand-in passes) | slice met; top open |
 
 ## Tools
 
@@ -119,28 +122,27 @@ which is never committed.
 | doc/integration.rst | Pin order and the hand-off views |
 | doc/clock_tree.rst | The slice tree and the top's H-tree, with measured arrivals |
 | doc/design_review.rst | Review findings and the test or run that covers each |
-| doc/release.rst | Release notes of version 1.0: its commit, verdicts, open items and the SRAM models' limits |
+| doc/release.rst | Release notes of versions 1.1 and 1.0: commits, verdicts, the comparison of the two, open items and the SRAM models' limits |
 | runs/README.rst | Table of implementation runs and their records |
 
 ## Open items
 
-- Release 1.1, the recovery of area and power on the frozen RTL, is not
-  built. Its targets against release 1.0 are slice power outside the
-  SRAMs at most 28.6 mW (30.1 mW now), the slice's hold-buffer area at
-  most 120.0 um2 (240.09 um2), fewer than 88,620 placed cells in each
-  slice, setup at least +10 ps at each level and +5 ps flat, and hold at
-  FF at least +5 ps everywhere (the top's +2.2 ps on an SRAM pin lifted).
-  A slice trial that repairs hold on routed wires alone met the hold-area
-  and cell-count targets (68.22 um2, 85,622 cells) but left power at
-  66.05 mW and put the latest register 3.1 ps later, past the 2.7 ps of
-  insertion margin, so it is not in the flow. A trial that keeps the
-  tree stage's hold repair came 4.1 ps later; the balance rounds on the
-  routed wires vary by more than the 2.7 ps of margin once the routes
-  change (runs/recovery_trials.rst).
-  Hold buffers draw 0.08 mW, so the power target rests on the registers
-  and the clock network (runs/breakdown.rst).
-
-- The top's drc: 4,059 M4.W.3 and 30 M4.S.2 markers, each on the M4 pins
+- Release 1.1 misses its power target: the slice draws 29.51 mW outside
+  its SRAMs at TT on the workload, against at most 28.6 mW (30.08 mW in
+  release 1.0). Three attempts were made: the clock network's sizing
+  (0.52 mW recovered in the clock tree buffers; smaller tree buffers cost
+  up to 32 ps of insertion), sizing and Vt recovery of the logic (0.04 mW,
+  for 9 ps of setup), and clock gating in synthesis of the 1,312 registers
+  that are clocked every cycle, which changed the placement and left the
+  tree up to two levels deeper or the routes short of setup. Registers
+  (13.18 mW) and the clock network (8.97 mW) hold three quarters of the
+  power outside the SRAMs (runs/release11_trials.rst). The target is
+  listed here and in the release notes, not in signoff/pending: the
+  sign-off command refuses a pending row whose key names none of its
+  checks, and fails one under its power check, which has no limit to
+  miss. Every other target of release 1.1
+  is met (doc/release.rst, section 4).
+- The top's drc: 3,959 M4.W.3 and 22 M4.S.2 markers, each on the M4 pins
   of an SRAM inside a slice copy: the slice grid's 96 nm M4 pads on the
   SRAM supply rails, and the gap between a wire that ends on an SRAM pin
   and the pad on the rail beside it. The slice's own run draws the SRAMs
@@ -157,24 +159,18 @@ which is never committed.
   unreachable by a stream that keeps the frame rule and is reached by
   frames of 11 beats; its proof for legal frames had no verdict after 16
   minutes, and no case catches it (runs/mutants.rst).
-- 2,655 of the slice's 3,891 hold buffers are functional and most came
-  from the global-route stage with over 20 ps left at both corners
-  (runs/hold_classes.rst). Hold repair on extracted wires alone left 976
-  in a trial, at the cost of insertion margin described above.
-- The slice's latest register stands 2.7 ps inside its 300 ps budget, and
-  the top's hold at FF has 2.2 ps on an SRAM pin. That pin is the write
-  data of an output FIFO SRAM, whose clock pin hangs on the delay chain of
-  the u_slice0 branch beside the clock gate of its launching registers in
-  u_out_mux. Its branch arrives 24 ps after theirs at FF, against the
-  SRAM's 50 ps hold time. The SRAM clocks hang by nearness to an ungated
-  register, not by the registers that feed them; that rule is not yet
-  changed.
-- The flat setup figure stands 0.8 ps above its +5 ps margin, 11.6 ps
-  under the slice's sign-off figure. The flow's parasitics carry 9.7% more
-  capacitance than the sign-off's extraction, and the router's timer takes
-  more gate inputs as switching together when the slice sits under a
-  parent (runs/flat_gap.rst). A recovery inside the slice must therefore be
-  judged by `make flat-timing`.
+- The slice's hold at FF is +5.3 ps at sign-off, 0.3 ps above the 5 ps
+  margin of release 1.1; the routed repair keeps 8 ps on its own
+  estimate, which reads hold better than the full extraction.
+- The slice's clock figures rest on balance rounds that vary by a few ps
+  when the routes change: the latest register stands 7.0 ps inside its
+  300 ps budget in this build, and trials with other routes put it up to
+  3.5 ps later (runs/release11_trials.rst).
+- The flat setup figure (+15.6 ps) stands 3.7 ps under the slice's
+  sign-off figure. The flow's parasitics carry 9.7% more capacitance than
+  the sign-off's extraction, and the router's timer takes more gate inputs
+  as switching together when the slice sits under a parent
+  (runs/flat_gap.rst, on release 1.0).
 - The slice's equivalence to the RTL allows any netlist value where the RTL
   gives x (runs/equivalence.rst); the RTL check of sign-off leaves 6 of
   57,858 compare points to 20,000 random cycles.
