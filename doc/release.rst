@@ -52,6 +52,14 @@ check, the scan shift simulation through all 8 slice and 36 top chains,
 the four-state run of both netlists, the equivalence of both routed
 netlists to the RTL and the hand-off views.
 
+The release commit of version 1.1 is 5a40246. ``make signoff`` ran once
+from a fresh clone of it on an empty build folder, in 56 minutes, and
+ended with the same verdicts (the lock check not applicable in
+the clone's folder). Its sign-off record, its reports and the GDS,
+netlists, DEF, SPEF and timing views of both levels equal those from
+which the README's figures were taken (run record of the release run of
+1.1).
+
 3 Version 1.1 against version 1.0
 =================================
 

@@ -51,7 +51,7 @@ netlist_sim.rst and equivalence.rst, the coverage coverage.rst, and the
 top's surviving mutants and their proofs mutants.rst, the scan ports in
 functional mode scan_ports.rst, the hold buffers by class
 hold_classes.rst, the corner figures corner_report.rst, and the release
-run of version 1.0 release.rst. The cells, area and power of release 1.0
+run of version 1.0 release.rst, and that of version 1.1 release11.rst. The cells, area and power of release 1.0
 by class stand in breakdown.rst, and the slice trials of hold repair on
 routed wires (rows A to C, flow changes not committed) in
 recovery_trials.rst, and the gap between the slice's sign-off setup

@@ -29,8 +29,11 @@ writers. Against release 1.0 it has 2.7 times less hold-buffer area in
 the slice, 12,294 fewer placed cells, 0.57 mW less slice power, more
 setup margin at both levels and flat, more hold at FF and 4.3 ps more
 insertion margin in the slice, and it misses its power target
-of 28.6 mW outside the SRAMs at 29.51 mW (see Open items). Release 1.0
-is rebuilt by checking out commit fe50958 and running `make signoff`.
+of 28.6 mW outside the SRAMs at 29.51 mW (see Open items). A `make
+signoff` from a fresh clone of release commit 5a40246 on an empty build
+folder took 56 minutes and gave the same verdicts, the same figures and
+the same GDS byte for byte (runs/release11.rst). Release 1.0 is rebuilt
+by checking out commit fe50958 and running `make signoff`.
 
 Both levels are built at full size from the frozen RTL to GDS by `make gds`.
 The slice has its own clock tree, on M4 and M5 and balanced again on its
