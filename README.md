@@ -111,8 +111,8 @@ constraints and taps to their limits by the early sign-off, takes both
 levels through detailed routing and GDS and fails on an unrouted net, a
 router violation or a negative slack that signoff/pending does not list,
 and runs coverage, mutants, equivalence, the four-state and the scan shift
-runs. A rehearsal of `.ci/run` in a fresh clone of commit 259afb0 with
-an empty HOME passed all 17 steps in 40 minutes; the commits after it
+runs. A rehearsal of `.ci/run` in a fresh clone of commit 28d2628 with
+an empty HOME passed all 17 steps in 38 minutes; the commits after it
 change only the README. Results go to build/,
 which is never committed.
 
