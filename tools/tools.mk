@@ -29,6 +29,10 @@ SIM_THREADS    ?= 1
 SIM_VERSION     = $(shell $(SIM) --version 2>/dev/null)
 SIM_RUN         = $(SIM) sim --threads $(SIM_THREADS)
 
+# Bench binary in Verilator's manner, as the sign-off runs it (add -Mdir)
+SIM_BUILD_JOBS ?= 4
+SIM_VERILATE    = $(SIM) verilate --binary --timing -j $(SIM_BUILD_JOBS) --build-jobs $(SIM_BUILD_JOBS)
+
 # ---------------------------------------------------------------- equivalence
 EQUIV          := eqcheck
 EQUIV_THREADS  ?= 4
