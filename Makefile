@@ -113,6 +113,7 @@ early-top: $(BUILD)/pdsc_top/synth.v  ## constraints of the top on its netlist, 
 -include scripts/corners.mk
 -include scripts/hold_classes.mk
 -include scripts/handoff.mk
+-include tests/eco/eco_cases.mk
 
 # ---------------------------------------------------------------- sign-off
 # Every level from the checkout to GDS, the sign-off of each level in turn

@@ -1,0 +1,273 @@
+03000000000000000000000000000080
+03000000000000000000000000010009
+03000000000000000000000000020020
+0300000000000000000000000003003f
+0300000000000000000000000010ffff
+0300000000000000000000000011ffff
+0300000000000000000000000012ffff
+0300000000000000000000000013ffff
+0300000000000000000000000014ffff
+0300000000000000000000000015ffff
+0300000000000000000000000016ffff
+0300000000000000000000000017ffff
+0300000000000000000000000018ffff
+0300000000000000000000000019ffff
+030000000000000000000000001affff
+030000000000000000000000001bffff
+03000000000000000000000000010002
+0278e7ba99e69e6a379e7ea6de4a0aa5
+007d668a9dec996a47b271ab9df9c2a0
+007ee5ea95ed9aea47e264a91ed9aaa2
+007fa55abe0095aa87fe57a8dff992a4
+0081e3ea9604942a782645a8609956a0
+0086234a961692aa681244a6206932a3
+008a22fac21b8fea283a42ab6148fa9d
+0088a2ba92278aeae89228ab2238d6aa
+0089e25a5a328aaa288a28aa2278b6b0
+008be13ac62b85a9b8aa1dac62c8869b
+008fa10a7a3d882ab8ea12a9e39876a2
+0091a12ace43846a391203a8a3c826aa
+00929fcaa24583aae931ffaba54822aa
+00935fca92497dab1921faaae487f6a9
+0097de2aa2517dea5949f8aa6517de9c
+00985e1ac6597aeb2959dfa7a5c7bab2
+009b1daaae5f786ad999e3a9e6074ea1
+00989d9aae6374ea7979cbabe6c75aa1
+009add6a8e69722a99a1caa8e6a742a8
+009c9cbada7b706a79adbea9a6b72eb6
+009bdc1aa6766caac9d9bbaa66a712af
+009c9b8aaa866c6ab9fdbcabe7a6deaa
+00a09b4aa6786a2af9e1a9ad27f6d6a5
+00a19a0aaa816aaaaa05a4af67a6929c
+00a2196a9e7e696b6a35a4aba886b2af
+00a4996ad682666a9a0195ad28666abb
+00a458daca87666afa5197ab290656b0
+00a4988aaa8e61ab4a1d8eaaa9263eb6
+00a3583a828f626a7a3d85ac29464aaa
+00a217daba9f612bba1982ad28e612b7
+00a7177aa6905f6b5a4981ac68e606b3
+00a557caa2975eeb1a3983ada915f2ac
+00a3579aaa945d6a8a156aaae9d5f6ad
+00a7572ae6865c6b3a7d6aace905dea8
+00a596baa29b5c2b5a5171aaa985b2b4
+00a756bae29459eada956bad2935aabc
+00a7966abea65a6b4a4d5fad28b5b6b1
+00a6564ada95596b6a6961aa69a572ba
+00a715fad29158ab4a395eada8e59ab7
+00a3558af292562aba515eada9154ebb
+00a5561ac68257ea7a395fad69256eb6
+00a3958ace8456ab0a1957aea89592b8
+00a1560ac68a526b3a1d57af27e56eb9
+00a3d59ada7e55ea6a2956ad28c582b1
+009fd4bad282566ada014faee7b52ab1
+009ed53ac67c542bd9f152af27e546b6
+009b956ace7c54eb39b95cac281556b4
+009e559af275552b69b954ad27c572b6
+009c557aba6a552af9c552ab66f56ab7
+009a94bade7053eb29c95cac26e52eb7
+009cd5cae26556eb298559ade73532b6
+0098d54ad660546b39615caca5f52aa2
+009894eac257556bb99d57af26256eb1
+009555babe5555ab098d51aba5a56ebf
+0095955ab64d572b696d5aaa655572b6
+0093552ac24155eb693955ad25756aba
+008ed53ace3e55aa893958aa24854eac
+0090d4faa24f58ab094d4eaaa3e58eaf
+008f55aaba40562ac8ed58ae24556ab6
+008a962a8a47592a88f561ada43576a5
+008e94ca963857eb68a15bad22e586ac
+008c965aa227586b08b562aca2d57eae
+0088d59ac2235ae998915faa22c56ea9
+0089161ace2158ea289562abe2558aad
+0083956aaa15562b28415aa8a1e58eab
+0085968ab2165aeaf87961aaa1d5c6a7
+0084965a9217576a081560aa616582a4
+007f962a9e095a2a283169a660f5b2a1
+0081167a7202586a88096baaa035c6a9
+007e96ca8df65baa47e968a6e025a299
+007c165aa5f35d6a07e16baa9f95baa1
+0079562a7dec5caa27b975a71e95d29d
+007856ba91eb5aaa47ad73a9de55c6a2
+0077971a65e15aa9777d83a8de95c29f
+0072d7ca5dde5bea375964a6ddf5c29c
+0075d77a41d55e29975d6fa6dd75d692
+0071d77a3dcd5d69374d68a4dd65ce99
+0074972a4dc85da8a73d73a55cc5ce95
+007196ea65c35da946fd68a59cb5c696
+006f96ba41b55de8c70177a31ba5ee92
+0070978a11b25b28d6dd7da01c25c68b
+006d574a29b25c68f6dd76a05b45d294
+006cd759f5b35ca906dd79a45b35d67c
+006b572a0da25c2836cd78a19b35c686
+006bd719f1a05d2856a96f9e9a55ca81
+006a17c9f9a45de7c6a57b9edac5ee84
+0066575a05995ca796a57c9f5a660e78
+0066d679dd9d5ca6c6816b9e5a35fa7c
+00655679c98d5f2726717ea19985e66e
+0064d7c9b59c5ce7b64d709f1985e683
+00629709d9955d670641719bd955e677
+006316a9f18c5a670631689b1995ee75
+00639739b19a5b270645789a5835e268
+006216f9858a5ae6a605749a18d5c66d
+00635699897c5ce6063d639a9945a668
+0060d6d97d805b26465961975825b662
+0066d6d9858b5725a64d6297d865825d
+00625639858b5c25b6056a9719558e5e
+0060d5b97d8b5d253631659618859a58
+006095c9598757a4962d5f925875725a
+006055795d8a562605fd579598056254
+0060d529357b53a4d601599658c56243
+00605539297a566476095a9458a53e4d
+00635559198053a526054c9258357e3e
+005f15690989562485ed4f9118052e45
+006013f92d7e54e4660d418f58751643
+0063d408e98353634615489018250a4b
+005e5398e1874e23f641468fd8f4fa31
+006613e8d5814f63861d478f5884ee35
+006353a8d58a4f638639378a98c4da39
+00651378cd8f4d232635338d58e4ce23
+0063d328dd8b4d2306412b8c9934c22f
+0062d2f8c1924ba2b66d2b8d5984ca2e
+0067d2689d9f48e206352d89d964b232
+0067d1b87d9e48a2c649258a9904662c
+00669198a199492276651a8a9a44ae32
+0069d1889da7462266ad258b5a646a29
+006951b87d9f43e1f69d2a879954821d
+006951b861ac4661e69114871a443212
+006e90c865b544e1f6b117875a943a1e
+006e113869bc426147050e861b84221b
+006c105839bc41e126e8ff819be42a18
+006f102839bd40e146d90883dbe42612
+0071cf2825c63fa136fcfc841c341213
+0071cfd829c43f214714f5835ca3ea10
+00744f783dd93d20a744f9839cb3ee0d
+0078cf8841d13ea1071cf682dcc3de05
+01778f1801dc3ce06748e9835e03c20b
+007de53ace0694eaf7da5bad1f9982ab
+0083a51ac1ff936b683e57ac608932ba
+0087e3eac617916b183e4dabe0e91eaf
+008763cad6228feb187a32ade1d906b6
+0087e2face3d8c2ab8aa2faba258ceaa
+008f623ada2e886ab8e638ad2318b6b1
+008fe20ac63e886af8e617ac62c886b0
+0090e10aba44822ad91e10aaa3d83ea8
+0094a0baca4c80a9a90a0faa24382ab7
+00975faa9a5c80ea892e02aae4c81ab3
+00955f6a9e557c6ac96e02abe587dab2
+00971e5aca6c7c6b3959ebabe657baa5
+00971eca826478eb698de3aa65e7c2a3
+009d1dcaae6c77eac985dba8e6d78ead
+0098dcea827c72ea79cdd6abe79762aa
+00a05c1aaa72712a39f1c8a9a7673aa1
+00a19b6ab27a6eea79d1c4aaa8170aa9
+00a15b8aa6926e6a0a2dc0aae776f2aa
+00a49b2a96866ea9ea1dafaae8a6cea3
+00a79a9abe8c6d6a3a2da8aca946b2a8
+00a49a9aae95696a7a69beac68d67e9e
+00a65a6a9a9b68ea8a49a5ac691672a7
+00a999ba929a65a9da59a2a9a9a65a95
+00a418da82a363a96a3199a86a465ea6
+00a5d8ea7695616a1a8d92a829b636b1
+00a6d89a7ea861aafa7585a96a3656a3
+00a917ea9aa35eea1a8d7ba9ea961299
+00a917da9a9c5ee9ba9d83aaa9a5ee97
+00a917ba969a5e699a9175aa2975e6a4
+00aa96ba76a259e98a8176ab2a55b69d
+00ac572a8eab5c2a4a9570a86a55aaa7
+00aa56fa86a25cea4a996aa9ea65b69e
+00a895ea92a2596a2ac168a76ab5aaa1
+00a6567a86ab58a99a8d62a4ea55a6a7
+00ab55ea8ea057e93a9166a6aa45a6a5
+00aad5ba46aa5729cabd66a92a45829a
+00a8d5aa9a9e55296a955da6aac57a9b
+00a615da869f58a99aa157a6a9c5629f
+00a895ea5e9c55a97a755ca76a15b69c
+00a9d58a3a9f56693a8956a669d552a5
+00a5161a66a453ea3a7151a66a256e9d
+00a495ca629d52a9ca9951a5a9553e90
+00a355aa728a55293a5550a5e9153698
+00a115ca5e8055a9ba4d50a5e9653690
+00a0149a829052695a194da4e8c54e9e
+00a0550a528d562999f54ea66885369b
+009dd55a568f5368da0952a46845469a
+00a0959a567954e899f953a4a8554a91
+009c955a4e78536939b152a7a7755a9f
+009d54da46755628d9d160a627853a94
+009ad54a427252e989d14fa327056a98
+009ad54a326c552919b551a4a6e56283
+009ad53a5a6652e8298554a627155290
+0098165a42575969199961a466454290
+009755ea3e5957e9097550a564d58a9b
+0093557a464b5768994d55a42515628f
+0093559a425555a9090964a524958a83
+0092d6aa3a445768f90d5fa2e4a59287
+008e966a3a495b68490962a4a46576a0
+008d162a3e3b586938e558a5a4157e87
+008b56ba022d58a8e8fd60a363659a88
+008a56aa2a245a68c8cd69a1a325c689
+0087d66a3e255b28588d6da122558e8d
+008896aa1e215a2908615fa262359280
+00831689f61e59e8c86968a0a195aa8c
+00821719f60859e908456fa1a0e58689
+0082d72a1e065b28c84d6da220a59a87
+0081d6f9ee085d28c825709fe0f5ce87
+0081d6d9fa045b2827e571a1e005c282
+007e16da29f35be7b7bd6ba1df758a77
+007c175a05ee5ae7b7b56aa05f45d27c
+007a5769c5ed5b67879172a05e75e678
+00781799e1e95ca7a77d739e1f45d27a
+007517d9c9e26027a791779f5e85e67e
+0075d72a1de25de787557f9f5d95de71
+007297e9fdd56027a761869fdd75ce75
+007357c9e5d15ee7a7497e9e1ce5c274
+00709779cdc75c677731779ddc25ee7a
+006f1769c9c55e67d709749ddbd5ee71
+006f56e9b9b65ce716e9749adb55fe7c
+006c97f9cdab5e2696cd739b5b75f672
+006b5859c9ab6026a6b96d9b9b35ea73
+006a9729b1af60e696a57d9c1ac5fe6c
+00679799c1a35ce726b9769b5aa5c668
+006a96f9999d5e66465983985aa5c66a
+0067d7799da35e661695809b1a55fa6d
+00669759959a5ee636a16a975a95c26e
+006657598d865da5d6716e9859d5aa67
+0064d7598d925fe60675789958f5ce61
+0061d7197d8a5ba5a6256c9a98f5c663
+006297597d8d5b25863571985955c65c
+0064d6c965875ae666456a98d8259e66
+0062576969855aa5f6116a971895ba52
+006415e941745d2586296296d8d5ae5c
+006016a93d8257a545d56993d7f5a25e
+006155f961815be51619709558c59a4f
+006056099d8757e4e5fd5e96d7b59251
+005f5609317e57a5d6055e9897f57651
+005e5539358256a52611589657e55e51
+005f14994579556476214f9258a56656
+005d55192577536495dd5a9197e56a45
+005fd509097d536445f1539417955643
+005d54d92978542465e9558f98b53a41
+005d94b8f97c52a51621499057855249
+006254f909874fa4a6114192d7a5324e
+0060148915884f2485f53d9058550e4c
+0061538925875163e621429057c4fe41
+0063d408ed8b4d2435f5388d9854ee46
+0062930911894ea42635368dd814d63b
+0061d288dd864be3c641298f9874c63a
+006652c8d58748a38621308e19a4a233
+00639208c1984c63f6352c8f1974a230
+0064d278e58e4723364d2a8dd8949e31
+00669118cd9747238655228e5924a634
+0069d188f58f496366912b8c99945a2f
+006b10e8dda04322b6951b8c19d46a35
+006a90b9019b42e32691108ad9e43a2e
+0065d0f8a9a042e396dd118c59f4462d
+006b50b8d9aa4362c6a90e8cda84462d
+006ccfd885ad40a2c6f50387daa4062a
+006dcfe8b1bb41a246a5008a1b34222e
+00708fa891be406226fcfd881b73fa27
+006fcfb88db73f631704f78a9c23f21e
+00728fc8a1c33e22c720f5881bc3c22e
+00734f3891d23b625754f4859d63f228
+00738f0889e03ba2b76cf5871c93d22f
+00780e886dd338e2f758ed889d639e1a
+01788dc895e43b218764e6891d73a614

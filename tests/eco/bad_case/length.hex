@@ -1,0 +1,2 @@
+00000111
+00000350

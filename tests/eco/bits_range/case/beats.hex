@@ -1,0 +1,790 @@
+03000000000000000000000000000080
+03000000000000000000000000010002
+0300000000000000000000000003003f
+03000000000000000000000000100200
+03000000000000000000000000110400
+03000000000000000000000000120800
+03000000000000000000000000130c00
+03000000000000000000000000141000
+03000000000000000000000000151800
+03000000000000000000000000162000
+03000000000000000000000000172800
+03000000000000000000000000183000
+03000000000000000000000000193800
+030000000000000000000000001a4000
+030000000000000000000000001b4800
+03000000000000000000000000020160
+02bedc46eeef715a5be1c2696ef6f5a8
+00bb9c56cafa711b5bd1c66aaf870da7
+00bf5cc6f70870db5bedc36e6f7719b1
+00c41c971b07745c0c3dc86eb05735be
+00c61d470b0b73dc9c41c671f0e73dc3
+00c4dd572f17721c6c6dc77371a73dc7
+00c81d777b12729dac29d274b1c73dcb
+00c91ce75b1b739d9c51d177f1d72dcf
+00c7dca77f28755e0ca9c079b23739de
+00ca5d278b2a735ddcb9d879f2b741e4
+00cf5ca7c334751efcd9cb7a73471df4
+00cd5c77db3974df6cedd27d334731f2
+00ccdce7f73575201cedd47d73975a01
+00f03c0e034872206d35cf80b3b735fb
+00100402004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e004010080100402004010080
+00f03c0e03c0f038010040203c0f0380
+0010040203c0f0380f03c0e004010080
+0010040200401008010040203c0f0380
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e00401008010040203c0f0380
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380100402004010080
+0010040200401008010040203c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00100402004010080f03c0e004010080
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380100402004010080
+00f03c0e03c0f0380100402004010080
+00100402004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00100402004010080100402004010080
+00f03c0e00401008010040203c0f0380
+0010040203c0f0380f03c0e004010080
+0010040203c0f0380f03c0e004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+0010040203c0f0380100402004010080
+0010040203c0f0380f03c0e004010080
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e004010080f03c0e004010080
+00100402004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00100402004010080f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+0010040203c0f0380f03c0e004010080
+00f03c0e03c0f038010040203c0f0380
+00f03c0e03c0f038010040203c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380100402004010080
+0010040203c0f038010040203c0f0380
+0010040203c0f0380f03c0e03c0f0380
+0010040203c0f0380100402004010080
+0010040200401008010040203c0f0380
+0010040203c0f0380f03c0e004010080
+00f03c0e03c0f038010040203c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380100402004010080
+00f03c0e004010080f03c0e004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e03c0f0380f03c0e004010080
+00100402004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+0010040200401008010040203c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+0010040203c0f0380f03c0e03c0f0380
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e00401008010040203c0f0380
+0010040203c0f0380100402004010080
+00bf071b46ed1cad3f03c0e004010080
+00bcc7db2af81cad7bc073b2af61d2c9
+00bb47fb4ee61b6caba876b2ee11c6d2
+00b787bb36e51d2bcbc069b1aec1decb
+00b847ab0ee51e6ccb8c76afadb1ead3
+00b3871b46db1cec3b6476b5edd1daca
+00b3078af6d91eecbb6475b56d51c6cd
+00b187db26c21c2d3b2473b4ac71daca
+00af07ab26c31e6c2aec69b46cc1aace
+00ad47eadab821ebbaf078b16be1cac9
+00ab881aeaaa21eb7ad07fb02ad1eac0
+00ac07daaab220eb3aac7eb02a51eebb
+00a848baf6991eabda8086ae2aa20ec9
+00a6c93af299242c3a687fac6a01fab8
+00a5495aee8e236aea4897ace93242b7
+00a108dafa8522eaca3892ada8a26eab
+00a0095ada7827ab3a109aaca8822ab9
+00a10a0ade75266aa9f49bac288262b8
+009c8aea8e6d27eaf9dc9bad275296b7
+00994a1ac26c2a2a69bca8ad66f28eaa
+009a8a5a9a622cab69aca6ab2672d2b1
+00994b7a8e562cea497cb3a92642d6af
+00958c2ab64d2fa96954b4a8259302a7
+00930c5a76503029b94cbaa864e2ee9c
+00900c9a824a35295924c5a4a503329c
+008e0cea564733ea3904d2a7e3f31295
+008c4e5a5a3336a92908caa623336290
+00890e2a423b376918d8e8a463c37287
+008aceca2a2c3a2918c0eaa4e3038a99
+0087cf4a42263e28b878e6a561e3e289
+00845089fe143e67e86d04a1a223ba88
+0083cffa1a153fe8982908a121e40684
+0083118a020943e8082d169e60a45e7f
+007f5139f6034527e81d199f60245675
+007f1249ea00496817dd269d60249280
+007c92d9b5fc4a2747ed2f9e1fe4a67e
+0079d439a1f34ee717c92e9c9f44da6f
+007b1489b1ed51a6a7bd4c9c1e34e676
+007914497dda52e657b14b9b5e45126f
+007595a999d8582657715b9b9d65466a
+0075d6c96dd15725e7615c999d057268
+007416998dc85aa6f72962981cd5965a
+0072979951c360a5371574959c75ce55
+006e17895dbf6365f7257897dc35e653
+006f18790dbb61e5c6f98d939c061658
+006d19591db56165d6d990951aa66252
+006a59e921ae66e4f6b993951b968645
+0069db4935b2696486c5b0929b06924c
+00691b8919a86a641685aa8fd9f6b240
+00695be90d9970e4c64dbd8fd9d6ea46
+01695d18e99d70a3a655cb905976f646
+00c15db7130f749bcbe9ca6eb0875dc6
+00c2dd87471b775cbc1dcc70f06779c2
+00c5dd473b12769c3c21d97331275dc9
+00c61c675b20761d8c41c875b17749d0
+00c95dd75722751ddc71cc77b1577ddb
+00c95d079719755e2c79d375720749dd
+00ca5cf7b326765e4c4dd67b718771e7
+00ca9d17b72d73df5cb9da7df33745e8
+00cc5d97df36725eace1cc7d730715f4
+00ce5cf81338725f9d19d981736725ed
+00ce9ce8273972607cfdc880f3d751fc
+00d11cf81b4870a14cf9d080b3c711fe
+00d11d78634b75617cf9cf8533a73e04
+00f03c0e034870a22d01b88773e72611
+00f03c0e00401008010040203c0f0380
+00f03c0e004010080f03c0e03c0f0380
+0010040203c0f0380100402004010080
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+0010040203c0f0380100402004010080
+03000000000000000000000000020080
+03000000000000000000000000020081
+00100402004010080f03c0e004010080
+00f03c0e00401008010040203c0f0380
+0010040203c0f0380f03c0e03c0f0380
+0010040203c0f038010040203c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e00401008010040203c0f0380
+00f03c0e03c0f0380100402004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+0010040203c0f0380100402004010080
+00f03c0e03c0f0380f03c0e004010080
+0010040203c0f038010040203c0f0380
+0010040203c0f0380f03c0e004010080
+0010040203c0f0380100402004010080
+00f03c0e03c0f038010040203c0f0380
+0010040203c0f0380f03c0e004010080
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380100402004010080
+00f03c0e00401008010040203c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+0010040203c0f0380f03c0e03c0f0380
+0010040203c0f038010040203c0f0380
+00f03c0e00401008010040203c0f0380
+00f03c0e03c0f038010040203c0f0380
+00100402004010080f03c0e004010080
+0010040203c0f0380f03c0e03c0f0380
+0010040203c0f0380f03c0e03c0f0380
+0010040203c0f038010040203c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+0010040203c0f0380100402004010080
+0010040200401008010040203c0f0380
+0010040203c0f0380f03c0e03c0f0380
+0010040203c0f0380f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+0010040203c0f0380f03c0e004010080
+00f03c0e03c0f0380100402004010080
+0010040203c0f038010040203c0f0380
+00f03c0e03c0f038010040203c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00100402004010080f03c0e03c0f0380
+00f03c0e03c0f0380100402004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+0010040200401008010040203c0f0380
+0010040203c0f038010040203c0f0380
+0010040203c0f0380f03c0e03c0f0380
+0010040203c0f0380f03c0e03c0f0380
+0010040203c0f038010040203c0f0380
+00f03c0e004010080100402004010080
+0010040200401008010040203c0f0380
+0010040203c0f0380f03c0e004010080
+00b4877b3ece1d2d2f03c0e03c0f0380
+00b3070b2aca1eaceb2878b3ec4196cc
+00b0871b3ac41dad2b1478b26b81c2cd
+00af06bb16bd1aed0aec70b26bb1dad2
+00ab073b4aab1d6d7ae473b1ec21ded2
+00aa872b06a91f2c9a9880b3ea91f2c4
+00a8879b0aaa1facdaa07fb069e1bec5
+00a6883b2e9a21ecaa9080b029b20ec3
+00a508eb16951eac8a3c71acaa5216bc
+00a4c7eb1a8e21abaa288caea8d1e2be
+00a147bada82212baa1487b0e8d23ac0
+009ec8fb2284266b79f893aea7b236bd
+009e094b0278276b79e88dafa7d232c3
+009cc95ad26f256ac9b88eac67b25ab4
+009a0a0ac26b292b39a494ade6827ab4
+0096ca4ada60292b599ca0ad2632b6b1
+00958b1ab6572a6b096cb2ae65c28eb1
+0094ca9a9e522bab4930aca964f29ead
+00920baa963c2e2a1928b3aa6462b2a6
+008c0c0a924930aa68d4b4a82492d2ac
+008c4c6a7a3a2f6ab8e4bea823c302a6
+008d4cba863f31e9c8a4c4a823a3469d
+0088ce0a862e35a988d4cda962933a9d
+00890e5a2e2536e8a890d9a821c37a93
+00878f9a56123a69786ceaa62283aa91
+00864f0a5a183c69687ce9a56203b688
+0083901a1a103d28b824fba360d3a29c
+0080109a1dff3e69280100a3a013fa9b
+007e90aa49f54328b8010ea460542691
+007b510a19f7432908090ca15fb43a88
+0079921a01fb46a797c512a21f446280
+00799299fde548e7e799229d5f34a285
+007712fa01d64ce7d7c12aa09e24be84
+00769429a9de5126e77531a0dde50679
+00741409e5d750a727313c9b5d14d276
+0075d529e5cf53a777394a9c9cd5226f
+006f5649a5bd5826f6d9529b1c953672
+00701709a1bf5666f7156a9adc455263
+006e971971b65a2646e166989b758a61
+006ad79995bc5da576e1779b9b65e25c
+006b581941b35fe606bd7c995a75fa6b
+0069182955b1636606758a955ab62a68
+0067196979a564e556798b959a464e5e
+00665a89519e68a526a1a497d9b68a56
+0064db1925996b249681a993d9168a53
+00655b99398f6be52625ba93d936d24f
+00605ba91d8f70a48635b8941886fa4b
+005f1d89158f7163c635c09458c70639
+00601da91581742415f9cb91d8173a4b
+005f9de9057e78a435f1d1921837763a
+015edec8d5777c2435cde18f58079240
+0295de25664e79d6596dde57a547695c
+00931ef5aa5e7995c969e75a25078962
+0092df15ba4c7c563941f45a64a78d67
+00935f15c2487e16a961f45ba4c7dd68
+00919f45ba4c7f17991df95d6447c973
+0091dfb606427dd7591dff5c63e7dd6f
+00901fd5e63f81172926075e2427dd75
+008de0d5ce3c8057e8d2085e24381971
+008d61360e2e8297a906105ee3782572
+0010040203c0f0380f03c0e03c0f0380
+0010040203c0f0380f03c0e004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380100402004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00100402004010080f03c0e03c0f0380
+00100402004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f038010040203c0f0380
+00f03c0e004010080100402004010080
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00100402004010080f03c0e004010080
+00100402004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+0010040203c0f0380f03c0e004010080
+00f03c0e03c0f038010040203c0f0380
+00100402004010080f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+0010040200401008010040203c0f0380
+00100402004010080f03c0e004010080
+00f03c0e03c0f038010040203c0f0380
+00100402004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+0010040203c0f0380f03c0e004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380100402004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00100402004010080f03c0e03c0f0380
+00f03c0e03c0f038010040203c0f0380
+0010040203c0f0380f03c0e03c0f0380
+00100402004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+0010040203c0f038010040203c0f0380
+00100402004010080f03c0e004010080
+00f03c0e00401008010040203c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00100402004010080f03c0e004010080
+00f03c0e03c0f038010040203c0f0380
+00f03c0e03c0f0380100402004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+00100402004010080100402004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e004010080100402004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00100402004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00100402004010080f03c0e03c0f0380
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+0010040203c0f0380100402004010080
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00100402004010080f03c0e004010080
+00100402004010080f03c0e004010080
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e03c0f0380100402004010080
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e03c0f038010040203c0f0380
+0010040203c0f038010040203c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+00f03c0e004010080100402004010080
+00f03c0e00401008010040203c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e004010080100402004010080
+00100402004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+0010040203c0f0380f03c0e03c0f0380
+00100402004010080f03c0e03c0f0380
+00f03c0e03c0f038010040203c0f0380
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+0010040203c0f0380f03c0e03c0f0380
+00100402004010080f03c0e03c0f0380
+00f03c0e004010080100402004010080
+00100402004010080100402004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+00100402004010080f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+0010040203c0f038010040203c0f0380
+0010040203c0f0380f03c0e004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00100402004010080f03c0e03c0f0380
+00100402004010080f03c0e004010080
+00f03c0e03c0f038010040203c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f038010040203c0f0380
+0021cf49544010080f03c0e004010080
+0025cf6930893de56240f09408e4064c
+00270fa96c963da49254f3948953c24c
+0126cf9920973f24f2810d950a03ca4a
+00911d95ee3979577905d95c63a76d71
+008bde35de3e7917f8e5e85ea3f76d79
+008ede65f6417d9868c1e75ea2c7bd68
+008d5ea622397d98a8c1f25f23679583
+008c1e863e2d7b17d8a9e760a287c17e
+008c9fd6122f7fd808d9f3616297d588
+00875fd61e35805908bdfe612317f987
+0087e0a616227e58d87a0365a217f189
+0086e0b65e1e8098f866056562281d82
+00f03c0e004010080f03c0e03c0f0380
+00100402004010080f03c0e004010080
+00f03c0e03c0f0380f03c0e004010080
+00100402004010080f03c0e03c0f0380
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e004010080100402004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+00100402004010080f03c0e004010080
+00f03c0e004010080f03c0e004010080
+00f03c0e00401008010040203c0f0380
+0010040203c0f0380f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f038010040203c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080100402004010080
+0010040203c0f0380f03c0e004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e004010080f03c0e004010080
+00f03c0e03c0f0380f03c0e004010080
+00100402004010080f03c0e004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f038010040203c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+00f03c0e03c0f038010040203c0f0380
+0010040203c0f0380100402004010080
+00100402004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+0010040203c0f0380f03c0e004010080
+00f03c0e03c0f0380100402004010080
+00100402004010080f03c0e03c0f0380
+00100402004010080f03c0e004010080
+00f03c0e00401008010040203c0f0380
+0010040203c0f038010040203c0f0380
+00100402004010080f03c0e004010080
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380100402004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00100402004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e03c0f038010040203c0f0380
+0010040203c0f0380f03c0e004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e00401008010040203c0f0380
+00f03c0e004010080f03c0e004010080
+00f03c0e03c0f038010040203c0f0380
+00f03c0e004010080f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e004010080
+0010040203c0f0380f03c0e004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e00401008010040203c0f0380
+00100402004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+00f03c0e03c0f0380100402004010080
+00f03c0e03c0f0380100402004010080
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00100402004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+03000000000000000000000000020000
+00f03c0e03c0f0380100402004010080
+00100402004010080f03c0e03c0f0380
+00f03c0e00401008010040203c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00100402004010080f03c0e004010080
+00f03c0e004010080f03c0e004010080
+00100402004010080f03c0e004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e00401008010040203c0f0380
+00100402004010080f03c0e03c0f0380
+00100402004010080f03c0e03c0f0380
+00f03c0e00401008010040203c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+00f03c0e004010080f03c0e004010080
+0010040203c0f038010040203c0f0380
+0010040203c0f0380f03c0e004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e00401008010040203c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+00100402004010080f03c0e03c0f0380
+00100402004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e004010080100402004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e03c0f0380100402004010080
+0010040203c0f0380f03c0e004010080
+00f03c0e03c0f038010040203c0f0380
+00100402004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f038010040203c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00278f8903c0f0380f03c0e03c0f0380
+002810b8bca73fa3e280fd8e8a541e41
+002e1098f4ac42633291028e4b03ee41
+012c507904b442e3f295028a0a74063d
+03000000000000000000000000020020
+0300000000000000000000000002001f
+03000000000000000000000000030028
+02dae138276784e0bdb6138236a85a0b
+00d96068335f81e06db60c7f76882e0e
+00d9a018236c83218daa068376084e15
+00dadff80b5e80205dba098236880a05
+00d75fc8176180a05d9dfe817667f5f4
+00d39f881b517c60ad520280f607e609
+00d29eb81f457c1fcd51f080f477ea0d
+00d11e58134d7b9f8d25e982b597b1fd
+00d05e5817457a9fbd2de584f4679605
+00ce9d97df3b785f8cf5e081b3d7b209
+00cd1d580f3777202caddd8173d76dfa
+00cc5d382f2676604ccdcc8273a76606
+00c91cb7fb2d731ffcbdd08132c74a0b
+00c5dbc81f2f70204c89c87fb1e6edf8
+00c61b17ff0f725fac51bb81b156e206
+00c35b9833176fa03c41c48030b72204
+00c19b080f016ce08c35b9827006a609
+00beda0812f869606c29a7816fe6a605
+00ba99b83eec67a03bd9a882ef56ba04
+00b8594826ec67e12ba99c806f36820c
+00b5189836e463608b8d9f802de65609
+00b8591822d463e0ab3d8b82ed664a0c
+00afd7c81ece61e07b159182ece64e0e
+00afd8581ac85f612b2584806c56220b
+00ad987842af5e618abd7883ab05ee0a
+00ab17583ab75ca15ab18085aa45de0c
+00aa17586ea35b614a8174832a75be19
+00a816983e9658612a6d64832995ae17
+00a355f8668258e19a417183a9558212
+00a0955886855661ba215c8468b5821d
+009cd54866755561b9bd5383e7b54a1a
+009e1478567551a189a54d8767953618
+009793d89a604fa2299d4d8766b54a24
+0095144886534ea219613d8766352214
+008f543886554b6229493687e5451619
+008fd318ae474ba24909388864d4e221
+008f52c8b6394c6288e9298963e4d622
+008951e8923248e2a8a5308922c4be30
+008591d8be1f4aa2e8951a8ce2149a2b
+008651e8d21c486338711f8d20f49e29
+00f03c0e004010080f03c0e03c0f0380
+00100402004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+0010040203c0f0380f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e00401008010040203c0f0380
+00f03c0e03c0f038010040203c0f0380
+00100402004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+0010040203c0f038010040203c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f038010040203c0f0380
+00100402004010080f03c0e03c0f0380
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e004010080100402004010080
+00f03c0e03c0f0380100402004010080
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e00401008010040203c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e00401008010040203c0f0380
+00100402004010080f03c0e004010080
+00f03c0e004010080f03c0e004010080
+00f03c0e03c0f0380f03c0e004010080
+00100402004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+0010040203c0f038010040203c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+00100402004010080f03c0e004010080
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e03c0f0380f03c0e004010080
+00100402004010080f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380100402004010080
+0010040203c0f0380f03c0e004010080
+00f03c0e00401008010040203c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e03c0f0380100402004010080
+00100402004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+0010040203c0f0380f03c0e03c0f0380
+0010040203c0f0380f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e03c0f0380f03c0e004010080
+00581ebb2d61786b5579d9b1156772c2
+00585f1afd567c2be565e4b095f7b2ba
+00585f9af15f7becc581f7b215e7eac5
+0059e0cb015a80ab859e04b395f802c3
+0057e0eb1961866ca5a606b0d58832c2
+0056a28b295c88ebf59215b1d62846c5
+005ba29b096a89ec15b622b0d5a8aebd
+0056e43aed6c8d2c957a43af95c8cec1
+005a23daed618febc5aa47afd5f8e2ce
+0059e52b096894ac75ba4dad968912ba
+005ae63b096396ece58657af16b93ebf
+005b668b015c9b2c95c663af96b992b8
+0059e76b09689f2c15b66bb25689bec0
+005a28eb1d77a1ebc58281af5629caaf
+005aa8aae965a42b75a683add66a12b7
+0059e9eb2971a72b35b69aad56ca3eb6
+0059eaaac16ba96b95a294af169a6aba
+005beb2ad566a8eb45baadaf56aaceaf
+005c6c1af174afebb5b6c1ae96aaf2bb
+005b2cbab96cb0ab85aac7ad566b06b7
+005b2d5ad576b5aaf596daa9969b62b3
+005aae6ac569b8ea6586deadd68b6aac
+00576ecaa96ebc6b25aaebab969b86a7
+005a6f8abd69bdeab5baf2ab96eb92c0
+005b30caa168bb6a6592fba9965bd6a6
+0059f05abd6ac16a459b06a8d65c26a5
+005871aa7960c5ea157f13ac563c2a9c
+0056f1aa4d65c6ea456723a855ec7a9f
+0057b2da7d63c9e9759b1ca595cc969b
+005532ea5d5acc69154f20a3158cd299
+005773ba6149cd69555f3fa4556cba91
+0057345a1955cf29354b40a4d60d1a80
+0054f46a1d4ad1e8d55347a314dd1a8c
+0151f479f14cd52835175ba0955d2e87
+00db20d81f6883e0bdba1181b6e83614
+00d91ff8536b7fe07d920f81b7782604
+00db5fc8136b7d605d89fd857697ddfe
+00d7df881b5a7fa09d81fc81b587fe06
+00d45fc81f5b7ddfcd49f581f547ce06
+00d11eb8034976e0cd09eb8175a7c606
+00d41e98235278a02d39ed8174a7960b
+00cf1db80f4378603d31e07f34476e06
+00cd5d38233a73a09ce9d680b37769fe
+00cd5c683f3274603cd1d580b3472601
+00c7dbf80b3272a04ce1c77fb29741f6
+00c71c48072272606c7dc2813276f608
+00c65bb81b106f210c55bc8271c6e20a
+00c21b1817026ee0cc61b67ff0b6ea0f
+00c19ad80f016b605c35a48230c6ca07
+00c09a4836f868e03bf1b082ef86ae08
+00bb99884eef6560ebb5a87fef56720e
+00b819e81ee965a15b999c832e765611
+00b758f846df64609b898f836e363a12
+00b1d86822c461211b258f81ecf61a0b
+00b1985816c5609fdb4182856c661a1a
+00aad7684ab15b610af17b832ba61a14
+00aa171862ac5a613ae57382eba5ca0d
+00a656382ea559e10a916986aad60212
+00a616086e985861ca6160846985a20d
+00a196b85a8f57e0ea4d6284e9b58e0d
+009e95487e7c5621c9ed5982a905821b
+009c55085a7854a209e555872705521f
+009794e86e5a5461a97d458726c50e23
+009494689a655022295d438525b50218
+0093d2f87e584ce1a92d3f86a5f50619
+00901378a63f4d6229153b8824d51a22
+008c93689a3f4c22d8fd3389e434c61d
+008d93887a374b2218c52c89a3c4ae29
+00891238922448a34891278aa294b225
+008491e8de1148a3f891238822349624
+0082d1c89a1645e34829198c21648a39
+008211c8e9f845e2a81d288ca0945a2f
+007ed158bdee44e2f7c90b8d5f643a30
+007850a905f0442307cd088b1eb43236
+0010040203c0f0380100402004010080
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380100402004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e03c0f0380100402004010080
+0010040203c0f0380f03c0e004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f038010040203c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e004010080f03c0e004010080
+00f03c0e03c0f038010040203c0f0380
+00100402004010080f03c0e004010080
+00f03c0e03c0f0380100402004010080
+00100402004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380100402004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e03c0f038010040203c0f0380
+00100402004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e03c0f0380100402004010080
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e03c0f038010040203c0f0380
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380100402004010080
+0010040203c0f038010040203c0f0380
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e004010080f03c0e03c0f0380
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e03c0f0380100402004010080
+00f03c0e004010080f03c0e03c0f0380
+00f03c0e03c0f0380f03c0e004010080
+00f03c0e004010080f03c0e004010080
+00100402004010080100402004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e004010080100402004010080
+00f03c0e004010080f03c0e004010080
+00f03c0e03c0f0380f03c0e03c0f0380
+00f03c0e00401008010040203c0f0380
+00f03c0e03c0f0380f03c0e004010080
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e004010080100402004010080
+00100402004010080100402004010080
+0010040203c0f0380f03c0e03c0f0380
+00f03c0e004010080100402004010080
+004b201ad92e84abe4aa02b052c80ebe
+004be1daf52a82ab64ba01ae91e842ba
+004ae1eac53386eb949212b292e84abc
+004e22ab313088ac44a624b093089ac2
+004b63eb05358cec24ce37b01298aec2
+004be4aaf130916c74e236af136906c6
+004e64fadd2f93abd4c64caf530916bc
+0050656af53895eb94ca49b0d4092eb7
+004da65afd2d9aebb4b661af5389aac4
+004fe74aed409d2b84de72ae53b9beb6
+004c688ac53ca1eb74be85b093c9debf
+005068fadd3ca0ab74fe87aad31a02b7
+004dea2aed46a66a94ba95ab52fa62ba
+004f2a4ab933a5aab50e97b0131a76b9
+0050eb0aed3ea9ebb512b5acd41ab2b6
+004bebcaa539afaa9516bfac131adaac
+004f2cfaa940b16a64faccabd40aeeb4
+004f6daaa940b5aaa4fecbac13daeeb2
+004f2d5abd3db72a2536e0ac540b5eaa
+00522e3a913bbba9d4fae7ad53ab92aa
+004e304a613ebd2a24e6f4a754abbea7
+004faf7a553dbe6a44f6f3a6148be6a0
+0050f0da7143c1ea24ff03a7949c4a97
+004ff13a6536c569f4cb15a593fc4693
+004f718a413dc6a974db1ba593dc8e97
+004d731a413bcaea14bb25a553ec82a2
+004eb29a293bcd2844df3ca2945c9a8c
+004eb48a493fd02854c737a2133cd28e
+004d3479f141d0e834a33e9f536ce689
+004d34ba1129d166f4bf4a9e134d3287
+004a3559c92ad66714bf4da053cd4a7e
+0048f5d9c934da2794b3539fd30d567a
+0048f6a9d123d5e6f4d7609b91dd6e7b
+01483749c522daa6d483659ad26d866c

@@ -1,0 +1,2 @@
+00000316
+0000098c

@@ -1,0 +1,1425 @@
+03000000000000000000000000000080
+03000000000000000000000000010009
+03000000000000000000000000020020
+0300000000000000000000000003003f
+0300000000000000000000000010ffff
+0300000000000000000000000011ffff
+0300000000000000000000000012ffff
+0300000000000000000000000013ffff
+0300000000000000000000000014ffff
+0300000000000000000000000015ffff
+0300000000000000000000000016ffff
+0300000000000000000000000017ffff
+0300000000000000000000000018ffff
+0300000000000000000000000019ffff
+030000000000000000000000001affff
+030000000000000000000000001bffff
+02ff40301c0000bfa003fd01bfbff802
+0000c00ff3faffffffeffbfec03017fa
+00000030100000c0701bfc00805fe3fc
+00ff3fa003fe00ffd00bff00ffa00bf8
+00febfd013fdfe807ffffc00406003f8
+0000c0400003017fb007f9fe000fe003
+00fe402fec00ffffa00000ff801013fb
+00feffb0040100c04fe40001bfb017f9
+0000406feff900005fe7fdfeffffe001
+00ffbfc017fa01fff0100400ffffe006
+00febfb00bf9fe00301c02017f9ff7fb
+000180700403fe3fffe7fdfeff801ffd
+00feffdffc02ff7fcff00601801febf9
+00fe406fe40300c00fe800017f8fec03
+00fe007fec0000bfafe3f900bfcff7fb
+0001403013fe0000701c04fec0700807
+0000006fe3fa0040401406013fefe007
+00ff00400ffeff006fe3fb01bfafe803
+00ffff801002febf900bfdff403ff804
+00ffff9feff8ffbfa00c0301fff00bfe
+000000201002ffbfa00ff9ff7ff017fe
+00ff00400007ff00501c0301bff01000
+00fe8020140601bf8ff00500ffdff807
+00ff002ff3fb01bf90040201ffd01004
+000140700806ff807ff8050040700bfc
+00fe7fcfe00401ffd01806013ff00801
+00013fd00c01feffe01ffbfebff01bf9
+0000ffa0080401406fe3fd0100100405
+00fe006feffcff80600ffa00003ff3ff
+00ff003017fb01803003fdff40700ffb
+00fe3fb00ff900ff900bf901c05ffbf9
+00ff0050000301006fe3fcfe7fbff3f8
+00004050180400004003ff017fe00bff
+0000c07ff7fc00800ffff9003fbfe803
+0001bfefe00300bfafe405fe7fffe7fb
+00ffffe018020000501c07fe000febfc
+000000201402017fc00fffff803013fc
+00fe80701406fe40001802017ffff004
+0001ffa01bf9ffbf900002ff7fdffbf8
+000140501ffefeffa00404fe007ff3fb
+0000801fe7fd003fcff007ffbf8ffc01
+00fec01017fc003fb003f9ff004fe7f9
+00ffbfeff801fec0300805ff401ff7f8
+00fe7fa01ffa017f8ff3f801807ff801
+000180601003017fc00c03017f901801
+00ff401feffd01ff9000070100401005
+0000ffe017fd00ffd01ff9003f8003fb
+00ffbfaff3fc00ff8fe407013feffffa
+0000407013fa01bf9fe7fe003fd01400
+00017fefec03feffdfec0700bf8fe403
+00fec0401fffff7f901bfc01c04ff7f9
+00ff7ff0100000bfa003f800800ff403
+00fe3fa01bfc00ffc00ffd01805ff403
+0001ffafe803febffff400ff804fec04
+00fec02ffc07ffffcfe40001c0601803
+00ff3fb01405fe406fec0701bfc007f8
+00fffffff3ff01bf8febfbffffb00805
+00ff7fbfe807000070100001ffbfe005
+0000bf8ff3fcfebfdff3fb00c0601804
+00ff007fe3fefe803fe7feff401ff404
+00017fd01807fe7fb01404017ffffbfb
+00ff804ffbfafec05fec07fe000fe7fb
+0001005fe7fc00004ff3f8febfd00c01
+00fe403ff80101bfdfe404fe7ff01bfe
+00003f8ffff9ffffdfe803fe007fe002
+00013f900402ff40401401fec02fe3fd
+00fec03fe7fc000070000301806017fc
+0001fffffffbfebfc01bfefe00000bf8
+0001ffbff005fec060100400c0000c04
+00007f8ff7f9fe404ff00601bff00804
+00ff3fa0040101bfd01ffeff40100804
+0000ffefe00201005013fefe401017ff
+00fe003fe80601000003fd01c04fe3fe
+00fec04fe40001803fec0400803ffc07
+0000c05ff7fe013fefeff8007f8ff7fa
+0001c04ff3fe0140301bfa00bfafe7f9
+00ff3f901400fec01ff40101406feffa
+0001000013fd01800013fbfe80200ffa
+00fe00100406013f9003fd0140200ff8
+00fe00000c0700802ff00201407ff400
+00ffffd01c010140000ffa01bfc007fe
+00ff80201ffa013fb00ffc0140601807
+0000c0601fff01402fe403013ffff403
+000040601c0400003017fa00ffa00c05
+0001c00fe406ffc05003fbfe3fb003fa
+00fe40101404fefffffc05007fc01406
+00ffffa007ff00bfcffbfb017f900c05
+00fe006ff7f900004003fa017fefe404
+0001c01ffc03ff7fa013ffff407ff7fe
+000040001bf8feff801c0601403febfc
+00feffeff3f9febfb003f800406ffc00
+00feffbfe807013f9017fcff7fa00bfd
+0000400ff7fcfe3f9febf8ffc0700ff9
+00fe3fb00000ff403fe3fe01807ffbfa
+000100501ffb0040300c01ff3fc00bf9
+0000ffdff001007fb00000fe3fd007fd
+000080301401017ff00005ffbfb00402
+00fe7fd007fcff407ff40400ff9fe802
+00fe80000803fe405ff7fdfe40600bfd
+0000ffeff002ff3fc01ffe01806ffbfc
+0000c0101bff01c0000800fe7ffff3fa
+0001bfe01ffaff401fe802ffc06007f9
+00007f8ff401ffc07004030000000bf8
+00003fc003fc003ffffffd00bfbfe7fb
+00ffc01013fe007fa003f8ff807fe7f9
+00ffff901005017fc01bfa01000017fc
+000180600007ffbfcffff8fe7fd00807
+00ffc07ff40400002fec0400801fe802
+00ff3fcfe3fa007fc00801feff8fe405
+00ff802007f800ffcfe7fcffbf9013fc
+0000003fe7fa01bff01400ff3ff01404
+00fec03ff00501bfffeffc007fc01c07
+0001c04ff007ffc06fe3fa00407ffffd
+00feff8ff406febfe00ffdfe007013ff
+00fe7ffff804ff005ff804003f8fec07
+0000ffc00804003fd00001007fc01400
+00fe7fe01402ff3f900401ff000003fe
+0001ffa013f9ff7feff006003fb00ffc
+00ff402013fb00ff8017ff007f901bfe
+0000c06ff7ff00000013fb00007feffd
+00007ff01bfdfe7fa00ff9ffbfdfec00
+0000404ff004febfefe3f80080700802
+0000bff01002ffff901ffbff7f801802
+0000801fe001017fe00ffa0140401407
+00ff3f9ff00201803008060040500c00
+00013fbfe402fe3f9ff004ff80501bfa
+00ffbf9ffffc00804ffff901003fe3fe
+0101002003fcfeffb00c0400ffb00401
+00ffc07013fcffffe01006fe00300c03
+000180100404fec06ff3fdff006017f8
+00ffc04fe0070100200c040000301803
+00007fe0100601005fe40700ffa00c04
+00fe00600bf8feffffeffcffbf800c07
+00017feff40601ffb017f801000ffbfd
+0000000ff807007f8ff3fb01c01017fd
+00ff3fc0040201c0401bfc01800fe3f8
+0001003ff7faffc00013fa00006ff7f9
+00ffffdff002ff003013f901ffcff3fe
+000080000bfe013fa01806fe80101c06
+000180100ff8003f9fe3fc01bfb00c03
+00ff3fcff3fefeffe013fd01c0601802
+0000c04fefff01407fe806ff3fbfe7fa
+00fec0001ff9ffffe01c03ff006fe7fa
+00fec05fec03ff7fcfebff01ff9fec07
+0001bfaff7fcffbfbff7fe01006ff003
+00ff006ffbfb00001fec06017fa01402
+00fe3ffff3ff01fffffbfdff00401fff
+00003fc00ff801ff9fe402febf8ffffd
+00ffffe00bffffbf8013feffc07fe405
+00fe40300004ffbf8ffc05fe3f8fec03
+00fe3faff00401c01febf8fe801ffffd
+0001004fec05017fcfe7ff017fc01ff8
+0001bfe017fc000060180000402febfc
+00ff80501bfa00bf9003fe00c01fe806
+00fe3feffc0700bfffe7fb007fb01c00
+00ff7fcff7fa017f8fe3fdfe40001c00
+0000ffc0180400ffb00bfb01ffcfe3ff
+0001007fec0501bfefebfe0100200000
+0000c07ffbf90040700400ffc01ff400
+00007fafebf900003fe805ffbfbfeffc
+00fe000ffbfb0100500bfb01ff8fe003
+00003ff01403013fc013f8ff3ffffc01
+00fe80501802fe7fafe003ffc0601c04
+00fe803fe807ff402ff404fe80100404
+00fe802febfffe804ff80701c01febfa
+000180701bfafe3f9fe3fafe7fffe3f8
+0000bf9febfe003fbff7fa00402ffffe
+0001804ff7fcffc030000001c0301003
+00ff804003ff00bf9fe3fdff7f8fec03
+000180400c0000bfcff3fefe00201407
+00ff7fbff804fe804feff900c0200fff
+0000403febf801ffcffc0501ffaffff9
+0001c03ff7fe00bfb01ffcff3fdffbfd
+0001bfbfec00013f801fff007ffffbfe
+0000bf9fec0401002fe806ff3feffbff
+00fe004ffffefe3fbfe7fafe3fbfe406
+00ffffcfe3fcff800ff404ff407013fe
+000040500bf8fe3fc00ff9ff3fcfeff8
+0001404013fb00005fe00601bfbffc03
+0001bf8ff3fc00bfa000000140500801
+00ffbffffc00ff406ffffbffffcff7ff
+00feffa0040201406ff7fefe3f901001
+00fec0500bf8014040180000406ff400
+000000500803feffd0040301803003fe
+00fe403003fa01bfcfe3f9ffffdffffa
+00fe404018050180601000017fd003f9
+000180000804fe002feff801407007fe
+0001c04ffc02ffc06fe3f900bfe00c02
+00013fe003f9ff7f9ff404fe3fd01801
+0001407017f9017fcfebf8ffc06ff403
+00ff404003f8013fefe7fd0180100ffa
+00fe7fa01fff00000fe7fcfe001fec00
+00ff3fc01c05ffbfc01005fe803ff801
+00fe3fe00c0000c07fe0030180401402
+00fe40601bff003f901803003fb00ffe
+00ffc04014030100001bff0140101c06
+00ff3fdfeffffeff8ffffc01401013fc
+00feffffebfdfeffefe7f900bfc01c04
+00007f8fe40601bfb007fe01406fe7fb
+0001bf900007fe3fdffbfbfec01ff006
+00ff805fec01feffbffbffff403007fd
+0000bfc00bfb00c0300c0101804fec03
+00ff80401403fe801fe3f8fe005ff000
+00fe40301bf8013fd01800fe803ff800
+0000400fe80600c03ffff9ff3fb01003
+000140500801feffcffbfbff3fdffbfe
+00fec00fe003fe00000ffafe7fa003fa
+00ff3fcfec01ff801fe401fe800ff805
+00ff7ff00c01017fa017f9ff80100406
+00007f8fec02ffffeffbfeffbf900803
+00017fafeffcfeffe01404ff001ff404
+00feff9ff400fe400018050040300406
+0001bfaff002007fe01bf8ff3fffe405
+00ff40001ffefe00701007ff40301801
+00ffffdff80601003fe7fafe002fe807
+00013f8003fd007fafebf801003ff7fe
+000000101c01ffffd00fff01bf8fe006
+00fe3fc003f901ffaffbffff002017fa
+00fe807fe3fe00803fe006003fcfe405
+0000ffe01bfbfe40101403fffffff002
+00ff40200bfd01bffffc05febfdfebf9
+0000bfffffffffff8fe003fefff00807
+0001ff800bf8fffffff40000c04ff003
+0001ffb01405003fb0040000405ffffc
+0000803003fd013fe00bff017f9feffc
+00fefffff803ff801fe7ff01bf9ffffb
+00feffb00ffa00bfdfeffafec05003fa
+00fec0201ffd01ff8013fc00ffa00ffa
+00007fb003fbff3fb007f801800fe7f8
+0000bfcff400fe7ff01c0500bfa007fc
+0000c06007fffebfe0040500c0301003
+00003fcfe7fe00c010080601800ffbff
+00007f8ff3fc01800018050040000803
+0001ffbffbfdff00601403013fb01ff8
+00fe80100bf9fe80401bfa01800fec04
+0001bf9ffbf8fe00601bfbffbfafec02
+00fe7fb013ffffc0201805013fdfeff9
+00febf800ff8ff3faff80201bfafe406
+00007fe01bfbfe801ff3fefe7ffff3f9
+0001bfaff7f90140100bfbfe805017fa
+00ffc0000c02ff3f8fe3fa007feffbfa
+00fe7f801805017fbfe7f8ffbfd01bfe
+0000c05fe3ff01001fe007ff7fefe3f8
+0000c03017ff01807ff406ffbfb007fe
+00004010040101005003fdfebff01404
+0000bfc00c0000401ff3f9017fafe7f9
+0000800feff9ffffb01005fe000ff002
+00fe40200bfcfe407fe7f8007f8ffffb
+00004040180400004feff9fe80301000
+000100301bfa00bfbff7fcfeff800c03
+00017fffe401ffbfbfe005007fdfe7fa
+0001bf800ffeff406fe7faffc05fe800
+00febff00c0201404fe403017fe01400
+0001c0501800007fd013fafe3f8017ff
+0000800017fe00ffdff3f8fe80300ffd
+01013fd01c03fe001fec06fe00100807
+00febfcff802ffffe00805017fffe004
+00fec020140101001ff0050040100004
+00ff80601ffa00ffe007fe017f900bff
+0000002ff3fcfe002fec01007ff007f9
+00feffbff807fec07feff901803ff403
+00fe3fafebf8ff7fa01ff801bfbfec03
+0001804ffbfefe3f9017f90140101005
+00008070180201002fe004ffbf9fe002
+00003fe00fffff3fd007ff0040701807
+00fec0200c00fe7fafe005013fbfe3f8
+00ffc0700c06fe000fe80401006fec06
+00fe405fec03fe3fb00002003fafefff
+00ff7fc007f801807fe406ff003fe7fa
+00013f801c06ff00600803ff803fe400
+0001003017feffbf80140501ff8fe804
+00017fefebf9017f80180000c01fe805
+00fe3fbff40000ff8ff400017f8003f9
+000140700402fe007ff001ff80500bfa
+00ff401017fe007ff00000fec04ffc04
+00ff805fec06ff3fe017fc013ff01400
+00007fd003f80080401005ff002feffe
+00ff404ffff800c0301400fe005fe404
+00ffbf8ff3fffeffffebfeff3fb01c02
+0001c02fe3fbfec0300bfbfe7f9fec00
+00fec0401807feffc003fb01401feffb
+0001ffc00403fe3f800bfbfec07fe3f8
+00fec04ff3ff01ffa008070000301bfc
+00fec0200001ff7f9fe7fffe7ff00802
+00ff3fdffc03fe804fe7fdffc05fe004
+0000004ffbfbfe7fcffbf8febfa01c06
+00fe00200bfeffbfdfe402fe007feffb
+00ffc04ffc01feffb007fcfebfffe006
+00ff3fe01402ff7fd003fbff40500c00
+0001c0500006007fffeffa00bffffc01
+00003fc013f801402ffffafebfc01ffe
+00febfd00ffa003f9fe7fd0100101405
+00fec06ffffbfe3fb01c03fe3faff405
+00fe3f801001fe005ff7f90040301bfe
+0000c02ff7feff3fcff7fafe00101002
+00ff3fffe802feffeff7ff00401fe3fe
+00fe00201bfeff807ff40400bf800800
+00fe807feffbffbfcff807ffffdfebfb
+00007f900bfbff3fe0000600bfbffbfa
+00fe006017fffec06fe3f90080200001
+0000405fe802fe80401ff9ff80600005
+0001c01ff7fd0080300807fe406feffa
+0000002007faff403fe7fbff000ff7fb
+0001407fec0301005003f8fe00501802
+00013faff3fbff3f800ffa01ff9ff3fe
+0001ff801ffc0180600804fffffff807
+00ff7ffffc00ffc0600c02007fffeffd
+00ff3fa00c04fec05ff402ffc01013fc
+0001c0001bfc01002017fb00ffa003f8
+0000405feff80100400c05febfe00003
+00ff3fe0100601c05013fcffbfb013f8
+00fe3ff008040000300bf9fec00007fa
+00fe7fa01ff800802ffffafe00400001
+00fe7fa01000ff7f800ffb003fd00bff
+00fe7fffeff800801fe7f9ff3fcfffff
+0000803ff40101bff01803fec0700001
+00ff404febfbff3fd007fdffffd01807
+0000005007f8febf8ffc0401402003fc
+0000ffcfebfa00402ffff900401ffbfc
+00ff403ffbfdffc030180700402fefff
+000040401ffe017feffbfd0080100bfb
+00fec05fe803ff804ff00400807febfa
+0000bfa00ffa01402fe3fbfeffcff407
+00003fbff7fcfefff00c0300007fe806
+0001806fe40300ffdfe80200c0201c02
+0001004ffc06fe3f9ff00301805ffbff
+00018010100501fffff400fe7f9fe004
+0000004fe40400802ff3f9ff80500001
+0001bf9007fdffc0000000feffa01bf8
+00ffc06fec03fe7f8ff7f9fe405fe804
+00003f801bfa00c0200bffff3f8013fe
+00fec03ff00000bfa003fd00ffb01ffe
+00fe3fa00802fe7ff007fe00400ff405
+00ffc05ff3fe01fff00007ff3fb01006
+00fec0101bfbfe7ffff802febfffe005
+00003fc01c0400c0401807013f8ffc06
+00fec0501bfafeff8007f8ffc06ffbfc
+00ff807ffffb013fffebfe00fff00807
+00fec0001002fe002fec020140101404
+00fe7f900bfbffbfb0040100bf8fefff
+00feff900c00fe002fe004fe3fe017fd
+0001ffe017fb01bfbfebfeff3ffff002
+00febfa01bfd00bfcfe3fefe40601c03
+00fe402ff003017fa00401fe7ff01807
+00fe7fc00ffafe000febff01c01feffc
+00ff7fcff406017feffffbfe3fcfebf9
+00fe002ffffc00c0601bfbff3fc01c01
+00013f9fe7fa01402017fd01bfc003f8
+00013f901401013fe017ff01c05fe400
+0001bf8fe8070100100c02fe7fa01002
+00fe001fe8050040001ffbfec04017fe
+00ffc02017ff01ffb018030040401c04
+00ffffd01000fe802ff403007fcffffa
+0001ffd013fcff3ffffffefe3ff01bff
+00ff80101bfd007fefe40201005003ff
+00fe406ff7fafec05017faff000017fa
+0000c0501c04008070000500bffff3fb
+00003f8017f800bfdfe3f80140700ffb
+00fe400ff7fe00ffc00c05ff80200807
+000000100c07ff7fb013fe00801fe806
+000080000c060040400402ff002fe407
+0001c0200402ff7faff40100006003fa
+00ffbf8ffffeffc07ff003ffc00007fe
+00013fa0100501002fec07ff3fefffff
+00fe7fb007fc00bfdfe3fcff3fc00405
+00fe7f8ff805017ff00c0401003ffffb
+00007fbff401ff80600c06ff006007f8
+00feffcfec03ffbfa0080600006ffc02
+0000001013fefe80700ffbff403feffd
+00fe004003f800bfc00406ff7faffbff
+0000bfd00bfffe400fe00100406fe001
+00fe3f8fe80000ffe017fd013f8003f8
+00febfb01ffdff7f9003f9ff3f800ff9
+00fe7fbffff9fe007003fa003ffffbfb
+000080200ff9fec02017fd017f901002
+00fe00401ff9ff005ff3f900ffd00001
+00fe001ff00301406fe7f80040501ff8
+00feffcfe7fcfec0601001febfb01ffc
+00fe401ffbfa008070140400005ff004
+00fec06ffffd01807ffbf8fe7fa01c00
+0001bfeff3fa01404fe3fb0100101404
+000080700ffd01406fe80100c0100004
+000100301400ffffbfe001013fe00c05
+01ff40500c0400ffdffff9ff40301006
+00ffff9017f8fe404fe3fdff80400bfa
+00003f800404ffc02febfb00c04fe7fe
+00ffbff01bf8ff3faff801007fdffff9
+0000006ff7ff01bfefebfdff403ffc06
+0001c01013fcfebfb017f800001fffff
+00007faff007fe00100bfbffc0700bff
+0001407ff407feffaffbff00bfa003f9
+0000003ffbffffbfaffc03fe804fec07
+00ff804007ffffffbffbfafe3f800ff8
+0000bfe00c0000801fe7fdfe00201005
+0000406fe80200ffcfe40101803ffc06
+00fe40701801feffbffc030140000bfe
+0001000007fe0180301803017fb01bfd
+00017fefe4000180500c07ffff8fec06
+00ff807017fa01000fe7fb01ffcfebfb
+00003fbfe804fe7fdfe00500bff00405
+0001407fe7f8013fb01ffb01006fe004
+00fec0001003ff806ffc0300407fec02
+00ff002ffbff013fc017feff007007fb
+000100501401ff80001bfe00ffe003ff
+0000bfc01c0101ffcfebfa00002ff7f8
+0001ff901402febfdfe004017fd01000
+00febfaffc03ff7ff00ffaffbff00404
+00febf800fffff3fdff8060180300bfb
+0000805febfb00804ffc05ff7f801bfc
+0001c03ffffdff7fffebfe00807ffc06
+00007fafe3fdfe3fcffc0001807febfe
+0000001fe7fcfec06ff40401006ffc00
+00ffbfc007f9fe3fb00fff00001ff802
+00fe406febf8003fd0080101fffff800
+00febff01bf9003fafe00001ffdfebff
+000140201c04003fd01bfafe401017ff
+0000002fe005ff002febfbff40000bfd
+0001c0201c07fe3f801804007f800ffd
+00feffafe3f901bf8febf800ff8003fa
+00007f800002ff7fbfeffcffc0700004
+0000bf80180400ffa00002003fc00803
+000180001ffcfebfe017fc00ff901002
+00ff80600805fec00ffff901001ff806
+00ff7ff007f8007ff01407ff404febfc
+0000c0400bfe013fafec0500bfaff006
+00003fe013faffbffff407ff40200bfc
+0001400ffbff007faff3faff3fa017f9
+0001c0700bfbfec0300c07ff007fe3fd
+0000bfbffff80080101c0300003ff3fc
+00ff00301003fe7fdff40700ff900fff
+00ff804ff3fc00bf9fe406ff003feffa
+00ff400ff400017f9fe3fe007fefe403
+00ff404ffffb01806fec0401c0601004
+00ff00600c0200bfefebf800bfc00bfc
+00fe00501002003fdfe3f801803ffbff
+00ffc03003fbffbffff7fc01003ff404
+00feff900c02013fc00402fe3feff007
+00ff002003fafe3fbffbfafe00301406
+00fe3f8ff80000ffa00407febfdff001
+00fec01fe007ff8040000700ffc01bfd
+0000401ff002fe000ff00000ffe007f9
+00fec02ff401ffbfd007fcff004fec01
+00fec04ff805ff002017fc00bfe01bfa
+0001ff801c0700400febf901c0000ffc
+00ff7fafeffffe001ff7f8ff3fa017fc
+0000403fe3fb00ff8ffc01ff7fdffc07
+00017f900bfb013f8ff3fe0000300ffc
+0000bfbfe3fa01bfcffffcfe80301004
+00fe40601c07febfc000000100000bfe
+00014040040100007fec04febfa01805
+00fe3fc00c02fe00500400feffd01802
+00013fc0040001bfdfec02ff004ff805
+0000403ffc07003f901400ffbfa00400
+0000007fe405fe3f8fe00701005ff806
+00003fffe3fbffffaff80200fff017ff
+00ff801fe404fe406ffbfcfebf9ffbff
+00fe40701000fe002ff007fe3f900401
+00fe402ff004fe80700ffb013fbff3fe
+0001ffb00803ffbf8ff7fbfe405ff7fb
+00ff7fbfe403fe40000c00ffbfb01c07
+00fe806fe405ff7fcfec0100c07ff806
+00ff3fb013f9ff001ff7f800402ffbfa
+00017fb0140301c050000401800fe7f8
+00ffc05ff3fcff3fdff3fd013fb01ffc
+00fe40101003fe802ffbfdfe804fe802
+000100501c0701c0000fff00ffe01006
+000100600002ff007fec05ffc0300bf8
+0001ffc003feffbf80100300404ff006
+00ffffcfeffc01bfbfe7faffc0200801
+00ff80001c06ff805ff40401400febff
+00fe40200c07ffffdff7fcff3fdffbff
+000000701000ff4050080001401fe402
+0001803ffbfa01bfcfe3fb00005fe407
+00fec05fe3f800c03ff40001803ffff9
+0000c0301806fe001fe7fffec05feffa
+000080200002ffffe01404003f9ffff9
+00ff7f800803ff7fe00c05ff7fdfec07
+0001bfcfe80600c0600bfdffbf800ffd
+0000c0300bfdfebfaff3ffffc00ff806
+0000007003fffe00601bfffec03ff806
+0000fff01c0201c06fe00701c0301006
+00fe7f8fe7feff3f900404fe3fc00405
+00fe7ff01fffff7f800bfcffbfafe404
+000080200ffcfe003ff3f900807fe7fa
+0001ffcfe3fb00803ff3fa003fc00805
+00ff407ff7f9ffc050140200007007f9
+00fe3fbff404003f8ff80401001013ff
+00013fc007fd013fcfe00500ffcfe7ff
+00ff7f900bff01c0200007fe7fafefff
+00ff7fe013fa00c030000100405017fe
+00ff803017f8feffbfebfffe7fffeffe
+00ffbfc003fd01006ffbfeff3fcfe7fa
+0000ffcfe401fe001ff3fb00c0100002
+0000ff9feff8fec0300bf800005fe7fc
+0000ffd01ffc00007017f900bf800ffb
+00fec04ff801fe401ff80400ff8003fa
+00feffb0000700bfaff3ff01004ffc02
+0001ffb0080101bfa00ffdfe807013fe
+00ff400ff005ffbfa00800007fdfe803
+00ff802003fd013ffffbfb007feffffc
+0000006fec01febfd01005ffbf901004
+00feffa017ff013faffff8ff80000ff9
+00003ff01800ffc01fec0700fff00801
+00ff40301c07fe001febfdfebfbfec07
+00fec0701807feffefe3f900bf901001
+00ffc0401406fe7f9ff00100ff9ff407
+00febf801ffefe007fe3fd007fcff402
+0000006013fefe7f8fe7f9007f9fe002
+000000301bf900803ff3feff80101803
+00fe3ff0000301bf800bfeffffe003f9
+00febfdfebff00001ff406fe001017fb
+01feffbfebfc013f9ffbfbfec0701ffb
+00ff00101404feffd00c0300c01ff004
+00fec01ff801013f9febfbff80100405
+00ff407feffdfebfbfe805ff7f901807
+00ff7fdfec06fe004003faff3fefe007
+0000ffe01bf800ff8fec0000ffd00bfc
+00ff7ffff4050000101bfa00800017fd
+0001002febf8fe001ffc0101c06feff8
+00fec07fe7fb013fa00ff9007fd00805
+00010060100500bfcfe7f901400fe7fc
+0001c04febfeffff901803ffffe00bfd
+00fe406ffc06ff3fc0140301c0600801
+00fec04ff00300ffdffc06febf9febfc
+0001ffcff3fe017fdff3ffff7fa00007
+00007fbfe40401c05fe803007fd00002
+0000804ffbf8ffbfdff007ffff8007f9
+00ff3fe00bf9003fc003ffff7ff01406
+00ffbfdffff9ffbfbfefff01ffefe3f8
+00ff7f900ffb00803007fb003fe00bff
+00fe3fa013fdffffcfe3fd0100700bff
+00ff007017fc01c03feffd007f9fe003
+0000407ff401003fc00400fec0000bf9
+00fe800ff804ffffeff006fffffff3fc
+0001bfbff007017fbff001017f8ff7f9
+00fe001ffffa0140200003fe806ffbff
+00fe800feffb01fff01bfdff001fe803
+00febf9febf90080401bf9fe003fe7ff
+0000803ff7fe00ffbff40101c0500bff
+00ff80701bf8fe80301bfb01002ffbfe
+00ffbfd00bfcff3fb00805017f9fe003
+00ff401ffbf8ff7fd00ffaff3faff7fd
+00ff7fe00bff01bfdffbfaff3f8ff3fa
+00ff404017fa01406ff805007fefe3fe
+0001bfbfe804fe002ff40101ffc017fc
+00ff000febfafec04ffffcfe803017fc
+00febf8fec00febfe013fa00bfcfeffc
+00ff3fdff4030140501ffefebf8017fe
+0000bfa00404ff7fefebfdff7fa013fd
+000040200405017fcffc00ff40400bfa
+00003f8ff7fbfebfc01bfb003fa01805
+00003fdff40001ffc01407fe801febf9
+00ff7fdfe005013fd003fcfebfd01407
+0001ff9ff4060100301806fe006febfc
+0000c07ff7fcff402ffc0201c00fec01
+00feff800004ff801ff7f801804ff404
+00fe800ff3fbff401fec01febfc01402
+0000bf8fe3f9feff9ff405fe3fcfebff
+0001bfcffffeff8040000700000fe401
+0001ff801c07007feff3fbff80601805
+00ffbfa01bf800ffa00bf8feffdff804
+00fe005fe3fefebfd00403fe002007f8
+00fe005ff000ff803ff401fe7fbfec01
+0001ffeff7f900401fe40501bfeff406
+00010010040701000fe006fe80400804
+0001001febfafe400ff802ffbfb01005
+0000804febfbfe3fd007fa00003ff3fc
+00fe80001801007fc017f900bf9ff3f9
+0001ff9003fa0140200bfefe7fa01804
+0000fff00ff8ffbfb003f801007fec07
+00007fafebfbfe3faff802fec0201403
+000140000806007fa0080501c02feffc
+00007feff7f9feff900ffafe001ffffe
+0000bfe007fd010030080100fffff7f8
+00fe406017fcfe00100003fe40001bf9
+00febfcff7fdff7fe0000301c06feffa
+0001c060180600bfa013fdfebfefebff
+00feff8fe00301bfcffffa003f9ffc06
+0001ffbff3feff802feffd013fb007fb
+00ffbfeff3faffc04fec00feffffebfa
+00003fbff7fbfe7f8fe806ffc0200bf8
+00fe00701801ff806febfefe804ff802
+00017ff01bfeff3fefe802ff803fe3f9
+00017f8ff40700406007faff80201ffe
+0001ffcfe406fe00400ff8ff3feff004
+00ffffd01406fe7ff01bfeff006007fd
+00017fe00400fefffff3f9ff004fe006
+0001801ffffa01c06ff7ff00c04013fd
+0000ffbfec07feff900002fe80700405
+00ff002fe7f80180600bfefe3fc00bf8
+00fe001ffffbfe7fd00c01ffffc01803
+0000ffffe806003fbfec0401bf9feff9
+00ffffeff405ffc0701bfefe80301c02
+00ff400fec07fe801fe80300bfefe404
+0001bfdfe804fe806ff00400bfe003fe
+0000bfbfe80400ff8ff3fdff00601403
+0000006fec02ff7fb013fbff3fa013f8
+00ffffa003faff3ff0080600ff8feffa
+00ffc01ff7f801ff9fefffff7fbffbfd
+0000fff00c04feffc00002febff01804
+0000bf9ff7fefe40401c0301c0100c03
+0000002fe3fd01bfafeffa003f8ffc03
+00feffc00bfc0100700bfbfe7fc00ffc
+00ff003007ffff00601807ff401ffc06
+00fec0500bfffefffff403febfeff7fb
+00febffffffcff004013fb01c04fec04
+00ff400febfafebfc01bfffe3ffff7fe
+00ff40200bf800bf80000101ffaff004
+00ffbfa008060080300bfafe00400007
+00003f9ff40400402ffbf8fe802fe3fd
+0001001ff3fd01004003f8febf801c05
+00017f9fe000007fd00407ffffdfebfc
+00ffc0001c0001bfd003fa00c0500c00
+0001400ffc0500c04ff7fb003ff00c01
+00ffbfb00fff00806ff8000040001bfb
+00fe802ff405feff800ffd007fc01ff8
+00ff80301c07ffc05ff801febfa017fc
+00003f9fe3f8ff00700005017ffff005
+00febf800806fe3ff0140701c05fe405
+00ff7fffe404fe3ffff3fc013fc01003
+00003fcfe7fcffc07feff9003fe00ff8
+0001bf9ff7fdfe7fdfeffeffbfdff800
+0001005fe7fafe7fafec070180601803
+00fe3fe00c05ff7fa01c03feffbffbf8
+000140200bff003ff01ffdfe40201006
+00fe3fffebf801ffeffc05fe3fe003fd
+00ffbffff7f80100301ffffec06feffa
+0001c00fe804fe7fa00fffffc04feffd
+00ffffa013f9fe40301bfb01404fe802
+00ffbf800005003ffff80000401ff401
+00ffffd0180701404017f8ffffdff002
+00fe80701803ff00100fffff402fe807
+00fe4020000401bfe0080201ffc00004
+00ff0060100200803fe3f8ff3fc01ffb
+00fe3fdfe00500002003fcff3fa017fa
+00fffffff7fc00004017f9ff802fec02
+0001000003fe003f9ffc0300bf900ffb
+0001805ffc00fe0050000400c0700c04
+0000c0101bfb00000017fefe7ff00001
+01fe80600ff8013fffe40200802007f8
+00ff80600c01013fefebfcff80400bff
+00fe406ff80501004fe3fafe3fd00006
+00fe3fbffbf801004ff802fe7f9fec01
+0001ffbfe00700ffd00004fe405fe400
+00ffffffec0400005fe3f8fefffff3fb
+0000006feffdff7faffc0000bf900007
+00fe00600ffeff80700401003fffe3f9
+00fe00700800fe80700bf8fe80001c06
+00febfa00c0701bfaff7f8013f801ffd
+00ff00701c060040201006fe400ff7fc
+00008010080400400007ffffbf9febfb
+00fe80700c0600bfcfe003fe3faffbff
+00ff80201006ffffefe7fe00c0501403
+00fe3fa0100301003fffff01802feff8
+000040701ffafe005fe00500c07fe7fd
+0001c06fe003003feff7faffffc00005
+00ff402fe3f8ffc04febfe0080000001
+00ffc07feffa0140501404ff7f9ff000
+00fec0700bfc003f90000600007febff
+00ffbfa0180601bfaffbffffc01febfe
+00ffbfaff3fcff407feffd01002ff7fe
+00003faffffa0140201bff01001ffff9
+0000402fe7f900807fe403ff804003fc
+0000bfbfe3f801c04fe3fc00007ff7fa
+0000c0201ffc00401fe40101c0001006
+00013f9fe806fe3fc00bf9ff40701800
+0000402febf801bfefe7fe00ffffe806
+00fe7ffffc07fe007ffffdfe006ff803
+00fe40600c02ff805febf801c07007f8
+00ffbfafe7fbfe007febf8fe3fb00bff
+00fe7faffbfa00803013fb00bfd003fb
+00007fbffc07fe7fa004070040201800
+00ff7fcfe402ffbfa00ff9013fc01bfc
+00fe804fe806ffbfa01c0501c0500406
+00ffffdfe00600806febf901006fe7fc
+00ff402ffc03ff002003fa01c0301004
+00007f8ff3fb003fbff805ff00300bf8
+00ffffffec00fec05ff801fe000ffbf9
+00fe7f8013f8fe004fe805fffff01807
+00ff401ff006007fcfe807007faff402
+00ff7feff80401c0201bf8fec0001ffd
+00017f8003fc00ffffe3fcffffafe3f8
+00ffc02017f9fe80601ffeff3fb007f8
+00fe403013f801801ffbf900ffa00bf9
+000040201000ffc0401bfd00c02fe3fa
+000040001bff0080501ff801c0700406
+00003fefebffff400ff7f9ff7fbff004
+00ffbf9ff807ffff9fe802fe80600804
+00fe804013fefe00601805007fe00401
+00fec06007f8ff005fe7feff400fe7ff
+00fec05ff7f901405fe3f901c05ffc06
+00ff402ff001fe7f8fe802013f8ff3f9
+0000c0601ff9fe3f8ff80701406ff407
+00013faff40500c0401c05feffafebf8
+00fe7fb010020040200403017fb00c02
+00017faffbf800003febf9feffbff7f8
+000040700ffb013fbffffe01003fe405
+00fe00700bff013fe00c06017ff00000
+000000201003017fc0100100000fe407
+00013f9ffc0301c05017f90080300003
+00ff3fc0180600406fe3f901ffc00805
+00ff3f801fffff004ff401003fe00ffd
+00fe3ff003fb0180101bf8feff800bfe
+00003f8ffc05ffffaffc05febf8003fc
+00007fdffbfa01003fec0200c01ff805
+00fe403fe805fe402ff403ff802fe801
+0001fff01bfcff8050140501c07fec03
+00fe00101bfcfe800ff003ff802ff406
+00ff7f8013fbff402fe801ff006ffc06
+00fe407ff400007ffff807fe40400ffd
+00003fcfebfdff7fe01ffb00ffaff806
+00ff3fe01001ff7fdfe3f9fec06fe006
+0000ffb00ffa0100301ffdff80200405
+00ffc010180101806fe3fdfe40400bfa
+00007f9017ff01bf8fe80100805ff006
+00013fb0100700bf8ffff8ffffeffbff
+00ffbfefec00013f80100701bffff403
+00017fdfe006013f9007fc01402fe3fd
+00ffc0100005febfd00ffbfe402013fe
+0001006fe801fec03fe7f801001013f9
+0000c0000c0401000fe404ffbfeff007
+00ffbfd007fc0140600406ffffa01bf9
+0001ffcfe007007fbff400febfb00ffa
+00fe80000004ffc04fe40500002fe3fb
+00ffff8fe7fa00004fec06ff3f8ffffe
+00febf8017f9ff3fe007fd01402fe406
+00ff3fe00ffbfffff01401fe40700c02
+0000bfafebfdff7fbff801fe806ffffe
+00ffff800801febff00c04003f901004
+00fe401ffc0301800ff7fefe7fa007fe
+0000c05fe7fbfe803fe7f8ff80101402
+00fe801ffc0701c02ffc0401c00fec00
+0001407fe3ff01ffaff00201400ff7fa
+0001806ff7ff01ffcff00301807fe806
+0000ffdff40000c0401401fe001fe403
+0001ffd013fbfebfd017f801c05fec04
+00ff405febf8ffffb01ffb00c0401ffe
+00013fdfe001ffbfd007fbfe7fa003fe
+00ffffd01ff8ffbf8007f800804ffc05
+00ff00400bf9017fb01ffbfe401ffbfd
+00ffffd013fcfefff00006013fb00402
+00ff407feffa01bfc0040401ff9ff807
+000040300804febfefebfc01002ffc02
+00007ff01c0301002ffbfb01400fec03
+0000804fe7ff00c02febff007f800c00
+0000bfe01bfc00bf901ffb003feff407
+00013fdff40200807ffffbffbfdfe000
+0000ffdfe806003f800807febffff7f8
+0000000ff3fa0180501800013feff004
+00003feffff9fe4030040400003fe3fa
+0000403fe80400c06fefff0180200ffc
+0000403fefff01bf801ffafec0200bfc
+0001bffffc03013fdfe40501801017fd
+00ff3fb01ffbff805feff8ff406fe7fb
+00ffbfe01bfcfec030180200407ff403
+00ff3fdfe006018000100201bfafe3ff
+00017fa017fefeff9fec04ffbfaff802
+0000c00fe80201c03fec0201400ff401
+000180601807fe40601007febfd00803
+00fe00300002fe7f801bf9fe001013fb
+0000ffdff402feffbfeffe01003007f8
+00007fc00804fe004febfcfe7fa00403
+000080201002003f9fe80701807fe3fa
+0001bf800807ffc0300ffb01402fe005
+00ffbfeff003ffbff01007ff00301ffc
+00003fa01807ffbff00c06ffc07ff3f8
+00fe80500005fe406017fa01bf800c07
+0101400ff3fb00806003fc00bff00006
+0000800004010140700801013fe01803
+00fe802ff400ffc01fec0100407ff3ff
+0001bf8febfe013ff0000500c0500c02
+00ff800007fe00802ffbfe00400003fc
+0000c01ffffafe7ff01ff900ffc01ff9
+00fe00100404ffbffffffd00bf9fe7f8
+00fe00200ffbfe7ffff3f8ffc06ff407
+00ffc0600bff00bfd00401ffbff00400
+0000403ff3faff80301ffefe001013fc
+00fe3fd013feff004ff40601407013f8
+00ffbf8ff802013fb01ff8febffff7f9
+00017ff0000200ff8fe7fdfebfa01407
+00fe3f9ff7faff403ff000ffffafe006
+00ffc0401c010000100404ff00600002
+00fe7faffbf9ffc02ff3fa00bf901bfc
+0001000fe006fe7fefe3fafe7fcff3f9
+00ffc05ff002fe7fc01407003fa00bf9
+0001ffe01800007fdfec0300005013fa
+0000ff8ffc00ff7fe01bf9fe00201404
+00fe3faffffefe7fbffbf901ff9ff7ff
+0001c05ffbf8ff002007fcfe80701007
+00007f900805fe401fe7fc00803ff005
+00ff80200007fe80600005013f9ffffb
+0001bfd01407007fe00ff901bfe01006
+00ff802fe7fcff7faff002fe406fec03
+00fe001febf8feffd007ffffc04ff7f9
+00003f8fe805ff3fbfec02003fbff7ff
+00ff407ff0040140001c02fec0000002
+00ffc02013f8007f9fec0500403ff3fb
+0001ffdfe002febfa01bfafe807ff805
+00fec0700bf90080201bf9febfd00404
+0000001febfdfebfdfec0001bff01c07
+00013f9ff3fdfebffff3f8ffbfdffbff
+00ffff801001fe00700407ff405ffbf8
+0000bf9fe7fa017f80180601bffff7fc
+00fe40401004fec03017f8ff401ff807
+0001ffafec02013f901ffdfec07fe7fe
+00fe3ff013fb00007fe000013fcff005
+00017fd01c00017fbff3fc00802007f9
+00fe407ffc0200ff9fe3f900406fec07
+00ff400ffbf8fe4010180301007fe7ff
+0000005ff004fe7f90180300ffa007ff
+000080001000ffc02febfd00c01007f8
+00feffa01807ffc06fe7fe007fffe400
+0000bfb00400ffc04ffc01ffbfdff401
+0001c00fe7fbfe804ffffb013f900005
+00003f9feff9fe3f900c0700bf8007fd
+00fe80700c0400c02fe407ffbff00bfd
+00013fb00804007faff402ffc07ffbf9
+00fe3fc017fdffbfcff00501bf901fff
+00fec00fe007ffbfdfe80201c0701405
+0000ff8fe400ff40700bf900bfa00800
+0000c05fe3fdfeff8013fb017fffeff9
+00013fafec06ff407fec05febfd01006
+0000ffe003f901000013feff006fe804
+00017ff01c05fe80200c02febfeff401
+000140101bfffe00101c010000501806
+000040701401fe3fd00c0000bf9fe804
+00ff006ff3f8ffc0400ffe01805fe801
+00007f8fe805ffbf8013fcffbfffebfc
+00ff006fe0040040401c0301ffefeffa
+000180600800ffffdfeffbfebf8017ff
+00feff9ff3fa01401018010180601bff
+00ffc0600bfcffffcfe805ff80400807
+00fe3ffff402ff3ff01005fe7fdfe002
+0000ffcfe402ff805fec00fe401017fd
+0001bfe00fff008070180700c01ffffc
+00ff00001804febfcffbfefebfcff7fb
+00ffbfc01007ffc03007fd0000501004
+00fe004febfb01800ff002ff80301bfc
+00ff406ffc04feffdfe802ff800003fe
+00fe7f901ffc0040600bfdfe3ff00803
+000080600c02017ffff803003f901004
+0000bf8fe3ff008070080301801ffffc
+00017ffffc06ffffffeffdff801fffff
+00febfdfe80001404ff00200c0301401
+0001ffbfe400fe3f8fec0000805007fd
+00fe804007f8fec0300bfb00401013fb
+00fe3fdffc05ff804ffc070040501407
+00fe00500000fe7fbffbf8fe3fefec03
+00003ff00002017ff00004ff3fbfe804
+00fe3f9fe3fc017fcfe3fdff403007ff
+0000ffc01bfd00c05fe3fd00c0400fff
+00fe003fe7fe00402007fdfefff01800
+0001c0500804ff40301806febf801ffe
+00fe80401ff9febfc00c0600fff00ff8
+00fe00100bf90040700004ff7f801c01
+00fe80700c0501807ffc0601802ff400
+00fe400fe400ff006fe7fffe801fe802
+0000c03fe401ff3fc00c0201bfaff3fc
+00febf901ffeffbfc00ffdfe006ff3fe
+00003f9fe7fe01006ff3feff404ffc05
+00ffffe00ffeffbfefe000ffbf800804
+00ffffbff3fa0180100bfc017fbffffd
+0001c01003fbfe00200800fefff01ffd
+0000805ff003ff3fc007f900bfe01bfa
+00007fefeffb01003ff7fcfe7f8ffc02
+00003fa007fb000000100400c00fe7fb
+0000ff9feffcfe806fe7f9003f801c06
+0000403ffbff007faff3f8fe80100803
+00ff7fdfe401febfe01c03003ff01c04
+00fe00401404fec04fe7f80180401c03
+0001ffe00ffe00004feffcff3fdff406
+0001c0700ff9fe3fd00804ff3fb017fd
+0001005fe400fec03017f8ff401fe7f9
+00ff40000bfd00c0701007fec0700bfc
+0000c0701807ffff9003fbff402ff7fa
+00ff80201401017fefeffafe7fe01c03
+0000bffff00501c04ff00700bf9fe7f8
+0001401ff7f8003f801bff01802017fc
+0001c00014000080101bfc01bfc01ffc
+0001ffcff400fe3fffebfc00c0001bf9
+00fe3fcfefff0000300403017f801bf9
+0001c04fe004ff806ffbfeff405ffbf8
+0001bfafe800007fffe7fc01005017f8
+00fe803ff007ff002ff000ff00501c03
+00ff003febff00c03febf9ff806febfc
+0000002febfefe7fffec00007fcfeffa
+0000807013fbffc0601ffdfe405ff3fa
+00ff7fe01c07ffc01ff406ffc02ffc05
+00003fb0180100007ff4040180000805
+0000c0601bfaff7ff01807017fc007f8
+00007ff007fb00400017fd01bfcfebfe
+00ffbfd003ffff006fe3fcfe806fe7f9
+000040301000ff801ff001fe3ff00407
+00003ffff802ffbfafe3f800c02fe3f9
+00017fbfe804feffb004070040101bfd
+01007fcfe802007fcfe00200bffffbfc
+00ff001fe3fb00002fe806fe7f9ff7fd
+00ff402fec0701ff901ffc007f9007ff
+00ff804013fc00800000010080301006
+0000004003f800003fec01fe7fd007fa
+0000407017fd00c01ffff9fe40000c03
+00febfa00ffcff3fd01bfaffffcff800
+00ffffa0140300c0401c0301ffc01bfa
+00ffc04ff804fec05febfdff807febfa
+00fe7fdff3fdff7fd003fd017feff402
+00007fdffffc0180101400ff7ff00fff
+00fe3fbfec0701bfbffbf90040701401
+000180101407febf9feffbff805ffc03
+00fec0500804ff0070100100bfa007fd
+00fe804ff402ff80300c04fe7fc003fd
+00feff8013ff00fffffbf801bfb01404
+00ffbf8ff005ff00000ffffebff01c00
+0001bf900c0401c030180300002feff8
+0000c07013fafe3fcff7fa01002feffe
+00ff3ffff3fffe7fbfe3fb00400ffffd
+00ff005ff7fbfe402003f8017f800bfc
+00017feffffafefff0180000c04ffbfb
+0000ffaffbfc007f8fe404ffbfeff003
+0001c050140101407ff3fe017fc00bfe
+00feff9fe40001ff9018000140100800
+00ffbfffec07ff801ffc06fe40501804
+00ff4000080501ffdffff8ff000fe407
+00ffbfbfe004017fefebfe00ffbffc05
+00ff7fc017f8ff803ff7f801bf8feffc
+00feffb01c03ff7fdff407ff807ff3fe
+0000ffbffff9ff007003f9fe00201c02
+0001bfdffc00fe7f800bf900801ff802
+0000ffa01fff00007ff7fe00c0201402
+00feff8ffffafe7fefebfbffc06fe001
+00ff004000060000201bfe00802feffa
+00febfe017fc00ffb007fcfebfdff005
+0000ffafe0070100200802013f901407
+0000800013fc01ff8ff40600804ff7f9
+0000400013fd017feff3fe01c07013fd
+00fe004ff403feff9febfa01fff017fc
+0000c0100ffa017fcfe3f800403ff003
+0000fffff3fa00bfd0080701804007fd
+00003ff00ffc00c03ff802febfa013fd
+00ff800007fb00bfd01802fe40201ff9
+00ff3fcfe3fefec00febfeff7f900bfe
+00fe3fa01c05003fa01c02ff004ff3fa
+0001003ffffcfec06fe3fe01c07febf8
+00fec00fe7fcfe3fcfeffe01c06fe3fe
+00ff800ffc00ff7fd017ff00bf9fe403
+00ff7f8fe3fdffffdffbfffebfe00ff9
+00ffbfd00c01ff402fe3f80140001001
+00ff3fafe807ff40300bfd01c0701ffd
+00ff007ff403000020080700803fec07
+00008050000001c01fe7ff01ffafe3fb
+00fe3f9ff3fd00bfb00c0601405febff
+00ffc01ffc0601ffb007f8fe40400407
+00017fe01bff01c05fec05ffbfe01c05
+0001007ff7fafe3fefe40400c00fffff
+000000600405008060000700c00fe003
+00fe40601c05ffc0101c0100bfe01c03
+0001000ffbfe00ffd00c02ff40300bfc
+0001805fe7fbfe002fe006ffbfafe803
+00fe80400bfd01800febf9febf9007fa
+00fe8030180600404ff3fa01ffdfe3f8
+00fe7ffff7feff00601bf900bfa00804
+00ff3fd0140000c01ff402fe80600404
+0001bfe00ff900801ff7ff01006febfe
+00017f8feffe00fff01c040040600007
+00ff00501ffbfe7fb007fffefff00ffb
+0001000ffbfaff7ffffff901bfffebfe
+0001c0200c05ffbf8ff807017fd01800
+00013f801c0700805ff006007f9ff007
+0000c0300007ff406ff400ffffd017fc
+00ffbfffefff0080200405007ff007fb
+00ff800fe80100c05ff406ff400fe3fe
+00fe80701ffffeffcfe7f8ff00100404
+00ff002fe7fdff00701bfffe80200c02
+00febfb0100100c02003fe0100200403
+00ff80701bf80000500400ff403007fc
+00ffc0501007ffc00ffc030100601bf8
+00fec05ff8040040500bfcff005fe805
+0001bf9ff003ffbf901003ff3fb00bf8
+0001004ffbf8fffffff7f8ff40501bf9
+0000bf800bf9feff800c05fe005017f8
+00017fcfec0200ffc01806fe00601c01
+0001c04fe40000c05fe00300406fe3fd
+00fe7f9007ff007fcfe00201bfa01c03
+00febfcff40700c0201bff01803ffc02
+00003fd017f800c05fec00febfafe402
+00fe3f9ff80300407ffc03febf900c01
+0000c040000600807ff3fa0000001805
+00003f800ffffe7ff007fdff401ff806
+00ffbfa00c040040100fffff006013fa
+0000800febfc00bfefebfd01c01fe3f9
+00fe7fd01bfb01bff00405ff3f801bfb
+00ff7fafe7ffffbfafeff8fe7f9007fa
+0001bf9ff405ffbff003fefe806ffffa
+00feffefeff900c0100bfdfe7fdfffff
+00fe000ff80201400017fe013fcff001
+00fe801fe7fe013fb0100500c0700406
+00fe3fd0040001403ff005febffff7fd
+00fe3fb00001ffc06ffbf8fec06ff7fb
+00ff00701800fe3fcff001fec06fe3fb
+0000bff00bffff402fe3fefebf8ffc01
+00ff003ff802ffffbfe002ff80300802
+00ffbfffe005fffffffbfe00001013fd
+0001c040180201c05013ff01c00013fb
+0000c00007ff01803007feff40501403
+0001004fe80601bfcfe407ffffe01c06
+0001fff00bfbfe80500ffcffc0600fff
+00ff403ffffa01805008060180500805
+00ff404fe3f900005febf80180700400
+0001bfaffffdfeffeffc0001807fe405
+0000bfa007feff7fb01804fe404feff8
+000100100bfbfe7fb003f8017fbffbf8
+0001ff8ffbfefe3ffff803007fbfebfe
+00ff00101807003f800804ffff8fe802
+00feffdff7fafe3fafe40601001fe004
+0001407ff803007fdff3fbfe807007fd
+00fec06017ff00bfb018060100001c00
+00ffc06febfbff800febfcfe000ffbff
+00fec0300ffaff7fcffbf9017fb00ffa
+00017fd01ffa007feff4010100501bfb
+00fe402ff7f901001feffdffc05fe406
+00017ff00ffafec02febf90040301c01
+00fe7fcfec01ffbfc00bfe007f900004
+00fe7fb017fcfe3fc01c000040200403
+00007fb01ffaff406ff00601bfeff004
+01003f800ffaffbffff00201bf901402
+00ffbfb017faff80001406feffd003fd
+0001404ffbf8febfcfec00ff7fefe000
+00feffd013fd00c01febfefe405fe7fe
+0001402ffbf9013fbfe7fa007fffe001
+00ff804fe80200c01013f90040501400
+00ff80400c04ffc07ffffd00bfcff005
+00ffffa00405febf800bfe01ffc007fc
+00fe400ff3ff01800ff0010080600803
+00013ffff002ff40601bf8ff3fcfe406
+0000bf8feffb01405ffc03ff40000807
+0000ff9ff804ff40300c0400404fec05
+0000ffb00bfd00ffcffbfcfe3f9ffffd
+0000807ff3fb004010100401bfb00c05
+00fec040000300003ff3ff01002007fd
+00017fe01bfcff7feff800ffc01003fe
+00ff7fefeffffeff9ff7fd0100001bf8
+00feffdff00101803ffbfafebfefe402
+0001c05ff004ffc07febfc00c03fe7fe
+00feffdff403fe3fafec0001003fe3fa
+00ff403ff7fafebfb00bfbfe80401c01
+00007fb00404003fefebff01bf8007ff
+00fec03ffbfd00002017fbff40601404
+0001806007faff80301ff9fe002fe001
+000140601ff90140001bfc007fa00807
+00ff7f900ffffe3fcfe801ff401fe803
+00fe7f8013f9007fcffbf901c0400ffb
+0000407ff804febfafec02fe006ff402
+00010010080500bf8ff3f8fe80301405
+00fe3fa008030000000bfb003fa01ff8
+0001ff900ffcffc07ff7fcfeffd00bff
+00fec01fe3f8ffbfd0080001ff9007fd
+00ff400003fafe80501ffffe40501c00
+00013fffe7ffff7fbfe3fffeffbfe400
+00ff405ffbfb00ffcff7fdfefff00004
+00013fbff80201801fe3f9007f8ff000
+00fe00201bfeffc03fe3faff406ffbfb
+00ff40000806ff3fd00006017fffe3ff
+00febfbffbfcfe001007fbfe7fc003fc
+000100301007003fafe3fa013f901bf9
+00ff404ff7fdff802fec0301407fe401
+00fe40101c02ff404fe3fd01807013fa
+00fe40201bfd01bfd00fff00401fe006
+00ff3f9ff3fc00ff9ff000ff000ffff9
+00fe802ff80301c0700007013fc01bf8
+00ffbf8017ff017f8013fa00407ff7fa
+00fe00001fffffbf8ff3fd00c02013fb
+000000101ff901bf9fe7f8ffc02003fc
+00fe40601c07fefff01ffb007f801004
+0001c04ffbfdfe00501004fe40301c04
+0001404ff40600ffa00c0501bfa01807
+00ff3fe00bfe01bf9ff3fe00c0301807
+00007fdfe80001c030180701ffefe3fb
+00003ff01ffe01c07ff3ff0000200ffe
+0001bfcfe3f8003f8fefff01ffeffbf8
+00003fffe401003fc013fdff7fcfe807
+00fe00200bf801ffc007fa00800fe000
+00007fa00bfaff80101c01ff40600bfe
+0001ffc01406fec01ffc02fec00fe805
+00fe7fc00bfdfe3fafe801fe3f8ff3fe
+0001c0501802ffbf90000700406007f9
+00fe0000140000ffbff005ff3f9003fc
+00ff004fe7fe00001ff0020180701c02
+00febfb013f901c03017f8ff002febff
+00fe801017fffefffff80700407ff3fc
+00003ff00ffe01003017fffe3feff3fd
+00ff800ffbfe0100301ffa007fb01802
+00fe3feffc00feff90040401404ffbfd
+00fe80201404013f9ff801fe40501802
+00feffd007fc003fe0040200bfa01007
+0000c05febfffec0601805013fefeff9
+00010070000600ff8fe7ff00402017fc
+00febffffbfcfec0601004013f801c07
+00017f901bfefefff003fc00401feffc
+00ff4060100701ffbfe404ff801fe407
+00fe006fe80100803ff80601bf9fe804
+00fe7ff00bff00bfa003f9febfbfebf8
+00007f9017f801400007fe0080400004
+00ff000fefff01ff801bff003f9ff805
+0001bfb0180300802ffc0601c0100807
+00feff9ff80601006013fd01bfa01ffa
+00fe000ff006fe003ffff9fe40401801
+00ffbfc01ffa003f9fe3f9fe407fe003
+0001406ff80000c04013fdffc04fe005
+000080600ffefe3fafe3f9ff407fe3fa
+00ff005fe407013f901c02017f8ffbff
+0001ffbfe007017f8ff80501c0300bfa
+0000bfbffc0700fff01c07ff800013f8
+00feffa007fe007faff7fc01404fec05
+0001806ffbfe01404000010140401bfa
+00003fb01802ff7f9fe3fcff802ff7fe
+0000ffa01ff8ff00400c05ff803ff802
+0001004ff401ffff9fe0070080200bfd
+00ffc04007ff01806feffe01003007fc
+00003fdff002fe8070140700bfb01002
+00fe001ffff9ffc01ff001ff006ff800
+00ff40400c0200bfffec0401801ffbfb
+0001bfc00ffafec01feff9fec0201ff9
+0000ffcff401017fe01ffb01406fe407
+00fe404fec050180001001fe3f8fe802
+00ff806017ffff407ff803013f8feff8
+00013fcff3fc01803fe0070080500c05
+00007fafe40001c0200ff9fe3f901c02
+0001ffdffbf9ffffcff802007f8fe004
+000140400c0100c00ff000017fe007fd
+000040501c0701fffff7f9ff3fa007fd
+0000c02ff7fa017f9003fbfe00701c06
+00ff807fe007ffc01003fbff800ffc05
+0000c03ff3fffe80701002ffc06017fc
+0001ffd004010100501c06ff407fe7fa
+00ffffc01bfc017feffbfdfe7fbfec00
+000140700c03fe806fe7fbfe002ff7f9
+00017fe0140501000febfa003f8007fe
+00003ff0040300c0400c010140500c05
+0001c02fe3ff01ff8febfeff405007fc
+00febfa00401ff0030180701fff01c07
+000140500bfafe7faff4050180701bfd
+00fe405017f8003fc01405ff003fec03
+00017fafec02ff00300ffb01806013fa
+0001fff003fe01807ff7f901c07003fb
+00ff803fe7fbffbfcfe7fefe405ffffe
+000180201c05008000000601bfa00ffa
+00ff4050100301bfdfeff80100200407
+00ff7fb01c0700ffdfec01fe805fe7fd
+00003ff00bfbfe401feffc00ffb00006
+00017feffffcffbfcfec03ffbfbff801
+0001ffc003f901803ffff9fe005fe3fd
+00fe802fe00101bfb0000101ffafe402
+01ff00100ffdff7ffffc05ff40200bf8
+03000000000000000000000000010002
+0278e7ba99e69e6a379e7ea6de4a0aa5
+007d668a9dec996a47b271ab9df9c2a0
+007ee5ea95ed9aea47e264a91ed9aaa2
+007fa55abe0095aa87fe57a8dff992a4
+0081e3ea9604942a782645a8609956a0
+0086234a961692aa681244a6206932a3
+008a22fac21b8fea283a42ab6148fa9d
+0088a2ba92278aeae89228ab2238d6aa
+0089e25a5a328aaa288a28aa2278b6b0
+008be13ac62b85a9b8aa1dac62c8869b
+008fa10a7a3d882ab8ea12a9e39876a2
+0091a12ace43846a391203a8a3c826aa
+00929fcaa24583aae931ffaba54822aa
+00935fca92497dab1921faaae487f6a9
+0097de2aa2517dea5949f8aa6517de9c
+00985e1ac6597aeb2959dfa7a5c7bab2
+009b1daaae5f786ad999e3a9e6074ea1
+00989d9aae6374ea7979cbabe6c75aa1
+009add6a8e69722a99a1caa8e6a742a8
+009c9cbada7b706a79adbea9a6b72eb6
+009bdc1aa6766caac9d9bbaa66a712af
+009c9b8aaa866c6ab9fdbcabe7a6deaa
+00a09b4aa6786a2af9e1a9ad27f6d6a5
+00a19a0aaa816aaaaa05a4af67a6929c
+00a2196a9e7e696b6a35a4aba886b2af
+00a4996ad682666a9a0195ad28666abb
+00a458daca87666afa5197ab290656b0
+00a4988aaa8e61ab4a1d8eaaa9263eb6
+00a3583a828f626a7a3d85ac29464aaa
+00a217daba9f612bba1982ad28e612b7
+00a7177aa6905f6b5a4981ac68e606b3
+00a557caa2975eeb1a3983ada915f2ac
+00a3579aaa945d6a8a156aaae9d5f6ad
+00a7572ae6865c6b3a7d6aace905dea8
+00a596baa29b5c2b5a5171aaa985b2b4
+00a756bae29459eada956bad2935aabc
+00a7966abea65a6b4a4d5fad28b5b6b1
+00a6564ada95596b6a6961aa69a572ba
+00a715fad29158ab4a395eada8e59ab7
+00a3558af292562aba515eada9154ebb
+00a5561ac68257ea7a395fad69256eb6
+00a3958ace8456ab0a1957aea89592b8
+00a1560ac68a526b3a1d57af27e56eb9
+00a3d59ada7e55ea6a2956ad28c582b1
+009fd4bad282566ada014faee7b52ab1
+009ed53ac67c542bd9f152af27e546b6
+009b956ace7c54eb39b95cac281556b4
+009e559af275552b69b954ad27c572b6
+009c557aba6a552af9c552ab66f56ab7
+009a94bade7053eb29c95cac26e52eb7
+009cd5cae26556eb298559ade73532b6
+0098d54ad660546b39615caca5f52aa2
+009894eac257556bb99d57af26256eb1
+009555babe5555ab098d51aba5a56ebf
+0095955ab64d572b696d5aaa655572b6
+0093552ac24155eb693955ad25756aba
+008ed53ace3e55aa893958aa24854eac
+0090d4faa24f58ab094d4eaaa3e58eaf
+008f55aaba40562ac8ed58ae24556ab6
+008a962a8a47592a88f561ada43576a5
+008e94ca963857eb68a15bad22e586ac
+008c965aa227586b08b562aca2d57eae
+0088d59ac2235ae998915faa22c56ea9
+0089161ace2158ea289562abe2558aad
+0083956aaa15562b28415aa8a1e58eab
+0085968ab2165aeaf87961aaa1d5c6a7
+0084965a9217576a081560aa616582a4
+007f962a9e095a2a283169a660f5b2a1
+0081167a7202586a88096baaa035c6a9
+007e96ca8df65baa47e968a6e025a299
+007c165aa5f35d6a07e16baa9f95baa1
+0079562a7dec5caa27b975a71e95d29d
+007856ba91eb5aaa47ad73a9de55c6a2
+0077971a65e15aa9777d83a8de95c29f
+0072d7ca5dde5bea375964a6ddf5c29c
+0075d77a41d55e29975d6fa6dd75d692
+0071d77a3dcd5d69374d68a4dd65ce99
+0074972a4dc85da8a73d73a55cc5ce95
+007196ea65c35da946fd68a59cb5c696
+006f96ba41b55de8c70177a31ba5ee92
+0070978a11b25b28d6dd7da01c25c68b
+006d574a29b25c68f6dd76a05b45d294
+006cd759f5b35ca906dd79a45b35d67c
+006b572a0da25c2836cd78a19b35c686
+006bd719f1a05d2856a96f9e9a55ca81
+006a17c9f9a45de7c6a57b9edac5ee84
+0066575a05995ca796a57c9f5a660e78
+0066d679dd9d5ca6c6816b9e5a35fa7c
+00655679c98d5f2726717ea19985e66e
+0064d7c9b59c5ce7b64d709f1985e683
+00629709d9955d670641719bd955e677
+006316a9f18c5a670631689b1995ee75
+00639739b19a5b270645789a5835e268
+006216f9858a5ae6a605749a18d5c66d
+00635699897c5ce6063d639a9945a668
+0060d6d97d805b26465961975825b662
+0066d6d9858b5725a64d6297d865825d
+00625639858b5c25b6056a9719558e5e
+0060d5b97d8b5d253631659618859a58
+006095c9598757a4962d5f925875725a
+006055795d8a562605fd579598056254
+0060d529357b53a4d601599658c56243
+00605539297a566476095a9458a53e4d
+00635559198053a526054c9258357e3e
+005f15690989562485ed4f9118052e45
+006013f92d7e54e4660d418f58751643
+0063d408e98353634615489018250a4b
+005e5398e1874e23f641468fd8f4fa31
+006613e8d5814f63861d478f5884ee35
+006353a8d58a4f638639378a98c4da39
+00651378cd8f4d232635338d58e4ce23
+0063d328dd8b4d2306412b8c9934c22f
+0062d2f8c1924ba2b66d2b8d5984ca2e
+0067d2689d9f48e206352d89d964b232
+0067d1b87d9e48a2c649258a9904662c
+00669198a199492276651a8a9a44ae32
+0069d1889da7462266ad258b5a646a29
+006951b87d9f43e1f69d2a879954821d
+006951b861ac4661e69114871a443212
+006e90c865b544e1f6b117875a943a1e
+006e113869bc426147050e861b84221b
+006c105839bc41e126e8ff819be42a18
+006f102839bd40e146d90883dbe42612
+0071cf2825c63fa136fcfc841c341213
+0071cfd829c43f214714f5835ca3ea10
+00744f783dd93d20a744f9839cb3ee0d
+0078cf8841d13ea1071cf682dcc3de05
+01778f1801dc3ce06748e9835e03c20b
+007de53ace0694eaf7da5bad1f9982ab
+0083a51ac1ff936b683e57ac608932ba
+0087e3eac617916b183e4dabe0e91eaf
+008763cad6228feb187a32ade1d906b6
+0087e2face3d8c2ab8aa2faba258ceaa
+008f623ada2e886ab8e638ad2318b6b1
+008fe20ac63e886af8e617ac62c886b0
+0090e10aba44822ad91e10aaa3d83ea8
+0094a0baca4c80a9a90a0faa24382ab7
+00975faa9a5c80ea892e02aae4c81ab3
+00955f6a9e557c6ac96e02abe587dab2
+00971e5aca6c7c6b3959ebabe657baa5
+00971eca826478eb698de3aa65e7c2a3
+009d1dcaae6c77eac985dba8e6d78ead
+0098dcea827c72ea79cdd6abe79762aa
+00a05c1aaa72712a39f1c8a9a7673aa1
+00a19b6ab27a6eea79d1c4aaa8170aa9
+00a15b8aa6926e6a0a2dc0aae776f2aa
+00a49b2a96866ea9ea1dafaae8a6cea3
+00a79a9abe8c6d6a3a2da8aca946b2a8
+00a49a9aae95696a7a69beac68d67e9e
+00a65a6a9a9b68ea8a49a5ac691672a7
+00a999ba929a65a9da59a2a9a9a65a95
+00a418da82a363a96a3199a86a465ea6
+00a5d8ea7695616a1a8d92a829b636b1
+00a6d89a7ea861aafa7585a96a3656a3
+00a917ea9aa35eea1a8d7ba9ea961299
+00a917da9a9c5ee9ba9d83aaa9a5ee97
+00a917ba969a5e699a9175aa2975e6a4
+00aa96ba76a259e98a8176ab2a55b69d
+00ac572a8eab5c2a4a9570a86a55aaa7
+00aa56fa86a25cea4a996aa9ea65b69e
+00a895ea92a2596a2ac168a76ab5aaa1
+00a6567a86ab58a99a8d62a4ea55a6a7
+00ab55ea8ea057e93a9166a6aa45a6a5
+00aad5ba46aa5729cabd66a92a45829a
+00a8d5aa9a9e55296a955da6aac57a9b
+00a615da869f58a99aa157a6a9c5629f
+00a895ea5e9c55a97a755ca76a15b69c
+00a9d58a3a9f56693a8956a669d552a5
+00a5161a66a453ea3a7151a66a256e9d
+00a495ca629d52a9ca9951a5a9553e90
+00a355aa728a55293a5550a5e9153698
+00a115ca5e8055a9ba4d50a5e9653690
+00a0149a829052695a194da4e8c54e9e
+00a0550a528d562999f54ea66885369b
+009dd55a568f5368da0952a46845469a
+00a0959a567954e899f953a4a8554a91
+009c955a4e78536939b152a7a7755a9f
+009d54da46755628d9d160a627853a94
+009ad54a427252e989d14fa327056a98
+009ad54a326c552919b551a4a6e56283
+009ad53a5a6652e8298554a627155290
+0098165a42575969199961a466454290
+009755ea3e5957e9097550a564d58a9b
+0093557a464b5768994d55a42515628f
+0093559a425555a9090964a524958a83
+0092d6aa3a445768f90d5fa2e4a59287
+008e966a3a495b68490962a4a46576a0
+008d162a3e3b586938e558a5a4157e87
+008b56ba022d58a8e8fd60a363659a88
+008a56aa2a245a68c8cd69a1a325c689
+0087d66a3e255b28588d6da122558e8d
+008896aa1e215a2908615fa262359280
+00831689f61e59e8c86968a0a195aa8c
+00821719f60859e908456fa1a0e58689
+0082d72a1e065b28c84d6da220a59a87
+0081d6f9ee085d28c825709fe0f5ce87
+0081d6d9fa045b2827e571a1e005c282
+007e16da29f35be7b7bd6ba1df758a77
+007c175a05ee5ae7b7b56aa05f45d27c
+007a5769c5ed5b67879172a05e75e678
+00781799e1e95ca7a77d739e1f45d27a
+007517d9c9e26027a791779f5e85e67e
+0075d72a1de25de787557f9f5d95de71
+007297e9fdd56027a761869fdd75ce75
+007357c9e5d15ee7a7497e9e1ce5c274
+00709779cdc75c677731779ddc25ee7a
+006f1769c9c55e67d709749ddbd5ee71
+006f56e9b9b65ce716e9749adb55fe7c
+006c97f9cdab5e2696cd739b5b75f672
+006b5859c9ab6026a6b96d9b9b35ea73
+006a9729b1af60e696a57d9c1ac5fe6c
+00679799c1a35ce726b9769b5aa5c668
+006a96f9999d5e66465983985aa5c66a
+0067d7799da35e661695809b1a55fa6d
+00669759959a5ee636a16a975a95c26e
+006657598d865da5d6716e9859d5aa67
+0064d7598d925fe60675789958f5ce61
+0061d7197d8a5ba5a6256c9a98f5c663
+006297597d8d5b25863571985955c65c
+0064d6c965875ae666456a98d8259e66
+0062576969855aa5f6116a971895ba52
+006415e941745d2586296296d8d5ae5c
+006016a93d8257a545d56993d7f5a25e
+006155f961815be51619709558c59a4f
+006056099d8757e4e5fd5e96d7b59251
+005f5609317e57a5d6055e9897f57651
+005e5539358256a52611589657e55e51
+005f14994579556476214f9258a56656
+005d55192577536495dd5a9197e56a45
+005fd509097d536445f1539417955643
+005d54d92978542465e9558f98b53a41
+005d94b8f97c52a51621499057855249
+006254f909874fa4a6114192d7a5324e
+0060148915884f2485f53d9058550e4c
+0061538925875163e621429057c4fe41
+0063d408ed8b4d2435f5388d9854ee46
+0062930911894ea42635368dd814d63b
+0061d288dd864be3c641298f9874c63a
+006652c8d58748a38621308e19a4a233
+00639208c1984c63f6352c8f1974a230
+0064d278e58e4723364d2a8dd8949e31
+00669118cd9747238655228e5924a634
+0069d188f58f496366912b8c99945a2f
+006b10e8dda04322b6951b8c19d46a35
+006a90b9019b42e32691108ad9e43a2e
+0065d0f8a9a042e396dd118c59f4462d
+006b50b8d9aa4362c6a90e8cda84462d
+006ccfd885ad40a2c6f50387daa4062a
+006dcfe8b1bb41a246a5008a1b34222e
+00708fa891be406226fcfd881b73fa27
+006fcfb88db73f631704f78a9c23f21e
+00728fc8a1c33e22c720f5881bc3c22e
+00734f3891d23b625754f4859d63f228
+00738f0889e03ba2b76cf5871c93d22f
+00780e886dd338e2f758ed889d639e1a
+01788dc895e43b218764e6891d73a614

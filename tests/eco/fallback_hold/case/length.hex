@@ -1,0 +1,2 @@
+00000591
+00000710
