@@ -38,7 +38,7 @@ floorplan_inputs = $(BUILD)/$(1)/synth.v $(call level_sdc,$(1)) \
     flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(if $(filter pdsc_top,$(1)),$(SLICE_VIEWS))
 
 place_inputs = $(BUILD)/$(1)/1_floorplan.odb $(call level_sdc,$(1)) \
-    $(addprefix flow/common/,setup.tcl query.tcl scan.tcl place.tcl report.tcl) \
+    $(addprefix flow/common/,setup.tcl query.tcl scan.tcl spares.tcl place.tcl report.tcl) \
     flow/$(1)/setup.tcl $(if $(filter pdsc_top,$(1)),$(SLICE_VIEWS))
 
 # The views come from the routed slice once it exists, else from placement
@@ -47,11 +47,11 @@ abstract_inputs = $(SLICE_BUILD)/$(SLICE_SOURCE).odb flow/common/setup.tcl flow/
 
 stage_common  = $(call level_sdc,$(1)) flow/$(1)/setup.tcl $(if $(filter pdsc_top,$(1)),$(SLICE_VIEWS)) \
     $(addprefix flow/common/,setup.tcl query.tcl report.tcl corners.tcl)
-cts_inputs    = $(BUILD)/$(1)/2_place.odb flow/common/cts.tcl flow/common/scan.tcl flow/common/macro_clocks.tcl flow/$(1)/clock.tcl $(stage_common)
+cts_inputs    = $(BUILD)/$(1)/2_place.odb flow/common/cts.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/macro_clocks.tcl flow/$(1)/clock.tcl $(stage_common)
 groute_inputs = $(BUILD)/$(1)/3_cts.odb flow/common/groute.tcl $(wildcard flow/$(1)/routing.tcl) $(stage_common)
 route_inputs  = $(BUILD)/$(1)/4_groute.odb flow/common/route.tcl $(wildcard flow/$(1)/routing.tcl) $(stage_common)
 eco_inputs    = $(BUILD)/$(1)/5_route.odb flow/common/eco.tcl flow/common/clock_trim.tcl flow/common/macro_clocks.tcl $(wildcard flow/$(1)/balance.tcl flow/$(1)/routing.tcl) $(stage_common)
-final_inputs  = $(BUILD)/$(1)/5_eco.odb flow/common/final.tcl $(stage_common)
+final_inputs  = $(BUILD)/$(1)/5_eco.odb flow/common/final.tcl flow/common/spares.tcl $(stage_common)
 
 # $(call layout_env,LEVEL,SETTINGS) and $(call layout_run,LEVEL,SCRIPT,LOG,SETTINGS)
 layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(PNR_THREADS) SLICE_DIR=$(SLICE_BUILD) \

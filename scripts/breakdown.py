@@ -35,6 +35,7 @@ PLACED_CLASSES = [
     ("hold", "hold buffers"),
     ("repair", "repair buffers"),
     ("ports_ties", "port and tie cells"),
+    ("spares", "spare cells"),
 ]
 MACRO_CLASSES = [("srams", "SRAMs"), ("slices", "slice instances")]
 PHYSICAL_CLASSES = [("physical", "fill, tap and decap")]
@@ -42,6 +43,7 @@ ALL_CLASSES = PLACED_CLASSES + MACRO_CLASSES + PHYSICAL_CLASSES
 LOGIC_CLASSES = ["logic_kept", "logic_resized", "logic_vt", "logic_resized_vt", "remapped"]
 
 HOLD_NAME = re.compile(r"^hold\d+$")
+SPARE_NAME = re.compile(r"^spare_c\d+_[a-z0-9]+_\d+$")
 CLOCK_NAME = re.compile(r"^(clkbuf_\w+|clkload\d+|clk_leaf_delay\d+|clk_macro_\w+|clk_delay_\w+|"
                         r"clk_(root|centre|east|west)|clk_(tap|pin|top)_\w+)$")
 REPAIR_NAME = re.compile(r"^(rebuffer|split|fanout|load_slew|wire)\d+$|^max_\w*\d+$")
@@ -230,6 +232,8 @@ def classify(name, master, kind, synthesized):
         return "srams"
     if kind == "block":
         return "slices"
+    if SPARE_NAME.match(name):
+        return "spares"
     if REGISTER_MASTER.match(master):
         return "registers" if name in synthesized else None
     if master.startswith("ICG"):
@@ -401,6 +405,7 @@ def breakdown(level, options, lefs, out):
         ("hold buffers", ["hold"], None, ""),
         ("repair buffers", ["repair"], None, ""),
         ("ports and ties", ["ports_ties"], None, ""),
+        ("spare cells", ["spares"], None, ""),
         ("SRAMs", ["srams"], None, ""),
         ("slices", ["slices"], None, ""),
     ]
@@ -467,6 +472,7 @@ def breakdown(level, options, lefs, out):
         if added_by_layout.get(key):
             table.add(f"added: {label}", added_by_layout[key])
     table.add("placed cells", placed_cells)
+    table.add("placed cells less spares", placed_cells - cells["spares"])
     out.write(table.text() + "\n")
     if kept + changed + sum(added_by_layout.values()) != placed_cells:
         misses.append("synthesized and added cells do not add up to the placed cells")

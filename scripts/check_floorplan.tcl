@@ -217,9 +217,16 @@ proc chain_loads {net} {
   return $loads
 }
 
+# Spare flops stay off the chains
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+  if {[string match spare_c* [$inst getName]]} {
+    incr spare_flops
+  } else {
+    incr scan_flops
+  }
 }
 set lengths {}
 set chain_ends {}
@@ -283,7 +290,7 @@ set chained  [tcl::mathop::+ {*}$lengths]
 verdict scan_chains [expr {[llength $broken] == 0 && $longest - $shortest <= 1 && $chained == $scan_flops
                            && [llength $stage_ends] == 0}] \
   "[llength $scan_bits] chains of $shortest to $longest flops, $chained of $scan_flops flops chained,\
- broken $broken, ends on a synchronizer $stage_ends"
+ $spare_flops spare flops off the chains, broken $broken, ends on a synchronizer $stage_ends"
 
 # scan_en reaches every scan flop through a buffer tree
 lassign [fed_from [[$block findBTerm scan_en] getNet] SE] enabled inverted widest

@@ -192,7 +192,7 @@ breakdown-fails:  ## show the breakdown failing on a bad power table, a missing 
 	@echo "breakdown with a repair buffer renamed out of every class ($(BREAKDOWN_UNCLASSED))"
 	@sed -f $(BREAKDOWN_UNCLASSED) $(BUILD)/pdsc_slice/final.v > $(FAILS_BUILD)/pdsc_slice_unclassed.v
 	@$(call must_fail,$(MAKE) --no-print-directory breakdown REPORTS_BUILD=$(FAILS_BUILD) BREAKDOWN_LEVELS=pdsc_slice \
-	    BREAKDOWN_OPTIONS="--final pdsc_slice=$(FAILS_BUILD)/pdsc_slice_unclassed.v",$(FAILS_BUILD)/breakdown_unclassed.out,instance spare[0-9]* (.*) fits no class)
+	    BREAKDOWN_OPTIONS="--final pdsc_slice=$(FAILS_BUILD)/pdsc_slice_unclassed.v",$(FAILS_BUILD)/breakdown_unclassed.out,instance stray[0-9]* (.*) fits no class)
 
 # ---------------------------------------------------------------- views
 # Netlist and parasitics of a saved database, for development on a level

@@ -15,6 +15,7 @@ BUFFER     = re.compile(r"^(BUF|HB)")
 INVERTER   = re.compile(r"^INV")
 CLOCK_GATE = re.compile(r"^ICG")
 SCAN_GATE  = re.compile(r"^AND2")
+SPARE      = re.compile(r"^\\?spare_c\d+_")
 
 
 class TraceError(Exception):
@@ -176,8 +177,12 @@ class Graph:
         self.drivers = {}
         self.flops   = set()
         self.gates   = set()
+        self.spares  = set()
         for name, (master, pins) in netlist.cells.items():
-            if SCAN_FLOP.match(master):
+            # Spare flops sit on no chain until a metal change uses them
+            if SCAN_FLOP.match(master) and SPARE.match(name):
+                self.spares.add(name)
+            elif SCAN_FLOP.match(master):
                 self.flops.add(name)
                 if pins.get("SI") is not None:
                     self.sinks[netlist.root(pins["SI"])].append(("flop", name))
@@ -400,6 +405,7 @@ def main():
                          f"{result['inverters']:>9}  {result['inversions']:>10}  {result['inversions'] % 2:>6}  {ends}\n")
         lengths = [result["length"] for result in results]
         stream.write(f"\nflops on chains {len(chained)}, scan flops {len(graph.flops)}, "
+                     f"spare flops off the chains {len(graph.spares)}, "
                      f"clock gates on scan_en {len(graph.gates)}, lengths {min(lengths)} to {max(lengths)}\n")
 
     print(f"scan_chains: {args.module}: {args.chains} chains, lengths {min(lengths)} to {max(lengths)}, "

@@ -37,6 +37,7 @@ set clock_macro_lift   3
 set clock_max_slew    45
 set clock_max_skew    50
 set block             [ord::get_db_block]
+source $flow_dir/common/spares.tcl
 source $flow_dir/$level/clock.tcl
 
 # ------------------------------------------------------------ scan order

@@ -23,6 +23,10 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement -verbose
 
+# Spares as built, before anything is written
+source $flow_dir/common/spares.tcl
+report_spares final
+
 # The final database is written before extraction, which adds nothing to
 # it that sign-off wants.
 write_db  $build_dir/final.odb

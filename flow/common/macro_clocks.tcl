@@ -42,6 +42,7 @@ proc hang_macro_clocks {held} {
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
     set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { continue }
     if {![dict exists $ungated $net]} { dict set ungated $net [ungated_net $net] }
     if {[dict get $ungated $net]} { lappend registers($net) $inst }
   }

@@ -46,6 +46,10 @@ foreach bit $scan_bits {
 }
 stitch_scan_chains $chain_inputs $chain_outputs $scan_port_side [first_stages $async_inputs]
 
+# ------------------------------------------------------------ spare cells
+source $flow_dir/common/spares.tcl
+place_spares [spare_centres $spare_pitch $spare_pitch] $spare_mix
+
 # --------------------------------------------------------- design repair
 # scan_en reaches every flop, so a fanout bound gives it a buffer tree
 set_max_fanout 24 [current_design]
@@ -70,6 +74,8 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+hold_spares
+report_spares 2_place
 
 write_db  $build_dir/2_place.odb
 write_def $build_dir/2_place.def

@@ -351,7 +351,7 @@ proc remove_idle_buffers {} {
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { continue }
+      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} { continue }
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} { continue }
       set input [[$inst findITerm A] getNet]

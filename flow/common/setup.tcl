@@ -47,6 +47,15 @@ set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDFL* DHL* DLL
 set scan_gate_master AND2x2_ASAP7_75t_L
 set scan_buffer_master BUFx2_ASAP7_75t_L
 
+# ------------------------------------------------------------ spare cells
+# Clusters on a square grid, so that no point of the rows lies more than
+# spare_reach from one; the mix of each level comes with its settings.
+set spare_pitch         26.0
+set spare_reach         20.0
+set spare_cluster_width 6.0
+set spare_tie_master    TIELOx1_ASAP7_75t_L
+set spare_tie_fanout    16
+
 # ------------------------------------------------------- floorplan plan
 # Shared by both levels, since the slice outline is sized so that the top
 # comes out near 2:1.

@@ -5,6 +5,7 @@
 source $flow_dir/common/macro_clocks.tcl
 
 set macro_clocks [hold_macro_clocks]
+set spare_clocks [hold_spare_clocks]
 
 # Sink clusters of up to 40 registers in place of the builder's own choice
 # keep the tree to 12 levels. In one placement it built 13, and the slice's
@@ -28,3 +29,4 @@ foreach inst [$block getInsts] {
 }
 
 hang_macro_clocks $macro_clocks
+hang_spare_clocks $spare_clocks

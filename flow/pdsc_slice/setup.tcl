@@ -28,3 +28,30 @@ set strap_pitch   4.320
 set scan_bits      {0 1 2 3 4 5 6 7}
 set scan_port_side east
 set async_inputs   {}
+
+# ------------------------------------------------------------------ spares
+# The slice's most used functions at the drives it uses most, two scan
+# flops a cluster, about 5.5 um2 a cluster.
+set spare_mix {
+  INVx1_ASAP7_75t_L    8
+  INVx2_ASAP7_75t_L    2
+  BUFx2_ASAP7_75t_L    4
+  NAND2x1_ASAP7_75t_L  3
+  NOR2x1_ASAP7_75t_L   3
+  AND2x2_ASAP7_75t_L   3
+  OR2x2_ASAP7_75t_L    3
+  AND3x1_ASAP7_75t_L   1
+  OR3x1_ASAP7_75t_L    1
+  AO21x1_ASAP7_75t_L   3
+  OA21x2_ASAP7_75t_L   3
+  AOI21x1_ASAP7_75t_L  1
+  OAI21x1_ASAP7_75t_L  1
+  AO22x1_ASAP7_75t_L   2
+  AO32x1_ASAP7_75t_L   3
+  AO221x1_ASAP7_75t_L  1
+  OA211x2_ASAP7_75t_L  1
+  XOR2x2_ASAP7_75t_L   2
+  XNOR2x1_ASAP7_75t_L  2
+  MAJx2_ASAP7_75t_L    1
+  SDFHx1_ASAP7_75t_L   2
+}

@@ -41,6 +41,7 @@ set east_x [lindex [dict get $taps u_slice3] 0]
 # Registers and clock gates go to the local tree of their quadrant, and
 # the SRAMs wait off the clock until those trees stand.
 set macro_clocks [hold_macro_clocks]
+set spare_clocks [hold_spare_clocks]
 set local_sinks  {}
 foreach slice $slices { dict set local_sinks $slice {} }
 foreach iterm [$clock_net getITerms] {
@@ -152,6 +153,7 @@ foreach inst [$block getInsts] {
 }
 
 hang_macro_clocks $macro_clocks
+hang_spare_clocks $spare_clocks
 
 # ----------------------------------------------------------- delay chains
 # The tree builder ignores the slice's insertion, which its timing view

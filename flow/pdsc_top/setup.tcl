@@ -40,3 +40,19 @@ set eco_setup_margin 15
 set scan_bits      {32 33 34 35}
 set scan_port_side south
 set async_inputs   {rst_n}
+
+# ------------------------------------------------------------------ spares
+# One gate of each basic function and one scan flop a cluster, about
+# 1.2 um2 a cluster, since the spine holds little logic.
+set spare_tie_fanout 20
+set spare_mix {
+  INVx1_ASAP7_75t_L    2
+  BUFx2_ASAP7_75t_L    1
+  NAND2x1_ASAP7_75t_L  1
+  NOR2x1_ASAP7_75t_L   1
+  AND2x2_ASAP7_75t_L   1
+  AO21x1_ASAP7_75t_L   1
+  OA21x2_ASAP7_75t_L   1
+  XOR2x2_ASAP7_75t_L   1
+  SDFHx1_ASAP7_75t_L   1
+}

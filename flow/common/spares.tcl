@@ -1,0 +1,338 @@
+# ============================================================================
+# spares.tcl : spare-cell clusters for metal-only changes
+# ============================================================================
+
+# Row area of the level in microns, one box a row
+proc spare_rows {} {
+  set boxes {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  return $boxes
+}
+
+proc nearest_in_box {x y box} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
+}
+
+# Nearest point of the row area to a point
+proc nearest_row_point {x y rows} {
+  set best {}
+  set gap 1e12
+  foreach box $rows {
+    lassign [nearest_in_box $x $y $box] px py
+    set distance [expr {hypot($px - $x, $py - $y)}]
+    if {$distance < $gap} {
+      set gap $distance
+      set best [list $px $py]
+    }
+  }
+  return $best
+}
+
+# Points of the row area on a square raster, the row ends included
+proc row_samples {rows step} {
+  set points {}
+  foreach box $rows {
+    lassign $box x0 y0 x1 y1
+    set y [expr {($y0 + $y1) / 2.0}]
+    for {set x $x0} {$x < $x1} {set x [expr {$x + $step}]} { lappend points [list $x $y] }
+    lappend points [list $x1 $y]
+  }
+  return $points
+}
+
+# Largest distance from the row area to the nearest of a list of points
+proc spare_reach_of {rows centres} {
+  set worst 0.0
+  set where {}
+  foreach point [row_samples $rows 1.0] {
+    lassign $point x y
+    set gap 1e12
+    foreach centre $centres {
+      lassign $centre cx cy
+      set gap [expr {min($gap, hypot($cx - $x, $cy - $y))}]
+    }
+    if {$gap > $worst} {
+      set worst $gap
+      set where $point
+    }
+  }
+  return [list $worst $where]
+}
+
+# Cluster centres
+# A rectangular grid over the rows' extent, each point moved to the nearest row
+# where it falls on a macro, and dropped where another centre already
+# stands within half a pitch.
+proc spare_centres {pitch_x pitch_y} {
+  set rows [spare_rows]
+  set x0 [tcl::mathfunc::min {*}[lmap box $rows { lindex $box 0 }]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $rows { lindex $box 1 }]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $rows { lindex $box 2 }]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $rows { lindex $box 3 }]]
+  set columns [expr {max(1, int(ceil(($x1 - $x0) / $pitch_x)))}]
+  set lines   [expr {max(1, int(ceil(($y1 - $y0) / $pitch_y)))}]
+  set step_x  [expr {($x1 - $x0) / $columns}]
+  set step_y  [expr {($y1 - $y0) / $lines}]
+  set centres {}
+  for {set line 0} {$line < $lines} {incr line} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$x0 + ($column + 0.5) * $step_x}]
+      set y [expr {$y0 + ($line + 0.5) * $step_y}]
+      lassign [nearest_row_point $x $y $rows] x y
+      set taken 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        if {abs($cx - $x) < $step_x / 2.0 && abs($cy - $y) < $step_y / 2.0} { set taken 1 }
+      }
+      if {!$taken} { lappend centres [list $x $y] }
+    }
+  }
+  return $centres
+}
+
+# Function of a master, such as nand2 for NAND2x1_ASAP7_75t_L
+proc spare_function {master} {
+  regexp {^([A-Z]+[0-9]*)} $master -> base
+  return [string tolower [regsub {x[0-9p]*$} $base ""]]
+}
+
+# The register tree's net: the clock port's net, or the net behind the
+# port's own buffer
+proc register_clock_net {} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { return $net }
+  }
+  error "spares: no scan flop is clocked from the clk port's net"
+}
+
+# ------------------------------------------------------------ placement
+# Each cluster's cells are laid in short rows around its centre and
+# legalized with the rest. Every input is tied low, each tie cell taking at
+# most spare_tie_fanout pins, and every output stays open. Spare flops are
+# clock sinks from the start, so that a change that uses one leaves the
+# clock tree alone, and sit on no scan chain.
+proc place_spares {centres mix} {
+  global spare_tie_master spare_tie_fanout spare_cluster_width
+  set block  [ord::get_db_block]
+  set db     [ord::get_db]
+  set clock  [register_clock_net]
+  set row    [lindex [$block getRows] 0]
+  set site_w [um [$row getSpacing]]
+  set row_h  [um [[$row getBBox] dy]]
+  set tie    [$db findMaster $spare_tie_master]
+  if {$tie eq "NULL"} { error "spares: no master $spare_tie_master" }
+  set count 0
+  set area  0.0
+
+  set cluster 0
+  foreach centre $centres {
+    set tag [format "spare_c%02d" $cluster]
+    lassign $centre cx cy
+    set cells {}
+    set made [dict create]
+    foreach {name number} $mix {
+      set master [$db findMaster $name]
+      if {$master eq "NULL"} { error "spares: no master $name" }
+      set function [spare_function $name]
+      for {set index 0} {$index < $number} {incr index} {
+        dict incr made $function
+        set inst [odb::dbInst_create $block $master "${tag}_${function}_[expr {[dict get $made $function] - 1}]"]
+        if {$inst eq "NULL"} { error "spares: no instance ${tag}_${function}" }
+        lappend cells $inst
+      }
+    }
+
+    # Inputs to the tie nets, clock pins to the register tree
+    set ties 0
+    set zeros {}
+    set loads $spare_tie_fanout
+    foreach inst $cells {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          $iterm connect $clock
+          continue
+        }
+        if {$loads >= $spare_tie_fanout} {
+          set driver [odb::dbInst_create $block $tie "${tag}_tie_$ties"]
+          set zero   [odb::dbNet_create $block "${tag}_zero_$ties"]
+          [$driver findITerm L] connect $zero
+          lappend zeros $zero
+          lappend cells $driver
+          incr ties
+          set loads 0
+        }
+        $iterm connect $zero
+        incr loads
+      }
+    }
+    foreach zero $zeros { $zero setDoNotTouch 1 }
+
+    # A cluster inside a region joins its group, which the legalizer
+    # otherwise keeps out of the region
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$cx >= [um [$box xMin]] && $cx <= [um [$box xMax]] && $cy >= [um [$box yMin]] && $cy <= [um [$box yMax]]} {
+          foreach group [$region getGroups] {
+            foreach inst $cells { $group addInst $inst }
+          }
+        }
+      }
+    }
+
+    # Short rows about the centre
+    set widths [lmap inst $cells { um [[$inst getMaster] getWidth] }]
+    set total  [tcl::mathop::+ {*}$widths]
+    set lines  [expr {max(1, int(ceil($total / $spare_cluster_width)))}]
+    set x_left [expr {$cx - $spare_cluster_width / 2.0}]
+    set y      [expr {$cy - $lines * $row_h / 2.0}]
+    set x      $x_left
+    foreach inst $cells width $widths {
+      if {$x + $width > $x_left + $spare_cluster_width + 1e-6} {
+        set x $x_left
+        set y [expr {$y + $row_h}]
+      }
+      $inst setLocation [dbu [expr {floor($x / $site_w) * $site_w}]] [dbu [expr {floor($y / $row_h) * $row_h}]]
+      $inst setPlacementStatus PLACED
+      if {![string match SDFH* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+      set x [expr {$x + $width}]
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+      incr count
+    }
+    incr cluster
+  }
+  puts [format "spares: %d clusters, %d cells, %.2f um2" $cluster $count $area]
+  return [list $cluster $count $area]
+}
+
+proc spare_insts {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_c* [$inst getName]]} { lappend found $inst }
+  }
+  return $found
+}
+
+# Spares held where legalization left them
+proc hold_spares {} {
+  foreach inst [spare_insts] { $inst setPlacementStatus FIRM }
+}
+
+# ---------------------------------------------------------------- report
+# The list of spares with their places, the area against the level's own
+# standard cells, and the largest distance from the row area to a
+# cluster's centre. A spare whose input left its tie net or whose output
+# drives a net fails the stage, as does a reach over the limit.
+proc report_spares {stage} {
+  global build_dir spare_reach
+  set block    [ord::get_db_block]
+  set clusters [dict create]
+  set faults   {}
+  set area     0.0
+  set own      0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} { continue }
+    set own [expr {$own + [master_area $master]}]
+  }
+
+  set stream [open $build_dir/spares.tsv w]
+  puts $stream "instance\tmaster\tfunction\tcluster\tx_um\ty_um"
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [spare_insts]] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    set box    [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    regexp {^spare_c([0-9]+)_} $name -> cluster
+    dict lappend clusters $cluster [list $x $y]
+    set area [expr {$area + [master_area [$inst getMaster]]}]
+    puts $stream [format "%s\t%s\t%s\t%d\t%.3f\t%.3f" $name $master [spare_function $master] [scan $cluster %d] $x $y]
+
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        if {$net eq "NULL"} {
+          if {![string match TIE* $master]} { continue }
+          lappend faults "$name/$pin open"
+        } elseif {![string match TIE* $master]} {
+          lappend faults "$name/$pin drives [$net getName]"
+        }
+      } elseif {[$iterm isInputSignal] && $pin ne "CLK"} {
+        if {$net eq "NULL" || ![string match spare_c*_zero_* [$net getName]]} { lappend faults "$name/$pin not tied" }
+      } elseif {$pin eq "CLK" && ($net eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]])} {
+        lappend faults "$name/CLK on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+      }
+    }
+  }
+  close $stream
+
+  set centres {}
+  dict for {cluster places} $clusters {
+    set xs [lmap place $places { lindex $place 0 }]
+    set ys [lmap place $places { lindex $place 1 }]
+    lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+  lassign [spare_reach_of [spare_rows] $centres] worst where
+  set share [expr {$own > 0 ? 100.0 * $area / ($own - $area) : 0.0}]
+  set line [format "spares %s: %d clusters, %d cells, %.2f um2, %.2f%% of the other standard cells, largest distance to a cluster %.1f um at (%.1f %.1f)" \
+    $stage [dict size $clusters] [llength [spare_insts]] $area $share $worst {*}$where]
+  puts $line
+  if {[llength $faults]} { error "spares: [llength $faults] faults, such as [lrange $faults 0 4]" }
+  if {$worst > $spare_reach} { error "spares: a point of the row area lies $worst um from a cluster, over $spare_reach" }
+  return $line
+}
+
+# ------------------------------------------------------------ clock pins
+# Spare flops wait off the clock while the tree is built, since sinks on a
+# grid over the whole block gave the builder a thirteenth level, and then
+# each joins the leaf of the nearest register whose clock runs through
+# buffers alone.
+proc hold_spare_clocks {} {
+  set held {}
+  foreach inst [spare_insts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    $iterm disconnect
+    lappend held $iterm
+  }
+  puts "clock: [llength $held] spare flop clock pins held off the tree"
+  return $held
+}
+
+proc hang_spare_clocks {held} {
+  set registers {}
+  set ungated [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_c* [$inst getName]]} { continue }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { continue }
+    if {![dict exists $ungated $net]} { dict set ungated $net [ungated_net $net] }
+    if {[dict get $ungated $net]} { lappend registers [list {*}[$inst getLocation] $net] }
+  }
+  if {![llength $registers]} { error "spares: no register on an ungated leaf" }
+
+  set worst 0.0
+  foreach iterm $held {
+    lassign [[$iterm getInst] getLocation] x y
+    set near 1e12
+    foreach register $registers {
+      lassign $register rx ry net
+      set gap [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$gap < $near} {
+        set near $gap
+        set best $net
+      }
+    }
+    $iterm connect $best
+    set worst [expr {max($worst, [um $near])}]
+  }
+  puts [format "clock: %d spare flops on ungated leaves, the farthest %.1f um from its register" [llength $held] $worst]
+}
