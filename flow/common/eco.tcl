@@ -31,6 +31,13 @@ set_false_path -setup -from [get_ports scan_en]
 
 extract_parasitics -for_timing -ext_model_file $rules
 if {[file exists $flow_dir/$level/balance.tcl]} { source $flow_dir/$level/balance.tcl }
+
+# The port budgets count from the registers' mean arrival as the
+# constraints are read, so they are read again on the balanced tree. Left
+# at the arrival before balancing, the repair met hold at 8 ps on the
+# input ports that the final reports then put at 1 ps.
+read_sdc $::env(SDC)
+set_false_path -setup -from [get_ports scan_en]
 file delete -force $build_dir/5_before.rpt
 report_corners 5_before flow
 

@@ -11,6 +11,12 @@ set signal_layers M2-M5
 set clock_layers  M4-M5
 set pin_layer     M4
 
+# ------------------------------------------------------------------ repair
+# Setup kept in hand by the repair on the routes. With the spare clusters
+# the 5 ps of release 1.1 left 5.8 ps in the flow's own report, and the
+# sign-off reads about 4 ps more.
+set eco_setup_margin 8
+
 # ---------------------------------------------------------------- macros
 set line_macros   {u_lbuf/u_ram0 u_lbuf/u_ram1 u_lbuf/u_ram2 u_lbuf/u_ram3}
 set history_macro u_ich/u_ram
