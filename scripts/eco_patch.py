@@ -21,6 +21,7 @@ with "eco_patch: error:" and exits 1 without an edit list.
 
 import argparse
 import fnmatch
+import functools
 import glob
 import gzip
 import hashlib
@@ -30,6 +31,7 @@ import subprocess
 import sys
 import tempfile
 import time
+import traceback
 
 import numpy as np
 
@@ -613,7 +615,7 @@ def expand_reference(tokens, ranges, where):
 # ============================================================================
 
 def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name)
+    return re.sub(r"\\(.)", r"\1", name) if "\\" in name else name
 
 
 class Layout:
@@ -1025,18 +1027,23 @@ class Model:
 
 
 class Stimulus:
-    """Random words for each free variable, drawn from its name, so that netlists share them."""
+    """Random words for each free variable, drawn from its name, so that netlists share them.
 
-    def __init__(self, words, seed):
-        self.words = words
+    Counterexamples found by the formal checks are added as extra patterns,
+    one bit each, after the random words."""
+
+    def __init__(self, words, seed, patterns=()):
+        self.random_words = words
+        self.patterns = list(patterns)
+        self.words = words + (len(self.patterns) + 63) // 64
         self.seed = seed
         self.cache = {}
-        index = np.arange(words, dtype=np.uint64)
+        index = np.arange(self.words, dtype=np.uint64)
         self.offsets = [index * np.uint64(0x9E3779B97F4A7C15) + np.uint64(k * 0x632BE59BD9B4E019 & 0xFFFFFFFFFFFFFFFF)
                         for k in range(3)]
         # Each group of words has its own density of ones, so that wide ANDs and
         # ORs toggle as well and rare nets get distinct signatures.
-        self.mode = np.arange(words) % 6
+        self.mode = np.arange(self.words) % 6
 
     @staticmethod
     def mix(value):
@@ -1060,8 +1067,23 @@ class Stimulus:
         value[mode == 2] = (a | b)[mode == 2]
         value[mode == 3] = (a & b & c)[mode == 3]
         value[mode == 4] = (a | b | c)[mode == 4]
+        for number, pattern in enumerate(self.patterns):
+            if name in pattern:
+                word, bit = self.random_words + number // 64, np.uint64(1 << (number % 64))
+                value[word] = (value[word] | bit) if pattern[name] else (value[word] & ~bit)
         self.cache[name] = value
         return value
+
+    def pattern_at(self, word, bit):
+        """Values of every free variable drawn so far in one pattern."""
+        return {name: int(value[word]) >> bit & 1 for name, value in self.cache.items()}
+
+
+class Counterexample(Exception):
+    def __init__(self, pattern, where):
+        super().__init__(where)
+        self.pattern = pattern
+        self.where = where
 
 
 # ============================================================================
@@ -1303,12 +1325,13 @@ def write_genlib(path, masters, cells, weights):
     return gates
 
 
+@functools.lru_cache(maxsize=None)
 def sop_rows(table, width):
     rows = []
     for row in range(1 << width):
         if table >> row & 1:
             rows.append("".join(str(row >> i & 1) for i in range(width)) + " 1")
-    return rows
+    return tuple(rows)
 
 
 def write_patch_blif(path, patched, leaves, gates, chosen, outputs, new_reg_index, flop_polarity):
@@ -1415,65 +1438,85 @@ class Item:
 
 
 def assign_spares(items, free, reach, spare_points):
-    """Greedy nearest spares, then single moves that shorten the longest joined wire of the patch."""
+    """Spares for the items: greedy nearest, then moves and swaps that shorten wires past reach."""
     taken = {}
+    pools = {}
+    for item in items:
+        key = (tuple(sorted(item.masters)), None if item.allowed is None else tuple(sorted(item.allowed)))
+        if key not in pools:
+            pools[key] = [name for name, spare in free.items() if spare["master"] in item.masters
+                          and (item.allowed is None or name in item.allowed)]
+        item.pool = pools[key]
+        if not item.pool:
+            fail(f"no free spare of kind {'/'.join(sorted(item.masters))} for {item.label}")
 
-    def lengths(item, spare):
-        point = spare_points[spare]
+    def lengths(item, point):
         found = [min(distance(point, p) for p in anchor) for anchor in item.anchors]
         found += [distance(point, spare_points[other.spare]) for other in item.neighbours
                   if other.spare is not None and other is not item]
         return found
 
-    def cost(item, spare):
-        found = lengths(item, spare)
-        return (max(found, default=0.0), sum(found))
+    def cost(item, point):
+        found = lengths(item, point)
+        return (sum(max(0.0, length - reach) for length in found), sum(found))
 
-    def candidates(item):
-        return [name for name, spare in free.items()
-                if spare["master"] in item.masters and (name not in taken or taken[name] is item)
-                and (item.allowed is None or name in item.allowed)]
+    def centre(item):
+        points = [min(anchor, key=lambda p: distance(p, anchor[0])) for anchor in item.anchors]
+        points += [spare_points[other.spare] for other in item.neighbours if other.spare is not None]
+        if not points:
+            return None
+        # minimax point of the Manhattan metric, from the rotated coordinates
+        u = [p[0] + p[1] for p in points]
+        v = [p[0] - p[1] for p in points]
+        mid_u, mid_v = (min(u) + max(u)) / 2, (min(v) + max(v)) / 2
+        return ((mid_u + mid_v) / 2, (mid_u - mid_v) / 2)
 
-    def objective():
-        worst, total = 0.0, 0.0
-        for item in items:
-            found = lengths(item, item.spare)
-            worst, total = max([worst] + found), total + sum(found)
-        return worst, total
+    def options(item, count=48):
+        points = [p for p in (centre(item), spare_points.get(item.spare)) if p is not None]
+        chosen = set()
+        for point in points:
+            chosen.update(sorted(item.pool, key=lambda name: distance(spare_points[name], point))[:count])
+        return [name for name in chosen if name not in taken or taken[name] is item]
 
     pending = list(items)
     while pending:
         pending.sort(key=lambda item: (-sum(o.spare is not None for o in item.neighbours), -len(item.anchors)))
         item = pending.pop(0)
-        options = candidates(item)
-        if not options:
+        free_names = [name for name in (options(item) or item.pool) if name not in taken]
+        if not free_names:
+            free_names = [name for name in item.pool if name not in taken]
+        if not free_names:
             fail(f"no free spare of kind {'/'.join(sorted(item.masters))} left for {item.label}")
-        best = min(options, key=lambda name: cost(item, name))
+        best = min(free_names, key=lambda name: cost(item, spare_points[name]))
         item.spare = best
         taken[best] = item
 
-    # Each move is judged on the whole patch, because a spare that moves
-    # towards one neighbour lengthens the wires to the others.
-    current = objective()
-    for _ in range(10):
+    for _ in range(30):
         improved = False
         for item in items:
-            for name in candidates(item):
-                if name == item.spare:
-                    continue
-                previous = item.spare
-                del taken[previous]
-                item.spare, taken[name] = name, item
-                trial = objective()
+            current = cost(item, spare_points[item.spare])
+            for name in options(item):
+                trial = cost(item, spare_points[name])
                 if trial < current:
-                    current, improved = trial, True
+                    del taken[item.spare]
+                    item.spare, taken[name], current, improved = name, item, trial, True
+        for first in items:
+            for second in items:
+                if second is first or second.pool is not first.pool:
+                    continue
+                before = tuple(map(sum, zip(cost(first, spare_points[first.spare]),
+                                            cost(second, spare_points[second.spare]))))
+                first.spare, second.spare = second.spare, first.spare
+                after = tuple(map(sum, zip(cost(first, spare_points[first.spare]),
+                                           cost(second, spare_points[second.spare]))))
+                if after < before:
+                    taken[first.spare], taken[second.spare], improved = first, second, True
                 else:
-                    del taken[name]
-                    item.spare, taken[previous] = previous, item
+                    first.spare, second.spare = second.spare, first.spare
         if not improved:
             break
-    for item in sorted(items, key=lambda item: -cost(item, item.spare)[0]):
-        item.reach = cost(item, item.spare)[0]
+    for item in items:
+        item.reach = max(lengths(item, spare_points[item.spare]), default=0.0)
     worst = max(items, key=lambda item: item.reach)
     if worst.reach > reach:
         fail(f"no free {free[worst.spare]['function']} spare within {reach:g} um of the pins that "
@@ -1608,6 +1651,14 @@ def apply_edits(routed_netlist, routed, layout, edits):
 # Formal check of the changed endpoints
 # ============================================================================
 
+def cell_table(cell, pin):
+    tables = cell.__dict__.setdefault("tables", {})
+    if pin not in tables:
+        names, function, tree = cell.functions[pin]
+        tables[pin] = truth_table(function, len(names))
+    return tables[pin]
+
+
 def cone_blif(model, keys, inputs):
     """BLIF lines of the endpoints' functions, with free variables named through inputs."""
     lines, done = [], {}
@@ -1633,7 +1684,7 @@ def cone_blif(model, keys, inputs):
                 if missing:
                     stack.extend(missing)
                     continue
-                table = truth_table(cell.functions[pin][1], len(ins))
+                table = cell_table(cell, pin)
                 lines.append(".names " + " ".join(done[n] for n in ins) + f" {label}")
                 lines.extend(sop_rows(table, len(ins)) if ins else (["1"] if table & 1 else []))
             elif driver[0] == "port":
@@ -1647,9 +1698,9 @@ def cone_blif(model, keys, inputs):
                 instance, pin = driver[1], driver[2]
                 cell = model.instance_cell[instance]
                 if cell.kind == "flop":
-                    table = truth_table(cell.functions[pin][1], 1)
+                    table = cell_table(cell, pin)
                     source = free("reg:" + model.state_name[instance])
-                    lines.extend([f".names {source} {label}"] + sop_rows(table, 1))
+                    lines.extend([f".names {source} {label}"] + list(sop_rows(table, 1)))
                 elif cell.kind == "box":
                     lines.extend([f".names {free(f'box:{instance}/{pin}')} {label}", "1 1"])
                 else:
@@ -1694,31 +1745,58 @@ def cone_blif(model, keys, inputs):
         elif kind == "box":
             instance, pin = name.rsplit("/", 1)
             lines.extend([f".names {node(model.instance_pins[instance][pin])} {label}", "1 1"])
+        elif kind == "net":
+            net, inverted = name
+            lines.extend([f".names {node(net)} {label}", "0 1" if inverted else "1 1"])
+        elif kind == "const":
+            lines.extend([f".names {label}"] + (["1"] if name else []))
         else:
             lines.extend([f".names {node(model.netlist.net_index[name])} {label}", "1 1"])
         outputs.append(label)
     return lines, outputs
 
 
-def formal_check(abc, folder, edited, patched, keys):
+def run_tool(command, folder, what):
+    try:
+        result = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=900)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"formal check of {what} by {command[0]} did not run: {error}")
+    return result.stdout + result.stderr
+
+
+def prove(abc, folder, first, first_keys, second, second_keys, what):
+    """Prove the first netlist's keys equal to the second's; a difference raises its counterexample."""
     inputs = {}
-    edited_lines, outputs = cone_blif(edited, keys, inputs)
-    patched_lines, _ = cone_blif(patched, keys, inputs)
+    first_lines, outputs = cone_blif(first, first_keys, inputs)
+    second_lines, _ = cone_blif(second, second_keys, inputs)
     header = [".inputs " + " ".join(inputs.values()), ".outputs " + " ".join(outputs)]
-    for name, lines in (("edited.blif", edited_lines), ("patched.blif", patched_lines)):
+    for name, lines in (("first.blif", first_lines), ("second.blif", second_lines)):
         with open(os.path.join(folder, name), "w") as handle:
             handle.write("\n".join([".model cone"] + header + lines + [".end"]) + "\n")
-    try:
-        result = subprocess.run([abc, "-c", "cec edited.blif patched.blif"], cwd=folder,
-                                capture_output=True, text=True, timeout=600)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        fail(f"formal check by {abc} did not run: {error}")
-    text = result.stdout + result.stderr
-    if "Networks are equivalent" in text:
+    verdict = run_tool([abc, "-c", "miter first.blif second.blif; &get -n; &cec -m"], folder, what)
+    if "Networks are equivalent" in verdict:
         return len(inputs)
-    if "NOT EQUIVALENT" in text:
-        fail(f"formal check: the patched routed netlist differs from the patched synthesized netlist")
-    fail(f"formal check by {abc} gave no verdict: {(text.strip().splitlines() or ['no output'])[-1]}")
+    if "NOT EQUIVALENT" not in verdict:
+        fail(f"formal check of {what} by {abc} gave no verdict: {(verdict.strip().splitlines() or ['no output'])[-1]}")
+
+    # &cec prints no usable counterexample, so the miter goes to SAT once more
+    # for one.
+    cex = os.path.join(folder, "cex.txt")
+    if os.path.exists(cex):
+        os.remove(cex)
+    solved = run_tool([abc, "-c", "miter first.blif second.blif; dsat; write_cex -n cex.txt"], folder, what)
+    if "SATISFIABLE" not in solved or "UNSATISFIABLE" in solved or not os.path.exists(cex):
+        fail(f"formal check of {what}: {abc} found a difference but wrote no counterexample")
+    names = {label: name for name, label in inputs.items()}
+    pattern = {}
+    with open(cex) as handle:
+        for line in handle:
+            match = re.fullmatch(r"(\S+)@0=([01])", line.strip())
+            if match and match.group(1) in names:
+                pattern[names[match.group(1)]] = int(match.group(2))
+    if len(pattern) != len(inputs):
+        fail(f"formal check of {what}: the counterexample of {abc} gives {len(pattern)} of {len(inputs)} inputs")
+    raise Counterexample(pattern, what)
 
 
 # ============================================================================
@@ -1767,17 +1845,14 @@ def add_next_state(netlist, model, reg):
     return output
 
 
-def run(args, log):
-    started = time.time()
-    unchecked = tuple(args.unchecked)
+def load(args, log):
+    """Every input read once; the models of the routed and release netlists."""
     holds = {}
     for hold in args.hold:
         port, _, value = hold.partition("=")
         if value not in ("0", "1"):
             fail(f"--hold {hold} is not PORT=0 or PORT=1")
         holds[port] = int(value)
-
-    # ---------------------------------------------------------------- inputs
     cells = load_cells(args.lib)
     layout = read_def(args.def_file)
     geometry = Geometry(layout, read_lef(expand_paths(args.lef, "--lef")))
@@ -1791,12 +1866,43 @@ def run(args, log):
             fail(f"held port {port} is not an input of {top}")
     routed = Model(routed_netlist, cells, holds, "routed")
     release = Model(release_netlist, cells, holds, "release")
+    log.append(f"Netlists: routed {len(routed.instance_cell)} cells, release {len(release.instance_cell)}, "
+               f"patched {len(patched_netlist.instances)}; {len(spares)} spares listed")
+    return {"holds": holds, "cells": cells, "layout": layout, "geometry": geometry, "spares": spares,
+            "routed_netlist": routed_netlist, "patched_netlist": patched_netlist,
+            "patched_instances": list(patched_netlist.instances), "routed": routed, "release": release}
+
+
+def run(args, log):
+    started = time.time()
+    context = load(args, log)
+    patterns = []
+    for attempt in range(args.refine + 1):
+        stimulus = Stimulus(args.words, args.seed, patterns)
+        try:
+            result = attempt_patch(args, context, stimulus, log)
+        except Counterexample as counterexample:
+            patterns.append(counterexample.pattern)
+            log.append(f"Refinement {len(patterns)}: the formal check of {counterexample.where} gave a "
+                       f"counterexample, which joins the patterns")
+            continue
+        result["seconds"] = time.time() - started
+        result["patterns"] = len(patterns)
+        return result
+    fail(f"the formal checks still find differences after {args.refine} refinements")
+
+
+def attempt_patch(args, context, stimulus, log):
+    """One pass from simulation to a checked edit list."""
+    holds, cells, layout, geometry, spares = (context[key] for key in
+                                              ("holds", "cells", "layout", "geometry", "spares"))
+    routed_netlist, patched_netlist = context["routed_netlist"], context["patched_netlist"]
+    routed, release = context["routed"], context["release"]
+    unchecked = tuple(args.unchecked)
+    patched_netlist.instances = list(context["patched_instances"])
     patched = Model(patched_netlist, cells, holds, "patched")
-    stimulus = Stimulus(args.words, args.seed)
     for model in (routed, release, patched):
         model.simulate(stimulus)
-    log.append(f"Netlists: routed {len(routed.instance_cell)} cells, release {len(release.instance_cell)}, "
-               f"patched {len(patched.instance_cell)}; {len(spares)} spares listed")
 
     # ---------------------------------------------------------------- release check
     spare_regs = {reg for reg, instance in routed.regs.items() if instance in spares}
@@ -1813,7 +1919,9 @@ def run(args, log):
     if differ:
         fail(f"the routed netlist differs from the release netlist at {len(differ)} endpoints, "
              f"first {describe(differ[0])}")
-    log.append(f"Release check: {len(release_points)} endpoints of the routed netlist equal the release netlist's")
+    if not any(line.startswith("Release check") for line in log):
+        log.append(f"Release check: {len(release_points)} endpoints of the routed netlist equal the release "
+                   f"netlist's in simulation")
 
     # ---------------------------------------------------------------- changes
     patched_points = patched.endpoints(unchecked)
@@ -1843,7 +1951,7 @@ def run(args, log):
             patched_root = patched.clock_info[name]
             if routed_root[:2] != patched_root[:2]:
                 fail(f"register {name} has another clock in the patched netlist")
-            after = np.full(args.words, ALL_ONES, dtype=np.uint64)
+            after = np.full(stimulus.words, ALL_ONES, dtype=np.uint64)
             for gate in routed_root[2]:
                 after &= patched.gate_enable(gate) if gate in patched.icgs else routed.gate_enable(gate)
             enable = patched.reg_enable(name)
@@ -1896,10 +2004,16 @@ def run(args, log):
 
     log.append(f"Changes: {len(changed)} endpoints changed, {len(new_regs)} new registers, "
                f"{len(new_gates)} new clock gates, {len(removed)} endpoints gone")
+    folder = tempfile.mkdtemp(prefix="work_", dir=args.out)
     if not targets and not new_regs:
+        formal = "not run (--no-formal)"
+        if not args.no_formal:
+            keys = sorted(key for key in patched_points if key in release_points)
+            count = prove(args.abc, folder, release, keys, patched, keys, "the unchanged design")
+            formal = f"{len(keys)} endpoints of the release and patched netlists proved equal over {count} inputs"
         return {"edits": [], "changed": [], "new_regs": [], "removed": removed, "new_gates": new_gates,
                 "leaves": {}, "gates": set(), "items": [], "direct": [], "nets": [], "checked": len(release_points),
-                "formal": "no change to check", "patched": patched, "routed": routed, "seconds": time.time() - started}
+                "formal": formal, "patched": patched, "routed": routed}
 
     # ---------------------------------------------------------------- extraction
     # A changed output keeps its port net, which the patch then drives; that
@@ -1932,6 +2046,16 @@ def run(args, log):
             return sum(min(distance(a, p) for p in points) for a in anchors) / len(anchors) + 2.0 * inverted
         chosen[net] = min(leaf[1][:64], key=score)
 
+    if not args.no_formal and leaves:
+        patched_keys, routed_keys = [], []
+        for net, leaf in sorted(leaves.items()):
+            if leaf[0] == "newreg":
+                continue
+            patched_keys.append(("net", (net, 0)))
+            routed_keys.append(("net", chosen[net]) if leaf[0] == "routed" else ("const", leaf[1]))
+        if patched_keys:
+            prove(args.abc, folder, patched, patched_keys, routed, routed_keys, "the matched input nets")
+
     # ---------------------------------------------------------------- mapping
     near = set()
     points = [t["point"] for t in targets] or [spare["point"] for spare in spare_flops.values()]
@@ -1950,7 +2074,6 @@ def run(args, log):
         if net not in output_of:
             output_of[net] = f"o{len(outputs)}"
             outputs.append((output_of[net], net))
-    folder = tempfile.mkdtemp(prefix="map_", dir=args.out)
     flop_polarity = flop_polarities.pop() if flop_polarities else 0
     write_patch_blif(os.path.join(folder, "patch.blif"), patched, leaves, gates, chosen, outputs,
                      new_reg_index, flop_polarity)
@@ -2152,27 +2275,27 @@ def run(args, log):
     patched.simulate(check_stimulus)
     edited_points = edited.endpoints(unchecked)
     patched_points = patched.endpoints(unchecked)
-    mismatches = []
+    keys = []
     for key, value in patched_points.items():
         if key[0] == "icg" and key[1] in new_gates:
             continue
         if key not in edited_points:
             fail(f"check: {describe(key)} of the patched netlist is missing after the edits")
-        if not np.array_equal(value, edited_points[key]):
-            mismatches.append(key)
-    if mismatches:
-        fail(f"check: {len(mismatches)} endpoints differ from the patched netlist after the edits, "
-             f"first {describe(mismatches[0])}")
+        keys.append(key)
+        differ = value ^ edited_points[key]
+        if differ.any():
+            word = int(np.flatnonzero(differ)[0])
+            bit = (int(differ[word]) & -int(differ[word])).bit_length() - 1
+            raise Counterexample(check_stimulus.pattern_at(word, bit), f"{describe(key)} in simulation")
     formal = "not run (--no-formal)"
     if not args.no_formal:
-        keys = sorted(changed) + [("reg", reg) for reg in new_regs]
-        count = formal_check(args.abc, folder, edited, patched, keys)
-        formal = f"{len(keys)} changed endpoints proved equal by cec over {count} free inputs"
+        count = prove(args.abc, folder, edited, keys, patched, keys, "the patched routed netlist")
+        formal = f"{len(keys)} endpoints proved equal to the patched synthesized netlist's over {count} inputs"
     return {"edits": edits, "changed": changed, "new_regs": new_regs, "removed": removed,
             "new_gates": new_gates, "leaves": leaves, "chosen": chosen, "gates": gates, "items": items,
-            "direct": direct, "nets": list(net_name.values()), "checked": len(patched_points),
-            "formal": formal, "patched": patched, "routed": routed, "targets": targets,
-            "layout": layout, "free": free, "seconds": time.time() - started, "signal_net": signal_net}
+            "direct": direct, "nets": [fields[1] for fields in edits if fields[0] == "net"],
+            "checked": len(keys), "formal": formal, "patched": patched, "routed": routed, "targets": targets,
+            "layout": layout, "free": free, "signal_net": signal_net}
 
 
 def free_spare_function(free, master):
@@ -2253,6 +2376,7 @@ def write_report(path, args, result, log):
     lines.append(f"  simulation: {result['checked']} endpoints of the patched routed netlist equal the patched "
                  f"synthesized netlist's over {64 * args.words} new patterns")
     lines.append(f"  formal: {result['formal']}")
+    lines.append(f"  counterexamples added to the random patterns: {result.get('patterns', 0)}")
     lines.append(f"  run time {result['seconds']:.0f} s")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -2278,7 +2402,8 @@ def main():
     parser.add_argument("--words", type=int, default=64, help="64-bit words of random patterns (64)")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random patterns (1)")
     parser.add_argument("--abc", default="yosys-abc", help="ABC executable (yosys-abc)")
-    parser.add_argument("--no-formal", action="store_true", help="skip the formal check of the changed endpoints")
+    parser.add_argument("--refine", type=int, default=12, help="counterexamples taken before giving up (12)")
+    parser.add_argument("--no-formal", action="store_true", help="skip the formal checks")
     args = parser.parse_args()
     if args.hold is None:
         args.hold = ["scan_en=0"]
@@ -2291,6 +2416,12 @@ def main():
         result = run(args, log)
     except EcoError as error:
         print(f"eco_patch: error: {error}", file=sys.stderr)
+        return 1
+    except Exception as error:
+        with open(os.path.join(args.out, "traceback.txt"), "w") as handle:
+            traceback.print_exc(file=handle)
+        print(f"eco_patch: error: internal fault {type(error).__name__}: {error} "
+              f"(traceback in {args.out}/traceback.txt)", file=sys.stderr)
         return 1
     with open(edits_path, "w") as handle:
         handle.write("".join("\t".join(fields) + "\n" for fields in result["edits"]))
