@@ -10,7 +10,7 @@ usage: python3 scripts/eco_patch.py
            --spares build/LEVEL/spares.tsv
            --lib LIB [--lib LIB ...] --lef LEF [--lef LEF ...]
            --out DIR [--reach 25] [--hold scan_en=0] [--unchecked 'scan_out*']
-           [--words 64] [--seed 1] [--abc yosys-abc] [--no-formal]
+           [--words 64] [--seed 1] [--refine 12] [--abc yosys-abc] [--no-formal]
 
 --lib and --lef take files or shell patterns, repeated as needed: the SS
 Liberty files of the kit cells (the Makefile's LIBS_SS), the macros' and
@@ -1973,6 +1973,7 @@ def attempt_patch(args, context, stimulus, log):
         patched = Model(patched_netlist, cells, holds, "patched")
         patched.simulate(stimulus)
 
+    gated_only = []
     for key in sorted(changed):
         kind, name = key
         if kind == "reg":
@@ -1983,6 +1984,10 @@ def attempt_patch(args, context, stimulus, log):
             net = patched.instance_pins[patched_instance][patched_cell.data_pin]
             if name in next_state:
                 net = patched_netlist.net_index[next_state[name]]
+            elif np.array_equal(patched.values[net], routed.values[routed.instance_pins[instance][pin]]):
+                # only its clock gate's enable changed, which the gate's own edit mends
+                gated_only.append(name)
+                continue
         elif kind == "icg":
             instance = name
             pin = routed.instance_cell[name].gate_enable[0]
@@ -2187,6 +2192,8 @@ def attempt_patch(args, context, stimulus, log):
         if signal in driver_of:
             driver_of[signal].anchors.append([target["point"]])
         elif signal.startswith("r"):
+            target["length"] = min(distance(target["point"], p)
+                                   for p in net_points(routed, geometry, int(signal[1:])))
             direct.append(target)
         else:
             fail(f"mapped patch drives {describe(target['key'])} from an unknown signal {signal}")
@@ -2291,7 +2298,7 @@ def attempt_patch(args, context, stimulus, log):
     if not args.no_formal:
         count = prove(args.abc, folder, edited, keys, patched, keys, "the patched routed netlist")
         formal = f"{len(keys)} endpoints proved equal to the patched synthesized netlist's over {count} inputs"
-    return {"edits": edits, "changed": changed, "new_regs": new_regs, "removed": removed,
+    return {"edits": edits, "changed": changed, "gated_only": gated_only, "new_regs": new_regs, "removed": removed,
             "new_gates": new_gates, "leaves": leaves, "chosen": chosen, "gates": gates, "items": items,
             "direct": direct, "nets": [fields[1] for fields in edits if fields[0] == "net"],
             "checked": len(keys), "formal": formal, "patched": patched, "routed": routed, "targets": targets,
@@ -2318,6 +2325,10 @@ def write_report(path, args, result, log):
     lines.append("Changed endpoints")
     for target in result.get("targets", []):
         lines.append(f"  {describe(target['key']):70s} pin {target['instance']}/{target['pin']}")
+    gated_only = result.get("gated_only", [])
+    if gated_only:
+        lines.append(f"  {len(gated_only)} registers whose next state changes only through their clock gate, "
+                     f"which its own edit mends (first {gated_only[0]})")
     for reg in result["new_regs"]:
         lines.append(f"  new register {reg}")
     for gate in result["new_gates"]:
@@ -2352,7 +2363,8 @@ def write_report(path, args, result, log):
         lines.append(f"  {item.spare:28s} {spare['function']:8s} cluster {spare['cluster']:4s} "
                      f"{item.reach:6.1f} um  {item.label}{tied}")
     for target in result["direct"]:
-        lines.append(f"  no spare: {target['instance']}/{target['pin']} moves to {signal_net(target['signal'])}")
+        lines.append(f"  no spare: {target['instance']}/{target['pin']} moves to {signal_net(target['signal'])}, "
+                     f"{target['length']:.1f} um from its nearest pin")
     lines.append("")
     lines.append("New nets")
     lines += [f"  {name}" for name in result["nets"]] or ["  none"]
@@ -2364,6 +2376,7 @@ def write_report(path, args, result, log):
         kinds[function] = kinds.get(function, 0) + 1
     lines.append("Counts")
     lines.append(f"  changed endpoints      {len(result['changed'])}")
+    lines.append(f"  endpoints edited       {len(result.get('targets', []))}")
     lines.append(f"  new registers          {len(result['new_regs'])}")
     lines.append(f"  patch gates            {len(result['gates'])}")
     lines.append(f"  matched input nets     {len(result['leaves'])}")
