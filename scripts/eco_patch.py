@@ -1307,17 +1307,17 @@ def buffer_pin(cell):
     return None
 
 
-def write_genlib(path, masters, cells, weights):
+def write_genlib(path, kinds, cells, weights):
+    """One gate for each spare function and each choice of inputs left tied."""
     gates = {}
     lines = []
-    for master in sorted(masters):
-        cell = cells[master]
-        for tied, used, tree, pin in spare_variants(cell):
-            name = master if not tied else master + "__" + "_".join(tied)
-            area = weights.get(master, 1.0) * (1.0 + 0.02 * len(tied))
+    for kind, master in sorted(kinds.items()):
+        for tied, used, tree, pin in spare_variants(cells[master]):
+            name = kind if not tied else kind + "__" + "_".join(tied)
+            area = weights.get(kind, 1.0) * (1.0 + 0.02 * len(tied))
             lines.append(f"GATE {name} {area:.3f} {pin}={genlib_expression(tree)};")
             lines.append("PIN * UNKNOWN 1 999 1 0 1 0")
-            gates[name] = (master, tied, used, pin)
+            gates[name] = (kind, tied, used, pin)
     lines.append("GATE ECO_ZERO 50 Y=CONST0;")
     lines.append("GATE ECO_ONE 50 Y=CONST1;")
     with open(path, "w") as handle:
@@ -1435,6 +1435,7 @@ class Item:
         self.neighbours = set()
         self.spare = None
         self.allowed = None
+        self.buffer = False
 
 
 def assign_spares(items, free, reach, spare_points):
@@ -1478,7 +1479,10 @@ def assign_spares(items, free, reach, spare_points):
             chosen.update(sorted(item.pool, key=lambda name: distance(spare_points[name], point))[:count])
         return [name for name in chosen if name not in taken or taken[name] is item]
 
-    pending = list(items)
+    for item in items:
+        if item.spare is not None:
+            taken[item.spare] = item
+    pending = [item for item in items if item.spare is None]
     while pending:
         pending.sort(key=lambda item: (-sum(o.spare is not None for o in item.neighbours), -len(item.anchors)))
         item = pending.pop(0)
@@ -1517,10 +1521,125 @@ def assign_spares(items, free, reach, spare_points):
             break
     for item in items:
         item.reach = max(lengths(item, spare_points[item.spare]), default=0.0)
-    worst = max(items, key=lambda item: item.reach)
-    if worst.reach > reach:
-        fail(f"no free {free[worst.spare]['function']} spare within {reach:g} um of the pins that "
-             f"{worst.label} joins (best placement {worst.spare} at {worst.reach:.1f} um)")
+
+
+def link(items, driver_of, targets, points_of):
+    """Anchors (fixed pins) and neighbours (other spares) of every item, with the joining edges."""
+    for item in items:
+        item.anchors, item.neighbours, item.edges = [], set(), []
+    for item in items:
+        for pin, signal in item.inputs.items():
+            if signal in driver_of:
+                other = driver_of[signal]
+                item.neighbours.add(other)
+                other.neighbours.add(item)
+                item.edges.append(("input", pin, other))
+            else:
+                item.anchors.append(points_of(int(signal[1:])))
+                item.edges.append(("leaf", pin, item.anchors[-1]))
+    for target in targets:
+        if target["signal"] in driver_of:
+            item = driver_of[target["signal"]]
+            item.anchors.append([target["point"]])
+            item.edges.append(("target", target, item.anchors[-1]))
+
+
+def place_with_repeaters(items, driver_of, targets, free, buffer_masters, reach, spare_points, points_of):
+    """Spares for the items; a wire past reach gets a spare buffer as a repeater, and the spares are placed again."""
+    cache = {}
+
+    def cached_points(net):
+        if net not in cache:
+            cache[net] = points_of(net)
+        return cache[net]
+
+    used_buffers = sum(1 for item in items if item.buffer)
+    free_buffers = sum(1 for spare in free.values() if spare["master"] in buffer_masters)
+    first = None
+    for _ in range(4 * len(items) + 8):
+        link(items, driver_of, targets, cached_points)
+        assign_spares(items, free, reach, spare_points)
+        worst = max(items, key=lambda item: item.reach)
+        if first is None:
+            first = (f"no free {free[worst.spare]['function']} spare within {reach:g} um of the pins that "
+                     f"{worst.label} joins (best placement {worst.spare} at {worst.reach:.1f} um)")
+        if worst.reach <= reach:
+            # Moves after a repeater leaves can free another one.
+            for _ in range(4):
+                count = len(items)
+                drop_repeaters(items, driver_of, targets, reach, spare_points, cached_points)
+                assign_spares(items, free, reach, spare_points)
+                if len(items) == count:
+                    break
+            return
+
+        # the longest edge of the worst item
+        point = spare_points[worst.spare]
+        edges = []
+        for edge in worst.edges:
+            if edge[0] == "input":
+                edges.append((distance(point, spare_points[edge[2].spare]), edge))
+            else:
+                edges.append((min(distance(point, p) for p in edge[2]), edge))
+        for other in worst.neighbours:
+            for edge in other.edges:
+                if edge[0] == "input" and edge[2] is worst:
+                    edges.append((distance(point, spare_points[other.spare]), ("output", edge[1], other)))
+        length, edge = max(edges, key=lambda entry: entry[0])
+        if not buffer_masters or used_buffers >= free_buffers:
+            fail(f"{first}, and spare buffers as repeaters did not bring it within reach")
+        repeater = Item(f"repeater for {worst.label}", buffer_masters, f"b{len(items)}")
+        repeater.buffer = True
+        if edge[0] in ("input", "leaf"):
+            repeater.inputs = {"A": worst.inputs[edge[1]]}
+            worst.inputs[edge[1]] = repeater.output
+        elif edge[0] == "output":
+            reader, pin = edge[2], edge[1]
+            repeater.inputs = {"A": reader.inputs[pin]}
+            reader.inputs[pin] = repeater.output
+        else:
+            repeater.inputs = {"A": worst.output}
+            edge[1]["signal"] = repeater.output
+        repeater.repeater = True
+        items.append(repeater)
+        driver_of[repeater.output] = repeater
+        used_buffers += 1
+    fail(f"{first}, and spare buffers as repeaters did not bring it within reach")
+
+
+def drop_repeaters(items, driver_of, targets, reach, spare_points, points_of):
+    """Take out each repeater whose wires, joined again, stay within reach where the spares now stand."""
+    for repeater in [item for item in items if getattr(item, "repeater", False)]:
+        source = repeater.inputs["A"]
+        readers = [(item, pin) for item in items for pin, signal in item.inputs.items()
+                   if signal == repeater.output]
+        ends = [target for target in targets if target["signal"] == repeater.output]
+        for item, pin in readers:
+            item.inputs[pin] = source
+        for target in ends:
+            target["signal"] = source
+        kept = [item for item in items if item is not repeater]
+        link(kept, driver_of, targets, points_of)
+        touched = {item for item, _ in readers} | ({driver_of[source]} if source in driver_of else set())
+        fits = all(max(spare_lengths(item, spare_points), default=0.0) <= reach for item in touched)
+        if fits:
+            items.remove(repeater)
+            del driver_of[repeater.output]
+        else:
+            for item, pin in readers:
+                item.inputs[pin] = repeater.output
+            for target in ends:
+                target["signal"] = repeater.output
+    link(items, driver_of, targets, points_of)
+    for item in items:
+        item.reach = max(spare_lengths(item, spare_points), default=0.0)
+
+
+def spare_lengths(item, spare_points):
+    point = spare_points[item.spare]
+    found = [min(distance(point, p) for p in anchor) for anchor in item.anchors]
+    found += [distance(point, spare_points[other.spare]) for other in item.neighbours if other is not item]
+    return found
 
 
 # ============================================================================
@@ -2068,9 +2187,22 @@ def attempt_patch(args, context, stimulus, log):
         if routed.instance_cell[name].kind == "comb" and len(routed.instance_cell[name].outputs) == 1 \
                 and min(distance(spare["point"], p) for p in points) <= 2 * args.reach:
             near.add(name)
+    # Masters of one function (INVx1 and INVx2, say) form one kind, named
+    # by the spare list's function column.
+    kinds, members = {}, {}
+    for name in sorted(free):
+        cell = routed.instance_cell[name]
+        if cell.kind != "comb" or len(cell.outputs) != 1:
+            continue
+        kind = free[name]["function"]
+        signature = (tuple(cell.inputs), cell.outputs[0], cell_table(cell, cell.outputs[0]),
+                     tuple(cell.functions[cell.outputs[0]][0]))
+        if kinds.setdefault(kind, (free[name]["master"], signature))[1] != signature:
+            fail(f"spares of function {kind} differ in pins or logic ({kinds[kind][0]}, {free[name]['master']})")
+        members.setdefault(kind, set()).add(free[name]["master"])
     available = {}
     for name in near:
-        available[free[name]["master"]] = available.get(free[name]["master"], 0) + 1
+        available[free[name]["function"]] = available.get(free[name]["function"], 0) + 1
     if not available:
         fail(f"no free spare gate within {2 * args.reach:g} um of the changed endpoints")
     new_reg_index = {reg: number for number, reg in enumerate(new_regs)}
@@ -2084,20 +2216,21 @@ def attempt_patch(args, context, stimulus, log):
                      new_reg_index, flop_polarity)
     weights = {}
     for attempt in range(8):
-        library = write_genlib(os.path.join(folder, "spares.genlib"), available, cells, weights)
+        library = write_genlib(os.path.join(folder, "spares.genlib"),
+                               {kind: kinds[kind][0] for kind in available}, cells, weights)
         mapped_gates, aliases, constants = run_abc(args.abc, folder, "spares.genlib", "patch.blif")
         used = {}
         for gate, pins in mapped_gates:
             if gate in library:
                 used[library[gate][0]] = used.get(library[gate][0], 0) + 1
-        short = [master for master, count in used.items() if count > available[master]]
+        short = [kind for kind, count in used.items() if count > available[kind]]
         if not short:
             break
-        for master in short:
-            weights[master] = weights.get(master, 1.0) * 4
+        for kind in short:
+            weights[kind] = weights.get(kind, 1.0) * 4
     else:
-        needed = ", ".join(f"{count} {free_spare_function(free, master)}" for master, count in sorted(used.items()))
-        found = ", ".join(f"{count} {free_spare_function(free, master)}" for master, count in sorted(available.items()))
+        needed = ", ".join(f"{count} {kind}" for kind, count in sorted(used.items()))
+        found = ", ".join(f"{count} {kind}" for kind, count in sorted(available.items()))
         fail(f"the patch maps to {needed} spares, and within {2 * args.reach:g} um of the changed endpoints "
              f"only {found} are free")
 
@@ -2126,8 +2259,8 @@ def attempt_patch(args, context, stimulus, log):
             item = Item(f"constant {value}", tie_masters[value], pins["Y"])
             item.function = None
         else:
-            master, tied, used_pins, out_pin = library[gate]
-            item = Item(f"{gate} driving {pins[out_pin]}", {master}, pins[out_pin])
+            kind, tied, used_pins, out_pin = library[gate]
+            item = Item(f"{gate} driving {pins[out_pin]}", members[kind], pins[out_pin])
             item.tied = tied
             item.inputs = {pin: pins[pin] for pin in used_pins}
             item.out_pin = out_pin
@@ -2154,16 +2287,10 @@ def attempt_patch(args, context, stimulus, log):
         flop.inputs = {"D": resolve(output_of[net])}
     for item in items:
         for pin, signal in item.inputs.items():
-            signal = resolve(signal)
-            item.inputs[pin] = signal
-            if signal in driver_of:
-                other = driver_of[signal]
-                item.neighbours.add(other)
-                other.neighbours.add(item)
-            elif signal.startswith("r"):
-                item.anchors.append(net_points(routed, geometry, int(signal[1:])))
-            else:
+            item.inputs[pin] = resolve(signal)
+            if not (item.inputs[pin] in driver_of or item.inputs[pin].startswith("r")):
                 fail(f"mapped patch reads an unknown signal {signal}")
+
     # An output port keeps its net: the patch drives that net, and its old
     # driver and loads move to a net of their own. A port that would take an
     # existing net, or share a spare with another port, gets a buffer spare.
@@ -2178,28 +2305,24 @@ def attempt_patch(args, context, stimulus, log):
                 fail(f"output {port} needs a buffer and no free spare can be one")
             item = Item(f"buffer driving output {port}", buffer_masters, f"b{len(items)}")
             item.inputs = {"A": signal}
+            item.buffer = True
             items.append(item)
             driver_of[item.output] = item
-            if signal in driver_of:
-                item.neighbours.add(driver_of[signal])
-                driver_of[signal].neighbours.add(item)
-            elif signal.startswith("r"):
-                item.anchors.append(net_points(routed, geometry, int(signal[1:])))
             signal = item.output
         target["signal"] = signal
         if port:
             port_of[signal] = port
-        if signal in driver_of:
-            driver_of[signal].anchors.append([target["point"]])
-        elif signal.startswith("r"):
+        if signal.startswith("r"):
             target["length"] = min(distance(target["point"], p)
                                    for p in net_points(routed, geometry, int(signal[1:])))
             direct.append(target)
-        else:
+        elif signal not in driver_of:
             fail(f"mapped patch drives {describe(target['key'])} from an unknown signal {signal}")
 
     spare_points = {name: spare["point"] for name, spare in free.items()}
-    assign_spares(items, free, args.reach, spare_points)
+    place_with_repeaters(items, driver_of, targets, free, buffer_masters, args.reach, spare_points,
+                         lambda net: net_points(routed, geometry, net))
+    port_of = {target["signal"]: target["pin"] for target in targets if target["instance"] == "PIN"}
 
     # ---------------------------------------------------------------- edit list
     taken_names = set(layout.net_pins) | set(routed_netlist.net_index)
@@ -2251,7 +2374,7 @@ def attempt_patch(args, context, stimulus, log):
         instance = def_instance(layout, spare)
         if cell.kind == "flop":
             item.inputs = {cell.data_pin: item.inputs["D"]}
-        elif item.label.startswith("buffer"):
+        elif item.buffer:
             item.inputs = {buffer_pin(cell): item.inputs["A"]}
             item.tied = tuple(pin for pin in cell.inputs if pin != buffer_pin(cell))
         out_pin = cell.outputs[0]
@@ -2303,13 +2426,6 @@ def attempt_patch(args, context, stimulus, log):
             "direct": direct, "nets": [fields[1] for fields in edits if fields[0] == "net"],
             "checked": len(keys), "formal": formal, "patched": patched, "routed": routed, "targets": targets,
             "layout": layout, "free": free, "signal_net": signal_net}
-
-
-def free_spare_function(free, master):
-    for spare in free.values():
-        if spare["master"] == master:
-            return spare["function"]
-    return master
 
 
 def write_report(path, args, result, log):
