@@ -2214,7 +2214,7 @@ def attempt_patch(args, context, stimulus, log):
     flop_polarity = flop_polarities.pop() if flop_polarities else 0
     write_patch_blif(os.path.join(folder, "patch.blif"), patched, leaves, gates, chosen, outputs,
                      new_reg_index, flop_polarity)
-    weights = {}
+    weights, fewest = {}, None
     for attempt in range(8):
         library = write_genlib(os.path.join(folder, "spares.genlib"),
                                {kind: kinds[kind][0] for kind in available}, cells, weights)
@@ -2226,10 +2226,13 @@ def attempt_patch(args, context, stimulus, log):
         short = [kind for kind, count in used.items() if count > available[kind]]
         if not short:
             break
+        overflow = sum(count - available[kind] for kind, count in used.items() if count > available[kind])
+        if fewest is None or overflow < fewest[0]:
+            fewest = (overflow, dict(used))
         for kind in short:
             weights[kind] = weights.get(kind, 1.0) * 4
     else:
-        needed = ", ".join(f"{count} {kind}" for kind, count in sorted(used.items()))
+        needed = ", ".join(f"{count} {kind}" for kind, count in sorted(fewest[1].items()))
         found = ", ".join(f"{count} {kind}" for kind, count in sorted(available.items()))
         fail(f"the patch maps to {needed} spares, and within {2 * args.reach:g} um of the changed endpoints "
              f"only {found} are free")
