@@ -58,7 +58,7 @@ set start_layers [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]]
 
 # ------------------------------------------------------------------- edits
 # Spare gates, tie cells and tie nets are dont_touch. The mark is lifted
-# for the edits and put back on the same objects after them.
+# for the edits and the route, and put back on the same objects after them.
 set locked_insts {}
 set locked_nets  {}
 foreach inst [$block getInsts] {
@@ -80,6 +80,7 @@ proc edit_pin {fields count where} {
 }
 
 set touched    [dict create]
+set gained     [dict create]
 set operations 0
 set stream [open $edits]
 set number 0
@@ -101,6 +102,7 @@ foreach line [split [read $stream] "\n"] {
       set net [$iterm getNet]
       if {$net eq "NULL"} { error "$where: [lindex $fields 1]/[lindex $fields 2] is on no net" }
       dict set touched [$net getName] 1
+      dict unset gained $iterm
       $iterm disconnect
     }
     connect {
@@ -113,6 +115,7 @@ foreach line [split [read $stream] "\n"] {
       if {[$net isSpecial]} { error "$where: [lindex $fields 3] is a special net" }
       $iterm connect $net
       dict set touched [$net getName] 1
+      dict set gained $iterm $net
     }
     default { error "$where: unknown operation [lindex $fields 0]" }
   }
@@ -121,8 +124,6 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 if {$operations == 0} { error "eco_route: $edits holds no edit" }
 
-foreach inst $locked_insts { $inst setDoNotTouch 1 }
-foreach net $locked_nets { $net setDoNotTouch 1 }
 puts "eco_route: $operations edits, [dict size $touched] nets gained or lost a pin"
 
 # ---------------------------------------------------------------- held nets
@@ -160,10 +161,10 @@ puts "eco_route: [llength $held] nets held"
 # to a pin and adds the new connections, and the layers above the allowed
 # ones are closed by obstructions except around the touched nets' own
 # shapes, so that it can keep those but lay no new metal there.
-# The clearance is wider than the minimum spacing because the kit's
-# end-of-line and corner rules reach further. At the minimum spacing the
-# kept wires broke them against the obstruction and were torn out.
-set keep_clearance 0.2
+# The kept shapes get 0.1 um of clearance. At 0.03 um or less the kit's
+# end-of-line and corner rules tore them out, and at 0.2 um the router
+# shifted kept wires by a track and laid other nets' wires in the gaps.
+set keep_clearance 0.1
 set tech      [$block getTech]
 set level_top [lindex [split $signal_layers -] 1]
 lassign [split $range -] bottom top
@@ -240,22 +241,36 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# The route runs twice. The first, with the gained pins still off their
+# nets, takes the dead ends off the nets that lost pins, since an old via
+# left on a pin that has changed nets can be its only way in (DRT-0073 on
+# an SDFHx2 D pin). The second connects the gained pins.
 # The router counts the held nets' shapes under the obstructions too, so
 # only markers on a touched net count here. The check of the whole level
 # follows once the obstructions are gone.
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $level_top -no_timing \
-  -output_drc $build_dir/eco_route.route.rpt -verbose 1
-foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
-set stream [open $build_dir/eco_route.route.rpt]
 set markers 0
-foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $stream]] {
-  foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
-    if {[dict exists $touched $name]} { incr markers; break }
+foreach pass {prune connect} {
+  if {$pass eq "connect"} {
+    dict for {iterm net} $gained { $iterm connect $net }
+  } else {
+    dict for {iterm net} $gained { $iterm disconnect }
   }
+  set report $build_dir/eco_route.$pass.rpt
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $level_top -no_timing \
+    -output_drc $report -verbose 1
+  set stream [open $report]
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $stream]] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {[dict exists $touched $name]} { incr markers; break }
+    }
+  }
+  close $stream
 }
-close $stream
+foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+foreach inst $locked_insts { $inst setDoNotTouch 1 }
+foreach net $locked_nets { $net setDoNotTouch 1 }
 puts "eco_route: [dict size $touched] nets routed with new metal on $range, $markers router markers on them"
-if {$markers > 0} { error "eco_route: $markers router markers on the touched nets, see $build_dir/eco_route.route.rpt" }
+if {$markers > 0} { error "eco_route: $markers router markers on the touched nets, see $build_dir/eco_route.*.rpt" }
 
 # ---------------------------------------------------------- held nets back
 foreach entry $held {
