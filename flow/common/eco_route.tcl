@@ -173,7 +173,9 @@ foreach layer [list $bottom $top] {
 }
 set top_number   [[$tech findLayer $top] getNumber]
 set level_number [[$tech findLayer $level_top] getNumber]
-if {$top_number > $level_number || [[$tech findLayer $bottom] getNumber] > $top_number} {
+set bottom_number [[$tech findLayer $bottom] getNumber]
+if {$top_number > $level_number || $bottom_number > $top_number
+    || $bottom_number < [[$tech findLayer [lindex [split $signal_layers -] 0]] getNumber]} {
   error "eco_route: ECO_LAYERS $range is not within the level's $signal_layers"
 }
 
