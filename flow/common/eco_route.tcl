@@ -237,6 +237,7 @@ set die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set obstructions {}
 foreach layer [$tech getLayers] {
   if {[$layer getNumber] <= $top_number || [$layer getNumber] > $level_number} { continue }
+  if {[$layer getType] ni {ROUTING CUT}} { continue }
   set layer_holes [expr {[info exists holes([$layer getName])] ? $holes([$layer getName]) : {}}]
   foreach rect [open_area $die $layer_holes] {
     lappend obstructions [odb::dbObstruction_create $block $layer {*}$rect]
@@ -385,6 +386,7 @@ puts $stream "stage            eco_route"
 puts $stream "start            $start_dir"
 puts $stream "edits            $edits"
 puts $stream "edit_lines       $operations"
+puts $stream "cells_checked    [dict size $start_cells]"
 puts $stream "cells_added      $figure(cells_added)"
 puts $stream "cells_removed    $figure(cells_removed)"
 puts $stream "cells_moved      $figure(cells_moved)"
@@ -396,7 +398,7 @@ puts $stream "layers_changed   $figure(layers_changed)"
 puts $stream "layers_above     [expr {[llength $above] ? $above : "-"}]"
 puts $stream "layers_kept      [expr {[llength $kept] ? $kept : "-"}]"
 foreach line [regexp -all -inline -line {^layer .*$} $comparison] { puts $stream $line }
-puts $stream "refill           none"
+puts $stream "refill           none (filler cells only, none moved; the flow has no metal fill)"
 puts $stream "router_drc       $router_drc"
 puts $stream "wiring_faults    $wiring_faults"
 puts $stream "unrouted_nets    [llength $unrouted]"
