@@ -105,6 +105,7 @@ early-top: $(BUILD)/pdsc_top/synth.v  ## constraints of the top on its netlist, 
 
 # ---------------------------------------------------------------- layout
 -include flow/layout.mk
+-include flow/eco.mk
 -include scripts/reports.mk
 -include tb/coverage.mk
 -include tb/netlist_sim.mk
@@ -127,7 +128,7 @@ early-top: $(BUILD)/pdsc_top/synth.v  ## constraints of the top on its netlist, 
 signoff: gds  ## build both levels to GDS and sign them off, with the reports and netlist runs
 	signoff run signoff/pdsc_slice.toml --record
 	signoff run signoff/pdsc_top.toml --record
-	$(MAKE) --no-print-directory nested-markers reports corner-report hold-classes scan-sim xcheck-netlist equiv handoff
+	$(MAKE) --no-print-directory nested-markers reports corner-report hold-classes breakdown scan-sim xcheck-netlist equiv handoff
 
 # ---------------------------------------------------------------- checks
 .PHONY: check model-check cases-check

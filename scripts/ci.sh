@@ -34,6 +34,13 @@ verdict() {
   [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
+# The same, in a copy of the project that a metal-only change made
+verdict_in() {
+  local dir=$1
+  shift
+  (cd "$dir" && verdict "$@")
+}
+
 mkdir -p build/ci
 
 # ---------------------------------------------------------------- model
@@ -47,6 +54,9 @@ step function_top     verdict build/ci/function_top.log signoff/pdsc_top.toml \
                         --only lock,design,bench,coverage,mutants --out build/ci/function_top
 step xcheck           make xcheck
 step xcheck_fails     make xcheck-fails
+step eco_cases        make eco-cases
+step eco_case_fails   make eco-case-fails
+step eco_reach_fails  tests/eco/bad_reach/run.sh build/ci/bad_reach
 
 # ---------------------------------------------------------------- layout
 # Both levels at full size through detailed routing, fill and GDS, each
@@ -64,6 +74,12 @@ step routed_slice     verdict build/ci/routed_slice.log signoff/pdsc_slice.toml 
                         --only routing,slack --out build/ci/routed_slice
 step routed_top       verdict build/ci/routed_top.log signoff/pdsc_top.toml \
                         --only routing,slack --out build/ci/routed_top
+
+# The slice's rehearsal change, mapped onto the spares of the routed slice
+# and held to the release's base layers and kept wires
+step eco_slice        make eco CHANGE=tests/eco/fallback_hold
+step eco_slice_checks verdict_in build/metal_eco/fallback_hold/project ../eco_slice.log \
+                        signoff/pdsc_slice.toml --only frozen,routing,slack --out ../signoff_ci
 
 # ---------------------------------------------------------------- netlists
 step equiv            make equiv

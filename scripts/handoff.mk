@@ -14,7 +14,7 @@ HANDOFF_INPUTS  := rtl constraints flow tools scripts doc
 
 # The routed layout of both levels as make gds leaves it. The hand-off
 # takes these as they stand and never rebuilds them.
-HANDOFF_ROUTED  := $(foreach level,$(SLICE_BUILD) $(TOP_BUILD),$(addprefix $(level)/,final.odb final.def final.v final.spef)) \
+HANDOFF_ROUTED  := $(foreach level,$(SLICE_BUILD) $(TOP_BUILD),$(addprefix $(level)/,final.odb final.def final.v final.spef spares.tsv)) \
     $(TOP_BUILD)/final.gds $(SLICE_VIEWS)
 
 handoff handoff-fails: PNR_THREADS := $(HANDOFF_THREADS)
@@ -40,8 +40,9 @@ handoff:  ## hand-off views of both routed levels in build/handoff
 	@for level in $(HANDOFF_LEVELS); do \
 	    cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
 	    cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; \
+	    cp $(BUILD)/$$level/spares.tsv $(HANDOFF)/$${level}_spares.tsv; \
 	done
-	@cp doc/integration.rst doc/clock_tree.rst $(HANDOFF)/
+	@cp doc/integration.rst doc/clock_tree.rst doc/eco.rst $(HANDOFF)/
 
 	@echo "GDS: slice layout inside the top's four partition instances"
 	@$(GDS_PYTHON) scripts/handoff_gds.py $(HANDOFF)/pdsc_top.gds $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.def \
