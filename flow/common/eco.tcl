@@ -38,6 +38,15 @@ if {[file exists $flow_dir/$level/balance.tcl]} { source $flow_dir/$level/balanc
 # input ports that the final reports then put at 1 ps.
 read_sdc $::env(SDC)
 set_false_path -setup -from [get_ports scan_en]
+set sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "pdsc_slice"} { continue }
+  foreach iterm [$inst getITerms] {
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "" && [sta::is_clock $pin]} { lappend sram_clocks $pin }
+  }
+}
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clocks
 file delete -force $build_dir/5_before.rpt
 report_corners 5_before flow
 

@@ -48,7 +48,7 @@ stitch_scan_chains $chain_inputs $chain_outputs $scan_port_side [first_stages $a
 
 # ------------------------------------------------------------ spare cells
 source $flow_dir/common/spares.tcl
-place_spares [spare_centres $spare_pitch $spare_pitch] $spare_mix
+place_spares [spare_centres $spare_pitch $spare_pitch] $spare_mix $spare_mix_alternate
 
 # --------------------------------------------------------- design repair
 # scan_en reaches every flop, so a fanout bound gives it a buffer tree
@@ -74,6 +74,7 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+prune_spare_flops
 hold_spares
 report_spares 2_place
 

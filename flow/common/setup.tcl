@@ -55,6 +55,9 @@ set spare_reach         20.0
 set spare_cluster_width 6.0
 set spare_tie_master    TIELOx1_ASAP7_75t_L
 set spare_tie_fanout    16
+set spare_mix_alternate {}
+set spare_flop_reach    10.0
+set spare_flop_stand_in {AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L}
 
 # ------------------------------------------------------- floorplan plan
 # Shared by both levels, since the slice outline is sized so that the top
@@ -70,6 +73,12 @@ set edge_margin    5.0
 # with scan_en free, so hold keeps more.
 set eco_setup_margin 5
 set eco_hold_margin  8
+
+# The SRAMs have typical views only, and their write data read about 4 ps
+# less hold at sign-off than in the flow's own reports, at FF. The repair
+# counts 3 ps more clock uncertainty at their clock pins than the
+# constraints' 8 ps.
+set sram_hold_uncertainty 11
 set top_aspect     2.0
 
 # Partition widths step by the least common multiple of the M1, M3, M5 and

@@ -112,12 +112,20 @@ proc register_clock_net {} {
 }
 
 # ------------------------------------------------------------ placement
-# Each cluster's cells are laid in short rows around its centre and
-# legalized with the rest. Every input is tied low, each tie cell taking at
-# most spare_tie_fanout pins, and every output stays open. Spare flops are
-# clock sinks from the start, so that a change that uses one leaves the
-# clock tree alone, and sit on no scan chain.
-proc place_spares {centres mix} {
+# Every cluster takes the mix, and every other cluster the alternate list
+# on top of it. Each cluster's cells are laid in short rows around its
+# centre and legalized with the rest. Every input is tied low, each tie
+# cell taking at most spare_tie_fanout pins, and every output stays open.
+# Spare flops are clock sinks from the start, so that a change that uses
+# one leaves the clock tree alone, and sit on no scan chain. A cluster
+# keeps its flops only where a register of the ungated tree stands within
+# spare_flop_reach of them once legalized, and elsewhere gates of the same
+# width take their place (prune_spare_flops). A flop hung
+# on a leaf 45 um away saw 89 ps of slew against the 60 ps limit, and a
+# clock buffer of its own, tried in two places, came 20 to 40 ps late or
+# slowed an SRAM clock into a hold miss that the repair could not mend in
+# the crowded line-buffer channels.
+proc place_spares {centres mix {alternate {}}} {
   global spare_tie_master spare_tie_fanout spare_cluster_width
   set block  [ord::get_db_block]
   set db     [ord::get_db]
@@ -136,7 +144,7 @@ proc place_spares {centres mix} {
     lassign $centre cx cy
     set cells {}
     set made [dict create]
-    foreach {name number} $mix {
+    foreach {name number} [concat $mix [expr {$cluster % 2 ? {} : $alternate}]] {
       set master [$db findMaster $name]
       if {$master eq "NULL"} { error "spares: no master $name" }
       set function [spare_function $name]
@@ -209,6 +217,63 @@ proc place_spares {centres mix} {
   }
   puts [format "spares: %d clusters, %d cells, %.2f um2" $cluster $count $area]
   return [list $cluster $count $area]
+}
+
+# Spare flops far from every register on the clock port's own net give
+# their place to gates that fill it exactly, tied to the same net, so that
+# nothing else moves.
+proc prune_spare_flops {} {
+  global spare_flop_stand_in
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set ungated {}
+  foreach iterm [[register_clock_net] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_c* [$inst getName]]} {
+      lappend ungated [$inst getLocation]
+    }
+  }
+  set names [dict create]
+  foreach inst [spare_insts] { dict set names [$inst getName] 1 }
+
+  set replaced 0
+  foreach inst [spare_insts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach place $ungated {
+      lassign $place rx ry
+      if {[um [expr {abs($rx - $x) + abs($ry - $y)}]] <= $::spare_flop_reach} {
+        set near 1
+        break
+      }
+    }
+    if {$near} { continue }
+
+    regexp {^(spare_c[0-9]+)_} [$inst getName] -> tag
+    set zero   [[$inst findITerm D] getNet]
+    set orient [$inst getOrient]
+    $zero setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    foreach name $spare_flop_stand_in {
+      set function [spare_function $name]
+      set index 0
+      while {[dict exists $names ${tag}_${function}_$index]} { incr index }
+      set cell [odb::dbInst_create $block [$db findMaster $name] ${tag}_${function}_$index]
+      dict set names ${tag}_${function}_$index 1
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $zero }
+      }
+      $cell setOrient $orient
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      $cell setDoNotTouch 1
+      set x [expr {$x + [[$cell getMaster] getWidth]}]
+    }
+    $zero setDoNotTouch 1
+    incr replaced
+  }
+  puts "spares: $replaced spare flops more than $::spare_flop_reach um from every ungated register gave their place to gates"
 }
 
 proc spare_insts {} {
@@ -335,4 +400,5 @@ proc hang_spare_clocks {held} {
     set worst [expr {max($worst, [um $near])}]
   }
   puts [format "clock: %d spare flops on ungated leaves, the farthest %.1f um from its register" [llength $held] $worst]
+  if {$worst > 2.0 * $::spare_flop_reach} { error "spares: a spare flop lies $worst um from the nearest ungated register" }
 }

@@ -42,17 +42,23 @@ set scan_port_side south
 set async_inputs   {rst_n}
 
 # ------------------------------------------------------------------ spares
-# One gate of each basic function and one scan flop a cluster, about
-# 1.2 um2 a cluster, since the spine holds little logic.
-set spare_tie_fanout 20
+# The spine's functions at their smallest drives, with an XOR2 in every
+# other cluster and a scan flop where that cluster stands near a register
+# of the ungated tree, about 1.3 um2 a cluster. The configuration
+# source's rehearsal change needed about a hundred two-input and and-or
+# gates within 50 um of its registers, which one gate of each function a
+# cluster did not hold.
+set spare_tie_fanout 32
 set spare_mix {
-  INVx1_ASAP7_75t_L    2
+  INVx1_ASAP7_75t_L    3
   BUFx2_ASAP7_75t_L    1
-  NAND2x1_ASAP7_75t_L  1
-  NOR2x1_ASAP7_75t_L   1
+  NAND2x1_ASAP7_75t_L  2
+  NOR2x1_ASAP7_75t_L   2
   AND2x2_ASAP7_75t_L   1
-  AO21x1_ASAP7_75t_L   1
-  OA21x2_ASAP7_75t_L   1
+  AO21x1_ASAP7_75t_L   2
+  OA21x2_ASAP7_75t_L   2
+}
+set spare_mix_alternate {
   XOR2x2_ASAP7_75t_L   1
   SDFHx1_ASAP7_75t_L   1
 }
