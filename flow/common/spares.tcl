@@ -235,6 +235,13 @@ proc prune_spare_flops {} {
   }
   set names [dict create]
   foreach inst [spare_insts] { dict set names [$inst getName] 1 }
+  set zeros {}
+  foreach net [$block getNets] {
+    if {[string match spare_c*_zero_* [$net getName]]} {
+      $net setDoNotTouch 0
+      lappend zeros $net
+    }
+  }
 
   set replaced 0
   foreach inst [spare_insts] {
@@ -253,7 +260,6 @@ proc prune_spare_flops {} {
     regexp {^(spare_c[0-9]+)_} [$inst getName] -> tag
     set zero   [[$inst findITerm D] getNet]
     set orient [$inst getOrient]
-    $zero setDoNotTouch 0
     odb::dbInst_destroy $inst
     foreach name $spare_flop_stand_in {
       set function [spare_function $name]
@@ -270,9 +276,9 @@ proc prune_spare_flops {} {
       $cell setDoNotTouch 1
       set x [expr {$x + [[$cell getMaster] getWidth]}]
     }
-    $zero setDoNotTouch 1
     incr replaced
   }
+  foreach net $zeros { $net setDoNotTouch 1 }
   puts "spares: $replaced spare flops more than $::spare_flop_reach um from every ungated register gave their place to gates"
 }
 

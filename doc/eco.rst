@@ -1,0 +1,207 @@
+.. ===========================================================================
+.. eco.rst : metal-only changes on the spare cells
+.. ===========================================================================
+
+##################################
+Pembina-DSC metal-only changes
+##################################
+
+Both levels carry spare cells in their base layers, so that a late fix
+can be made in the metal and via layers alone. A change is written as an
+RTL patch, synthesized with the project's own script, mapped onto free
+spares near the logic that it joins and routed on the lower layers, with
+every cell and every other wire of the release left in place. The sign-off
+then judges the changed level against the release database.
+
+1 Spare cells
+=============
+
+1.1 Mix
+-------
+
+The spares are grouped in clusters. The mix of each level follows the
+functions and drive strengths that its own netlist uses most. Every
+cluster of the slice holds the mix below, and every cluster of the top the
+first list below it, with an XOR2 and a scan flip-flop in every other
+cluster. Tie cells (TIELOx1) hold every spare input low, at most 16 inputs
+a tie cell in the slice and 32 at the top. Outputs are left open.
+
+The table below gives the cells of one cluster.
+
+=================  ======  =====================  ============
+Function           Slice   Top                    Cell
+=================  ======  =====================  ============
+inverter           8 + 2   3                      INVx1, INVx2
+buffer             4       1                      BUFx2
+NAND2              3       2                      NAND2x1
+NOR2               3       2                      NOR2x1
+AND2               3       1                      AND2x2
+OR2                3       -                      OR2x2
+AND3, OR3          1 + 1   -                      AND3x1, OR3x1
+AO21               3       2                      AO21x1
+OA21               3       2                      OA21x2
+AOI21, OAI21       1 + 1   -                      AOI21x1, OAI21x1
+AO22               2       -                      AO22x1
+AO32               3       -                      AO32x1
+AO221              1       -                      AO221x1
+OA211              1       -                      OA211x2
+XOR2               2       1, every other cluster XOR2x2
+XNOR2              2       -                      XNOR2x1
+majority           1       -                      MAJx2
+scan flip-flop     2       1, every other cluster SDFHx1
+tie cell           7       1                      TIELOx1
+=================  ======  =====================  ============
+
+1.2 Amount and grid
+-------------------
+
+The clusters stand on a square grid of 26 um pitch over the rows of each
+level. A grid point that falls on a macro moves to the nearest row, and
+one that then lies within half a pitch of another is dropped. The pitch
+is chosen so that no point of a row lies more than 20 um from a cluster's
+centre. Each stage that places or finishes a level measures that distance
+on the legalized cells and stops above 20 um.
+
+The table below gives the spares of release 1.2.
+
+=================================  ==============  ==============
+Figure                             pdsc_slice      pdsc_top
+=================================  ==============  ==============
+Clusters                           42              37
+Spare cells, tie cells included    2,436           SPARE_TOP_CELLS
+Area                               232.70 um2      SPARE_TOP_AREA
+Share of release 1.1's cell area   1.62%           SPARE_TOP_SHARE
+Largest distance to a cluster      18.3 um         SPARE_TOP_REACH
+Spare flip-flops                   84              19
+=================================  ==============  ==============
+
+The amount follows from the grid. A cluster of the slice holds enough
+two-input and and-or gates for a change of about 20 gates, and a change
+of 60 draws on the two to four clusters within reach. The top's spine
+holds little logic, and its clusters are sized to stay within 3% of its
+1,681 um2.
+
+1.3 Flip-flops and their clock
+------------------------------
+
+Spare flip-flops are SDFHx1, the scan flop that both levels use. The
+flop stores the inverse of D on QN, and has no reset, so a reset of a new
+register is logic on its D input. The flops are clock sinks from the
+release on. They are held off the clock while the tree is built, since
+sinks spread over the whole block gave the tree builder a thirteenth
+level, and then each joins the leaf of the nearest register whose clock
+runs through buffers alone, never behind a clock gate. A flop more than
+10 um from such a register gets a clock buffer of its own (BUFx4f)
+beside it, fed from the net above that leaf, so that its clock pin keeps
+a sharp edge. A change that uses a spare flop therefore leaves the clock
+tree alone, at the cost of the spare flops' clock power in every
+product (section 4).
+
+Spare flops sit on no scan chain. Their SI and SE are tied low, and a
+register that a change maps onto one is not reached by scan.
+
+2 Running a change
+==================
+
+2.1 The change folder
+---------------------
+
+A change is a folder under tests/eco that holds:
+
+- change.toml, with the level (pdsc_slice or pdsc_top), the name of the
+  directed case, the bench run that plays it and a summary;
+- rtl.patch and model.patch, applied with ``patch -p1`` at the project
+  root. With model.patch applied, ``python3 model/gen_cases.py`` writes
+  every case as the changed design behaves, the directed case included;
+- case/, the directed case as the patched model writes it.
+
+``make eco-case CHANGE=tests/eco/NAME`` shows that the directed case fails
+on the released RTL and passes on the patched one.
+
+2.2 The stage
+-------------
+
+``make eco CHANGE=tests/eco/NAME`` starts from the routed release of the
+level in the build folder (``make gds`` builds it) and works in a copy of
+the checkout's commit under build/metal_eco/NAME/project, which has a
+build folder of its own:
+
+1. The copy takes the change's two patches, regenerates the cases and
+   adds the directed case's run to the level's bench list.
+2. The patched RTL of the level is synthesized by the project's script.
+3. The logic step (scripts/eco_patch.py) compares the release's and the
+   patched synthesized netlists by simulation on the same random values,
+   finds the endpoints whose function changed, walks their new cones back
+   to nets that exist in the routed netlist, maps the rest onto the
+   functions of the free spares within reach (ABC, on a library of the
+   spare functions), places each gate on the nearest free spare, and adds
+   spare buffers where a wire would pass the reach. It checks the patched
+   routed netlist against the patched synthesized one by simulation and
+   by proof before it writes the edit list, and refuses with one line and
+   no edit list when a function or flip-flop has no free spare in reach.
+4. The routing step (flow/common/eco_route.tcl) applies the edits,
+   reroutes only the nets that gained or lost a pin, on M2 and M3 with
+   every other net held as it is, checks the router's rules, the wiring
+   and every instance against the release, and extracts the result.
+5. The GDS is streamed, and the level's sign-off configuration in the
+   copy gets a [frozen] section: the release's DEF as the start, its base
+   layers, ports, pins, pin order and outline kept, and the routing and
+   cut layers that the change left untouched.
+
+``make eco-signoff CHANGE=tests/eco/NAME`` then runs the level's whole
+sign-off in the copy, on the changed layout, the patched RTL's netlist and
+the regenerated cases. Nothing is added, removed, moved or resized, and
+nothing is refilled, since the flow's only fill is filler cells.
+
+The [frozen] check holds unchanged the layers that it names, so the
+section names the layers that the change did not touch. A net that loses
+a pin loses its dead branch, on whatever layer that branch ran, so an
+upper layer can change by removed shapes alone.
+
+2.3 Records
+-----------
+
+The table below lists what the stage leaves in the copy's build folder.
+
+=====================================  =========================================
+File                                   Content
+=====================================  =========================================
+LEVEL/eco/report.txt                   changed endpoints, matched nets, patch
+                                       gates, spares used and their distances
+LEVEL/eco/edits.tsv                    the edit list: net, disconnect, connect
+LEVEL/eco_route.rpt                    cells added, removed, moved and resized
+                                       (all 0), nets rerouted, layers changed
+                                       and kept, router DRC, slacks at SS and FF
+LEVEL/eco_route.layers.rpt             the layers of every rerouted net
+LEVEL/final.def, .v, .spef, .gds       the changed layout
+=====================================  =========================================
+
+3 Limits
+========
+
+- Reach is 25 um, Manhattan, from a spare to the nearest pin of each net
+  that it joins and of the endpoint that it drives. A change whose logic
+  needs more of a function than the free spares within reach hold is
+  refused, with the counts that it needed and found.
+- Only the functions of section 1.1 exist. Others are decomposed into
+  them, which costs cells: a wide and-or or a mux takes two to four spare
+  gates.
+- A new register needs a free spare flip-flop within reach. It is clocked
+  from an ungated leaf: a register behind a clock gate becomes a
+  register with its enable folded into D. No clock gate can be added.
+- Changed nets are routed on M2 and M3. Timing of the new wires is read
+  from the stage's extraction and judged by the sign-off, not by the
+  stage.
+- The spares of one change are gone for the next: the spare list of a
+  changed level is that of the release less the cells that the edit list
+  names.
+
+4 Cost
+======
+
+COST_TEXT
+
+5 Rehearsals
+============
+
+REHEARSAL_TEXT
