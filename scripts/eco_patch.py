@@ -11,6 +11,7 @@ usage: python3 scripts/eco_patch.py
            --lib LIB [--lib LIB ...] --lef LEF [--lef LEF ...]
            --out DIR [--reach 25] [--hold scan_en=0] [--unchecked 'scan_out*']
            [--words 64] [--seed 1] [--refine 12] [--abc yosys-abc] [--no-formal]
+           [--no-resub]
 
 --lib and --lef take files or shell patterns, repeated as needed: the SS
 Liberty files of the kit cells (the Makefile's LIBS_SS), the macros' and
@@ -1266,6 +1267,137 @@ def cone_leaves(patched, start, leaves):
     return found
 
 
+RESUB_FORMS = {("and", 0): "o & s", ("and", 1): "o & !s", ("or", 0): "o | s", ("or", 1): "o | !s"}
+
+
+def cone_size(patched, index, nets, new_regs, cache):
+    """Gates of the patch cone behind some nets, or None when it does not reach routed nets."""
+    key = tuple(sorted(set(nets)))
+    if key not in cache:
+        try:
+            cache[key] = len(extract(patched, index, list(key), new_regs)[1])
+        except EcoError:
+            cache[key] = None
+    return cache[key]
+
+
+def ones(rows):
+    """Count of one bits in each row of words."""
+    counts = np.zeros(len(rows), dtype=np.int64)
+    for shift in range(0, 64, 8):
+        counts += BYTE_ONES[(rows >> np.uint64(shift)) & np.uint64(0xFF)].sum(axis=1)
+    return counts
+
+
+BYTE_ONES = np.array([bin(value).count("1") for value in range(256)], dtype=np.int64)
+
+
+def condition_literals(values, usable, required, forbidden, limit):
+    """Literals (net, inverted) that are 1 wherever s must be 1, with their overlaps where s must be 0."""
+    literals, overlaps = [], []
+    for inverted in (0, 1):
+        words = values ^ ALL_ONES if inverted else values
+        covers = usable & ~(required & ~words).any(axis=1)
+        for net in np.flatnonzero(covers):
+            literals.append((int(net), inverted))
+        overlaps.append(words[covers] & forbidden)
+    overlaps = np.concatenate(overlaps)
+    if len(literals) > limit:
+        # the literals that exclude most of the forbidden patterns first
+        order = np.argsort(ones(overlaps), kind="stable")[:limit]
+        literals = [literals[i] for i in order]
+        overlaps = overlaps[order]
+    return literals, overlaps
+
+
+def find_resubstitutions(patched, routed, index, targets, skip, new_regs, limit=1500, tried=60, pairs=50):
+    """A condition s for each changed endpoint whose new function is its old net o gated by s.
+
+    The new function n must equal o & s or o | s (s or its inverse) on every
+    pattern, where s is one net of the patched netlist or the AND of two of
+    them, either polarity; a constant k selected by s (n = s ? k : o) is one
+    of these forms. The condition with the smallest cone wins, and one shared
+    by more endpoints wins a tie. A resubstitution is taken even where the
+    walk-back has fewer gates, because the walk-back taps the old logic's
+    inner nets and rebuilds its last stages away from their drivers."""
+    values = patched.values
+    usable = np.ones(len(values), dtype=bool)
+    for net, driver in enumerate(patched.driver):
+        if driver is None or driver[0] == "const" or net in patched.clock_nets:
+            usable[net] = False
+    usable &= values.any(axis=1) & ~(values == ALL_ONES).all(axis=1)
+    cache, options = {}, {}
+    for number, target in enumerate(targets):
+        if target["instance"] == "PIN" or target["key"][1] in skip:
+            continue
+        old = routed.instance_pins[target["instance"]][target["pin"]]
+        old_value, new_value = routed.values[old], values[target["net"]]
+        if constant_of(new_value) is not None:
+            continue
+        usable_here = usable.copy()
+        usable_here[target["net"]] = False
+        found = []
+        for form, inverted in RESUB_FORMS:
+            if form == "and" and (new_value & ~old_value).any():
+                continue
+            if form == "or" and (old_value & ~new_value).any():
+                continue
+            care = old_value if form == "and" else ~old_value
+            high, low = care & new_value, care & ~new_value
+            if inverted:
+                high, low = low, high
+            literals, overlaps = condition_literals(values, usable_here, high, low, limit)
+            if not literals:
+                continue
+            clean = ~overlaps.any(axis=1)
+            for position in np.flatnonzero(clean):
+                found.append(((literals[position],), form, inverted))
+            for first in range(len(literals)):
+                if clean[first]:
+                    continue
+                partners = ~(overlaps[first + 1:] & overlaps[first]).any(axis=1)
+                for second in np.flatnonzero(partners)[:pairs]:
+                    found.append(((literals[first], literals[first + 1 + int(second)]), form, inverted))
+        sized = []
+        singles = {}
+        for terms, form, inverted in found:
+            for net, _ in terms:
+                if net not in singles:
+                    singles[net] = cone_size(patched, index, [net], new_regs, cache)
+        found = [entry for entry in found if all(singles[net] is not None for net, _ in entry[0])]
+        found.sort(key=lambda entry: (sum(singles[net] for net, _ in entry[0]) + len(entry[0]), len(entry[0])))
+        for terms, form, inverted in found[:tried]:
+            size = cone_size(patched, index, [net for net, _ in terms], new_regs, cache)
+            if size is not None:
+                sized.append((size + len(terms), terms, form, inverted))
+        if sized:
+            options[number] = (old, sized)
+    shared = {}
+    for old, sized in options.values():
+        for terms in {tuple(sorted(net for net, _ in terms)) for _, terms, _, _ in sized}:
+            shared[terms] = shared.get(terms, 0) + 1
+    chosen = {}
+    for number, (old, sized) in options.items():
+        size, terms, form, inverted = min(sized, key=lambda entry: (
+            entry[0], -shared[tuple(sorted(net for net, _ in entry[1]))], entry[1]))
+        fallback = cone_size(patched, index, [targets[number]["net"]], new_regs, cache)
+        chosen[number] = {"old": old, "terms": terms, "form": form, "inverted": inverted,
+                          "size": size, "fallback": fallback}
+    return chosen
+
+
+def resub_rows(resub):
+    """SOP rows of a resubstituted target over its old net and its condition literals."""
+    width = 1 + len(resub["terms"])
+    table = 0
+    for row in range(1 << width):
+        old = row & 1
+        condition = all((row >> (1 + i) & 1) ^ inverted for i, (_, inverted) in enumerate(resub["terms"]))
+        condition ^= bool(resub["inverted"])
+        if (old and condition) if resub["form"] == "and" else (old or condition):
+            table |= 1 << row
+    return sop_rows(table, width)
+
 # ============================================================================
 # Mapping onto spare functions
 # ============================================================================
@@ -1335,10 +1467,14 @@ def sop_rows(table, width):
 
 
 def write_patch_blif(path, patched, leaves, gates, chosen, outputs, new_reg_index, flop_polarity):
-    """The patch as BLIF: routed leaves r<net>, new register outputs q<k>, targets o<k>."""
-    inputs = sorted({f"r{chosen[net][0]}" for net in leaves if leaves[net][0] == "routed"})
+    """The patch as BLIF: routed leaves r<net>, new register outputs q<k>, targets o<k>.
+
+    A resubstituted target joins its old routed net and its condition net."""
+    inputs = {f"r{chosen[net][0]}" for net in leaves if leaves[net][0] == "routed"}
+    inputs |= {f"r{resub['old']}" for _, _, resub in outputs if resub}
+    inputs = sorted(inputs)
     inputs += sorted({f"q{new_reg_index[leaf[1]]}" for leaf in leaves.values() if leaf[0] == "newreg"})
-    lines = [".model patch", ".inputs " + " ".join(inputs), ".outputs " + " ".join(o for o, _ in outputs)]
+    lines = [".model patch", ".inputs " + " ".join(inputs), ".outputs " + " ".join(o for o, _, _ in outputs)]
     for net, leaf in sorted(leaves.items()):
         if leaf[0] == "const":
             lines += [f".names p{net}"] + (["1"] if leaf[1] else [])
@@ -1354,8 +1490,12 @@ def write_patch_blif(path, patched, leaves, gates, chosen, outputs, new_reg_inde
         table = truth_table(function, len(ins))
         lines.append(".names " + " ".join(f"p{n}" for n in ins) + f" p{out}")
         lines += sop_rows(table, len(ins))
-    for output, net in outputs:
-        lines += [f".names p{net} {output}", "1 1"]
+    for output, net, resub in outputs:
+        if not resub:
+            lines += [f".names p{net} {output}", "1 1"]
+            continue
+        lines.append(f".names r{resub['old']} " + " ".join(f"p{net}" for net, _ in resub["terms"]) + f" {output}")
+        lines += resub_rows(resub)
     lines.append(".end")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -1477,7 +1617,7 @@ def assign_spares(items, free, reach, spare_points):
         chosen = set()
         for point in points:
             chosen.update(sorted(item.pool, key=lambda name: distance(spare_points[name], point))[:count])
-        return [name for name in chosen if name not in taken or taken[name] is item]
+        return sorted(name for name in chosen if name not in taken or taken[name] is item)
 
     for item in items:
         if item.spare is not None:
@@ -1664,6 +1804,18 @@ def net_points(routed, geometry, net):
     if routed.netlist.net_names[net] in routed.netlist.outputs:
         points.append(geometry.pin("PIN", routed.netlist.net_names[net]))
     return points
+
+
+def driver_point(routed, geometry, net):
+    driver = routed.driver[net]
+    if driver is None or driver[0] == "const":
+        return None
+    if driver[0] == "port":
+        return geometry.pin("PIN", driver[1])
+    if driver[0] == "inst":
+        return geometry.pin(driver[1], driver[2])
+    out, cell, pin, inputs, name = routed.gates[driver[1]]
+    return None if name == "assign" else geometry.pin(name, pin)
 
 
 def def_net_name(routed, layout, net):
@@ -2146,11 +2298,26 @@ def attempt_patch(args, context, stimulus, log):
     excluded = excluded_routed_nets(routed, spares)
     excluded.update(routed_netlist.net_index[t["pin"]] for t in targets if t["instance"] == "PIN")
     index = routed_signatures(routed, excluded)
-    leaves, gates = extract(patched, index, [t["net"] for t in targets] + list(register_targets.values()),
-                            set(new_regs))
+
+    # resubstitution on the old nets
+    resubs = {}
+    if not args.no_resub:
+        resubs = find_resubstitutions(patched, routed, index, targets, next_state, set(new_regs))
+    for number, target in enumerate(targets):
+        resub = target["resub"] = resubs.get(number)
+        target["roots"] = [net for net, _ in resub["terms"]] if resub else [target["net"]]
+        target["output_key"] = target["net"]
+        if resub:
+            target["output_key"] = ("resub", resub["old"], resub["terms"], resub["form"], resub["inverted"])
+    if resubs:
+        log.append(f"Resubstitution: {len(resubs)} of {len(targets)} changed endpoints join their old net "
+                   f"with a condition net")
+
+    leaves, gates = extract(patched, index, [net for t in targets for net in t["roots"]]
+                            + list(register_targets.values()), set(new_regs))
     anchor_of = {}
     for target in targets:
-        for leaf in cone_leaves(patched, target["net"], leaves):
+        for leaf in {leaf for root in target["roots"] for leaf in cone_leaves(patched, root, leaves)}:
             anchor_of.setdefault(leaf, []).append(target["point"])
     centre = None
     if targets:
@@ -2207,10 +2374,11 @@ def attempt_patch(args, context, stimulus, log):
         fail(f"no free spare gate within {2 * args.reach:g} um of the changed endpoints")
     new_reg_index = {reg: number for number, reg in enumerate(new_regs)}
     outputs, output_of = [], {}
-    for net in [t["net"] for t in targets] + list(register_targets.values()):
-        if net not in output_of:
-            output_of[net] = f"o{len(outputs)}"
-            outputs.append((output_of[net], net))
+    for key, net, resub in [(t["output_key"], t["net"], t["resub"]) for t in targets] + \
+            [(net, net, None) for net in register_targets.values()]:
+        if key not in output_of:
+            output_of[key] = f"o{len(outputs)}"
+            outputs.append((output_of[key], net, resub))
     flop_polarity = flop_polarities.pop() if flop_polarities else 0
     write_patch_blif(os.path.join(folder, "patch.blif"), patched, leaves, gates, chosen, outputs,
                      new_reg_index, flop_polarity)
@@ -2301,7 +2469,7 @@ def attempt_patch(args, context, stimulus, log):
                       if routed.instance_cell[name].kind == "comb" and buffer_pin(routed.instance_cell[name])}
     direct, port_of = [], {}
     for target in targets:
-        signal = resolve(output_of[target["net"]])
+        signal = resolve(output_of[target["output_key"]])
         port = target["pin"] if target["instance"] == "PIN" else None
         if port and (signal not in driver_of or signal in port_of):
             if not buffer_masters:
@@ -2428,7 +2596,7 @@ def attempt_patch(args, context, stimulus, log):
             "new_gates": new_gates, "leaves": leaves, "chosen": chosen, "gates": gates, "items": items,
             "direct": direct, "nets": [fields[1] for fields in edits if fields[0] == "net"],
             "checked": len(keys), "formal": formal, "patched": patched, "routed": routed, "targets": targets,
-            "layout": layout, "free": free, "signal_net": signal_net}
+            "layout": layout, "free": free, "signal_net": signal_net, "geometry": geometry}
 
 
 def write_report(path, args, result, log):
@@ -2456,8 +2624,20 @@ def write_report(path, args, result, log):
         lines.append(f"  {describe(key)} is gone from the patched netlist and is left in place")
     lines.append("")
 
-    lines.append("Matched input nets (patched net = routed net)")
     signal_net = result.get("signal_net")
+    resubstituted = [target for target in result.get("targets", []) if target.get("resub")]
+    if resubstituted:
+        lines.append("Resubstituted endpoints (o = old routed net, s = condition net of the patched netlist)")
+        for target in resubstituted:
+            resub = target["resub"]
+            lines.append(f"  {describe(target['key'])}")
+            condition = " & ".join(("!" if inverted else "") + names[net] for net, inverted in resub["terms"])
+            form = RESUB_FORMS[(resub["form"], resub["inverted"])]
+            lines.append(f"      new = {form:8s} o {signal_net('r%d' % resub['old'])}, s {condition}, "
+                         f"{resub['size']} gates against {resub['fallback']} walked back")
+        lines.append("")
+
+    lines.append("Matched input nets (patched net = routed net)")
     for net, leaf in sorted(result["leaves"].items(), key=lambda entry: names[entry[0]]):
         if leaf[0] == "routed":
             routed_net, inverted = result["chosen"][net]
@@ -2484,6 +2664,24 @@ def write_report(path, args, result, log):
     for target in result["direct"]:
         lines.append(f"  no spare: {target['instance']}/{target['pin']} moves to {signal_net(target['signal'])}, "
                      f"{target['length']:.1f} um from its nearest pin")
+    lines.append("")
+    lines.append("Routed nets tapped by spares (distance from the spare to the net's driver and nearest pin)")
+    geometry, routed_model = result.get("geometry"), result["routed"]
+    taps = []
+    for item in result["items"]:
+        for pin, signal in sorted(item.inputs.items()):
+            if signal.startswith("r"):
+                net = int(signal[1:])
+                point = free[item.spare]["point"]
+                pins = net_points(routed_model, geometry, net)
+                source = driver_point(routed_model, geometry, net)
+                taps.append((signal_net(signal), item.spare, pin,
+                             distance(point, source) if source else float("nan"),
+                             min(distance(point, p) for p in pins)))
+    for name, spare, pin, to_driver, to_pin in sorted(taps, key=lambda tap: -tap[3]):
+        lines.append(f"  {name:32s} {spare + '/' + pin:32s} {to_driver:6.1f} um {to_pin:6.1f} um")
+    if not taps:
+        lines.append("  none")
     lines.append("")
     lines.append("New nets")
     lines += [f"  {name}" for name in result["nets"]] or ["  none"]
@@ -2536,6 +2734,7 @@ def main():
     parser.add_argument("--abc", default="yosys-abc", help="ABC executable (yosys-abc)")
     parser.add_argument("--refine", type=int, default=12, help="counterexamples taken before giving up (12)")
     parser.add_argument("--no-formal", action="store_true", help="skip the formal checks")
+    parser.add_argument("--no-resub", action="store_true", help="walk every changed cone back, no resubstitution")
     args = parser.parse_args()
     if args.hold is None:
         args.hold = ["scan_en=0"]
