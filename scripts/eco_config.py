@@ -14,6 +14,7 @@ import re
 import sys
 
 KEEP = ["base_layers", "ports", "pins", "pin_order", "outline"]
+MAX_RUNS = 12
 
 
 def bench(path, plusarg):
@@ -24,12 +25,23 @@ def bench(path, plusarg):
         sys.exit(f"eco_config: {path} has no bench plusargs")
     if not plusarg.strip():
         sys.exit("eco_config: the change names no bench run")
-    if plusarg not in runs:
+    # The sign-off takes at most twelve runs, so at that count the directed
+    # run takes the place of the level's own run of the same test
+    replaced = ""
+    if plusarg not in runs and len(runs) < MAX_RUNS:
         runs.append(plusarg)
+    elif plusarg not in runs:
+        test = plusarg.split()[0]
+        same = [index for index, run in enumerate(runs) if run.split()[0] == test]
+        if not same:
+            sys.exit(f"eco_config: {path} has {len(runs)} runs already and none of {test}")
+        replaced = runs[same[0]]
+        runs[same[0]] = plusarg
     with open(path, "w") as stream:
         json.dump(design, stream, indent=2)
         stream.write("\n")
-    print(f"eco_config: {path} runs the bench {len(runs)} times, the last with {plusarg}")
+    print(f"eco_config: {path} runs the bench {len(runs)} times, one with {plusarg}"
+          + (f" in place of {replaced}" if replaced else ""))
 
 
 def frozen(config, start, report):
