@@ -27,7 +27,7 @@ The script builds the tree anew in every run, in these steps:
    slice, moved 4 um into the spine, as that slice's tap.
 2. It takes every clock sink of the top off clk and gives each register
    and clock gate to the quadrant in which it stands. The SRAM clock pins
-   are held apart until the local trees stand.
+   and the spare flip-flops are held apart until the local trees stand.
 3. It places clk_root 10 um north of the pin, clk_centre at the H centre,
    clk_west and clk_east at the two tap columns on the centre line, and at
    each tap one branch buffer with the slice's pin buffer 1 um above it
@@ -35,8 +35,9 @@ The script builds the tree anew in every run, in these steps:
 4. It holds the tree nets to M6 and M7 and marks the tree's cells and nets
    dont_touch, so that no later step resizes or reroutes them.
 5. It builds the local trees (section 4), lifts the clock gates, hangs the
-   SRAM clock pins and grows the delay chains until each quadrant's
-   registers trail the slice pin by the slice's own insertion.
+   SRAM clock pins and the spare flip-flops, and grows the delay chains
+   until each quadrant's registers trail the slice pin by the slice's own
+   insertion.
 
 Nothing in the script names a coordinate, so a new slice outline or a new
 partition position moves the tree with it.
@@ -51,21 +52,22 @@ two taps of that side. A tap stands 4 um into the spine from the clk pin
 of its slice, level with the pin. The nets of the H-tree are held to M6
 and M7 in every routing stage.
 
-The table below gives the positions that the script read from the top
-floorplan of commit 1f4df62, whose die is 546.048 by 270.000 um.
+The table below gives the positions that the script took in the top of
+release 1.2, built from the flow of commit RELEASE_COMMIT, as its clock
+tree stage logs them. The die is 546.048 by 270.540 um.
 
 =====================  ======================  =========================
 Node                   Position (um)           Drives
 =====================  ======================  =========================
-clk pin                (273.02, 0.12)          clk_root
-clk_root               (273.02, 10.2)          Trunk to the H centre
-clk_centre             (273.02, 135.00)        West and east arms
-clk_west               (237.16, 135.00)        Taps of u_slice0, u_slice1
-clk_east               (308.89, 135.00)        Taps of u_slice2, u_slice3
-Tap of u_slice0        (237.16, 66.97)         Pin and local buffers
-Tap of u_slice1        (237.16, 203.05)        Pin and local buffers
-Tap of u_slice2        (308.89, 203.05)        Pin and local buffers
-Tap of u_slice3        (308.89, 66.97)         Pin and local buffers
+clk pin                (273.04, 0.12)          clk_root
+clk_root               (273.04, 10.24)         Trunk to the H centre
+clk_centre             (273.04, 135.27)        West and east arms
+clk_west               (237.16, 135.27)        Taps of u_slice0, u_slice1
+clk_east               (308.89, 135.27)        Taps of u_slice2, u_slice3
+Tap of u_slice0        (237.16, 67.21)         Pin and local buffers
+Tap of u_slice1        (237.16, 203.29)        Pin and local buffers
+Tap of u_slice2        (308.89, 203.29)        Pin and local buffers
+Tap of u_slice3        (308.89, 67.21)         Pin and local buffers
 =====================  ======================  =========================
 
 The trunk is 125 um long, each arm 36 um and each branch 68 um, so every
@@ -78,20 +80,21 @@ north and south on M7, and the arms run east and west on M6, the
 preferred directions of those layers. Each end of a tree net drops to its
 buffer pin through a via stack with a few tenths of a um of M2 to M5.
 
-The table below gives the routed length of each tree net in the top built
-from the flow of commit 6fa93fd, read from its DEF by
-scripts/handoff_tree.py in ``make handoff``. The clk net from the pin to
-clk_root is not held to M6 and M7 and runs its 10 um on M5.
+The table below gives the routed length of each tree net in the top of
+release 1.2, from the clock record that ``make handoff`` wrote for the
+layout of the flow of commit RELEASE_COMMIT (routed lengths read from the
+top's DEF). The clk net from the pin to clk_root is not held to M6 and M7
+and runs its 10 um on M5.
 
-=====================  ==================  ========  ========  ========
+=====================  ==================  ========  ========  ==========
 Net                    Driver              M6 (um)   M7 (um)   Total (um)
-=====================  ==================  ========  ========  ========
-clk                    clk pin             0.00      0.00      10.11
-clk_root_out           clk_root            0.68      124.86    125.79
-clk_centre_out         clk_centre          71.66     0.13      71.92
-clk_west_out           clk_west            1.34      136.00    137.44
+=====================  ==================  ========  ========  ==========
+clk                    clk pin             0.29      0.00      10.60
+clk_root_out           clk_root            0.86      124.99    125.89
+clk_centre_out         clk_centre          71.71     0.00      71.93
+clk_west_out           clk_west            1.17      135.94    137.19
 clk_east_out           clk_east            1.20      135.94    137.22
-clk_tap_u_slice0_out   clk_tap_u_slice0    1.18      1.86      3.14
+clk_tap_u_slice0_out   clk_tap_u_slice0    1.08      1.86      3.05
 clk_tap_u_slice1_out   clk_tap_u_slice1    1.01      1.92      3.03
 clk_tap_u_slice2_out   clk_tap_u_slice2    1.04      1.92      3.06
 clk_tap_u_slice3_out   clk_tap_u_slice3    1.11      1.86      3.08
@@ -99,15 +102,16 @@ clk_pin_u_slice0_out   clk_pin_u_slice0    4.22      0.96      5.38
 clk_pin_u_slice1_out   clk_pin_u_slice1    4.22      0.90      5.33
 clk_pin_u_slice2_out   clk_pin_u_slice2    3.36      1.02      4.56
 clk_pin_u_slice3_out   clk_pin_u_slice3    3.36      0.90      4.43
-=====================  ==================  ========  ========  ========
+=====================  ==================  ========  ========  ==========
 
-Of the 71.7 um on clk_centre_out, the west arm takes 37.2 um and the east
-arm 34.5 um, because the router joins the buffers' pins where the
+Of the 71.7 um of M6 on clk_centre_out, the west arm takes 36.5 um and
+the east arm 35.4 um, because the router joins the buffers' pins where the
 legalized cells put them, not at the points that the script computed.
-Each branch runs about
-68 um north and 68 um south. The routed path to a west tap is therefore
-about 2.7 um longer than to an east one, which agrees with the west taps
-arriving about 1 ps later (section 6).
+Each branch runs about 69 um south and 68 um north. The routed path to a
+west tap is therefore about 1.1 um longer than to an east one, which
+agrees with the west taps arriving about 1 ps later (section 6). These
+splits were measured on the same DEF by cutting each net's routed segments
+at the x of the trunk and at the y of the H centre.
 
 3 Buffers
 =========
@@ -129,10 +133,11 @@ clk_top_u_slice*       BUFx12_ASAP7_75t_L      4       clk_top_*_out
 clk_delay_u_slice*     BUFx4_ASAP7_75t_L       per     chain to the local tree
 =====================  ======================  ======  =====================
 
-In the layout of the flow of commit 6fa93fd the delay chains hold eight
-BUFx4 cells in the quadrants of u_slice0 and u_slice2, seven in that of
-u_slice1 and six in that of u_slice3, and 37 leaves of the top carry a
-BUFx12f delay buffer (section 4).
+In the layout of release 1.2 (flow of commit RELEASE_COMMIT) the delay
+chains hold eight BUFx4 cells in the quadrants of u_slice0 and u_slice2,
+seven in that of u_slice1 and six in that of u_slice3, and the top's
+leaves carry 56 BUFx12f delay buffers (section 4). These counts were read
+from the top's final DEF by following each chain from its clk_top net.
 
 The H-tree cells and nets are dont_touch, so neither repair nor the tree
 builder changes them.
@@ -141,12 +146,14 @@ builder changes them.
 ========================
 
 The top's registers and clock gates are given to the local tree of their
-quadrant by position, and the SRAM clock pins are held off the clock while
-the trees are built. The tree builder then builds the local trees from
-the clk_top nets and from every net behind a top clock gate, so gated
-branches are built and balanced with the rest. Each SRAM clock pin then
-joins the leaf of the nearest register whose clock reaches clk through
-buffers alone.
+quadrant by position, and the SRAM clock pins and the spare flip-flops are
+held off the clock while the trees are built. The tree builder then builds
+the local trees from the clk_top nets and from every net behind a top
+clock gate, so gated branches are built and balanced with the rest. Each
+SRAM clock pin then hangs, through a buffer of its own, up to three
+buffers above the leaf of the nearest register whose clock reaches clk
+through buffers alone, and each spare flip-flop joins such a leaf
+(section 5).
 
 The tree builder ignores the insertion of the slice behind its clk pin.
 The slice's timing view gives that insertion as max_clock_tree_path, and
@@ -162,8 +169,16 @@ An SRAM clock pin that hangs on a local root would sit behind that root's
 whole chain. In release 1.0 that clocked an output FIFO SRAM 24 ps after
 the gated u_out_mux registers that write it, and its data pins met the
 SRAM's 50 ps hold by 2.2 ps at FF. Once the chains stand, each SRAM clock
-buffer on a chain's last net therefore moves two chain buffers up, and
-the FIFO's write data meet hold by 53.0 ps in release 1.1.
+buffer on a chain's last net therefore moves two chain buffers up. In
+release 1.2 the buffers of both FIFO SRAMs stand two buffers ahead of the
+end of their chains (u_slice0 and u_slice3 quadrants), and the top's
+sign-off timing at FF gives the FIFO's write data 27.7 ps of hold slack
+(u_out_fifo.u_ram_lo wd_in[58]), against 53.0 ps in release 1.1. The
+u_slice0 chain is one buffer longer than in release 1.1, so the lower
+FIFO SRAM sits behind six chain buffers in place of five, and its clock
+arrives at 372.7 ps at SS against 312.0 ps. These two arrivals come from a
+timing run of the top alone on its extracted wires with the slice's timing
+views, set up as the top design of the corner report (section 7).
 
 The tree builder leaves the branches behind the top's clock gates late,
 by the gate and its own tree, so each gate's clock pin moves up its local
@@ -172,92 +187,115 @@ repair stage then lifts the clock pin of any gate whose registers arrive
 more than 18 ps after the mean of the top's registers one buffer further,
 and gives any leaf whose first register arrives more than 18 ps ahead of
 that mean a BUFx12f in front of its registers, routing the top again after
-each round. The top's own registers must spread 50 ps at most, and these
-margins leave about 14 ps of that at SS.
+each round. The top's own registers must spread 50 ps at most. In release
+1.2 they spread 43.9 ps at SS, which leaves 6.1 ps of that budget
+(20.5 ps in release 1.1).
 
 5 Slice tree
 ============
 
 The slice builds its tree from its clk pin of SLVT BUFx12 and BUFx16f
 cells, with a BUFx16f root, leaves aimed at 45 ps of slew, sink clusters of
-up to 40 registers and a skew bound of 50 ps, which gives 12 levels. Once
-it stands, every BUFx12 of the tree becomes a BUFx10, which drives a
-leaf's 20 to 30 fF as fast for a fifth less internal power and loads the
-level above less, so the registers come 3 to 4 ps earlier. Clock
+up to 40 registers and a skew bound of 50 ps. That gave 12 levels in
+release 1.1 and 13 in release 1.2 (path depth 9 to 13 in the tree stage's
+log). Once it stands, every BUFx12 of the tree becomes a BUFx10, which
+drives a leaf's 20 to 30 fF as fast for a fifth less internal power and
+loads the level above less, so the registers come 3 to 4 ps earlier. Clock
 wires are estimated on M5 and routed on M4 and M5 alone. On the routed
 slice a balance round lifts any clock gate, or any leaf buffer outside the
 lifted gates, whose registers arrive more than 15 ps after the mean one
 buffer up the tree, gives any leaf whose first register arrives more than
 18 ps ahead a BUFx12f, and routes the slice again, up to three rounds
 (flow/pdsc_slice/balance.tcl). After the rounds, a leaf with a register
-later than 303 ps on the flow's figure gets a BUFx16f, which no leaf
-needed in release 1.1. The SRAM clock pins are held off
-the tree while it is built, then each hangs three buffers above the leaf of
-its nearest register through a buffer of its own, so that the SRAMs are
-clocked about 50 ps ahead of the registers and meet their 50 ps hold
-without hold cells. Table 3 gives the arrivals of the routed slice on its
-extracted wires, from the slice's sign-off run and the final stage.
+later than 303 ps on the flow's figure gets a BUFx16f. In release 1.2 one
+leaf needed it (clknet_leaf_64_clk, latest register at 306.5 ps), and the
+slice carries 7 BUFx12f delay buffers. The SRAM clock pins and the spare
+flip-flops are held off the tree while it is built. Then each SRAM clock
+pin hangs three buffers above the leaf of its nearest register through a
+buffer of its own, so that the SRAMs are clocked ahead of the registers
+and meet their 50 ps hold without hold cells.
+
+Table 3 gives the arrivals of the routed slice of release 1.2 on its
+extracted wires. The sign-off rows come from the slice's sign-off run on
+the layout of the flow of commit RELEASE_COMMIT, the final-stage rows from
+the clock report of that layout's final stage, and the last row from the
+slice's SS timing view of the same build.
 
 ========================================  ==================  ============
 Figure                                    Value               Budget
 ========================================  ==================  ============
-Mean insertion at SS (sign-off)           285.4 ps            300 ps
-Registers at SS (final stage)             266.9 to 302.8 ps   --
-SRAM clock pins at SS (final stage)       240.5 to 258.9 ps   --
-Clock skew at SS (sign-off's measure)     37.2 ps             50 ps
-Largest clock slew (sign-off)             42.1 ps             --
-View's max_clock_tree_path at SS          301.0 ps            --
+Mean insertion at SS (sign-off)           277.8 ps            300 ps
+Registers at SS (final stage)             260.3 to 305.0 ps   --
+SRAM clock pins at SS (final stage)       218.8 to 265.6 ps   --
+Clock skew at SS (sign-off's measure)     44.9 ps             50 ps
+Largest clock slew (sign-off)             40.3 ps             --
+View's max_clock_tree_path at SS          303.3 ps            --
 ========================================  ==================  ============
 
-The registers spread over 35.9 ps at SS from first to last in the final
-stage's report, within the 50 ps budget read as a spread, and sign-off's
-own skew figure is 37.2 ps. The SRAM clock pins come 8 to 26 ps ahead of
-the earliest register, as they are hung. Read from the slice's pin in the
-top, the latest register stands 293.0 ps behind it at SS, inside the
-300 ps budget (297.3 ps in release 1.0). The figures are those of release
-1.1, built from the flow of commit eee2a91.
+The registers spread over 44.7 ps at SS from first to last in the final
+stage's report (36.0 ps in release 1.1), within the 50 ps budget read as a
+spread, and sign-off's own skew figure is 44.9 ps. The SRAM clock pins come
+from 41.5 ps ahead of the earliest register to 5.3 ps after it, and all of
+them at least 12 ps ahead of the registers' mean of 277.6 ps. Read from the
+slice's pin in the top, the latest register stands 295.7 ps behind it at
+SS, inside the 300 ps budget by 4.3 ps (293.0 ps in release 1.1, 297.3 ps
+in release 1.0).
+
+Both levels carry spare flip-flops (SDFHx1) for metal-only changes. A
+spare flip-flop that stands more than 10 um from every register of the
+ungated tree after placement gives its place to gates. The rest wait off
+the clock while the tree is built and then join the leaf of the nearest
+register whose clock runs through buffers alone. In release 1.2 the slice
+keeps 38 of its 84 spare flip-flops, on 17 leaves and at most 9.8 um from
+their registers, and the top keeps 15 of its 19, on 14 leaves and at most
+9.7 um from theirs. None of them hangs through a clock buffer of its own.
+They are counted with the registers in every figure of this document
+(19,041 in the slice and 2,556 in the top).
 
 6 Arrivals at the taps
 ======================
 
 Table 4 gives the arrivals of clk at the four slice pins and at the top's
-own registers, from the flat clock report (runs/clock_report.rst, run D)
-on the levels built from the flow of commit 6fa93fd, midway between early
-and late arrival. A slice pin is read at the cell that it
-drives inside the copy, the same cell on the same wire in all four.
+own registers, midway between early and late arrival. It comes from the
+flat clock report of the sign-off build of release 1.2, on the layout of
+the flow of commit RELEASE_COMMIT (run record of the clock report, run E).
+A slice pin is read at the cell that it drives inside the copy, the same
+cell on the same wire in all four.
 
 ======  =========================  ===========  ========================
 Corner  Slice pins                 Tap spread   Top registers
 ======  =========================  ===========  ========================
-SS      159.3 to 160.9 ps          1.6 ps       445.9 to 481.4 ps
-TT      124.2 to 125.5 ps          1.3 ps       333.6 to 358.7 ps
-FF      104.5 to 105.6 ps          1.1 ps       268.7 to 292.3 ps
+SS      157.3 to 158.6 ps          1.3 ps       438.8 to 482.7 ps
+TT      122.5 to 123.5 ps          1.0 ps       330.2 to 357.9 ps
+FF      102.9 to 103.8 ps          0.9 ps       267.6 to 286.9 ps
 ======  =========================  ===========  ========================
 
 A slice register sees the pin's arrival plus the slice's own insertion,
-259.9 to 297.3 ps at SS from its pin, so the slices' registers arrive from
-419.1 to 458.1 ps at SS, and the top's registers, at a mean of 464.8 ps,
-follow them. Over the whole design the registers spread 62.3 ps at SS
-against the 120 ps budget, and the top's own registers 35.5 ps against
-their 50 ps budget.
+251.0 to 295.7 ps at SS from its pin, so the slices' registers arrive from
+408.2 to 454.3 ps at SS, and the top's registers, at a mean of 456.9 ps,
+follow them. Over the whole design the registers spread 74.5 ps at SS
+against the 120 ps budget, and the top's own registers 43.9 ps against
+their 50 ps budget. The top's latest registers, 28.4 ps behind the
+slices' latest, set both the design's insertion and its spread.
 
 The table below gives the arrival at each slice clk pin itself, midway
-between early and late, from ``make handoff`` on the same layout. It is
-timed at the top alone on the top's extracted wires with the slice's timing
-views, and stops at the pin, which is why it lies about 3 ps ahead of the
-flat figures above. The spread is the same, 1.6, 1.3 and 1.1 ps.
+between early and late, from the clock record that ``make handoff`` wrote
+for the same layout. It is timed at the top alone on the top's extracted
+wires with the slice's timing views, and stops at the pin, which is why it
+lies about 2.5 ps ahead of the flat figures above. The spread is 1.3, 1.1
+and 0.9 ps, within 0.1 ps of the flat figures.
 
 ======  ==========  ==========  ==========  ==========  ===========
 Corner  u_slice0    u_slice1    u_slice2    u_slice3    Tap spread
 ======  ==========  ==========  ==========  ==========  ===========
-SS      158.1 ps    157.9 ps    156.5 ps    156.5 ps    1.6 ps
-TT      122.9 ps    122.7 ps    121.6 ps    121.6 ps    1.3 ps
-FF      102.8 ps    102.6 ps    101.7 ps    101.7 ps    1.1 ps
+SS      156.1 ps    155.8 ps    154.7 ps    154.9 ps    1.3 ps
+TT      121.1 ps    120.9 ps    120.1 ps    120.2 ps    1.1 ps
+FF      101.2 ps    101.1 ps    100.4 ps    100.5 ps    0.9 ps
 ======  ==========  ==========  ==========  ==========  ===========
 
 The west taps (u_slice0 and u_slice1) arrive about 1 ps after the east
-ones at every corner. The limit of the specification is 10 ps at SS and
-at FF.
+ones, from 0.7 ps at FF to 1.2 ps at SS on the mean of each side. The
+limit of the specification is 10 ps at SS and at FF.
 
 7 Corner figures
 ================
@@ -328,67 +366,67 @@ hold is given for information.
 7.2 Results
 -----------
 
-The table below gives the figures of ``make corner-report`` of 2026-12-24
-on the layout of release 1.0, built from the flow of commit 6fa93fd, in
-functional mode. The release notes compare the main figures of release
-1.1 with it (Pembina-DSC release notes, section 3).
-Values are in ps, and hold figures are slacks. The SRAM rows are
-estimates, and so is hold inside the top at FF, whose worst path ends at
-an SRAM pin.
+The table below gives the figures of ``make corner-report`` of 2026-12-25
+in the sign-off build of release 1.2, on the layout of the flow of commit
+RELEASE_COMMIT, in functional mode. Values are in ps, and hold figures are
+slacks. The SRAM rows are estimates, and so are hold inside the top at SS,
+whose worst path starts at an output FIFO SRAM, and hold inside the slice
+at FF, whose worst path ends at a line-buffer SRAM.
 
 ================================  ==========  ========  ========  ========  ==========
 Figure                            Design      SS        TT        FF        Limit
 ================================  ==========  ========  ========  ========  ==========
-Tap spread                        top         1.6       1.3       1.1
-Tap spread                        flat        1.6       1.3       1.1       10, SS, FF
-Skew at flops                     slice       37.4      28.9      27.2
-Skew at flops                     top         35.5      25.1      23.7
-Skew at flops                     flat        62.3      31.7      36.4      120
-Insertion                         slice       306.9     239.0     205.5
-Insertion                         top         481.4     358.7     292.3
-Insertion                         flat        481.4     358.7     305.1     640
-Trunk arrival at the slice pins   top         157.3     122.2     102.2
-Trunk arrival at the slice pins   flat        160.0     124.8     105.0
-Hold inside slice                 slice       25.1      15.5      5.5       0, SS, FF
-Hold inside slice                 flat        25.1      15.5      5.5       0, SS, FF
-Hold inside top                   top         26.2      15.0      5.1       0, SS, FF
-Hold inside top                   flat        26.2      15.0      5.1       0, SS, FF
-Hold top to slice                 top         193.9     117.5     68.0      0, SS, FF
-Hold top to slice                 flat        194.8     118.3     68.8      0, SS, FF
-Hold slice to top                 top         101.1     74.0      60.7      0, SS, FF
-Hold slice to top                 flat        100.5     73.6      60.5      0, SS, FF
+Tap spread                        top         1.3       1.1       0.9
+Tap spread                        flat        1.3       1.0       0.9       10, SS, FF
+Skew at flops                     slice       44.7      33.9      31.7
+Skew at flops                     top         43.9      27.7      19.3
+Skew at flops                     flat        74.5      39.9      32.6      120
+Insertion                         slice       305.0     236.2     202.0
+Insertion                         top         482.7     357.9     286.9
+Insertion                         flat        482.7     357.9     300.1     640
+Trunk arrival at the slice pins   top         155.4     120.6     100.8
+Trunk arrival at the slice pins   flat        157.9     123.0     103.3
+Hold inside slice                 slice       17.4      12.7      7.2       0, SS, FF
+Hold inside slice                 flat        17.4      12.7      7.2       0, SS, FF
+Hold inside top                   top         25.7      18.7      11.9      0, SS, FF
+Hold inside top                   flat        25.7      18.7      11.9      0, SS, FF
+Hold top to slice                 top         173.9     105.4     59.9      0, SS, FF
+Hold top to slice                 flat        174.7     106.1     60.6      0, SS, FF
+Hold slice to top                 top         85.6      70.0      60.7      0, SS, FF
+Hold slice to top                 flat        85.3      69.7      60.4      0, SS, FF
 Hold slice to slice               top, flat   no path   no path   no path
-Hold from input ports             slice       68.3      36.7      15.8      0, SS, FF
-Hold from input ports             top         62.2      44.9      20.2      0, SS, FF
-Hold from input ports             flat        34.2      35.5      39.3      0, SS, FF
-Hold to output ports              slice       104.6     56.7      24.9      0, SS, FF
-Hold to output ports              top         79.3      50.6      33.5      0, SS, FF
-Hold to output ports              flat        99.7      52.4      21.9      0, SS, FF
-Hold at SRAMs (estimate)          slice       65.2      32.4      12.2      0, SS, FF
-Hold at SRAMs (estimate)          top         52.8      22.5      5.1       0, SS, FF
-Hold at SRAMs (estimate)          flat        52.8      22.5      5.1       0, SS, FF
-Largest trunk OCV between levels  top         10.0      7.8       6.5
-Largest trunk OCV between levels  flat        10.2      8.0       6.7
-Hold of that path                 top         241.1     86.7      92.2      0, SS, FF
-Hold of that path                 flat        242.0     149.6     93.0      0, SS, FF
+Hold from input ports             slice       59.7      31.5      11.4      0, SS, FF
+Hold from input ports             top         72.6      45.9      17.9      0, SS, FF
+Hold from input ports             flat        45.1      40.7      35.2      0, SS, FF
+Hold to output ports              slice       81.4      36.9      10.6      0, SS, FF
+Hold to output ports              top         77.0      47.5      30.3      0, SS, FF
+Hold to output ports              flat        88.5      48.0      21.9      0, SS, FF
+Hold at SRAMs (estimate)          slice       59.1      28.4      7.2       0, SS, FF
+Hold at SRAMs (estimate)          top         25.7      40.8      17.1      0, SS, FF
+Hold at SRAMs (estimate)          flat        25.7      28.4      7.2       0, SS, FF
+Largest trunk OCV between levels  top         9.9       7.7       6.4
+Largest trunk OCV between levels  flat        10.2      7.9       6.7
+Hold of that path                 top         212.3     132.8     81.4      0, SS, FF
+Hold of that path                 flat        213.1     133.5     82.2      0, SS, FF
 ================================  ==========  ========  ========  ========  ==========
 
-Every figure meets its limit. Shift mode gives the same figures, except at
-the ports, whose shift budgets differ, and on the paths that pass the
-scan ports. The trunk carries about a third of the insertion at every
-corner (160.0 of 481.4 ps at SS in the flat design). The worst paths
-between a partition and the top share the clock path down to the tap node
-of their quadrant, because each spine register hangs on the local tree of
-its own quadrant, so the trunk adds only 1.1 to 2.0 ps of OCV to them.
-The path with the most trunk OCV shares only clk_root and clk_centre. Its
+Every figure meets its limit. Shift mode gives the same figures, except
+hold from the input ports, whose shift budgets differ. The trunk carries
+about a third of the insertion at every corner (157.9 of 482.7 ps at SS
+in the flat design). The worst paths between a partition and the top
+share the clock path down to the tap node of their quadrant, because each
+spine register hangs on the local tree of its own quadrant, so the trunk
+adds only 1.1 to 2.0 ps of OCV to them. The path with the most trunk OCV,
+from a configuration-source register in the u_slice1 quadrant to the
+configuration node of u_slice2, shares only clk_root and clk_centre. Its
 trunk OCV is 10.2 ps at SS in the flat design, and it meets hold by
-242.0 ps. The specification plans at most 40 ps of OCV at SS on the
+213.1 ps. The specification plans at most 40 ps of OCV at SS on the
 unshared parts of both clock branches of such a path (Pembina-DSC
 specification, section 10.2), which includes this trunk share.
 
 The flat design gives the history macros inside the partitions the 10%
 derate of a typical-only view (scripts/flat_design.tcl), as the slice's
 own constraints do. The insertion of the slice in this table is read
-from its own clk port in the slice alone, which is about 10 ps later than
-the clock report reads it from the slice's pin in the top (297.3 ps at
-SS, run D).
+from its own clk port in the slice alone, which is about 9 ps later than
+the clock report reads it from the slice's pin in the top (295.7 ps at
+SS, run E of the clock report).

@@ -60,7 +60,10 @@ final of 22:54, top final of 22:56, both on 2026-12-23), with the report
 script of commit c1bfa3f, which takes the macro clock pins out of the
 register figures. Runs A and B counted them as registers. Run D reads the
 levels that ``make gds`` built from the flow of commit 6fa93fd (slice final
-and top final of 05:19 and 05:21 on 2026-12-24).
+and top final of 05:19 and 05:21 on 2026-12-24). Run E reads the levels of
+release 1.2, which ``make signoff`` built from the flow of commit
+RELEASE_COMMIT (slice final and top final of 01:18 and 01:19 on
+2026-12-25), with the report script of the same commit.
 
 3 Results
 =========
@@ -142,6 +145,31 @@ The figures of this table are the flow's own final report (from the
 slice's clk port at SS), which reads about 10 ps later than the clock
 report from the slice's pin in the top.
 
+Run E misses no figure either (0 of 42 rows). The table below gives its
+figures at SS and FF, u_slice0 for the slice rows. Every register count
+includes the spare flip-flops that stay on the tree (38 in each slice copy
+and 15 in the top).
+
+=================  =========  =========
+Figure             E, SS      E, FF
+=================  =========  =========
+insertion, min     408.2      267.4
+insertion, mean    427.2      280.6
+insertion, max     482.7      300.1
+macro pins, max    414.9      277.1
+skew               74.5       32.6
+tap_spread         1.3        0.9
+slice_insertion    295.7      196.3
+slice_skew         44.7       31.7
+top_skew           43.9       19.3
+=================  =========  =========
+
+Against run D, the slice's latest register stands 1.6 ps nearer its pin
+(4.3 ps inside the budget), and the slice's registers spread 44.7 ps,
+5.3 ps inside their budget. The top's registers spread
+43.9 ps at SS, from 438.8 to 482.7 ps, which leaves 6.1 ps of their budget,
+and the top's latest register sets the design's insertion and skew.
+
 4 Bad inputs
 ============
 
@@ -161,10 +189,11 @@ with the report script of commit c1bfa3f, the same case failed with
 =============
 
 - The top's own registers spread 50.0 ps at SS in run C, at their budget
-  with no margin; 35.5 ps in run D.
+  with no margin; 35.5 ps in run D and 43.9 ps in run E.
 - The slice's latest register stands 2.7 ps inside its 300 ps budget in
-  run D. The tree builder's choice of levels moved it by about 20 ps
-  between placements that differ by a few cells.
+  run D and 4.3 ps inside it in run E. The tree builder's choice of
+  levels moved it by about 20 ps between placements that differ by a few
+  cells, and the tree of run E has 13 levels.
 - Skew is the spread over every register of the design, as the budget
   defines it. The timer's skew between registers joined by a path
   (report_clock_skew) is written to the log only.
