@@ -53,7 +53,7 @@ of its slice, level with the pin. The nets of the H-tree are held to M6
 and M7 in every routing stage.
 
 The table below gives the positions that the script took in the top of
-release 1.2, built from the flow of commit RELEASE_COMMIT, as its clock
+release 1.2, built from the flow of commit 22ac13d, as its clock
 tree stage logs them. The die is 546.048 by 270.540 um.
 
 =====================  ======================  =========================
@@ -82,7 +82,7 @@ buffer pin through a via stack with a few tenths of a um of M2 to M5.
 
 The table below gives the routed length of each tree net in the top of
 release 1.2, from the clock record that ``make handoff`` wrote for the
-layout of the flow of commit RELEASE_COMMIT (routed lengths read from the
+layout of the flow of commit 22ac13d (routed lengths read from the
 top's DEF). The clk net from the pin to clk_root is not held to M6 and M7
 and runs its 10 um on M5.
 
@@ -133,7 +133,7 @@ clk_top_u_slice*       BUFx12_ASAP7_75t_L      4       clk_top_*_out
 clk_delay_u_slice*     BUFx4_ASAP7_75t_L       per     chain to the local tree
 =====================  ======================  ======  =====================
 
-In the layout of release 1.2 (flow of commit RELEASE_COMMIT) the delay
+In the layout of release 1.2 (flow of commit 22ac13d) the delay
 chains hold eight BUFx4 cells in the quadrants of u_slice0 and u_slice2,
 seven in that of u_slice1 and six in that of u_slice3, and the top's
 leaves carry 56 BUFx12f delay buffers (section 4). These counts were read
@@ -217,7 +217,7 @@ and meet their 50 ps hold without hold cells.
 
 Table 3 gives the arrivals of the routed slice of release 1.2 on its
 extracted wires. The sign-off rows come from the slice's sign-off run on
-the layout of the flow of commit RELEASE_COMMIT, the final-stage rows from
+the layout of the flow of commit 22ac13d, the final-stage rows from
 the clock report of that layout's final stage, and the last row from the
 slice's SS timing view of the same build.
 
@@ -258,7 +258,7 @@ They are counted with the registers in every figure of this document
 Table 4 gives the arrivals of clk at the four slice pins and at the top's
 own registers, midway between early and late arrival. It comes from the
 flat clock report of the sign-off build of release 1.2, on the layout of
-the flow of commit RELEASE_COMMIT (run record of the clock report, run E).
+the flow of commit 22ac13d (run record of the clock report, run E).
 A slice pin is read at the cell that it drives inside the copy, the same
 cell on the same wire in all four.
 
@@ -368,7 +368,7 @@ hold is given for information.
 
 The table below gives the figures of ``make corner-report`` of 2026-12-25
 in the sign-off build of release 1.2, on the layout of the flow of commit
-RELEASE_COMMIT, in functional mode. Values are in ps, and hold figures are
+22ac13d, in functional mode. Values are in ps, and hold figures are
 slacks. The SRAM rows are estimates, and so are hold inside the top at SS,
 whose worst path starts at an output FIFO SRAM, and hold inside the slice
 at FF, whose worst path ends at a line-buffer SRAM.

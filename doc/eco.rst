@@ -21,36 +21,39 @@ then judges the changed level against the release database.
 
 The spares are grouped in clusters. The mix of each level follows the
 functions and drive strengths that its own netlist uses most. Every
-cluster of the slice holds the mix below, and every cluster of the top the
-first list below it, with an XOR2 and a scan flip-flop in every other
-cluster. Tie cells (TIELOx1) hold every spare input low, at most 16 inputs
-a tie cell in the slice and 32 at the top. Outputs are left open.
+cluster of the slice holds the mix below, and every cluster of the top
+its column, with an XOR2 and a scan flip-flop in every other cluster. A
+scan flip-flop that stands more than 10 um from every register of the
+ungated clock tree once placed gives its place to an AO21, an OA21, a NAND2
+and a NOR2, which fill its width exactly (section 1.3). Tie cells
+(TIELOx1) hold every spare input low, at most 16 inputs a tie cell in the
+slice and 32 at the top. Outputs are left open.
 
 The table below gives the cells of one cluster.
 
-=================  ======  =====================  ============
-Function           Slice   Top                    Cell
-=================  ======  =====================  ============
-inverter           8 + 2   3                      INVx1, INVx2
-buffer             4       1                      BUFx2
-NAND2              3       2                      NAND2x1
-NOR2               3       2                      NOR2x1
-AND2               3       1                      AND2x2
-OR2                3       -                      OR2x2
-AND3, OR3          1 + 1   -                      AND3x1, OR3x1
-AO21               3       2                      AO21x1
-OA21               3       2                      OA21x2
-AOI21, OAI21       1 + 1   -                      AOI21x1, OAI21x1
-AO22               2       -                      AO22x1
-AO32               3       -                      AO32x1
-AO221              1       -                      AO221x1
-OA211              1       -                      OA211x2
-XOR2               2       1, every other cluster XOR2x2
-XNOR2              2       -                      XNOR2x1
-majority           1       -                      MAJx2
-scan flip-flop     2       1, every other cluster SDFHx1
-tie cell           7       1                      TIELOx1
-=================  ======  =====================  ============
+=================  ======  ========================  ================
+Function           Slice   Top                       Cell
+=================  ======  ========================  ================
+inverter           8 + 2   3                         INVx1, INVx2
+buffer             4       1                         BUFx2
+NAND2              3       2                         NAND2x1
+NOR2               3       2                         NOR2x1
+AND2               3       1                         AND2x2
+OR2                3       -                         OR2x2
+AND3, OR3          1 + 1   -                         AND3x1, OR3x1
+AO21               3       2                         AO21x1
+OA21               3       2                         OA21x2
+AOI21, OAI21       1 + 1   -                         AOI21x1, OAI21x1
+AO22               2       -                         AO22x1
+AO32               3       -                         AO32x1
+AO221              1       -                         AO221x1
+OA211              1       -                         OA211x2
+XOR2               2       1, every other cluster    XOR2x2
+XNOR2              2       -                         XNOR2x1
+majority           1       -                         MAJx2
+scan flip-flop     2       1, every other cluster    SDFHx1
+tie cell           8       1                         TIELOx1
+=================  ======  ========================  ================
 
 1.2 Amount and grid
 -------------------
@@ -62,17 +65,22 @@ is chosen so that no point of a row lies more than 20 um from a cluster's
 centre. Each stage that places or finishes a level measures that distance
 on the legalized cells and stops above 20 um.
 
-The table below gives the spares of release 1.2.
+The table below gives the spares of release 1.2, from the final stage's
+report and the spare lists of the layout of the flow of commit 22ac13d.
+Distances are from the rows, in a straight line; leakage is the
+sign-off's power table of the same layout (``make breakdown``).
 
 =================================  ==============  ==============
 Figure                             pdsc_slice      pdsc_top
 =================================  ==============  ==============
 Clusters                           42              37
-Spare cells, tie cells included    2,436           SPARE_TOP_CELLS
-Area                               232.70 um2      SPARE_TOP_AREA
-Share of release 1.1's cell area   1.62%           SPARE_TOP_SHARE
-Largest distance to a cluster      18.3 um         SPARE_TOP_REACH
-Spare flip-flops                   84              19
+Spare cells, tie cells included    2,574           568
+Area                               232.70 um2      49.35 um2
+Share of release 1.1's cell area   1.62%           2.94%
+Largest distance to a cluster      18.3 um         15.7 um
+Spare flip-flops (clusters)        38 (19)         15 (15)
+Largest distance to a spare flop   104.3 um        37.8 um
+Leakage at TT                      0.002 mW        0.001 mW
 =================================  ==============  ==============
 
 The amount follows from the grid. A cluster of the slice holds enough
@@ -90,12 +98,15 @@ register is logic on its D input. The flops are clock sinks from the
 release on. They are held off the clock while the tree is built, since
 sinks spread over the whole block gave the tree builder a thirteenth
 level, and then each joins the leaf of the nearest register whose clock
-runs through buffers alone, never behind a clock gate. A flop more than
-10 um from such a register gets a clock buffer of its own (BUFx4f)
-beside it, fed from the net above that leaf, so that its clock pin keeps
-a sharp edge. A change that uses a spare flop therefore leaves the clock
-tree alone, at the cost of the spare flops' clock power in every
-product (section 4).
+runs through buffers alone, never behind a clock gate. A change that uses
+a spare flop therefore leaves the clock tree alone.
+
+A flop far from every such register would hang on a long wire: one 45 um
+away saw 89 ps of clock slew against the 60 ps limit. Such flops give
+their place to gates once the level is placed, so spare flops stand only
+where the ungated tree reaches, each within 10 um of a register on its
+leaf. The west of the slice, which holds the gated line buffers, has
+none, and a new register there is refused for want of a flop in reach.
 
 Spare flops sit on no scan chain. Their SI and SE are tied low, and a
 register that a change maps onto one is not reached by scan.
@@ -199,9 +210,29 @@ LEVEL/final.def, .v, .spef, .gds       the changed layout
 4 Cost
 ======
 
-COST_TEXT
+The spare cells take 1.6% of the slice's cell area and 2.8% of the top's
+(``make breakdown``). Their power at TT on the workload is 0.073 mW in
+each slice and 0.028 mW in the top, nearly all of it the spare flops'
+clock pins; leakage is 0.002 and 0.001 mW. The placed cells of the slice
+less its spares are 85,949, against 85,763 in release 1.1, and the
+slice's power outside its SRAMs is 29.44 mW against 29.51 mW. The
+spares' share of that power is 0.25%.
 
 5 Rehearsals
 ============
 
-REHEARSAL_TEXT
+Two changes under tests/eco rehearse the stage on the release (run record
+of the metal-only rehearsals). The table below gives their results.
+
+=============  ==========  ======================================  ==================================
+Change         Level       Stage                                   Sign-off of the changed level
+=============  ==========  ======================================  ==================================
+fallback_hold  pdsc_slice  39 spares (3 flops), 228 edits, 68      SIGNOFF PASS, 28 checks, frozen
+                           nets on M2 and M3, 0 router violations  included; slack as the release's
+bits_range     pdsc_top    refused: 30 OA21 and 24 AO21 needed     not run
+                           within 50 um, 14 and 15 free
+=============  ==========  ======================================  ==================================
+
+The second is the limit of section 3 at work: the top's spares are bound
+to 3% of its cell area, and a change that rebuilds the data path of 24
+registers needs more and-or gates near them than the spine holds.

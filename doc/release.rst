@@ -6,15 +6,179 @@
 Pembina-DSC release notes
 ##########################
 
-Two versions stand. Version 1.1 recovers area and power on the RTL and
-testbench of version 1.0, and is the layout that this checkout builds.
-Version 1.0 stays buildable from its own commit (section 6).
+Three versions stand. Version 1.2 adds spare cells to both levels and a
+metal-only change stage, on the RTL and testbench of version 1.0, and is
+the layout that this checkout builds. Versions 1.1 and 1.0 stay buildable
+from their own commits (sections 6 and 11).
 
-1 Version 1.1
+1 Version 1.2
+=============
+
+Version 1.2 is the layout that ``make gds`` builds from commit 22ac13d,
+on the RTL frozen at commit a69f3b1 and the testbench of version 1.0. It
+keeps the flow of version 1.1 and adds:
+
+- Spare cells in the base layers of both levels: clusters on a 26 um grid,
+  placed after scan stitching, inputs tied low, outputs open, held
+  through every later step. The slice has 42 clusters of 2,574 cells
+  (232.70 um2, 1.62% of its cell area in version 1.1), the top 37 of 568
+  cells (49.35 um2, 2.94%). No point of a level's rows lies more than
+  18.3 um (slice) or 15.7 um (top) from a cluster. The spare flip-flops
+  (38 in the slice, 15 in the top) are clock sinks on the nearest ungated
+  leaf and sit on no scan chain. Mix, grid, reach and cost are in the
+  description of metal-only changes (doc/eco.rst).
+- The routed repair reads the constraints again after the balance rounds,
+  so that the input ports' budgets follow the balanced tree, keeps 8 ps of
+  setup in the slice, and counts 3 ps more hold uncertainty at the SRAM
+  clock pins.
+- A metal-only change stage, ``make eco CHANGE=tests/eco/NAME`` and
+  ``make eco-signoff``, which maps a patched RTL onto the free spares of a
+  routed level and routes it on M2 and M3 with every cell and every other
+  wire in place.
+- ``make signoff`` runs the breakdown, and ``make handoff`` carries each
+  level's spare list and the description of metal-only changes.
+
+The design has 360,779 placed cells (4 x 88,523 + 12,244), of which
+10,864 are spares. The closure of the spare-cell layouts is recorded in
+the run record of the closure of the spare-cell layouts of release 1.2.
+
+2 Sign-off verdicts of version 1.2
+==================================
+
+The table below gives the verdict of each level's whole ``signoff run``
+from a fresh clone of commit 22ac13d (run record of the release run of
+1.2).
+
+==========  ==============  ======================================================
+Level       Verdict         Checks
+==========  ==============  ======================================================
+pdsc_slice  SIGNOFF PASS    27 passed (lock passed in the working checkout)
+pdsc_top    SIGNOFF OPEN    27 passed, drc open on two rules pending as tool: limits
+==========  ==============  ======================================================
+
+The project's own checks on the same layout all passed: flat timing (0 of
+44 figures missed), clock report (0 of 42), layout report (0 of 40),
+corner report (0 of 150), the nested-marker check, the scan shift through
+all 8 slice and 36 top chains, the four-state run, the equivalence of
+both routed netlists to the RTL and the hand-off views. The run took 69
+minutes, and its final DEF, netlists, SPEF and spare lists equal those of
+the working checkout's build byte for byte.
+
+The two metal-only rehearsals are in section 4.
+
+3 Version 1.2 against version 1.1
+=================================
+
+The table below compares the two layouts, from the same sources as
+section 8.
+
+===============================================  ==============  ==============
+Figure                                           1.1             1.2
+===============================================  ==============  ==============
+Placed cells, design                             354,421         360,779
+Slice placed cells                               85,763          88,523
+Slice placed cells less spares                   85,763          85,949
+Slice spare cells (um2)                          none            2,574 (232.70)
+Slice clock tree buffers                         991             946
+Slice hold buffers (um2)                         1,303 (89.29)   1,411 (95.89)
+Slice repair buffers                             5,964           6,048
+Slice cell area (um2)                            14,349.2        14,570.9
+Slice SLVT share                                 15.0%           15.3%
+Slice power (mW)                                 65.42           65.34
+Slice power outside the SRAMs (mW)               29.51           29.44
+Slice registers, power (mW)                      13.18           13.21
+Slice clock network, power (mW)                  8.97            8.75
+Slice spare cells, power (mW)                    none            0.073
+Top placed cells                                 11,369          12,244
+Top spare cells (um2)                            none            568 (49.35)
+Top hold buffers (um2)                           2,890 (195.58)  3,165 (210.00)
+Top cell area (um2)                              1,680.8         1,752.9
+Design power (mW)                                307.4           307.3
+Slice setup at SS, sign-off (ps)                 +19.3           +15.2
+Slice hold at FF, sign-off (ps)                  +5.3            +3.5
+Top setup at SS, sign-off (ps)                   +22.0           +24.8
+Top hold at FF, sign-off (ps)                    +13.2           +11.9
+Flat setup at SS (ps)                            +15.6           +9.0
+Flat hold at FF (ps)                             +8.1            +7.2
+Slice latest register from its pin, SS (ps)      293.0           295.7
+Slice registers' spread, SS (ps)                 36.0            44.7
+Top registers' spread, SS (ps)                   29.5            43.9
+Design insertion, SS (ps)                        469.0           482.7
+Design register skew, SS (ps)                    54.3            74.5
+Tap spread, SS (ps)                              1.4             1.3
+Static IR drop, slice and top                    0.88%, 1.36%    0.75%, 1.36%
+===============================================  ==============  ==============
+
+4 Metal-only rehearsals
+=======================
+
+The table below gives the two rehearsal changes of tests/eco, run through
+``make eco`` and ``make eco-signoff`` on the release's rebuilt layout
+(run record of the metal-only rehearsals).
+
+=============  ==========  ==============================  ===========================================
+Change         Level       Result                          Figures
+=============  ==========  ==============================  ===========================================
+fallback_hold  pdsc_slice  SIGNOFF PASS, 28 checks         39 spares (3 flops), 228 edits, 68 nets on
+                           (frozen included)               M2 and M3; setup +15.2 ps, hold +3.5 ps at
+                                                           FF, clock latency 277.8 ps and skew 44.8 ps,
+                                                           all as the release's; 0 cells added,
+                                                           removed, moved or resized
+bits_range     pdsc_top    refused by the logic step       needs 30 OA21 and 24 AO21 within 50 um of
+                                                           its registers, 14 and 15 free; the top's
+                                                           spares stand at 2.94% against the 3% bound
+=============  ==========  ==============================  ===========================================
+
+The sign-off's frozen check holds unchanged the layers that it names, so
+the changed level's configuration names those that the change left
+alone (V4 and M5 for fallback_hold), with base layers, ports, pins, pin
+order and outline kept.
+
+5 Targets and open items of version 1.2
+=======================================
+
+The table below gives the targets of version 1.2 with their figures.
+
+=========================================  ==================  ==============  ===========
+Target                                     Limit               1.2             Status
+=========================================  ==================  ==============  ===========
+Spare area, slice and top                  1.5% to 3%          1.62%, 2.94%    met
+Distance from the rows to a cluster        at most 20 um       18.3, 15.7 um   met
+Setup at SS, each level by sign-off        at least +10 ps     +15.2, +24.8    met
+Setup at SS, flat                          at least +5 ps      +9.0            met
+Hold at FF, top and flat                   at least +5 ps      +11.9, +7.2     met
+Hold at FF, slice                          at least +5 ps      +3.5            missed
+Slice insertion margin                     at least 5 ps       4.3 ps          missed
+Slice hold-buffer area                     at most 120.0 um2   95.89 um2       met
+Slice placed cells less spares             under 88,620        85,949          met
+Slice power outside its SRAMs              at most 28.6 mW     29.44 mW        missed
+                                           (release 1.1)
+Rehearsals signed off                      both                one of two      missed
+=========================================  ==================  ==============  ===========
+
+The slice's hold at FF misses by 1.5 ps on the line buffers' write data
+into u_lbuf.u_ram0, which run inside the placement region of the
+line-buffer channel, where the routed repair places no hold cell. Holding
+10 ps in the repair, lifting the SRAM clocks a fourth buffer and counting
+more hold uncertainty at the SRAM clock pins were tried (run record of
+the closure, builds 4 to 8); none closed it, and the second pushed the
+line buffer's gated leaves 30 ps late. The slice's latest register stands
+4.3 ps inside its budget, 0.7 ps short of the margin, on a tree whose
+spread grew from 36.0 to 44.7 ps with the spare clusters. The power
+target of version 1.1 stays missed at 29.44 mW, of which the spares take
+0.073 mW, and stands in signoff/pending as a row of the project's own
+(key target:slice_power_outside_srams), which the sign-off read without
+a word and passed. The other open items of version 1.1 (section 10)
+stand, with the top's markers now 4,037 M4.W.3 on 18 SRAM copies and 30
+M4.S.2 on 3.
+
+6 Version 1.1
 =============
 
 Version 1.1 is the layout that ``make gds`` builds from commit eee2a91,
-on the RTL frozen at commit a69f3b1 and the testbench of version 1.0. The
+on the RTL frozen at commit a69f3b1 and the testbench of version 1.0. A
+checkout of commit c4a355c, the last of version 1.1, rebuilds it and its
+records with ``make signoff``. The
 synthesized netlists, floorplans and placements equal those of version
 1.0. The flow changes after placement:
 
@@ -32,7 +196,7 @@ The design has 354,421 placed cells (4 x 85,763 + 11,369). The trials
 behind these changes, and those that were dropped, stand in the run
 record of the recovery trials of release 1.1.
 
-2 Sign-off verdicts of version 1.1
+7 Sign-off verdicts of version 1.1
 ==================================
 
 The table below gives the verdict of each level's whole ``signoff run`` on
@@ -60,14 +224,14 @@ netlists, DEF, SPEF and timing views of both levels equal those from
 which the README's figures were taken (run record of the release run of
 1.1).
 
-3 Version 1.1 against version 1.0
+8 Version 1.1 against version 1.0
 =================================
 
 The table below compares the two layouts. Sign-off figures come from the
 whole sign-off runs, the classes and power by class from ``make
 breakdown``, hold buffers from ``make hold-classes``, and the flat and
 clock figures from ``make reports``. Power is at TT on the workload, and
-the SRAMs' part is an estimate (section 9).
+the SRAMs' part is an estimate (section 14).
 
 ===============================================  ==============  ==============
 Figure                                           1.0             1.1
@@ -110,7 +274,7 @@ Tap spread, SS (ps)                              1.6             1.4
 Static IR drop, slice and top                    0.88%, 1.37%    0.88%, 1.36%
 ===============================================  ==============  ==============
 
-4 Targets of version 1.1
+9 Targets of version 1.1
 ========================
 
 The table below gives the recovery targets that version 1.1 was built
@@ -135,12 +299,12 @@ sizing (0.52 mW recovered in the clock tree buffers, and more only at a
 cost in insertion), sizing and Vt recovery of the logic (0.04 mW), and
 clock gating of the always-clocked registers in synthesis, which changed
 the placement and made the slice's tree deeper or its routes short of
-setup. It is listed in section 5 and in the README, not in the
+setup. It is listed in section 10 and in the README, not in the
 sign-off's pending list, which takes rows of its own checks alone, and
 the power check has no limit to miss.
 
-5 Open items
-============
+10 Open items
+=============
 
 The table below lists what is open in version 1.1, with its figure.
 
@@ -148,7 +312,7 @@ The table below lists what is open in version 1.1, with its figure.
 Item                                       Figure and cause
 =========================================  ====================================================
 Slice power outside its SRAMs              29.51 mW against the release target of 28.6 mW
-                                           (section 4). Registers (13.18 mW) and the clock
+                                           (section 9). Registers (13.18 mW) and the clock
                                            network (8.97 mW) hold three quarters of it.
 Top drc, rules M4.W.3 and M4.S.2           3,959 M4.W.3 and 22 M4.S.2 markers, every one on
                                            the M4 pins of a kit SRAM inside a slice copy,
@@ -163,8 +327,8 @@ Slice hold at FF                           +5.3 ps at sign-off, 0.3 ps above the
                                            margin.
 =========================================  ====================================================
 
-6 Version 1.0
-=============
+11 Version 1.0
+==============
 
 Version 1.0 is the layout that ``make gds`` builds from commit fe50958,
 whose flow is that of commit 6fa93fd and whose RTL is frozen at commit
@@ -175,8 +339,8 @@ corner. The hand-off views are gathered by ``make handoff`` and described
 in the integration notes. It is rebuilt by checking out commit fe50958
 and running ``make signoff`` on an empty build folder.
 
-7 Sign-off verdicts of version 1.0
-==================================
+12 Sign-off verdicts of version 1.0
+===================================
 
 The table below gives the verdict of each level's whole ``signoff run`` on
 the layout of version 1.0.
@@ -194,8 +358,8 @@ report, the hold-class report, the scan shift simulation through all 8
 slice and 36 top chains, the four-state run of both netlists and the
 equivalence of both routed netlists to the RTL.
 
-8 Open items of version 1.0
-===========================
+13 Open items of version 1.0
+============================
 
 The table below lists what is open in version 1.0, with its figure.
 
@@ -224,8 +388,8 @@ Slice insertion margin                     297.3 ps at SS from the slice's pin, 
 Slice equivalence                          Any netlist value passes where the RTL gives x.
 =========================================  ====================================================
 
-9 Limits of the SRAM models
-===========================
+14 Limits of the SRAM models
+============================
 
 The kit's SRAMs (fakeram_256x128, fakeram_256x64 and fakeregfile_128x64)
 have one timing view, at typical conditions, and no layout. The
@@ -235,11 +399,11 @@ power is what their Liberty states, so power and static IR drop are
 estimates too. The deck draws them as their LEF pins, and LVS takes them
 as black boxes.
 
-10 Release run of version 1.0
+15 Release run of version 1.0
 =============================
 
 The release commit is fe50958. ``make signoff`` ran once from a fresh
 clone of it on an empty build folder, in 53 minutes, and ended with the
-verdicts of section 2. Its sign-off record, its reports and the GDS,
+verdicts of section 7. Its sign-off record, its reports and the GDS,
 netlists, DEF, SPEF and timing views of both levels equal those from
 which the README's figures were taken (run record of the release run).

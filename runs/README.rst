@@ -41,6 +41,8 @@ eee2a91 A   pdsc_slice  repair       +12.7      0          +8.1       3         
 eee2a91 D   pdsc_slice  repair       +6.4       0          +7.4       1           0      14,358      release11_trials.rst
 eee2a91     pdsc_slice  final        +19.3      0          +5.3       0           0      14,349      release11_trials.rst
 eee2a91     pdsc_top    final        +22.0      0          +13.2      0           0      1,681       release11_trials.rst
+22ac13d     pdsc_slice  final        +15.2      0          +3.5       39          0      14,571      release12.rst
+22ac13d     pdsc_top    final        +24.8      0          +11.9      0           0      1,753       release12.rst
 ==========  ==========  ===========  =========  =========  =========  ==========  =====  ==========  =================
 
 The repair rows time the routed database on the flow's own extraction.
@@ -58,8 +60,12 @@ recovery_trials.rst, and the gap between the slice's sign-off setup
 slack and the flat figure in flat_gap.rst. The trials of release 1.1 and
 the sign-off of its layout (rows of commit eee2a91; rows A and D are
 trials whose flow differs from that commit) stand in
-release11_trials.rst. The
-top's deck markers, their causes and fixes stand in top_drc.rst. The DRC
+release11_trials.rst. The closure of the spare-cell layouts of release
+1.2 stands in release12_trials.rst, the sign-off of its layout (rows of
+commit 22ac13d) in release12.rst, and the metal-only rehearsals in
+eco_rehearsals.rst. The overflow of the 22ac13d slice row is the final
+report's global route, which detailed routing cleared (0 router
+violations). The top's deck markers, their causes and fixes stand in top_drc.rst. The DRC
 column of the final rows counts router violations; the deck's markers are
 in the records.
 

@@ -62,7 +62,7 @@ register figures. Runs A and B counted them as registers. Run D reads the
 levels that ``make gds`` built from the flow of commit 6fa93fd (slice final
 and top final of 05:19 and 05:21 on 2026-12-24). Run E reads the levels of
 release 1.2, which ``make signoff`` built from the flow of commit
-RELEASE_COMMIT (slice final and top final of 01:18 and 01:19 on
+22ac13d (slice final and top final of 01:18 and 01:19 on
 2026-12-25), with the report script of the same commit.
 
 3 Results

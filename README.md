@@ -15,25 +15,35 @@ and FIFO, and the clock distribution. The design has 26 SRAM macros.
 
 The design is **not signed off**. pdsc_slice is signed off: its whole
 `signoff run` ends in SIGNOFF PASS. pdsc_top is not: its whole run ends in
-SIGNOFF OPEN, with 28 checks passed and drc open on two M4 rules. Those
+SIGNOFF OPEN, with 27 checks passed and drc open on two M4 rules. Those
 markers lie on the SRAMs inside the slice copies, which the sign-off's
 deck does not draw at the top, and they stand in signoff/pending as
 limits of the sign-off command ('tool:'), with `make nested-markers` as
 the check that stands in (runs/top_drc.rst).
 
-This checkout builds release 1.1 (doc/release.rst), the layout of the
-flow of commit eee2a91 on the RTL and testbench of release 1.0. It
-repairs hold on routed wires alone, drives the slice's clock leaves with
-BUFx10 and hangs the top's output FIFO SRAM clocks ahead of their
-writers. Against release 1.0 it has 2.7 times less hold-buffer area in
-the slice, 12,294 fewer placed cells, 0.57 mW less slice power, more
-setup margin at both levels and flat, more hold at FF and 4.3 ps more
-insertion margin in the slice, and it misses its power target
-of 28.6 mW outside the SRAMs at 29.51 mW (see Open items). A `make
-signoff` from a fresh clone of release commit 5a40246 on an empty build
-folder took 56 minutes and gave the same verdicts, the same figures and
-the same GDS byte for byte (runs/release11.rst). Release 1.0 is rebuilt
-by checking out commit fe50958 and running `make signoff`.
+This checkout builds release 1.2 (doc/release.rst), the layout of the
+flow of commit 22ac13d on the RTL and testbench of release 1.0. It adds
+spare cells to the base layers of both levels (42 clusters and 2,574
+cells in each slice, 37 clusters and 568 cells in the top) and a
+metal-only change stage, `make eco`, that maps a patched RTL onto them
+and routes it on M2 and M3 with every cell and every other wire in place
+(doc/eco.rst). A `make signoff` from a fresh clone of commit 22ac13d on an
+empty build folder took 69 minutes, ended in the verdicts above, and
+built the same DEF, netlists, SPEF and spare lists as the working
+checkout, byte for byte (runs/release12.rst); the figures below come from
+that run. Against release 1.1 the slice keeps its setup and hold-buffer
+targets and misses two margins: hold at FF (+3.5 ps against 5) and the
+latest register's distance from its 300 ps budget (4.3 ps against 5), see
+Open items. Release 1.1 is rebuilt by checking out commit c4a355c, and
+release 1.0 by checking out commit fe50958, each with `make signoff`.
+
+The slice's rehearsal change (rate control, three new registers on spare
+flops) closes in metal alone: 39 spares and 68 rerouted nets on M2 and M3, 0
+cells added, removed, moved or resized, and its whole sign-off ends in
+SIGNOFF PASS with the frozen check, at the release's slack. The top's rehearsal change
+(the configuration source) is refused by the stage: its patch needs 30
+OA21 and 24 AO21 within 50 um of its registers, where the top's spares,
+bound to 3% of its area, hold 14 and 15 (runs/eco_rehearsals.rst).
 
 Both levels are built at full size from the frozen RTL to GDS by `make gds`.
 The slice has its own clock tree, on M4 and M5 and balanced again on its
@@ -51,18 +61,17 @@ through all 8 slice and 36 top chains of the routed netlists, and the
 four-state run finds no unknown control output after reset.
 
 Table 1 gives the targets against the measured figures. Unless a row says
-otherwise, figures come from the whole sign-off runs of both levels on the
-layout that `make signoff` built from commit eee2a91, and from the
-reports, breakdown and hold classes of the same run
-(runs/release11_trials.rst, doc/release.rst, section 3). The SRAMs
+otherwise, figures come from the whole sign-off runs of both levels in the
+release run of commit 22ac13d, and from the reports, breakdown and hold
+classes of the same run (runs/release12.rst, doc/release.rst, section 3). The SRAMs
 have typical timing views only, so paths through them, power and IR drop
 are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Clock, setup at SS, func | 680 ps, slack at least 0 | slice +19.3 ps; top +22.0 ps (sign-off); flat +15.6 ps | met |
-| Hold with 5% OCV, SS and FF | slack at least 0 | slice +20.3 / +5.3 ps; top +29.0 / +13.2 ps; flat +21.5 / +8.1 ps, between levels +74.3 / +54.6 ps | met |
-| Cells as placed | about 305,000 | 354,421 placed (4 x 85,763 + 11,369), 317,228 synthesized; of each slice's 85,763: 19,003 registers, 216 clock gates, 57,652 logic cells (11,912 of them resized or Vt-swapped), 991 clock tree buffers, 1,303 hold buffers, 5,964 repair buffers, 634 port and tie cells (`make breakdown`) | 16% over the estimate, open |
+| Clock, setup at SS, func | 680 ps, slack at least 0 | slice +15.2 ps; top +24.8 ps (sign-off); flat +9.0 ps | met |
+| Hold with 5% OCV, SS and FF | slack at least 0 | slice +19.3 / +3.5 ps; top +23.6 / +11.9 ps; flat +17.4 / +7.2 ps, between levels +85.3 / +60.4 ps | met |
+| Cells as placed | about 305,000 | 360,779 placed (4 x 88,523 + 12,244), 317,228 synthesized; of each slice's 88,523: 19,003 registers, 216 clock gates, 57,687 logic cells (11,433 of them resized or Vt-swapped), 946 clock tree buffers, 1,411 hold buffers, 6,048 repair buffers, 638 port and tie cells, 2,574 spare cells; the top's 12,244 hold 568 spare cells (`make breakdown`) | 18% over the estimate (15% without spares), open |
 | SRAM macros | 26 | 26 | met |
 | Throughput | 4,000 pixels per 1,000 offered cycles | 4,000 (bench run test=workload) | met |
 | Rate loop | 8 cycles at full rate | 8 cycles | met in RTL and bench |
@@ -70,13 +79,13 @@ are estimates.
 | Slice outline (goal) | 28,060 to 28,960 um2 | 228.096 x 125.820 um, 28,699 um2 | met |
 | Top outline (goal) | at most 150,000 um2, about 2:1, long side south | 546.048 x 270.540 um, 147,727 um2, 2.02:1 | met |
 | Channels between partitions | at most 12 um | 10.26 um | met |
-| SLVT share | at most 32% of cells | slice 15.0%, top 3.5% | met |
-| Hold buffers | under 7% of cell area | 0.94% of the whole design (slice 0.62%, 1,303 cells, 89.29 um2) | met |
-| Slice clock | 300 ps insertion, 50 ps skew | 293.0 ps largest insertion from the slice pin at SS, 274.6 ps mean (flat clock report); registers spread 36.0 ps; sign-off's skew 37.2 ps | met, 7.0 ps of margin |
-| Top clock | 640 ps insertion, 120 ps skew, 10 ps tap spread, top registers 50 ps | 469.0 ps largest insertion at SS, design's registers spread 54.3 ps, tap spread 1.4 ps, the top's own registers 29.5 ps | met |
-| Static IR drop | 3% in all (1% slice, 2% top) | slice 0.88%; top 1.36% (sign-off, on the bump points) | met |
-| Power, workload at TT | none | 307.4 mW, 4 x 65.4 mW of it in the slices; of each slice's 29.5 mW outside its SRAMs, 13.2 mW in registers, 9.0 mW in the clock network, 6.1 mW in logic, 1.2 mW in repair buffers and 0.05 mW in hold buffers (`make breakdown`) | estimate; release 1.1 target of 28.6 mW missed |
-| DRC and LVS | kit deck, no marker | slice: no marker in the 60 of 299 windows drawn, LVS passes; top: LVS passes, 3,959 M4.W.3 and 22 M4.S.2 markers on the SRAM abstracts inside the slices in 308 of 1,540 windows, no other rule (tool: pending, stand-in passes) | slice met; top open |
+| SLVT share | at most 32% of cells | slice 15.3%, top 3.9% | met |
+| Hold buffers | under 7% of cell area | slice 0.66% (1,411 cells, 95.89 um2), top 12.0% of its own cells (3,165, 210.00 um2), 1.0% of the whole design | met |
+| Slice clock | 300 ps insertion, 50 ps skew | 295.7 ps largest insertion from the slice pin at SS, 268.3 ps mean (flat clock report); registers spread 44.7 ps; sign-off's skew 44.9 ps | met, 4.3 ps of margin |
+| Top clock | 640 ps insertion, 120 ps skew, 10 ps tap spread, top registers 50 ps | 482.7 ps largest insertion at SS, design's registers spread 74.5 ps, tap spread 1.3 ps, the top's own registers 43.9 ps | met |
+| Static IR drop | 3% in all (1% slice, 2% top) | slice 0.75%; top 1.36% (sign-off, on the bump points) | met |
+| Power, workload at TT | none | 307.3 mW, 4 x 65.3 mW of it in the slices; of each slice's 29.4 mW outside its SRAMs, 13.2 mW in registers, 8.7 mW in the clock network, 6.1 mW in logic, 1.2 mW in repair buffers, 0.07 mW in hold buffers and 0.07 mW in spare cells (`make breakdown`) | estimate; release 1.1 target of 28.6 mW missed |
+| DRC and LVS | kit deck, no marker | slice: no marker in the windows drawn, LVS passes; top: LVS passes, 4,037 M4.W.3 and 30 M4.S.2 markers on the SRAM abstracts inside the slices, no other rule (tool: pending, stand-in passes) | slice met; top open |
 
 ## Tools
 
@@ -102,6 +111,8 @@ library only) are also needed. All of them come with the machine image.
 | `make equiv`, `make scan-sim`, `make xcheck` | Equivalence, scan shift and four-state runs |
 | `make check-floorplan` | The placed levels against the floorplan and scan targets |
 | `make breakdown` | Placed cells, area and power of both levels by class, from the sign-off's power table |
+| `make eco CHANGE=tests/eco/NAME`, `make eco-signoff CHANGE=...` | A metal-only change on the spares of a routed level, and the sign-off of the changed level, in a copy under build/metal_eco (doc/eco.rst) |
+| `make eco-case CHANGE=tests/eco/NAME` | The change's directed case fails on the released RTL and passes on the patched one |
 | `make nested-markers` | The top's M4 deck markers against the SRAM abstracts inside the slices, after the top's sign-off |
 | `python3 model/gen_cases.py` | Writes the test cases in tests/cases from the reference model |
 | `signoff run signoff/pdsc_top.toml` | The sign-off of a level (pdsc_slice first) |
@@ -111,9 +122,11 @@ constraints and taps to their limits by the early sign-off, takes both
 levels through detailed routing and GDS and fails on an unrouted net, a
 router violation or a negative slack that signoff/pending does not list,
 and runs coverage, mutants, equivalence, the four-state and the scan shift
-runs. A rehearsal of `.ci/run` in a fresh clone of commit 28d2628 with
-an empty HOME passed all 17 steps in 38 minutes; the commits after it
-change only the README. Results go to build/,
+runs, the rehearsal cases of the metal-only stage and the slice's
+rehearsal change through that stage with its frozen, routing and slack
+checks. The last rehearsal of `.ci/run` in a fresh clone (commit 28d2628,
+release 1.1, 17 steps in 38 minutes) predates the six steps that release
+1.2 added; `.ci/run` was not rehearsed at the commits of release 1.2. Results go to build/,
 which is never committed.
 
 ## Documents
@@ -125,27 +138,38 @@ which is never committed.
 | doc/integration.rst | Pin order and the hand-off views |
 | doc/clock_tree.rst | The slice tree and the top's H-tree, with measured arrivals |
 | doc/design_review.rst | Review findings and the test or run that covers each |
-| doc/release.rst | Release notes of versions 1.1 and 1.0: commits, verdicts, the comparison of the two, open items and the SRAM models' limits |
+| doc/eco.rst | Spare cells of both levels and how to make a metal-only change on them |
+| doc/release.rst | Release notes of versions 1.2, 1.1 and 1.0: commits, verdicts, comparisons, rehearsals, open items and the SRAM models' limits |
 | runs/README.rst | Table of implementation runs and their records |
 
 ## Open items
 
-- Release 1.1 misses its power target: the slice draws 29.51 mW outside
-  its SRAMs at TT on the workload, against at most 28.6 mW (30.08 mW in
-  release 1.0). Three attempts were made: the clock network's sizing
-  (0.52 mW recovered in the clock tree buffers; smaller tree buffers cost
-  up to 32 ps of insertion), sizing and Vt recovery of the logic (0.04 mW,
-  for 9 ps of setup), and clock gating in synthesis of the 1,312 registers
-  that are clocked every cycle, which changed the placement and left the
-  tree up to two levels deeper or the routes short of setup. Registers
-  (13.18 mW) and the clock network (8.97 mW) hold three quarters of the
-  power outside the SRAMs (runs/release11_trials.rst). The target is
-  listed here and in the release notes, not in signoff/pending: the
-  sign-off command refuses a pending row whose key names none of its
-  checks, and fails one under its power check, which has no limit to
-  miss. Every other target of release 1.1
-  is met (doc/release.rst, section 4).
-- The top's drc: 3,959 M4.W.3 and 22 M4.S.2 markers, each on the M4 pins
+- The slice's hold at FF is +3.5 ps at sign-off, against the 5 ps margin
+  that release 1.1 kept (+5.3 ps there). The worst paths are the line
+  buffers' write data into u_lbuf.u_ram0, inside the placement region of
+  the line-buffer channel, where the routed repair places no hold cell.
+  Three attempts (10 ps of hold kept in the repair, the SRAM clocks a
+  fourth buffer up, more hold uncertainty at the SRAM clock pins) did not
+  close it (runs/release12_trials.rst).
+- The slice's latest register stands 4.3 ps inside its 300 ps budget,
+  against 5 ps (7.0 ps in release 1.1); the registers spread 44.7 ps at
+  SS, against 36.0 ps before the spare clusters.
+- The top's rehearsal change can't be made in metal alone within the
+  stage's 25 um reach: the top's spares are bound to 3% of its cell area
+  and were enlarged once for this change (runs/eco_rehearsals.rst).
+- Spare flip-flops stand only where a register of the ungated tree is
+  within 10 um (38 in each slice, 15 in the top); the west of the slice,
+  the gated line buffers, has none within 25 um, and a new register there
+  would be refused (doc/eco.rst, section 3).
+- Release 1.1's power target is still missed: the slice draws 29.44 mW
+  outside its SRAMs at TT on the workload, against at most 28.6 mW
+  (29.51 mW in release 1.1), 0.073 mW of it in the spare cells. The three
+  attempts of release 1.1 stand (runs/release11_trials.rst). The target
+  now stands in signoff/pending as a row of the project's own, keyed
+  target:slice_power_outside_srams; the sign-off read it, named it
+  nowhere and passed the slice, where rows keyed by the level's name had
+  stopped it with SIGNOFF ERROR or failed its power check in release 1.1.
+- The top's drc: 4,037 M4.W.3 and 30 M4.S.2 markers, each on the M4 pins
   of an SRAM inside a slice copy: the slice grid's 96 nm M4 pads on the
   SRAM supply rails, and the gap between a wire that ends on an SRAM pin
   and the pad on the rail beside it. The slice's own run draws the SRAMs
@@ -162,14 +186,7 @@ which is never committed.
   unreachable by a stream that keeps the frame rule and is reached by
   frames of 11 beats; its proof for legal frames had no verdict after 16
   minutes, and no case catches it (runs/mutants.rst).
-- The slice's hold at FF is +5.3 ps at sign-off, 0.3 ps above the 5 ps
-  margin of release 1.1; the routed repair keeps 8 ps on its own
-  estimate, which reads hold better than the full extraction.
-- The slice's clock figures rest on balance rounds that vary by a few ps
-  when the routes change: the latest register stands 7.0 ps inside its
-  300 ps budget in this build, and trials with other routes put it up to
-  3.5 ps later (runs/release11_trials.rst).
-- The flat setup figure (+15.6 ps) stands 3.7 ps under the slice's
+- The flat setup figure (+9.0 ps) stands 6.2 ps under the slice's
   sign-off figure. The flow's parasitics carry 9.7% more capacitance than
   the sign-off's extraction, and the router's timer takes more gate inputs
   as switching together when the slice sits under a parent
