@@ -126,7 +126,23 @@ The three attempts at the hold margin are builds 4, 5 and 6 (hold kept at
 10 ps, SRAM clocks lifted, SRAM hold uncertainty); none is kept, and both
 misses stand open in the README.
 
-5 Not run
+5 Checks of the stages
+======================
+
+The placement and final stages stop when a spare leaves its tie net or
+drives a net, or when a point of the rows lies more than 20 um from a
+cluster; a trial with two clusters only stopped at placement on 221.1 um.
+The clock stage stops when a spare flop stands more than 20 um from its
+ungated register; a run between builds 6 and 7, which chose the clusters
+with flops before legalization, stopped there on 43.7 um. The stage's configuration
+script refuses a bench list without runs, a full list with no run of the
+directed test, and a routing report without its kept layers (each tried
+once on a bad file). ``make check-floorplan`` on the release layout
+passed every item at both levels, with the spare flops counted off the
+scan chains (38 in the slice, 15 in the top), and ``make
+check-floorplan-fails`` failed as it must.
+
+6 Not run
 =========
 
 No build tried the line-buffer channel regions with room for hold cells,
