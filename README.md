@@ -126,7 +126,13 @@ runs, the rehearsal cases of the metal-only stage and the slice's
 rehearsal change through that stage with its frozen, routing and slack
 checks. The last rehearsal of `.ci/run` in a fresh clone (commit 28d2628,
 release 1.1, 17 steps in 38 minutes) predates the six steps that release
-1.2 added; `.ci/run` was not rehearsed at the commits of release 1.2. Results go to build/,
+1.2 added, and the whole of `.ci/run` was not rehearsed at the commits of
+release 1.2. Of its steps, these ran on the release layout of commit
+22ac13d: the early sign-off of both placed levels, `make check-floorplan`
+and `check-floorplan-fails`, `make eco` on the slice's change with the
+frozen, routing and slack checks of its copy, and `make eco-case
+ECO_ALL=1` on that change; `make eco-case-fails` and the logic step's
+bad input passed where they were written (runs/eco_rehearsals.rst). Results go to build/,
 which is never committed.
 
 ## Documents
