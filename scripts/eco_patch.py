@@ -26,6 +26,7 @@ import functools
 import glob
 import gzip
 import hashlib
+import itertools
 import os
 import re
 import subprocess
@@ -1267,7 +1268,8 @@ def cone_leaves(patched, start, leaves):
     return found
 
 
-RESUB_FORMS = {("and", 0): "o & s", ("and", 1): "o & !s", ("or", 0): "o | s", ("or", 1): "o | !s"}
+RESUB_FORMS = {("and", 0): "o & s", ("and", 1): "o & !s", ("or", 0): "o | s", ("or", 1): "o | !s",
+               ("mux", 0): "s ? v : o"}
 
 
 def cone_size(patched, index, nets, new_regs, cache):
@@ -1316,7 +1318,10 @@ def find_resubstitutions(patched, routed, index, targets, skip, new_regs, limit=
     The new function n must equal o & s or o | s (s or its inverse) on every
     pattern, where s is one net of the patched netlist or the AND of two of
     them, either polarity; a constant k selected by s (n = s ? k : o) is one
-    of these forms. The condition with the smallest cone wins, and one shared
+    of these forms. An endpoint with none of them may take a net v in place
+    of its old net wherever s holds (n = s ? v : o, v one net of either
+    polarity), which a data word's new source or a register's new load
+    condition is. The condition with the smallest cone wins, and one shared
     by more endpoints wins a tie. A resubstitution is taken even where the
     walk-back has fewer gates, because the walk-back taps the old logic's
     inner nets and rebuilds its last stages away from their drivers."""
@@ -1338,6 +1343,8 @@ def find_resubstitutions(patched, routed, index, targets, skip, new_regs, limit=
         usable_here[target["net"]] = False
         found = []
         for form, inverted in RESUB_FORMS:
+            if form == "mux":
+                continue
             if form == "and" and (new_value & ~old_value).any():
                 continue
             if form == "or" and (old_value & ~new_value).any():
@@ -1369,32 +1376,100 @@ def find_resubstitutions(patched, routed, index, targets, skip, new_regs, limit=
         for terms, form, inverted in found[:tried]:
             size = cone_size(patched, index, [net for net, _ in terms], new_regs, cache)
             if size is not None:
-                sized.append((size + len(terms), terms, form, inverted))
+                sized.append((size + len(terms), terms, form, inverted, None))
+        if not sized:
+            sized = mux_resubstitutions(patched, index, values, usable_here, old_value, new_value,
+                                        new_regs, cache, limit, tried)
         if sized:
             options[number] = (old, sized)
     shared = {}
     for old, sized in options.values():
-        for terms in {tuple(sorted(net for net, _ in terms)) for _, terms, _, _ in sized}:
+        for terms in {tuple(sorted(net for net, _ in entry[1])) for entry in sized}:
             shared[terms] = shared.get(terms, 0) + 1
     chosen = {}
     for number, (old, sized) in options.items():
-        size, terms, form, inverted = min(sized, key=lambda entry: (
-            entry[0], -shared[tuple(sorted(net for net, _ in entry[1]))], entry[1]))
+        size, terms, form, inverted, value = min(sized, key=lambda entry: (
+            entry[0], -shared[tuple(sorted(net for net, _ in entry[1]))], entry[1], entry[4] or ()))
         fallback = cone_size(patched, index, [targets[number]["net"]], new_regs, cache)
         chosen[number] = {"old": old, "terms": terms, "form": form, "inverted": inverted,
-                          "size": size, "fallback": fallback}
+                          "value": value, "size": size, "fallback": fallback}
     return chosen
 
 
+def mux_resubstitutions(patched, index, values, usable, old_value, new_value, new_regs, cache, limit, tried,
+                        pairs=30, candidates=24):
+    """Conditions s and nets v with n = s ? v : o on every pattern, each sized by its cone.
+
+    s is 1 wherever n and o differ; where s is 1, v (or its inverse) equals n.
+    A condition of one literal is tried first, the AND of two only when no
+    single literal has a v."""
+    differ = old_value ^ new_value
+    literals = []
+    for inverted in (0, 1):
+        words = values ^ ALL_ONES if inverted else values
+        covers = usable & ~(differ & ~words).any(axis=1)
+        literals += [(int(net), inverted) for net in np.flatnonzero(covers)]
+    if not literals:
+        return []
+    words = np.array([values[net] ^ ALL_ONES if inverted else values[net] for net, inverted in literals])
+    # the tightest conditions leave the most nets to serve as v
+    order = np.argsort(ones(words), kind="stable")[:limit]
+    literals, words = [literals[i] for i in order], words[order]
+    singles = []
+    for position, (net, _) in enumerate(literals):
+        size = cone_size(patched, index, [net], new_regs, cache)
+        if size is not None:
+            singles.append((size, position))
+    singles.sort()
+
+    def values_under(care):
+        found = []
+        for inverted in (0, 1):
+            target = new_value ^ ALL_ONES if inverted else new_value
+            fits = usable & ~((values ^ target) & care).any(axis=1)
+            for net in np.flatnonzero(fits)[:4 * candidates]:
+                found.append((int(net), inverted))
+        return found
+
+    def sized_values(terms, care):
+        entries = []
+        base = [net for net, _ in terms]
+        for value in values_under(care)[:candidates]:
+            if value[0] in base:
+                continue
+            size = cone_size(patched, index, base + [value[0]], new_regs, cache)
+            if size is not None:
+                entries.append((size + len(terms) + 2, terms, "mux", 0, value))
+        return entries
+
+    sized = []
+    for _, position in singles[:tried]:
+        sized += sized_values((literals[position],), words[position])
+    if sized:
+        return sized
+    for first in range(min(pairs, len(singles))):
+        for second in range(first + 1, min(pairs, len(singles))):
+            a, b = singles[first][1], singles[second][1]
+            care = words[a] & words[b]
+            sized += sized_values(tuple(sorted((literals[a], literals[b]))), care)
+    return sized
+
+
 def resub_rows(resub):
-    """SOP rows of a resubstituted target over its old net and its condition literals."""
-    width = 1 + len(resub["terms"])
+    """SOP rows of a resubstituted target over its old net, its condition literals and its value net."""
+    mux = resub["form"] == "mux"
+    width = 1 + len(resub["terms"]) + mux
     table = 0
     for row in range(1 << width):
         old = row & 1
         condition = all((row >> (1 + i) & 1) ^ inverted for i, (_, inverted) in enumerate(resub["terms"]))
         condition ^= bool(resub["inverted"])
-        if (old and condition) if resub["form"] == "and" else (old or condition):
+        if mux:
+            value = (row >> (width - 1) & 1) ^ resub["value"][1]
+            result = value if condition else old
+        else:
+            result = (old and condition) if resub["form"] == "and" else (old or condition)
+        if result:
             table |= 1 << row
     return sop_rows(table, width)
 
@@ -1457,6 +1532,116 @@ def write_genlib(path, kinds, cells, weights):
     return gates
 
 
+def variant_tables(kinds, cells):
+    """Truth table of each genlib gate over its used inputs, in their order."""
+    tables = {}
+    for kind, master in sorted(kinds.items()):
+        for tied, used, tree, pin in spare_variants(cells[master]):
+            name = kind if not tied else kind + "__" + "_".join(tied)
+            tables[name] = truth_table(compile_tree(tree, used), len(used))
+    return tables
+
+
+def permuted_table(table, width, order, inverted, out_inverted):
+    """Table of g(x) = f(y) ^ out, y[i] = x[order[i]] ^ inverted[i]."""
+    result = 0
+    for row in range(1 << width):
+        inner = 0
+        for i in range(width):
+            if (row >> order[i] & 1) ^ inverted[i]:
+                inner |= 1 << i
+        if (table >> inner & 1) ^ out_inverted:
+            result |= 1 << row
+    return result
+
+
+def rebalance(mapped_gates, library, tables, available):
+    """Gates of a function used beyond its free spares, rebuilt on another function with spares left.
+
+    Each such gate becomes one gate of another function on the same inputs,
+    in any order, with inverters at some inputs or at its output; an input's
+    inverse that the mapping already has is taken without a new inverter.
+    Returns the new gate list, or None when some function stays short."""
+    gates = [(gate, dict(pins)) for gate, pins in mapped_gates]
+    inverter = next((name for name, (kind, tied, used, pin) in library.items()
+                     if tables.get(name) == 1 and len(used) == 1), None)
+    used = {}
+    for gate, pins in gates:
+        if gate in library:
+            used[library[gate][0]] = used.get(library[gate][0], 0) + 1
+    if all(count <= available[kind] for kind, count in used.items()):
+        return gates
+    if inverter is None:
+        return None
+    inverse = {}
+    for gate, pins in gates:
+        if gate == inverter:
+            kind, tied, inputs, out = library[gate]
+            inverse.setdefault(pins[inputs[0]], pins[out])
+            inverse.setdefault(pins[out], pins[inputs[0]])
+    fresh = 0
+    result = []
+    for gate, pins in gates:
+        if gate not in library or used[library[gate][0]] <= available[library[gate][0]]:
+            result.append((gate, pins))
+            continue
+        kind, tied, inputs, out = library[gate]
+        width, table = len(inputs), tables[gate]
+        best = None
+        for other, (other_kind, other_tied, other_inputs, other_out) in sorted(library.items()):
+            if other_kind == kind or len(other_inputs) != width or other == inverter:
+                continue
+            if used.get(other_kind, 0) >= available[other_kind]:
+                continue
+            for order in itertools.permutations(range(width)):
+                for mask in range(1 << width):
+                    flags = [mask >> i & 1 for i in range(width)]
+                    for out_inverted in (0, 1):
+                        if permuted_table(tables[other], width, order, flags, out_inverted) != table:
+                            continue
+                        new_inverters = out_inverted + sum(1 for i in range(width)
+                                                           if flags[i] and pins[inputs[order[i]]] not in inverse)
+                        if used.get(library[inverter][0], 0) + new_inverters \
+                                > available[library[inverter][0]]:
+                            continue
+                        cost = (new_inverters, other)
+                        if best is None or cost < best[0]:
+                            best = (cost, other, order, flags, out_inverted)
+        if best is None:
+            result.append((gate, pins))
+            continue
+        _, other, order, flags, out_inverted = best
+        other_kind, other_tied, other_inputs, other_out = library[other]
+        new_pins = {}
+        for i in range(width):
+            signal = pins[inputs[order[i]]]
+            if flags[i]:
+                if signal not in inverse:
+                    fresh += 1
+                    inverse[signal] = f"w_eco_inv{fresh}"
+                    inverse[inverse[signal]] = signal
+                    inv_inputs, inv_out = library[inverter][2], library[inverter][3]
+                    result.append((inverter, {inv_inputs[0]: signal, inv_out: inverse[signal]}))
+                    used[library[inverter][0]] = used.get(library[inverter][0], 0) + 1
+                signal = inverse[signal]
+            new_pins[other_inputs[i]] = signal
+        if out_inverted:
+            fresh += 1
+            inner = f"w_eco_out{fresh}"
+            new_pins[other_out] = inner
+            inv_inputs, inv_out = library[inverter][2], library[inverter][3]
+            result.append((inverter, {inv_inputs[0]: inner, inv_out: pins[out]}))
+            used[library[inverter][0]] = used.get(library[inverter][0], 0) + 1
+        else:
+            new_pins[other_out] = pins[out]
+        result.append((other, new_pins))
+        used[kind] -= 1
+        used[other_kind] = used.get(other_kind, 0) + 1
+    if any(count > available[kind] for kind, count in used.items()):
+        return None
+    return result
+
+
 @functools.lru_cache(maxsize=None)
 def sop_rows(table, width):
     rows = []
@@ -1494,7 +1679,9 @@ def write_patch_blif(path, patched, leaves, gates, chosen, outputs, new_reg_inde
         if not resub:
             lines += [f".names p{net} {output}", "1 1"]
             continue
-        lines.append(f".names r{resub['old']} " + " ".join(f"p{net}" for net, _ in resub["terms"]) + f" {output}")
+        value = [f"p{resub['value'][0]}"] if resub["form"] == "mux" else []
+        lines.append(f".names r{resub['old']} " + " ".join([f"p{net}" for net, _ in resub["terms"]] + value)
+                     + f" {output}")
         lines += resub_rows(resub)
     lines.append(".end")
     with open(path, "w") as handle:
@@ -1507,8 +1694,8 @@ ABC_SCRIPTS = ("strash; dc2; dch -f; map -a", "strash; map -a",
 
 
 def run_abc(abc, folder, genlib, blif):
-    """Map the patch with a few ABC scripts and keep the one with the fewest gates."""
-    best = None
+    """Map the patch with a few ABC scripts: each script's mapping, fewest gates first."""
+    results = []
     for number, script in enumerate(ABC_SCRIPTS):
         mapped = f"mapped{number}.blif"
         command = f"read_library {genlib}; read_blif {blif}; {script}; write_blif {mapped}"
@@ -1520,10 +1707,8 @@ def run_abc(abc, folder, genlib, blif):
         if result.returncode or not os.path.exists(path):
             last = (result.stdout + result.stderr).strip().splitlines()[-1:] or ["no output"]
             fail(f"logic mapping by {abc} failed: {last[0]}")
-        found = read_mapped(path)
-        if best is None or len(found[0]) < len(best[0]):
-            best = found
-    return best
+        results.append(read_mapped(path))
+    return sorted(results, key=lambda found: len(found[0]))
 
 
 def read_mapped(path):
@@ -1696,6 +1881,9 @@ def place_with_repeaters(items, driver_of, targets, free, buffer_masters, reach,
     used_buffers = sum(1 for item in items if item.buffer)
     free_buffers = sum(1 for spare in free.values() if spare["master"] in buffer_masters)
     first = None
+    # Repeaters that leave the longest wire as long as before, one after
+    # another, mean that the spares near its ends are all taken.
+    best, stalled = None, 0
     for _ in range(4 * len(items) + 8):
         link(items, driver_of, targets, cached_points)
         assign_spares(items, free, reach, spare_points)
@@ -1703,6 +1891,13 @@ def place_with_repeaters(items, driver_of, targets, free, buffer_masters, reach,
         if first is None:
             first = (f"no free {free[worst.spare]['function']} spare within {reach:g} um of the pins that "
                      f"{worst.label} joins (best placement {worst.spare} at {worst.reach:.1f} um)")
+        if best is None or worst.reach < best - 0.5:
+            best, stalled = worst.reach, 0
+        else:
+            stalled += 1
+        if stalled >= 8:
+            fail(f"{first}; {stalled} repeaters left the longest wire at {worst.reach:.1f} um "
+                 f"({worst.label}), since the spares within reach of its ends are taken")
         if worst.reach <= reach:
             # Moves after a repeater leaves can free another one.
             for _ in range(4):
@@ -1728,7 +1923,9 @@ def place_with_repeaters(items, driver_of, targets, free, buffer_masters, reach,
         length, edge = max(edges, key=lambda entry: entry[0])
         if not buffer_masters or used_buffers >= free_buffers:
             fail(f"{first}, and spare buffers as repeaters did not bring it within reach")
-        repeater = Item(f"repeater for {worst.label}", buffer_masters, f"b{len(items)}")
+        base = getattr(worst, "base_label", worst.label)
+        repeater = Item(f"repeater {len(items)} for {base}", buffer_masters, f"b{len(items)}")
+        repeater.base_label = base
         repeater.buffer = True
         if edge[0] in ("input", "leaf"):
             repeater.inputs = {"A": worst.inputs[edge[1]]}
@@ -2308,7 +2505,10 @@ def attempt_patch(args, context, stimulus, log):
         target["roots"] = [net for net, _ in resub["terms"]] if resub else [target["net"]]
         target["output_key"] = target["net"]
         if resub:
-            target["output_key"] = ("resub", resub["old"], resub["terms"], resub["form"], resub["inverted"])
+            if resub["form"] == "mux":
+                target["roots"].append(resub["value"][0])
+            target["output_key"] = ("resub", resub["old"], resub["terms"], resub["form"], resub["inverted"],
+                                    resub["value"])
     if resubs:
         log.append(f"Resubstitution: {len(resubs)} of {len(targets)} changed endpoints join their old net "
                    f"with a condition net")
@@ -2382,23 +2582,40 @@ def attempt_patch(args, context, stimulus, log):
     flop_polarity = flop_polarities.pop() if flop_polarities else 0
     write_patch_blif(os.path.join(folder, "patch.blif"), patched, leaves, gates, chosen, outputs,
                      new_reg_index, flop_polarity)
+    # A function that the mapping needs more of than are free within reach
+    # costs more in the next round, by the ratio of the two, so that ABC
+    # decomposes it into functions that are left. Any script's mapping that
+    # fits is taken, the one with the fewest gates first.
     weights, fewest = {}, None
-    for attempt in range(8):
+    for attempt in range(12):
         library = write_genlib(os.path.join(folder, "spares.genlib"),
                                {kind: kinds[kind][0] for kind in available}, cells, weights)
-        mapped_gates, aliases, constants = run_abc(args.abc, folder, "spares.genlib", "patch.blif")
-        used = {}
-        for gate, pins in mapped_gates:
-            if gate in library:
-                used[library[gate][0]] = used.get(library[gate][0], 0) + 1
-        short = [kind for kind, count in used.items() if count > available[kind]]
-        if not short:
+        tables = variant_tables({kind: kinds[kind][0] for kind in available}, cells)
+        fitting, nearest = None, None
+        for mapped_gates, aliases, constants in run_abc(args.abc, folder, "spares.genlib", "patch.blif"):
+            used = {}
+            for gate, pins in mapped_gates:
+                if gate in library:
+                    used[library[gate][0]] = used.get(library[gate][0], 0) + 1
+            overflow = sum(count - available[kind] for kind, count in used.items() if count > available[kind])
+            balanced = rebalance(mapped_gates, library, tables, available)
+            if balanced is not None:
+                if overflow:
+                    log.append(f"Mapping: {overflow} gates of functions short within reach rebuilt on "
+                               f"functions with spares left")
+                fitting = (balanced, aliases, constants)
+                break
+            if nearest is None or overflow < nearest[0]:
+                nearest = (overflow, dict(used))
+        if fitting:
+            mapped_gates, aliases, constants = fitting
+            log.append(f"Mapping: round {attempt + 1} fits the free spares within {2 * args.reach:g} um")
             break
-        overflow = sum(count - available[kind] for kind, count in used.items() if count > available[kind])
-        if fewest is None or overflow < fewest[0]:
-            fewest = (overflow, dict(used))
-        for kind in short:
-            weights[kind] = weights.get(kind, 1.0) * 4
+        if fewest is None or nearest[0] < fewest[0]:
+            fewest = nearest
+        for kind, count in nearest[1].items():
+            if count > available[kind]:
+                weights[kind] = weights.get(kind, 1.0) * (1.0 + count / available[kind])
     else:
         needed = ", ".join(f"{count} {kind}" for kind, count in sorted(fewest[1].items()))
         found = ", ".join(f"{count} {kind}" for kind, count in sorted(available.items()))
@@ -2633,7 +2850,10 @@ def write_report(path, args, result, log):
             lines.append(f"  {describe(target['key'])}")
             condition = " & ".join(("!" if inverted else "") + names[net] for net, inverted in resub["terms"])
             form = RESUB_FORMS[(resub["form"], resub["inverted"])]
-            lines.append(f"      new = {form:8s} o {signal_net('r%d' % resub['old'])}, s {condition}, "
+            value = ""
+            if resub["form"] == "mux":
+                value = f", v {'!' if resub['value'][1] else ''}{names[resub['value'][0]]}"
+            lines.append(f"      new = {form:9s} o {signal_net('r%d' % resub['old'])}, s {condition}{value}, "
                          f"{resub['size']} gates against {resub['fallback']} walked back")
         lines.append("")
 
