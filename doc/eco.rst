@@ -142,11 +142,17 @@ build folder of its own:
 2. The patched RTL of the level is synthesized by the project's script.
 3. The logic step (scripts/eco_patch.py) compares the release's and the
    patched synthesized netlists by simulation on the same random values,
-   finds the endpoints whose function changed, walks their new cones back
-   to nets that exist in the routed netlist, maps the rest onto the
-   functions of the free spares within reach (ABC, on a library of the
-   spare functions), places each gate on the nearest free spare, and adds
-   spare buffers where a wire would pass the reach. It checks the patched
+   finds the endpoints whose function changed and joins each, where it
+   can, to its old next-state net under a condition (new = old & s,
+   old | s, or s ? v : old with v one net), else walks its new cone back
+   to nets that exist in the routed netlist. It maps the rest onto the
+   functions of the free spares within 50 um (ABC, on a library of the
+   spare functions); a function that the mapping needs more of than are
+   free is rebuilt on another function with spares left, with inverters
+   at its pins, or costs more in the next mapping round. It places each
+   gate on the nearest free spare, and adds spare buffers where a wire
+   would pass the reach, stopping when eight of them in a row leave the
+   longest wire as long as before. It checks the patched
    routed netlist against the patched synthesized one by simulation and
    by proof before it writes the edit list, and refuses with one line and
    no edit list when a function or flip-flop has no free spare in reach.
@@ -192,8 +198,11 @@ LEVEL/final.def, .v, .spef, .gds       the changed layout
 
 - Reach is 25 um, Manhattan, from a spare to the nearest pin of each net
   that it joins and of the endpoint that it drives. A change whose logic
-  needs more of a function than the free spares within reach hold is
-  refused, with the counts that it needed and found.
+  needs more gates than the free spares within 50 um hold, after
+  rebuilding short functions on others, is refused with the counts that
+  it needed and found; one whose gates fit there by function but not by
+  place, so that repeaters can't bring every wire within reach, is
+  refused with the longest wire that it would need.
 - Only the functions of section 1.1 exist. Others are decomposed into
   them, which costs cells: a wide and-or or a mux takes two to four spare
   gates.
