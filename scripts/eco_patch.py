@@ -1884,6 +1884,7 @@ def place_with_repeaters(items, driver_of, targets, free, buffer_masters, reach,
     # Repeaters that leave the longest wire as long as before, one after
     # another, mean that the spares near its ends are all taken.
     best, stalled = None, 0
+    gates = len(items)
     for _ in range(4 * len(items) + 8):
         link(items, driver_of, targets, cached_points)
         assign_spares(items, free, reach, spare_points)
@@ -1896,8 +1897,8 @@ def place_with_repeaters(items, driver_of, targets, free, buffer_masters, reach,
         else:
             stalled += 1
         if stalled >= 8:
-            fail(f"{first}; {stalled} repeaters left the longest wire at {worst.reach:.1f} um "
-                 f"({worst.label}), since the spares within reach of its ends are taken")
+            fail(f"{first}; the patch takes {gates} spares, and {stalled} repeaters left the longest wire at "
+                 f"{worst.reach:.1f} um ({worst.label}), since the spares within reach of its ends are taken")
         if worst.reach <= reach:
             # Moves after a repeater leaves can free another one.
             for _ in range(4):
