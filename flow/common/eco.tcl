@@ -50,6 +50,24 @@ set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clocks
 file delete -force $build_dir/5_before.rpt
 report_corners 5_before flow
 
+# ------------------------------------------------------ macro input hold
+# The repair places no cell inside a region that a group holds. A level
+# that names a target pads its macro inputs under it with a delay cell in
+# their channel (macro_hold.tcl) ahead of the repair, and is routed again,
+# so that the repair's rounds see the padded and rerouted level: padded
+# after them, the full reroute moved clock wires and left -1.0 ps of hold
+# at FF elsewhere.
+if {[info exists macro_hold_target] && [llength [info procs reroute_all]]} {
+  source $flow_dir/common/macro_hold.tcl
+  set padded [pad_macro_inputs $macro_hold_target $macro_hold_setup $macro_hold_cells]
+  puts "eco: $padded macro inputs under $macro_hold_target ps of hold at FF padded"
+  if {$padded > 0} {
+    detailed_placement
+    reroute_all
+    extract_parasitics -for_timing -ext_model_file $rules
+  }
+}
+
 # ------------------------------------------------------------------ repair
 # Each round repairs on extracted wires, routes the changed nets and
 # extracts again, and a round that loses is taken back. Hold is repaired
@@ -64,6 +82,7 @@ repair_routed_timing \
   -hold_margin  $eco_hold_margin \
   -extract_args [list -ext_model_file $rules] \
   -route_args   [list -bottom_routing_layer M2 -top_routing_layer [lindex [split $signal_layers -] 1]]
+
 set_dont_use {HB*}
 
 # ------------------------------------------------------------ router markers

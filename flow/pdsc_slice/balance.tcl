@@ -91,10 +91,27 @@ for {set round 0} {$round < 2} {incr round} {
   dict for {net arrivals} $leaves {
     if {[tcl::mathfunc::max {*}$arrivals] <= $insertion_cap} { continue }
     set driver [leaf_driver $net]
-    if {$driver eq "" || [[$driver getMaster] getName] ni {BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}} { continue }
-    $driver swapMaster [[ord::get_db] findMaster $fast_buffer]
+    if {$driver eq ""} { continue }
+    set late [tcl::mathfunc::max {*}$arrivals]
+    if {[[$driver getMaster] getName] in {BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}} {
+      $driver swapMaster [[ord::get_db] findMaster $fast_buffer]
+      incr sized
+      puts [format "balance: leaf %s sized up, latest register %.1f ps" [$net getName] $late]
+      continue
+    }
+    # A leaf that has the fast buffer already and hangs on a clock gate
+    # gets it one level up, on the gate's clock input: in release 1.2 the
+    # two leaves of u_bp_search.g_sad[7] stood 2 ps past the cap behind a
+    # BUFx10 that fed the gate and three other branches.
+    if {[[$driver getMaster] getName] ne $fast_buffer} { continue }
+    set gate [leaf_driver [[$driver findITerm A] getNet]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} { continue }
+    set feed [leaf_driver [[$gate findITerm CLK] getNet]]
+    if {$feed eq "" || [[$feed getMaster] getName] ni {BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}} { continue }
+    $feed swapMaster [[ord::get_db] findMaster $fast_buffer]
     incr sized
-    puts [format "balance: leaf %s sized up, latest register %.1f ps" [$net getName] [tcl::mathfunc::max {*}$arrivals]]
+    puts [format "balance: gate %s fed by a sized-up %s, latest register %.1f ps" \
+      [$gate getName] [$feed getName] $late]
   }
   puts [format "balance: tail round %d, %d leaves sized up" $round $sized]
   if {$sized == 0} { break }

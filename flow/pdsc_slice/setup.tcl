@@ -16,6 +16,14 @@ set pin_layer     M4
 # the 5 ps of release 1.1 left 5.8 ps in the flow's own report, and the
 # sign-off reads about 4 ps more.
 set eco_setup_margin 8
+# Macro inputs under this hold at FF ahead of the routed repair get a
+# delay cell in their channel (macro_hold.tcl), the smallest of the list
+# that brings them to the target while their setup at SS keeps
+# macro_hold_setup in hand. Read ahead of the repair, with its SRAM clock
+# uncertainty, 12 ps padded 210 inputs of the line buffers' SRAMs.
+set macro_hold_target 12.0
+set macro_hold_setup  60.0
+set macro_hold_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ---------------------------------------------------------------- macros
 set line_macros   {u_lbuf/u_ram0 u_lbuf/u_ram1 u_lbuf/u_ram2 u_lbuf/u_ram3}
