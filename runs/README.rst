@@ -43,6 +43,8 @@ eee2a91     pdsc_slice  final        +19.3      0          +5.3       0         
 eee2a91     pdsc_top    final        +22.0      0          +13.2      0           0      1,681       release11_trials.rst
 22ac13d     pdsc_slice  final        +15.2      0          +3.5       39          0      14,571      release12.rst
 22ac13d     pdsc_top    final        +24.8      0          +11.9      0           0      1,753       release12.rst
+0f375b2     pdsc_slice  final        +17.9      0          +6.4       1           0      14,569      release12.rst
+0f375b2     pdsc_top    final        +27.3      0          +11.5      0           0      1,660       release12.rst
 ==========  ==========  ===========  =========  =========  =========  ==========  =====  ==========  =================
 
 The repair rows time the routed database on the flow's own extraction.
@@ -62,10 +64,10 @@ the sign-off of its layout (rows of commit eee2a91; rows A and D are
 trials whose flow differs from that commit) stand in
 release11_trials.rst. The closure of the spare-cell layouts of release
 1.2 stands in release12_trials.rst, the sign-off of its layout (rows of
-commit 22ac13d) in release12.rst, and the metal-only rehearsals in
-eco_rehearsals.rst. The overflow of the 22ac13d slice row is the final
-report's global route, which detailed routing cleared (0 router
-violations). The top's deck markers, their causes and fixes stand in top_drc.rst. The DRC
+commit 0f375b2, which replaced the first layout of commit 22ac13d) in
+release12.rst, and the metal-only rehearsals in eco_rehearsals.rst. The
+overflow of the 22ac13d and 0f375b2 slice rows is the final report's
+global route, which detailed routing cleared (0 router violations). The top's deck markers, their causes and fixes stand in top_drc.rst. The DRC
 column of the final rows counts router violations; the deck's markers are
 in the records.
 
