@@ -107,24 +107,25 @@ refused (runs/eco_rehearsals.rst).
 4 Release layout
 ================
 
-Build 8 is the release layout, the flow of commit 22ac13d. Its whole
-sign-off, from a fresh clone (runs/release12.rst), reads setup +15.2 ps
-and hold +3.5 ps at FF in the slice, and setup +24.8 ps and hold
-+11.9 ps in the top; flat setup is +9.0 ps and flat hold at FF +7.2 ps.
-The flat clock report puts the slice's latest register at 295.7 ps.
+Build 8, the flow of commit 22ac13d, was first released; its whole
+sign-off from a fresh clone read setup +15.2 ps and hold +3.5 ps at FF in
+the slice, and the flat clock report put the slice's latest register at
+295.7 ps. Build 12 (section 6), the flow of commit 0f375b2, replaced it.
+Its whole sign-off from a fresh clone (runs/release12.rst) reads setup
++17.9 ps and hold +6.4 ps at FF in the slice, and setup +27.3 ps and hold
++11.5 ps in the top; flat setup is +9.8 ps and flat hold at FF +8.1 ps.
+The slice's hold at FF met release 1.1's 5 ps margin at the fourth
+attempt, after builds 4, 5 and 6 (hold kept at 10 ps, SRAM clocks
+lifted, SRAM hold uncertainty) had not.
 
-Two of release 1.1's margins are missed:
-
-- Slice hold at FF, +3.5 ps against 5 ps. The worst paths are the line
-  buffers' write data into u_lbuf.u_ram0, inside the channel region,
-  where the repair places no hold cell and the SRAM clock can't move
-  earlier without delaying the line buffer's gated leaves (build 5).
-- The slice's latest register, 295.7 ps, 4.3 ps inside the 300 ps budget
-  against 5 ps. Release 1.1 stood at 293.0 ps with the same tree stage.
-
-The three attempts at the hold margin are builds 4, 5 and 6 (hold kept at
-10 ps, SRAM clocks lifted, SRAM hold uncertainty); none is kept, and both
-misses stand open in the README.
+One of release 1.1's margins stays missed: the flat clock report puts
+the slice's latest register at 295.5 ps, 4.5 ps inside the 300 ps budget
+against 5 ps (293.0 ps in release 1.1, 295.7 ps in build 8). Two rules
+aimed at it (section 6): the tail's sizing of the buffer that feeds a
+late clock gate (builds 10 and 12), and the padding ahead of the balance
+rounds (build 13). The tree of the spare-cell layouts has 13 levels
+against 12 in release 1.1, and every full reroute of the slice moves the
+latest register by several ps either way.
 
 5 Checks of the stages
 ======================
@@ -142,8 +143,64 @@ passed every item at both levels, with the spare flops counted off the
 scan chains (38 in the slice, 15 in the top), and ``make
 check-floorplan-fails`` failed as it must.
 
-6 Not run
+6 Hold cells in the channels
+============================
+
+Four more builds, each from the same route as build 8 (the flow's stages
+are deterministic at 8 threads: the DEFs up to the route equal build 8's
+byte for byte), tried the line buffers' SRAM write data with hold cells
+that join the channel's group, and a tail rule of the balance rounds for
+a late leaf behind a clock gate.
+
+=====  ======================================================  ========  =========  ==========  ===========
+Build  Change                                                  Setup SS  Hold FF    Latest reg  Spread SS
+=====  ======================================================  ========  =========  ==========  ===========
+9      HB1 at 100 macro inputs under 14 ps after the repair    +11.8     -1.0       302.4       41.7
+10     HB1 at 210 macro inputs under 12 ps ahead of the repair +20.2     +4.2       298.5       39.3
+11     sizes chosen by the timer after each insertion          stopped   not read   not read    not read
+12     sizes chosen by the kit's delays at FF                  +17.9     +6.4       304.3       44.9
+13     as 12, padded ahead of the balance rounds               +14.1     +5.6       304.2       46.6
+=====  ======================================================  ========  =========  ==========  ===========
+
+Setup and hold of builds 10 and 12 are sign-off's (whole runs of the
+slice, SIGNOFF PASS); those of builds 9 and 13 are the flow's final
+report, and the latest register and the spread are the final stage's own
+(SS), which reads about 10 ps above the flat clock report.
+
+Build 9 padded the SRAM inputs after the repair and routed the whole
+slice again: the new wires moved the clock nets, and hold at FF fell to
+-1.0 ps on u_px_in's shift register after the repair had ended. From
+build 10 on, the padding comes ahead of the repair, so that the repair's
+rounds see the padded and rerouted slice. Read there, 210 inputs of the
+four line-buffer SRAMs were under 12 ps, 41 of them negative, which the
+repair would have mended in part. With an HB1 each, the write data
+u_lbuf.u_ram0 wd_in[1], which read -8.6 ps ahead of the repair, came to
++4.2 ps at sign-off. Build 11 let the timer choose a larger cell after
+each insertion, but the timer reads the new net without wires until the
+level is extracted again, and one HB1 seemed to give 24 ps: only 14
+inputs took an HB2. It was stopped. Build 12 chooses the smallest cell
+whose delay at FF in the kit's tables (14.0, 20.0, 26.7 and 34.1 ps for
+HB1 to HB4, at 5 ps of slew and 1.44 fF) brings the input to 12 ps: 181
+HB1, 9 HB2, 11 HB3 and 9 HB4, each in its channel's group. Its slice
+signs off with hold at FF +6.4 ps, on u_px_in's scan and shift paths,
+with no SRAM input among the worst.
+
+The same builds also size up the buffer that feeds a clock gate when a
+leaf behind the gate stays past the cap with the fast buffer already in
+place (u_bp_search.g_sad[7], 312.7 ps after the balance rounds). That
+took the latest register of build 10 from 305.0 to 298.5 ps, but the
+full reroutes that follow the padding move the tree's wires, and build
+12 ends at 304.3 ps (295.5 ps in the flat clock report). Build 13 padded
+the SRAM inputs ahead of the balance rounds, so that the rounds and the
+tail rule measure the padded and rerouted slice. Read there, before the
+balance rounds had moved the SRAM clocks' neighbours, only 34 inputs were
+under 12 ps; the rounds then took other branches, and the final stage
+read the latest register at 304.2 ps and hold at FF 5.6 ps, so build 13
+was not kept, nor signed off. Build 12 is the release layout.
+
+7 Not run
 =========
 
-No build tried the line-buffer channel regions with room for hold cells,
-or hold cells as members of the channels' groups.
+No build tried the top's spares denser at its configuration source: the
+top's rehearsal change takes 81 spares, and 42 stand within 25 um of its
+changed registers (runs/eco_rehearsals.rst).
