@@ -53,7 +53,7 @@ of its slice, level with the pin. The nets of the H-tree are held to M6
 and M7 in every routing stage.
 
 The table below gives the positions that the script took in the top of
-release 1.2, built from the flow of commit 22ac13d, as its clock
+release 1.2, built from the flow of commit 0f375b2, as its clock
 tree stage logs them. The die is 546.048 by 270.540 um.
 
 =====================  ======================  =========================
@@ -82,19 +82,19 @@ buffer pin through a via stack with a few tenths of a um of M2 to M5.
 
 The table below gives the routed length of each tree net in the top of
 release 1.2, from the clock record that ``make handoff`` wrote for the
-layout of the flow of commit 22ac13d (routed lengths read from the
-top's DEF). The clk net from the pin to clk_root is not held to M6 and M7
-and runs its 10 um on M5.
+layout of the flow of commit 0f375b2 (routed lengths read from the
+top's DEF). The clk net from the pin to clk_root is not held to M6 and M7;
+in this layout the router took it up to M7 for its 10 um.
 
 =====================  ==================  ========  ========  ==========
 Net                    Driver              M6 (um)   M7 (um)   Total (um)
 =====================  ==================  ========  ========  ==========
-clk                    clk pin             0.29      0.00      10.60
-clk_root_out           clk_root            0.86      124.99    125.89
+clk                    clk pin             0.26      10.37     10.85
+clk_root_out           clk_root            0.82      124.61    125.49
 clk_centre_out         clk_centre          71.71     0.00      71.93
 clk_west_out           clk_west            1.17      135.94    137.19
 clk_east_out           clk_east            1.20      135.94    137.22
-clk_tap_u_slice0_out   clk_tap_u_slice0    1.08      1.86      3.05
+clk_tap_u_slice0_out   clk_tap_u_slice0    1.06      1.86      3.03
 clk_tap_u_slice1_out   clk_tap_u_slice1    1.01      1.92      3.03
 clk_tap_u_slice2_out   clk_tap_u_slice2    1.04      1.92      3.06
 clk_tap_u_slice3_out   clk_tap_u_slice3    1.11      1.86      3.08
@@ -133,10 +133,10 @@ clk_top_u_slice*       BUFx12_ASAP7_75t_L      4       clk_top_*_out
 clk_delay_u_slice*     BUFx4_ASAP7_75t_L       per     chain to the local tree
 =====================  ======================  ======  =====================
 
-In the layout of release 1.2 (flow of commit 22ac13d) the delay
-chains hold eight BUFx4 cells in the quadrants of u_slice0 and u_slice2,
-seven in that of u_slice1 and six in that of u_slice3, and the top's
-leaves carry 56 BUFx12f delay buffers (section 4). These counts were read
+In the layout of release 1.2 (flow of commit 0f375b2) the delay
+chains hold seven BUFx4 cells in the quadrants of u_slice0, u_slice1 and
+u_slice2 and six in that of u_slice3, and the top's leaves carry 38
+BUFx12f delay buffers (section 4). These counts were read
 from the top's final DEF by following each chain from its clk_top net.
 
 The H-tree cells and nets are dont_touch, so neither repair nor the tree
@@ -172,13 +172,10 @@ SRAM's 50 ps hold by 2.2 ps at FF. Once the chains stand, each SRAM clock
 buffer on a chain's last net therefore moves two chain buffers up. In
 release 1.2 the buffers of both FIFO SRAMs stand two buffers ahead of the
 end of their chains (u_slice0 and u_slice3 quadrants), and the top's
-sign-off timing at FF gives the FIFO's write data 27.7 ps of hold slack
-(u_out_fifo.u_ram_lo wd_in[58]), against 53.0 ps in release 1.1. The
-u_slice0 chain is one buffer longer than in release 1.1, so the lower
-FIFO SRAM sits behind six chain buffers in place of five, and its clock
-arrives at 372.7 ps at SS against 312.0 ps. These two arrivals come from a
-timing run of the top alone on its extracted wires with the slice's timing
-views, set up as the top design of the corner report (section 7).
+sign-off timing at FF gives the FIFO's write data 55.9 ps of hold slack
+(u_out_fifo.u_ram_hi wd_in[63]; 58.0 ps at u_ram_lo wd_in[47]), against
+53.0 ps in release 1.1 and 27.7 ps in the first layout of release 1.2
+(flow of commit 22ac13d), whose u_slice0 chain was one buffer longer.
 
 The tree builder leaves the branches behind the top's clock gates late,
 by the gate and its own tree, so each gate's clock pin moves up its local
@@ -188,7 +185,7 @@ more than 18 ps after the mean of the top's registers one buffer further,
 and gives any leaf whose first register arrives more than 18 ps ahead of
 that mean a BUFx12f in front of its registers, routing the top again after
 each round. The top's own registers must spread 50 ps at most. In release
-1.2 they spread 43.9 ps at SS, which leaves 6.1 ps of that budget
+1.2 they spread 37.7 ps at SS, which leaves 12.3 ps of that budget
 (20.5 ps in release 1.1).
 
 5 Slice tree
@@ -207,9 +204,14 @@ lifted gates, whose registers arrive more than 15 ps after the mean one
 buffer up the tree, gives any leaf whose first register arrives more than
 18 ps ahead a BUFx12f, and routes the slice again, up to three rounds
 (flow/pdsc_slice/balance.tcl). After the rounds, a leaf with a register
-later than 303 ps on the flow's figure gets a BUFx16f. In release 1.2 one
-leaf needed it (clknet_leaf_64_clk, latest register at 306.5 ps), and the
-slice carries 7 BUFx12f delay buffers. The SRAM clock pins and the spare
+later than 303 ps on the flow's figure gets a BUFx16f, or, where it has
+one already and hangs on a clock gate, the buffer that feeds the gate
+does. In release 1.2 the rounds sized up one leaf (clknet_leaf_64_clk,
+latest register at 306.5 ps) and the feed of u_bp_search.g_sad[7]'s gate
+(clkbuf_leaf_14_clk, 312.7 ps), and the slice carries 7 BUFx12f delay
+buffers. Before the balance rounds, the routed stage put 210 delay cells
+at the line buffers' SRAM inputs and routed the slice again; their
+clocks are not changed by them. The SRAM clock pins and the spare
 flip-flops are held off the tree while it is built. Then each SRAM clock
 pin hangs three buffers above the leaf of its nearest register through a
 buffer of its own, so that the SRAMs are clocked ahead of the registers
@@ -217,28 +219,28 @@ and meet their 50 ps hold without hold cells.
 
 Table 3 gives the arrivals of the routed slice of release 1.2 on its
 extracted wires. The sign-off rows come from the slice's sign-off run on
-the layout of the flow of commit 22ac13d, the final-stage rows from
+the layout of the flow of commit 0f375b2, the final-stage rows from
 the clock report of that layout's final stage, and the last row from the
 slice's SS timing view of the same build.
 
 ========================================  ==================  ============
 Figure                                    Value               Budget
 ========================================  ==================  ============
-Mean insertion at SS (sign-off)           277.8 ps            300 ps
-Registers at SS (final stage)             260.3 to 305.0 ps   --
-SRAM clock pins at SS (final stage)       218.8 to 265.6 ps   --
-Clock skew at SS (sign-off's measure)     44.9 ps             50 ps
-Largest clock slew (sign-off)             40.3 ps             --
-View's max_clock_tree_path at SS          303.3 ps            --
+Mean insertion at SS (sign-off)           277.1 ps            300 ps
+Registers at SS (final stage)             259.4 to 304.3 ps   --
+SRAM clock pins at SS (final stage)       218.4 to 263.7 ps   --
+Clock skew at SS (sign-off's measure)     46.7 ps             50 ps
+Largest clock slew (sign-off)             39.2 ps             --
+View's max_clock_tree_path at SS          304.6 ps            --
 ========================================  ==================  ============
 
-The registers spread over 44.7 ps at SS from first to last in the final
+The registers spread over 44.9 ps at SS from first to last in the final
 stage's report (36.0 ps in release 1.1), within the 50 ps budget read as a
-spread, and sign-off's own skew figure is 44.9 ps. The SRAM clock pins come
-from 41.5 ps ahead of the earliest register to 5.3 ps after it, and all of
-them at least 12 ps ahead of the registers' mean of 277.6 ps. Read from the
-slice's pin in the top, the latest register stands 295.7 ps behind it at
-SS, inside the 300 ps budget by 4.3 ps (293.0 ps in release 1.1, 297.3 ps
+spread, and sign-off's own skew figure is 46.7 ps. The SRAM clock pins come
+from 41.0 ps ahead of the earliest register to 4.3 ps after it, and all of
+them at least 12 ps ahead of the registers' mean of 276.6 ps. Read from the
+slice's pin in the top, the latest register stands 295.5 ps behind it at
+SS, inside the 300 ps budget by 4.5 ps (293.0 ps in release 1.1, 297.3 ps
 in release 1.0).
 
 Both levels carry spare flip-flops (SDFHx1) for metal-only changes. A
@@ -247,54 +249,54 @@ ungated tree after placement gives its place to gates. The rest wait off
 the clock while the tree is built and then join the leaf of the nearest
 register whose clock runs through buffers alone. In release 1.2 the slice
 keeps 38 of its 84 spare flip-flops, on 17 leaves and at most 9.8 um from
-their registers, and the top keeps 15 of its 19, on 14 leaves and at most
-9.7 um from theirs. None of them hangs through a clock buffer of its own.
-They are counted with the registers in every figure of this document
-(19,041 in the slice and 2,556 in the top).
+their registers, and the top keeps 14 of its 19, at most 8.7 um from
+theirs. None of them hangs through a clock buffer of its own. They are
+counted with the registers in every figure of this document (19,041 in
+the slice and 2,555 in the top).
 
 6 Arrivals at the taps
 ======================
 
 Table 4 gives the arrivals of clk at the four slice pins and at the top's
 own registers, midway between early and late arrival. It comes from the
-flat clock report of the sign-off build of release 1.2, on the layout of
-the flow of commit 22ac13d (run record of the clock report, run E).
+flat clock report of the release run of 1.2, on the layout of the flow
+of commit 0f375b2 (run record of the clock report, run F).
 A slice pin is read at the cell that it drives inside the copy, the same
 cell on the same wire in all four.
 
 ======  =========================  ===========  ========================
 Corner  Slice pins                 Tap spread   Top registers
 ======  =========================  ===========  ========================
-SS      157.3 to 158.6 ps          1.3 ps       438.8 to 482.7 ps
-TT      122.5 to 123.5 ps          1.0 ps       330.2 to 357.9 ps
-FF      102.9 to 103.8 ps          0.9 ps       267.6 to 286.9 ps
+SS      157.9 to 158.8 ps          0.9 ps       438.6 to 476.3 ps
+TT      122.8 to 123.6 ps          0.8 ps       331.9 to 352.9 ps
+FF      103.1 to 103.8 ps          0.7 ps       266.9 to 282.7 ps
 ======  =========================  ===========  ========================
 
 A slice register sees the pin's arrival plus the slice's own insertion,
-251.0 to 295.7 ps at SS from its pin, so the slices' registers arrive from
-408.2 to 454.3 ps at SS, and the top's registers, at a mean of 456.9 ps,
-follow them. Over the whole design the registers spread 74.5 ps at SS
-against the 120 ps budget, and the top's own registers 43.9 ps against
-their 50 ps budget. The top's latest registers, 28.4 ps behind the
+250.5 to 295.5 ps at SS from its pin, so the slices' registers arrive from
+408.4 to 454.3 ps at SS, and the top's registers, at a mean of 455.9 ps,
+follow them. Over the whole design the registers spread 67.9 ps at SS
+against the 120 ps budget, and the top's own registers 37.7 ps against
+their 50 ps budget. The top's latest registers, 22.0 ps behind the
 slices' latest, set both the design's insertion and its spread.
 
 The table below gives the arrival at each slice clk pin itself, midway
 between early and late, from the clock record that ``make handoff`` wrote
 for the same layout. It is timed at the top alone on the top's extracted
 wires with the slice's timing views, and stops at the pin, which is why it
-lies about 2.5 ps ahead of the flat figures above. The spread is 1.3, 1.1
-and 0.9 ps, within 0.1 ps of the flat figures.
+lies about 2.5 ps ahead of the flat figures above. The spread is 0.9, 0.8
+and 0.7 ps, as in the flat figures.
 
 ======  ==========  ==========  ==========  ==========  ===========
 Corner  u_slice0    u_slice1    u_slice2    u_slice3    Tap spread
 ======  ==========  ==========  ==========  ==========  ===========
-SS      156.1 ps    155.8 ps    154.7 ps    154.9 ps    1.3 ps
-TT      121.1 ps    120.9 ps    120.1 ps    120.2 ps    1.1 ps
-FF      101.2 ps    101.1 ps    100.4 ps    100.5 ps    0.9 ps
+SS      156.4 ps    156.2 ps    155.5 ps    156.0 ps    0.9 ps
+TT      121.3 ps    121.2 ps    120.5 ps    121.0 ps    0.8 ps
+FF      101.4 ps    101.3 ps    100.7 ps    101.1 ps    0.7 ps
 ======  ==========  ==========  ==========  ==========  ===========
 
-The west taps (u_slice0 and u_slice1) arrive about 1 ps after the east
-ones, from 0.7 ps at FF to 1.2 ps at SS on the mean of each side. The
+The west taps (u_slice0 and u_slice1) arrive up to 0.9 ps after the east
+ones, 0.4 to 0.6 ps on the mean of each side. The
 limit of the specification is 10 ps at SS and at FF.
 
 7 Corner figures
@@ -366,67 +368,70 @@ hold is given for information.
 7.2 Results
 -----------
 
-The table below gives the figures of ``make corner-report`` of 2026-12-25
-in the sign-off build of release 1.2, on the layout of the flow of commit
-22ac13d, in functional mode. Values are in ps, and hold figures are
-slacks. The SRAM rows are estimates, and so are hold inside the top at SS,
-whose worst path starts at an output FIFO SRAM, and hold inside the slice
-at FF, whose worst path ends at a line-buffer SRAM.
+The table below gives the figures of ``make corner-report`` in the
+release run of 1.2, on the layout of the flow of commit 0f375b2, in
+functional mode. Values are in ps, and hold figures are slacks. The SRAM
+rows are estimates.
 
 ================================  ==========  ========  ========  ========  ==========
 Figure                            Design      SS        TT        FF        Limit
 ================================  ==========  ========  ========  ========  ==========
-Tap spread                        top         1.3       1.1       0.9
-Tap spread                        flat        1.3       1.0       0.9       10, SS, FF
-Skew at flops                     slice       44.7      33.9      31.7
-Skew at flops                     top         43.9      27.7      19.3
-Skew at flops                     flat        74.5      39.9      32.6      120
-Insertion                         slice       305.0     236.2     202.0
-Insertion                         top         482.7     357.9     286.9
-Insertion                         flat        482.7     357.9     300.1     640
-Trunk arrival at the slice pins   top         155.4     120.6     100.8
-Trunk arrival at the slice pins   flat        157.9     123.0     103.3
-Hold inside slice                 slice       17.4      12.7      7.2       0, SS, FF
-Hold inside slice                 flat        17.4      12.7      7.2       0, SS, FF
-Hold inside top                   top         25.7      18.7      11.9      0, SS, FF
-Hold inside top                   flat        25.7      18.7      11.9      0, SS, FF
-Hold top to slice                 top         173.9     105.4     59.9      0, SS, FF
-Hold top to slice                 flat        174.7     106.1     60.6      0, SS, FF
-Hold slice to top                 top         85.6      70.0      60.7      0, SS, FF
-Hold slice to top                 flat        85.3      69.7      60.4      0, SS, FF
+Tap spread                        top         0.9       0.8       0.7
+Tap spread                        flat        0.9       0.8       0.7       10, SS, FF
+Skew at flops                     slice       44.9      40.2      38.5
+Skew at flops                     top         37.7      21.0      15.8
+Skew at flops                     flat        67.9      41.0      39.3      120
+Insertion                         slice       304.3     240.8     207.8
+Insertion                         top         476.3     352.9     282.7
+Insertion                         flat        476.3     357.8     306.1     640
+Trunk arrival at the slice pins   top         156.0     121.0     101.1
+Trunk arrival at the slice pins   flat        158.4     123.3     103.5
+Hold inside slice                 slice       16.9      12.3      8.1       0, SS, FF
+Hold inside slice                 flat        16.9      12.3      8.1       0, SS, FF
+Hold inside top                   top         25.3      19.5      11.7      0, SS, FF
+Hold inside top                   flat        25.3      19.5      11.7      0, SS, FF
+Hold top to slice                 top         184.7     111.1     59.9      0, SS, FF
+Hold top to slice                 flat        185.4     111.7     60.5      0, SS, FF
+Hold slice to top                 top         56.3      47.0      46.1      0, SS, FF
+Hold slice to top                 flat        55.9      46.8      45.9      0, SS, FF
 Hold slice to slice               top, flat   no path   no path   no path
-Hold from input ports             slice       59.7      31.5      11.4      0, SS, FF
-Hold from input ports             top         72.6      45.9      17.9      0, SS, FF
-Hold from input ports             flat        45.1      40.7      35.2      0, SS, FF
-Hold to output ports              slice       81.4      36.9      10.6      0, SS, FF
-Hold to output ports              top         77.0      47.5      30.3      0, SS, FF
-Hold to output ports              flat        88.5      48.0      21.9      0, SS, FF
-Hold at SRAMs (estimate)          slice       59.1      28.4      7.2       0, SS, FF
-Hold at SRAMs (estimate)          top         25.7      40.8      17.1      0, SS, FF
-Hold at SRAMs (estimate)          flat        25.7      28.4      7.2       0, SS, FF
-Largest trunk OCV between levels  top         9.9       7.7       6.4
-Largest trunk OCV between levels  flat        10.2      7.9       6.7
-Hold of that path                 top         212.3     132.8     81.4      0, SS, FF
-Hold of that path                 flat        213.1     133.5     82.2      0, SS, FF
+Hold from input ports             slice       60.0      31.8      12.5      0, SS, FF
+Hold from input ports             top         51.7      36.4      21.6      0, SS, FF
+Hold from input ports             flat        29.7      30.5      30.7      0, SS, FF
+Hold to output ports              slice       68.4      27.5      3.6       0, SS, FF
+Hold to output ports              top         87.1      56.8      38.4      0, SS, FF
+Hold to output ports              flat        82.5      41.1      14.9      0, SS, FF
+Hold at SRAMs (estimate)          slice       64.3      31.3      11.4      0, SS, FF
+Hold at SRAMs (estimate)          top         41.8      55.4      28.6      0, SS, FF
+Hold at SRAMs (estimate)          flat        41.8      31.3      11.4      0, SS, FF
+Largest trunk OCV between levels  top         10.0      7.8       6.5
+Largest trunk OCV between levels  flat        10.2      8.0       6.7
+Hold of that path                 top         219.7     80.4      78.8      0, SS, FF
+Hold of that path                 flat        220.4     133.9     79.5      0, SS, FF
 ================================  ==========  ========  ========  ========  ==========
 
 Every figure meets its limit. Shift mode gives the same figures, except
-hold from the input ports, whose shift budgets differ. The trunk carries
-about a third of the insertion at every corner (157.9 of 482.7 ps at SS
-in the flat design). The worst paths between a partition and the top
-share the clock path down to the tap node of their quadrant, because each
-spine register hangs on the local tree of its own quadrant, so the trunk
-adds only 1.1 to 2.0 ps of OCV to them. The path with the most trunk OCV,
-from a configuration-source register in the u_slice1 quadrant to the
-configuration node of u_slice2, shares only clk_root and clk_centre. Its
-trunk OCV is 10.2 ps at SS in the flat design, and it meets hold by
-213.1 ps. The specification plans at most 40 ps of OCV at SS on the
-unshared parts of both clock branches of such a path (Pembina-DSC
-specification, section 10.2), which includes this trunk share.
+hold from the input ports, whose shift budgets differ. The slice's hold
+to its output ports at FF, 3.6 ps read alone on its port budgets, is the
+smallest figure of the table; in the flat design those paths run from
+a slice into the top, and hold by 45.9 ps at FF. The SRAM
+hold of the slice, 11.4 ps at FF, was 7.2 ps in the first layout of
+release 1.2 (flow of commit 22ac13d), before the delay cells at the line
+buffers' SRAM inputs. The trunk carries about a third of the insertion at
+every corner (158.4 of 476.3 ps at SS in the flat design). The worst
+paths between a partition and the top share the clock path down to the
+tap node of their quadrant, because each spine register hangs on the
+local tree of its own quadrant, so the trunk adds only 1.3 to 2.0 ps of
+OCV to them. The path with the most trunk OCV shares only clk_root and
+clk_centre; its trunk OCV is 10.2 ps at SS in the flat design, and it
+meets hold by 220.4 ps. The specification plans at most 40 ps of OCV at
+SS on the unshared parts of both clock branches of such a path
+(Pembina-DSC specification, section 10.2), which includes this trunk
+share.
 
 The flat design gives the history macros inside the partitions the 10%
 derate of a typical-only view (scripts/flat_design.tcl), as the slice's
 own constraints do. The insertion of the slice in this table is read
 from its own clk port in the slice alone, which is about 9 ps later than
-the clock report reads it from the slice's pin in the top (295.7 ps at
-SS, run E of the clock report).
+the clock report reads it from the slice's pin in the top (295.5 ps at
+SS, run F of the clock report).

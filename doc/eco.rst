@@ -66,20 +66,21 @@ centre. Each stage that places or finishes a level measures that distance
 on the legalized cells and stops above 20 um.
 
 The table below gives the spares of release 1.2, from the final stage's
-report and the spare lists of the layout of the flow of commit 22ac13d.
-Distances are from the rows, in a straight line; leakage is the
-sign-off's power table of the same layout (``make breakdown``).
+report and the spare lists of the layout of the flow of commit 0f375b2.
+Distances are from the rows, in a straight line (to a spare flop:
+sampled every 2 um along every other row); leakage is the sign-off's
+power table of the same layout (``make breakdown``).
 
 =================================  ==============  ==============
 Figure                             pdsc_slice      pdsc_top
 =================================  ==============  ==============
 Clusters                           42              37
-Spare cells, tie cells included    2,574           568
+Spare cells, tie cells included    2,574           571
 Area                               232.70 um2      49.35 um2
 Share of release 1.1's cell area   1.62%           2.94%
-Largest distance to a cluster      18.3 um         15.7 um
-Spare flip-flops (clusters)        38 (19)         15 (15)
-Largest distance to a spare flop   104.3 um        37.8 um
+Largest distance to a cluster      18.3 um         15.9 um
+Spare flip-flops (clusters)        38 (20)         14 (14)
+Largest distance to a spare flop   104.4 um        40.7 um
 Leakage at TT                      0.002 mW        0.001 mW
 =================================  ==============  ==============
 
@@ -219,13 +220,15 @@ LEVEL/final.def, .v, .spef, .gds       the changed layout
 4 Cost
 ======
 
-The spare cells take 1.6% of the slice's cell area and 2.8% of the top's
-(``make breakdown``). Their power at TT on the workload is 0.073 mW in
-each slice and 0.028 mW in the top, nearly all of it the spare flops'
-clock pins; leakage is 0.002 and 0.001 mW. The placed cells of the slice
-less its spares are 85,949, against 85,763 in release 1.1, and the
-slice's power outside its SRAMs is 29.44 mW against 29.51 mW. The
-spares' share of that power is 0.25%.
+The spare cells take 1.6% of the slice's cell area and 3.0% of the top's
+in this layout (``make breakdown``), whose hold buffers take 66 um2 less
+than those of release 1.1; against release 1.1's cell areas, the bound's
+base, they are 1.62% and 2.94%. Their power at TT on the workload is
+0.073 mW in each slice and 0.026 mW in the top, nearly all of it the
+spare flops' clock pins; leakage is 0.002 and 0.001 mW. The placed cells
+of the slice less its spares are 85,901, against 85,763 in release 1.1,
+and the slice's power outside its SRAMs is 29.43 mW against 29.51 mW.
+The spares' share of that power is 0.25%.
 
 5 Rehearsals
 ============
@@ -238,10 +241,13 @@ Change         Level       Stage                                   Sign-off of t
 =============  ==========  ======================================  ==================================
 fallback_hold  pdsc_slice  39 spares (3 flops), 228 edits, 68      SIGNOFF PASS, 28 checks, frozen
                            nets on M2 and M3, 0 router violations  included; slack as the release's
-bits_range     pdsc_top    refused: 30 OA21 and 24 AO21 needed     not run
-                           within 50 um, 14 and 15 free
+bits_range     pdsc_top    refused: takes 81 spares, 42 stand      not run
+                           within 25 um of its 24 registers
 =============  ==========  ======================================  ==================================
 
-The second is the limit of section 3 at work: the top's spares are bound
-to 3% of its cell area, and a change that rebuilds the data path of 24
-registers needs more and-or gates near them than the spine holds.
+The second is the limit of section 3 at work: its gates fit the free
+spares within 50 um by function, but the 24 registers that it rewrites
+stand in a 7 by 19 um box at the west edge of the top's spine, and the
+spares within 25 um of them, three clusters, hold half of what the patch
+takes. The top's spares are bound to 3% of its cell area, about 15 cells
+a cluster on the 26 um grid.

@@ -14,23 +14,28 @@ from their own commits (sections 6 and 11).
 1 Version 1.2
 =============
 
-Version 1.2 is the layout that ``make gds`` builds from commit 22ac13d,
+Version 1.2 is the layout that ``make gds`` builds from commit 0f375b2,
 on the RTL frozen at commit a69f3b1 and the testbench of version 1.0. It
 keeps the flow of version 1.1 and adds:
 
 - Spare cells in the base layers of both levels: clusters on a 26 um grid,
   placed after scan stitching, inputs tied low, outputs open, held
   through every later step. The slice has 42 clusters of 2,574 cells
-  (232.70 um2, 1.62% of its cell area in version 1.1), the top 37 of 568
-  cells (49.35 um2, 2.94%). No point of a level's rows lies more than
-  18.3 um (slice) or 15.7 um (top) from a cluster. The spare flip-flops
-  (38 in the slice, 15 in the top) are clock sinks on the nearest ungated
+  (232.70 um2, 1.62% of its cell area in version 1.1), the top 37 of 571
+  cells (49.35 um2, 2.94% of its cell area in version 1.1). No point of a
+  level's rows lies more than 18.3 um (slice) or 15.9 um (top) from a
+  cluster. The spare flip-flops
+  (38 in the slice, 14 in the top) are clock sinks on the nearest ungated
   leaf and sit on no scan chain. Mix, grid, reach and cost are in the
   description of metal-only changes (doc/eco.rst).
 - The routed repair reads the constraints again after the balance rounds,
   so that the input ports' budgets follow the balanced tree, keeps 8 ps of
   setup in the slice, and counts 3 ps more hold uncertainty at the SRAM
   clock pins.
+- Ahead of that repair, each SRAM input of the slice under 12 ps of hold
+  at FF gets a delay cell (HB1 to HB4, by the kit's delay at FF) in the
+  line-buffer channel's placement group, where the repair places none:
+  210 inputs of the four line-buffer SRAMs.
 - A metal-only change stage, ``make eco CHANGE=tests/eco/NAME`` and
   ``make eco-signoff``, which maps a patched RTL onto the free spares of a
   routed level and routes it on M2 and M3 with every cell and every other
@@ -38,15 +43,15 @@ keeps the flow of version 1.1 and adds:
 - ``make signoff`` runs the breakdown, and ``make handoff`` carries each
   level's spare list and the description of metal-only changes.
 
-The design has 360,779 placed cells (4 x 88,523 + 12,244), of which
-10,864 are spares. The closure of the spare-cell layouts is recorded in
+The design has 364,901 placed cells (4 x 88,475 + 11,001), of which
+10,867 are spares. The closure of the spare-cell layouts is recorded in
 the run record of the closure of the spare-cell layouts of release 1.2.
 
 2 Sign-off verdicts of version 1.2
 ==================================
 
 The table below gives the verdict of each level's whole ``signoff run``
-from a fresh clone of commit 22ac13d (run record of the release run of
+from a fresh clone of commit 0f375b2 (run record of the release run of
 1.2).
 
 ==========  ==============  ======================================================
@@ -60,9 +65,10 @@ The project's own checks on the same layout all passed: flat timing (0 of
 44 figures missed), clock report (0 of 42), layout report (0 of 40),
 corner report (0 of 150), the nested-marker check, the scan shift through
 all 8 slice and 36 top chains, the four-state run, the equivalence of
-both routed netlists to the RTL and the hand-off views. The run took 69
-minutes, and its final DEF, netlists, SPEF and spare lists equal those of
-the working checkout's build byte for byte.
+both routed netlists to the RTL and the hand-off views. The run took 53
+minutes. A first release run, of commit 22ac13d, ended in the same
+verdicts with the slice's hold at FF at +3.5 ps; this layout replaced
+it.
 
 The two metal-only rehearsals are in section 4.
 
@@ -75,58 +81,64 @@ section 8.
 ===============================================  ==============  ==============
 Figure                                           1.1             1.2
 ===============================================  ==============  ==============
-Placed cells, design                             354,421         360,779
-Slice placed cells                               85,763          88,523
-Slice placed cells less spares                   85,763          85,949
+Placed cells, design                             354,421         364,901
+Slice placed cells                               85,763          88,475
+Slice placed cells less spares                   85,763          85,901
 Slice spare cells (um2)                          none            2,574 (232.70)
 Slice clock tree buffers                         991             946
-Slice hold buffers (um2)                         1,303 (89.29)   1,411 (95.89)
-Slice repair buffers                             5,964           6,048
-Slice cell area (um2)                            14,349.2        14,570.9
+Slice hold buffers (um2)                         1,303 (89.29)   1,363 (93.94)
+Slice repair buffers                             5,964           6,047
+Slice cell area (um2)                            14,349.2        14,569.1
 Slice SLVT share                                 15.0%           15.3%
 Slice power (mW)                                 65.42           65.34
-Slice power outside the SRAMs (mW)               29.51           29.44
+Slice power outside the SRAMs (mW)               29.51           29.43
 Slice registers, power (mW)                      13.18           13.21
 Slice clock network, power (mW)                  8.97            8.75
 Slice spare cells, power (mW)                    none            0.073
-Top placed cells                                 11,369          12,244
-Top spare cells (um2)                            none            568 (49.35)
-Top hold buffers (um2)                           2,890 (195.58)  3,165 (210.00)
-Top cell area (um2)                              1,680.8         1,752.9
-Design power (mW)                                307.4           307.3
-Slice setup at SS, sign-off (ps)                 +19.3           +15.2
-Slice hold at FF, sign-off (ps)                  +5.3            +3.5
-Top setup at SS, sign-off (ps)                   +22.0           +24.8
-Top hold at FF, sign-off (ps)                    +13.2           +11.9
-Flat setup at SS (ps)                            +15.6           +9.0
-Flat hold at FF (ps)                             +8.1            +7.2
-Slice latest register from its pin, SS (ps)      293.0           295.7
-Slice registers' spread, SS (ps)                 36.0            44.7
-Top registers' spread, SS (ps)                   29.5            43.9
-Design insertion, SS (ps)                        469.0           482.7
-Design register skew, SS (ps)                    54.3            74.5
-Tap spread, SS (ps)                              1.4             1.3
+Top placed cells                                 11,369          11,001
+Top spare cells (um2)                            none            571 (49.35)
+Top hold buffers (um2)                           2,890 (195.58)  1,952 (129.19)
+Top cell area (um2)                              1,680.8         1,660.3
+Design power (mW)                                307.4           307.0
+Slice setup at SS, sign-off (ps)                 +19.3           +17.9
+Slice hold at FF, sign-off (ps)                  +5.3            +6.4
+Top setup at SS, sign-off (ps)                   +22.0           +27.3
+Top hold at FF, sign-off (ps)                    +13.2           +11.5
+Flat setup at SS (ps)                            +15.6           +9.8
+Flat hold at FF (ps)                             +8.1            +8.1
+Slice latest register from its pin, SS (ps)      293.0           295.5
+Slice registers' spread, SS (ps)                 36.0            44.9
+Top registers' spread, SS (ps)                   29.5            37.7
+Design insertion, SS (ps)                        469.0           476.3
+Design register skew, SS (ps)                    54.3            67.9
+Tap spread, SS (ps)                              1.4             0.9
 Static IR drop, slice and top                    0.88%, 1.36%    0.75%, 1.36%
 ===============================================  ==============  ==============
+
+The slice's hold buffers include the 210 delay cells at its SRAM inputs.
 
 4 Metal-only rehearsals
 =======================
 
 The table below gives the two rehearsal changes of tests/eco, run through
-``make eco`` and ``make eco-signoff`` on the release's rebuilt layout
-(run record of the metal-only rehearsals).
+``make eco`` and ``make eco-signoff`` on the release run's layout (run
+record of the metal-only rehearsals). Since commit 2bffae8 the logic step
+joins an endpoint to its old net under a condition in one more form
+(s ? v : o), rebuilds a function that runs short within reach on others,
+and stops when repeaters can't bring a wire within reach.
 
 =============  ==========  ==============================  ===========================================
 Change         Level       Result                          Figures
 =============  ==========  ==============================  ===========================================
 fallback_hold  pdsc_slice  SIGNOFF PASS, 28 checks         39 spares (3 flops), 228 edits, 68 nets on
-                           (frozen included)               M2 and M3; setup +15.2 ps, hold +3.5 ps at
-                                                           FF, clock latency 277.8 ps and skew 44.8 ps,
+                           (frozen included)               M2 and M3; setup +18.0 ps, hold +6.4 ps at
+                                                           FF, clock latency 277.1 ps and skew 46.7 ps,
                                                            all as the release's; 0 cells added,
                                                            removed, moved or resized
-bits_range     pdsc_top    refused by the logic step       needs 30 OA21 and 24 AO21 within 50 um of
-                                                           its registers, 14 and 15 free; the top's
-                                                           spares stand at 2.94% against the 3% bound
+bits_range     pdsc_top    refused by the logic step       takes 81 spares, of which 42 stand within
+                                                           the 25 um reach of its 24 registers at the
+                                                           spine's west edge; its 80 gates fit the
+                                                           spares within 50 um by function
 =============  ==========  ==============================  ===========================================
 
 The sign-off's frozen check holds unchanged the layers that it names, so
@@ -143,34 +155,42 @@ The table below gives the targets of version 1.2 with their figures.
 Target                                     Limit               1.2             Status
 =========================================  ==================  ==============  ===========
 Spare area, slice and top                  1.5% to 3%          1.62%, 2.94%    met
-Distance from the rows to a cluster        at most 20 um       18.3, 15.7 um   met
-Setup at SS, each level by sign-off        at least +10 ps     +15.2, +24.8    met
-Setup at SS, flat                          at least +5 ps      +9.0            met
-Hold at FF, top and flat                   at least +5 ps      +11.9, +7.2     met
-Hold at FF, slice                          at least +5 ps      +3.5            missed
-Slice insertion margin                     at least 5 ps       4.3 ps          missed
-Slice hold-buffer area                     at most 120.0 um2   95.89 um2       met
-Slice placed cells less spares             under 88,620        85,949          met
-Slice power outside its SRAMs              at most 28.6 mW     29.44 mW        missed
+Distance from the rows to a cluster        at most 20 um       18.3, 15.9 um   met
+Setup at SS, each level by sign-off        at least +10 ps     +17.9, +27.3    met
+Setup at SS, flat                          at least +5 ps      +9.8            met
+Hold at FF, slice, top and flat            at least +5 ps      +6.4, +11.5,    met
+                                                               +8.1
+Slice insertion margin                     at least 5 ps       4.5 ps          missed
+Slice hold-buffer area                     at most 120.0 um2   93.94 um2       met
+Slice placed cells less spares             under 88,620        85,901          met
+Slice power outside its SRAMs              at most 28.6 mW     29.43 mW        missed
                                            (release 1.1)
 Rehearsals signed off                      both                one of two      missed
 =========================================  ==================  ==============  ===========
 
-The slice's hold at FF misses by 1.5 ps on the line buffers' write data
-into u_lbuf.u_ram0, which run inside the placement region of the
-line-buffer channel, where the routed repair places no hold cell. Holding
-10 ps in the repair, lifting the SRAM clocks a fourth buffer and counting
-more hold uncertainty at the SRAM clock pins were tried (run record of
-the closure, builds 4 to 8); none closed it, and the second pushed the
-line buffer's gated leaves 30 ps late. The slice's latest register stands
-4.3 ps inside its budget, 0.7 ps short of the margin, on a tree whose
-spread grew from 36.0 to 44.7 ps with the spare clusters. The power
-target of version 1.1 stays missed at 29.44 mW, of which the spares take
-0.073 mW, and stands in signoff/pending as a row of the project's own
-(key target:slice_power_outside_srams), which the sign-off read without
-a word and passed. The other open items of version 1.1 (section 10)
-stand, with the top's markers now 4,037 M4.W.3 on 18 SRAM copies and 30
-M4.S.2 on 3.
+The spare areas are shares of version 1.1's cell areas (14,349 and
+1,681 um2), as the bound was set; the top's 49.35 um2 are 3.06% of its
+other cells in this layout, whose hold buffers take 66 um2 less than
+release 1.1's.
+
+The slice's hold at FF met the margin at the fourth attempt: delay cells
+at the line buffers' SRAM inputs, inside the channel's placement group,
+where the routed repair places none (run record of the closure, builds 9
+to 12). Holding 10 ps in the repair, lifting the SRAM clocks a fourth
+buffer and counting more hold uncertainty at the SRAM clock pins (builds
+4 to 8) had not closed it. The slice's latest register stands 4.5 ps
+inside its budget, 0.5 ps short of the margin, on a tree of 13 levels
+whose spread grew from 36.0 to 44.9 ps with the spare clusters; sizing up
+the buffer that feeds a late clock gate, and padding the SRAM inputs
+ahead of the balance rounds, did not move it by more than the reroutes
+do. The top's rehearsal is refused for want of spares within reach of
+the configuration source, at the west edge of the spine (section 4). The
+power target of version 1.1 stays missed at 29.43 mW, of which the
+spares take 0.073 mW, and stands in signoff/pending as a row of the
+project's own (key target:slice_power_outside_srams), which the
+sign-off read without a word and passed. The other open items of
+version 1.1 (section 10) stand, with the top's markers now 3,959 M4.W.3
+on 18 SRAM copies and 22 M4.S.2 on 2.
 
 6 Version 1.1
 =============

@@ -63,7 +63,10 @@ levels that ``make gds`` built from the flow of commit 6fa93fd (slice final
 and top final of 05:19 and 05:21 on 2026-12-24). Run E reads the levels of
 release 1.2, which ``make signoff`` built from the flow of commit
 22ac13d (slice final and top final of 01:18 and 01:19 on
-2026-12-25), with the report script of the same commit.
+2026-12-25), with the report script of the same commit. Run F reads the
+levels of release 1.2 that the release run built from the flow of commit
+0f375b2 (slice final and top final of 06:22 and 06:24 on 2026-12-25),
+with the report script of the same commit.
 
 3 Results
 =========
@@ -170,6 +173,28 @@ Against run D, the slice's latest register stands 1.6 ps nearer its pin
 43.9 ps at SS, from 438.8 to 482.7 ps, which leaves 6.1 ps of their budget,
 and the top's latest register sets the design's insertion and skew.
 
+Run F misses no figure either (0 of 42 rows). The table below gives its
+figures at SS and FF, u_slice0 for the slice rows, with the spare
+flip-flops counted (38 in each slice copy and 14 in the top).
+
+=================  =========  =========
+Figure             F, SS      F, FF
+=================  =========  =========
+insertion, min     408.4      266.8
+insertion, mean    427.1      280.5
+insertion, max     476.3      306.1
+macro pins, max    413.6      276.0
+skew               67.9       39.3
+tap_spread         0.9        0.7
+slice_insertion    295.5      202.3
+slice_skew         44.9       38.5
+top_skew           37.7       15.8
+=================  =========  =========
+
+Against run E, the slice's latest register stands 0.2 ps nearer its pin
+(4.5 ps inside the budget), and the top's registers spread 37.7 ps at
+SS, 12.3 ps inside their budget; the design's registers spread 67.9 ps.
+
 4 Bad inputs
 ============
 
@@ -189,9 +214,9 @@ with the report script of commit c1bfa3f, the same case failed with
 =============
 
 - The top's own registers spread 50.0 ps at SS in run C, at their budget
-  with no margin; 35.5 ps in run D and 43.9 ps in run E.
+  with no margin; 35.5 ps in run D, 43.9 ps in run E and 37.7 ps in run F.
 - The slice's latest register stands 2.7 ps inside its 300 ps budget in
-  run D and 4.3 ps inside it in run E. The tree builder's choice of
+  run D, 4.3 ps inside it in run E and 4.5 ps in run F. The tree builder's choice of
   levels moved it by about 20 ps between placements that differ by a few
   cells, and the tree of run E has 13 levels.
 - Skew is the spread over every register of the design, as the budget

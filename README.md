@@ -22,28 +22,31 @@ limits of the sign-off command ('tool:'), with `make nested-markers` as
 the check that stands in (runs/top_drc.rst).
 
 This checkout builds release 1.2 (doc/release.rst), the layout of the
-flow of commit 22ac13d on the RTL and testbench of release 1.0. It adds
+flow of commit 0f375b2 on the RTL and testbench of release 1.0. It adds
 spare cells to the base layers of both levels (42 clusters and 2,574
-cells in each slice, 37 clusters and 568 cells in the top) and a
+cells in each slice, 37 clusters and 571 cells in the top) and a
 metal-only change stage, `make eco`, that maps a patched RTL onto them
 and routes it on M2 and M3 with every cell and every other wire in place
-(doc/eco.rst). A `make signoff` from a fresh clone of commit 22ac13d on an
-empty build folder took 69 minutes, ended in the verdicts above, and
-built the same DEF, netlists, SPEF and spare lists as the working
-checkout, byte for byte (runs/release12.rst); the figures below come from
-that run. Against release 1.1 the slice keeps its setup and hold-buffer
-targets and misses two margins: hold at FF (+3.5 ps against 5) and the
-latest register's distance from its 300 ps budget (4.3 ps against 5), see
-Open items. Release 1.1 is rebuilt by checking out commit c4a355c, and
+(doc/eco.rst). A `make signoff` from a fresh clone of commit 0f375b2 on an
+empty build folder took 53 minutes and ended in the verdicts above
+(runs/release12.rst); the figures below come from that run. Against
+release 1.1 the slice keeps its setup, hold and hold-buffer targets;
+its hold at FF (+6.4 ps) comes from delay cells at the line buffers'
+SRAM inputs, placed in their channels, where the routed repair places
+none. One margin stays missed: the slice's latest register stands
+4.5 ps inside its 300 ps budget, against 5 (see Open items). A first
+release run of commit 22ac13d, with hold at FF +3.5 ps, was replaced by
+this one. Release 1.1 is rebuilt by checking out commit c4a355c, and
 release 1.0 by checking out commit fe50958, each with `make signoff`.
 
 The slice's rehearsal change (rate control, three new registers on spare
-flops) closes in metal alone: 39 spares and 68 rerouted nets on M2 and M3, 0
-cells added, removed, moved or resized, and its whole sign-off ends in
-SIGNOFF PASS with the frozen check, at the release's slack. The top's rehearsal change
-(the configuration source) is refused by the stage: its patch needs 30
-OA21 and 24 AO21 within 50 um of its registers, where the top's spares,
-bound to 3% of its area, hold 14 and 15 (runs/eco_rehearsals.rst).
+flops) closes in metal alone: 39 spares and 68 rerouted nets on M2 and M3,
+0 cells added, removed, moved or resized, and its whole sign-off ends in
+SIGNOFF PASS with the frozen check, at the release's slack. The top's
+rehearsal change (the configuration source) is refused by the stage: its
+gates fit the spares within 50 um by function, but it takes 81 spares,
+and 42 stand within the 25 um reach of the 24 registers that it rewrites,
+at the edge of the top's spine (runs/eco_rehearsals.rst).
 
 Both levels are built at full size from the frozen RTL to GDS by `make gds`.
 The slice has its own clock tree, on M4 and M5 and balanced again on its
@@ -62,16 +65,16 @@ four-state run finds no unknown control output after reset.
 
 Table 1 gives the targets against the measured figures. Unless a row says
 otherwise, figures come from the whole sign-off runs of both levels in the
-release run of commit 22ac13d, and from the reports, breakdown and hold
+release run of commit 0f375b2, and from the reports, breakdown and hold
 classes of the same run (runs/release12.rst, doc/release.rst, section 3). The SRAMs
 have typical timing views only, so paths through them, power and IR drop
 are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Clock, setup at SS, func | 680 ps, slack at least 0 | slice +15.2 ps; top +24.8 ps (sign-off); flat +9.0 ps | met |
-| Hold with 5% OCV, SS and FF | slack at least 0 | slice +19.3 / +3.5 ps; top +23.6 / +11.9 ps; flat +17.4 / +7.2 ps, between levels +85.3 / +60.4 ps | met |
-| Cells as placed | about 305,000 | 360,779 placed (4 x 88,523 + 12,244), 317,228 synthesized; of each slice's 88,523: 19,003 registers, 216 clock gates, 57,687 logic cells (11,433 of them resized or Vt-swapped), 946 clock tree buffers, 1,411 hold buffers, 6,048 repair buffers, 638 port and tie cells, 2,574 spare cells; the top's 12,244 hold 568 spare cells (`make breakdown`) | 18% over the estimate (15% without spares), open |
+| Clock, setup at SS, func | 680 ps, slack at least 0 | slice +17.9 ps; top +27.3 ps (sign-off); flat +9.8 ps | met |
+| Hold with 5% OCV, SS and FF | slack at least 0 | slice +18.9 / +6.4 ps; top +23.9 / +11.5 ps; flat +16.9 / +8.1 ps, between levels +55.9 / +45.9 ps | met |
+| Cells as placed | about 305,000 | 364,901 placed (4 x 88,475 + 11,001), 317,228 synthesized; of each slice's 88,475: 19,003 registers, 216 clock gates, 57,687 logic cells (11,434 of them resized or Vt-swapped), 946 clock tree buffers, 1,363 hold buffers (210 of them delay cells at SRAM inputs), 6,047 repair buffers, 639 port and tie cells, 2,574 spare cells; the top's 11,001 hold 571 spare cells (`make breakdown`) | 20% over the estimate (16% without spares), open |
 | SRAM macros | 26 | 26 | met |
 | Throughput | 4,000 pixels per 1,000 offered cycles | 4,000 (bench run test=workload) | met |
 | Rate loop | 8 cycles at full rate | 8 cycles | met in RTL and bench |
@@ -79,13 +82,13 @@ are estimates.
 | Slice outline (goal) | 28,060 to 28,960 um2 | 228.096 x 125.820 um, 28,699 um2 | met |
 | Top outline (goal) | at most 150,000 um2, about 2:1, long side south | 546.048 x 270.540 um, 147,727 um2, 2.02:1 | met |
 | Channels between partitions | at most 12 um | 10.26 um | met |
-| SLVT share | at most 32% of cells | slice 15.3%, top 3.9% | met |
-| Hold buffers | under 7% of cell area | slice 0.66% (1,411 cells, 95.89 um2), top 12.0% of its own cells (3,165, 210.00 um2), 1.0% of the whole design | met |
-| Slice clock | 300 ps insertion, 50 ps skew | 295.7 ps largest insertion from the slice pin at SS, 268.3 ps mean (flat clock report); registers spread 44.7 ps; sign-off's skew 44.9 ps | met, 4.3 ps of margin |
-| Top clock | 640 ps insertion, 120 ps skew, 10 ps tap spread, top registers 50 ps | 482.7 ps largest insertion at SS, design's registers spread 74.5 ps, tap spread 1.3 ps, the top's own registers 43.9 ps | met |
+| SLVT share | at most 32% of cells | slice 15.3%, top 3.6% | met |
+| Hold buffers | under 7% of cell area | slice 0.64% (1,363 cells, 93.94 um2, 210 of them delay cells at SRAM inputs), top 7.8% of its own cells (1,952, 129.19 um2), 0.84% of the whole design | met |
+| Slice clock | 300 ps insertion, 50 ps skew | 295.5 ps largest insertion from the slice pin at SS, 267.8 ps mean (flat clock report); registers spread 44.9 ps; sign-off's skew 46.7 ps | met, 4.5 ps of margin |
+| Top clock | 640 ps insertion, 120 ps skew, 10 ps tap spread, top registers 50 ps | 476.3 ps largest insertion at SS, design's registers spread 67.9 ps, tap spread 0.9 ps, the top's own registers 37.7 ps | met |
 | Static IR drop | 3% in all (1% slice, 2% top) | slice 0.75%; top 1.36% (sign-off, on the bump points) | met |
-| Power, workload at TT | none | 307.3 mW, 4 x 65.3 mW of it in the slices; of each slice's 29.4 mW outside its SRAMs, 13.2 mW in registers, 8.7 mW in the clock network, 6.1 mW in logic, 1.2 mW in repair buffers, 0.07 mW in hold buffers and 0.07 mW in spare cells (`make breakdown`) | estimate; release 1.1 target of 28.6 mW missed |
-| DRC and LVS | kit deck, no marker | slice: no marker in the windows drawn, LVS passes; top: LVS passes, 4,037 M4.W.3 and 30 M4.S.2 markers on the SRAM abstracts inside the slices, no other rule (tool: pending, stand-in passes) | slice met; top open |
+| Power, workload at TT | none | 307.0 mW, 4 x 65.3 mW of it in the slices; of each slice's 29.4 mW outside its SRAMs, 13.2 mW in registers, 8.8 mW in the clock network, 6.1 mW in logic, 1.2 mW in repair buffers, 0.06 mW in hold buffers and 0.07 mW in spare cells (`make breakdown`) | estimate; release 1.1 target of 28.6 mW missed |
+| DRC and LVS | kit deck, no marker | slice: no marker in the windows drawn, LVS passes; top: LVS passes, 3,959 M4.W.3 and 22 M4.S.2 markers on the SRAM abstracts inside the slices, no other rule (tool: pending, stand-in passes) | slice met; top open |
 
 ## Tools
 
@@ -124,15 +127,13 @@ router violation or a negative slack that signoff/pending does not list,
 and runs coverage, mutants, equivalence, the four-state and the scan shift
 runs, the rehearsal cases of the metal-only stage and the slice's
 rehearsal change through that stage with its frozen, routing and slack
-checks. The last rehearsal of `.ci/run` in a fresh clone (commit 28d2628,
-release 1.1, 17 steps in 38 minutes) predates the six steps that release
-1.2 added, and the whole of `.ci/run` was not rehearsed at the commits of
-release 1.2. Of its steps, these ran on the release layout of commit
-22ac13d: the early sign-off of both placed levels, `make check-floorplan`
-and `check-floorplan-fails`, `make eco` on the slice's change with the
-frozen, routing and slack checks of its copy, and `make eco-case
-ECO_ALL=1` on that change; `make eco-case-fails` and the logic step's
-bad input passed where they were written (runs/eco_rehearsals.rst). Results go to build/,
+checks. The continuous integration ran `.ci/run` on commit 4c9a979, the
+landing of release 1.2's first layout, and passed in 51 minutes; it had
+not been rehearsed here as a whole. Of its steps, these ran on the
+release layout of commit 0f375b2: `make check-floorplan` and
+`check-floorplan-fails`, `make eco` on the slice's change with the whole
+sign-off of its copy, and the logic step's bad input
+(runs/eco_rehearsals.rst). Results go to build/,
 which is never committed.
 
 ## Documents
@@ -150,24 +151,27 @@ which is never committed.
 
 ## Open items
 
-- The slice's hold at FF is +3.5 ps at sign-off, against the 5 ps margin
-  that release 1.1 kept (+5.3 ps there). The worst paths are the line
-  buffers' write data into u_lbuf.u_ram0, inside the placement region of
-  the line-buffer channel, where the routed repair places no hold cell.
-  Three attempts (10 ps of hold kept in the repair, the SRAM clocks a
-  fourth buffer up, more hold uncertainty at the SRAM clock pins) did not
-  close it (runs/release12_trials.rst).
-- The slice's latest register stands 4.3 ps inside its 300 ps budget,
-  against 5 ps (7.0 ps in release 1.1); the registers spread 44.7 ps at
-  SS, against 36.0 ps before the spare clusters.
+- The slice's latest register stands 4.5 ps inside its 300 ps budget,
+  against 5 ps (7.0 ps in release 1.1); the registers spread 44.9 ps at
+  SS, against 36.0 ps before the spare clusters. The slice's tree has 13
+  levels with the spares (12 before), and each full reroute of the slice
+  moves its latest register by several ps. Two rules aimed at it, sizing
+  up the buffer that feeds a late clock gate and padding the SRAM inputs
+  ahead of the balance rounds, left it within 0.2 ps of where it stood
+  (runs/release12_trials.rst).
 - The top's rehearsal change can't be made in metal alone within the
-  stage's 25 um reach: the top's spares are bound to 3% of its cell area
-  and were enlarged once for this change (runs/eco_rehearsals.rst).
+  stage's 25 um reach: it takes 81 spares, and 42 stand within 25 um of
+  the 24 registers that it rewrites, at the west edge of the top's
+  spine. The top's spares are bound to 3% of its cell area and were
+  enlarged once for this change; the logic step's mapping was improved
+  once (the patch went from 91 gates that did not fit by function to 80
+  that do), and the place of the change is the limit
+  (runs/eco_rehearsals.rst).
 - Spare flip-flops stand only where a register of the ungated tree is
-  within 10 um (38 in each slice, 15 in the top); the west of the slice,
+  within 10 um (38 in each slice, 14 in the top); the west of the slice,
   the gated line buffers, has none within 25 um, and a new register there
   would be refused (doc/eco.rst, section 3).
-- Release 1.1's power target is still missed: the slice draws 29.44 mW
+- Release 1.1's power target is still missed: the slice draws 29.43 mW
   outside its SRAMs at TT on the workload, against at most 28.6 mW
   (29.51 mW in release 1.1), 0.073 mW of it in the spare cells. The three
   attempts of release 1.1 stand (runs/release11_trials.rst). The target
@@ -175,7 +179,7 @@ which is never committed.
   target:slice_power_outside_srams; the sign-off read it, named it
   nowhere and passed the slice, where rows keyed by the level's name had
   stopped it with SIGNOFF ERROR or failed its power check in release 1.1.
-- The top's drc: 4,037 M4.W.3 and 30 M4.S.2 markers, each on the M4 pins
+- The top's drc: 3,959 M4.W.3 and 22 M4.S.2 markers, each on the M4 pins
   of an SRAM inside a slice copy: the slice grid's 96 nm M4 pads on the
   SRAM supply rails, and the gap between a wire that ends on an SRAM pin
   and the pad on the rail beside it. The slice's own run draws the SRAMs
@@ -184,7 +188,9 @@ which is never committed.
   with reasons that begin with 'tool:', and `make nested-markers` checks
   that every such marker lies on an SRAM abstract. No M4 pad inside the
   96 nm rail holds the via's two cuts under the kit's rules, so the grid
-  was not changed (runs/top_drc.rst).
+  was not changed (runs/top_drc.rst). Both rows were tried again with
+  signoff 1.6d: a drc run on the layout of commit 22ac13d and the whole
+  run of commit 0f375b2 read them as before.
 - The sign-off's deck checks a sample of windows a run (60 of the slice's
   299, 308 of the top's 1,540); the windows that no draw took were not
   checked.
@@ -192,7 +198,7 @@ which is never committed.
   unreachable by a stream that keeps the frame rule and is reached by
   frames of 11 beats; its proof for legal frames had no verdict after 16
   minutes, and no case catches it (runs/mutants.rst).
-- The flat setup figure (+9.0 ps) stands 6.2 ps under the slice's
+- The flat setup figure (+9.8 ps) stands 8.1 ps under the slice's
   sign-off figure. The flow's parasitics carry 9.7% more capacitance than
   the sign-off's extraction, and the router's timer takes more gate inputs
   as switching together when the slice sits under a parent
