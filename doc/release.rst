@@ -181,10 +181,11 @@ buffer and counting more hold uncertainty at the SRAM clock pins (builds
 4 to 8) had not closed it. The slice's latest register stands 4.5 ps
 inside its budget, 0.5 ps short of the margin, on a tree of 13 levels
 whose spread grew from 36.0 to 44.9 ps with the spare clusters; sizing up
-the buffer that feeds a late clock gate, and padding the SRAM inputs
-ahead of the balance rounds, did not move it by more than the reroutes
-do. The top's rehearsal is refused for want of spares within reach of
-the configuration source, at the west edge of the spine (section 4). The
+the buffer that feeds a late clock gate, padding the SRAM inputs ahead
+of the balance rounds, and a cap 5 ps lower for the tail's sizing did
+not move it by more than the reroutes do. The top's rehearsal is
+refused for want of spares within reach of the configuration source, at
+the west edge of the spine (section 4). The
 power target of version 1.1 stays missed at 29.43 mW, of which the
 spares take 0.073 mW, and stands in signoff/pending as a row of the
 project's own (key target:slice_power_outside_srams), which the

@@ -120,10 +120,10 @@ lifted, SRAM hold uncertainty) had not.
 
 One of release 1.1's margins stays missed: the flat clock report puts
 the slice's latest register at 295.5 ps, 4.5 ps inside the 300 ps budget
-against 5 ps (293.0 ps in release 1.1, 295.7 ps in build 8). Two rules
-aimed at it (section 6): the tail's sizing of the buffer that feeds a
-late clock gate (builds 10 and 12), and the padding ahead of the balance
-rounds (build 13). The tree of the spare-cell layouts has 13 levels
+against 5 ps (293.0 ps in release 1.1, 295.7 ps in build 8). Three
+rules aimed at it (section 6): the tail's sizing of the buffer that feeds
+a late clock gate (builds 10 and 12), the padding ahead of the balance
+rounds (build 13) and a lower cap for the tail (build 14). The tree of the spare-cell layouts has 13 levels
 against 12 in release 1.1, and every full reroute of the slice moves the
 latest register by several ps either way.
 
@@ -146,7 +146,7 @@ check-floorplan-fails`` failed as it must.
 6 Hold cells in the channels
 ============================
 
-Four more builds, each from the same route as build 8 (the flow's stages
+Six more builds, each from the same route as build 8 (the flow's stages
 are deterministic at 8 threads: the DEFs up to the route equal build 8's
 byte for byte), tried the line buffers' SRAM write data with hold cells
 that join the channel's group, and a tail rule of the balance rounds for
@@ -160,12 +160,14 @@ Build  Change                                                  Setup SS  Hold FF
 11     sizes chosen by the timer after each insertion          stopped   not read   not read    not read
 12     sizes chosen by the kit's delays at FF                  +17.9     +6.4       304.3       44.9
 13     as 12, padded ahead of the balance rounds               +14.1     +5.6       304.2       46.6
+14     as 12, the tail's cap at 298 ps in place of 303 ps      +9.1      +7.7       307.9       45.9
 =====  ======================================================  ========  =========  ==========  ===========
 
 Setup and hold of builds 10 and 12 are sign-off's (whole runs of the
 slice, SIGNOFF PASS); those of builds 9 and 13 are the flow's final
 report, and the latest register and the spread are the final stage's own
-(SS), which reads about 10 ps above the flat clock report.
+(SS), which reads about 10 ps above the flat clock report. Build 14's
+figures are the flow's final report too.
 
 Build 9 padded the SRAM inputs after the repair and routed the whole
 slice again: the new wires moved the clock nets, and hold at FF fell to
@@ -196,7 +198,14 @@ tail rule measure the padded and rerouted slice. Read there, before the
 balance rounds had moved the SRAM clocks' neighbours, only 34 inputs were
 under 12 ps; the rounds then took other branches, and the final stage
 read the latest register at 304.2 ps and hold at FF 5.6 ps, so build 13
-was not kept, nor signed off. Build 12 is the release layout.
+was not kept, nor signed off. In build 12 the latest register is a leaf
+of u_bp_search.g_sad[16] behind a BUFx10, 7 ps behind the next leaf, which
+the tail had left under its cap and the repair's reroutes then moved to
+304.3 ps. Build 14 set the cap 5 ps lower, at 298 ps: the tail sized up
+two more leaves (clknet_leaf_65_clk and clknet_leaf_66_clk, at 300.1 and
+299.9 ps), the repair's rounds then took other paths, and the final
+stage read the latest register at 307.9 ps and setup at SS +9.1 ps.
+It was not kept, nor signed off. Build 12 is the release layout.
 
 7 Not run
 =========

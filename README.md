@@ -155,10 +155,11 @@ which is never committed.
   against 5 ps (7.0 ps in release 1.1); the registers spread 44.9 ps at
   SS, against 36.0 ps before the spare clusters. The slice's tree has 13
   levels with the spares (12 before), and each full reroute of the slice
-  moves its latest register by several ps. Two rules aimed at it, sizing
-  up the buffer that feeds a late clock gate and padding the SRAM inputs
-  ahead of the balance rounds, left it within 0.2 ps of where it stood
-  (runs/release12_trials.rst).
+  moves its latest register by several ps. Three rules aimed at it,
+  sizing up the buffer that feeds a late clock gate, padding the SRAM
+  inputs ahead of the balance rounds and a cap 5 ps lower for the tail's
+  sizing, left it within 0.2 ps of where it stood (builds 12 to 14,
+  runs/release12_trials.rst).
 - The top's rehearsal change can't be made in metal alone within the
   stage's 25 um reach: it takes 81 spares, and 42 stand within 25 um of
   the 24 registers that it rewrites, at the west edge of the top's
