@@ -43,11 +43,28 @@ set async_inputs   {rst_n}
 
 # ------------------------------------------------------------------ spares
 # The spine's functions at their smallest drives, with an XOR2 in every
-# other cluster and a scan flop where that cluster stands near a register
-# of the ungated tree, about 1.3 um2 a cluster. The configuration
-# source's rehearsal change needed about a hundred two-input and and-or
-# gates within 50 um of its registers, which one gate of each function a
-# cluster did not hold.
+# other unit and a scan flop where that unit stands near a register of the
+# ungated tree, about 1.3 um2 a unit. The configuration source's rehearsal
+# change needed about a hundred two-input and and-or gates within 50 um of
+# its registers, which one gate of each function a cluster did not hold.
+# Its next step needed 81 spares within 25 um of 24 registers at the
+# spine's west edge, where the grid's three clusters held 42 of the 571.
+# On that layout (flow of 0f375b2) 8 of the 37 clusters were the nearest
+# to half of the top's registers and logic gates, and 2 to none of them,
+# since the spine's upper half is mostly clock tree. The units now follow
+# the registers and logic gates, and a cluster without a unit keeps the
+# floor: an inverter, a buffer, a NAND2, a NOR2, an AO21 and an OA21. The
+# spares stay within 48 um2, 2.9% of release 1.1's 1,681 um2 of the top's
+# own cells and under 3% of this layout's, which lost hold buffers since.
+set spare_area_limit 48.0
+set spare_mix_floor {
+  INVx1_ASAP7_75t_L    1
+  BUFx2_ASAP7_75t_L    1
+  NAND2x1_ASAP7_75t_L  1
+  NOR2x1_ASAP7_75t_L   1
+  AO21x1_ASAP7_75t_L   1
+  OA21x2_ASAP7_75t_L   1
+}
 set spare_tie_fanout 32
 set spare_mix {
   INVx1_ASAP7_75t_L    3
