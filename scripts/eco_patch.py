@@ -27,7 +27,9 @@ import glob
 import gzip
 import hashlib
 import itertools
+import math
 import os
+import random
 import re
 import subprocess
 import sys
@@ -1844,8 +1846,90 @@ def assign_spares(items, free, reach, spare_points):
                     first.spare, second.spare = second.spare, first.spare
         if not improved:
             break
+    if any(max(lengths(item, spare_points[item.spare]), default=0.0) > reach for item in items):
+        anneal(items, taken, reach, spare_points)
     for item in items:
         item.reach = max(lengths(item, spare_points[item.spare]), default=0.0)
+
+
+def anneal(items, taken, reach, spare_points, rounds=60000, seed=1):
+    """Simulated annealing of the spares' choice, where moves and swaps one at a time leave wires past reach.
+
+    A wire's cost is its length past the reach, plus a thousandth of its
+    length; a round moves one item to another free spare of its kind near
+    where it stands, or swaps it with an item of the same kind. The seed is
+    fixed, so that the stage repeats exactly; the best choice seen is kept.
+    """
+    rng = random.Random(seed)
+    candidates = {}
+    for item in items:
+        point = spare_points[item.spare]
+        candidates[id(item)] = sorted(item.pool, key=lambda name: (distance(spare_points[name], point), name))[:64]
+
+    def item_cost(item):
+        point = spare_points[item.spare]
+        total = 0.0
+        for anchor in item.anchors:
+            length = min(distance(point, p) for p in anchor)
+            total += max(0.0, length - reach) + 1e-3 * length
+        for other in item.neighbours:
+            if other is not item:
+                length = distance(point, spare_points[other.spare])
+                total += max(0.0, length - reach) + 1e-3 * length
+        return total
+
+    order = {id(item): number for number, item in enumerate(items)}
+
+    def local(group):
+        # an edge between two items of the group counts once from each end,
+        # the same before and after, so differences stay exact; the sum runs
+        # in the items' order, so that it rounds the same in every run
+        return sum(item_cost(item) for item in sorted(group, key=lambda entry: order[id(entry)]))
+
+    def total_cost():
+        return local(items)
+
+    current = total_cost()
+    best, best_choice = current, [item.spare for item in items]
+    temperature, cooling = 2.0, (0.005 / 2.0) ** (1.0 / rounds)
+    for _ in range(rounds):
+        item = items[rng.randrange(len(items))]
+        name = rng.choice(candidates[id(item)])
+        if name == item.spare:
+            temperature *= cooling
+            continue
+        other = taken.get(name)
+        if other is not None and other.pool is not item.pool:
+            temperature *= cooling
+            continue
+        group = {item} | item.neighbours | ({other} | other.neighbours if other is not None else set())
+        before = local(group)
+        old = item.spare
+        if other is None:
+            item.spare = name
+        else:
+            item.spare, other.spare = name, old
+        after = local(group)
+        delta = after - before
+        if delta <= 0 or rng.random() < math.exp(-delta / temperature):
+            current += delta
+            if other is None:
+                del taken[old]
+                taken[name] = item
+            else:
+                taken[name], taken[old] = item, other
+            if current < best - 1e-9:
+                best, best_choice = current, [entry.spare for entry in items]
+        else:
+            if other is None:
+                item.spare = old
+            else:
+                item.spare, other.spare = old, name
+        temperature *= cooling
+    taken.clear()
+    for item, name in zip(items, best_choice):
+        item.spare = name
+        taken[name] = item
 
 
 def link(items, driver_of, targets, points_of):
@@ -2549,12 +2633,17 @@ def attempt_patch(args, context, stimulus, log):
             prove(args.abc, folder, patched, patched_keys, routed, routed_keys, "the matched input nets")
 
     # ---------------------------------------------------------------- mapping
-    near = set()
     points = [t["point"] for t in targets] or [spare["point"] for spare in spare_flops.values()]
-    for name, spare in free.items():
-        if routed.instance_cell[name].kind == "comb" and len(routed.instance_cell[name].outputs) == 1 \
-                and min(distance(spare["point"], p) for p in points) <= 2 * args.reach:
-            near.add(name)
+
+    def near_counts(radius):
+        """Free spare gates of each function within radius of the changed endpoints."""
+        counts = {}
+        for name, spare in free.items():
+            cell = routed.instance_cell[name]
+            if cell.kind == "comb" and len(cell.outputs) == 1 \
+                    and min(distance(spare["point"], p) for p in points) <= radius:
+                counts[spare["function"]] = counts.get(spare["function"], 0) + 1
+        return counts
     # Masters of one function (INVx1 and INVx2, say) form one kind, named
     # by the spare list's function column.
     kinds, members = {}, {}
@@ -2568,10 +2657,7 @@ def attempt_patch(args, context, stimulus, log):
         if kinds.setdefault(kind, (free[name]["master"], signature))[1] != signature:
             fail(f"spares of function {kind} differ in pins or logic ({kinds[kind][0]}, {free[name]['master']})")
         members.setdefault(kind, set()).add(free[name]["master"])
-    available = {}
-    for name in near:
-        available[free[name]["function"]] = available.get(free[name]["function"], 0) + 1
-    if not available:
+    if not near_counts(2 * args.reach):
         fail(f"no free spare gate within {2 * args.reach:g} um of the changed endpoints")
     new_reg_index = {reg: number for number, reg in enumerate(new_regs)}
     outputs, output_of = [], {}
@@ -2586,38 +2672,50 @@ def attempt_patch(args, context, stimulus, log):
     # A function that the mapping needs more of than are free within reach
     # costs more in the next round, by the ratio of the two, so that ABC
     # decomposes it into functions that are left. Any script's mapping that
-    # fits is taken, the one with the fewest gates first.
-    weights, fewest = {}, None
-    for attempt in range(12):
-        library = write_genlib(os.path.join(folder, "spares.genlib"),
-                               {kind: kinds[kind][0] for kind in available}, cells, weights)
-        tables = variant_tables({kind: kinds[kind][0] for kind in available}, cells)
-        fitting, nearest = None, None
-        for mapped_gates, aliases, constants in run_abc(args.abc, folder, "spares.genlib", "patch.blif"):
-            used = {}
-            for gate, pins in mapped_gates:
-                if gate in library:
-                    used[library[gate][0]] = used.get(library[gate][0], 0) + 1
-            overflow = sum(count - available[kind] for kind, count in used.items() if count > available[kind])
-            balanced = rebalance(mapped_gates, library, tables, available)
-            if balanced is not None:
-                if overflow:
-                    log.append(f"Mapping: {overflow} gates of functions short within reach rebuilt on "
-                               f"functions with spares left")
-                fitting = (balanced, aliases, constants)
+    # fits is taken, the one with the fewest gates first. The counts are
+    # first those within the reach of the endpoints, where the gates are to
+    # stand, and then those within twice the reach: counts from the wider
+    # circle alone let a mapping take a function of which the near clusters
+    # hold too few, and its gates then land past the reach.
+    fitting = None
+    for radius in (args.reach, 2 * args.reach):
+        available = near_counts(radius)
+        if not available:
+            continue
+        weights, fewest = {}, None
+        for attempt in range(12):
+            library = write_genlib(os.path.join(folder, "spares.genlib"),
+                                   {kind: kinds[kind][0] for kind in available}, cells, weights)
+            tables = variant_tables({kind: kinds[kind][0] for kind in available}, cells)
+            nearest = None
+            for mapped_gates, aliases, constants in run_abc(args.abc, folder, "spares.genlib", "patch.blif"):
+                used = {}
+                for gate, pins in mapped_gates:
+                    if gate in library:
+                        used[library[gate][0]] = used.get(library[gate][0], 0) + 1
+                overflow = sum(count - available[kind] for kind, count in used.items() if count > available[kind])
+                balanced = rebalance(mapped_gates, library, tables, available)
+                if balanced is not None:
+                    if overflow:
+                        log.append(f"Mapping: {overflow} gates of functions short within {radius:g} um rebuilt "
+                                   f"on functions with spares left")
+                    fitting = (balanced, aliases, constants)
+                    break
+                if nearest is None or overflow < nearest[0]:
+                    nearest = (overflow, dict(used))
+            if fitting:
+                mapped_gates, aliases, constants = fitting
+                log.append(f"Mapping: round {attempt + 1} fits the free spares within {radius:g} um")
                 break
-            if nearest is None or overflow < nearest[0]:
-                nearest = (overflow, dict(used))
+            if fewest is None or nearest[0] < fewest[0]:
+                fewest = nearest
+            for kind, count in nearest[1].items():
+                if count > available[kind]:
+                    weights[kind] = weights.get(kind, 1.0) * (1.0 + count / available[kind])
         if fitting:
-            mapped_gates, aliases, constants = fitting
-            log.append(f"Mapping: round {attempt + 1} fits the free spares within {2 * args.reach:g} um")
             break
-        if fewest is None or nearest[0] < fewest[0]:
-            fewest = nearest
-        for kind, count in nearest[1].items():
-            if count > available[kind]:
-                weights[kind] = weights.get(kind, 1.0) * (1.0 + count / available[kind])
-    else:
+        log.append(f"Mapping: no round fits the free spares within {radius:g} um")
+    if not fitting:
         needed = ", ".join(f"{count} {kind}" for kind, count in sorted(fewest[1].items()))
         found = ", ".join(f"{count} {kind}" for kind, count in sorted(available.items()))
         fail(f"the patch maps to {needed} spares, and within {2 * args.reach:g} um of the changed endpoints "
