@@ -147,13 +147,17 @@ build folder of its own:
    can, to its old next-state net under a condition (new = old & s,
    old | s, or s ? v : old with v one net), else walks its new cone back
    to nets that exist in the routed netlist. It maps the rest onto the
-   functions of the free spares within 50 um (ABC, on a library of the
-   spare functions); a function that the mapping needs more of than are
-   free is rebuilt on another function with spares left, with inverters
-   at its pins, or costs more in the next mapping round. It places each
-   gate on the nearest free spare, and adds spare buffers where a wire
-   would pass the reach, stopping when eight of them in a row leave the
-   longest wire as long as before. It checks the patched
+   functions of the free spares (ABC, on a library of the spare
+   functions), counting first the spares within the 25 um reach of the
+   endpoints and, where no mapping fits those, the spares within 50 um; a
+   function that the mapping needs more of than are free is rebuilt on
+   another function with spares left, with inverters at its pins, or
+   costs more in the next mapping round. It places each gate on the
+   nearest free spare, moves and swaps gates to shorten wires past the
+   reach, and anneals the choice where some still pass it (seeded, so
+   that a run repeats exactly). It adds spare buffers where a wire would still pass the
+   reach, stopping when eight of them in a row leave the longest wire as
+   long as before. It checks the patched
    routed netlist against the patched synthesized one by simulation and
    by proof before it writes the edit list, and refuses with one line and
    no edit list when a function or flip-flop has no free spare in reach.
@@ -234,20 +238,31 @@ The spares' share of that power is 0.25%.
 ============
 
 Two changes under tests/eco rehearse the stage on the release (run record
-of the metal-only rehearsals). The table below gives their results.
+of the metal-only rehearsals). The table below gives their results with
+the logic step of commit ed43120.
 
 =============  ==========  ======================================  ==================================
 Change         Level       Stage                                   Sign-off of the changed level
 =============  ==========  ======================================  ==================================
-fallback_hold  pdsc_slice  39 spares (3 flops), 228 edits, 68      SIGNOFF PASS, 28 checks, frozen
+fallback_hold  pdsc_slice  34 spares (3 flops), 208 edits, 62      SIGNOFF PASS, 28 checks, frozen
                            nets on M2 and M3, 0 router violations  included; slack as the release's
-bits_range     pdsc_top    refused: takes 81 spares, 42 stand      not run
+bits_range     pdsc_top    refused: takes 81 spares, 43 stand      not run
                            within 25 um of its 24 registers
 =============  ==========  ======================================  ==================================
 
-The second is the limit of section 3 at work: its gates fit the free
-spares within 50 um by function, but the 24 registers that it rewrites
-stand in a 7 by 19 um box at the west edge of the top's spine, and the
-spares within 25 um of them, three clusters, hold half of what the patch
-takes. The top's spares are bound to 3% of its cell area, about 15 cells
-a cluster on the 26 um grid.
+The second is the limit of section 3 at work. The change's gates all hang
+on nets that reach the 24 registers that it rewrites, which stand in a
+7 by 19 um box at the west edge of the top's spine, so they must stand
+within 25 um of each other as well as of the registers: in effect in one
+cluster. In the release a top cluster holds about 15 cells. Three
+attempts at the cause did not close it (run record of the metal-only
+rehearsals, section 4): units of the mix laid by logic density put 112
+spares within 25 um of those registers, 4 units (about 56 gates) in the
+densest cluster; a unit of the top's two-term gates brought the change
+from 72 to 59 spares; and the logic step's annealing brought its longest
+wire from 36.4 to 28.1 um. The next clusters stand 24 um away along the
+spine, at the reach's distance, and the 3% bound leaves no room for a
+fifth unit there. A change whose gates share nets must therefore fit
+about one cluster and its closest neighbours: some 60 cells a cluster in
+the slice, 15 in the top, where a change of a few tens of gates on shared
+nets is refused.

@@ -122,24 +122,38 @@ The slice's hold buffers include the 210 delay cells at its SRAM inputs.
 
 The table below gives the two rehearsal changes of tests/eco, run through
 ``make eco`` and ``make eco-signoff`` on the release run's layout (run
-record of the metal-only rehearsals). Since commit 2bffae8 the logic step
-joins an endpoint to its old net under a condition in one more form
-(s ? v : o), rebuilds a function that runs short within reach on others,
-and stops when repeaters can't bring a wire within reach.
+record of the metal-only rehearsals), with the logic step of commit
+ed43120. Since commit 2bffae8 the logic step joins an endpoint to its old
+net under a condition in one more form (s ? v : o), rebuilds a function
+that runs short within reach on others, and stops when repeaters can't
+bring a wire within reach; since commit ed43120 it maps first on the
+spares within reach and anneals their choice.
 
 =============  ==========  ==============================  ===========================================
 Change         Level       Result                          Figures
 =============  ==========  ==============================  ===========================================
-fallback_hold  pdsc_slice  SIGNOFF PASS, 28 checks         39 spares (3 flops), 228 edits, 68 nets on
+fallback_hold  pdsc_slice  SIGNOFF PASS, 28 checks         34 spares (3 flops), 208 edits, 62 nets on
                            (frozen included)               M2 and M3; setup +18.0 ps, hold +6.4 ps at
                                                            FF, clock latency 277.1 ps and skew 46.7 ps,
                                                            all as the release's; 0 cells added,
                                                            removed, moved or resized
-bits_range     pdsc_top    refused by the logic step       takes 81 spares, of which 42 stand within
+bits_range     pdsc_top    refused by the logic step       takes 81 spares, of which 43 stand within
                                                            the 25 um reach of its 24 registers at the
-                                                           spine's west edge; its 80 gates fit the
-                                                           spares within 50 um by function
+                                                           spine's west edge; three attempts at the
+                                                           cause (the grid, the mix, the logic step)
+                                                           did not close it
 =============  ==========  ==============================  ===========================================
+
+The top's change needs about 60 gates that share nets with all 24
+registers, so they must stand within the reach of each other, in effect
+in one cluster. Units of the mix laid by logic density gave the densest
+cluster 4 units, about 56 gates, within the 3% bound; a unit of the top's
+two-term gates took the change to 59 spares, and the logic step's
+annealing took its longest wire from 36.4 to 28.1 um, against 25. The
+neighbouring clusters stand 24 um away along the spine, at the reach's
+distance. Neither layout closed the change, the second took 566 more
+hold cells than the release, and the release keeps the top of the flow
+of 0f375b2 (run record of the metal-only rehearsals, section 4).
 
 The sign-off's frozen check holds unchanged the layers that it names, so
 the changed level's configuration names those that the change left
@@ -185,12 +199,16 @@ the buffer that feeds a late clock gate, padding the SRAM inputs ahead
 of the balance rounds, and a cap 5 ps lower for the tail's sizing did
 not move it by more than the reroutes do. The top's rehearsal is
 refused for want of spares within reach of the configuration source, at
-the west edge of the spine (section 4). The
+the west edge of the spine, after three attempts at that cause: units of
+the mix by logic density, a unit of two-term gates, and a logic step
+that anneals its choice of spares (section 4). The
 power target of version 1.1 stays missed at 29.43 mW, of which the
 spares take 0.073 mW, and stands in signoff/pending as a row of the
 project's own (key target:slice_power_outside_srams), which the
-sign-off read without a word and passed. The other open items of
-version 1.1 (section 10) stand, with the top's markers now 3,959 M4.W.3
+sign-off read without a word and passed. Since commit 99f50f6 the
+insertion margin and the top's rehearsal have rows of the same kind
+(target:slice_insertion_margin, target:top_eco_rehearsal). The other
+open items of version 1.1 (section 10) stand, with the top's markers now 3,959 M4.W.3
 on 18 SRAM copies and 22 M4.S.2 on 2.
 
 6 Version 1.1

@@ -65,7 +65,10 @@ trials whose flow differs from that commit) stand in
 release11_trials.rst. The closure of the spare-cell layouts of release
 1.2 stands in release12_trials.rst, the sign-off of its layout (rows of
 commit 0f375b2, which replaced the first layout of commit 22ac13d) in
-release12.rst, and the metal-only rehearsals in eco_rehearsals.rst. The
+release12.rst, and the metal-only rehearsals in eco_rehearsals.rst,
+with the three attempts at the top's refused change (top layouts of
+commits bba3691 and a62281d, not signed off, and the logic step of commit
+ed43120) in its section 4. The
 overflow of the 22ac13d and 0f375b2 slice rows is the final report's
 global route, which detailed routing cleared (0 router violations). The top's deck markers, their causes and fixes stand in top_drc.rst. The DRC
 column of the final rows counts router violations; the deck's markers are

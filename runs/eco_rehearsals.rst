@@ -13,13 +13,18 @@ Both changes of tests/eco ran through the metal-only stage on the routed
 release of the flow of commit 0f375b2: the build folders of its
 fresh-clone release run (run record of the release run of 1.2) were
 copied into the working checkout's build folder, and the stage ran at
-commit 0f375b2 of the checkout, with these commands:
+commit ed43120 of the checkout, whose flow is that of 0f375b2 and whose
+logic step maps first on the spares within reach and anneals their
+choice, with these commands:
 
 ::
 
     make eco CHANGE=tests/eco/fallback_hold
     make eco-signoff CHANGE=tests/eco/fallback_hold
     make eco CHANGE=tests/eco/bits_range
+
+The figures of the stage of commit 0f375b2, where they differ, are given
+beside them.
 
 ``make eco-case CHANGE=tests/eco/fallback_hold ECO_ALL=1``, which reads
 the RTL, the cases and the bench and no layout, ran at commit d69f611 on
@@ -36,18 +41,21 @@ The logic step found 4 changed endpoints (loop_qp[0..3]) and 3 new
 registers (hold_left[0..2]). Each loop_qp bit keeps its old next-state
 net and takes one gate with a condition (count_valid, not reset, and the
 hold or fallback term), so the popcount that feeds it is untouched. The
-patch took 39 spares: 3 spare flops, 1 AND2, 2 AND3, 6 AO21, 1 AO221, 1
-AO32, 1 buffer, 5 inverters, 3 NAND2, 1 NOR2, 4 OA21, 1 OA211, 1 OAI21, 5
-OR2, 3 OR3 and 1 XOR2, some of them repeaters for wires past the 25 um
-reach. It wrote 228 edits and proved the patched routed netlist equal to
-the patched synthesized one at every endpoint.
+mapping fitted the free spares within the 25 um reach at its first
+round. The patch took 34 spares: 3 spare flops, 1 AND2, 2 AND3, 3 AO21,
+1 AO221, 1 AO32, 5 inverters, 3 NAND2, 1 NOR2, 4 OA21, 1 OA211, 1 OAI21,
+4 OR2, 2 OR3 and 2 XOR2, 8 of them repeaters (gates with their other
+inputs left tied) for wires past the reach. It wrote 208 edits and proved
+the patched routed netlist equal to the patched synthesized one at every
+endpoint. The stage of commit 0f375b2 took 39 spares and wrote 228 edits.
 
-The routing step rerouted the 68 nets that gained or lost a pin on M2 and
-M3. It added, removed, moved and resized no cell, refilled nothing (the
-flow's only fill is filler cells, none moved), and left 0 router
-violations, 0 wiring faults and 0 unrouted nets. Shapes changed on M1, V1,
-M2, V2 and M3, and on V3 and M4 of 3 nets whose old wiring reached them;
-V4 and M5 stayed as they were.
+The routing step rerouted the 62 nets that gained or lost a pin (68
+before) on M2 and M3. It added, removed, moved and resized no cell,
+refilled nothing (the flow's only fill is filler cells, none moved), and
+left 0 router violations, 0 wiring faults and 0 unrouted nets. Shapes
+changed on M1, V1, M2, V2 and M3, and on V3 and M4 of 5 nets whose old
+wiring reached them (3 vias and 6 wires added where the new routes join
+that wiring, 8 and 14 removed); V4 and M5 stayed as they were.
 
 The table below gives the change beside the release.
 
@@ -63,8 +71,8 @@ Clock latency, sign-off (ps)                     277.1           277.1
 Clock skew, sign-off (ps)                        46.7            46.7
 Placed cells                                     88,475          88,475
 Cells added, removed, moved, resized             -               0, 0, 0, 0
-Nets rerouted                                    -               68
-Routed wire (um)                                 683,596         684,386
+Nets rerouted                                    -               62
+Routed wire (um)                                 683,596         684,476
 Static IR drop                                   0.75%           0.75%
 Power at TT on the workload (mW)                 65.34           58.65
 ===============================================  ==============  ==============
@@ -79,7 +87,9 @@ the clock figures equal the release's within 0.1 ps, since the joining
 gates sit beside registers with over 100 ps of setup in hand and the
 clock nets were not touched. The power differs because the regenerated
 workload case codes other blocks, not because of the spares: the macros'
-share moved by 0.01 mW and the rest by 6.7 mW. On the first layout of
+share moved by 0.01 mW and the rest by 6.7 mW. The stage of commit
+0f375b2 had signed off with the same verdict and the same slack, clock
+and power figures, on 68 nets and 684,386 um of wire. On the first layout of
 release 1.2 (flow of commit 22ac13d) the same change, with the same 39
 spares, 228 edits and 68 nets, had also signed off at that layout's
 slack (setup +15.2 ps, hold +3.5 ps at FF).
@@ -98,7 +108,8 @@ and the directed case failed on the released RTL, as it must.
 3 bits_range (top, configuration source)
 ========================================
 
-The logic step refused the change, and wrote no edit list:
+The logic step of commit 0f375b2 refused the change, and wrote no edit
+list:
 
 ::
 
@@ -107,6 +118,10 @@ The logic step refused the change, and wrote no edit list:
     patch takes 81 spares, and 8 repeaters left the longest wire at
     71.9 um (nor2 driving new_n120), since the spares within reach of its
     ends are taken
+
+The logic step of commit ed43120 refused it as well, with the same count
+of spares: its first placement put the AO21 driving o19 148.0 um from its
+pins, and 8 repeaters left the longest wire at 72.1 um.
 
 The change rewrites 24 endpoints (chain_data[0..15] and shadow_bits[0..7])
 and adds one register. Eight of the chain's high bits join their old
@@ -119,9 +134,10 @@ AND2, AO21 and NOR2 run short within 50 um of the registers, and the
 logic step rebuilds the excess on functions that are left there, with
 inverters at their pins: 80 gates, which fit the free spares within
 50 um by function. They do not fit by place: the 24 registers stand in a
-7 by 19 um box at the west edge of the spine, where 3 clusters with 42
-spares lie within 25 um of them (8 clusters and 104 spares within
-50 um), and the patch takes 81 spares with its new register. Gates
+7 by 19 um box at the west edge of the spine, where 3 clusters lie
+within 25 um of them: 43 spares, tie cells left out, stand within 25 um
+of at least one of the registers' D pins, and 107 within 50 um. The
+patch takes 81 spares with its new register. Gates
 placed farther out need wires past the reach, and repeaters can't
 shorten them once the spares near the registers are taken.
 
@@ -138,7 +154,86 @@ The cause is the place of the change, not the mix: at the top's spare
 density, about 15 cells a cluster on the 26 um grid, no mix within the
 bound puts 81 spares within 25 um of one block at the spine's edge.
 
-4 Not run
+4 The top's change: three attempts at its cause
+===============================================
+
+Section 3 named the place of the change as the cause. Three changes aimed
+at it, one at the grid, one at the mix and one at the logic step. Each was
+judged by the logic step, which runs in half a minute and refuses before
+any routing, on the layout that it made: a layout rebuilt from the top's
+floorplan on the release's slice views, ``make eco`` on a copy of the
+commit, or the step's own command with a spare list of the layout. None
+closed the change, and the release keeps the top of the flow of commit
+0f375b2.
+
+Distances below are Manhattan, from the spare lists; "within 25 um"
+counts spare gates and flops, tie cells left out, that stand within
+25 um of at least one of the 24 registers' D pins.
+
+=====  ====================================  ===========  ===========  ========  ===========
+Run    Top spares                            Area (um2)   Within       Patch     Longest
+                                                          25 um        spares    wire (um)
+=====  ====================================  ===========  ===========  ========  ===========
+R      release (flow of 0f375b2)             49.35        43           81        71.9
+A      units by logic density (bba3691)      45.55        about 110    72        34.3
+B      A with two-term gates (a62281d)       47.72        112          59        36.4
+C      B, logic step of commit ed43120       47.72        112          61        28.1
+C'     R, logic step of commit ed43120       49.35        43           81        72.1
+=====  ====================================  ===========  ===========  ========  ===========
+
+Rows R, A and B ran the logic step of commit 233deaf. The figure of A
+within 25 um is estimated from its clusters (its spare list was not kept);
+the others are counted.
+
+A (grid). Each cluster of the 26 um grid took units of the top's mix in
+proportion to the registers and logic gates nearest to its centre after
+global placement, and a cluster whose share rounded to no unit took a
+floor of six gates, up to 48 um2. On the release layout 8 of the 37
+clusters are the nearest to half of those cells, and 2 to none. The
+cluster at the configuration source took 4 units of 32, and with its two
+neighbours along the spine 8, against 3 clusters' single mixes before:
+535 spares, 2.87% of the layout's other cells, largest distance to a
+cluster 16.2 um (the slice's layout came out identical, databases equal
+byte for byte). The top had 10,919 cells, and its final report read setup
++8.5 ps and hold at FF +12.5 ps (the release's: +8.4 and +11.7). Its
+sign-off was stopped when B began, after 22 checks had passed, slack,
+corners and routing among them.
+
+B (mix). The unit took the top's most used two-term gates, one each of
+AO32, OAI22 and OA22, in place of the second AO21 and both OA21, and a
+second AND2 in place of a NAND2 (the top's netlist, spares left out, has
+336 AO32x1, 296 OAI22x1, 128 OA22x2, 55 AO21x1 and 38 NAND2x1): with a
+shared select one gate makes a two-way choice, which took two or three
+gates before. The patch fell to 59 spares. The layout took 566 more hold
+cells than the release (HB1 1,698 against 1,276, HB2 497 against 330), at
+11,485 cells and 1,691.0 um2 of cell area, with setup +21.6 ps and hold
++13.1 ps in the final report. It was not signed off.
+
+C (logic step). The mapping counts first the free spares within the reach
+of the endpoints, where its gates are to stand, and only then those
+within twice the reach, and a seeded annealing of the spares' choice
+follows where moves and swaps leave wires past the reach. On layout B
+the longest wire fell to 28.1 um. Two placements of B's units nearer the
+logic were tried on the step alone, with spare lists rewritten by script
+and not laid out: the units of a cluster beyond its first at the centres
+of its logic (k-means) left 26.7 um, and at the quarter points of its cell
+by weight 33.9 um. On the release layout the step leaves the change as it
+was (81 spares, 72.1 um).
+
+What limits it: every gate of the change hangs on nets that reach all 24
+registers (the refusal's condition, the new register), so the gates must
+stand within 25 um of each other as well as of the registers, in effect
+in one cluster. The densest cluster holds 4 units, about 56 gates, within
+the 3% bound; the change needs about 60 and their repeaters, and the next
+clusters, 24 um away along the spine, stand at the reach's distance.
+Closing it would need about 5 units at that cluster, 19% of the top's
+units where 14% of its registers and logic gates stand, or a reach longer
+than the grid's pitch. Neither was made: the first bends the density rule
+to one change, the second lengthens the wires that the stage promises to
+keep short. The logic step of C is kept (commit ed43120); the flow of A
+and B was reverted (commit bfde448).
+
+5 Not run
 =========
 
 No whole stage ran at a reach above 25 um. The logic step alone ran the

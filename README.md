@@ -40,13 +40,16 @@ this one. Release 1.1 is rebuilt by checking out commit c4a355c, and
 release 1.0 by checking out commit fe50958, each with `make signoff`.
 
 The slice's rehearsal change (rate control, three new registers on spare
-flops) closes in metal alone: 39 spares and 68 rerouted nets on M2 and M3,
-0 cells added, removed, moved or resized, and its whole sign-off ends in
-SIGNOFF PASS with the frozen check, at the release's slack. The top's
-rehearsal change (the configuration source) is refused by the stage: its
-gates fit the spares within 50 um by function, but it takes 81 spares,
-and 42 stand within the 25 um reach of the 24 registers that it rewrites,
-at the edge of the top's spine (runs/eco_rehearsals.rst).
+flops) closes in metal alone: 34 spares and 62 rerouted nets on M2 and
+M3, 0 cells added, removed, moved or resized, and its whole sign-off ends
+in SIGNOFF PASS with the frozen check, at the release's slack. The top's
+rehearsal change (the configuration source) is refused by the stage: it
+takes 81 spares, and 43 stand within the 25 um reach of the 24 registers
+that it rewrites, at the edge of the top's spine. Three attempts at that cause (units of the mix
+by logic density, a unit of two-term gates, a logic step that anneals its
+choice of spares) did not close it, and the release keeps its top
+(runs/eco_rehearsals.rst). Commits after 0f375b2 change the stage's logic
+step (commit ed43120), the records and signoff/pending, not the flow.
 
 Both levels are built at full size from the frozen RTL to GDS by `make gds`.
 The slice has its own clock tree, on M4 and M5 and balanced again on its
@@ -159,15 +162,22 @@ which is never committed.
   sizing up the buffer that feeds a late clock gate, padding the SRAM
   inputs ahead of the balance rounds and a cap 5 ps lower for the tail's
   sizing, left it within 0.2 ps of where it stood (builds 12 to 14,
-  runs/release12_trials.rst).
+  runs/release12_trials.rst). The row target:slice_insertion_margin in
+  signoff/pending records it.
 - The top's rehearsal change can't be made in metal alone within the
-  stage's 25 um reach: it takes 81 spares, and 42 stand within 25 um of
-  the 24 registers that it rewrites, at the west edge of the top's
-  spine. The top's spares are bound to 3% of its cell area and were
-  enlarged once for this change; the logic step's mapping was improved
-  once (the patch went from 91 gates that did not fit by function to 80
-  that do), and the place of the change is the limit
-  (runs/eco_rehearsals.rst).
+  stage's 25 um reach: it takes 81 spares, and 43 stand within 25 um of
+  the 24 registers that it rewrites, at the west edge of the top's spine.
+  Its gates share nets with all 24 registers, so they must stand within
+  reach of each other, in about one cluster. Three attempts missed it:
+  units of the mix by logic density put 4 units (about 56 gates) in the
+  densest cluster and 112 spares within 25 um; a unit of the top's
+  two-term gates (AO32, OAI22, OA22) took the change from 72 to 59
+  spares but its layout took 566 more hold cells; the logic step's
+  mapping on the spares within reach and its annealing took the longest
+  wire from 36.4 to 28.1 um, against 25. The next clusters stand 24 um
+  away, at the reach's distance, and the 3% bound leaves no room for a
+  fifth unit there (runs/eco_rehearsals.rst, section 4). The row
+  target:top_eco_rehearsal in signoff/pending records it.
 - Spare flip-flops stand only where a register of the ungated tree is
   within 10 um (38 in each slice, 14 in the top); the west of the slice,
   the gated line buffers, has none within 25 um, and a new register there
