@@ -111,6 +111,18 @@ M4.W.3 and 30 M4.S.2 markers). Commit 0f375b2 replaced that layout; the
 comparison of the builds is in the run record of the closure of the
 spare-cell layouts.
 
+5.1 Continuous integration on a later commit
+--------------------------------------------
+
+``.ci/run`` ran on commit 99f50f6, whose flow is that of 0f375b2, in a
+fresh clone with an empty home and build folder, at the Makefile's
+8 layout threads. All 22 steps passed, in 55 minutes, among
+them the layout to GDS, the early and the routing and slack verdicts of both
+levels, and the slice's rehearsal change with its frozen, routing and
+slack checks. The final DEFs of both levels that its layout step built
+are equal byte for byte to those of this release run (their MD5 sums
+of build/pdsc_slice/final.def and build/pdsc_top/final.def are equal).
+
 
 6 Excerpts of the sign-off
 ==========================

@@ -130,13 +130,11 @@ router violation or a negative slack that signoff/pending does not list,
 and runs coverage, mutants, equivalence, the four-state and the scan shift
 runs, the rehearsal cases of the metal-only stage and the slice's
 rehearsal change through that stage with its frozen, routing and slack
-checks. The continuous integration ran `.ci/run` on commit 4c9a979, the
-landing of release 1.2's first layout, and passed in 51 minutes; it had
-not been rehearsed here as a whole. Of its steps, these ran on the
-release layout of commit 0f375b2: `make check-floorplan` and
-`check-floorplan-fails`, `make eco` on the slice's change with the whole
-sign-off of its copy, and the logic step's bad input
-(runs/eco_rehearsals.rst). Results go to build/,
+checks. `.ci/run` ran on commit 99f50f6 in a fresh clone, with an
+empty home and build folder, and passed all 22 steps in 55 minutes; the
+DEFs of both levels that its `make gds` built equal those of the release
+run byte for byte. Later commits change documents and records only.
+Results go to build/,
 which is never committed.
 
 ## Documents
