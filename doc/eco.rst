@@ -208,6 +208,11 @@ LEVEL/final.def, .v, .spef, .gds       the changed layout
   it needed and found; one whose gates fit there by function but not by
   place, so that repeaters can't bring every wire within reach, is
   refused with the longest wire that it would need.
+- The gates of a change that share nets must also stand within reach of
+  each other, so such a change fits about one cluster and the spares
+  around it: some 60 cells in the slice, about 15 in the top, whose
+  clusters stand 26 um apart. The top's rehearsal change, about 60 gates
+  on nets shared by 24 registers, is refused for this (section 5).
 - Only the functions of section 1.1 exist. Others are decomposed into
   them, which costs cells: a wide and-or or a mux takes two to four spare
   gates.
