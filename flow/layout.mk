@@ -50,7 +50,7 @@ stage_common  = $(call level_sdc,$(1)) flow/$(1)/setup.tcl $(if $(filter pdsc_to
 cts_inputs    = $(BUILD)/$(1)/2_place.odb flow/common/cts.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/macro_clocks.tcl flow/$(1)/clock.tcl $(stage_common)
 groute_inputs = $(BUILD)/$(1)/3_cts.odb flow/common/groute.tcl $(wildcard flow/$(1)/routing.tcl) $(stage_common)
 route_inputs  = $(BUILD)/$(1)/4_groute.odb flow/common/route.tcl $(wildcard flow/$(1)/routing.tcl) $(stage_common)
-eco_inputs    = $(BUILD)/$(1)/5_route.odb flow/common/eco.tcl flow/common/clock_trim.tcl flow/common/macro_clocks.tcl flow/common/macro_hold.tcl $(wildcard flow/$(1)/balance.tcl flow/$(1)/routing.tcl) $(stage_common)
+eco_inputs    = $(BUILD)/$(1)/5_route.odb flow/common/eco.tcl flow/common/clock_trim.tcl tools/pnr_trial.tcl flow/common/macro_clocks.tcl flow/common/macro_hold.tcl $(wildcard flow/$(1)/balance.tcl flow/$(1)/routing.tcl) $(stage_common)
 final_inputs  = $(BUILD)/$(1)/5_eco.odb flow/common/final.tcl flow/common/spares.tcl $(stage_common)
 
 # $(call layout_env,LEVEL,SETTINGS) and $(call layout_run,LEVEL,SCRIPT,LOG,SETTINGS)

@@ -120,6 +120,15 @@ if {[llength [info procs reroute_all]]} {
     reroute_all
   }
 }
+# A level with an insertion cap (balance.tcl) sizes, last, the leaves that
+# the repair's routes left past it (clock_trim.tcl).
+if {[info exists insertion_cap]} {
+  set sized [size_routed_tail $insertion_cap $fast_buffer {BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+    $eco_setup_margin $eco_hold_margin \
+    [list -bottom_routing_layer M2 -top_routing_layer [lindex [split $signal_layers -] 1]] \
+    [list -ext_model_file $rules]]
+  puts "eco: $sized late leaves sized on the routes"
+}
 check_placement -verbose
 
 write_db  $build_dir/5_eco.odb
