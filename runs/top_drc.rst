@@ -159,3 +159,35 @@ stays as the stand-in.
 - The M4 pads on the SRAM rails and the wire ends at the SRAM pins are
   judged here against the SRAMs' LEF abstracts; the kit has no layout of
   these SRAMs to judge them against.
+
+7 The rows tried again
+======================
+
+The two rows were tried again with each new reading of the sign-off's
+notes: a drc run alone on the layout of commit 22ac13d, the whole runs
+of the release runs, and on 2026-12-25 a drc run alone on the top of the
+layout of the flow of commit 0f375b2, with signoff 1.6d (the installed
+command, dated 2026-12-23):
+
+::
+
+    signoff run signoff/pdsc_top.toml --only drc -j 8 --out OUT
+
+It took 1,560 s and drew the same 308 windows as the release run, with
+the same verdict, open on the two rows alone:
+
+::
+
+    OPEN  drc          3 of 5 items passed, 1560 s
+        fail rule/M4.S.2: 22 of 'Min. horizontal spacing between M4 : 40nm'
+             at (84.10, 180.49) in pdsc_top ... and 19 more
+        fail rule/M4.W.3: 3959 of 'M4 vertical width may not be an even
+             integer multiple of its minimum width' at (40.93, 82.03) ...
+        note: black boxes with no layout, taken as their LEF pins:
+              fakeram_256x128, fakeram_256x64
+
+The note names the SRAM kinds that the top places itself (rate buffers
+and output FIFO), which the deck draws as their LEF pins. The line
+buffers' SRAMs inside the slice copies are of the first kind, but they
+are no instances of the top, and the deck draws none of their pins. The
+rows stay, with reasons that begin with 'tool:'.
