@@ -53,7 +53,7 @@ of its slice, level with the pin. The nets of the H-tree are held to M6
 and M7 in every routing stage.
 
 The table below gives the positions that the script took in the top of
-release 1.2, built from the flow of commit 0f375b2, as its clock
+release 1.2, built from the flow of commit 07911f5, as its clock
 tree stage logs them. The die is 546.048 by 270.540 um.
 
 =====================  ======================  =========================
@@ -82,16 +82,17 @@ buffer pin through a via stack with a few tenths of a um of M2 to M5.
 
 The table below gives the routed length of each tree net in the top of
 release 1.2, from the clock record that ``make handoff`` wrote for the
-layout of the flow of commit 0f375b2 (routed lengths read from the
+layout of the flow of commit 07911f5 (routed lengths read from the
 top's DEF). The clk net from the pin to clk_root is not held to M6 and M7;
-in this layout the router took it up to M7 for its 10 um.
+in this layout the router kept its 10 um below M6 (the layout of the
+flow of commit 0f375b2 took it up to M7).
 
 =====================  ==================  ========  ========  ==========
 Net                    Driver              M6 (um)   M7 (um)   Total (um)
 =====================  ==================  ========  ========  ==========
-clk                    clk pin             0.26      10.37     10.85
-clk_root_out           clk_root            0.82      124.61    125.49
-clk_centre_out         clk_centre          71.71     0.00      71.93
+clk                    clk pin             0.00      0.00      10.08
+clk_root_out           clk_root            0.72      125.18    126.06
+clk_centre_out         clk_centre          71.66     0.13      71.98
 clk_west_out           clk_west            1.17      135.94    137.19
 clk_east_out           clk_east            1.20      135.94    137.22
 clk_tap_u_slice0_out   clk_tap_u_slice0    1.06      1.86      3.03
@@ -104,14 +105,18 @@ clk_pin_u_slice2_out   clk_pin_u_slice2    3.36      1.02      4.56
 clk_pin_u_slice3_out   clk_pin_u_slice3    3.36      0.90      4.43
 =====================  ==================  ========  ========  ==========
 
-Of the 71.7 um of M6 on clk_centre_out, the west arm takes 36.5 um and
-the east arm 35.4 um, because the router joins the buffers' pins where the
-legalized cells put them, not at the points that the script computed.
-Each branch runs about 69 um south and 68 um north. The routed path to a
-west tap is therefore about 1.1 um longer than to an east one, which
-agrees with the west taps arriving about 1 ps later (section 6). These
-splits were measured on the same DEF by cutting each net's routed segments
-at the x of the trunk and at the y of the H centre.
+In the layout of the flow of commit 0f375b2, the west arm took 36.5 um
+and the east arm 35.4 um of the 71.7 um of M6 on clk_centre_out, because
+the router joins the buffers' pins where the legalized cells put them,
+not at the points that the script computed, and each branch ran about
+69 um south and 68 um north; the routed path to a west tap was about
+1.1 um longer than to an east one, which agreed with the west taps
+arriving about 1 ps later. These splits were measured on that DEF by
+cutting each net's routed segments at the x of the trunk and at the y
+of the H centre, and were not measured again on the layout of the flow
+of commit 07911f5, whose arms and branches differ from those lengths by
+0.13 um at most, and whose west taps arrive up to 0.6 ps later
+(section 6).
 
 3 Buffers
 =========
@@ -133,9 +138,9 @@ clk_top_u_slice*       BUFx12_ASAP7_75t_L      4       clk_top_*_out
 clk_delay_u_slice*     BUFx4_ASAP7_75t_L       per     chain to the local tree
 =====================  ======================  ======  =====================
 
-In the layout of release 1.2 (flow of commit 0f375b2) the delay
+In the layout of release 1.2 (flow of commit 07911f5) the delay
 chains hold seven BUFx4 cells in the quadrants of u_slice0, u_slice1 and
-u_slice2 and six in that of u_slice3, and the top's leaves carry 38
+u_slice2 and six in that of u_slice3, and the top's leaves carry 32
 BUFx12f delay buffers (section 4). These counts were read
 from the top's final DEF by following each chain from its clk_top net.
 
@@ -172,10 +177,11 @@ SRAM's 50 ps hold by 2.2 ps at FF. Once the chains stand, each SRAM clock
 buffer on a chain's last net therefore moves two chain buffers up. In
 release 1.2 the buffers of both FIFO SRAMs stand two buffers ahead of the
 end of their chains (u_slice0 and u_slice3 quadrants), and the top's
-sign-off timing at FF gives the FIFO's write data 55.9 ps of hold slack
-(u_out_fifo.u_ram_hi wd_in[63]; 58.0 ps at u_ram_lo wd_in[47]), against
-53.0 ps in release 1.1 and 27.7 ps in the first layout of release 1.2
-(flow of commit 22ac13d), whose u_slice0 chain was one buffer longer.
+sign-off timing at FF gives the FIFO's write data 53.7 ps of hold slack
+(u_out_fifo.u_ram_hi wd_in[12]; 54.6 ps at u_ram_lo wd_in[62]), against
+53.0 ps in release 1.1, 55.9 ps in the layout of the flow of commit
+0f375b2, and 27.7 ps in the first layout of release 1.2 (flow of commit
+22ac13d), whose u_slice0 chain was one buffer longer.
 
 The tree builder leaves the branches behind the top's clock gates late,
 by the gate and its own tree, so each gate's clock pin moves up its local
@@ -185,7 +191,7 @@ more than 18 ps after the mean of the top's registers one buffer further,
 and gives any leaf whose first register arrives more than 18 ps ahead of
 that mean a BUFx12f in front of its registers, routing the top again after
 each round. The top's own registers must spread 50 ps at most. In release
-1.2 they spread 37.7 ps at SS, which leaves 12.3 ps of that budget
+1.2 they spread 35.4 ps at SS, which leaves 14.6 ps of that budget
 (20.5 ps in release 1.1).
 
 5 Slice tree
@@ -209,7 +215,14 @@ one already and hangs on a clock gate, the buffer that feeds the gate
 does. In release 1.2 the rounds sized up one leaf (clknet_leaf_64_clk,
 latest register at 306.5 ps) and the feed of u_bp_search.g_sad[7]'s gate
 (clkbuf_leaf_14_clk, 312.7 ps), and the slice carries 7 BUFx12f delay
-buffers. Before the balance rounds, the routed stage put 210 delay cells
+buffers. The routed repair that follows routes the nets that it changes,
+and the router moves clock wires with them, so a leaf can come past the
+cap again: as its last step, a leaf whose last register then stands past
+the cap gets a BUFx16f, placed and routed alone in a trial that is taken
+back if the latest register, setup or hold loses
+(flow/common/clock_trim.tcl). In release 1.2 that sized
+clkbuf_leaf_0__019652_ of u_bp_search.g_sad[16], whose 33 registers
+stood at 304.3 ps once repaired, to 300.1 ps. Before the balance rounds, the routed stage put 210 delay cells
 at the line buffers' SRAM inputs and routed the slice again; their
 clocks are not changed by them. The SRAM clock pins and the spare
 flip-flops are held off the tree while it is built. Then each SRAM clock
@@ -219,7 +232,7 @@ and meet their 50 ps hold without hold cells.
 
 Table 3 gives the arrivals of the routed slice of release 1.2 on its
 extracted wires. The sign-off rows come from the slice's sign-off run on
-the layout of the flow of commit 0f375b2, the final-stage rows from
+the layout of the flow of commit 07911f5, the final-stage rows from
 the clock report of that layout's final stage, and the last row from the
 slice's SS timing view of the same build.
 
@@ -227,21 +240,21 @@ slice's SS timing view of the same build.
 Figure                                    Value               Budget
 ========================================  ==================  ============
 Mean insertion at SS (sign-off)           277.1 ps            300 ps
-Registers at SS (final stage)             259.4 to 304.3 ps   --
+Registers at SS (final stage)             259.4 to 300.1 ps   --
 SRAM clock pins at SS (final stage)       218.4 to 263.7 ps   --
-Clock skew at SS (sign-off's measure)     46.7 ps             50 ps
+Clock skew at SS (sign-off's measure)     42.5 ps             50 ps
 Largest clock slew (sign-off)             39.2 ps             --
-View's max_clock_tree_path at SS          304.6 ps            --
+View's max_clock_tree_path at SS          300.3 ps            --
 ========================================  ==================  ============
 
-The registers spread over 44.9 ps at SS from first to last in the final
+The registers spread over 40.7 ps at SS from first to last in the final
 stage's report (36.0 ps in release 1.1), within the 50 ps budget read as a
-spread, and sign-off's own skew figure is 46.7 ps. The SRAM clock pins come
+spread, and sign-off's own skew figure is 42.5 ps. The SRAM clock pins come
 from 41.0 ps ahead of the earliest register to 4.3 ps after it, and all of
 them at least 12 ps ahead of the registers' mean of 276.6 ps. Read from the
-slice's pin in the top, the latest register stands 295.5 ps behind it at
-SS, inside the 300 ps budget by 4.5 ps (293.0 ps in release 1.1, 297.3 ps
-in release 1.0).
+slice's pin in the top, the latest register stands 291.3 ps behind it at
+SS, inside the 300 ps budget by 8.7 ps (293.0 ps in release 1.1, 297.3 ps
+in release 1.0, 295.5 ps in the layout of the flow of commit 0f375b2).
 
 Both levels carry spare flip-flops (SDFHx1) for metal-only changes. A
 spare flip-flop that stands more than 10 um from every register of the
@@ -249,10 +262,10 @@ ungated tree after placement gives its place to gates. The rest wait off
 the clock while the tree is built and then join the leaf of the nearest
 register whose clock runs through buffers alone. In release 1.2 the slice
 keeps 38 of its 84 spare flip-flops, on 17 leaves and at most 9.8 um from
-their registers, and the top keeps 14 of its 19, at most 8.7 um from
+their registers, and the top keeps 13 of its 19, at most 9.1 um from
 theirs. None of them hangs through a clock buffer of its own. They are
 counted with the registers in every figure of this document (19,041 in
-the slice and 2,555 in the top).
+the slice and 2,554 in the top).
 
 6 Arrivals at the taps
 ======================
@@ -260,43 +273,43 @@ the slice and 2,555 in the top).
 Table 4 gives the arrivals of clk at the four slice pins and at the top's
 own registers, midway between early and late arrival. It comes from the
 flat clock report of the release run of 1.2, on the layout of the flow
-of commit 0f375b2 (run record of the clock report, run F).
+of commit 07911f5 (run record of the clock report, run G).
 A slice pin is read at the cell that it drives inside the copy, the same
 cell on the same wire in all four.
 
 ======  =========================  ===========  ========================
 Corner  Slice pins                 Tap spread   Top registers
 ======  =========================  ===========  ========================
-SS      157.9 to 158.8 ps          0.9 ps       438.6 to 476.3 ps
-TT      122.8 to 123.6 ps          0.8 ps       331.9 to 352.9 ps
-FF      103.1 to 103.8 ps          0.7 ps       266.9 to 282.7 ps
+SS      158.7 to 159.3 ps          0.6 ps       437.1 to 472.5 ps
+TT      123.6 to 124.2 ps          0.5 ps       325.8 to 351.9 ps
+FF      103.8 to 104.3 ps          0.5 ps       260.7 to 283.0 ps
 ======  =========================  ===========  ========================
 
 A slice register sees the pin's arrival plus the slice's own insertion,
-250.5 to 295.5 ps at SS from its pin, so the slices' registers arrive from
-408.4 to 454.3 ps at SS, and the top's registers, at a mean of 455.9 ps,
-follow them. Over the whole design the registers spread 67.9 ps at SS
-against the 120 ps budget, and the top's own registers 37.7 ps against
-their 50 ps budget. The top's latest registers, 22.0 ps behind the
+250.5 to 291.3 ps at SS from its pin, so the slices' registers arrive from
+409.2 to 450.6 ps at SS, and the top's registers, at a mean of 451.5 ps,
+follow them. Over the whole design the registers spread 63.3 ps at SS
+against the 120 ps budget, and the top's own registers 35.4 ps against
+their 50 ps budget. The top's latest registers, 21.9 ps behind the
 slices' latest, set both the design's insertion and its spread.
 
 The table below gives the arrival at each slice clk pin itself, midway
 between early and late, from the clock record that ``make handoff`` wrote
 for the same layout. It is timed at the top alone on the top's extracted
 wires with the slice's timing views, and stops at the pin, which is why it
-lies about 2.5 ps ahead of the flat figures above. The spread is 0.9, 0.8
-and 0.7 ps, as in the flat figures.
+lies about 2.4 ps ahead of the flat figures above. The spread is 0.6, 0.5
+and 0.5 ps, as in the flat figures.
 
 ======  ==========  ==========  ==========  ==========  ===========
 Corner  u_slice0    u_slice1    u_slice2    u_slice3    Tap spread
 ======  ==========  ==========  ==========  ==========  ===========
-SS      156.4 ps    156.2 ps    155.5 ps    156.0 ps    0.9 ps
-TT      121.3 ps    121.2 ps    120.5 ps    121.0 ps    0.8 ps
-FF      101.4 ps    101.3 ps    100.7 ps    101.1 ps    0.7 ps
+SS      156.9 ps    156.8 ps    156.3 ps    156.7 ps    0.6 ps
+TT      121.9 ps    121.7 ps    121.3 ps    121.7 ps    0.5 ps
+FF      101.9 ps    101.8 ps    101.4 ps    101.8 ps    0.5 ps
 ======  ==========  ==========  ==========  ==========  ===========
 
-The west taps (u_slice0 and u_slice1) arrive up to 0.9 ps after the east
-ones, 0.4 to 0.6 ps on the mean of each side. The
+The west taps (u_slice0 and u_slice1) arrive up to 0.6 ps after the east
+ones, 0.2 to 0.4 ps on the mean of each side. The
 limit of the specification is 10 ps at SS and at FF.
 
 7 Corner figures
@@ -369,45 +382,45 @@ hold is given for information.
 -----------
 
 The table below gives the figures of ``make corner-report`` in the
-release run of 1.2, on the layout of the flow of commit 0f375b2, in
+release run of 1.2, on the layout of the flow of commit 07911f5, in
 functional mode. Values are in ps, and hold figures are slacks. The SRAM
 rows are estimates.
 
 ================================  ==========  ========  ========  ========  ==========
 Figure                            Design      SS        TT        FF        Limit
 ================================  ==========  ========  ========  ========  ==========
-Tap spread                        top         0.9       0.8       0.7
-Tap spread                        flat        0.9       0.8       0.7       10, SS, FF
-Skew at flops                     slice       44.9      40.2      38.5
-Skew at flops                     top         37.7      21.0      15.8
-Skew at flops                     flat        67.9      41.0      39.3      120
-Insertion                         slice       304.3     240.8     207.8
-Insertion                         top         476.3     352.9     282.7
-Insertion                         flat        476.3     357.8     306.1     640
-Trunk arrival at the slice pins   top         156.0     121.0     101.1
-Trunk arrival at the slice pins   flat        158.4     123.3     103.5
+Tap spread                        top         0.6       0.5       0.5
+Tap spread                        flat        0.6       0.5       0.5       10, SS, FF
+Skew at flops                     slice       40.7      37.4      36.9
+Skew at flops                     top         35.4      26.1      22.3
+Skew at flops                     flat        63.3      38.0      44.3      120
+Insertion                         slice       300.1     238.0     206.1
+Insertion                         top         472.5     351.9     283.0
+Insertion                         flat        472.5     355.6     304.9     640
+Trunk arrival at the slice pins   top         156.7     121.7     101.8
+Trunk arrival at the slice pins   flat        159.1     124.0     104.1
 Hold inside slice                 slice       16.9      12.3      8.1       0, SS, FF
 Hold inside slice                 flat        16.9      12.3      8.1       0, SS, FF
-Hold inside top                   top         25.3      19.5      11.7      0, SS, FF
-Hold inside top                   flat        25.3      19.5      11.7      0, SS, FF
-Hold top to slice                 top         184.7     111.1     59.9      0, SS, FF
-Hold top to slice                 flat        185.4     111.7     60.5      0, SS, FF
-Hold slice to top                 top         56.3      47.0      46.1      0, SS, FF
-Hold slice to top                 flat        55.9      46.8      45.9      0, SS, FF
+Hold inside top                   top         27.9      19.9      11.8      0, SS, FF
+Hold inside top                   flat        27.9      19.9      11.8      0, SS, FF
+Hold top to slice                 top         178.1     103.1     53.6      0, SS, FF
+Hold top to slice                 flat        178.8     103.6     54.3      0, SS, FF
+Hold slice to top                 top         62.6      49.7      46.2      0, SS, FF
+Hold slice to top                 flat        62.2      49.5      45.9      0, SS, FF
 Hold slice to slice               top, flat   no path   no path   no path
 Hold from input ports             slice       60.0      31.8      12.5      0, SS, FF
-Hold from input ports             top         51.7      36.4      21.6      0, SS, FF
-Hold from input ports             flat        29.7      30.5      30.7      0, SS, FF
+Hold from input ports             top         83.0      50.6      21.0      0, SS, FF
+Hold from input ports             flat        56.7      45.9      39.9      0, SS, FF
 Hold to output ports              slice       68.4      27.5      3.6       0, SS, FF
-Hold to output ports              top         87.1      56.8      38.4      0, SS, FF
-Hold to output ports              flat        82.5      41.1      14.9      0, SS, FF
+Hold to output ports              top         59.9      38.6      26.2      0, SS, FF
+Hold to output ports              flat        88.7      45.8      18.2      0, SS, FF
 Hold at SRAMs (estimate)          slice       64.3      31.3      11.4      0, SS, FF
-Hold at SRAMs (estimate)          top         41.8      55.4      28.6      0, SS, FF
-Hold at SRAMs (estimate)          flat        41.8      31.3      11.4      0, SS, FF
+Hold at SRAMs (estimate)          top         34.7      51.3      25.0      0, SS, FF
+Hold at SRAMs (estimate)          flat        34.7      31.3      11.4      0, SS, FF
 Largest trunk OCV between levels  top         10.0      7.8       6.5
 Largest trunk OCV between levels  flat        10.2      8.0       6.7
-Hold of that path                 top         219.7     80.4      78.8      0, SS, FF
-Hold of that path                 flat        220.4     133.9     79.5      0, SS, FF
+Hold of that path                 top         106.0     86.2      77.0      0, SS, FF
+Hold of that path                 flat        222.8     85.8      79.8      0, SS, FF
 ================================  ==========  ========  ========  ========  ==========
 
 Every figure meets its limit. Shift mode gives the same figures, except
@@ -418,13 +431,13 @@ a slice into the top, and hold by 45.9 ps at FF. The SRAM
 hold of the slice, 11.4 ps at FF, was 7.2 ps in the first layout of
 release 1.2 (flow of commit 22ac13d), before the delay cells at the line
 buffers' SRAM inputs. The trunk carries about a third of the insertion at
-every corner (158.4 of 476.3 ps at SS in the flat design). The worst
+every corner (159.1 of 472.5 ps at SS in the flat design). The worst
 paths between a partition and the top share the clock path down to the
 tap node of their quadrant, because each spine register hangs on the
 local tree of its own quadrant, so the trunk adds only 1.3 to 2.0 ps of
 OCV to them. The path with the most trunk OCV shares only clk_root and
 clk_centre; its trunk OCV is 10.2 ps at SS in the flat design, and it
-meets hold by 220.4 ps. The specification plans at most 40 ps of OCV at
+meets hold by 222.8 ps. The specification plans at most 40 ps of OCV at
 SS on the unshared parts of both clock branches of such a path
 (Pembina-DSC specification, section 10.2), which includes this trunk
 share.
@@ -433,5 +446,5 @@ The flat design gives the history macros inside the partitions the 10%
 derate of a typical-only view (scripts/flat_design.tcl), as the slice's
 own constraints do. The insertion of the slice in this table is read
 from its own clk port in the slice alone, which is about 9 ps later than
-the clock report reads it from the slice's pin in the top (295.5 ps at
-SS, run F of the clock report).
+the clock report reads it from the slice's pin in the top (291.3 ps at
+SS, run G of the clock report).

@@ -66,7 +66,7 @@ centre. Each stage that places or finishes a level measures that distance
 on the legalized cells and stops above 20 um.
 
 The table below gives the spares of release 1.2, from the final stage's
-report and the spare lists of the layout of the flow of commit 0f375b2.
+report and the spare lists of the layout of the flow of commit 07911f5.
 Distances are from the rows, in a straight line (to a spare flop:
 sampled every 2 um along every other row); leakage is the sign-off's
 power table of the same layout (``make breakdown``).
@@ -75,12 +75,12 @@ power table of the same layout (``make breakdown``).
 Figure                             pdsc_slice      pdsc_top
 =================================  ==============  ==============
 Clusters                           42              37
-Spare cells, tie cells included    2,574           571
+Spare cells, tie cells included    2,574           574
 Area                               232.70 um2      49.35 um2
 Share of release 1.1's cell area   1.62%           2.94%
 Largest distance to a cluster      18.3 um         15.9 um
-Spare flip-flops (clusters)        38 (20)         14 (14)
-Largest distance to a spare flop   104.4 um        40.7 um
+Spare flip-flops (clusters)        38 (20)         13 (13)
+Largest distance to a spare flop   104.4 um        40.8 um
 Leakage at TT                      0.002 mW        0.001 mW
 =================================  ==============  ==============
 
@@ -229,14 +229,14 @@ LEVEL/final.def, .v, .spef, .gds       the changed layout
 4 Cost
 ======
 
-The spare cells take 1.6% of the slice's cell area and 3.0% of the top's
-in this layout (``make breakdown``), whose hold buffers take 66 um2 less
+The spare cells take 1.6% of the slice's cell area and 2.9% of the top's
+in this layout (``make breakdown``), whose hold buffers take 51 um2 less
 than those of release 1.1; against release 1.1's cell areas, the bound's
 base, they are 1.62% and 2.94%. Their power at TT on the workload is
-0.073 mW in each slice and 0.026 mW in the top, nearly all of it the
+0.073 mW in each slice and 0.025 mW in the top, nearly all of it the
 spare flops' clock pins; leakage is 0.002 and 0.001 mW. The placed cells
 of the slice less its spares are 85,901, against 85,763 in release 1.1,
-and the slice's power outside its SRAMs is 29.43 mW against 29.51 mW.
+and the slice's power outside its SRAMs is 29.44 mW against 29.51 mW.
 The spares' share of that power is 0.25%.
 
 5 Rehearsals
@@ -251,8 +251,8 @@ Change         Level       Stage                                   Sign-off of t
 =============  ==========  ======================================  ==================================
 fallback_hold  pdsc_slice  34 spares (3 flops), 208 edits, 62      SIGNOFF PASS, 28 checks, frozen
                            nets on M2 and M3, 0 router violations  included; slack as the release's
-bits_range     pdsc_top    refused: takes 81 spares, 43 stand      not run
-                           within 25 um of its 24 registers
+bits_range     pdsc_top    refused: takes 81 spares, about 43      not run
+                           stand within 25 um of its 24 registers
 =============  ==========  ======================================  ==================================
 
 The second is the limit of section 3 at work. The change's gates all hang

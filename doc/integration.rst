@@ -18,7 +18,7 @@ The views are written from the routed database, each corner in a session
 of its own, and from the flow's constraints less their set_driving_cell
 lines, because the timing model would otherwise count the clock port's
 driving cell into every arc. They are timed with the built clock tree on
-the extracted wires, so the view's max_clock_tree_path (303.3 ps at SS in release 1.2)
+the extracted wires, so the view's max_clock_tree_path (300.3 ps at SS in release 1.2)
 is the insertion that the top's delay chains match.
 
 Table 1 gives the views that make abstract-slice writes into the slice's

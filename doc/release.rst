@@ -14,18 +14,18 @@ from their own commits (sections 6 and 11).
 1 Version 1.2
 =============
 
-Version 1.2 is the layout that ``make gds`` builds from commit 0f375b2,
+Version 1.2 is the layout that ``make gds`` builds from commit 07911f5,
 on the RTL frozen at commit a69f3b1 and the testbench of version 1.0. It
 keeps the flow of version 1.1 and adds:
 
 - Spare cells in the base layers of both levels: clusters on a 26 um grid,
   placed after scan stitching, inputs tied low, outputs open, held
   through every later step. The slice has 42 clusters of 2,574 cells
-  (232.70 um2, 1.62% of its cell area in version 1.1), the top 37 of 571
+  (232.70 um2, 1.62% of its cell area in version 1.1), the top 37 of 574
   cells (49.35 um2, 2.94% of its cell area in version 1.1). No point of a
   level's rows lies more than 18.3 um (slice) or 15.9 um (top) from a
   cluster. The spare flip-flops
-  (38 in the slice, 14 in the top) are clock sinks on the nearest ungated
+  (38 in the slice, 13 in the top) are clock sinks on the nearest ungated
   leaf and sit on no scan chain. Mix, grid, reach and cost are in the
   description of metal-only changes (doc/eco.rst).
 - The routed repair reads the constraints again after the balance rounds,
@@ -36,6 +36,11 @@ keeps the flow of version 1.1 and adds:
   at FF gets a delay cell (HB1 to HB4, by the kit's delay at FF) in the
   line-buffer channel's placement group, where the repair places none:
   210 inputs of the four line-buffer SRAMs.
+- As the last step of the slice's routed repair, a clock leaf whose last
+  register stands past the tail's cap (303 ps on the flow's figure) gets
+  a BUFx16f, placed and routed alone in a trial that is taken back if
+  the latest register, setup or hold loses; in this layout one leaf of
+  u_bp_search.g_sad[16], from 304.3 to 300.1 ps.
 - A metal-only change stage, ``make eco CHANGE=tests/eco/NAME`` and
   ``make eco-signoff``, which maps a patched RTL onto the free spares of a
   routed level and routes it on M2 and M3 with every cell and every other
@@ -43,15 +48,15 @@ keeps the flow of version 1.1 and adds:
 - ``make signoff`` runs the breakdown, and ``make handoff`` carries each
   level's spare list and the description of metal-only changes.
 
-The design has 364,901 placed cells (4 x 88,475 + 11,001), of which
-10,867 are spares. The closure of the spare-cell layouts is recorded in
+The design has 365,225 placed cells (4 x 88,475 + 11,325), of which
+10,870 are spares. The closure of the spare-cell layouts is recorded in
 the run record of the closure of the spare-cell layouts of release 1.2.
 
 2 Sign-off verdicts of version 1.2
 ==================================
 
 The table below gives the verdict of each level's whole ``signoff run``
-from a fresh clone of commit 0f375b2 (run record of the release run of
+from a fresh clone of commit 07911f5 (run record of the release run of
 1.2).
 
 ==========  ==============  ======================================================
@@ -65,10 +70,11 @@ The project's own checks on the same layout all passed: flat timing (0 of
 44 figures missed), clock report (0 of 42), layout report (0 of 40),
 corner report (0 of 150), the nested-marker check, the scan shift through
 all 8 slice and 36 top chains, the four-state run, the equivalence of
-both routed netlists to the RTL and the hand-off views. The run took 53
-minutes. A first release run, of commit 22ac13d, ended in the same
-verdicts with the slice's hold at FF at +3.5 ps; this layout replaced
-it.
+both routed netlists to the RTL and the hand-off views. The run took 58
+minutes. Earlier release runs, of commits 22ac13d and 0f375b2, ended in
+the same verdicts, the first with the slice's hold at FF at +3.5 ps, the
+second with the slice's latest register 4.5 ps inside its budget; this
+layout replaced them.
 
 The two metal-only rehearsals are in section 4.
 
@@ -81,37 +87,37 @@ section 8.
 ===============================================  ==============  ==============
 Figure                                           1.1             1.2
 ===============================================  ==============  ==============
-Placed cells, design                             354,421         364,901
+Placed cells, design                             354,421         365,225
 Slice placed cells                               85,763          88,475
 Slice placed cells less spares                   85,763          85,901
 Slice spare cells (um2)                          none            2,574 (232.70)
 Slice clock tree buffers                         991             946
 Slice hold buffers (um2)                         1,303 (89.29)   1,363 (93.94)
 Slice repair buffers                             5,964           6,047
-Slice cell area (um2)                            14,349.2        14,569.1
+Slice cell area (um2)                            14,349.2        14,569.2
 Slice SLVT share                                 15.0%           15.3%
 Slice power (mW)                                 65.42           65.34
-Slice power outside the SRAMs (mW)               29.51           29.43
+Slice power outside the SRAMs (mW)               29.51           29.44
 Slice registers, power (mW)                      13.18           13.21
 Slice clock network, power (mW)                  8.97            8.75
 Slice spare cells, power (mW)                    none            0.073
-Top placed cells                                 11,369          11,001
-Top spare cells (um2)                            none            571 (49.35)
-Top hold buffers (um2)                           2,890 (195.58)  1,952 (129.19)
-Top cell area (um2)                              1,680.8         1,660.3
+Top placed cells                                 11,369          11,325
+Top spare cells (um2)                            none            574 (49.35)
+Top hold buffers (um2)                           2,890 (195.58)  2,225 (144.69)
+Top cell area (um2)                              1,680.8         1,680.7
 Design power (mW)                                307.4           307.0
 Slice setup at SS, sign-off (ps)                 +19.3           +17.9
 Slice hold at FF, sign-off (ps)                  +5.3            +6.4
-Top setup at SS, sign-off (ps)                   +22.0           +27.3
-Top hold at FF, sign-off (ps)                    +13.2           +11.5
+Top setup at SS, sign-off (ps)                   +22.0           +22.9
+Top hold at FF, sign-off (ps)                    +13.2           +11.1
 Flat setup at SS (ps)                            +15.6           +9.8
 Flat hold at FF (ps)                             +8.1            +8.1
-Slice latest register from its pin, SS (ps)      293.0           295.5
-Slice registers' spread, SS (ps)                 36.0            44.9
-Top registers' spread, SS (ps)                   29.5            37.7
-Design insertion, SS (ps)                        469.0           476.3
-Design register skew, SS (ps)                    54.3            67.9
-Tap spread, SS (ps)                              1.4             0.9
+Slice latest register from its pin, SS (ps)      293.0           291.3
+Slice registers' spread, SS (ps)                 36.0            40.7
+Top registers' spread, SS (ps)                   29.5            35.4
+Design insertion, SS (ps)                        469.0           472.5
+Design register skew, SS (ps)                    54.3            63.3
+Tap spread, SS (ps)                              1.4             0.6
 Static IR drop, slice and top                    0.88%, 1.36%    0.75%, 1.36%
 ===============================================  ==============  ==============
 
@@ -134,14 +140,14 @@ Change         Level       Result                          Figures
 =============  ==========  ==============================  ===========================================
 fallback_hold  pdsc_slice  SIGNOFF PASS, 28 checks         34 spares (3 flops), 208 edits, 62 nets on
                            (frozen included)               M2 and M3; setup +18.0 ps, hold +6.4 ps at
-                                                           FF, clock latency 277.1 ps and skew 46.7 ps,
+                                                           FF, clock latency 277.1 ps and skew 42.5 ps,
                                                            all as the release's; 0 cells added,
                                                            removed, moved or resized
-bits_range     pdsc_top    refused by the logic step       takes 81 spares, of which 43 stand within
-                                                           the 25 um reach of its 24 registers at the
-                                                           spine's west edge; three attempts at the
-                                                           cause (the grid, the mix, the logic step)
-                                                           did not close it
+bits_range     pdsc_top    refused by the logic step       takes 81 spares, of which about 43 stand
+                                                           within the 25 um reach of its 24
+                                                           registers at the spine's west edge; three
+                                                           attempts at the cause (the grid, the mix,
+                                                           the logic step) did not close it
 =============  ==========  ==============================  ===========================================
 
 The top's change needs about 60 gates that share nets with all 24
@@ -152,8 +158,11 @@ two-term gates took the change to 59 spares, and the logic step's
 annealing took its longest wire from 36.4 to 28.1 um, against 25. The
 neighbouring clusters stand 24 um away along the spine, at the reach's
 distance. Neither layout closed the change, the second took 566 more
-hold cells than the release, and the release keeps the top of the flow
-of 0f375b2 (run record of the metal-only rehearsals, section 4).
+hold cells than the release of the flow of commit 0f375b2, and the
+release keeps the top's grid and mix of that flow (run record of the
+metal-only rehearsals, sections 4 and 5). On the layout of the flow of
+commit 07911f5 the logic step refuses the change as it did on that of
+0f375b2, with 81 spares and a longest wire of 76.8 um.
 
 The sign-off's frozen check holds unchanged the layers that it names, so
 the changed level's configuration names those that the change left
@@ -170,21 +179,21 @@ Target                                     Limit               1.2             S
 =========================================  ==================  ==============  ===========
 Spare area, slice and top                  1.5% to 3%          1.62%, 2.94%    met
 Distance from the rows to a cluster        at most 20 um       18.3, 15.9 um   met
-Setup at SS, each level by sign-off        at least +10 ps     +17.9, +27.3    met
+Setup at SS, each level by sign-off        at least +10 ps     +17.9, +22.9    met
 Setup at SS, flat                          at least +5 ps      +9.8            met
-Hold at FF, slice, top and flat            at least +5 ps      +6.4, +11.5,    met
+Hold at FF, slice, top and flat            at least +5 ps      +6.4, +11.1,    met
                                                                +8.1
-Slice insertion margin                     at least 5 ps       4.5 ps          missed
+Slice insertion margin                     at least 5 ps       8.7 ps          met
 Slice hold-buffer area                     at most 120.0 um2   93.94 um2       met
 Slice placed cells less spares             under 88,620        85,901          met
-Slice power outside its SRAMs              at most 28.6 mW     29.43 mW        missed
+Slice power outside its SRAMs              at most 28.6 mW     29.44 mW        missed
                                            (release 1.1)
 Rehearsals signed off                      both                one of two      missed
 =========================================  ==================  ==============  ===========
 
 The spare areas are shares of version 1.1's cell areas (14,349 and
-1,681 um2), as the bound was set; the top's 49.35 um2 are 3.06% of its
-other cells in this layout, whose hold buffers take 66 um2 less than
+1,681 um2), as the bound was set; the top's 49.35 um2 are 3.03% of its
+other cells in this layout, whose hold buffers take 51 um2 less than
 release 1.1's.
 
 The slice's hold at FF met the margin at the fourth attempt: delay cells
@@ -192,22 +201,25 @@ at the line buffers' SRAM inputs, inside the channel's placement group,
 where the routed repair places none (run record of the closure, builds 9
 to 12). Holding 10 ps in the repair, lifting the SRAM clocks a fourth
 buffer and counting more hold uncertainty at the SRAM clock pins (builds
-4 to 8) had not closed it. The slice's latest register stands 4.5 ps
-inside its budget, 0.5 ps short of the margin, on a tree of 13 levels
-whose spread grew from 36.0 to 44.9 ps with the spare clusters; sizing up
-the buffer that feeds a late clock gate, padding the SRAM inputs ahead
-of the balance rounds, and a cap 5 ps lower for the tail's sizing did
-not move it by more than the reroutes do. The top's rehearsal is
+4 to 8) had not closed it. The slice's latest register met its margin
+at the fourth attempt too: on a tree of 13 levels, every full reroute
+after the balance rounds moves it by several ps, and sizing up the
+buffer that feeds a late clock gate, padding the SRAM inputs ahead of
+the balance rounds, and a cap 5 ps lower for the tail's sizing had left
+it 4.5 ps inside its budget (builds 12 to 14). Sizing the late leaf on
+the routes, after the last reroute, put it 8.7 ps inside (291.3 ps at SS
+in the flat clock report), with the registers' spread at 40.7 ps (run
+record of the closure, section 7). The top's rehearsal is
 refused for want of spares within reach of the configuration source, at
 the west edge of the spine, after three attempts at that cause: units of
 the mix by logic density, a unit of two-term gates, and a logic step
 that anneals its choice of spares (section 4). The
-power target of version 1.1 stays missed at 29.43 mW, of which the
+power target of version 1.1 stays missed at 29.44 mW, of which the
 spares take 0.073 mW, and stands in signoff/pending as a row of the
 project's own (key target:slice_power_outside_srams), which the
 sign-off read without a word and passed. Since commit 99f50f6 the
-insertion margin and the top's rehearsal have rows of the same kind
-(target:slice_insertion_margin, target:top_eco_rehearsal). The other
+top's rehearsal has a row of the same kind (target:top_eco_rehearsal);
+the insertion margin had one too until this layout met it. The other
 open items of version 1.1 (section 10) stand, with the top's markers now 3,959 M4.W.3
 on 18 SRAM copies and 22 M4.S.2 on 2.
 

@@ -66,7 +66,10 @@ release 1.2, which ``make signoff`` built from the flow of commit
 2026-12-25), with the report script of the same commit. Run F reads the
 levels of release 1.2 that the release run built from the flow of commit
 0f375b2 (slice final and top final of 06:22 and 06:24 on 2026-12-25),
-with the report script of the same commit.
+with the report script of the same commit. Run G reads the levels of
+release 1.2 that the release run built from the flow of commit 07911f5
+(slice final and top final of 11:41 and 11:42 on 2026-12-25), with the
+report script of the same commit.
 
 3 Results
 =========
@@ -195,6 +198,32 @@ Against run E, the slice's latest register stands 0.2 ps nearer its pin
 (4.5 ps inside the budget), and the top's registers spread 37.7 ps at
 SS, 12.3 ps inside their budget; the design's registers spread 67.9 ps.
 
+Run G misses no figure either (0 of 42 rows). The table below gives its
+figures at SS and FF, u_slice0 for the slice rows, with the spare
+flip-flops counted (38 in each slice copy and 13 in the top).
+
+=================  =========  =========
+Figure             G, SS      G, FF
+=================  =========  =========
+insertion, min     409.2      260.7
+insertion, mean    427.6      281.0
+insertion, max     472.5      304.9
+macro pins, max    414.1      276.5
+skew               63.3       44.3
+tap_spread         0.6        0.5
+slice_insertion    291.3      200.6
+slice_skew         40.7       36.9
+top_skew           35.4       22.3
+=================  =========  =========
+
+Against run F, the slice's latest register stands 4.2 ps nearer its pin
+(8.7 ps inside the budget), since the slice's flow sizes a leaf that the
+routed repair left past its cap (run record of the closure of the
+spare-cell layouts, section 7), and the slice's registers spread 40.7 ps.
+The top, laid out again on the new slice views, has its registers within
+35.4 ps at SS, 14.6 ps inside their budget; the design's registers
+spread 63.3 ps.
+
 4 Bad inputs
 ============
 
@@ -214,9 +243,10 @@ with the report script of commit c1bfa3f, the same case failed with
 =============
 
 - The top's own registers spread 50.0 ps at SS in run C, at their budget
-  with no margin; 35.5 ps in run D, 43.9 ps in run E and 37.7 ps in run F.
+  with no margin; 35.5 ps in run D, 43.9 ps in run E, 37.7 ps in run F
+  and 35.4 ps in run G.
 - The slice's latest register stands 2.7 ps inside its 300 ps budget in
-  run D, 4.3 ps inside it in run E and 4.5 ps in run F. The tree builder's choice of
+  run D, 4.3 ps inside it in run E, 4.5 ps in run F and 8.7 ps in run G. The tree builder's choice of
   levels moved it by about 20 ps between placements that differ by a few
   cells, and the tree of run E has 13 levels.
 - Skew is the spread over every register of the design, as the budget

@@ -9,6 +9,10 @@ Run record: metal-only rehearsals, release 1.2
 1 Runs
 ======
 
+Sections 2 to 4 give the runs on the layout of the flow of commit
+0f375b2, and section 5 those on the layout of commit 07911f5, which
+replaced it as the release.
+
 Both changes of tests/eco ran through the metal-only stage on the routed
 release of the flow of commit 0f375b2: the build folders of its
 fresh-clone release run (run record of the release run of 1.2) were
@@ -233,7 +237,63 @@ to one change, the second lengthens the wires that the stage promises to
 keep short. The logic step of C is kept (commit ed43120); the flow of A
 and B was reverted (commit bfde448).
 
-5 Not run
+5 On the release layout of commit 07911f5
+=========================================
+
+Commit 07911f5 adds the slice's clock tail on the routes to the flow, and
+its release run replaced the layout of commit 0f375b2 (run record of the
+release run of 1.2). Its build folders were copied into the working
+checkout's build folder, and both changes ran again there, at commit
+07911f5 of the checkout, whose logic step is that of commit ed43120:
+
+::
+
+    make eco CHANGE=tests/eco/fallback_hold
+    make eco-signoff CHANGE=tests/eco/fallback_hold
+    make eco CHANGE=tests/eco/bits_range
+
+fallback_hold gave the same patch as on the layout of commit 0f375b2:
+34 spares (3 flops), 208 edits, 62 nets rerouted on M2 and M3, 0 cells
+added, removed, moved or resized, 0 router violations, wiring faults and
+unrouted nets, with shapes changed on M1 to M4 and V4 and M5 kept. The
+whole ``signoff run signoff/pdsc_slice.toml --record`` in the copy ended
+in SIGNOFF PASS with 28 checks passed, frozen among them (7 of 7 items).
+
+===============================================  ==============  ==============
+Figure                                           Release 1.2     fallback_hold
+===============================================  ==============  ==============
+Verdict                                          SIGNOFF PASS    SIGNOFF PASS
+Checks passed                                    27              28 (frozen too)
+Setup at SS, func (ps)                           +17.9           +18.0
+Hold at FF, func (ps)                            +6.4            +6.4
+Hold at SS, func (ps)                            +18.9           +18.8
+Clock latency, sign-off (ps)                     277.1           277.1
+Clock skew, sign-off (ps)                        42.5            42.5
+Placed cells                                     88,475          88,475
+Routed wire (um)                                 683,596         684,476
+Static IR drop                                   0.75%           0.75%
+Power at TT on the workload (mW)                 65.34           58.65
+===============================================  ==============  ==============
+
+bits_range was refused again by the logic step, on the top of the new
+release, which was laid out again on the new slice views (574 spares, 13
+of them flops, in the same 37 clusters):
+
+::
+
+    eco_patch: error: no free nor2 spare within 25 um of the pins that nor2
+    driving new_n120 joins (best placement spare_c12_nor2_0 at 76.3 um);
+    the patch takes 81 spares, and 8 repeaters left the longest wire at
+    76.8 um (repeater 81 for nor2 driving new_n120), since the spares
+    within reach of its ends are taken
+
+Counted from the cells' origins, 42 spares (tie cells left out) stand
+within 25 um of the 24 registers, as on the layout of commit 0f375b2 by
+the same count (43 there from the registers' D pins), and 107 within
+50 um (104 there). The cause of section 4 stands, and the release keeps
+the top's grid and mix.
+
+6 Not run
 =========
 
 No whole stage ran at a reach above 25 um. The logic step alone ran the

@@ -118,14 +118,17 @@ The slice's hold at FF met release 1.1's 5 ps margin at the fourth
 attempt, after builds 4, 5 and 6 (hold kept at 10 ps, SRAM clocks
 lifted, SRAM hold uncertainty) had not.
 
-One of release 1.1's margins stays missed: the flat clock report puts
+Build 12 missed one of release 1.1's margins: the flat clock report put
 the slice's latest register at 295.5 ps, 4.5 ps inside the 300 ps budget
 against 5 ps (293.0 ps in release 1.1, 295.7 ps in build 8). Three
 rules aimed at it (section 6): the tail's sizing of the buffer that feeds
 a late clock gate (builds 10 and 12), the padding ahead of the balance
 rounds (build 13) and a lower cap for the tail (build 14). The tree of the spare-cell layouts has 13 levels
 against 12 in release 1.1, and every full reroute of the slice moves the
-latest register by several ps either way.
+latest register by several ps either way. Build 15 (section 7), the flow
+of commit 07911f5, sizes the late leaf after the last of those reroutes,
+on the routes, and puts the slice's latest register at 291.3 ps, 8.7 ps
+inside the budget. It replaced build 12 as the release layout.
 
 5 Checks of the stages
 ======================
@@ -207,7 +210,64 @@ two more leaves (clknet_leaf_65_clk and clknet_leaf_66_clk, at 300.1 and
 stage read the latest register at 307.9 ps and setup at SS +9.1 ps.
 It was not kept, nor signed off. Build 12 is the release layout.
 
-7 Not run
+7 The tail on the routes
+========================
+
+Build 12 showed where the latest register goes late: the balance rounds
+and the tail leave every leaf under the cap, and the full reroute of the
+padded SRAM inputs and the routed repair's rounds, which route the nets
+that they change and move the wires round them, then move the clock
+wires again. In build 12 the leaf clknet_leaf_0__019652_ of
+u_bp_search.g_sad[16] (33 registers behind a BUFx10) stood at 304.3 ps
+on the flow's figure once repaired, 1.3 ps past the 303 ps cap and 7 ps
+behind the next leaf (297.1 ps).
+
+Build 15 keeps build 12 whole and adds one step at the end of the routed
+repair (flow/common/clock_trim.tcl, procedure size_routed_tail, called
+from flow/common/eco.tcl): a leaf whose last register stands past the cap
+then gets the tail's fast buffer, BUFx16f, in a trial that places the
+changed cells and routes the changed nets alone (tools/pnr_trial.tcl), so
+that no other wire moves. The trial is taken back unless the latest
+register comes earlier, the router leaves no violation, and setup and
+hold at each corner stay at least at the smaller of their value before
+and the stage's margin. A probe on build 12's repaired database gave the
+same step in 3 s before it entered the flow.
+
+The stage's log of build 15:
+
+::
+
+    tail: leaf clknet_leaf_0__019652_ at 304.3 ps past the cap
+    tail: SS setup 9.8 to 9.8 ps, hold 16.9 to 16.9 ps
+    tail: FF setup 250.2 to 250.2 ps, hold 8.1 to 8.1 ps
+    tail: latest register 304.3 to 300.1 ps, 1 leaves sized, router violations 0, kept
+
+The other leaf of the same gate moved from 297.1 to 298.1 ps, since the
+larger buffer loads the gate's net more. The stages before the repair's
+end are those of build 12, and the final report differs from build 12's
+in the cell area alone (14,569.2 against 14,569.1 um2).
+
+=====  ======================================================  ========  =========  ==========  ===========
+Build  Change                                                  Setup SS  Hold FF    Latest reg  Spread SS
+=====  ======================================================  ========  =========  ==========  ===========
+12     sizes chosen by the kit's delays at FF                  +17.9     +6.4       304.3       44.9
+15     as 12, late leaves sized on the routes after the repair +17.9     +6.4       300.1       40.7
+=====  ======================================================  ========  =========  ==========  ===========
+
+Setup and hold are sign-off's (whole runs of the slice in the release
+runs of commits 0f375b2 and 07911f5, SIGNOFF PASS), the latest register
+and the spread the final stage's own. Sign-off's own skew fell from 46.7
+to 42.5 ps, and its mean insertion stayed at 277.1 ps. The flat clock
+report of the release run of commit 07911f5 puts the slice's latest
+register at 291.3 ps from its pin at SS (295.5 ps in build 12), 8.7 ps
+inside the 300 ps budget, and its registers' spread at 40.7 ps. The
+flat setup (+9.8 ps at SS) and hold (+8.1 ps at FF) are those of build 12.
+
+The slice's views carry the new insertion (the SS view's largest
+clock-tree path fell by 4.3 ps), so the top, whose delay chains are set to
+that insertion, was laid out again from its floorplan, with the same flow.
+
+8 Not run
 =========
 
 No build tried the top's spares denser at its configuration source: the

@@ -22,34 +22,39 @@ limits of the sign-off command ('tool:'), with `make nested-markers` as
 the check that stands in (runs/top_drc.rst).
 
 This checkout builds release 1.2 (doc/release.rst), the layout of the
-flow of commit 0f375b2 on the RTL and testbench of release 1.0. It adds
+flow of commit 07911f5 on the RTL and testbench of release 1.0. It adds
 spare cells to the base layers of both levels (42 clusters and 2,574
-cells in each slice, 37 clusters and 571 cells in the top) and a
+cells in each slice, 37 clusters and 574 cells in the top) and a
 metal-only change stage, `make eco`, that maps a patched RTL onto them
 and routes it on M2 and M3 with every cell and every other wire in place
-(doc/eco.rst). A `make signoff` from a fresh clone of commit 0f375b2 on an
-empty build folder took 53 minutes and ended in the verdicts above
+(doc/eco.rst). A `make signoff` from a fresh clone of commit 07911f5 on an
+empty build folder took 58 minutes and ended in the verdicts above
 (runs/release12.rst); the figures below come from that run. Against
-release 1.1 the slice keeps its setup, hold and hold-buffer targets;
-its hold at FF (+6.4 ps) comes from delay cells at the line buffers'
-SRAM inputs, placed in their channels, where the routed repair places
-none. One margin stays missed: the slice's latest register stands
-4.5 ps inside its 300 ps budget, against 5 (see Open items). A first
-release run of commit 22ac13d, with hold at FF +3.5 ps, was replaced by
-this one. Release 1.1 is rebuilt by checking out commit c4a355c, and
-release 1.0 by checking out commit fe50958, each with `make signoff`.
+release 1.1 the slice keeps its setup, hold, hold-buffer and clock
+margins. Its hold at FF (+6.4 ps) comes from delay cells at the line
+buffers' SRAM inputs, placed in their channels, where the routed repair
+places none. Its latest register stands 8.7 ps inside its 300 ps budget:
+as the last step of the routed repair, a clock leaf that the repair's
+routes left past the cap gets a faster buffer, placed and routed alone
+(runs/release12_trials.rst, section 7). Earlier release runs of commits
+22ac13d (hold at FF +3.5 ps) and 0f375b2 (latest register 4.5 ps inside
+its budget) were replaced by this one. Release 1.1 is rebuilt by checking
+out commit c4a355c, and release 1.0 by checking out commit fe50958, each
+with `make signoff`.
 
 The slice's rehearsal change (rate control, three new registers on spare
 flops) closes in metal alone: 34 spares and 62 rerouted nets on M2 and
 M3, 0 cells added, removed, moved or resized, and its whole sign-off ends
 in SIGNOFF PASS with the frozen check, at the release's slack. The top's
 rehearsal change (the configuration source) is refused by the stage: it
-takes 81 spares, and 43 stand within the 25 um reach of the 24 registers
-that it rewrites, at the edge of the top's spine. Three attempts at that cause (units of the mix
-by logic density, a unit of two-term gates, a logic step that anneals its
-choice of spares) did not close it, and the release keeps its top
-(runs/eco_rehearsals.rst). Commits after 0f375b2 change the stage's logic
-step (commit ed43120), the records and signoff/pending, not the flow.
+takes 81 spares, and about 43 stand within the 25 um reach of the 24
+registers that it rewrites, at the edge of the top's spine. Three
+attempts at that cause (units of the mix by logic density, a unit of
+two-term gates, a logic step that anneals its choice of spares) did not
+close it, and the release keeps its top's grid and mix
+(runs/eco_rehearsals.rst). The stage's logic step is that of commit
+ed43120, and the flow that of commit 07911f5; commits after it change
+records only.
 
 Both levels are built at full size from the frozen RTL to GDS by `make gds`.
 The slice has its own clock tree, on M4 and M5 and balanced again on its
@@ -68,16 +73,16 @@ four-state run finds no unknown control output after reset.
 
 Table 1 gives the targets against the measured figures. Unless a row says
 otherwise, figures come from the whole sign-off runs of both levels in the
-release run of commit 0f375b2, and from the reports, breakdown and hold
+release run of commit 07911f5, and from the reports, breakdown and hold
 classes of the same run (runs/release12.rst, doc/release.rst, section 3). The SRAMs
 have typical timing views only, so paths through them, power and IR drop
 are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Clock, setup at SS, func | 680 ps, slack at least 0 | slice +17.9 ps; top +27.3 ps (sign-off); flat +9.8 ps | met |
-| Hold with 5% OCV, SS and FF | slack at least 0 | slice +18.9 / +6.4 ps; top +23.9 / +11.5 ps; flat +16.9 / +8.1 ps, between levels +55.9 / +45.9 ps | met |
-| Cells as placed | about 305,000 | 364,901 placed (4 x 88,475 + 11,001), 317,228 synthesized; of each slice's 88,475: 19,003 registers, 216 clock gates, 57,687 logic cells (11,434 of them resized or Vt-swapped), 946 clock tree buffers, 1,363 hold buffers (210 of them delay cells at SRAM inputs), 6,047 repair buffers, 639 port and tie cells, 2,574 spare cells; the top's 11,001 hold 571 spare cells (`make breakdown`) | 20% over the estimate (16% without spares), open |
+| Clock, setup at SS, func | 680 ps, slack at least 0 | slice +17.9 ps; top +22.9 ps (sign-off); flat +9.8 ps | met |
+| Hold with 5% OCV, SS and FF | slack at least 0 | slice +18.9 / +6.4 ps; top +25.2 / +11.1 ps; flat +16.9 / +8.1 ps, between levels +62.2 / +45.9 ps | met |
+| Cells as placed | about 305,000 | 365,225 placed (4 x 88,475 + 11,325), 317,228 synthesized; of each slice's 88,475: 19,003 registers, 216 clock gates, 57,687 logic cells (11,434 of them resized or Vt-swapped), 946 clock tree buffers, 1,363 hold buffers (210 of them delay cells at SRAM inputs), 6,047 repair buffers, 639 port and tie cells, 2,574 spare cells; the top's 11,325 hold 574 spare cells (`make breakdown`) | 20% over the estimate (16% without spares), open |
 | SRAM macros | 26 | 26 | met |
 | Throughput | 4,000 pixels per 1,000 offered cycles | 4,000 (bench run test=workload) | met |
 | Rate loop | 8 cycles at full rate | 8 cycles | met in RTL and bench |
@@ -86,9 +91,9 @@ are estimates.
 | Top outline (goal) | at most 150,000 um2, about 2:1, long side south | 546.048 x 270.540 um, 147,727 um2, 2.02:1 | met |
 | Channels between partitions | at most 12 um | 10.26 um | met |
 | SLVT share | at most 32% of cells | slice 15.3%, top 3.6% | met |
-| Hold buffers | under 7% of cell area | slice 0.64% (1,363 cells, 93.94 um2, 210 of them delay cells at SRAM inputs), top 7.8% of its own cells (1,952, 129.19 um2), 0.84% of the whole design | met |
-| Slice clock | 300 ps insertion, 50 ps skew | 295.5 ps largest insertion from the slice pin at SS, 267.8 ps mean (flat clock report); registers spread 44.9 ps; sign-off's skew 46.7 ps | met, 4.5 ps of margin |
-| Top clock | 640 ps insertion, 120 ps skew, 10 ps tap spread, top registers 50 ps | 476.3 ps largest insertion at SS, design's registers spread 67.9 ps, tap spread 0.9 ps, the top's own registers 37.7 ps | met |
+| Hold buffers | under 7% of cell area | slice 0.64% (1,363 cells, 93.94 um2, 210 of them delay cells at SRAM inputs), top 8.6% of its own cells (2,225, 144.69 um2), 0.87% of the whole design | met |
+| Slice clock | 300 ps insertion, 50 ps skew | 291.3 ps largest insertion from the slice pin at SS, 267.8 ps mean (flat clock report); registers spread 40.7 ps; sign-off's skew 42.5 ps | met, 8.7 ps of margin |
+| Top clock | 640 ps insertion, 120 ps skew, 10 ps tap spread, top registers 50 ps | 472.5 ps largest insertion at SS, design's registers spread 63.3 ps, tap spread 0.6 ps, the top's own registers 35.4 ps | met |
 | Static IR drop | 3% in all (1% slice, 2% top) | slice 0.75%; top 1.36% (sign-off, on the bump points) | met |
 | Power, workload at TT | none | 307.0 mW, 4 x 65.3 mW of it in the slices; of each slice's 29.4 mW outside its SRAMs, 13.2 mW in registers, 8.8 mW in the clock network, 6.1 mW in logic, 1.2 mW in repair buffers, 0.06 mW in hold buffers and 0.07 mW in spare cells (`make breakdown`) | estimate; release 1.1 target of 28.6 mW missed |
 | DRC and LVS | kit deck, no marker | slice: no marker in the windows drawn, LVS passes; top: LVS passes, 3,959 M4.W.3 and 22 M4.S.2 markers on the SRAM abstracts inside the slices, no other rule (tool: pending, stand-in passes) | slice met; top open |
@@ -152,19 +157,10 @@ which is never committed.
 
 ## Open items
 
-- The slice's latest register stands 4.5 ps inside its 300 ps budget,
-  against 5 ps (7.0 ps in release 1.1); the registers spread 44.9 ps at
-  SS, against 36.0 ps before the spare clusters. The slice's tree has 13
-  levels with the spares (12 before), and each full reroute of the slice
-  moves its latest register by several ps. Three rules aimed at it,
-  sizing up the buffer that feeds a late clock gate, padding the SRAM
-  inputs ahead of the balance rounds and a cap 5 ps lower for the tail's
-  sizing, left it within 0.2 ps of where it stood (builds 12 to 14,
-  runs/release12_trials.rst). The row target:slice_insertion_margin in
-  signoff/pending records it.
 - The top's rehearsal change can't be made in metal alone within the
-  stage's 25 um reach: it takes 81 spares, and 43 stand within 25 um of
-  the 24 registers that it rewrites, at the west edge of the top's spine.
+  stage's 25 um reach: it takes 81 spares, and about 43 stand within
+  25 um of the 24 registers that it rewrites, at the west edge of the
+  top's spine (on the release layout its longest wire is 76.8 um).
   Its gates share nets with all 24 registers, so they must stand within
   reach of each other, in about one cluster. Three attempts missed it:
   units of the mix by logic density put 4 units (about 56 gates) in the
@@ -177,10 +173,10 @@ which is never committed.
   fifth unit there (runs/eco_rehearsals.rst, section 4). The row
   target:top_eco_rehearsal in signoff/pending records it.
 - Spare flip-flops stand only where a register of the ungated tree is
-  within 10 um (38 in each slice, 14 in the top); the west of the slice,
+  within 10 um (38 in each slice, 13 in the top); the west of the slice,
   the gated line buffers, has none within 25 um, and a new register there
   would be refused (doc/eco.rst, section 3).
-- Release 1.1's power target is still missed: the slice draws 29.43 mW
+- Release 1.1's power target is still missed: the slice draws 29.44 mW
   outside its SRAMs at TT on the workload, against at most 28.6 mW
   (29.51 mW in release 1.1), 0.073 mW of it in the spare cells. The three
   attempts of release 1.1 stand (runs/release11_trials.rst). The target
@@ -198,8 +194,9 @@ which is never committed.
   that every such marker lies on an SRAM abstract. No M4 pad inside the
   96 nm rail holds the via's two cuts under the kit's rules, so the grid
   was not changed (runs/top_drc.rst). Both rows were tried again with
-  signoff 1.6d: a drc run on the layout of commit 22ac13d and the whole
-  run of commit 0f375b2 read them as before.
+  signoff 1.6d: drc runs on the layouts of commits 22ac13d and 0f375b2
+  and the whole runs of the release runs read them as before (the last
+  on 2026-12-25, runs/top_drc.rst, section 7).
 - The sign-off's deck checks a sample of windows a run (60 of the slice's
   299, 308 of the top's 1,540); the windows that no draw took were not
   checked.
