@@ -128,14 +128,16 @@ layout (run record of the closure of the spare-cell layouts, section 7).
 5.1 Continuous integration on a later commit
 --------------------------------------------
 
-``.ci/run`` ran on commit 99f50f6, whose flow is that of 0f375b2, in a
-fresh clone with an empty home and build folder, at the Makefile's
-8 layout threads. All 22 steps passed, in 55 minutes, among
-them the layout to GDS, the early and the routing and slack verdicts of both
+``.ci/run`` ran on commit 07911f5 in a fresh clone with an empty home
+and build folder, at the Makefile's 8 layout threads, from 12:39 to
+13:29 on 2026-12-25. All 22 steps passed, in 49 minutes, among them the
+layout to GDS, the early and the routing and slack verdicts of both
 levels, and the slice's rehearsal change with its frozen, routing and
 slack checks. The final DEFs of both levels that its layout step built
-are equal byte for byte to those of this release run (their MD5 sums
-of build/pdsc_slice/final.def and build/pdsc_top/final.def are equal).
+are equal byte for byte to those of this release run (MD5 sums of
+section 1). An earlier run on commit 99f50f6, whose flow is that of
+0f375b2, had passed the same 22 steps in 55 minutes and rebuilt that
+layout byte for byte.
 
 
 6 Excerpts of the sign-off
