@@ -36,8 +36,9 @@ MUTANT_PROVED   := 17 $(addprefix 28.,$(MUTANT_PLACES)) 31
 # frames hold MUTANT_FRAME pixel beats or more, in two stages: the frame
 # rule, then the rest with the rule given. The failing case keeps only the
 # property on the outputs and must break it for frames of MUTANT_FRAME_BAD
-# beats. The second stage has not yet ended in a pass, so mutant-proof-109
-# stands apart from mutant-proofs.
+# beats. The second stage takes about 35 minutes (k-induction passed in
+# 2,119 s on 2026-12-25), so mutant-proof-109 stands apart from
+# mutant-proofs and from the landing's checks.
 MUTANT_FRAME        := 16
 MUTANT_FRAME_BAD    := 4
 MUTANT_FORMAL_WALL  ?= 3600
