@@ -221,7 +221,10 @@ sign-off read without a word and passed. Since commit 99f50f6 the
 top's rehearsal has a row of the same kind (target:top_eco_rehearsal);
 the insertion margin had one too until this layout met it. The other
 open items of version 1.1 (section 10) stand, with the top's markers now 3,959 M4.W.3
-on 18 SRAM copies and 22 M4.S.2 on 2.
+on 18 SRAM copies and 22 M4.S.2 on 2, except mutant 109: its property
+proof, for every stream whose frames hold 16 beats or more, passed by
+k-induction in 2,119 s on 2026-12-25 (run record of the mutants,
+section 7).
 
 6 Version 1.1
 =============

@@ -57,13 +57,15 @@ Number  Draw     Place                             Change                       
 28      all      pdsc_recon, line 45               Bit 4 of the operand of value < 0 stuck at 1       Equivalent after reset, proved
 31      all      pdsc_recon, line 47               Bit 2 of the operand of value > 1023 stuck at 1    Equivalent after reset, proved
 109     control  pdsc_rate_ctl, line 70            u_slice1.u_rate_ctl.prepare_valid inverted         Not reachable by a legal stream,
-                                                                                                      argued, proof open
+                                                                                                      proved for frames of 16 beats
+                                                                                                      or more
 ======  =======  ================================  ================================================  ===================================
 
 No case was added for them, because no legal input reaches an output
 through any of the four. The reasons follow. For mutants 17, 28 and 31 the
 reasons are backed by the proofs of section 6. For mutant 109 the reason
-is an argument from the RTL, and its proof did not finish (section 7).
+is an argument from the RTL, backed by the property proof of section 7.2,
+which first ran without a verdict and passed in a run of 35 minutes.
 
 3 Clamp comparisons, mutants 28 and 31
 ======================================
@@ -293,6 +295,7 @@ Frames of at least     Property        Outcome
 11 beats               outputs alone   counterexample in 16 s, step 48
 16 beats               frame rule      proved in 3 s
 16 beats               all steps       no verdict, stopped after 16 minutes
+16 beats               all steps       proved by k-induction in 2,119 s
 =====================  ==============  ===========================================
 
 The first row is ``make -f Makefile -f tools/mutant_proofs.mk
@@ -303,20 +306,36 @@ rule is weaker. The second row is the frame of 11 beats of section 5, from
 tools/mutant_proofs.mk mutant-proof-109``. When the second stage was
 stopped, PDR had reached frame 29 and k-induction of depth 20 had passed
 its base case, which covers only the reset and the 12 cycles after it, and
-was still on its induction step. The target therefore fails, as a proof
+was still on its induction step. The target therefore failed, as a proof
 without a verdict must.
+
+The same target ran again on 2026-12-25 in the checkout at commit
+660626c, whose RTL, proof script and proof inputs are those of commit
+e42787c, which made the first run, with
+``MUTANT_FORMAL_WALL=7200`` and a build folder of its own, from 12:58:33
+to 13:34:00. The frame rule passed in 3 s, and the second stage passed in
+2,119 s:
+
+::
+
+    summary: engine_0 (abc pdr) did not return a status
+    summary: engine_1 (smtbmc yices) returned pass for basecase
+    summary: engine_1 (smtbmc yices) returned pass for induction
+    summary: successful proof by k-induction.
+    DONE (PASS, rc=0)
+
+The target's default wall of 3,600 s holds that run time. It is not among
+the landing's checks, which it would lengthen by about 35 minutes.
 
 8 Not checked
 =============
 
-The proof of mutant 109 did not end. Its verdict in section 5 therefore
-stays an argument from the RTL. What supports it is the frame rule,
-proved for frames of 16 beats or more, and the two counterexamples, which
-follow the path that the argument names and were found only where frames
-shorter than 12 beats were allowed. No testbench case was written for
-109. The argument finds no legal stream that reaches it, and the streams
-that do break the frame rule, for which the reference model gives no
-expected output.
+The proof of mutant 109 holds for streams whose frames hold 16 beats or
+more, with the frame rule, the reset of 8 cycles and the free SRAM
+outputs and bit count of section 7.2; every legal stream is among them.
+No testbench case was written for 109: no legal stream reaches it, and
+the streams that do break the frame rule, for which the reference model
+gives no expected output.
 
 The proofs of 17, 28 and 31 run from a reset, and each power-up state of
 the mutant's netlist must act as one of the RTL. The checker takes a
