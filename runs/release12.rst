@@ -212,3 +212,33 @@ The check lines of the top's run, and its drc items:
     fail rule/M4.W.3: 3959 of 'M4 vertical width may not be an even
         integer multiple of its minimum width'
     note: the deck ran on 308 of the die's 1540 windows; --seed draws others
+
+7 More draws of the deck
+========================
+
+The deck checks a sample of windows in each run. On the release layout
+of the flow of commit 07911f5 (the release run's build, copied into the
+working checkout), more draws ran after the release run, each in a
+folder of its own:
+
+::
+
+    signoff run signoff/pdsc_slice.toml --only drc -j 4 --seed N --out OUT
+    signoff run signoff/pdsc_top.toml --only drc -j 6 --seed 3 --out OUT
+
+The slice's nine draws, seeds 2 to 10, each took 60 of its 299 windows
+and passed, with no marker in a judged rule (661 to 697 s a draw). The
+windows of a draw were told apart by the corner of the M2 shapes in each
+window's GDS, rounded to 1 um, which gives 60 distinct windows a draw.
+With the release run's draw, the ten draws took 216 distinct windows of
+the 299; the last three added 4, 5 and 1, so that further draws add few,
+and 83 windows were taken by no draw and not checked.
+
+The top's draw with seed 3 took 308 of its 1,540 windows (1,640 s) and
+found the two rules of signoff/pending alone: 3,641 M4.W.3 markers and 32
+M4.S.2, which ``make nested-markers`` on that draw's marker list placed
+on the M4 pins of 18 and 3 SRAM copies inside the slices, 0 elsewhere.
+How many of its windows the release run's draw had taken too was not
+counted: at the top a window's shapes include those of the slice
+instances that it cuts, and the corner method above did not tell its
+windows apart.

@@ -202,7 +202,9 @@ which is never committed.
   on 2026-12-25, runs/top_drc.rst, section 7).
 - The sign-off's deck checks a sample of windows a run (60 of the slice's
   299, 308 of the top's 1,540); the windows that no draw took were not
-  checked.
+  checked. On the release layout ten draws of the slice took 216 of its
+  299 windows and a second draw of the top found only the two tool: rules
+  (runs/release12.rst, section 7).
 - The flat setup figure (+9.8 ps) stands 8.1 ps under the slice's
   sign-off figure. The flow's parasitics carry 9.7% more capacitance than
   the sign-off's extraction, and the router's timer takes more gate inputs
