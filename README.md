@@ -140,8 +140,8 @@ rehearsal change through that stage with its frozen, routing and slack
 checks. `.ci/run` ran on commit 07911f5 in a fresh clone, with an
 empty home and build folder, and passed all 22 steps in 49 minutes; the
 DEFs of both levels that its `make gds` built equal those of the release
-run byte for byte. Later commits change documents, records and pictures
-only.
+run byte for byte. Later commits change documents, records, pictures and
+a comment of tools/mutant_proofs.mk only.
 Results go to build/,
 which is never committed.
 
