@@ -11,7 +11,7 @@ usage: python3 scripts/eco_patch.py
            --lib LIB [--lib LIB ...] --lef LEF [--lef LEF ...]
            --out DIR [--reach 25] [--hold scan_en=0] [--unchecked 'scan_out*']
            [--words 64] [--seed 1] [--refine 12] [--abc yosys-abc] [--no-formal]
-           [--no-resub]
+           [--no-resub] [--no-rewire]
 
 --lib and --lef take files or shell patterns, repeated as needed: the SS
 Liberty files of the kit cells (the Makefile's LIBS_SS), the macros' and
@@ -1211,7 +1211,8 @@ def output_polarity(cell, pin):
 
 def describe(key):
     kind, name = key
-    return {"reg": "register", "icg": "clock gate", "box": "macro pin", "out": "output"}[kind] + " " + name
+    return {"reg": "register", "icg": "clock gate", "box": "macro pin", "out": "output",
+            "pin": "gate input"}[kind] + " " + name
 
 
 def extract(patched, index, target_nets, new_regs):
@@ -1396,6 +1397,146 @@ def find_resubstitutions(patched, routed, index, targets, skip, new_regs, limit=
         chosen[number] = {"old": old, "terms": terms, "form": form, "inverted": inverted,
                           "value": value, "size": size, "fallback": fallback}
     return chosen
+
+
+def find_rewires(patched, routed, index, targets, skip, new_regs, cache, most=3, depth=2):
+    """Changed registers whose routed driver gate computes the new next state once some inputs move.
+
+    The driver of a changed register's data pin in the routed netlist is kept
+    when it is a one-output gate that drives that pin alone, is no spare, and
+    takes the new function after at most three of its inputs move to other
+    nets: each moved input takes a net of the patched netlist that feeds the
+    same register's next state within two gates, and the gate's own function
+    on every pattern decides whether a choice holds. The choice whose moved
+    nets need the fewest new gates wins, a net's cone being shared among the
+    registers whose choices hold it (the load and hold terms of a register
+    bank, say); nets the routed netlist has already cost none. The result
+    maps a target's number to its moved inputs, (pin, patched net) pairs, and
+    its cost in gates."""
+    values = patched.values
+    zero = np.uint64(0)
+    options = {}
+    for number, target in enumerate(targets):
+        if target["instance"] == "PIN" or target["key"][0] != "reg" or target["key"][1] in skip:
+            continue
+        data = routed.instance_pins[target["instance"]][target["pin"]]
+        driver = routed.driver[data]
+        if driver is None or driver[0] != "gate":
+            continue
+        out, cell, out_pin, inputs, gate_name = routed.gates[driver[1]]
+        if gate_name == "assign" or routed.loads[data] != [(target["instance"], target["pin"])] \
+                or len(cell.outputs) != 1 or not inputs:
+            continue
+        names, function, _ = cell.functions[out_pin]
+        new_value = values[target["net"]]
+        # nets that feed the patched next state within a few gates
+        pool, frontier = [], [target["net"]]
+        for _ in range(depth):
+            following = []
+            for net in frontier:
+                source = patched.driver[net]
+                if source is None or source[0] != "gate":
+                    continue
+                for net_in in patched.gates[source[1]][3]:
+                    if net_in not in pool and net_in != target["net"] and constant_of(values[net_in]) is None:
+                        pool.append(net_in)
+                        following.append(net_in)
+            frontier = following
+        if not pool:
+            continue
+        current = [routed.values[net] for net in inputs]
+        found = []
+        for size in range(1, min(most, len(inputs)) + 1):
+            for pins in itertools.combinations(range(len(inputs)), size):
+                for choice in itertools.product(pool, repeat=size):
+                    arguments = list(current)
+                    for position, net in zip(pins, choice):
+                        arguments[position] = values[net]
+                    if np.array_equal(function(arguments, ALL_ONES, zero), new_value):
+                        found.append(tuple((names[position], net) for position, net in zip(pins, choice)))
+            if found:
+                break
+        if found:
+            options[number] = found
+    # the cost of a net: none where the routed netlist has it, else its cone
+    def own_cost(net):
+        key, inverted = signature_key(values[net])
+        if any(not routed_inverted ^ inverted for _, routed_inverted in index.get(key, [])):
+            return 0
+        size = cone_size(patched, index, [net], new_regs, cache)
+        return None if size is None else max(size, 1)
+    share = {}
+    for found in options.values():
+        for net in {net for choice in found for _, net in choice}:
+            share[net] = share.get(net, 0) + 1
+    chosen = {}
+    for number, found in options.items():
+        best = None
+        for choice in found:
+            costs = [own_cost(net) for _, net in choice]
+            if any(cost is None for cost in costs):
+                continue
+            cost = sum(cost / share[net] for cost, (_, net) in zip(costs, choice))
+            if best is None or (cost, len(choice)) < (best[0], len(best[1])):
+                best = (cost, choice)
+        if best:
+            chosen[number] = {"moves": best[1], "cost": best[0],
+                              "gate": routed.gates[routed.driver[routed.instance_pins[targets[number]["instance"]]
+                                                                   [targets[number]["pin"]]][1]][4]}
+    return chosen
+
+
+def share_resubstitutions(patched, routed, geometry, targets, resubs):
+    """Move a condition shared by several resubstituted endpoints onto an input that their old gates share.
+
+    Endpoints n = o & s (or o | s, either polarity of s) whose old driver
+    gates drive them alone and read one net k in common may instead take
+    k' = k & s, k | s, k & !s or k | !s on that input, wherever the gate's
+    function then gives n on every pattern: one gate for the group in place
+    of one for each. The targets and their resubstitutions change in place;
+    the result lists the numbers of the targets moved."""
+    values = patched.values
+    zero = np.uint64(0)
+    groups = {}
+    for number, resub in resubs.items():
+        target = targets[number]
+        if resub["form"] == "mux" or target["instance"] == "PIN" or target["key"][0] != "reg":
+            continue
+        driver = routed.driver[resub["old"]]
+        if driver is None or driver[0] != "gate":
+            continue
+        out, cell, out_pin, inputs, gate_name = routed.gates[driver[1]]
+        if gate_name == "assign" or routed.loads[out] != [(target["instance"], target["pin"])]:
+            continue
+        names, function, _ = cell.functions[out_pin]
+        condition = np.full(values.shape[1], ALL_ONES, dtype=np.uint64)
+        for net, inverted in resub["terms"]:
+            condition &= values[net] ^ ALL_ONES if inverted else values[net]
+        current = [routed.values[net] for net in inputs]
+        for position, net in enumerate(inputs):
+            for form, inverted in (("and", 0), ("and", 1), ("or", 0), ("or", 1)):
+                term = condition ^ ALL_ONES if inverted else condition
+                moved = current[position] & term if form == "and" else current[position] | term
+                arguments = list(current)
+                arguments[position] = moved
+                if np.array_equal(function(arguments, ALL_ONES, zero), values[target["net"]]):
+                    key = (net, tuple(resub["terms"]), form, inverted)
+                    groups.setdefault(key, []).append((number, gate_name, names[position]))
+    moved_numbers = []
+    for key, members in sorted(groups.items(), key=lambda entry: -len(entry[1])):
+        members = [member for member in members if member[0] not in moved_numbers]
+        if len(members) < 2:
+            continue
+        net, terms, form, inverted = key
+        for number, gate, pin in members:
+            old = resubs[number]
+            targets[number] = {"key": ("pin", f"{gate}/{pin}"), "instance": gate, "pin": pin,
+                               "net": targets[number]["net"], "point": geometry.pin(gate, pin),
+                               "rewire_of": targets[number]["key"]}
+            resubs[number] = {"old": net, "terms": terms, "form": form, "inverted": inverted, "value": None,
+                              "size": old["size"], "fallback": old["fallback"], "shared": len(members)}
+            moved_numbers.append(number)
+    return moved_numbers
 
 
 def mux_resubstitutions(patched, index, values, usable, old_value, new_value, new_regs, cache, limit, tried,
@@ -2585,6 +2726,49 @@ def attempt_patch(args, context, stimulus, log):
     resubs = {}
     if not args.no_resub:
         resubs = find_resubstitutions(patched, routed, index, targets, next_state, set(new_regs))
+
+    # inputs of the old driver gates moved to other nets, where that takes
+    # fewer gates than the resubstitution or the walk-back, a cone shared by
+    # several endpoints counting once among them
+    rewired = []
+    if not args.no_rewire:
+        cache = {}
+        rewires = find_rewires(patched, routed, index, targets, next_state, set(new_regs), cache)
+        share = {}
+        for resub in resubs.values():
+            for net in {net for net, _ in resub["terms"]} | ({resub["value"][0]} if resub["value"] else set()):
+                share[net] = share.get(net, 0) + 1
+
+        def resub_cost(resub):
+            nets = [net for net, _ in resub["terms"]] + ([resub["value"][0]] if resub["value"] else [])
+            joins = len(resub["terms"]) + (1 if resub["form"] == "mux" else 0)
+            return joins + sum((cone_size(patched, index, [net], set(new_regs), cache) or 0) / share[net]
+                               for net in nets)
+        kept, kept_resubs = [], {}
+        for number, target in enumerate(targets):
+            rewire, resub = rewires.get(number), resubs.get(number)
+            walked = cone_size(patched, index, [target["net"]], set(new_regs), cache)
+            other = resub_cost(resub) if resub else walked
+            if rewire is None or (other is not None and other <= rewire["cost"]):
+                if resub:
+                    kept_resubs[len(kept)] = resub
+                kept.append(target)
+                continue
+            gate = rewire["gate"]
+            for pin, net in rewire["moves"]:
+                kept.append({"key": ("pin", f"{gate}/{pin}"), "instance": gate, "pin": pin, "net": net,
+                             "point": geometry.pin(gate, pin), "rewire_of": target["key"]})
+            rewired.append((target["key"], gate, rewire["moves"], rewire["cost"], other))
+        targets[:] = kept
+        resubs = kept_resubs
+        if rewired:
+            log.append(f"Rewiring: {len(rewired)} changed endpoints keep their old driver gate with "
+                       f"{sum(len(moves) for _, _, moves, _, _ in rewired)} of its inputs moved")
+    if not args.no_rewire and resubs:
+        shared = share_resubstitutions(patched, routed, geometry, targets, resubs)
+        if shared:
+            log.append(f"Shared conditions: {len(shared)} resubstituted endpoints take their condition on an "
+                       f"input of their old driver gate that they share, one gate among them")
     for number, target in enumerate(targets):
         resub = target["resub"] = resubs.get(number)
         target["roots"] = [net for net, _ in resub["terms"]] if resub else [target["net"]]
@@ -2912,6 +3096,7 @@ def attempt_patch(args, context, stimulus, log):
             "new_gates": new_gates, "leaves": leaves, "chosen": chosen, "gates": gates, "items": items,
             "direct": direct, "nets": [fields[1] for fields in edits if fields[0] == "net"],
             "checked": len(keys), "formal": formal, "patched": patched, "routed": routed, "targets": targets,
+            "rewired": rewired,
             "layout": layout, "free": free, "signal_net": signal_net, "geometry": geometry}
 
 
@@ -2954,6 +3139,16 @@ def write_report(path, args, result, log):
                 value = f", v {'!' if resub['value'][1] else ''}{names[resub['value'][0]]}"
             lines.append(f"      new = {form:9s} o {signal_net('r%d' % resub['old'])}, s {condition}{value}, "
                          f"{resub['size']} gates against {resub['fallback']} walked back")
+        lines.append("")
+
+    rewired = result.get("rewired", [])
+    if rewired:
+        lines.append("Rewired endpoints (the old driver gate stays, with inputs moved to nets of the patch)")
+        for key, gate, moves, cost, walked in rewired:
+            lines.append(f"  {describe(key)}")
+            moved = ", ".join(f"{pin} to {names[net]}" for pin, net in moves)
+            other = f"{walked:.1f}" if walked is not None else "no"
+            lines.append(f"      {gate}: {moved}; {cost:.1f} gates, shared, against {other} otherwise")
         lines.append("")
 
     lines.append("Matched input nets (patched net = routed net)")
@@ -3054,6 +3249,7 @@ def main():
     parser.add_argument("--refine", type=int, default=12, help="counterexamples taken before giving up (12)")
     parser.add_argument("--no-formal", action="store_true", help="skip the formal checks")
     parser.add_argument("--no-resub", action="store_true", help="walk every changed cone back, no resubstitution")
+    parser.add_argument("--no-rewire", action="store_true", help="move no input of an old driver gate")
     args = parser.parse_args()
     if args.hold is None:
         args.hold = ["scan_en=0"]
