@@ -56,6 +56,8 @@ set spare_cluster_width 6.0
 set spare_tie_master    TIELOx1_ASAP7_75t_L
 set spare_tie_fanout    16
 set spare_mix_alternate {}
+set spare_area_limit    0
+set spare_mix_floor     {}
 set spare_flop_reach    10.0
 set spare_flop_stand_in {AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L}
 

@@ -112,10 +112,10 @@ proc register_clock_net {} {
 }
 
 # ------------------------------------------------------------ placement
-# Every cluster takes the mix, and every other cluster the alternate list
-# on top of it. Each cluster's cells are laid in short rows around its
-# centre and legalized with the rest. Every input is tied low, each tie
-# cell taking at most spare_tie_fanout pins, and every output stays open.
+# Each cluster takes its mix list from spare_cluster_mixes. Its cells are
+# laid in short rows around its centre and legalized with the rest. Every
+# input is tied low, each tie cell taking at most spare_tie_fanout pins,
+# and every output stays open.
 # Spare flops are clock sinks from the start, so that a change that uses
 # one leaves the clock tree alone, and sit on no scan chain. A cluster
 # keeps its flops only where a register of the ungated tree stands within
@@ -139,12 +139,12 @@ proc place_spares {centres mix {alternate {}}} {
   set area  0.0
 
   set cluster 0
-  foreach centre $centres {
+  foreach centre $centres cluster_mix [spare_cluster_mixes $centres $mix $alternate] {
     set tag [format "spare_c%02d" $cluster]
     lassign $centre cx cy
     set cells {}
     set made [dict create]
-    foreach {name number} [concat $mix [expr {$cluster % 2 ? {} : $alternate}]] {
+    foreach {name number} $cluster_mix {
       set master [$db findMaster $name]
       if {$master eq "NULL"} { error "spares: no master $name" }
       set function [spare_function $name]
@@ -217,6 +217,115 @@ proc place_spares {centres mix {alternate {}}} {
   }
   puts [format "spares: %d clusters, %d cells, %.2f um2" $cluster $count $area]
   return [list $cluster $count $area]
+}
+
+# ------------------------------------------------------ cluster sizes
+# With spare_area_limit at 0, every cluster takes the mix once, and every
+# other cluster the alternate list on top of it. Otherwise a cluster takes
+# units of the mix in proportion to the registers and logic gates nearest
+# to its centre after global placement, since a late fix changes logic
+# where logic is: the top's cells crowd round its configuration source and
+# the spine's foot, while other clusters of its grid have none. Every
+# other unit, counted over the level, takes the alternate list as well,
+# and a cluster whose share rounds to no unit takes spare_mix_floor, so
+# that each point of the rows keeps the basic functions within
+# spare_reach. The units are as many as fit spare_area_limit in um2, tie
+# cells included.
+
+# Registers and logic gates nearest to each centre: standard cells other
+# than buffers, hold cells, taps and spares
+proc spare_weights {centres} {
+  set weights [lrepeat [llength $centres] 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} { continue }
+    if {[string match spare_c* [$inst getName]] || [regexp {^(BUF|HB|TAP|FILL|DECAP|TIE)} [$master getName]]} { continue }
+    lassign [$inst getLocation] x y
+    set x [um $x]
+    set y [um $y]
+    set best 0
+    set gap 1e12
+    set index 0
+    foreach centre $centres {
+      lassign $centre cx cy
+      set distance [expr {hypot($cx - $x, $cy - $y)}]
+      if {$distance < $gap} {
+        set gap $distance
+        set best $index
+      }
+      incr index
+    }
+    lset weights $best [expr {[lindex $weights $best] + 1}]
+  }
+  return $weights
+}
+
+# Area of a mix list with its tie cells, as place_spares ties it
+proc spare_mix_area {mixes} {
+  global spare_tie_master spare_tie_fanout
+  set db     [ord::get_db]
+  set area   0.0
+  set inputs 0
+  foreach {name number} $mixes {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} { error "spares: no master $name" }
+    set area [expr {$area + $number * [master_area $master]}]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$mterm getName] ne "CLK"} {
+        incr inputs $number
+      }
+    }
+  }
+  set ties [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+  return [expr {$area + $ties * [master_area [$db findMaster $spare_tie_master]]}]
+}
+
+# Units a cluster takes for a total of units
+proc spare_units {weights total} {
+  set sum [tcl::mathop::+ 0 {*}$weights]
+  if {$sum == 0} { error "spares: no register or logic gate lies in the rows" }
+  return [lmap weight $weights { expr {round(double($total) * $weight / $sum)} }]
+}
+
+# One mix list a cluster, the units' alternates counted over the level
+proc spare_unit_mixes {units mix alternate floor} {
+  set mixes {}
+  set unit 0
+  foreach count $units {
+    if {$count == 0} {
+      lappend mixes $floor
+      continue
+    }
+    set list {}
+    for {set index 0} {$index < $count} {incr index} {
+      lappend list {*}$mix
+      if {$unit % 2 == 0} { lappend list {*}$alternate }
+      incr unit
+    }
+    lappend mixes $list
+  }
+  return $mixes
+}
+
+proc spare_cluster_mixes {centres mix alternate} {
+  global spare_area_limit spare_mix_floor
+  if {$spare_area_limit == 0} {
+    return [spare_unit_mixes [lrepeat [llength $centres] 1] $mix $alternate {}]
+  }
+  set weights [spare_weights $centres]
+  set best {}
+  for {set total 1} {$total <= 40 * [llength $centres]} {incr total} {
+    set mixes [spare_unit_mixes [spare_units $weights $total] $mix $alternate $spare_mix_floor]
+    set area  [tcl::mathop::+ 0 {*}[lmap list $mixes { spare_mix_area $list }]]
+    if {$area > $spare_area_limit} { break }
+    set best [list $total $mixes $area]
+  }
+  if {![llength $best]} { error "spares: not even the floor of every cluster fits $spare_area_limit um2" }
+  lassign $best total mixes area
+  set units [spare_units $weights $total]
+  puts [format "spares: %d units of the mix over %d clusters, %.2f um2 of %.2f allowed; weights %s; units %s" \
+    $total [llength $centres] $area $spare_area_limit $weights $units]
+  return $mixes
 }
 
 # Spare flops far from every register on the clock port's own net give

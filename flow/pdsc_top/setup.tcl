@@ -43,11 +43,27 @@ set async_inputs   {rst_n}
 
 # ------------------------------------------------------------------ spares
 # The spine's functions at their smallest drives, with an XOR2 in every
-# other cluster and a scan flop where that cluster stands near a register
-# of the ungated tree, about 1.3 um2 a cluster. The configuration
-# source's rehearsal change needed about a hundred two-input and and-or
-# gates within 50 um of its registers, which one gate of each function a
-# cluster did not hold.
+# other unit and a scan flop where that unit stands near a register of the
+# ungated tree, about 1.3 um2 a unit. A late fix changes logic where logic
+# is, and the top's registers and logic gates crowd round its
+# configuration source and the spine's foot, while the spine's upper half
+# is mostly clock tree. With one unit in every cluster, 42 of the 574
+# spares stood within 25 um of the configuration source's 24 chain and
+# shadow registers, and its rehearsal change, 52 spares, was refused for
+# reach (layout of the flow of commit 07911f5). The units now follow the
+# registers and logic gates nearest to each cluster after global
+# placement, and a cluster without a unit keeps the floor: an inverter, a
+# buffer, a NAND2, a NOR2, an AO21 and an OA21. The spares stay within
+# 48 um2, under 3% of the top's own cell area.
+set spare_area_limit 48.0
+set spare_mix_floor {
+  INVx1_ASAP7_75t_L    1
+  BUFx2_ASAP7_75t_L    1
+  NAND2x1_ASAP7_75t_L  1
+  NOR2x1_ASAP7_75t_L   1
+  AO21x1_ASAP7_75t_L   1
+  OA21x2_ASAP7_75t_L   1
+}
 set spare_tie_fanout 32
 set spare_mix {
   INVx1_ASAP7_75t_L    3
