@@ -67,7 +67,11 @@ eco-build: $(BUILD)/$(ECO_LEVEL)/synth.v
 	@cat $(ECO_OUT)/eco_route.rpt
 
 # The sign-off of the changed level runs in the copy, which holds the
-# patched RTL, the regenerated cases and the frozen section.
+# patched RTL, the regenerated cases and the frozen section. The slice's
+# bench plays the whole design, so a change of the top's RTL leaves the
+# release's slice verdict stale, which the top's levels check refuses: the
+# unchanged slice is signed off again in the copy first.
 eco-signoff:  ## sign-off of a change made by make eco: make eco-signoff CHANGE=tests/eco/NAME
 	@test -f $(ECO_COPY)/build/$(call eco_field,level)/final.gds || { echo "eco-signoff: run make eco CHANGE=$(CHANGE) first"; exit 1; }
+	$(if $(filter pdsc_top,$(call eco_field,level)),cd $(ECO_COPY) && signoff run signoff/pdsc_slice.toml --record)
 	cd $(ECO_COPY) && signoff run signoff/$(call eco_field,level).toml --record
