@@ -21,18 +21,22 @@ then judges the changed level against the release database.
 
 The spares are grouped in clusters. The mix of each level follows the
 functions and drive strengths that its own netlist uses most. Every
-cluster of the slice holds the mix below, and every cluster of the top
-its column, with an XOR2 and a scan flip-flop in every other cluster. A
-scan flip-flop that stands more than 10 um from every register of the
+cluster of the slice holds the mix below. A cluster of the top holds
+units of its column, with an XOR2 and a scan flip-flop in every other
+unit counted over the level, as many units as its share of the top's
+registers and logic gates gives (section 1.2); a cluster whose share
+rounds to no unit holds a floor of an inverter, a buffer, a NAND2, a
+NOR2, an AO21 and an OA21. A scan flip-flop that stands more than 10 um from every register of the
 ungated clock tree once placed gives its place to an AO21, an OA21, a NAND2
 and a NOR2, which fill its width exactly (section 1.3). Tie cells
 (TIELOx1) hold every spare input low, at most 16 inputs a tie cell in the
 slice and 32 at the top. Outputs are left open.
 
-The table below gives the cells of one cluster.
+The table below gives the cells of one cluster of the slice and of one
+unit of the top.
 
 =================  ======  ========================  ================
-Function           Slice   Top                       Cell
+Function           Slice   Top, one unit             Cell
 =================  ======  ========================  ================
 inverter           8 + 2   3                         INVx1, INVx2
 buffer             4       1                         BUFx2
@@ -48,10 +52,10 @@ AO22               2       -                         AO22x1
 AO32               3       -                         AO32x1
 AO221              1       -                         AO221x1
 OA211              1       -                         OA211x2
-XOR2               2       1, every other cluster    XOR2x2
+XOR2               2       1, every other unit       XOR2x2
 XNOR2              2       -                         XNOR2x1
 majority           1       -                         MAJx2
-scan flip-flop     2       1, every other cluster    SDFHx1
+scan flip-flop     2       1, every other unit       SDFHx1
 tie cell           8       1                         TIELOx1
 =================  ======  ========================  ================
 
@@ -65,8 +69,18 @@ is chosen so that no point of a row lies more than 20 um from a cluster's
 centre. Each stage that places or finishes a level measures that distance
 on the legalized cells and stops above 20 um.
 
+The slice's clusters each take the mix once. The top's take units of its
+mix in proportion to the registers and logic gates nearest to each
+centre after global placement, since a late fix changes logic where
+logic is and the top's logic crowds round its configuration source and
+the spine's foot, while the spine's upper half is mostly clock tree. The
+units are as many as fit 48 um2, tie cells included: 33 units over 37
+clusters in this layout, 4 of them (60 spares) in the cluster at the
+configuration source and 3 (46) in its neighbour along the spine, and 16
+clusters with the floor alone.
+
 The table below gives the spares of release 1.2, from the final stage's
-report and the spare lists of the layout of the flow of commit 07911f5.
+report and the spare lists of the layout of the flow of commit 8482ed4.
 Distances are from the rows, in a straight line (to a spare flop:
 sampled every 2 um along every other row); leakage is the sign-off's
 power table of the same layout (``make breakdown``).
@@ -75,20 +89,21 @@ power table of the same layout (``make breakdown``).
 Figure                             pdsc_slice      pdsc_top
 =================================  ==============  ==============
 Clusters                           42              37
-Spare cells, tie cells included    2,574           574
-Area                               232.70 um2      49.35 um2
-Share of release 1.1's cell area   1.62%           2.94%
-Largest distance to a cluster      18.3 um         15.9 um
-Spare flip-flops (clusters)        38 (20)         13 (13)
-Largest distance to a spare flop   104.4 um        40.8 um
+Spare cells, tie cells included    2,574           554
+Area                               232.70 um2      47.14 um2
+Share of release 1.1's cell area   1.62%           2.80%
+Largest distance to a cluster      18.3 um         16.2 um
+Spare flip-flops (clusters)        38 (20)         13 (11)
+Largest distance to a spare flop   104.4 um        71.5 um
 Leakage at TT                      0.002 mW        0.001 mW
 =================================  ==============  ==============
 
 The amount follows from the grid. A cluster of the slice holds enough
 two-input and and-or gates for a change of about 20 gates, and a change
 of 60 draws on the two to four clusters within reach. The top's spine
-holds little logic, and its clusters are sized to stay within 3% of its
-1,681 um2.
+holds little logic, and its spares are sized to stay within 3% of its
+1,681 um2; where its logic stands dense, as at the configuration source,
+a change of about 60 gates fits the clusters there.
 
 1.3 Flip-flops and their clock
 ------------------------------
@@ -143,9 +158,15 @@ build folder of its own:
 2. The patched RTL of the level is synthesized by the project's script.
 3. The logic step (scripts/eco_patch.py) compares the release's and the
    patched synthesized netlists by simulation on the same random values,
-   finds the endpoints whose function changed and joins each, where it
-   can, to its old next-state net under a condition (new = old & s,
-   old | s, or s ? v : old with v one net), else walks its new cone back
+   finds the endpoints whose function changed and takes for each the
+   form that needs the fewest new gates, a cone shared by several
+   endpoints counting once among them: the endpoint's old driver gate,
+   where it drives that endpoint alone, kept with up to three of its
+   inputs moved to nets of the patch (a register bank's load and hold
+   terms then come from one gate each); its old next-state net joined
+   under a condition (new = old & s, old | s, or s ? v : old with v one
+   net), the condition taken on an input that the old gates of several
+   such endpoints share where that serves; else its new cone walked back
    to nets that exist in the routed netlist. It maps the rest onto the
    functions of the free spares (ABC, on a library of the spare
    functions), counting first the spares within the 25 um reach of the
@@ -210,9 +231,13 @@ LEVEL/final.def, .v, .spef, .gds       the changed layout
   refused with the longest wire that it would need.
 - The gates of a change that share nets must also stand within reach of
   each other, so such a change fits about one cluster and the spares
-  around it: some 60 cells in the slice, about 15 in the top, whose
-  clusters stand 26 um apart. The top's rehearsal change, about 60 gates
-  on nets shared by 24 registers, is refused for this (section 5).
+  around it: some 60 cells in the slice; in the top, whose clusters stand
+  26 um apart, about 110 in the two clusters where its logic is densest
+  (the configuration source) and the floor's 6 to 15 where it has none.
+  A change of the top's logic away from its dense clusters that needs
+  more than a few tens of gates on shared nets is refused for this. The
+  top's rehearsal change, 63 spares on nets shared by 24 registers, fits
+  with its longest wire at 24.8 um (section 5).
 - Only the functions of section 1.1 exist. Others are decomposed into
   them, which costs cells: a wide and-or or a mux takes two to four spare
   gates.
@@ -229,45 +254,55 @@ LEVEL/final.def, .v, .spef, .gds       the changed layout
 4 Cost
 ======
 
-The spare cells take 1.6% of the slice's cell area and 2.9% of the top's
-in this layout (``make breakdown``), whose hold buffers take 51 um2 less
-than those of release 1.1; against release 1.1's cell areas, the bound's
-base, they are 1.62% and 2.94%. Their power at TT on the workload is
-0.073 mW in each slice and 0.025 mW in the top, nearly all of it the
-spare flops' clock pins; leakage is 0.002 and 0.001 mW. The placed cells
-of the slice less its spares are 85,901, against 85,763 in release 1.1,
-and the slice's power outside its SRAMs is 29.44 mW against 29.51 mW.
-The spares' share of that power is 0.25%.
+The spare cells take 1.6% of the slice's cell area and 2.7% of the top's
+in this layout (``make breakdown``); against release 1.1's cell areas,
+the bound's base, they are 1.62% and 2.80%. Their power at TT on the
+workload is 0.073 mW in each slice and 0.025 mW in the top, nearly all of
+it the spare flops' clock pins; leakage is 0.002 and 0.001 mW. The
+placed cells of the slice less its spares are 85,901, against 85,763 in
+release 1.1, and the slice's power outside its SRAMs is 29.44 mW against
+29.51 mW. The spares' share of that power is 0.25%.
+
+The top laid out with its spares by logic density took 3,457 hold
+buffers (232.38 um2), against 2,225 (144.69 um2) in the layout of commit
+07911f5, whose clusters each took one unit, and its registers spread
+48.3 ps at SS against 35.4 ps. The added buffers sit mostly on the rate
+buffers' and the splitter's paths, away from the clusters that grew, and
+which change of the placement made its tree later was not found (run
+record of the metal-only rehearsals, section 6). They take 0.116 mW at
+TT on the workload, and the design's hold buffers stay at 1.0% of its
+cell area.
 
 5 Rehearsals
 ============
 
 Two changes under tests/eco rehearse the stage on the release (run record
-of the metal-only rehearsals). The table below gives their results with
-the logic step of commit ed43120.
+of the metal-only rehearsals, section 6). The table below gives their
+results with the logic step of commit 5bd260a on the layout of the flow
+of commit 8482ed4.
 
 =============  ==========  ======================================  ==================================
 Change         Level       Stage                                   Sign-off of the changed level
 =============  ==========  ======================================  ==================================
-fallback_hold  pdsc_slice  34 spares (3 flops), 208 edits, 62      SIGNOFF PASS, 28 checks, frozen
+fallback_hold  pdsc_slice  34 spares (3 flops), 204 edits, 65      SIGNOFF PASS, 28 checks, frozen
                            nets on M2 and M3, 0 router violations  included; slack as the release's
-bits_range     pdsc_top    refused: takes 81 spares, about 43      not run
-                           stand within 25 um of its 24 registers
+bits_range     pdsc_top    63 spares (1 flop), 442 edits, 118      SIGNOFF OPEN, 28 checks, frozen
+                           nets on M2 and M3, 0 router violations  included, drc open on the two
+                                                                   tool: rows alone; slack as the
+                                                                   release's
 =============  ==========  ======================================  ==================================
 
-The second is the limit of section 3 at work. The change's gates all hang
-on nets that reach the 24 registers that it rewrites, which stand in a
-7 by 19 um box at the west edge of the top's spine, so they must stand
-within 25 um of each other as well as of the registers: in effect in one
-cluster. In the release a top cluster holds about 15 cells. Three
-attempts at the cause did not close it (run record of the metal-only
-rehearsals, section 4): units of the mix laid by logic density put 112
-spares within 25 um of those registers, 4 units (about 56 gates) in the
-densest cluster; a unit of the top's two-term gates brought the change
-from 72 to 59 spares; and the logic step's annealing brought its longest
-wire from 36.4 to 28.1 um. The next clusters stand 24 um away along the
-spine, at the reach's distance, and the 3% bound leaves no room for a
-fifth unit there. A change whose gates share nets must therefore fit
-about one cluster and its closest neighbours: some 60 cells a cluster in
-the slice, 15 in the top, where a change of a few tens of gates on shared
-nets is refused.
+Both add, remove, move and resize no cell. The top's change rewrites 24
+registers of the configuration source, at the west edge of the spine,
+and adds one. Its gates hang on nets that reach all 24, so they must
+stand within reach of each other as well as of the registers: 38 of its
+spares come from the cluster at the configuration source and 25 from its
+two neighbours, and its longest wire is 24.8 um. It closed once both
+sides of that sum moved: the logic step keeps the old driver gates of
+13 registers with inputs moved or a shared condition on their common
+input, which brought the change from 81 spares to 52 on the former
+layout, and the top's units of spares follow its logic, which put 126
+spares within 25 um of those registers where 43 stood. With one unit in
+every cluster, as in the layouts before, it was refused for reach. A
+change of similar size at a place where the top has little logic would
+still be refused (section 3).

@@ -11,7 +11,9 @@ Run record: metal-only rehearsals, release 1.2
 
 Sections 2 to 4 give the runs on the layout of the flow of commit
 0f375b2, and section 5 those on the layout of commit 07911f5, which
-replaced it as the release.
+replaced it as the release. Section 6 gives a fourth attempt at the top
+change's cause, which closed it, and the runs of both changes on the
+layout of the flow of commit 8482ed4, the release since.
 
 Both changes of tests/eco ran through the metal-only stage on the routed
 release of the flow of commit 0f375b2: the build folders of its
@@ -293,7 +295,178 @@ the same count (43 there from the registers' D pins), and 107 within
 50 um (104 there). The cause of section 4 stands, and the release keeps
 the top's grid and mix.
 
-6 Not run
+6 Fourth attempt: fewer gates and spares where the logic is
+===========================================================
+
+Section 4 left the change needing about 60 gates on nets shared by its 24
+registers, where the densest cluster could hold about 56 within the 3%
+bound. The fourth attempt worked on both sides of that sum at once.
+
+Fewer gates (logic step of commit 5bd260a). The step had built each
+changed endpoint anew from its patched cone, or joined it to its old net
+under a condition (section 3). Two more forms now come first where they
+take fewer gates, a cone shared by several endpoints counting once among
+them:
+
+- Rewiring: a changed register whose old driver gate drives its data pin
+  alone keeps that gate, with up to three of its inputs moved to nets
+  that feed the same register's next state in the patched netlist within
+  two gates, wherever the gate's own function then gives the new next
+  state on every pattern. shadow_bits[0..3] keep their AO32s, with the
+  hold term, the load term and the data bit moved to the patch's nets,
+  and shadow_bits[6] its inverter; the load and hold terms come from one
+  gate each for the bank.
+- Shared conditions: endpoints that join their old net under one
+  condition (new = o & s, o | s), whose old gates drive them alone and
+  read one net in common, take the condition on that net instead:
+  chain_data[8..15] keep their NOR2s, whose common input takes
+  o | !s with s the new register's output, one gate for the eight in
+  place of eight.
+
+chain_data[0..7] keep their form s ? v : o, with v the shadow bit. Every
+patch is still checked against the patched synthesized netlist at every
+endpoint, by simulation and by proof. On the layout of the flow of commit
+07911f5, whose spares are those of the release runs before, the step
+brought the change from 81 spares to 52, and still refused it for reach
+(longest wire 60.8 um), since about 43 spares stood within 25 um of the
+24 registers. The slice's change kept its 34 spares (204 edits, where it
+had taken 208).
+
+Spares where the logic is (flow of commit 8482ed4). The units by logic
+density of attempt A (section 4) came back: each cluster of the 26 um
+grid takes units of the top's mix in proportion to the registers and
+logic gates nearest to its centre after global placement, a cluster
+whose share rounds to no unit keeps a floor of six basic gates, and the
+units are as many as fit 48 um2. The top took 33 units over its 37
+clusters, 554 spares in 47.14 um2 (2.72% of its other cells), with 4
+units (60 spares) in the cluster at the configuration source and 3 (46)
+in the next one along the spine; no point of its rows lies more than
+16.2 um from a cluster. 126 spares, tie cells left out, stand within
+25 um of the 24 registers' cells, against 43, and 207 within 50 um. The
+slice's spares and layout did not change (its final DEF equals the one
+of the release run of commit 07911f5 byte for byte).
+
+On that layout the stage closed the change:
+
+::
+
+    make eco CHANGE=tests/eco/bits_range
+    make eco-signoff CHANGE=tests/eco/bits_range
+
+The logic step found 24 changed endpoints and one new register, rewired
+5 endpoints with 13 inputs moved, moved the condition of 8 onto their
+shared input and joined 8 under a condition. It mapped the rest onto the
+spares within the 25 um reach at its first round, one gate rebuilt on a
+function with spares left: 63 spares (1 spare flop, 2 AND2, 14 AO21,
+4 buffers as repeaters, 11 inverters, 11 NAND2, 18 NOR2 and 2 OA21), 38
+of them in the cluster at the configuration source, 11 in its neighbour
+along the spine and 14 in the one below it. The longest wire is 24.8 um.
+It wrote 442 edits, and proved the patched routed netlist equal to the
+patched synthesized one at all 3,704 endpoints after two counterexamples
+had joined its patterns.
+
+The routing step rerouted the 118 nets that gained or lost a pin on M2
+and M3. It added, removed, moved and resized no cell of the 371,661 it
+checked, refilled nothing, and left 0 router violations, 0 wiring faults
+and 0 unrouted nets. Shapes changed on M1 to M3 and their vias, and on
+V3 to M5 of 5 nets whose old wiring reached them (1 wire added on M4
+where a new route joins it, the rest removed dead branches); V5, M6, V6
+and M7 stayed as they were, and the frozen section names them.
+
+``make eco-signoff`` first signed the unchanged slice off again in the
+copy, since the slice's bench plays the whole design and its release
+verdict named the top's RTL among its inputs: a first run of the top's
+sign-off alone had ended with 27 checks passed, drc open on the two
+'tool:' rows and the levels check failed on that stale verdict (commit
+44f5fd7 added the slice's run to the target). The slice's run ended in
+SIGNOFF PASS with 27 checks passed. The top's whole
+``signoff run signoff/pdsc_top.toml --record`` in the copy then ended in
+SIGNOFF OPEN with 28 checks passed, frozen among them (9 of 9 items), and
+drc open on the two 'tool:' rows of signoff/pending alone: 4,111 M4.W.3
+markers on 18 SRAM copies and 30 M4.S.2 on 3, all on the SRAM abstracts
+inside the slices (``make nested-markers`` in the copy: 0 elsewhere). It
+ran on the changed layout, the patched RTL's synthesized netlist (7,588
+cells against 7,560) and the regenerated cases, the bench with the
+directed run ``+test=config +case=bits_range``.
+
+The table below gives the change beside the release. The release's
+figures are those of the top's sign-off on the same layout in the release
+run of commit 44f5fd7 (run record of the release run of 1.2).
+
+===============================================  ==============  ==============
+Figure                                           Release 1.2     bits_range
+===============================================  ==============  ==============
+Verdict                                          SIGNOFF OPEN    SIGNOFF OPEN
+Checks passed                                    27              28 (frozen too)
+Setup at SS, func (ps)                           +20.4           +20.3
+Hold at FF, func (ps)                            +11.7           +11.7
+Hold at SS, func (ps)                            +15.8           +15.8
+Clock latency, sign-off (ps)                     472.9           472.9
+Clock skew, sign-off (ps)                        47.4            47.5
+Placed cells                                     12,605          12,605
+Routed wire (um)                                 138,490         139,846
+Static IR drop                                   1.36%           1.36%
+Power at TT on the workload (mW)                 307.37          307.37
+===============================================  ==============  ==============
+
+Setup differs from the release's by 0.1 ps and hold not at all: the
+change's gates sit beside the configuration source's registers, whose
+paths hold hundreds of ps of slack, and no clock net was touched.
+
+The slice's change ran again on the same release, whose slice is that
+of the layout of commit 07911f5 byte for byte, with the logic step of
+commit 5bd260a:
+
+::
+
+    make eco CHANGE=tests/eco/fallback_hold
+    make eco-signoff CHANGE=tests/eco/fallback_hold
+
+The step rewired 2 of its 4 changed endpoints (one input each) and joined
+the other 2 under a condition; it took 34 spares, 3 of them flops, and
+wrote 204 edits (208 before). The routing step rerouted 65 nets on M2 and
+M3, added, removed, moved and resized no cell, and left 0 router
+violations, wiring faults and unrouted nets; shapes changed on M1 to M4
+and their vias, and V4 and M5 were kept. The whole
+``signoff run signoff/pdsc_slice.toml --record`` in the copy ended in
+SIGNOFF PASS with 28 checks passed, frozen among them (7 of 7 items).
+
+===============================================  ==============  ==============
+Figure                                           Release 1.2     fallback_hold
+===============================================  ==============  ==============
+Verdict                                          SIGNOFF PASS    SIGNOFF PASS
+Checks passed                                    27              28 (frozen too)
+Setup at SS, func (ps)                           +17.9           +18.0
+Hold at FF, func (ps)                            +6.4            +6.4
+Hold at SS, func (ps)                            +18.9           +18.5
+Clock latency, sign-off (ps)                     277.1           277.1
+Clock skew, sign-off (ps)                        42.5            42.5
+Placed cells                                     88,475          88,475
+Routed wire (um)                                 683,596         684,457
+Static IR drop                                   0.75%           0.75%
+Power at TT on the workload (mW)                 65.34           58.65
+===============================================  ==============  ==============
+
+The power differs because the regenerated workload case codes other
+blocks, as in section 2.
+
+The cost falls on the top's layout, not on the change. The top with
+units by logic density has 12,605 placed cells and 1,778.4 um2 of cell
+area, against 11,325 and 1,680.7 in the layout of commit 07911f5, and
+3,457 hold buffers (232.38 um2) against 2,225 (144.69 um2); the spares
+themselves take 2.2 um2 less. The routed repair met 529 endpoints under
+its hold margin (worst -65.8 ps at SS) after its balance rounds, against
+281 (-42.8 ps), reached its buffer limit once and ended with the top's
+registers 12.5 ps later on average (463.9 ps, against 451.4). The added
+hold buffers sit mostly on the rate buffers' and the splitter's paths
+(u_rbuf0 520, u_rbuf2 293, u_rbuf3 185 and u_splitter 228, against 7,
+0, 9 and 84; ``make hold-classes``), away from the clusters that grew,
+and 3,204 of them have over 20 ps of hold in hand at FF. Which change of
+the placement made the tree later was not found. The design's hold
+buffers come to 1.0% of its cell area (608.1 of 60,055 um2), which the
+specification counts against its 7% limit, against 0.87% before.
+
+7 Not run
 =========
 
 No whole stage ran at a reach above 25 um. The logic step alone ran the
