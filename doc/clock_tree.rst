@@ -53,8 +53,9 @@ of its slice, level with the pin. The nets of the H-tree are held to M6
 and M7 in every routing stage.
 
 The table below gives the positions that the script took in the top of
-release 1.2, built from the flow of commit 07911f5, as its clock
-tree stage logs them. The die is 546.048 by 270.540 um.
+release 1.2, built from the flow of commit 8482ed4, as its clock
+tree stage logs them (the same as in the layout of the flow of commit
+07911f5). The die is 546.048 by 270.540 um.
 
 =====================  ======================  =========================
 Node                   Position (um)           Drives
@@ -82,8 +83,8 @@ buffer pin through a via stack with a few tenths of a um of M2 to M5.
 
 The table below gives the routed length of each tree net in the top of
 release 1.2, from the clock record that ``make handoff`` wrote for the
-layout of the flow of commit 07911f5 (routed lengths read from the
-top's DEF). The clk net from the pin to clk_root is not held to M6 and M7;
+layout of the flow of commit 8482ed4 in the release run of commit
+44f5fd7 (routed lengths read from the top's DEF). The clk net from the pin to clk_root is not held to M6 and M7;
 in this layout the router kept its 10 um below M6 (the layout of the
 flow of commit 0f375b2 took it up to M7).
 
@@ -91,14 +92,14 @@ flow of commit 0f375b2 took it up to M7).
 Net                    Driver              M6 (um)   M7 (um)   Total (um)
 =====================  ==================  ========  ========  ==========
 clk                    clk pin             0.00      0.00      10.08
-clk_root_out           clk_root            0.72      125.18    126.06
-clk_centre_out         clk_centre          71.66     0.13      71.98
+clk_root_out           clk_root            0.86      124.86    125.89
+clk_centre_out         clk_centre          71.66     0.13      71.92
 clk_west_out           clk_west            1.17      135.94    137.19
 clk_east_out           clk_east            1.20      135.94    137.22
 clk_tap_u_slice0_out   clk_tap_u_slice0    1.06      1.86      3.03
 clk_tap_u_slice1_out   clk_tap_u_slice1    1.01      1.92      3.03
 clk_tap_u_slice2_out   clk_tap_u_slice2    1.04      1.92      3.06
-clk_tap_u_slice3_out   clk_tap_u_slice3    1.11      1.86      3.08
+clk_tap_u_slice3_out   clk_tap_u_slice3    1.04      1.86      3.02
 clk_pin_u_slice0_out   clk_pin_u_slice0    4.22      0.96      5.38
 clk_pin_u_slice1_out   clk_pin_u_slice1    4.22      0.90      5.33
 clk_pin_u_slice2_out   clk_pin_u_slice2    3.36      1.02      4.56
@@ -113,10 +114,10 @@ not at the points that the script computed, and each branch ran about
 1.1 um longer than to an east one, which agreed with the west taps
 arriving about 1 ps later. These splits were measured on that DEF by
 cutting each net's routed segments at the x of the trunk and at the y
-of the H centre, and were not measured again on the layout of the flow
-of commit 07911f5, whose arms and branches differ from those lengths by
-0.13 um at most, and whose west taps arrive up to 0.6 ps later
-(section 6).
+of the H centre, and were not measured again on the layouts of the flows
+of commits 07911f5 and 8482ed4, whose arms and branches differ from those
+lengths by 0.13 um at most, and whose west taps arrive up to 0.6 and
+0.9 ps later (section 6).
 
 3 Buffers
 =========
@@ -138,11 +139,15 @@ clk_top_u_slice*       BUFx12_ASAP7_75t_L      4       clk_top_*_out
 clk_delay_u_slice*     BUFx4_ASAP7_75t_L       per     chain to the local tree
 =====================  ======================  ======  =====================
 
-In the layout of release 1.2 (flow of commit 07911f5) the delay
-chains hold seven BUFx4 cells in the quadrants of u_slice0, u_slice1 and
-u_slice2 and six in that of u_slice3, and the top's leaves carry 32
-BUFx12f delay buffers (section 4). These counts were read
-from the top's final DEF by following each chain from its clk_top net.
+In the layout of release 1.2 (flow of commit 8482ed4) the delay
+chains hold eight BUFx4 cells in the quadrant of u_slice0, seven in
+those of u_slice1 and u_slice2 and five in that of u_slice3, and the
+top's leaves carry 76 BUFx12f delay buffers (section 4); the layout of
+the flow of commit 07911f5 had chains of seven, seven, seven and six and
+32 such buffers. The counts of the layout of commit 8482ed4 were read
+from the top's final DEF by the cells' names (clk_delay_u_slice* and
+clk_leaf_delay*); those of commit 07911f5 by following each chain from
+its clk_top net.
 
 The H-tree cells and nets are dont_touch, so neither repair nor the tree
 builder changes them.
@@ -174,14 +179,18 @@ An SRAM clock pin that hangs on a local root would sit behind that root's
 whole chain. In release 1.0 that clocked an output FIFO SRAM 24 ps after
 the gated u_out_mux registers that write it, and its data pins met the
 SRAM's 50 ps hold by 2.2 ps at FF. Once the chains stand, each SRAM clock
-buffer on a chain's last net therefore moves two chain buffers up. In
-release 1.2 the buffers of both FIFO SRAMs stand two buffers ahead of the
-end of their chains (u_slice0 and u_slice3 quadrants), and the top's
-sign-off timing at FF gives the FIFO's write data 53.7 ps of hold slack
-(u_out_fifo.u_ram_hi wd_in[12]; 54.6 ps at u_ram_lo wd_in[62]), against
-53.0 ps in release 1.1, 55.9 ps in the layout of the flow of commit
-0f375b2, and 27.7 ps in the first layout of release 1.2 (flow of commit
-22ac13d), whose u_slice0 chain was one buffer longer.
+buffer on a chain's last net therefore moves two chain buffers up. In the
+layout of the flow of commit 07911f5 the buffers of both FIFO SRAMs
+stood two buffers ahead of the end of their chains (u_slice0 and u_slice3
+quadrants), and the top's sign-off timing at FF gave the FIFO's write
+data 53.7 ps of hold slack (u_out_fifo.u_ram_hi wd_in[12]; 54.6 ps at
+u_ram_lo wd_in[62]), against 53.0 ps in release 1.1, 55.9 ps in the
+layout of the flow of commit 0f375b2, and 27.7 ps in the first layout of
+release 1.2 (flow of commit 22ac13d), whose u_slice0 chain was one buffer
+longer. On the layout of the flow of commit 8482ed4 neither the buffers'
+place on the chains nor the FIFO's own slack was read again; the corner
+report puts the worst hold at any of the top's SRAMs at 33.4 ps at FF
+(an estimate, section 7).
 
 The tree builder leaves the branches behind the top's clock gates late,
 by the gate and its own tree, so each gate's clock pin moves up its local
@@ -191,8 +200,10 @@ more than 18 ps after the mean of the top's registers one buffer further,
 and gives any leaf whose first register arrives more than 18 ps ahead of
 that mean a BUFx12f in front of its registers, routing the top again after
 each round. The top's own registers must spread 50 ps at most. In release
-1.2 they spread 35.4 ps at SS, which leaves 14.6 ps of that budget
-(20.5 ps in release 1.1).
+1.2 they spread 48.3 ps at SS, which leaves 1.7 ps of that budget
+(14.6 ps in the layout of the flow of commit 07911f5, 20.5 ps in release
+1.1): the repair's balance rounds ended with 7 leaves still early by over
+18 ps, where those of the layout of commit 07911f5 ended with none.
 
 5 Slice tree
 ============
@@ -234,7 +245,9 @@ Table 3 gives the arrivals of the routed slice of release 1.2 on its
 extracted wires. The sign-off rows come from the slice's sign-off run on
 the layout of the flow of commit 07911f5, the final-stage rows from
 the clock report of that layout's final stage, and the last row from the
-slice's SS timing view of the same build.
+slice's SS timing view of the same build. The release run of commit
+44f5fd7 built that slice again byte for byte, and its sign-off gave the
+same figures.
 
 ========================================  ==================  ============
 Figure                                    Value               Budget
@@ -262,8 +275,7 @@ ungated tree after placement gives its place to gates. The rest wait off
 the clock while the tree is built and then join the leaf of the nearest
 register whose clock runs through buffers alone. In release 1.2 the slice
 keeps 38 of its 84 spare flip-flops, on 17 leaves and at most 9.8 um from
-their registers, and the top keeps 13 of its 19, at most 9.1 um from
-theirs. None of them hangs through a clock buffer of its own. They are
+their registers, and the top keeps 13 of its 15. None of them hangs through a clock buffer of its own. They are
 counted with the registers in every figure of this document (19,041 in
 the slice and 2,554 in the top).
 
@@ -273,43 +285,43 @@ the slice and 2,554 in the top).
 Table 4 gives the arrivals of clk at the four slice pins and at the top's
 own registers, midway between early and late arrival. It comes from the
 flat clock report of the release run of 1.2, on the layout of the flow
-of commit 07911f5 (run record of the clock report, run G).
+of commit 8482ed4 (run record of the clock report, run H).
 A slice pin is read at the cell that it drives inside the copy, the same
 cell on the same wire in all four.
 
 ======  =========================  ===========  ========================
 Corner  Slice pins                 Tap spread   Top registers
 ======  =========================  ===========  ========================
-SS      158.7 to 159.3 ps          0.6 ps       437.1 to 472.5 ps
-TT      123.6 to 124.2 ps          0.5 ps       325.8 to 351.9 ps
-FF      103.8 to 104.3 ps          0.5 ps       260.7 to 283.0 ps
+SS      159.2 to 160.1 ps          0.9 ps       446.2 to 494.5 ps
+TT      124.0 to 124.8 ps          0.8 ps       329.2 to 366.0 ps
+FF      104.2 to 104.9 ps          0.7 ps       263.2 to 292.1 ps
 ======  =========================  ===========  ========================
 
 A slice register sees the pin's arrival plus the slice's own insertion,
 250.5 to 291.3 ps at SS from its pin, so the slices' registers arrive from
-409.2 to 450.6 ps at SS, and the top's registers, at a mean of 451.5 ps,
-follow them. Over the whole design the registers spread 63.3 ps at SS
-against the 120 ps budget, and the top's own registers 35.4 ps against
-their 50 ps budget. The top's latest registers, 21.9 ps behind the
+409.7 to 451.3 ps at SS, and the top's registers, at a mean of 467.4 ps,
+follow them. Over the whole design the registers spread 84.7 ps at SS
+against the 120 ps budget, and the top's own registers 48.3 ps against
+their 50 ps budget. The top's latest registers, 43.2 ps behind the
 slices' latest, set both the design's insertion and its spread.
 
 The table below gives the arrival at each slice clk pin itself, midway
 between early and late, from the clock record that ``make handoff`` wrote
 for the same layout. It is timed at the top alone on the top's extracted
 wires with the slice's timing views, and stops at the pin, which is why it
-lies about 2.4 ps ahead of the flat figures above. The spread is 0.6, 0.5
-and 0.5 ps, as in the flat figures.
+lies about 2.4 ps ahead of the flat figures above. The spread is 0.9, 0.8
+and 0.7 ps, as in the flat figures.
 
 ======  ==========  ==========  ==========  ==========  ===========
 Corner  u_slice0    u_slice1    u_slice2    u_slice3    Tap spread
 ======  ==========  ==========  ==========  ==========  ===========
-SS      156.9 ps    156.8 ps    156.3 ps    156.7 ps    0.6 ps
-TT      121.9 ps    121.7 ps    121.3 ps    121.7 ps    0.5 ps
-FF      101.9 ps    101.8 ps    101.4 ps    101.8 ps    0.5 ps
+SS      157.7 ps    157.4 ps    156.8 ps    157.1 ps    0.9 ps
+TT      122.5 ps    122.3 ps    121.7 ps    122.0 ps    0.8 ps
+FF      102.5 ps    102.3 ps    101.8 ps    102.1 ps    0.7 ps
 ======  ==========  ==========  ==========  ==========  ===========
 
-The west taps (u_slice0 and u_slice1) arrive up to 0.6 ps after the east
-ones, 0.2 to 0.4 ps on the mean of each side. The
+The west taps (u_slice0 and u_slice1) arrive up to 0.9 ps after the east
+ones, 0.4 to 0.6 ps on the mean of each side. The
 limit of the specification is 10 ps at SS and at FF.
 
 7 Corner figures
@@ -382,62 +394,62 @@ hold is given for information.
 -----------
 
 The table below gives the figures of ``make corner-report`` in the
-release run of 1.2, on the layout of the flow of commit 07911f5, in
+release run of 1.2, on the layout of the flow of commit 8482ed4, in
 functional mode. Values are in ps, and hold figures are slacks. The SRAM
 rows are estimates.
 
 ================================  ==========  ========  ========  ========  ==========
 Figure                            Design      SS        TT        FF        Limit
 ================================  ==========  ========  ========  ========  ==========
-Tap spread                        top         0.6       0.5       0.5
-Tap spread                        flat        0.6       0.5       0.5       10, SS, FF
+Tap spread                        top         0.9       0.8       0.7
+Tap spread                        flat        0.9       0.8       0.7       10, SS, FF
 Skew at flops                     slice       40.7      37.4      36.9
-Skew at flops                     top         35.4      26.1      22.3
-Skew at flops                     flat        63.3      38.0      44.3      120
+Skew at flops                     top         48.3      36.8      28.8
+Skew at flops                     flat        84.7      48.0      42.3      120
 Insertion                         slice       300.1     238.0     206.1
-Insertion                         top         472.5     351.9     283.0
-Insertion                         flat        472.5     355.6     304.9     640
-Trunk arrival at the slice pins   top         156.7     121.7     101.8
-Trunk arrival at the slice pins   flat        159.1     124.0     104.1
+Insertion                         top         494.5     366.0     292.1
+Insertion                         flat        494.5     366.0     305.5     640
+Trunk arrival at the slice pins   top         157.3     122.1     102.2
+Trunk arrival at the slice pins   flat        159.7     124.5     104.5
 Hold inside slice                 slice       16.9      12.3      8.1       0, SS, FF
 Hold inside slice                 flat        16.9      12.3      8.1       0, SS, FF
-Hold inside top                   top         27.9      19.9      11.8      0, SS, FF
-Hold inside top                   flat        27.9      19.9      11.8      0, SS, FF
-Hold top to slice                 top         178.1     103.1     53.6      0, SS, FF
-Hold top to slice                 flat        178.8     103.6     54.3      0, SS, FF
-Hold slice to top                 top         62.6      49.7      46.2      0, SS, FF
-Hold slice to top                 flat        62.2      49.5      45.9      0, SS, FF
+Hold inside top                   top         15.2      19.0      11.7      0, SS, FF
+Hold inside top                   flat        15.2      19.0      11.7      0, SS, FF
+Hold top to slice                 top         186.8     111.6     62.1      0, SS, FF
+Hold top to slice                 flat        187.5     112.2     62.8      0, SS, FF
+Hold slice to top                 top         63.5      55.4      54.5      0, SS, FF
+Hold slice to top                 flat        63.0      55.1      54.1      0, SS, FF
 Hold slice to slice               top, flat   no path   no path   no path
 Hold from input ports             slice       60.0      31.8      12.5      0, SS, FF
-Hold from input ports             top         83.0      50.6      21.0      0, SS, FF
-Hold from input ports             flat        56.7      45.9      39.9      0, SS, FF
+Hold from input ports             top         66.3      39.3      19.7      0, SS, FF
+Hold from input ports             flat        29.4      25.4      22.1      0, SS, FF
 Hold to output ports              slice       68.4      27.5      3.6       0, SS, FF
-Hold to output ports              top         59.9      38.6      26.2      0, SS, FF
-Hold to output ports              flat        88.7      45.8      18.2      0, SS, FF
+Hold to output ports              top         67.5      44.8      31.4      0, SS, FF
+Hold to output ports              flat        111.4     61.4      29.7      0, SS, FF
 Hold at SRAMs (estimate)          slice       64.3      31.3      11.4      0, SS, FF
-Hold at SRAMs (estimate)          top         34.7      51.3      25.0      0, SS, FF
-Hold at SRAMs (estimate)          flat        34.7      31.3      11.4      0, SS, FF
+Hold at SRAMs (estimate)          top         15.2      59.6      33.4      0, SS, FF
+Hold at SRAMs (estimate)          flat        15.2      31.3      11.4      0, SS, FF
 Largest trunk OCV between levels  top         10.0      7.8       6.5
 Largest trunk OCV between levels  flat        10.2      8.0       6.7
-Hold of that path                 top         106.0     86.2      77.0      0, SS, FF
-Hold of that path                 flat        222.8     85.8      79.8      0, SS, FF
+Hold of that path                 top         221.9     133.9     78.9      0, SS, FF
+Hold of that path                 flat        222.6     134.5     79.5      0, SS, FF
 ================================  ==========  ========  ========  ========  ==========
 
 Every figure meets its limit. Shift mode gives the same figures, except
 hold from the input ports, whose shift budgets differ. The slice's hold
 to its output ports at FF, 3.6 ps read alone on its port budgets, is the
 smallest figure of the table; in the flat design those paths run from
-a slice into the top, and hold by 45.9 ps at FF. The SRAM
+a slice into the top, and hold by 54.1 ps at FF. The SRAM
 hold of the slice, 11.4 ps at FF, was 7.2 ps in the first layout of
 release 1.2 (flow of commit 22ac13d), before the delay cells at the line
 buffers' SRAM inputs. The trunk carries about a third of the insertion at
-every corner (159.1 of 472.5 ps at SS in the flat design). The worst
+every corner (159.7 of 494.5 ps at SS in the flat design). The worst
 paths between a partition and the top share the clock path down to the
 tap node of their quadrant, because each spine register hangs on the
 local tree of its own quadrant, so the trunk adds only 1.3 to 2.0 ps of
 OCV to them. The path with the most trunk OCV shares only clk_root and
 clk_centre; its trunk OCV is 10.2 ps at SS in the flat design, and it
-meets hold by 222.8 ps. The specification plans at most 40 ps of OCV at
+meets hold by 222.6 ps. The specification plans at most 40 ps of OCV at
 SS on the unshared parts of both clock branches of such a path
 (Pembina-DSC specification, section 10.2), which includes this trunk
 share.
@@ -447,4 +459,4 @@ derate of a typical-only view (scripts/flat_design.tcl), as the slice's
 own constraints do. The insertion of the slice in this table is read
 from its own clk port in the slice alone, which is about 9 ps later than
 the clock report reads it from the slice's pin in the top (291.3 ps at
-SS, run G of the clock report).
+SS, runs G and H of the clock report).

@@ -69,7 +69,11 @@ levels of release 1.2 that the release run built from the flow of commit
 with the report script of the same commit. Run G reads the levels of
 release 1.2 that the release run built from the flow of commit 07911f5
 (slice final and top final of 11:41 and 11:42 on 2026-12-25), with the
-report script of the same commit.
+report script of the same commit. Run H reads the levels of release 1.2
+that the release run of commit 44f5fd7 built from the flow of commit
+8482ed4 (slice final and top final of 17:19 and 17:20 on 2026-12-25),
+whose slice is that of run G byte for byte and whose top takes its
+spares by logic density, with the report script of the same commit.
 
 3 Results
 =========
@@ -224,6 +228,31 @@ The top, laid out again on the new slice views, has its registers within
 35.4 ps at SS, 14.6 ps inside their budget; the design's registers
 spread 63.3 ps.
 
+Run H misses no figure either (0 of 42 rows). The table below gives its
+figures at SS and FF beside run G's, u_slice0 for the slice rows, with
+the spare flip-flops counted (38 in each slice copy and 13 in the top).
+
+=================  =========  =========  =========  =========
+Figure             G, SS      G, FF      H, SS      H, FF
+=================  =========  =========  =========  =========
+insertion, min     409.2      260.7      409.7      263.2
+insertion, mean    427.6      281.0      428.7      281.7
+insertion, max     472.5      304.9      494.5      305.5
+macro pins, max    414.1      276.5      414.9      277.1
+skew               63.3       44.3       84.7       42.3
+tap_spread         0.6        0.5        0.9        0.7
+slice_insertion    291.3      200.6      291.3      200.6
+slice_skew         40.7       36.9       40.7       36.9
+top_skew           35.4       22.3       48.3       28.8
+=================  =========  =========  =========  =========
+
+The slice's figures are run G's. The top's registers run from 446.2 to
+494.5 ps at SS, 48.3 ps apart and 1.7 ps inside their budget, and its
+latest registers set the design's insertion (494.5 ps) and spread
+(84.7 ps, 35.3 ps inside the 120 ps budget). The top's routed repair
+ended its balance rounds with 7 leaves still early by over 18 ps, where
+that of run G had none.
+
 4 Bad inputs
 ============
 
@@ -243,10 +272,11 @@ with the report script of commit c1bfa3f, the same case failed with
 =============
 
 - The top's own registers spread 50.0 ps at SS in run C, at their budget
-  with no margin; 35.5 ps in run D, 43.9 ps in run E, 37.7 ps in run F
-  and 35.4 ps in run G.
+  with no margin; 35.5 ps in run D, 43.9 ps in run E, 37.7 ps in run F,
+  35.4 ps in run G and 48.3 ps in run H, 1.7 ps inside the budget.
 - The slice's latest register stands 2.7 ps inside its 300 ps budget in
-  run D, 4.3 ps inside it in run E, 4.5 ps in run F and 8.7 ps in run G. The tree builder's choice of
+  run D, 4.3 ps inside it in run E, 4.5 ps in run F and 8.7 ps in runs G
+  and H. The tree builder's choice of
   levels moved it by about 20 ps between placements that differ by a few
   cells, and the tree of run E has 13 levels.
 - Skew is the spread over every register of the design, as the budget

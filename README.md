@@ -22,13 +22,14 @@ limits of the sign-off command ('tool:'), with `make nested-markers` as
 the check that stands in (runs/top_drc.rst).
 
 This checkout builds release 1.2 (doc/release.rst), the layout of the
-flow of commit 07911f5 on the RTL and testbench of release 1.0. It adds
+flow of commit 8482ed4 on the RTL and testbench of release 1.0. It adds
 spare cells to the base layers of both levels (42 clusters and 2,574
-cells in each slice, 37 clusters and 574 cells in the top) and a
-metal-only change stage, `make eco`, that maps a patched RTL onto them
+cells in each slice; 37 clusters and 554 cells in the top, whose
+clusters take units of its mix in proportion to the logic near them) and
+a metal-only change stage, `make eco`, that maps a patched RTL onto them
 and routes it on M2 and M3 with every cell and every other wire in place
-(doc/eco.rst). A `make signoff` from a fresh clone of commit 07911f5 on an
-empty build folder took 58 minutes and ended in the verdicts above
+(doc/eco.rst). A `make signoff` from a fresh clone of commit 44f5fd7 on an
+empty build folder took 48 minutes and ended in the verdicts above
 (runs/release12.rst); the figures below come from that run. Against
 release 1.1 the slice keeps its setup, hold, hold-buffer and clock
 margins. Its hold at FF (+6.4 ps) comes from delay cells at the line
@@ -36,25 +37,32 @@ buffers' SRAM inputs, placed in their channels, where the routed repair
 places none. Its latest register stands 8.7 ps inside its 300 ps budget:
 as the last step of the routed repair, a clock leaf that the repair's
 routes left past the cap gets a faster buffer, placed and routed alone
-(runs/release12_trials.rst, section 7). Earlier release runs of commits
-22ac13d (hold at FF +3.5 ps) and 0f375b2 (latest register 4.5 ps inside
-its budget) were replaced by this one. Release 1.1 is rebuilt by checking
-out commit c4a355c, and release 1.0 by checking out commit fe50958, each
-with `make signoff`.
+(runs/release12_trials.rst, section 7). The slice's layout is that of
+the release run of commit 07911f5, byte for byte; the top's was laid out
+again with its new spares. Earlier release runs of commits 22ac13d, 0f375b2
+and 07911f5 were replaced by this one. Release 1.1 is rebuilt by
+checking out commit c4a355c, and release 1.0 by checking out commit
+fe50958, each with `make signoff`.
 
-The slice's rehearsal change (rate control, three new registers on spare
-flops) closes in metal alone: 34 spares and 62 rerouted nets on M2 and
-M3, 0 cells added, removed, moved or resized, and its whole sign-off ends
-in SIGNOFF PASS with the frozen check, at the release's slack. The top's
-rehearsal change (the configuration source) is refused by the stage: it
-takes 81 spares, and about 43 stand within the 25 um reach of the 24
-registers that it rewrites, at the edge of the top's spine. Three
-attempts at that cause (units of the mix by logic density, a unit of
-two-term gates, a logic step that anneals its choice of spares) did not
-close it, and the release keeps its top's grid and mix
-(runs/eco_rehearsals.rst). The stage's logic step is that of commit
-ed43120, and the flow that of commit 07911f5; commits after it change
-records only.
+Both rehearsal changes close in metal alone, with 0 cells added,
+removed, moved or resized. The slice's (rate control, three new
+registers on spare flops) takes 34 spares and 65 rerouted nets on M2 and
+M3, and its whole sign-off ends in SIGNOFF PASS with the frozen check, at
+the release's slack. The top's (the configuration source, 24 registers
+rewritten and one added) takes 63 spares and 118 rerouted nets, and its
+whole sign-off ends in SIGNOFF OPEN on the two tool: drc rows alone, with
+the frozen check passed, at the release's slack. It closed at the fourth
+attempt at its cause: the stage's logic step now keeps an old driver
+gate with inputs moved, or takes a shared condition on an input the old
+gates share, which brought the change from 81 spares to 52, and the
+top's spares follow its logic, which put 126 of them within 25 um of
+those registers where 43 stood (runs/eco_rehearsals.rst, section 6). The
+top laid out with its new spares carries 3,457 hold buffers, against
+2,225 in the layout of commit 07911f5, and its own registers spread
+48.3 ps at SS, 1.7 ps inside their budget, against 35.4 ps, for reasons
+that were not found; the hold buffers are 1.0% of the design's cell
+area. Commits after 44f5fd7 change records, documents, pictures and
+signoff/pending (a row removed, two reasons' marker counts) only.
 
 Both levels are built at full size from the frozen RTL to GDS by `make gds`.
 The slice has its own clock tree, on M4 and M5 and balanced again on its
@@ -75,16 +83,16 @@ four-state run finds no unknown control output after reset.
 
 Table 1 gives the targets against the measured figures. Unless a row says
 otherwise, figures come from the whole sign-off runs of both levels in the
-release run of commit 07911f5, and from the reports, breakdown and hold
+release run of commit 44f5fd7, and from the reports, breakdown and hold
 classes of the same run (runs/release12.rst, doc/release.rst, section 3). The SRAMs
 have typical timing views only, so paths through them, power and IR drop
 are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Clock, setup at SS, func | 680 ps, slack at least 0 | slice +17.9 ps; top +22.9 ps (sign-off); flat +9.8 ps | met |
-| Hold with 5% OCV, SS and FF | slack at least 0 | slice +18.9 / +6.4 ps; top +25.2 / +11.1 ps; flat +16.9 / +8.1 ps, between levels +62.2 / +45.9 ps | met |
-| Cells as placed | about 305,000 | 365,225 placed (4 x 88,475 + 11,325), 317,228 synthesized; of each slice's 88,475: 19,003 registers, 216 clock gates, 57,687 logic cells (11,434 of them resized or Vt-swapped), 946 clock tree buffers, 1,363 hold buffers (210 of them delay cells at SRAM inputs), 6,047 repair buffers, 639 port and tie cells, 2,574 spare cells; the top's 11,325 hold 574 spare cells (`make breakdown`) | 20% over the estimate (16% without spares), open |
+| Clock, setup at SS, func | 680 ps, slack at least 0 | slice +17.9 ps; top +20.4 ps (sign-off); flat +9.8 ps | met |
+| Hold with 5% OCV, SS and FF | slack at least 0 | slice +18.9 / +6.4 ps; top +15.8 / +11.7 ps; flat +15.2 / +8.1 ps, between levels +63.0 / +54.1 ps | met |
+| Cells as placed | about 305,000 | 366,505 placed (4 x 88,475 + 12,605), 317,228 synthesized; of each slice's 88,475: 19,003 registers, 216 clock gates, 57,687 logic cells (11,434 of them resized or Vt-swapped), 946 clock tree buffers, 1,363 hold buffers (210 of them delay cells at SRAM inputs), 6,047 repair buffers, 639 port and tie cells, 2,574 spare cells; the top's 12,605 hold 554 spare cells and 3,457 hold buffers (`make breakdown`) | 20% over the estimate (17% without spares), open |
 | SRAM macros | 26 | 26 | met |
 | Throughput | 4,000 pixels per 1,000 offered cycles | 4,000 (bench run test=workload) | met |
 | Rate loop | 8 cycles at full rate | 8 cycles | met in RTL and bench |
@@ -92,13 +100,13 @@ are estimates.
 | Slice outline (goal) | 28,060 to 28,960 um2 | 228.096 x 125.820 um, 28,699 um2 | met |
 | Top outline (goal) | at most 150,000 um2, about 2:1, long side south | 546.048 x 270.540 um, 147,727 um2, 2.02:1 | met |
 | Channels between partitions | at most 12 um | 10.26 um | met |
-| SLVT share | at most 32% of cells | slice 15.3%, top 3.6% | met |
-| Hold buffers | under 7% of cell area | slice 0.64% (1,363 cells, 93.94 um2, 210 of them delay cells at SRAM inputs), top 8.6% of its own cells (2,225, 144.69 um2), 0.87% of the whole design | met |
+| SLVT share | at most 32% of cells | slice 15.3%, top 3.9% | met |
+| Hold buffers | under 7% of cell area | slice 0.64% (1,363 cells, 93.94 um2, 210 of them delay cells at SRAM inputs), top 13.1% of its own cells (3,457, 232.38 um2), 1.01% of the whole design, against which the specification counts the top's share | met |
 | Slice clock | 300 ps insertion, 50 ps skew | 291.3 ps largest insertion from the slice pin at SS, 267.8 ps mean (flat clock report); registers spread 40.7 ps; sign-off's skew 42.5 ps | met, 8.7 ps of margin |
-| Top clock | 640 ps insertion, 120 ps skew, 10 ps tap spread, top registers 50 ps | 472.5 ps largest insertion at SS, design's registers spread 63.3 ps, tap spread 0.6 ps, the top's own registers 35.4 ps | met |
+| Top clock | 640 ps insertion, 120 ps skew, 10 ps tap spread, top registers 50 ps | 494.5 ps largest insertion at SS, design's registers spread 84.7 ps, tap spread 0.9 ps, the top's own registers 48.3 ps | met, top registers 1.7 ps inside |
 | Static IR drop | 3% in all (1% slice, 2% top) | slice 0.75%; top 1.36% (sign-off, on the bump points) | met |
-| Power, workload at TT | none | 307.0 mW, 4 x 65.3 mW of it in the slices; of each slice's 29.4 mW outside its SRAMs, 13.2 mW in registers, 8.8 mW in the clock network, 6.1 mW in logic, 1.2 mW in repair buffers, 0.06 mW in hold buffers and 0.07 mW in spare cells (`make breakdown`) | estimate; release 1.1 target of 28.6 mW missed |
-| DRC and LVS | kit deck, no marker | slice: no marker in the windows drawn, LVS passes; top: LVS passes, 3,959 M4.W.3 and 22 M4.S.2 markers on the SRAM abstracts inside the slices, no other rule (tool: pending, stand-in passes) | slice met; top open |
+| Power, workload at TT | none | 307.4 mW, 4 x 65.3 mW of it in the slices; of each slice's 29.4 mW outside its SRAMs, 13.2 mW in registers, 8.8 mW in the clock network, 6.1 mW in logic, 1.2 mW in repair buffers, 0.06 mW in hold buffers and 0.07 mW in spare cells (`make breakdown`) | estimate; release 1.1 target of 28.6 mW missed |
+| DRC and LVS | kit deck, no marker | slice: no marker in the windows drawn, LVS passes; top: LVS passes, 4,037 M4.W.3 and 30 M4.S.2 markers on the SRAM abstracts inside the slices, no other rule (tool: pending, stand-in passes) | slice met; top open |
 
 ## Tools
 
@@ -160,21 +168,24 @@ which is never committed.
 
 ## Open items
 
-- The top's rehearsal change can't be made in metal alone within the
-  stage's 25 um reach: it takes 81 spares, and about 43 stand within
-  25 um of the 24 registers that it rewrites, at the west edge of the
-  top's spine (on the release layout its longest wire is 76.8 um).
-  Its gates share nets with all 24 registers, so they must stand within
-  reach of each other, in about one cluster. Three attempts missed it:
-  units of the mix by logic density put 4 units (about 56 gates) in the
-  densest cluster and 112 spares within 25 um; a unit of the top's
-  two-term gates (AO32, OAI22, OA22) took the change from 72 to 59
-  spares but its layout took 566 more hold cells; the logic step's
-  mapping on the spares within reach and its annealing took the longest
-  wire from 36.4 to 28.1 um, against 25. The next clusters stand 24 um
-  away, at the reach's distance, and the 3% bound leaves no room for a
-  fifth unit there (runs/eco_rehearsals.rst, section 4). The row
-  target:top_eco_rehearsal in signoff/pending records it.
+- The top laid out with spares that follow its logic carries 3,457 hold
+  buffers (232.38 um2), against 2,225 (144.69 um2) in the layout of
+  commit 07911f5 with one unit of spares in every cluster. Its routed
+  repair met 529 hold endpoints after the balance rounds, against 281,
+  and most of the added buffers sit on the rate buffers' and the
+  splitter's paths, away from the clusters that grew; which change of the
+  placement made the tree later was not found (runs/eco_rehearsals.rst,
+  section 6). The design's hold buffers are 1.0% of its cell area,
+  against the 7% limit.
+- The top's own registers spread 48.3 ps at SS in this layout, 1.7 ps
+  inside their 50 ps budget (35.4 ps in the layout of commit 07911f5):
+  its routed repair ended its balance rounds with 7 leaves still early by
+  over 18 ps, and the design's insertion rose to 494.5 ps and its spread
+  to 84.7 ps, both within their limits (runs/clock_report.rst, run H).
+- A change of the top's logic where it has few registers and logic gates
+  finds the floor's 6 to 15 spares a cluster there, so a change of a few
+  tens of gates on shared nets away from the configuration source and
+  the spine's foot would be refused for reach (doc/eco.rst, section 3).
 - Spare flip-flops stand only where a register of the ungated tree is
   within 10 um (38 in each slice, 13 in the top); the west of the slice,
   the gated line buffers, has none within 25 um, and a new register there
@@ -187,7 +198,7 @@ which is never committed.
   target:slice_power_outside_srams; the sign-off read it, named it
   nowhere and passed the slice, where rows keyed by the level's name had
   stopped it with SIGNOFF ERROR or failed its power check in release 1.1.
-- The top's drc: 3,959 M4.W.3 and 22 M4.S.2 markers, each on the M4 pins
+- The top's drc: 4,037 M4.W.3 and 30 M4.S.2 markers, each on the M4 pins
   of an SRAM inside a slice copy: the slice grid's 96 nm M4 pads on the
   SRAM supply rails, and the gap between a wire that ends on an SRAM pin
   and the pad on the rail beside it. The slice's own run draws the SRAMs
@@ -199,12 +210,14 @@ which is never committed.
   was not changed (runs/top_drc.rst). Both rows were tried again with
   signoff 1.6d: drc runs on the layouts of commits 22ac13d and 0f375b2
   and the whole runs of the release runs read them as before (the last
-  on 2026-12-25, runs/top_drc.rst, section 7).
+  on 2026-12-25, in the release run of commit 44f5fd7, runs/top_drc.rst,
+  section 7, and runs/release12.rst).
 - The sign-off's deck checks a sample of windows a run (60 of the slice's
   299, 308 of the top's 1,540); the windows that no draw took were not
-  checked. On the release layout ten draws of the slice took 216 of its
-  299 windows and a second draw of the top found only the two tool: rules
-  (runs/release12.rst, section 7).
+  checked. On the release's slice, ten draws took 216 of its 299
+  windows; a second draw of the top, on the top of commit 07911f5 that
+  this release replaced, found only the two tool: rules, and no second
+  draw was made on the new top (runs/release12.rst, section 7).
 - The flat setup figure (+9.8 ps) stands 8.1 ps under the slice's
   sign-off figure. The flow's parasitics carry 9.7% more capacitance than
   the sign-off's extraction, and the router's timer takes more gate inputs
