@@ -190,6 +190,7 @@ Setup at SS, flat                          at least +5 ps      +9.8            m
 Hold at FF, slice, top and flat            at least +5 ps      +6.4, +11.7,    met
                                                                +8.1
 Slice insertion margin                     at least 5 ps       8.7 ps          met
+Top registers' spread at SS                at most 50 ps       48.3 ps         met
 Slice hold-buffer area                     at most 120.0 um2   93.94 um2       met
 Slice placed cells less spares             under 88,620        85,901          met
 Slice power outside its SRAMs              at most 28.6 mW     29.44 mW        missed
@@ -226,8 +227,9 @@ spares take 0.073 mW, and stands in signoff/pending as a row of the
 project's own (key target:slice_power_outside_srams), which the
 sign-off read without a word and passed. The top's rehearsal and the
 insertion margin had rows of the same kind until layouts met them. The
-top's hold buffers rose to 3,457 in this layout, for reasons that were
-not found, and stand as an open item of their own. The other
+top's hold buffers rose to 3,457 in this layout and its registers'
+spread to 48.3 ps at SS, for reasons that were not found, and stand as
+open items of their own. The other
 open items of version 1.1 (section 10) stand, with the top's markers now
 4,037 M4.W.3 on 18 SRAM copies and 30 M4.S.2 on 3,
 except mutant 109: its property
