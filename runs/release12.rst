@@ -151,16 +151,17 @@ reach. Commit 8482ed4 replaced that top.
 5.1 Continuous integration on a later commit
 --------------------------------------------
 
-``.ci/run`` ran on commit 07911f5 in a fresh clone with an empty home
-and build folder, at the Makefile's 8 layout threads, from 12:39 to
-13:29 on 2026-12-25. All 22 steps passed, in 49 minutes, among them the
-layout to GDS, the early and the routing and slack verdicts of both
+``.ci/run`` ran on commit 1f04d72, whose flow is that of this run and
+which carries its runs/signoff.csv, in a fresh clone with an empty home
+and build folder, at the Makefile's 8 layout threads, from 18:14:41 to
+18:55:04 on 2026-12-25. All 22 steps passed, in 40 minutes, among them
+the layout to GDS, the early and the routing and slack verdicts of both
 levels, and the slice's rehearsal change with its frozen, routing and
-slack checks. The final DEFs of both levels that its layout step built
-are equal byte for byte to those of this release run (MD5 sums of
-section 1). An earlier run on commit 99f50f6, whose flow is that of
-0f375b2, had passed the same 22 steps in 55 minutes and rebuilt that
-layout byte for byte.
+slack checks (34 spares, 204 edits). The final DEFs of both levels that
+its layout step built are equal byte for byte to those of this release
+run (MD5 sums of section 1). Earlier runs on commits 99f50f6 and 07911f5
+had passed the same 22 steps in 55 and 49 minutes and rebuilt their
+layouts byte for byte.
 
 
 6 Excerpts of the sign-off

@@ -145,11 +145,11 @@ router violation or a negative slack that signoff/pending does not list,
 and runs coverage, mutants, equivalence, the four-state and the scan shift
 runs, the rehearsal cases of the metal-only stage and the slice's
 rehearsal change through that stage with its frozen, routing and slack
-checks. `.ci/run` ran on commit 07911f5 in a fresh clone, with an
-empty home and build folder, and passed all 22 steps in 49 minutes; the
+checks. `.ci/run` ran on commit 1f04d72 in a fresh clone, with an
+empty home and build folder, and passed all 22 steps in 40 minutes; the
 DEFs of both levels that its `make gds` built equal those of the release
-run byte for byte. Later commits change documents, records, pictures and
-a comment of tools/mutant_proofs.mk only.
+run of commit 44f5fd7 byte for byte. Later commits change documents and
+records only.
 Results go to build/,
 which is never committed.
 
