@@ -189,7 +189,9 @@ which is never committed.
 - Spare flip-flops stand only where a register of the ungated tree is
   within 10 um (38 in each slice, 13 in the top); the west of the slice,
   the gated line buffers, has none within 25 um, and a new register there
-  would be refused (doc/eco.rst, section 3).
+  would be refused (doc/eco.rst, section 3). The top's 13 now stand in 11
+  clusters, and a point of its rows lies up to 71.5 um from the nearest
+  (40.8 um in the layout of commit 07911f5).
 - Release 1.1's power target is still missed: the slice draws 29.44 mW
   outside its SRAMs at TT on the workload, against at most 28.6 mW
   (29.51 mW in release 1.1), 0.073 mW of it in the spare cells. The three
