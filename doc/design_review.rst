@@ -63,7 +63,7 @@ Table 1 lists the findings.
      - Medium
      - One block can complete three words, so a lookahead or queue sized for
        two loses words under back-pressure.
-     - The longest block is derived (314 bits) and the queue, the credit and
+     - The longest block is derived (290 bits) and the queue, the credit and
        the rate-buffer port are sized for three words a block.
      - The model's assertion on every block of every case, and bench run
        test=noise at QP 0 under long link stalls.

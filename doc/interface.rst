@@ -126,8 +126,9 @@ Output FIFO                            Even cycles after reset write, odd cycles
                                        are accessed together.
 Configuration beat mid-frame           Written to the shadow at once, active from the next frame
                                        start. Two beats to one address: the later one wins.
-Configuration beats back to back       Taken one every second cycle at most. pix_ready may fall
-                                       between them.
+Configuration beats back to back       The configuration source takes one every second cycle.
+                                       The pins take them on consecutive edges while the input
+                                       buffer has room, so pix_ready can fall during a run of them.
 Frame start with chain words in        The first beat of the frame is held until every chain word
 flight                                 has returned from u_slice3.
 Beat in the first cycle of a reset     pix_ready is low from the fifth rising edge after rst_n

@@ -111,7 +111,7 @@ Address    Name            Reset   Legal range  Meaning
 0x01       picture_height  1080    2 to 4095    H, lines of one frame
 0x02       block_bits      64      32 to 128    T, target bits of one block
 0x03       initial_delay   16      8 to 63      D, blocks coded before words are released
-0x10+i     qp_threshold_i  table   any          Fullness threshold i in bits, i = 0 to 11
+0x10+i     qp_threshold_i  table   any          Fullness threshold i in bits, unsigned, i = 0 to 11
 =========  ==============  ======  ===========  =========================================
 
 The reset values of qp_threshold_0 to qp_threshold_11 are 512, 1024, 2048,
@@ -177,7 +177,7 @@ The width of a value v, wid(v), is 0 for v = 0 and otherwise the smallest w
 with -2^(w-1) <= v <= 2^(w-1) - 1. The width of a group is the largest wid
 of its values, and every value of the group is written in that many bits.
 A group whose width is 0 writes no value bits. A width is written as an
-unsigned 4-bit field, with a value from 0 to 12.
+unsigned 4-bit field, with a value from 0 to 11.
 
 3.3 Quantizer
 -------------
@@ -198,8 +198,8 @@ The transform takes d[j] = p[j] - 512 and forms eight coefficients
 
     c[i] = sum over j of S(i, j) x d[j],   S(i, j) = (-1)^popcount(i AND j)
 
-so c[0] is the sum of the eight values and every c[i] lies in -4096 to
-4088. Each coefficient is quantized to q[i] = q(c[i], QP + 2), with
+so c[0] is the sum of the eight values. c[0] lies in -4096 to 4088 and
+the other coefficients in -4092 to 4092. Each coefficient is quantized to q[i] = q(c[i], QP + 2), with
 dequantized value e[i] = q[i] x 2^(QP+2). The reconstruction is
 
     r[j] = sum over i of S(i, j) x e[i]
@@ -362,11 +362,12 @@ in the order given in section 3, each field most significant bit first.
 4.5 Longest block
 -----------------
 
-The longest block is a transform block at QP 0 with every width at 12:
-2 + 3 x (8 + 12 + 7 x 12) = 314 bits. A prediction block has at most
+A quantized coefficient lies in -1024 to 1023 and a residual in -1023 to
+1023, so no width exceeds 11. The longest block is a transform block at
+QP 0 with every width at 11: 2 + 3 x (8 + 11 + 7 x 11) = 290 bits. A prediction block has at most
 2 + BP_INDEX_BITS + 3 x (4 + 8 x 11) bits, 285 at 68 candidates. With up to
 127 bits left from earlier blocks, one block completes at most three words
-((127 + 314) / 128 < 4). The reference model checks this bound on every
+((127 + 290) / 128 < 4). The reference model checks this bound on every
 block.
 
 5 Rate buffer, release and output
@@ -412,16 +413,18 @@ px_ready high.
 
 From the last beat of a frame, a slice also holds px_ready low until its
 end padding (section 4.3) has been written, so that no block of the next
-frame waits behind it. When the link keeps up, that takes at most
-FMAX/128 + 64 cycles after the last beat.
+frame waits behind it. When the link keeps up, for a frame that starts
+after the words of the frame before have left the rate buffers, that takes
+at most FMAX/128 + 64 cycles after the last beat.
 
 When the link takes every word that is offered, the model keeps each rate
 buffer at or below 256 - CREDIT_WORDS words, so px_ready stays high
-inside a frame. When the link stalls, released words wait in the rate
+inside a frame that starts after the words of the frame before have left
+the rate buffers. When the link stalls, released words wait in the rate
 buffers, the credits stop the slices, pix_ready falls, and the design
 resumes when the link drains them. Between frames each rate buffer holds up
-to FMAX/128 + ceil(D x T/128) + 2 words of the frame just ended. Without
-vertical blanking a new frame can meet px_ready low while these drain.
+to FMAX/128 + ceil(D x T/128) + 2 words of the frame just ended. A frame that
+starts earlier can meet px_ready low anywhere inside it until they have.
 
 6 Top units
 ===========
@@ -442,8 +445,10 @@ flight.
 Each rate buffer is a 256-word FIFO in one single-port fakeram_256x128.
 A write from the slice and a read for the output multiplexer that meet in
 one cycle are served write first, and the read takes the port in the next
-cycle in which no write arrives. A slice writes at most three words a block,
-so reads get at least five cycles in eight.
+cycle in which no write arrives. Inside a frame a slice writes at most three
+words a block, so reads get at least five cycles in eight. The end padding
+is written one word a cycle, and reads of that buffer wait until it has
+been written.
 
 6.3 Output FIFO
 ---------------
@@ -471,9 +476,12 @@ to its own units and to each slice's rst_n, which the slice registers once
 more. Every unit of the design is therefore in reset from the fifth rising
 edge of clk after rst_n falls to the fifth rising edge after it rises.
 
-A reset clears every register, the valid bits and replacement bits of the
-color history, the configuration shadow and active registers (to table 3),
-the buffer models and all pipeline valid bits. The contents of the 26 SRAM
+A reset clears every control register: the valid bits and replacement
+bits of the color history, the configuration shadow and active registers
+(to table 3), the buffer models and all pipeline valid bits. Datapath
+registers, such as the data and address registers of a configuration chain
+node, have no reset, and a valid bit that the reset clears qualifies each.
+The contents of the 26 SRAM
 macros are not cleared and are never read before they are written. The
 frame in progress is abandoned, and the first beat after reset must be a
 configuration beat or the first beat of a frame.
@@ -689,7 +697,9 @@ carries delay cells in the top sized for 40 ps, and the partition port
 budgets below hold that margin.
 
 SLVT cells are at most 32% of the cells of each level, and LVT, which
-gives every register, clock gate and clock buffer, has no limit. Hold
+gives every register and clock gate and the top's H-tree buffers, has no
+limit. The slice's tree and the top's local trees are built of SLVT
+buffers (BUFx10, BUFx12 and BUFx16f). Hold
 buffers and delay cells stay under 7% of the cell area. At the
 synthesized area that is 830 um2 in each slice. About five BUFx2 on each
 of the 696 macro inputs of a slice (50 ps of hold at every corner) take

@@ -13,7 +13,7 @@ CREDIT_WORDS         = 32
 RATE_BUFFER_WORDS    = 256
 SLICES               = 4
 WORD_BITS            = 128
-LONGEST_BLOCK        = 314
+LONGEST_BLOCK        = 290
 MOST_WORDS_PER_BLOCK = 3
 
 MODE_TRANSFORM       = 0
