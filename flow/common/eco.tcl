@@ -22,9 +22,12 @@ set_dont_use $dont_use
 set rules $platform_dir/rcx_patterns.rules
 
 # ------------------------------------------------------------ constraints
-# scan_en stays free so that hold repair holds the shift paths too. Its
-# setup is timed in shift mode at the shift period, so this session leaves
-# it out of setup repair.
+# scan_en stays free so that hold repair holds the shift paths too. No
+# mode times its setup: functional mode holds it at 0 and shift mode at 1
+# by case analysis (specification, section 10.3; integration notes,
+# section 6). Left in, its setup at the functional clock would have the
+# repair size its tree for a path that neither mode has, so this session
+# leaves it out of setup repair.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_false_path -setup -from [get_ports scan_en]

@@ -203,4 +203,7 @@ for {set round 0} {$round < 5} {incr round} {
 # repair; budgets read from an earlier clock had the repair string up to
 # 300 ps of hold cells on the scan inputs.
 read_sdc $::env(SDC)
+# No mode times scan_en's setup (case analysis holds it at 0 in functional
+# mode and at 1 in shift), so the repair leaves it out, as flow/common/eco.tcl
+# says.
 set_false_path -setup -from [get_ports scan_en]
