@@ -60,9 +60,11 @@ step eco_reach_fails  tests/eco/bad_reach/run.sh build/ci/bad_reach
 
 # ---------------------------------------------------------------- layout
 # Both levels at full size through detailed routing, fill and GDS, each
-# placed level's constraints and taps held to its limits early. The
-# routing and slack checks fail on an unrouted net, a router violation or
-# a negative slack that signoff/pending does not list.
+# placed level's constraints and taps held to its limits early. On each
+# final layout the macros and grid checks fail on an illegal macro or a
+# supply pin that no supply net feeds, and the routing and slack checks on
+# an unrouted net, a router violation or a negative slack that
+# signoff/pending does not list.
 step layout           make gds
 step early_slice      verdict build/ci/early_slice.log signoff/pdsc_slice.toml \
                         --early build/pdsc_slice/2_place.def --out build/ci/early_slice
@@ -71,9 +73,9 @@ step early_top        verdict build/ci/early_top.log signoff/pdsc_top.toml \
 step floorplan        make check-floorplan
 step floorplan_fails  make check-floorplan-fails
 step routed_slice     verdict build/ci/routed_slice.log signoff/pdsc_slice.toml \
-                        --only routing,slack --out build/ci/routed_slice
+                        --only macros,grid,routing,slack --out build/ci/routed_slice
 step routed_top       verdict build/ci/routed_top.log signoff/pdsc_top.toml \
-                        --only routing,slack --out build/ci/routed_top
+                        --only macros,grid,routing,slack --out build/ci/routed_top
 
 # The slice's rehearsal change, mapped onto the spares of the routed slice
 # and held to the release's base layers and kept wires
