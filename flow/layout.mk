@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: layout layout-slice layout-top abstract-slice check-floorplan check-floorplan-fails picture-top
-.PHONY: route route-slice route-top gds picture-route picture-slice bumps
+.PHONY: route route-slice route-top gds picture-route picture-slice bumps bumps-check bumps-check-fails
 
 LAYOUT_CORNERS := SS TT FF
 SLICE_BUILD    := $(BUILD)/pdsc_slice
@@ -197,6 +197,14 @@ picture-route: $(TOP_BUILD)/final.odb  ## picture of the routed top for the docu
 # committed with the configuration that includes them.
 bumps: $(TOP_BUILD)/1_floorplan.odb  ## supply bump points of the top from its floorplan's M9 mesh
 	@python3 scripts/bumps.py $(TOP_BUILD)/1_floorplan.def signoff/pdsc_top.bumps.toml
+
+bumps-check:  ## the committed bump pads are clear of each other and inside the die
+	@python3 scripts/bumps.py --check signoff/pdsc_top.bumps.toml
+
+bumps-check-fails:  ## show the bump check failing on a map whose VDD and VSS pads overlap
+	@if python3 scripts/bumps.py --check tests/cases/bumps_overlap.toml; then \
+	  echo "bumps-check-fails: the overlapping map passed"; exit 1; \
+	else echo "bumps-check-fails: the overlapping map was refused, as it must be"; fi
 
 picture-slice: $(SLICE_BUILD)/final.odb  ## picture of the routed slice for the documents
 	@DEF=$(SLICE_BUILD)/final.def IMAGE=$(SLICE_BUILD)/final.png WIDTH=700 \

@@ -70,6 +70,8 @@ step early_slice      verdict build/ci/early_slice.log signoff/pdsc_slice.toml \
                         --early build/pdsc_slice/2_place.def --out build/ci/early_slice
 step early_top        verdict build/ci/early_top.log signoff/pdsc_top.toml \
                         --early build/pdsc_top/2_place.def --out build/ci/early_top
+step bumps           make bumps-check
+step bumps_fails      make bumps-check-fails
 step floorplan        make check-floorplan
 step floorplan_fails  make check-floorplan-fails
 step routed_slice     verdict build/ci/routed_slice.log signoff/pdsc_slice.toml \

@@ -1,5 +1,8 @@
 # Supply bumps of the top on its M9 mesh, written by scripts/bumps.py
 # from the floorplan's straps. Do not edit by hand.
+# die: 0.000 0.000 546.048 270.540
+# pads.VDD: (20.809, 25.000) (20.809, 75.000) (20.809, 125.000) (20.809, 175.000) (20.809, 225.000) (70.809, 25.000) (70.809, 75.000) (70.809, 125.000) (70.809, 175.000) (70.809, 225.000) (120.809, 25.000) (120.809, 75.000) (120.809, 125.000) (120.809, 175.000) (120.809, 225.000) (170.809, 25.000) (170.809, 75.000) (170.809, 125.000) (170.809, 175.000) (170.809, 225.000) (220.809, 25.000) (220.809, 75.000) (220.809, 125.000) (220.809, 175.000) (220.809, 225.000) (270.809, 25.000) (270.809, 75.000) (270.809, 125.000) (270.809, 175.000) (270.809, 225.000) (320.809, 25.000) (320.809, 75.000) (320.809, 125.000) (320.809, 175.000) (320.809, 225.000) (370.809, 25.000) (370.809, 75.000) (370.809, 125.000) (370.809, 175.000) (370.809, 225.000) (420.809, 25.000) (420.809, 75.000) (420.809, 125.000) (420.809, 175.000) (420.809, 225.000) (470.809, 25.000) (470.809, 75.000) (470.809, 125.000) (470.809, 175.000) (470.809, 225.000) (520.809, 25.000) (520.809, 75.000) (520.809, 125.000) (520.809, 175.000) (520.809, 225.000)
+# pads.VSS: (14.559, 50.000) (14.559, 100.000) (14.559, 150.000) (14.559, 200.000) (14.559, 250.000) (64.559, 50.000) (64.559, 100.000) (64.559, 150.000) (64.559, 200.000) (64.559, 250.000) (114.559, 50.000) (114.559, 100.000) (114.559, 150.000) (114.559, 200.000) (114.559, 250.000) (164.559, 50.000) (164.559, 100.000) (164.559, 150.000) (164.559, 200.000) (164.559, 250.000) (214.559, 50.000) (214.559, 100.000) (214.559, 150.000) (214.559, 200.000) (214.559, 250.000) (264.559, 50.000) (264.559, 100.000) (264.559, 150.000) (264.559, 200.000) (264.559, 250.000) (314.559, 50.000) (314.559, 100.000) (314.559, 150.000) (314.559, 200.000) (314.559, 250.000) (364.559, 50.000) (364.559, 100.000) (364.559, 150.000) (364.559, 200.000) (364.559, 250.000) (414.559, 50.000) (414.559, 100.000) (414.559, 150.000) (414.559, 200.000) (414.559, 250.000) (464.559, 50.000) (464.559, 100.000) (464.559, 150.000) (464.559, 200.000) (464.559, 250.000) (514.559, 50.000) (514.559, 100.000) (514.559, 150.000) (514.559, 200.000) (514.559, 250.000)
 [power]
-sources.VDD = [["M9", 23.934, 19.395], ["M9", 23.934, 25.395], ["M9", 23.934, 31.395], ["M9", 23.934, 69.395], ["M9", 23.934, 75.395], ["M9", 23.934, 81.395], ["M9", 23.934, 119.395], ["M9", 23.934, 125.395], ["M9", 23.934, 131.395], ["M9", 23.934, 169.395], ["M9", 23.934, 175.395], ["M9", 23.934, 181.395], ["M9", 23.934, 219.395], ["M9", 23.934, 225.395], ["M9", 23.934, 231.395], ["M9", 48.934, 44.395], ["M9", 48.934, 50.395], ["M9", 48.934, 56.395], ["M9", 48.934, 94.395], ["M9", 48.934, 100.395], ["M9", 48.934, 106.395], ["M9", 48.934, 144.395], ["M9", 48.934, 150.395], ["M9", 48.934, 156.395], ["M9", 48.934, 194.395], ["M9", 48.934, 200.395], ["M9", 48.934, 206.395], ["M9", 48.934, 244.395], ["M9", 48.934, 250.395], ["M9", 48.934, 256.395], ["M9", 73.934, 19.395], ["M9", 73.934, 25.395], ["M9", 73.934, 31.395], ["M9", 73.934, 69.395], ["M9", 73.934, 75.395], ["M9", 73.934, 81.395], ["M9", 73.934, 119.395], ["M9", 73.934, 125.395], ["M9", 73.934, 131.395], ["M9", 73.934, 169.395], ["M9", 73.934, 175.395], ["M9", 73.934, 181.395], ["M9", 73.934, 219.395], ["M9", 73.934, 225.395], ["M9", 73.934, 231.395], ["M9", 98.934, 44.395], ["M9", 98.934, 50.395], ["M9", 98.934, 56.395], ["M9", 98.934, 94.395], ["M9", 98.934, 100.395], ["M9", 98.934, 106.395], ["M9", 98.934, 144.395], ["M9", 98.934, 150.395], ["M9", 98.934, 156.395], ["M9", 98.934, 194.395], ["M9", 98.934, 200.395], ["M9", 98.934, 206.395], ["M9", 98.934, 244.395], ["M9", 98.934, 250.395], ["M9", 98.934, 256.395], ["M9", 123.934, 19.395], ["M9", 123.934, 25.395], ["M9", 123.934, 31.395], ["M9", 123.934, 69.395], ["M9", 123.934, 75.395], ["M9", 123.934, 81.395], ["M9", 123.934, 119.395], ["M9", 123.934, 125.395], ["M9", 123.934, 131.395], ["M9", 123.934, 169.395], ["M9", 123.934, 175.395], ["M9", 123.934, 181.395], ["M9", 123.934, 219.395], ["M9", 123.934, 225.395], ["M9", 123.934, 231.395], ["M9", 148.934, 44.395], ["M9", 148.934, 50.395], ["M9", 148.934, 56.395], ["M9", 148.934, 94.395], ["M9", 148.934, 100.395], ["M9", 148.934, 106.395], ["M9", 148.934, 144.395], ["M9", 148.934, 150.395], ["M9", 148.934, 156.395], ["M9", 148.934, 194.395], ["M9", 148.934, 200.395], ["M9", 148.934, 206.395], ["M9", 148.934, 244.395], ["M9", 148.934, 250.395], ["M9", 148.934, 256.395], ["M9", 173.934, 19.395], ["M9", 173.934, 25.395], ["M9", 173.934, 31.395], ["M9", 173.934, 69.395], ["M9", 173.934, 75.395], ["M9", 173.934, 81.395], ["M9", 173.934, 119.395], ["M9", 173.934, 125.395], ["M9", 173.934, 131.395], ["M9", 173.934, 169.395], ["M9", 173.934, 175.395], ["M9", 173.934, 181.395], ["M9", 173.934, 219.395], ["M9", 173.934, 225.395], ["M9", 173.934, 231.395], ["M9", 198.934, 44.395], ["M9", 198.934, 50.395], ["M9", 198.934, 56.395], ["M9", 198.934, 94.395], ["M9", 198.934, 100.395], ["M9", 198.934, 106.395], ["M9", 198.934, 144.395], ["M9", 198.934, 150.395], ["M9", 198.934, 156.395], ["M9", 198.934, 194.395], ["M9", 198.934, 200.395], ["M9", 198.934, 206.395], ["M9", 198.934, 244.395], ["M9", 198.934, 250.395], ["M9", 198.934, 256.395], ["M9", 223.934, 19.395], ["M9", 223.934, 25.395], ["M9", 223.934, 31.395], ["M9", 223.934, 69.395], ["M9", 223.934, 75.395], ["M9", 223.934, 81.395], ["M9", 223.934, 119.395], ["M9", 223.934, 125.395], ["M9", 223.934, 131.395], ["M9", 223.934, 169.395], ["M9", 223.934, 175.395], ["M9", 223.934, 181.395], ["M9", 223.934, 219.395], ["M9", 223.934, 225.395], ["M9", 223.934, 231.395], ["M9", 248.934, 44.395], ["M9", 248.934, 50.395], ["M9", 248.934, 56.395], ["M9", 248.934, 94.395], ["M9", 248.934, 100.395], ["M9", 248.934, 106.395], ["M9", 248.934, 144.395], ["M9", 248.934, 150.395], ["M9", 248.934, 156.395], ["M9", 248.934, 194.395], ["M9", 248.934, 200.395], ["M9", 248.934, 206.395], ["M9", 248.934, 244.395], ["M9", 248.934, 250.395], ["M9", 248.934, 256.395], ["M9", 273.934, 19.395], ["M9", 273.934, 25.395], ["M9", 273.934, 31.395], ["M9", 273.934, 69.395], ["M9", 273.934, 75.395], ["M9", 273.934, 81.395], ["M9", 273.934, 119.395], ["M9", 273.934, 125.395], ["M9", 273.934, 131.395], ["M9", 273.934, 169.395], ["M9", 273.934, 175.395], ["M9", 273.934, 181.395], ["M9", 273.934, 219.395], ["M9", 273.934, 225.395], ["M9", 273.934, 231.395], ["M9", 298.934, 44.395], ["M9", 298.934, 50.395], ["M9", 298.934, 56.395], ["M9", 298.934, 94.395], ["M9", 298.934, 100.395], ["M9", 298.934, 106.395], ["M9", 298.934, 144.395], ["M9", 298.934, 150.395], ["M9", 298.934, 156.395], ["M9", 298.934, 194.395], ["M9", 298.934, 200.395], ["M9", 298.934, 206.395], ["M9", 298.934, 244.395], ["M9", 298.934, 250.395], ["M9", 298.934, 256.395], ["M9", 323.934, 19.395], ["M9", 323.934, 25.395], ["M9", 323.934, 31.395], ["M9", 323.934, 69.395], ["M9", 323.934, 75.395], ["M9", 323.934, 81.395], ["M9", 323.934, 119.395], ["M9", 323.934, 125.395], ["M9", 323.934, 131.395], ["M9", 323.934, 169.395], ["M9", 323.934, 175.395], ["M9", 323.934, 181.395], ["M9", 323.934, 219.395], ["M9", 323.934, 225.395], ["M9", 323.934, 231.395], ["M9", 348.934, 44.395], ["M9", 348.934, 50.395], ["M9", 348.934, 56.395], ["M9", 348.934, 94.395], ["M9", 348.934, 100.395], ["M9", 348.934, 106.395], ["M9", 348.934, 144.395], ["M9", 348.934, 150.395], ["M9", 348.934, 156.395], ["M9", 348.934, 194.395], ["M9", 348.934, 200.395], ["M9", 348.934, 206.395], ["M9", 348.934, 244.395], ["M9", 348.934, 250.395], ["M9", 348.934, 256.395], ["M9", 373.934, 19.395], ["M9", 373.934, 25.395], ["M9", 373.934, 31.395], ["M9", 373.934, 69.395], ["M9", 373.934, 75.395], ["M9", 373.934, 81.395], ["M9", 373.934, 119.395], ["M9", 373.934, 125.395], ["M9", 373.934, 131.395], ["M9", 373.934, 169.395], ["M9", 373.934, 175.395], ["M9", 373.934, 181.395], ["M9", 373.934, 219.395], ["M9", 373.934, 225.395], ["M9", 373.934, 231.395], ["M9", 398.934, 44.395], ["M9", 398.934, 50.395], ["M9", 398.934, 56.395], ["M9", 398.934, 94.395], ["M9", 398.934, 100.395], ["M9", 398.934, 106.395], ["M9", 398.934, 144.395], ["M9", 398.934, 150.395], ["M9", 398.934, 156.395], ["M9", 398.934, 194.395], ["M9", 398.934, 200.395], ["M9", 398.934, 206.395], ["M9", 398.934, 244.395], ["M9", 398.934, 250.395], ["M9", 398.934, 256.395], ["M9", 423.934, 19.395], ["M9", 423.934, 25.395], ["M9", 423.934, 31.395], ["M9", 423.934, 69.395], ["M9", 423.934, 75.395], ["M9", 423.934, 81.395], ["M9", 423.934, 119.395], ["M9", 423.934, 125.395], ["M9", 423.934, 131.395], ["M9", 423.934, 169.395], ["M9", 423.934, 175.395], ["M9", 423.934, 181.395], ["M9", 423.934, 219.395], ["M9", 423.934, 225.395], ["M9", 423.934, 231.395], ["M9", 448.934, 44.395], ["M9", 448.934, 50.395], ["M9", 448.934, 56.395], ["M9", 448.934, 94.395], ["M9", 448.934, 100.395], ["M9", 448.934, 106.395], ["M9", 448.934, 144.395], ["M9", 448.934, 150.395], ["M9", 448.934, 156.395], ["M9", 448.934, 194.395], ["M9", 448.934, 200.395], ["M9", 448.934, 206.395], ["M9", 448.934, 244.395], ["M9", 448.934, 250.395], ["M9", 448.934, 256.395], ["M9", 473.934, 19.395], ["M9", 473.934, 25.395], ["M9", 473.934, 31.395], ["M9", 473.934, 69.395], ["M9", 473.934, 75.395], ["M9", 473.934, 81.395], ["M9", 473.934, 119.395], ["M9", 473.934, 125.395], ["M9", 473.934, 131.395], ["M9", 473.934, 169.395], ["M9", 473.934, 175.395], ["M9", 473.934, 181.395], ["M9", 473.934, 219.395], ["M9", 473.934, 225.395], ["M9", 473.934, 231.395], ["M9", 498.934, 44.395], ["M9", 498.934, 50.395], ["M9", 498.934, 56.395], ["M9", 498.934, 94.395], ["M9", 498.934, 100.395], ["M9", 498.934, 106.395], ["M9", 498.934, 144.395], ["M9", 498.934, 150.395], ["M9", 498.934, 156.395], ["M9", 498.934, 194.395], ["M9", 498.934, 200.395], ["M9", 498.934, 206.395], ["M9", 498.934, 244.395], ["M9", 498.934, 250.395], ["M9", 498.934, 256.395], ["M9", 523.934, 19.395], ["M9", 523.934, 25.395], ["M9", 523.934, 31.395], ["M9", 523.934, 69.395], ["M9", 523.934, 75.395], ["M9", 523.934, 81.395], ["M9", 523.934, 119.395], ["M9", 523.934, 125.395], ["M9", 523.934, 131.395], ["M9", 523.934, 169.395], ["M9", 523.934, 175.395], ["M9", 523.934, 181.395], ["M9", 523.934, 219.395], ["M9", 523.934, 225.395], ["M9", 523.934, 231.395]]
-sources.VSS = [["M9", 11.434, 38.145], ["M9", 11.434, 44.145], ["M9", 11.434, 50.145], ["M9", 11.434, 88.145], ["M9", 11.434, 94.145], ["M9", 11.434, 100.145], ["M9", 11.434, 138.145], ["M9", 11.434, 144.145], ["M9", 11.434, 150.145], ["M9", 11.434, 188.145], ["M9", 11.434, 194.145], ["M9", 11.434, 200.145], ["M9", 11.434, 238.145], ["M9", 11.434, 244.145], ["M9", 11.434, 250.145], ["M9", 36.434, 13.145], ["M9", 36.434, 19.145], ["M9", 36.434, 25.145], ["M9", 36.434, 63.145], ["M9", 36.434, 69.145], ["M9", 36.434, 75.145], ["M9", 36.434, 113.145], ["M9", 36.434, 119.145], ["M9", 36.434, 125.145], ["M9", 36.434, 163.145], ["M9", 36.434, 169.145], ["M9", 36.434, 175.145], ["M9", 36.434, 213.145], ["M9", 36.434, 219.145], ["M9", 36.434, 225.145], ["M9", 61.434, 38.145], ["M9", 61.434, 44.145], ["M9", 61.434, 50.145], ["M9", 61.434, 88.145], ["M9", 61.434, 94.145], ["M9", 61.434, 100.145], ["M9", 61.434, 138.145], ["M9", 61.434, 144.145], ["M9", 61.434, 150.145], ["M9", 61.434, 188.145], ["M9", 61.434, 194.145], ["M9", 61.434, 200.145], ["M9", 61.434, 238.145], ["M9", 61.434, 244.145], ["M9", 61.434, 250.145], ["M9", 86.434, 13.145], ["M9", 86.434, 19.145], ["M9", 86.434, 25.145], ["M9", 86.434, 63.145], ["M9", 86.434, 69.145], ["M9", 86.434, 75.145], ["M9", 86.434, 113.145], ["M9", 86.434, 119.145], ["M9", 86.434, 125.145], ["M9", 86.434, 163.145], ["M9", 86.434, 169.145], ["M9", 86.434, 175.145], ["M9", 86.434, 213.145], ["M9", 86.434, 219.145], ["M9", 86.434, 225.145], ["M9", 111.434, 38.145], ["M9", 111.434, 44.145], ["M9", 111.434, 50.145], ["M9", 111.434, 88.145], ["M9", 111.434, 94.145], ["M9", 111.434, 100.145], ["M9", 111.434, 138.145], ["M9", 111.434, 144.145], ["M9", 111.434, 150.145], ["M9", 111.434, 188.145], ["M9", 111.434, 194.145], ["M9", 111.434, 200.145], ["M9", 111.434, 238.145], ["M9", 111.434, 244.145], ["M9", 111.434, 250.145], ["M9", 136.434, 13.145], ["M9", 136.434, 19.145], ["M9", 136.434, 25.145], ["M9", 136.434, 63.145], ["M9", 136.434, 69.145], ["M9", 136.434, 75.145], ["M9", 136.434, 113.145], ["M9", 136.434, 119.145], ["M9", 136.434, 125.145], ["M9", 136.434, 163.145], ["M9", 136.434, 169.145], ["M9", 136.434, 175.145], ["M9", 136.434, 213.145], ["M9", 136.434, 219.145], ["M9", 136.434, 225.145], ["M9", 161.434, 38.145], ["M9", 161.434, 44.145], ["M9", 161.434, 50.145], ["M9", 161.434, 88.145], ["M9", 161.434, 94.145], ["M9", 161.434, 100.145], ["M9", 161.434, 138.145], ["M9", 161.434, 144.145], ["M9", 161.434, 150.145], ["M9", 161.434, 188.145], ["M9", 161.434, 194.145], ["M9", 161.434, 200.145], ["M9", 161.434, 238.145], ["M9", 161.434, 244.145], ["M9", 161.434, 250.145], ["M9", 186.434, 13.145], ["M9", 186.434, 19.145], ["M9", 186.434, 25.145], ["M9", 186.434, 63.145], ["M9", 186.434, 69.145], ["M9", 186.434, 75.145], ["M9", 186.434, 113.145], ["M9", 186.434, 119.145], ["M9", 186.434, 125.145], ["M9", 186.434, 163.145], ["M9", 186.434, 169.145], ["M9", 186.434, 175.145], ["M9", 186.434, 213.145], ["M9", 186.434, 219.145], ["M9", 186.434, 225.145], ["M9", 211.434, 38.145], ["M9", 211.434, 44.145], ["M9", 211.434, 50.145], ["M9", 211.434, 88.145], ["M9", 211.434, 94.145], ["M9", 211.434, 100.145], ["M9", 211.434, 138.145], ["M9", 211.434, 144.145], ["M9", 211.434, 150.145], ["M9", 211.434, 188.145], ["M9", 211.434, 194.145], ["M9", 211.434, 200.145], ["M9", 211.434, 238.145], ["M9", 211.434, 244.145], ["M9", 211.434, 250.145], ["M9", 236.434, 13.145], ["M9", 236.434, 19.145], ["M9", 236.434, 25.145], ["M9", 236.434, 63.145], ["M9", 236.434, 69.145], ["M9", 236.434, 75.145], ["M9", 236.434, 113.145], ["M9", 236.434, 119.145], ["M9", 236.434, 125.145], ["M9", 236.434, 163.145], ["M9", 236.434, 169.145], ["M9", 236.434, 175.145], ["M9", 236.434, 213.145], ["M9", 236.434, 219.145], ["M9", 236.434, 225.145], ["M9", 261.434, 38.145], ["M9", 261.434, 44.145], ["M9", 261.434, 50.145], ["M9", 261.434, 88.145], ["M9", 261.434, 94.145], ["M9", 261.434, 100.145], ["M9", 261.434, 138.145], ["M9", 261.434, 144.145], ["M9", 261.434, 150.145], ["M9", 261.434, 188.145], ["M9", 261.434, 194.145], ["M9", 261.434, 200.145], ["M9", 261.434, 238.145], ["M9", 261.434, 244.145], ["M9", 261.434, 250.145], ["M9", 286.434, 13.145], ["M9", 286.434, 19.145], ["M9", 286.434, 25.145], ["M9", 286.434, 63.145], ["M9", 286.434, 69.145], ["M9", 286.434, 75.145], ["M9", 286.434, 113.145], ["M9", 286.434, 119.145], ["M9", 286.434, 125.145], ["M9", 286.434, 163.145], ["M9", 286.434, 169.145], ["M9", 286.434, 175.145], ["M9", 286.434, 213.145], ["M9", 286.434, 219.145], ["M9", 286.434, 225.145], ["M9", 311.434, 38.145], ["M9", 311.434, 44.145], ["M9", 311.434, 50.145], ["M9", 311.434, 88.145], ["M9", 311.434, 94.145], ["M9", 311.434, 100.145], ["M9", 311.434, 138.145], ["M9", 311.434, 144.145], ["M9", 311.434, 150.145], ["M9", 311.434, 188.145], ["M9", 311.434, 194.145], ["M9", 311.434, 200.145], ["M9", 311.434, 238.145], ["M9", 311.434, 244.145], ["M9", 311.434, 250.145], ["M9", 336.434, 13.145], ["M9", 336.434, 19.145], ["M9", 336.434, 25.145], ["M9", 336.434, 63.145], ["M9", 336.434, 69.145], ["M9", 336.434, 75.145], ["M9", 336.434, 113.145], ["M9", 336.434, 119.145], ["M9", 336.434, 125.145], ["M9", 336.434, 163.145], ["M9", 336.434, 169.145], ["M9", 336.434, 175.145], ["M9", 336.434, 213.145], ["M9", 336.434, 219.145], ["M9", 336.434, 225.145], ["M9", 361.434, 38.145], ["M9", 361.434, 44.145], ["M9", 361.434, 50.145], ["M9", 361.434, 88.145], ["M9", 361.434, 94.145], ["M9", 361.434, 100.145], ["M9", 361.434, 138.145], ["M9", 361.434, 144.145], ["M9", 361.434, 150.145], ["M9", 361.434, 188.145], ["M9", 361.434, 194.145], ["M9", 361.434, 200.145], ["M9", 361.434, 238.145], ["M9", 361.434, 244.145], ["M9", 361.434, 250.145], ["M9", 386.434, 13.145], ["M9", 386.434, 19.145], ["M9", 386.434, 25.145], ["M9", 386.434, 63.145], ["M9", 386.434, 69.145], ["M9", 386.434, 75.145], ["M9", 386.434, 113.145], ["M9", 386.434, 119.145], ["M9", 386.434, 125.145], ["M9", 386.434, 163.145], ["M9", 386.434, 169.145], ["M9", 386.434, 175.145], ["M9", 386.434, 213.145], ["M9", 386.434, 219.145], ["M9", 386.434, 225.145], ["M9", 411.434, 38.145], ["M9", 411.434, 44.145], ["M9", 411.434, 50.145], ["M9", 411.434, 88.145], ["M9", 411.434, 94.145], ["M9", 411.434, 100.145], ["M9", 411.434, 138.145], ["M9", 411.434, 144.145], ["M9", 411.434, 150.145], ["M9", 411.434, 188.145], ["M9", 411.434, 194.145], ["M9", 411.434, 200.145], ["M9", 411.434, 238.145], ["M9", 411.434, 244.145], ["M9", 411.434, 250.145], ["M9", 436.434, 13.145], ["M9", 436.434, 19.145], ["M9", 436.434, 25.145], ["M9", 436.434, 63.145], ["M9", 436.434, 69.145], ["M9", 436.434, 75.145], ["M9", 436.434, 113.145], ["M9", 436.434, 119.145], ["M9", 436.434, 125.145], ["M9", 436.434, 163.145], ["M9", 436.434, 169.145], ["M9", 436.434, 175.145], ["M9", 436.434, 213.145], ["M9", 436.434, 219.145], ["M9", 436.434, 225.145], ["M9", 461.434, 38.145], ["M9", 461.434, 44.145], ["M9", 461.434, 50.145], ["M9", 461.434, 88.145], ["M9", 461.434, 94.145], ["M9", 461.434, 100.145], ["M9", 461.434, 138.145], ["M9", 461.434, 144.145], ["M9", 461.434, 150.145], ["M9", 461.434, 188.145], ["M9", 461.434, 194.145], ["M9", 461.434, 200.145], ["M9", 461.434, 238.145], ["M9", 461.434, 244.145], ["M9", 461.434, 250.145], ["M9", 486.434, 13.145], ["M9", 486.434, 19.145], ["M9", 486.434, 25.145], ["M9", 486.434, 63.145], ["M9", 486.434, 69.145], ["M9", 486.434, 75.145], ["M9", 486.434, 113.145], ["M9", 486.434, 119.145], ["M9", 486.434, 125.145], ["M9", 486.434, 163.145], ["M9", 486.434, 169.145], ["M9", 486.434, 175.145], ["M9", 486.434, 213.145], ["M9", 486.434, 219.145], ["M9", 486.434, 225.145], ["M9", 511.434, 38.145], ["M9", 511.434, 44.145], ["M9", 511.434, 50.145], ["M9", 511.434, 88.145], ["M9", 511.434, 94.145], ["M9", 511.434, 100.145], ["M9", 511.434, 138.145], ["M9", 511.434, 144.145], ["M9", 511.434, 150.145], ["M9", 511.434, 188.145], ["M9", 511.434, 194.145], ["M9", 511.434, 200.145], ["M9", 511.434, 238.145], ["M9", 511.434, 244.145], ["M9", 511.434, 250.145], ["M9", 536.434, 13.145], ["M9", 536.434, 19.145], ["M9", 536.434, 25.145], ["M9", 536.434, 63.145], ["M9", 536.434, 69.145], ["M9", 536.434, 75.145], ["M9", 536.434, 113.145], ["M9", 536.434, 119.145], ["M9", 536.434, 125.145], ["M9", 536.434, 163.145], ["M9", 536.434, 169.145], ["M9", 536.434, 175.145], ["M9", 536.434, 213.145], ["M9", 536.434, 219.145], ["M9", 536.434, 225.145]]
+sources.VDD = [["M9", 14.559, 19.000], ["M9", 14.559, 25.000], ["M9", 14.559, 31.000], ["M9", 27.059, 19.000], ["M9", 27.059, 25.000], ["M9", 27.059, 31.000], ["M9", 14.559, 69.000], ["M9", 14.559, 75.000], ["M9", 14.559, 81.000], ["M9", 27.059, 69.000], ["M9", 27.059, 75.000], ["M9", 27.059, 81.000], ["M9", 14.559, 119.000], ["M9", 14.559, 125.000], ["M9", 14.559, 131.000], ["M9", 27.059, 119.000], ["M9", 27.059, 125.000], ["M9", 27.059, 131.000], ["M9", 14.559, 169.000], ["M9", 14.559, 175.000], ["M9", 14.559, 181.000], ["M9", 27.059, 169.000], ["M9", 27.059, 175.000], ["M9", 27.059, 181.000], ["M9", 14.559, 219.000], ["M9", 14.559, 225.000], ["M9", 14.559, 231.000], ["M9", 27.059, 219.000], ["M9", 27.059, 225.000], ["M9", 27.059, 231.000], ["M9", 64.559, 19.000], ["M9", 64.559, 25.000], ["M9", 64.559, 31.000], ["M9", 77.059, 19.000], ["M9", 77.059, 25.000], ["M9", 77.059, 31.000], ["M9", 64.559, 69.000], ["M9", 64.559, 75.000], ["M9", 64.559, 81.000], ["M9", 77.059, 69.000], ["M9", 77.059, 75.000], ["M9", 77.059, 81.000], ["M9", 64.559, 119.000], ["M9", 64.559, 125.000], ["M9", 64.559, 131.000], ["M9", 77.059, 119.000], ["M9", 77.059, 125.000], ["M9", 77.059, 131.000], ["M9", 64.559, 169.000], ["M9", 64.559, 175.000], ["M9", 64.559, 181.000], ["M9", 77.059, 169.000], ["M9", 77.059, 175.000], ["M9", 77.059, 181.000], ["M9", 64.559, 219.000], ["M9", 64.559, 225.000], ["M9", 64.559, 231.000], ["M9", 77.059, 219.000], ["M9", 77.059, 225.000], ["M9", 77.059, 231.000], ["M9", 114.559, 19.000], ["M9", 114.559, 25.000], ["M9", 114.559, 31.000], ["M9", 127.059, 19.000], ["M9", 127.059, 25.000], ["M9", 127.059, 31.000], ["M9", 114.559, 69.000], ["M9", 114.559, 75.000], ["M9", 114.559, 81.000], ["M9", 127.059, 69.000], ["M9", 127.059, 75.000], ["M9", 127.059, 81.000], ["M9", 114.559, 119.000], ["M9", 114.559, 125.000], ["M9", 114.559, 131.000], ["M9", 127.059, 119.000], ["M9", 127.059, 125.000], ["M9", 127.059, 131.000], ["M9", 114.559, 169.000], ["M9", 114.559, 175.000], ["M9", 114.559, 181.000], ["M9", 127.059, 169.000], ["M9", 127.059, 175.000], ["M9", 127.059, 181.000], ["M9", 114.559, 219.000], ["M9", 114.559, 225.000], ["M9", 114.559, 231.000], ["M9", 127.059, 219.000], ["M9", 127.059, 225.000], ["M9", 127.059, 231.000], ["M9", 164.559, 19.000], ["M9", 164.559, 25.000], ["M9", 164.559, 31.000], ["M9", 177.059, 19.000], ["M9", 177.059, 25.000], ["M9", 177.059, 31.000], ["M9", 164.559, 69.000], ["M9", 164.559, 75.000], ["M9", 164.559, 81.000], ["M9", 177.059, 69.000], ["M9", 177.059, 75.000], ["M9", 177.059, 81.000], ["M9", 164.559, 119.000], ["M9", 164.559, 125.000], ["M9", 164.559, 131.000], ["M9", 177.059, 119.000], ["M9", 177.059, 125.000], ["M9", 177.059, 131.000], ["M9", 164.559, 169.000], ["M9", 164.559, 175.000], ["M9", 164.559, 181.000], ["M9", 177.059, 169.000], ["M9", 177.059, 175.000], ["M9", 177.059, 181.000], ["M9", 164.559, 219.000], ["M9", 164.559, 225.000], ["M9", 164.559, 231.000], ["M9", 177.059, 219.000], ["M9", 177.059, 225.000], ["M9", 177.059, 231.000], ["M9", 214.559, 19.000], ["M9", 214.559, 25.000], ["M9", 214.559, 31.000], ["M9", 227.059, 19.000], ["M9", 227.059, 25.000], ["M9", 227.059, 31.000], ["M9", 214.559, 69.000], ["M9", 214.559, 75.000], ["M9", 214.559, 81.000], ["M9", 227.059, 69.000], ["M9", 227.059, 75.000], ["M9", 227.059, 81.000], ["M9", 214.559, 119.000], ["M9", 214.559, 125.000], ["M9", 214.559, 131.000], ["M9", 227.059, 119.000], ["M9", 227.059, 125.000], ["M9", 227.059, 131.000], ["M9", 214.559, 169.000], ["M9", 214.559, 175.000], ["M9", 214.559, 181.000], ["M9", 227.059, 169.000], ["M9", 227.059, 175.000], ["M9", 227.059, 181.000], ["M9", 214.559, 219.000], ["M9", 214.559, 225.000], ["M9", 214.559, 231.000], ["M9", 227.059, 219.000], ["M9", 227.059, 225.000], ["M9", 227.059, 231.000], ["M9", 264.559, 19.000], ["M9", 264.559, 25.000], ["M9", 264.559, 31.000], ["M9", 277.059, 19.000], ["M9", 277.059, 25.000], ["M9", 277.059, 31.000], ["M9", 264.559, 69.000], ["M9", 264.559, 75.000], ["M9", 264.559, 81.000], ["M9", 277.059, 69.000], ["M9", 277.059, 75.000], ["M9", 277.059, 81.000], ["M9", 264.559, 119.000], ["M9", 264.559, 125.000], ["M9", 264.559, 131.000], ["M9", 277.059, 119.000], ["M9", 277.059, 125.000], ["M9", 277.059, 131.000], ["M9", 264.559, 169.000], ["M9", 264.559, 175.000], ["M9", 264.559, 181.000], ["M9", 277.059, 169.000], ["M9", 277.059, 175.000], ["M9", 277.059, 181.000], ["M9", 264.559, 219.000], ["M9", 264.559, 225.000], ["M9", 264.559, 231.000], ["M9", 277.059, 219.000], ["M9", 277.059, 225.000], ["M9", 277.059, 231.000], ["M9", 314.559, 19.000], ["M9", 314.559, 25.000], ["M9", 314.559, 31.000], ["M9", 327.059, 19.000], ["M9", 327.059, 25.000], ["M9", 327.059, 31.000], ["M9", 314.559, 69.000], ["M9", 314.559, 75.000], ["M9", 314.559, 81.000], ["M9", 327.059, 69.000], ["M9", 327.059, 75.000], ["M9", 327.059, 81.000], ["M9", 314.559, 119.000], ["M9", 314.559, 125.000], ["M9", 314.559, 131.000], ["M9", 327.059, 119.000], ["M9", 327.059, 125.000], ["M9", 327.059, 131.000], ["M9", 314.559, 169.000], ["M9", 314.559, 175.000], ["M9", 314.559, 181.000], ["M9", 327.059, 169.000], ["M9", 327.059, 175.000], ["M9", 327.059, 181.000], ["M9", 314.559, 219.000], ["M9", 314.559, 225.000], ["M9", 314.559, 231.000], ["M9", 327.059, 219.000], ["M9", 327.059, 225.000], ["M9", 327.059, 231.000], ["M9", 364.559, 19.000], ["M9", 364.559, 25.000], ["M9", 364.559, 31.000], ["M9", 377.059, 19.000], ["M9", 377.059, 25.000], ["M9", 377.059, 31.000], ["M9", 364.559, 69.000], ["M9", 364.559, 75.000], ["M9", 364.559, 81.000], ["M9", 377.059, 69.000], ["M9", 377.059, 75.000], ["M9", 377.059, 81.000], ["M9", 364.559, 119.000], ["M9", 364.559, 125.000], ["M9", 364.559, 131.000], ["M9", 377.059, 119.000], ["M9", 377.059, 125.000], ["M9", 377.059, 131.000], ["M9", 364.559, 169.000], ["M9", 364.559, 175.000], ["M9", 364.559, 181.000], ["M9", 377.059, 169.000], ["M9", 377.059, 175.000], ["M9", 377.059, 181.000], ["M9", 364.559, 219.000], ["M9", 364.559, 225.000], ["M9", 364.559, 231.000], ["M9", 377.059, 219.000], ["M9", 377.059, 225.000], ["M9", 377.059, 231.000], ["M9", 414.559, 19.000], ["M9", 414.559, 25.000], ["M9", 414.559, 31.000], ["M9", 427.059, 19.000], ["M9", 427.059, 25.000], ["M9", 427.059, 31.000], ["M9", 414.559, 69.000], ["M9", 414.559, 75.000], ["M9", 414.559, 81.000], ["M9", 427.059, 69.000], ["M9", 427.059, 75.000], ["M9", 427.059, 81.000], ["M9", 414.559, 119.000], ["M9", 414.559, 125.000], ["M9", 414.559, 131.000], ["M9", 427.059, 119.000], ["M9", 427.059, 125.000], ["M9", 427.059, 131.000], ["M9", 414.559, 169.000], ["M9", 414.559, 175.000], ["M9", 414.559, 181.000], ["M9", 427.059, 169.000], ["M9", 427.059, 175.000], ["M9", 427.059, 181.000], ["M9", 414.559, 219.000], ["M9", 414.559, 225.000], ["M9", 414.559, 231.000], ["M9", 427.059, 219.000], ["M9", 427.059, 225.000], ["M9", 427.059, 231.000], ["M9", 464.559, 19.000], ["M9", 464.559, 25.000], ["M9", 464.559, 31.000], ["M9", 477.059, 19.000], ["M9", 477.059, 25.000], ["M9", 477.059, 31.000], ["M9", 464.559, 69.000], ["M9", 464.559, 75.000], ["M9", 464.559, 81.000], ["M9", 477.059, 69.000], ["M9", 477.059, 75.000], ["M9", 477.059, 81.000], ["M9", 464.559, 119.000], ["M9", 464.559, 125.000], ["M9", 464.559, 131.000], ["M9", 477.059, 119.000], ["M9", 477.059, 125.000], ["M9", 477.059, 131.000], ["M9", 464.559, 169.000], ["M9", 464.559, 175.000], ["M9", 464.559, 181.000], ["M9", 477.059, 169.000], ["M9", 477.059, 175.000], ["M9", 477.059, 181.000], ["M9", 464.559, 219.000], ["M9", 464.559, 225.000], ["M9", 464.559, 231.000], ["M9", 477.059, 219.000], ["M9", 477.059, 225.000], ["M9", 477.059, 231.000], ["M9", 514.559, 19.000], ["M9", 514.559, 25.000], ["M9", 514.559, 31.000], ["M9", 527.059, 19.000], ["M9", 527.059, 25.000], ["M9", 527.059, 31.000], ["M9", 514.559, 69.000], ["M9", 514.559, 75.000], ["M9", 514.559, 81.000], ["M9", 527.059, 69.000], ["M9", 527.059, 75.000], ["M9", 527.059, 81.000], ["M9", 514.559, 119.000], ["M9", 514.559, 125.000], ["M9", 514.559, 131.000], ["M9", 527.059, 119.000], ["M9", 527.059, 125.000], ["M9", 527.059, 131.000], ["M9", 514.559, 169.000], ["M9", 514.559, 175.000], ["M9", 514.559, 181.000], ["M9", 527.059, 169.000], ["M9", 527.059, 175.000], ["M9", 527.059, 181.000], ["M9", 514.559, 219.000], ["M9", 514.559, 225.000], ["M9", 514.559, 231.000], ["M9", 527.059, 219.000], ["M9", 527.059, 225.000], ["M9", 527.059, 231.000]]
+sources.VSS = [["M9", 8.309, 44.000], ["M9", 8.309, 50.000], ["M9", 8.309, 56.000], ["M9", 20.809, 44.000], ["M9", 20.809, 50.000], ["M9", 20.809, 56.000], ["M9", 8.309, 94.000], ["M9", 8.309, 100.000], ["M9", 8.309, 106.000], ["M9", 20.809, 94.000], ["M9", 20.809, 100.000], ["M9", 20.809, 106.000], ["M9", 8.309, 144.000], ["M9", 8.309, 150.000], ["M9", 8.309, 156.000], ["M9", 20.809, 144.000], ["M9", 20.809, 150.000], ["M9", 20.809, 156.000], ["M9", 8.309, 194.000], ["M9", 8.309, 200.000], ["M9", 8.309, 206.000], ["M9", 20.809, 194.000], ["M9", 20.809, 200.000], ["M9", 20.809, 206.000], ["M9", 8.309, 244.000], ["M9", 8.309, 250.000], ["M9", 8.309, 256.000], ["M9", 20.809, 244.000], ["M9", 20.809, 250.000], ["M9", 20.809, 256.000], ["M9", 58.309, 44.000], ["M9", 58.309, 50.000], ["M9", 58.309, 56.000], ["M9", 70.809, 44.000], ["M9", 70.809, 50.000], ["M9", 70.809, 56.000], ["M9", 58.309, 94.000], ["M9", 58.309, 100.000], ["M9", 58.309, 106.000], ["M9", 70.809, 94.000], ["M9", 70.809, 100.000], ["M9", 70.809, 106.000], ["M9", 58.309, 144.000], ["M9", 58.309, 150.000], ["M9", 58.309, 156.000], ["M9", 70.809, 144.000], ["M9", 70.809, 150.000], ["M9", 70.809, 156.000], ["M9", 58.309, 194.000], ["M9", 58.309, 200.000], ["M9", 58.309, 206.000], ["M9", 70.809, 194.000], ["M9", 70.809, 200.000], ["M9", 70.809, 206.000], ["M9", 58.309, 244.000], ["M9", 58.309, 250.000], ["M9", 58.309, 256.000], ["M9", 70.809, 244.000], ["M9", 70.809, 250.000], ["M9", 70.809, 256.000], ["M9", 108.309, 44.000], ["M9", 108.309, 50.000], ["M9", 108.309, 56.000], ["M9", 120.809, 44.000], ["M9", 120.809, 50.000], ["M9", 120.809, 56.000], ["M9", 108.309, 94.000], ["M9", 108.309, 100.000], ["M9", 108.309, 106.000], ["M9", 120.809, 94.000], ["M9", 120.809, 100.000], ["M9", 120.809, 106.000], ["M9", 108.309, 144.000], ["M9", 108.309, 150.000], ["M9", 108.309, 156.000], ["M9", 120.809, 144.000], ["M9", 120.809, 150.000], ["M9", 120.809, 156.000], ["M9", 108.309, 194.000], ["M9", 108.309, 200.000], ["M9", 108.309, 206.000], ["M9", 120.809, 194.000], ["M9", 120.809, 200.000], ["M9", 120.809, 206.000], ["M9", 108.309, 244.000], ["M9", 108.309, 250.000], ["M9", 108.309, 256.000], ["M9", 120.809, 244.000], ["M9", 120.809, 250.000], ["M9", 120.809, 256.000], ["M9", 158.309, 44.000], ["M9", 158.309, 50.000], ["M9", 158.309, 56.000], ["M9", 170.809, 44.000], ["M9", 170.809, 50.000], ["M9", 170.809, 56.000], ["M9", 158.309, 94.000], ["M9", 158.309, 100.000], ["M9", 158.309, 106.000], ["M9", 170.809, 94.000], ["M9", 170.809, 100.000], ["M9", 170.809, 106.000], ["M9", 158.309, 144.000], ["M9", 158.309, 150.000], ["M9", 158.309, 156.000], ["M9", 170.809, 144.000], ["M9", 170.809, 150.000], ["M9", 170.809, 156.000], ["M9", 158.309, 194.000], ["M9", 158.309, 200.000], ["M9", 158.309, 206.000], ["M9", 170.809, 194.000], ["M9", 170.809, 200.000], ["M9", 170.809, 206.000], ["M9", 158.309, 244.000], ["M9", 158.309, 250.000], ["M9", 158.309, 256.000], ["M9", 170.809, 244.000], ["M9", 170.809, 250.000], ["M9", 170.809, 256.000], ["M9", 208.309, 44.000], ["M9", 208.309, 50.000], ["M9", 208.309, 56.000], ["M9", 220.809, 44.000], ["M9", 220.809, 50.000], ["M9", 220.809, 56.000], ["M9", 208.309, 94.000], ["M9", 208.309, 100.000], ["M9", 208.309, 106.000], ["M9", 220.809, 94.000], ["M9", 220.809, 100.000], ["M9", 220.809, 106.000], ["M9", 208.309, 144.000], ["M9", 208.309, 150.000], ["M9", 208.309, 156.000], ["M9", 220.809, 144.000], ["M9", 220.809, 150.000], ["M9", 220.809, 156.000], ["M9", 208.309, 194.000], ["M9", 208.309, 200.000], ["M9", 208.309, 206.000], ["M9", 220.809, 194.000], ["M9", 220.809, 200.000], ["M9", 220.809, 206.000], ["M9", 208.309, 244.000], ["M9", 208.309, 250.000], ["M9", 208.309, 256.000], ["M9", 220.809, 244.000], ["M9", 220.809, 250.000], ["M9", 220.809, 256.000], ["M9", 258.309, 44.000], ["M9", 258.309, 50.000], ["M9", 258.309, 56.000], ["M9", 270.809, 44.000], ["M9", 270.809, 50.000], ["M9", 270.809, 56.000], ["M9", 258.309, 94.000], ["M9", 258.309, 100.000], ["M9", 258.309, 106.000], ["M9", 270.809, 94.000], ["M9", 270.809, 100.000], ["M9", 270.809, 106.000], ["M9", 258.309, 144.000], ["M9", 258.309, 150.000], ["M9", 258.309, 156.000], ["M9", 270.809, 144.000], ["M9", 270.809, 150.000], ["M9", 270.809, 156.000], ["M9", 258.309, 194.000], ["M9", 258.309, 200.000], ["M9", 258.309, 206.000], ["M9", 270.809, 194.000], ["M9", 270.809, 200.000], ["M9", 270.809, 206.000], ["M9", 258.309, 244.000], ["M9", 258.309, 250.000], ["M9", 258.309, 256.000], ["M9", 270.809, 244.000], ["M9", 270.809, 250.000], ["M9", 270.809, 256.000], ["M9", 308.309, 44.000], ["M9", 308.309, 50.000], ["M9", 308.309, 56.000], ["M9", 320.809, 44.000], ["M9", 320.809, 50.000], ["M9", 320.809, 56.000], ["M9", 308.309, 94.000], ["M9", 308.309, 100.000], ["M9", 308.309, 106.000], ["M9", 320.809, 94.000], ["M9", 320.809, 100.000], ["M9", 320.809, 106.000], ["M9", 308.309, 144.000], ["M9", 308.309, 150.000], ["M9", 308.309, 156.000], ["M9", 320.809, 144.000], ["M9", 320.809, 150.000], ["M9", 320.809, 156.000], ["M9", 308.309, 194.000], ["M9", 308.309, 200.000], ["M9", 308.309, 206.000], ["M9", 320.809, 194.000], ["M9", 320.809, 200.000], ["M9", 320.809, 206.000], ["M9", 308.309, 244.000], ["M9", 308.309, 250.000], ["M9", 308.309, 256.000], ["M9", 320.809, 244.000], ["M9", 320.809, 250.000], ["M9", 320.809, 256.000], ["M9", 358.309, 44.000], ["M9", 358.309, 50.000], ["M9", 358.309, 56.000], ["M9", 370.809, 44.000], ["M9", 370.809, 50.000], ["M9", 370.809, 56.000], ["M9", 358.309, 94.000], ["M9", 358.309, 100.000], ["M9", 358.309, 106.000], ["M9", 370.809, 94.000], ["M9", 370.809, 100.000], ["M9", 370.809, 106.000], ["M9", 358.309, 144.000], ["M9", 358.309, 150.000], ["M9", 358.309, 156.000], ["M9", 370.809, 144.000], ["M9", 370.809, 150.000], ["M9", 370.809, 156.000], ["M9", 358.309, 194.000], ["M9", 358.309, 200.000], ["M9", 358.309, 206.000], ["M9", 370.809, 194.000], ["M9", 370.809, 200.000], ["M9", 370.809, 206.000], ["M9", 358.309, 244.000], ["M9", 358.309, 250.000], ["M9", 358.309, 256.000], ["M9", 370.809, 244.000], ["M9", 370.809, 250.000], ["M9", 370.809, 256.000], ["M9", 408.309, 44.000], ["M9", 408.309, 50.000], ["M9", 408.309, 56.000], ["M9", 420.809, 44.000], ["M9", 420.809, 50.000], ["M9", 420.809, 56.000], ["M9", 408.309, 94.000], ["M9", 408.309, 100.000], ["M9", 408.309, 106.000], ["M9", 420.809, 94.000], ["M9", 420.809, 100.000], ["M9", 420.809, 106.000], ["M9", 408.309, 144.000], ["M9", 408.309, 150.000], ["M9", 408.309, 156.000], ["M9", 420.809, 144.000], ["M9", 420.809, 150.000], ["M9", 420.809, 156.000], ["M9", 408.309, 194.000], ["M9", 408.309, 200.000], ["M9", 408.309, 206.000], ["M9", 420.809, 194.000], ["M9", 420.809, 200.000], ["M9", 420.809, 206.000], ["M9", 408.309, 244.000], ["M9", 408.309, 250.000], ["M9", 408.309, 256.000], ["M9", 420.809, 244.000], ["M9", 420.809, 250.000], ["M9", 420.809, 256.000], ["M9", 458.309, 44.000], ["M9", 458.309, 50.000], ["M9", 458.309, 56.000], ["M9", 470.809, 44.000], ["M9", 470.809, 50.000], ["M9", 470.809, 56.000], ["M9", 458.309, 94.000], ["M9", 458.309, 100.000], ["M9", 458.309, 106.000], ["M9", 470.809, 94.000], ["M9", 470.809, 100.000], ["M9", 470.809, 106.000], ["M9", 458.309, 144.000], ["M9", 458.309, 150.000], ["M9", 458.309, 156.000], ["M9", 470.809, 144.000], ["M9", 470.809, 150.000], ["M9", 470.809, 156.000], ["M9", 458.309, 194.000], ["M9", 458.309, 200.000], ["M9", 458.309, 206.000], ["M9", 470.809, 194.000], ["M9", 470.809, 200.000], ["M9", 470.809, 206.000], ["M9", 458.309, 244.000], ["M9", 458.309, 250.000], ["M9", 458.309, 256.000], ["M9", 470.809, 244.000], ["M9", 470.809, 250.000], ["M9", 470.809, 256.000], ["M9", 508.309, 44.000], ["M9", 508.309, 50.000], ["M9", 508.309, 56.000], ["M9", 520.809, 44.000], ["M9", 520.809, 50.000], ["M9", 520.809, 56.000], ["M9", 508.309, 94.000], ["M9", 508.309, 100.000], ["M9", 508.309, 106.000], ["M9", 520.809, 94.000], ["M9", 520.809, 100.000], ["M9", 520.809, 106.000], ["M9", 508.309, 144.000], ["M9", 508.309, 150.000], ["M9", 508.309, 156.000], ["M9", 520.809, 144.000], ["M9", 520.809, 150.000], ["M9", 520.809, 156.000], ["M9", 508.309, 194.000], ["M9", 508.309, 200.000], ["M9", 508.309, 206.000], ["M9", 520.809, 194.000], ["M9", 520.809, 200.000], ["M9", 520.809, 206.000], ["M9", 508.309, 244.000], ["M9", 508.309, 250.000], ["M9", 508.309, 256.000], ["M9", 520.809, 244.000], ["M9", 520.809, 250.000], ["M9", 520.809, 256.000]]

@@ -21,10 +21,21 @@ set fifo_macros   {u_out_fifo/u_ram_lo u_out_fifo/u_ram_hi}
 set macro_halo    1.0
 
 # ------------------------------------------------------------- supply grid
+# M5 straps in the spine; M8 and M9 meshes over the whole die, with the
+# pitch of each net's straps. The top's bumps (scripts/bumps.py) stand on
+# a grid of 50 um for each net, and M9 is thin (about 0.4 ohm a square),
+# so the drop lies mostly in M9 between a bump and the straps it feeds.
+# With each net's M9 straps 25 um apart, a 16 um pad fed one strap and the
+# top dropped 2.31% on VDD against its 2.0%; at 12.5 um a pad feeds two
+# straps of its net and the drop was 1.57% (the sign-off's ir check on a
+# layout of each pitch, runs/top_supply.rst). M9 carries no signal, so
+# the denser mesh costs no track.
 set strap_width   0.216
 set strap_pitch   4.320
-set mesh_width    1.600
-set mesh_pitch    25.000
+set m8_width      1.600
+set m8_pitch      12.500
+set m9_width      1.600
+set m9_pitch      12.500
 
 # ------------------------------------------------------------------ repair
 # The top's port budgets count from the register nearest the mean arrival.
