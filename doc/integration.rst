@@ -232,23 +232,29 @@ cleared by a reset. A frame in progress at the reset is abandoned.
 
 pdsc_top has one supply, VDD, and its ground, VSS, at 0.63 V at the SS
 corner. Both are taken from bumps on the top's M9 mesh, which the chip's
-bump array must meet. The bumps stand on every M9 strap of their net,
-50 um apart along the strap and staggered by half that from one strap to
-the next, with the VSS rows a half pitch off the VDD rows. Each bump pad
-is 16 um and feeds three points 6 um apart along its strap.
-signoff/pdsc_top.bumps.toml lists the points, and scripts/bumps.py
-writes it from the floorplan's M9 straps (``make bumps``).
+bump array must meet. Each bump pad is 16 um square. Each supply's bumps
+stand on a square grid of 50 um, and the VSS grid is offset from the VDD
+grid by half a pitch (25 um) along the M9 straps and by 6.25 um across
+them, so rows of VDD and VSS bumps alternate 25 um apart. The nearest VDD
+and VSS pads are 25.8 um apart centre to centre and 9 um apart edge to
+edge. A pad stands where it covers two M9 straps of its own net, and
+feeds three points 6 um apart along each. signoff/pdsc_top.bumps.toml
+lists the pads and the points, scripts/bumps.py writes it from the
+floorplan's M9 straps (``make bumps``), and ``make bumps-check`` refuses
+pads that overlap, leave the die or feed a point outside them.
 
 Table 7 gives the bumps and the share of the static IR drop limit, which
-is 3% of the supply in all, from the bumps to the cells.
+is 3% of the supply in all, from the bumps to the cells. The drop is
+measured at the workload's power at the typical corner (0.70 V), in the
+release run of commit 73a85de.
 
 ==================  ===========  ============  ==============================
 Level               Bumps        Drop limit    Measured (sign-off)
 ==================  ===========  ============  ==============================
-pdsc_top            105 VDD,     2.0%          1.37%
-                    110 VSS      (12.6 mV)
-pdsc_slice          --           1.0%          0.88%
-                                 (6.3 mV)
+pdsc_top            55 VDD,      2.0%          VDD 1.57%, VSS 1.48%
+                    55 VSS       (14 mV)
+pdsc_slice          --           1.0%          VDD 0.45%, VSS 0.75%
+                                 (7 mV)
 ==================  ===========  ============  ==============================
 
 The top's share runs from the bumps to the slices' M5 supply pins and the

@@ -658,14 +658,22 @@ u_rbuf3/u_ram          MY             276.480 to 293.200  60.480 to 144.480
 
 The top routes signals on M2 to M7. Its grid has M1 and M2 followpin rails
 and M5 straps (0.216 um at 4.32 um) over the spine rows, an M8 mesh of
-1.6 um straps at 12.5 um and an M9 mesh of 1.6 um straps at 25 um over the
-whole die, via stacks from M8 down to the slices' M5 supply pins, and M4
-to M5 vias on the SRAM rails. A stack from M5 to M8 has at most 8 rows of
-cuts, so that its M6 pad stays within M6's 640 nm width limit. The bumps sit on M9 at a pitch of 50 um in
-each direction, VDD and VSS alternating, each over an M9 strap of its own
-net. Static IR drop is shared out as 1.0% of the supply (6.3 mV) inside
-the partition from its M5 pins, and 2.0% (12.6 mV) in the top from the
-bumps to the partition pins, 3% in all.
+1.6 um straps at 12.5 um and an M9 mesh of 1.6 um straps at 12.5 um over
+the whole die (the pitch of each net's straps), via stacks from M8 down to
+the slices' M5 supply pins, and M4 to M5 vias on the SRAM rails. A stack
+from M5 to M8 has at most 8 rows of cuts, so that its M6 pad stays within
+M6's 640 nm width limit. The chip feeds the top through bump pads of
+16 um. Each supply's bumps stand on a square grid of 50 um, and the VSS
+grid is offset from the VDD grid by half a pitch along the M9 straps and
+by 6.25 um across them, so rows of VDD and VSS bumps alternate 25 um
+apart. The nearest VDD and VSS
+pads are 25.8 um apart centre to centre, 9 um apart edge to edge, a pitch
+that a fine-pitch micro-bump array can build. Each pad stands where it
+covers the most M9 straps of its own net, two at this mesh, and feeds
+each of them. Static IR drop, measured at the workload's power at the
+typical corner (0.70 V), is shared out as 1.0% of the supply (7 mV) inside
+the partition from its M5 pins, and 2.0% (14 mV) in the top from the bumps
+to the partition pins, 3% in all.
 
 10.2 Clocking and cell budgets
 ------------------------------
