@@ -263,15 +263,16 @@ placed cells of the slice less its spares are 85,901, against 85,763 in
 release 1.1, and the slice's power outside its SRAMs is 29.44 mW against
 29.51 mW. The spares' share of that power is 0.25%.
 
-The top laid out with its spares by logic density took 3,457 hold
-buffers (232.38 um2), against 2,225 (144.69 um2) in the layout of commit
-07911f5, whose clusters each took one unit, and its registers spread
-48.3 ps at SS against 35.4 ps. The added buffers sit mostly on the rate
-buffers' and the splitter's paths, away from the clusters that grew, and
-which change of the placement made its tree later was not found (run
-record of the metal-only rehearsals, section 6). They take 0.116 mW at
-TT on the workload, and the design's hold buffers stay at 1.0% of its
-cell area.
+The top laid out with its spares by logic density takes 3,423 hold
+buffers (226.97 um2) in release 1.3 and took 3,457 in release 1.2,
+against 2,225 (144.69 um2) in the layout of commit 07911f5, whose
+clusters each took one unit. Its registers spread 46.6 ps at SS (48.3 ps
+in release 1.2) against 35.4 ps. The added buffers sit mostly on the
+rate buffers' and the splitter's paths, away from the clusters that
+grew, and which change of the placement made its tree later was not
+found (run record of the metal-only rehearsals, section 6). They take
+0.110 mW at TT on the workload, and the design's hold buffers stay at
+1.0% of its cell area.
 
 5 Rehearsals
 ============
@@ -306,3 +307,11 @@ spares within 25 um of those registers where 43 stood. With one unit in
 every cluster, as in the layouts before, it was refused for reach. A
 change of similar size at a place where the top has little logic would
 still be refused (section 3).
+
+Release 1.3 keeps the top's placement and spares of release 1.2 and
+changes its M9 mesh, and its routed repair parts from release 1.2's
+there. On that top the same change maps onto 59 spares, 424 edits and
+114 nets on M2 and M3 with 0 router violations, and the stage's own
+timing puts it at -2.5 ps of setup at SS on u_cfg_src.chain_data[5],
+through six spare gates, one of them a NAND2x1 driving 16 loads. Its
+sign-off was not run.

@@ -6,15 +6,16 @@
 Pembina-DSC release notes
 ##########################
 
-Three versions stand. Version 1.2 adds spare cells to both levels and a
-metal-only change stage, on the RTL and testbench of version 1.0, and is
-the layout that this checkout builds. Versions 1.1 and 1.0 stay buildable
-from their own commits (sections 6 and 11).
+Four versions stand. Version 1.3 mends the top's supply of version 1.2
+and is the layout that this checkout builds (sections 16 to 18). Version
+1.2 adds spare cells to both levels and a metal-only change stage, on the
+RTL and testbench of version 1.0. Versions 1.2, 1.1 and 1.0 stay
+buildable from their own commits (sections 1, 6 and 11).
 
 1 Version 1.2
 =============
 
-Version 1.2 is the layout that ``make gds`` builds from commit 44f5fd7
+Version 1.2 is the layout that ``make gds`` built from commit 44f5fd7
 (flow of commit 8482ed4), on the RTL frozen at commit a69f3b1 and the
 testbench of version 1.0. It keeps the flow of version 1.1 and adds:
 
@@ -126,6 +127,8 @@ Static IR drop, slice and top                    0.88%, 1.36%    0.75%, 1.36%
 ===============================================  ==============  ==============
 
 The slice's hold buffers include the 210 delay cells at its SRAM inputs.
+The top's drops in this table were measured on the bump map of versions
+1.0 to 1.2, whose VDD and VSS pads overlapped (section 16).
 
 4 Metal-only rehearsals
 =======================
@@ -339,6 +342,9 @@ Tap spread, SS (ps)                              1.6             1.4
 Static IR drop, slice and top                    0.88%, 1.37%    0.88%, 1.36%
 ===============================================  ==============  ==============
 
+The top's drops in this table were measured on the bump map of versions
+1.0 to 1.2, whose VDD and VSS pads overlapped (section 16).
+
 9 Targets of version 1.1
 ========================
 
@@ -472,3 +478,91 @@ clone of it on an empty build folder, in 53 minutes, and ended with the
 verdicts of section 7. Its sign-off record, its reports and the GDS,
 netlists, DEF, SPEF and timing views of both levels equal those from
 which the README's figures were taken (run record of the release run).
+
+16 Version 1.3
+==============
+
+Version 1.3 is the layout that ``make gds`` builds from commit 73a85de,
+on the RTL frozen at commit a69f3b1 and the testbench of version 1.0. It
+keeps the flow of version 1.2 and changes the top's supply:
+
+- The top's bumps form an array that chip integration can build
+  (specification, section 10.1): each supply's 16 um pads on a square
+  grid of 50 um, the VSS grid half a pitch along the M9 straps from the
+  VDD grid, the nearest VDD and VSS pads 25.8 um apart centre to centre
+  and 9 um apart edge to edge, 55 of each. The map of versions 1.0 to
+  1.2 put a pad on every M9 strap and its VDD and VSS pads overlapped, so
+  the top's drops of those versions (sections 3 and 8) were measured on
+  a supply that no chip can give (run record of the top's supply,
+  section 1).
+- On that array the grid of version 1.2 dropped 2.31% on VDD against the
+  top's 2.0%. Each net's M9 straps now stand 12.5 um apart instead of
+  25 um, so that a pad feeds two straps of its net, and the top drops
+  1.57% on VDD and 1.48% on VSS. M9 carries no signal.
+- The layout is that of version 1.2 up to the detailed routes of the
+  signal nets. The routed repair reads the new M9 in its extraction and
+  its results part from there.
+- CI runs the sign-off's macros and grid checks on both routed levels,
+  and the check of the bump pads (``make bumps-check``).
+
+The slice's layout is that of version 1.2 byte for byte.
+
+17 Sign-off verdicts of version 1.3
+===================================
+
+The table below gives the verdict of each level's whole ``signoff run``
+from a fresh clone of commit 73a85de (run record of the release run of
+1.3).
+
+==========  ==============  ======================================================
+Level       Verdict         Checks
+==========  ==============  ======================================================
+pdsc_slice  SIGNOFF PASS    27 passed (lock not applicable in the clone)
+pdsc_top    SIGNOFF OPEN    27 passed, drc open on two rules pending as tool: limits
+==========  ==============  ======================================================
+
+The top's drc was open on 3,959 M4.W.3 markers on 18 SRAM copies and 22
+M4.S.2 markers on 2, all on the SRAM abstracts inside the slices. The
+project's own checks on the same layout all passed: flat timing (0 of 44
+figures missed), clock report (0 of 42), layout report (0 of 40), corner
+report (0 of 150), the nested-marker check, the scan shift through all 8
+slice and 36 top chains, the four-state run, the equivalence of both
+routed netlists to the RTL and the hand-off views. The run took 141
+minutes, on a machine that ran CI at the same time.
+
+18 Version 1.3 against version 1.2
+==================================
+
+The table below compares the two tops, from the same sources as the
+verdicts. The slice's figures are those of version 1.2.
+
+===============================================  ==============  ==============
+Figure                                           1.2             1.3
+===============================================  ==============  ==============
+Top placed cells                                 12,605          12,559
+Top hold buffers (um2)                           3,457 (232.38)  3,423 (226.97)
+Top cell area (um2)                              1,778.4         1,772.8
+Design placed cells                              366,505         366,459
+Design power (mW)                                307.4           307.4
+Top setup at SS, sign-off (ps)                   +20.4           +19.7
+Top hold at FF, sign-off (ps)                    +11.7           +12.2
+Flat setup at SS (ps)                            +9.8            +9.8
+Flat hold at FF (ps)                             +8.1            +8.1
+Top registers' spread, SS (ps)                   48.3            46.6
+Design insertion, SS (ps)                        494.5           492.9
+Design register skew, SS (ps)                    84.7            84.5
+Tap spread, SS (ps)                              0.9             1.3
+Static IR drop, top, VDD and VSS                 1.36% (a map    1.57%, 1.48%
+                                                 that no chip
+                                                 can feed)
+===============================================  ==============  ==============
+
+The slice's rehearsal change (section 4) holds for version 1.3, whose
+slice is version 1.2's byte for byte, and CI maps it again. The top's
+was not signed off on version 1.3: it maps onto 59 spares, 424 edits and
+114 nets on M2 and M3 with no router violation, and the stage's own
+timing puts it at -2.5 ps of setup at SS on u_cfg_src.chain_data[5],
+whose path from the configuration source's reset register runs through
+six spare gates. It stays an open item, with the other open items of
+version 1.2 (section 5). The top's registers' spread is 46.6 ps at SS,
+3.4 ps inside its budget.

@@ -49,6 +49,8 @@ eee2a91     pdsc_top    final        +22.0      0          +13.2      0         
 07911f5     pdsc_top    final        +22.9      0          +11.1      0           0      1,681       release12.rst
 44f5fd7     pdsc_slice  final        +17.9      0          +6.4       1           0      14,569      release12.rst
 44f5fd7     pdsc_top    final        +20.4      0          +11.7      0           0      1,778       release12.rst
+73a85de     pdsc_slice  final        +17.9      0          +6.4       1           0      14,569      release13.rst
+73a85de     pdsc_top    final        +19.7      0          +12.2      0           0      1,773       release13.rst
 ==========  ==========  ===========  =========  =========  =========  ==========  =====  ==========  =================
 
 The repair rows time the routed database on the flow's own extraction.
@@ -69,12 +71,15 @@ trials whose flow differs from that commit) stand in
 release11_trials.rst. The closure of the spare-cell layouts of release
 1.2 stands in release12_trials.rst, the sign-off of its layout (rows of
 commit 44f5fd7, which replaced the layouts of commits 22ac13d, 0f375b2
-and 07911f5) in release12.rst, and the metal-only rehearsals in
+and 07911f5) in release12.rst, that of release 1.3 (rows of commit
+73a85de) in release13.rst, the top's bump map and the runs of its ir
+check on four M8 and M9 meshes in top_supply.rst, and the metal-only
+rehearsals in
 eco_rehearsals.rst, with the three attempts at the top's refused change
 (top layouts of commits bba3691 and a62281d, not signed off, and the
 logic step of commit ed43120) in its section 4 and the fourth, which
 closed it, in its section 6. The
-overflow of the 22ac13d, 0f375b2, 07911f5 and 44f5fd7 slice rows is the final report's
+overflow of the 22ac13d, 0f375b2, 07911f5, 44f5fd7 and 73a85de slice rows is the final report's
 global route, which detailed routing cleared (0 router violations). The top's deck markers, their causes and fixes stand in top_drc.rst. The DRC
 column of the final rows counts router violations; the deck's markers are
 in the records.

@@ -15,16 +15,16 @@ pdsc_slice,timed_endpoints,77306
 pdsc_slice,wire_length_um,683596
 pdsc_top,bench_cycles,5392
 pdsc_top,bench_px_per_kcycle,4000
-pdsc_top,cell_area_um2,1778.4
+pdsc_top,cell_area_um2,1772.8
 pdsc_top,core_area_um2,20817.9
 pdsc_top,die_area_um2,147728
 pdsc_top,excepted_endpoints,4
 pdsc_top,exceptions,4
-pdsc_top,hold_slack_ns,0.011668
+pdsc_top,hold_slack_ns,0.01224
 pdsc_top,max_delays_ns,0.68
 pdsc_top,period_ns,0.68
-pdsc_top,power_mw,307.366
-pdsc_top,setup_slack_ns,0.020362
+pdsc_top,power_mw,307.353
+pdsc_top,setup_slack_ns,0.019741
 pdsc_top,synth_cells,7560
 pdsc_top,timed_endpoints,12440
-pdsc_top,wire_length_um,138490
+pdsc_top,wire_length_um,138353
