@@ -53,9 +53,11 @@ of its slice, level with the pin. The nets of the H-tree are held to M6
 and M7 in every routing stage.
 
 The table below gives the positions that the script took in the top of
-release 1.2, built from the flow of commit 8482ed4, as its clock
-tree stage logs them (the same as in the layout of the flow of commit
-07911f5). The die is 546.048 by 270.540 um.
+release 1.3, built from the flow of commit 73a85de in its release run.
+The clock tree stage of that run logs the four taps, which are those of
+release 1.2 (flow of commit 8482ed4) and of the layout of the flow of
+commit 07911f5, and the other nodes follow from the taps, the clk pin and
+the die as section 1.1 describes. The die is 546.048 by 270.540 um.
 
 =====================  ======================  =========================
 Node                   Position (um)           Drives
@@ -82,11 +84,12 @@ preferred directions of those layers. Each end of a tree net drops to its
 buffer pin through a via stack with a few tenths of a um of M2 to M5.
 
 The table below gives the routed length of each tree net in the top of
-release 1.2, from the clock record that ``make handoff`` wrote for the
-layout of the flow of commit 8482ed4 in the release run of commit
-44f5fd7 (routed lengths read from the top's DEF). The clk net from the pin to clk_root is not held to M6 and M7;
-in this layout the router kept its 10 um below M6 (the layout of the
-flow of commit 0f375b2 took it up to M7).
+release 1.3, from the clock record that ``make handoff`` wrote in the
+release run of commit 73a85de (flow of commit 73a85de, routed lengths
+read from the top's DEF). Every length is that of release 1.2 (flow of
+commit 8482ed4). The clk net from the pin to clk_root is not held to M6
+and M7, and in this layout the router kept its 10 um below M6 (the layout
+of the flow of commit 0f375b2 took it up to M7).
 
 =====================  ==================  ========  ========  ==========
 Net                    Driver              M6 (um)   M7 (um)   Total (um)
@@ -117,7 +120,8 @@ cutting each net's routed segments at the x of the trunk and at the y
 of the H centre, and were not measured again on the layouts of the flows
 of commits 07911f5 and 8482ed4, whose arms and branches differ from those
 lengths by 0.13 um at most, and whose west taps arrive up to 0.6 and
-0.9 ps later (section 6).
+0.9 ps later. Nor were they measured on the layout of release 1.3, whose
+east taps arrive after the west ones (section 6).
 
 3 Buffers
 =========
@@ -139,15 +143,17 @@ clk_top_u_slice*       BUFx12_ASAP7_75t_L      4       clk_top_*_out
 clk_delay_u_slice*     BUFx4_ASAP7_75t_L       per     chain to the local tree
 =====================  ======================  ======  =====================
 
-In the layout of release 1.2 (flow of commit 8482ed4) the delay
+In the layout of release 1.3 (flow of commit 73a85de) the delay
 chains hold eight BUFx4 cells in the quadrant of u_slice0, seven in
-those of u_slice1 and u_slice2 and five in that of u_slice3, and the
-top's leaves carry 76 BUFx12f delay buffers (section 4); the layout of
-the flow of commit 07911f5 had chains of seven, seven, seven and six and
-32 such buffers. The counts of the layout of commit 8482ed4 were read
-from the top's final DEF by the cells' names (clk_delay_u_slice* and
-clk_leaf_delay*); those of commit 07911f5 by following each chain from
-its clk_top net.
+those of u_slice1 and u_slice2 and five in that of u_slice3, as in
+release 1.2, and the top's leaves carry 81 BUFx12f delay buffers
+(section 4), against 76 in release 1.2 (flow of commit 8482ed4). The
+layout of the flow of commit 07911f5 had chains of seven, seven, seven
+and six and 32 such buffers. The counts of release 1.3 were read from
+the top's final DEF of the release run of commit 73a85de by the cells'
+names (clk_delay_u_slice* and clk_leaf_delay*), as those of release 1.2
+were. Those of commit 07911f5 were read by following each chain from its
+clk_top net.
 
 The H-tree cells and nets are dont_touch, so neither repair nor the tree
 builder changes them.
@@ -187,10 +193,12 @@ data 53.7 ps of hold slack (u_out_fifo.u_ram_hi wd_in[12]; 54.6 ps at
 u_ram_lo wd_in[62]), against 53.0 ps in release 1.1, 55.9 ps in the
 layout of the flow of commit 0f375b2, and 27.7 ps in the first layout of
 release 1.2 (flow of commit 22ac13d), whose u_slice0 chain was one buffer
-longer. On the layout of the flow of commit 8482ed4 neither the buffers'
-place on the chains nor the FIFO's own slack was read again; the corner
-report puts the worst hold at any of the top's SRAMs at 33.4 ps at FF
-(an estimate, section 7).
+longer. On the layout of release 1.3 the FIFO's own write-data slack was
+not read again. The worst hold path inside the top at SS in the corner
+report of the release run of commit 73a85de shows the buffer of
+u_out_fifo.u_ram_hi two buffers ahead of the end of the u_slice3 chain,
+and that report puts the worst hold at any of the top's SRAMs at 33.2 ps
+at FF (an estimate, section 7).
 
 The tree builder leaves the branches behind the top's clock gates late,
 by the gate and its own tree, so each gate's clock pin moves up its local
@@ -200,10 +208,12 @@ more than 18 ps after the mean of the top's registers one buffer further,
 and gives any leaf whose first register arrives more than 18 ps ahead of
 that mean a BUFx12f in front of its registers, routing the top again after
 each round. The top's own registers must spread 50 ps at most. In release
-1.2 they spread 48.3 ps at SS, which leaves 1.7 ps of that budget
-(14.6 ps in the layout of the flow of commit 07911f5, 20.5 ps in release
-1.1): the repair's balance rounds ended with 7 leaves still early by over
-18 ps, where those of the layout of commit 07911f5 ended with none.
+1.3 they spread 46.6 ps at SS in the clock report of the release run of
+commit 73a85de, which leaves 3.4 ps of that budget (1.7 ps in release
+1.2, 14.6 ps in the layout of the flow of commit 07911f5, 20.5 ps in
+release 1.1). The repair's balance rounds ended with 15 leaves still
+early by over 18 ps, where those of release 1.2 ended with 7 and those of
+the layout of commit 07911f5 with none.
 
 5 Slice tree
 ============
@@ -212,7 +222,8 @@ The slice builds its tree from its clk pin of SLVT BUFx12 and BUFx16f
 cells, with a BUFx16f root, leaves aimed at 45 ps of slew, sink clusters of
 up to 40 registers and a skew bound of 50 ps. That gave 12 levels in
 release 1.1 and 13 in release 1.2 (path depth 9 to 13 in the tree stage's
-log). Once it stands, every BUFx12 of the tree becomes a BUFx10, which
+log). The slice of release 1.3 is that of release 1.2 byte for byte.
+Once it stands, every BUFx12 of the tree becomes a BUFx10, which
 drives a leaf's 20 to 30 fF as fast for a fifth less internal power and
 loads the level above less, so the registers come 3 to 4 ps earlier. Clock
 wires are estimated on M5 and routed on M4 and M5 alone. On the routed
@@ -273,7 +284,7 @@ Both levels carry spare flip-flops (SDFHx1) for metal-only changes. A
 spare flip-flop that stands more than 10 um from every register of the
 ungated tree after placement gives its place to gates. The rest wait off
 the clock while the tree is built and then join the leaf of the nearest
-register whose clock runs through buffers alone. In release 1.2 the slice
+register whose clock runs through buffers alone. In release 1.3 the slice
 keeps 38 of its 84 spare flip-flops, on 17 leaves and at most 9.8 um from
 their registers, and the top keeps 13 of its 15. None of them hangs through a clock buffer of its own. They are
 counted with the registers in every figure of this document (19,041 in
@@ -284,44 +295,44 @@ the slice and 2,554 in the top).
 
 Table 4 gives the arrivals of clk at the four slice pins and at the top's
 own registers, midway between early and late arrival. It comes from the
-flat clock report of the release run of 1.2, on the layout of the flow
-of commit 8482ed4 (run record of the clock report, run H).
+flat clock report of the release run of 1.3, on the layout of the flow
+of commit 73a85de (run record of the clock report, run I).
 A slice pin is read at the cell that it drives inside the copy, the same
 cell on the same wire in all four.
 
 ======  =========================  ===========  ========================
 Corner  Slice pins                 Tap spread   Top registers
 ======  =========================  ===========  ========================
-SS      159.2 to 160.1 ps          0.9 ps       446.2 to 494.5 ps
-TT      124.0 to 124.8 ps          0.8 ps       329.2 to 366.0 ps
-FF      104.2 to 104.9 ps          0.7 ps       263.2 to 292.1 ps
+SS      157.9 to 159.2 ps          1.3 ps       446.3 to 492.9 ps
+TT      123.0 to 124.0 ps          0.9 ps       334.1 to 364.6 ps
+FF      103.3 to 104.0 ps          0.7 ps       269.2 to 290.8 ps
 ======  =========================  ===========  ========================
 
 A slice register sees the pin's arrival plus the slice's own insertion,
 250.5 to 291.3 ps at SS from its pin, so the slices' registers arrive from
-409.7 to 451.3 ps at SS, and the top's registers, at a mean of 467.4 ps,
-follow them. Over the whole design the registers spread 84.7 ps at SS
-against the 120 ps budget, and the top's own registers 48.3 ps against
-their 50 ps budget. The top's latest registers, 43.2 ps behind the
-slices' latest, set both the design's insertion and its spread.
+408.5 to 450.4 ps at SS, and the top's registers, at a mean of 467.4 ps,
+follow them. Over the whole design the registers spread 84.5 ps at SS
+against the 120 ps budget. The top's latest registers stand behind the
+slices' latest and set both the design's insertion and its spread.
 
 The table below gives the arrival at each slice clk pin itself, midway
 between early and late, from the clock record that ``make handoff`` wrote
-for the same layout. It is timed at the top alone on the top's extracted
+in the same run. It is timed at the top alone on the top's extracted
 wires with the slice's timing views, and stops at the pin, which is why it
-lies about 2.4 ps ahead of the flat figures above. The spread is 0.9, 0.8
-and 0.7 ps, as in the flat figures.
+lies about 2.4 ps ahead of the flat figures above. The spread is the same
+as in the flat figures.
 
 ======  ==========  ==========  ==========  ==========  ===========
 Corner  u_slice0    u_slice1    u_slice2    u_slice3    Tap spread
 ======  ==========  ==========  ==========  ==========  ===========
-SS      157.7 ps    157.4 ps    156.8 ps    157.1 ps    0.9 ps
-TT      122.5 ps    122.3 ps    121.7 ps    122.0 ps    0.8 ps
-FF      102.5 ps    102.3 ps    101.8 ps    102.1 ps    0.7 ps
+SS      155.8 ps    155.5 ps    156.5 ps    156.8 ps    1.3 ps
+TT      121.0 ps    120.7 ps    121.3 ps    121.6 ps    0.9 ps
+FF      101.2 ps    100.9 ps    101.4 ps    101.6 ps    0.7 ps
 ======  ==========  ==========  ==========  ==========  ===========
 
-The west taps (u_slice0 and u_slice1) arrive up to 0.9 ps after the east
-ones, 0.4 to 0.6 ps on the mean of each side. The
+The east taps (u_slice2 and u_slice3) arrive after the west ones at every
+corner. In release 1.2, on the same routed H-tree, the west taps arrived
+up to 0.9 ps after the east ones. The
 limit of the specification is 10 ps at SS and at FF.
 
 7 Corner figures
@@ -394,62 +405,68 @@ hold is given for information.
 -----------
 
 The table below gives the figures of ``make corner-report`` in the
-release run of 1.2, on the layout of the flow of commit 8482ed4, in
+release run of 1.3, on the layout of the flow of commit 73a85de, in
 functional mode. Values are in ps, and hold figures are slacks. The SRAM
-rows are estimates.
+rows are estimates, and so is the hold inside the top at SS, whose worst
+path starts at the read data of the output FIFO's SRAM u_out_fifo.u_ram_hi.
 
 ================================  ==========  ========  ========  ========  ==========
 Figure                            Design      SS        TT        FF        Limit
 ================================  ==========  ========  ========  ========  ==========
-Tap spread                        top         0.9       0.8       0.7
-Tap spread                        flat        0.9       0.8       0.7       10, SS, FF
+Tap spread                        top         1.3       0.9       0.7
+Tap spread                        flat        1.3       0.9       0.7       10, SS, FF
 Skew at flops                     slice       40.7      37.4      36.9
-Skew at flops                     top         48.3      36.8      28.8
-Skew at flops                     flat        84.7      48.0      42.3      120
+Skew at flops                     top         46.6      30.5      21.6
+Skew at flops                     flat        84.5      47.6      37.5      120
 Insertion                         slice       300.1     238.0     206.1
-Insertion                         top         494.5     366.0     292.1
-Insertion                         flat        494.5     366.0     305.5     640
-Trunk arrival at the slice pins   top         157.3     122.1     102.2
-Trunk arrival at the slice pins   flat        159.7     124.5     104.5
+Insertion                         top         492.9     364.6     290.8
+Insertion                         flat        492.9     364.6     304.6     640
+Trunk arrival at the slice pins   top         156.2     121.2     101.3
+Trunk arrival at the slice pins   flat        158.6     123.5     103.6
 Hold inside slice                 slice       16.9      12.3      8.1       0, SS, FF
 Hold inside slice                 flat        16.9      12.3      8.1       0, SS, FF
-Hold inside top                   top         15.2      19.0      11.7      0, SS, FF
-Hold inside top                   flat        15.2      19.0      11.7      0, SS, FF
-Hold top to slice                 top         186.8     111.6     62.1      0, SS, FF
-Hold top to slice                 flat        187.5     112.2     62.8      0, SS, FF
-Hold slice to top                 top         63.5      55.4      54.5      0, SS, FF
-Hold slice to top                 flat        63.0      55.1      54.1      0, SS, FF
+Hold inside top                   top         14.5      20.9      12.4      0, SS, FF
+Hold inside top                   flat        14.5      20.9      12.4      0, SS, FF
+Hold top to slice                 top         187.8     112.2     62.5      0, SS, FF
+Hold top to slice                 flat        188.5     112.8     63.1      0, SS, FF
+Hold slice to top                 top         64.6      56.2      55.1      0, SS, FF
+Hold slice to top                 flat        64.1      56.0      54.8      0, SS, FF
 Hold slice to slice               top, flat   no path   no path   no path
 Hold from input ports             slice       60.0      31.8      12.5      0, SS, FF
-Hold from input ports             top         66.3      39.3      19.7      0, SS, FF
-Hold from input ports             flat        29.4      25.4      22.1      0, SS, FF
+Hold from input ports             top         64.7      38.5      20.4      0, SS, FF
+Hold from input ports             flat        24.4      21.9      20.1      0, SS, FF
 Hold to output ports              slice       68.4      27.5      3.6       0, SS, FF
-Hold to output ports              top         67.5      44.8      31.4      0, SS, FF
-Hold to output ports              flat        111.4     61.4      29.7      0, SS, FF
+Hold to output ports              top         66.7      43.9      30.4      0, SS, FF
+Hold to output ports              flat        102.0     54.3      23.5      0, SS, FF
 Hold at SRAMs (estimate)          slice       64.3      31.3      11.4      0, SS, FF
-Hold at SRAMs (estimate)          top         15.2      59.6      33.4      0, SS, FF
-Hold at SRAMs (estimate)          flat        15.2      31.3      11.4      0, SS, FF
+Hold at SRAMs (estimate)          top         14.5      59.4      33.2      0, SS, FF
+Hold at SRAMs (estimate)          flat        14.5      31.3      11.4      0, SS, FF
 Largest trunk OCV between levels  top         10.0      7.8       6.5
 Largest trunk OCV between levels  flat        10.2      8.0       6.7
-Hold of that path                 top         221.9     133.9     78.9      0, SS, FF
-Hold of that path                 flat        222.6     134.5     79.5      0, SS, FF
+Hold of that path                 top         219.8     132.4     77.8      0, SS, FF
+Hold of that path                 flat        220.5     133.0     78.4      0, SS, FF
 ================================  ==========  ========  ========  ========  ==========
 
 Every figure meets its limit. Shift mode gives the same figures, except
 hold from the input ports, whose shift budgets differ. The slice's hold
 to its output ports at FF, 3.6 ps read alone on its port budgets, is the
-smallest figure of the table; in the flat design those paths run from
-a slice into the top, and hold by 54.1 ps at FF. The SRAM
+smallest figure of the table. In the flat design those paths run from
+a slice into the top, and hold by 54.8 ps at FF. The SRAM
 hold of the slice, 11.4 ps at FF, was 7.2 ps in the first layout of
 release 1.2 (flow of commit 22ac13d), before the delay cells at the line
 buffers' SRAM inputs. The trunk carries about a third of the insertion at
-every corner (159.7 of 494.5 ps at SS in the flat design). The worst
-paths between a partition and the top share the clock path down to the
-tap node of their quadrant, because each spine register hangs on the
-local tree of its own quadrant, so the trunk adds only 1.3 to 2.0 ps of
-OCV to them. The path with the most trunk OCV shares only clk_root and
-clk_centre; its trunk OCV is 10.2 ps at SS in the flat design, and it
-meets hold by 222.6 ps. The specification plans at most 40 ps of OCV at
+every corner (158.6 of 492.9 ps at SS in the flat design). The worst
+paths from the top into a partition share the clock path down to the tap
+node of their quadrant, so the trunk adds only 1.3 to 2.0 ps of OCV to
+them in the flat design, and so does the worst path from a partition
+into the top at FF. At SS and TT the worst path from a partition into
+the top runs from u_entropy.ready of u_slice3 to the splitter's
+ready_return[3], which stands in the quadrant of u_slice0 and hangs on
+its local tree. Its two clock paths share only clk_root and clk_centre,
+so it carries as much trunk OCV as any path between the levels. The path
+with the most trunk OCV shares only clk_root and clk_centre as well. Its
+trunk OCV is 10.2 ps at SS in the flat design, and it meets hold by
+220.5 ps. The specification plans at most 40 ps of OCV at
 SS on the unshared parts of both clock branches of such a path
 (Pembina-DSC specification, section 10.2), which includes this trunk
 share.
@@ -459,4 +476,4 @@ derate of a typical-only view (scripts/flat_design.tcl), as the slice's
 own constraints do. The insertion of the slice in this table is read
 from its own clk port in the slice alone, which is about 9 ps later than
 the clock report reads it from the slice's pin in the top (291.3 ps at
-SS, runs G and H of the clock report).
+SS, runs G, H and I of the clock report).

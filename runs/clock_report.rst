@@ -73,7 +73,14 @@ report script of the same commit. Run H reads the levels of release 1.2
 that the release run of commit 44f5fd7 built from the flow of commit
 8482ed4 (slice final and top final of 17:19 and 17:20 on 2026-12-25),
 whose slice is that of run G byte for byte and whose top takes its
-spares by logic density, with the report script of the same commit.
+spares by logic density, with the report script of the same commit. Run I
+reads the levels of release 1.3 that the release run of commit 73a85de
+built from the flow of the same commit (slice final and top final of
+06:22 and 06:28 on 2026-12-26), with the report script of the same
+commit. That flow gives the top a new M9 supply mesh and bump map. Its
+slice is that of run H byte for byte, and its top is laid out as in run
+H up to the routed repair, whose extraction reads the new mesh, so the
+top's balance rounds, hold buffers and final figures are its own.
 
 3 Results
 =========
@@ -253,6 +260,38 @@ latest registers set the design's insertion (494.5 ps) and spread
 ended its balance rounds with 7 leaves still early by over 18 ps, where
 that of run G had none.
 
+Run I misses no figure either (0 of 42 rows). Every row of the report
+passes, except tap_spread at TT, which is given for information. The
+table below gives its figures at SS and FF beside run H's, u_slice0 for
+the slice rows, with the spare flip-flops counted (38 in each slice copy
+and 13 in the top).
+
+=================  =========  =========  =========  =========
+Figure             H, SS      H, FF      I, SS      I, FF
+=================  =========  =========  =========  =========
+insertion, min     409.7      263.2      408.5      267.1
+insertion, mean    428.7      281.7      427.6      280.8
+insertion, max     494.5      305.5      492.9      304.6
+macro pins, max    414.9      277.1      414.0      276.2
+skew               84.7       42.3       84.5       37.5
+tap_spread         0.9        0.7        1.3        0.7
+slice_insertion    291.3      200.6      291.3      200.6
+slice_skew         40.7       36.9       40.7       36.9
+top_skew           48.3       28.8       46.6       21.6
+=================  =========  =========  =========  =========
+
+The slice's figures are run H's. The top's registers run from 446.3 to
+492.9 ps at SS, 3.4 ps inside their budget, and its latest registers
+again set the design's insertion and spread. The H-tree is routed as in
+run H, yet its taps spread wider at SS. The top's routed repair ended its balance
+rounds with more leaves still early by over 18 ps than that of run H.
+Its log reads:
+
+::
+
+    balance: gates round 2, mean 454.8 ps, 2 gates lifted
+    balance: leaves round 4, mean 462.5 ps, 15 leaves early by over 18.0 ps
+
 4 Bad inputs
 ============
 
@@ -273,10 +312,11 @@ with the report script of commit c1bfa3f, the same case failed with
 
 - The top's own registers spread 50.0 ps at SS in run C, at their budget
   with no margin; 35.5 ps in run D, 43.9 ps in run E, 37.7 ps in run F,
-  35.4 ps in run G and 48.3 ps in run H, 1.7 ps inside the budget.
+  35.4 ps in run G and 48.3 ps in run H, 1.7 ps inside the budget,
+  and 46.6 ps in run I, 3.4 ps inside it.
 - The slice's latest register stands 2.7 ps inside its 300 ps budget in
-  run D, 4.3 ps inside it in run E, 4.5 ps in run F and 8.7 ps in runs G
-  and H. The tree builder's choice of
+  run D, 4.3 ps inside it in run E, 4.5 ps in run F and 8.7 ps in runs G,
+  H and I. The tree builder's choice of
   levels moved it by about 20 ps between placements that differ by a few
   cells, and the tree of run E has 13 levels.
 - Skew is the spread over every register of the design, as the budget
