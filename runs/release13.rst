@@ -102,3 +102,18 @@ SS, hold +6.4 ps at FF, 88,475 placed cells, 65.34 mW. The design has
 its hold buffers are 1.00% of its cell area. The flat clock report puts
 the slice's latest register 291.3 ps from its pin at SS and the top's
 own registers within 46.6 ps, 3.4 ps inside their 50 ps budget.
+
+4 Continuous integration
+========================
+
+``.ci/run`` ran on commit 73a85de in a fresh clone with an empty home and
+build folder, at the Makefile's 8 layout threads, from 06:49:20 to
+08:46:37 on 2026-12-26, beside the release run for most of that time.
+All 24 steps passed, in 117 minutes, among them the layout to GDS, the
+early verdicts of both levels, the check of the bump pads and its bad
+case, the macros, grid, routing and slack checks of both routed levels,
+and the slice's rehearsal change with its frozen, routing and slack
+checks. The final DEFs of both levels that its layout step built equal
+those of the release run byte for byte. The steps that shared the
+machine with the release run's sign-off took longest: the layout 26
+minutes, the routed slice's checks 21 and the rehearsal's checks 18.
