@@ -563,6 +563,7 @@ was not signed off on version 1.3: it maps onto 59 spares, 424 edits and
 114 nets on M2 and M3 with no router violation, and the stage's own
 timing puts it at -2.5 ps of setup at SS on u_cfg_src.chain_data[5],
 whose path from the configuration source's reset register runs through
-six spare gates. It stays an open item, with the other open items of
+six spare gates. It stays an open item, with a row of the project's own
+in signoff/pending (key target:top_eco_rehearsal), and with the other open items of
 version 1.2 (section 5). The top's registers' spread is 46.6 ps at SS,
 3.4 ps inside its budget.

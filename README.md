@@ -173,7 +173,9 @@ which is never committed.
   driving 16 loads (138 ps), and its launch clock arrives 69 ps after the
   capture clock. The stage leaves setup to the spares' own drive, so a
   late change on this top needs a wider choice of spares or a
-  setup-aware mapping (doc/eco.rst, section 5).
+  setup-aware mapping (doc/eco.rst, section 5). It stands in
+  signoff/pending as a row of the project's own, keyed
+  target:top_eco_rehearsal.
 - The top carries 3,423 hold buffers (226.97 um2), against 2,225
   (144.69 um2) in the layout of commit 07911f5 with one unit of spares in
   every cluster. Which change of the placement made the tree later was
