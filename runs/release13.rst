@@ -117,3 +117,12 @@ checks. The final DEFs of both levels that its layout step built equal
 those of the release run byte for byte. The steps that shared the
 machine with the release run's sign-off took longest: the layout 26
 minutes, the routed slice's checks 21 and the rehearsal's checks 18.
+
+A second run, on commit cd508eb (the flow of commit 73a85de with the
+records of this run), ran alone on the machine from 08:47:49. Its first
+20 steps passed in 74 minutes: the layout in 23 minutes, the routed
+slice's checks in 13 and the slice's rehearsal change in 6. It was
+stopped at 10:01:48, during the rehearsal's frozen, routing and slack
+checks, and its last four steps (those checks, the equivalence, the
+scan shift and their bad cases) did not run, so the time of a whole run
+alone was not measured. Those steps had passed in the run above.

@@ -144,8 +144,11 @@ through that stage with its frozen, routing and slack checks.
 `.ci/run` ran on commit 73a85de in a fresh clone, with an empty home and
 build folder, beside the release run, and passed all 24 steps in
 117 minutes; the DEFs of both levels that its `make gds` built equal
-those of the release run byte for byte. Later commits change documents
-and records only.
+those of the release run byte for byte. A second run alone on the
+machine, on commit cd508eb, passed its first 20 steps in 74 minutes (the
+layout took 23) and was stopped during the rehearsal's checks, so the
+time of a whole run alone was not measured. Later commits change
+documents and records only (runs/release13.rst, section 4).
 Results go to build/,
 which is never committed.
 
